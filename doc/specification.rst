@@ -1,0 +1,317 @@
+.. ============================================================================
+.. specification.rst  Surigao-IDE design specification
+.. ============================================================================
+
+===============================
+Surigao-IDE Design Specification
+===============================
+
+1. Design
+=========
+
+Surigao-IDE is the CXL IDE re-keying hop engine of one x4 switch port. It
+takes 68-byte flits from the upstream link layer, removes the upstream IDE
+stream's AES-256-GCM protection and applies that of one of eight downstream
+streams, at one flit every 7 cycles of a 1.000 ns core clock (9,143 MB/s).
+Plaintext never appears in a register: each re-keyed block is
+``ct_out = ct_in ^ ks_in ^ ks_out``. The ports, flit format, registers and
+the GCM rules seen at the ports are given in the interface specification.
+
+The block is eight identical hardened lanes (``ide_lane``) under one top
+level (``surigao_ide``) in ASAP7. Every lane holds one 16-byte slot's
+ingress and egress keystream engines, the two GHASH accumulators and ten
+register-file macros. The top decodes and steers flits, reassembles them,
+expands keys, schedules epochs and combines the lanes' partial hashes into
+tags.
+
+2. Data Flow
+============
+
+2.1 Rows and slots
+------------------
+
+The four lanes of the north row are lanes 0 to 3 and those of the south
+row lanes 4 to 7. Rows alternate on every accepted flit (data, MAC or key
+switch), and slot ``k`` of a flit goes to column ``k`` of its row. Each
+lane therefore gets at most one slot every 14 cycles. A data flit gives
+each lane of its row one block in both engines. A MAC or key-switch flit
+gives the four lanes of its row a service slot: lane 0 computes the ingress
+tag mask ``E(Kin, J0)`` of the closing ingress epoch, lanes 1 and 2 the
+egress masks ``E(Ks, J0)`` of the (at most two) egress epochs closed by
+the MAC flit, and lane 3 is idle.
+
+2.2 Latency
+-----------
+
+The latency from the cycle in which ``flit_in_valid`` is sampled to the
+transfer on ``flit_out`` is given below.
+
+=======================================================  ======
+step                                                     cycles
+=======================================================  ======
+input register, header decode, routing, counter blocks   2
+spine register to the lane                                1
+lane input register                                       1
+whitening with round key 0                                1
+14 rounds of two stages                                   28
+keystream XOR and lane output register                    1
+spine return and reassembly                               1
+output register                                           1
+total, against the limit of 39                            36
+=======================================================  ======
+
+One cycle can be lost to round-unit phase alignment (2.3), and two cycles
+of ``flit_out_ready`` low are allowed for.
+
+2.3 Round-unit phases
+---------------------
+
+A round unit has two stages, SubBytes and then ShiftRows, MixColumns and
+AddRoundKey, and holds two blocks in alternate cycles, its two phases. A
+block keeps one phase for its 28 round cycles. A slot arriving in cycle
+``c`` starts in ``c`` if that cycle's phase is free, else in ``c + 1``.
+With slots at least 14 cycles apart, the other phase is always free by
+then, so the wait is at most one cycle. Both engines of a lane start every
+slot in the same cycle, whether or not each has work, so all four lanes of
+a row finish together.
+
+``ROUND_UNITS`` gives each engine one or two round units. A second unit is
+used only when both phases of the first are busy; at one slot every 14
+cycles that never happens, so the second unit adds no sustained
+throughput. The value is recorded in the run records with the cell counts.
+
+3. Lane
+=======
+
+3.1 Ports
+---------
+
+The lane's ports are listed below. All are on ``core_clk`` except the test
+and scan ports.
+
+=======================  ===  =====  ====================================================
+port                     dir  width  function
+=======================  ===  =====  ====================================================
+core_clk                 in   1      core clock
+core_rst_n               in   1      synchronised core reset, active low
+slot_in_valid            in   1      a slot for this lane
+slot_in_text             in   128    ciphertext block (0 for a service slot)
+slot_in_ctr_in           in   96     ingress counter block [95:0] (or J0); [127:96] are 0
+slot_in_ctr_out          in   96     egress counter block [95:0] (or J0); [127:96] are 0
+slot_in_use_in           in   1      apply the ingress keystream
+slot_in_use_out          in   1      apply the egress keystream
+slot_in_sched_in         in   1      ingress key set
+slot_in_sched_out        in   4      egress schedule, {stream, key set}
+slot_in_hash             in   1      step the ingress accumulator with slot_in_text
+slot_in_hash_first       in   1      first block of the epoch in this lane
+slot_in_hash_epoch       in   1      ingress epoch parity
+slot_out_valid           out  1      result, one cycle; slot_out_text is 0 in other cycles
+slot_out_text            out  128    text ^ (use_in ? ks_in : 0) ^ (use_out ? ks_out : 0)
+step_valid               in   1      an egress data flit of one stream, at least 7 cycles apart
+step_stream              in   3      its stream
+step_epoch               in   2      its egress epoch number
+step_sched               in   4      schedule whose Hs^4 is used
+step_own                 in   1      this lane's row took the flit
+step_first               in   1      first flit of the epoch
+step_poison              in   1      set the entry's poison bit
+bank_write               in   1      key write broadcast
+bank_select              in   2      0 egress pair A, 1 egress pair B, 2 ingress bank, 3 key register
+bank_addr                in   7      word address
+bank_data                in   128    word
+bank_ready               out  1      bank clear finished, banks usable
+hash_req                 in   1      partial-hash read request, one cycle
+hash_kind                in   1      0 epoch bank entry, 1 ingress accumulator
+hash_addr                in   5      {stream, epoch} or {4'b0, parity}
+hash_valid               out  1      read data, four cycles; every hash_ output is 0 in other cycles
+hash_data                out  32     partial hash, bits [31:0] in the first cycle, [127:96] in the last
+hash_count               out  9      data flits stepped into the entry, first cycle only
+hash_poison              out  1      entry's poison bit, first cycle only
+test_mode                in   1      raw test mode
+test_clk_0 .. _3         in   1      stagger-group test clocks
+scan_en                  in   1      scan shift enable
+scan_in                  in   16     chain inputs
+scan_out                 out  16     chain outputs
+mbist_en                 in   1      raw memory BIST enable, clears the key zone
+mbist_start              in   1      memory BIST run, synchronised to core_clk
+mbist_done               out  1      memory BIST finished
+mbist_fail               out  1      memory BIST failed
+=======================  ===  =====  ====================================================
+
+3.2 Keystream engines
+---------------------
+
+Each engine encrypts the counter block under the selected schedule. The
+whitening cycle XORs round key 0, then each round takes two cycles. Round
+key ``r`` is read from its bank in the cycle before the stage-2 cycle that
+uses it. The result register XORs both keystreams into ``slot_in_text``
+(held in a per-phase register while the block is in flight) as the use
+flags say, and ``slot_out_valid`` pulses for one cycle, 31 or 32 cycles
+after ``slot_in_valid``.
+
+3.3 Banks
+---------
+
+The banks are built from the kit's register-file macros behind wrappers.
+Words are 128 bits; the upper bits of the 138-bit banks hold zero or, in
+the epoch bank, the count and poison.
+
+===========  =====================  ========================================================
+bank         macros                 word address and contents
+===========  =====================  ========================================================
+egress A     2 x fakeregfile_128x64 ``{sched, i}``: i = 0..6 round keys 1, 3 .. 13; i = 7 round key 14
+egress B     2 x fakeregfile_128x64 ``{sched, i}``: i = 0 round key 0; i = 1..6 round keys 2 .. 12; i = 7 ``Hs^4``
+ingress      3 x fakeregfile_32x46  ``{set, r - 1}`` for round keys r = 1..14
+epoch        3 x fakeregfile_32x46  ``{stream, epoch}``: [127:0] partial, [136:128] count, [137] poison
+===========  =====================  ========================================================
+
+``sched`` is ``{stream, key set}``. Round key 0 and ``Hin^8`` of both
+ingress sets are key registers in each lane, written with
+``bank_select = 3`` and ``bank_addr = {set, 0}`` for round key 0 and
+``{set, 1}`` for ``Hin^8``. The egress engine reads pair A or pair B in a
+given cycle, never both for one block, so its two blocks and the
+accumulator's ``Hs^4`` reads meet on a port only when the accumulator waits
+a cycle. The lane carries an assertion that no two round-key reads meet on
+one bank port.
+
+3.4 GHASH accumulators
+----------------------
+
+The ingress accumulator holds two partials, one per epoch parity. A slot
+with ``slot_in_hash`` sets ``A = X`` if ``slot_in_hash_first`` and
+otherwise ``A = A * Hin^8 ^ X``, with ``X = slot_in_text``, using a 16-bit
+digit-serial multiplier (8 cycles).
+
+The egress accumulator steps the epoch-bank entry ``{step_stream,
+step_epoch}`` on every ``step_valid``: ``P = (first ? 0 : P * Hs^4) ^
+(own ? X : 0)``, ``count = (first ? 0 : count) + 1`` and ``poison = (first ?
+0 : poison) | step_poison``, where ``X`` is the lane's most recent
+``slot_out_text`` of a data slot. A 32-bit digit-serial multiplier takes 4
+cycles. A step to the entry still being written reads it through a bypass.
+
+A read on the ``hash_`` port returns, starting within 8 cycles, the entry
+or partial with every step issued before the request included, in four
+32-bit beats. The two lanes of a column share the top's slot, step and hash
+wiring, so every lane output is zero while its valid is low and the top ORs
+the two lanes of a column together.
+
+3.5 Key zone, bank clear and memory BIST
+----------------------------------------
+
+The key registers and the flag described below are non-scan flops cleared
+asynchronously by ``test_mode`` or ``mbist_en``. The clear flag is set
+asynchronously while either input is high and synchronously by a core
+reset. While it is set, bank read data are forced to zero on the datapath
+side of the wrappers, after the BIST compare tap, and the clear sequencer
+writes zero to every word of all ten macros (128 cycles, the 32-word banks
+finishing first). A pass that starts after both inputs are low and ends
+clears the flag and raises ``bank_ready``.
+
+The memory BIST controller runs a March C- test (write 0; read 0 write 1
+ascending; read 1 write 0 ascending; read 0 write 1 descending; read 1
+write 0 descending; read 0) on all ten macros in parallel while
+``mbist_start`` is high, then raises ``mbist_done`` with ``mbist_fail`` if
+any read differed.
+
+3.6 Clocks and scan
+-------------------
+
+The lane has four stagger-group clock multiplexers, each giving its group
+``test_clk_g`` in test mode and ``core_clk`` otherwise. Datapath flops are
+assigned to groups after placement. Key-zone flops, the clear sequencer and
+the BIST controller stay on ``core_clk``. Scan ports are declared in the
+RTL with ``scan_out`` tied to ``scan_in`` until chains are stitched.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top's units are listed below.
+
+================  ==================================================================
+unit              function
+================  ==================================================================
+ingress front     input register, spacing rule, header decode, routing table lookup,
+                  counter blocks, row steering, step and service requests
+reassembly        collection of the four slot results, output queue, MAC and
+                  key-switch flit insertion, ``flit_out`` handshake
+epoch control     ingress and egress epoch state, close selection, key switches,
+                  service slot assignment
+tag combiner      ingress and egress tag computation from lane partials, AAD
+                  accumulation, tag compare, egress tag registers, open-epoch poison
+key expander      key staging, AES-256 key schedule, ``H = E(K, 0)`` and its powers,
+                  bank broadcast
+registers         register port, routing table, status, counters
+test control      reset synchronisers, output hold, flush counters, BIST collection
+================  ==================================================================
+
+4.2 Tag expression
+------------------
+
+For an epoch of ``N`` data flits (``c = 4N`` blocks) and AAD accumulator
+``A`` (the Horner sum of the AAD blocks, ending with a multiply by ``H``),
+the tag is
+
+``T = ((((A * H^(c-4) ^ D0) * H ^ D1) * H ^ D2) * H ^ D3) * H ^ L) * H ^ E(K, J0)``
+
+where ``L`` is the length block ``{64'(16N), 64'(512N)}`` and ``Dk`` is
+the column-``k`` partial. For an egress epoch ``Dk`` is the XOR of the two
+lanes of column ``k``. For an ingress epoch it is
+``P(last row, k) ^ P(other row, k) * H^4``, where the last row took the
+epoch's last data flit. ``H^(c-4)`` is ``(H^4)^(N-1)``, formed by squaring
+and multiplying. The top's two tag units each have a 32-bit digit-serial
+multiplier and a squarer. The egress unit needs at most 36 multiplies for
+each MAC flit and the ingress unit 25, within the 231 cycles of the
+shortest ingress epoch.
+
+4.3 Poison in skid mode
+-----------------------
+
+Each open egress epoch records the first ingress epoch it holds flits of.
+A failed ingress compare sets, in the same cycle, the poison bit of every
+egress tag register waiting on that ingress epoch and the open-epoch poison
+flop of every stream whose open epoch holds flits of it. The open-epoch
+flop is ORed into the tag at close.
+
+5. Key Zone and Test Security
+=============================
+
+Keys enter only through the key port. The key zone is the key staging, the
+key expander, the ``H`` registers, the lanes' key registers and bank read
+paths. No path leads from a key bit to ``reg_rdata``, ``flit_out`` or a scan
+flop except through the round function or a GHASH multiplier.
+
+In test mode every functional output and ``scan_out`` is held at zero until
+400 consecutive shift cycles in which all four test clocks pulsed; a
+capture pulse restarts the count. A release after only some groups were
+shifted could expose key-derived state through a capture path between
+groups, and a chain crossing groups can carry it into a shifted group.
+
+6. Clocks, Resets and Modes
+===========================
+
+The clocks are listed below.
+
+==============================  ========  =============================================
+clock                           period    domain
+==============================  ========  =============================================
+``core_clk``                    1.000 ns  datapath, registers, key expander, clear, BIST
+``mgmt_clk``                    4.000 ns  register and key port handshakes
+``test_clk_0`` to ``test_clk_3`` 5.000 ns  stagger groups in shift and capture
+==============================  ========  =============================================
+
+The signoff modes are set by case analysis on the static test inputs.
+
+=========  =============  ===========  ===========  ====================================
+mode       ``test_mode``  ``scan_en``  ``mbist_en``  clocks timed
+=========  =============  ===========  ===========  ====================================
+func       0              0            0            core_clk, mgmt_clk
+shift      1              1            0            test clocks at 0, 1.25, 2.50, 3.75 ns; core_clk
+capture    1              0            0            test clocks aligned; core_clk
+mbist      0              0            1            core_clk, mgmt_clk
+=========  =============  ===========  ===========  ====================================
+
+Flops use synchronous reset, because ASAP7 scan flops have no reset pin.
+The exceptions are the reset synchronisers and the key-zone flops, whose
+asynchronous clear is their function.
