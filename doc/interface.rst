@@ -87,7 +87,8 @@ bits          field           meaning
 Bits [15:0] are the header. A 128-bit slot holds one AES block with byte 0
 in bits [127:120] of the slot, as in the GCM specification's bit strings.
 Slots of MAC and key-switch flits other than slot 0 are zero on
-``flit_out`` and ignored on ``flit_in``.
+``flit_out`` and ignored on ``flit_in``. A flit of type 3 is accepted and
+counted in ``CNT_FLITS_IN``, and otherwise ignored.
 
 4. Streams, Epochs and Tags
 ===========================
@@ -96,10 +97,12 @@ Slots of MAC and key-switch flits other than slot 0 are zero on
 -----------
 
 ``flit_in`` carries one upstream IDE stream. Its key has two sets, current
-and pending. A key-switch flit makes the pending set current. It is legal
-only at an epoch boundary, that is, with no data flit since the last MAC
-flit or key-switch flit, and only while a pending key is loaded. Otherwise
-it is ignored and counted in ``CNT_KEYSW_ERR``.
+and pending. The pending set is always the other of sets 0 and 1, and after
+a core reset set 0 is current with no key valid. A key-switch flit makes the
+pending set current. It is legal only at an epoch boundary, that is, with
+no data flit since the last MAC flit or key-switch flit, and only while a
+pending key is loaded. Otherwise it is ignored and counted in
+``CNT_KEYSW_ERR``. An ignored key-switch flit is not a boundary.
 
 An ingress epoch is the data flits between two boundaries, closed by a MAC
 flit. It must hold at least 32 and at most 64 data flits. Each epoch is one
@@ -120,15 +123,16 @@ A data flit whose epoch field differs from ``count[1:0]``, or whose key set
 field differs from the current set, is still forwarded but fails its epoch.
 An epoch fails when its tag does not match, when it holds fewer than 32 or
 more than 64 data flits, or when its MAC flit's epoch or key set field is
-wrong. Failures are counted in ``CNT_TAG_FAIL`` and passes in
-``CNT_TAG_PASS``.
+wrong or its header bit 8 is set. Failures are counted in
+``CNT_TAG_FAIL`` and passes in ``CNT_TAG_PASS``.
 
 The engine works in skid mode: data flits are forwarded before their
 epoch's tag is checked. A failed ingress epoch poisons every egress epoch
 that holds one of its flits (section 4.3).
 
 With no current ingress key, data flits are forwarded poisoned (section
-4.4) and MAC flits are ignored.
+4.4) and MAC flits are ignored. No epoch is open then, so a key-switch flit
+is legal whenever a pending key is loaded.
 
 4.2 Egress
 ----------
@@ -140,10 +144,9 @@ streams has current and pending key sets, as in 4.1.
 
 Egress epochs are opened by the stream's first data flit after the previous
 close and closed only when an ingress MAC flit arrives. Each MAC flit closes
-at most two egress epochs: first those of streams with a key switch
-requested, then the oldest by first flit. An epoch that is not closed stays
-open. An egress epoch therefore spans at most four ingress epochs and 256
-data flits.
+the two oldest open egress epochs, by first flit. An epoch that is not
+closed stays open. With eight streams an egress epoch therefore spans at
+most four ingress epochs and 256 data flits.
 
 The GCM rules of 4.1 apply with the stream's own key and ``count``. Data
 flits on ``flit_out`` carry the egress epoch number and key set in their
@@ -155,12 +158,12 @@ checked, and can therefore follow data flits of the stream's next epoch. A
 receiver assigns each data flit to an epoch by its epoch and key set
 fields, not by the position of MAC flits.
 
-A key switch of a downstream stream is requested through ``KEY_SWITCH``.
-It takes effect at the next ingress MAC flit, after the close of the
-stream's open epoch if it has one, and only once the pending set is loaded.
-The engine then sends a key-switch flit (type 2, epoch 0, the new key set)
-for the stream after the closed epoch's MAC flit. The next epoch of the
-stream uses the new set with ``count`` 0.
+A key switch of a downstream stream is requested through ``KEY_SWITCH``
+and is taken once the pending set is loaded, at the stream's next close,
+or at the next ingress MAC flit if the stream has no open epoch and no tag
+waiting. The engine then sends a key-switch flit (type 2, epoch 0, the new
+key set) for the stream, after the closed epoch's MAC flit if there is one.
+The next epoch of the stream uses the new set with ``count`` 0.
 
 4.3 Poison
 ----------
@@ -174,8 +177,8 @@ flits of fails, or when one of its flits was dropped at the output queue.
 
 A data flit whose stream has no current key, or that arrives with no
 current ingress key, or with header bit 8 set, is sent with header bit 8
-set and an all-zero payload, and joins no egress epoch. It is counted in
-``CNT_POISONED``.
+set and an all-zero payload, and joins no egress epoch. Its other header
+fields are as received. It is counted in ``CNT_POISONED``.
 
 5. Flit Timing
 ==============
@@ -188,7 +191,8 @@ fewer than 7 cycles after the previous accepted flit is dropped and
 counted in ``CNT_DROP_SPACING``. Flits are also dropped while
 ``CONTROL.enable`` is 0, while ``STATUS.ready`` is 0 (core reset, bank
 clear, memory BIST) and in test mode; only the first two are counted
-(``CNT_DROP_OFF``).
+(``CNT_DROP_OFF``). A flit dropped while disabled or not ready is not also
+counted in ``CNT_DROP_SPACING``.
 
 5.2 Output
 ----------
@@ -203,7 +207,8 @@ key-switch flits are inserted in cycles in which no data flit is waiting.
 
 Completed flits wait in a two-entry output queue. A data flit that finds
 the queue full is dropped, counted in ``CNT_DROP_OUTPUT``, and its egress
-epoch's tag is poisoned.
+epoch's tag is poisoned. The dropped flit keeps its place in the egress
+epoch, so the flits after it keep their counter blocks.
 
 6. Register Port
 ================

@@ -32,9 +32,12 @@ tags.
 
 The four lanes of the north row are lanes 0 to 3 and those of the south
 row lanes 4 to 7. Rows alternate on every accepted flit (data, MAC or key
-switch), and slot ``k`` of a flit goes to column ``k`` of its row. Each
-lane therefore gets at most one slot every 14 cycles. A data flit gives
-each lane of its row one block in both engines. A MAC or key-switch flit
+switch), and slot ``k`` of a flit goes to column ``k`` of its row. A flit
+that is ignored (a key-switch flit not taken, a MAC flit with no ingress
+key, or a flit of type 3) takes no row, so the data flits of an ingress
+epoch always alternate rows, as the ingress tag combination of 4.2 needs.
+Each lane therefore gets at most one slot every 14 cycles. A data flit
+gives each lane of its row one block in both engines. A MAC or key-switch flit
 gives the four lanes of its row a service slot: lane 0 computes the ingress
 tag mask ``E(Kin, J0)`` of the closing ingress epoch, lanes 1 and 2 the
 egress masks ``E(Ks, J0)`` of the (at most two) egress epochs closed by
@@ -164,7 +167,10 @@ ingress      3 x fakeregfile_32x46  ``{set, r - 1}`` for round keys r = 1..14
 epoch        3 x fakeregfile_32x46  ``{stream, epoch}``: [127:0] partial, [136:128] count, [137] poison
 ===========  =====================  ========================================================
 
-``sched`` is ``{stream, key set}``. Round key 0 and ``Hin^8`` of both
+``sched`` is ``{stream, key set}``. The epoch-bank ``epoch`` is a
+two-bit entry index per stream that advances at every close and is not
+reset by a key switch, so an entry just closed is never reused by the
+stream's next epoch, whatever its header epoch number. Round key 0 and ``Hin^8`` of both
 ingress sets are key registers in each lane, written with
 ``bank_select = 3`` and ``bank_addr = {set, 0}`` for round key 0 and
 ``{set, 1}`` for ``Hin^8``. The egress engine reads pair A or pair B in a
@@ -253,7 +259,7 @@ For an epoch of ``N`` data flits (``c = 4N`` blocks) and AAD accumulator
 ``A`` (the Horner sum of the AAD blocks, ending with a multiply by ``H``),
 the tag is
 
-``T = ((((A * H^(c-4) ^ D0) * H ^ D1) * H ^ D2) * H ^ D3) * H ^ L) * H ^ E(K, J0)``
+``T = (((((A * H^(c-4) ^ D0) * H ^ D1) * H ^ D2) * H ^ D3) * H ^ L) * H ^ E(K, J0)``
 
 where ``L`` is the length block ``{64'(16N), 64'(512N)}`` and ``Dk`` is
 the column-``k`` partial. For an egress epoch ``Dk`` is the XOR of the two
@@ -311,6 +317,11 @@ shift      1              1            0            test clocks at 0, 1.25, 2.50
 capture    1              0            0            test clocks aligned; core_clk
 mbist      0              0            1            core_clk, mgmt_clk
 =========  =============  ===========  ===========  ====================================
+
+In capture the tester pulses one group's test clock per capture cycle and
+holds the other three, so that no edge switches every flop at once. The
+capture constraints keep the four clocks aligned, which bounds both setup
+and hold between groups.
 
 Flops use synchronous reset, because ASAP7 scan flops have no reset pin.
 The exceptions are the reset synchronisers and the key-zone flops, whose

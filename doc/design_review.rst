@@ -1,0 +1,82 @@
+.. ============================================================================
+.. design_review.rst  review findings, fixes and covering tests
+.. ============================================================================
+
+=========================
+Surigao-IDE Design Review
+=========================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the block owner's requirements
+before design work began, and a second review of the plan followed. Each
+row below gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. The covering item is named once it
+exists; "planned" marks one that is written into the test plan but has not
+run yet. Test names are testbench runs (``+test=NAME``), lane unit tests, the
+protocol models and the sign-off configurations.
+
+2. First Review
+===============
+
+The findings of the first review are listed below.
+
+====  ========  ===============================================================  ==============================================================  ==================================================
+id    severity  failing case                                                     fix                                                             covered by
+====  ========  ===============================================================  ==============================================================  ==================================================
+R1    serious   Ingress bank port overrun: 15 round keys and ``Hin^8`` per       Round key 0 and ``Hin^8`` of both ingress sets in lane key      ``workload``, ``single_stream``; lane assertion
+                block on a one-word port slip block starts, the fifth block      registers; each egress schedule split over pairs A and B.       that no two round-key reads meet on a port
+                leaves at 40 cycles.
+R2    serious   Service blocks never get lane time, so tags are unmasked or      Rows alternate on every accepted flit; MAC and key-switch       ``workload`` (every tag checked, pending key
+                data is delayed past 39 cycles.                                  flits give their row a whole slot in both engines.              loaded and switched under traffic)
+R3    serious   Counting only data payload gives 8,605 MB/s against 9,100.       ``flit_mbps`` counts every processed flit.                       ``workload``, goal ``bench_flit_mbps``
+R4    serious   Destination tag outside the MAC allows silent re-routing.        Headers form each epoch's AAD.                                  ``skid`` (altered tag poisons every covering
+                                                                                                                                                 egress tag)
+R5    serious   Key-derived state leaks through functional outputs during the    Every functional output held with ``scan_out``.                 ``testmode``; shift simulation on the final
+                flush.                                                                                                                           netlist and the cone check (planned)
+R6    serious   A failed compare reaches only waiting tags, so a stream closing  Open-epoch poison flops beside the tag registers, set in the    pipeline model; ``skid`` (failure while streams
+                two cycles later leaves with a good tag.                         cycle of the compare.                                           close)
+R7    serious   Spine of 14 um exceeds the 12 um channel limit.                  Spine 12 um, block about 636 x 146 um.                          floorplan check on the placed top (planned)
+R8    serious   Contiguous reserved M6 band drops about 2% inside a lane.        Reserved stripes spread over the lane height.                   lane ``ir`` check; floorplan check of the stripe
+                                                                                                                                                 share
+R9    minor     First lane outline too small for its cells.                      134 x 67 um first outline, sized from the first synthesis.      cell and area counts in the run records
+R10   minor     Lockup between groups 0 and 2 opens at the capture edge.         Chains cross only between neighbouring groups.                  shift-mode hold in sign-off (planned)
+R11   minor     Bank clear needs ``core_clk`` in test mode.                      See N2 below: the clear flag holds the read force until a       ``testmode`` with ``core_clk`` stopped
+                                                                                 later clear has ended.
+R12   minor     MBIST reads zeros behind the read force.                         Force after the MBIST compare tap.                              ``mbist``; MBIST simulation on the final netlist
+                                                                                                                                                 (planned)
+R13   minor     Latency measured to presentation, not transfer.                  ``latency_cycles`` counts to valid and ready.                   ``workload``, ``backpressure``
+R14   minor     ``ROUND_UNITS`` chosen by size could add logic no function       Kept, with the gain of each value recorded.                     cell counts in the run records
+                needs.
+R15   minor     Macro orientation rule fails in the flat frame.                  Rule stated in the lane's frame.                                floorplan check on the lane
+R16   minor     Tag expression incomplete.                                       Full expression in the design specification, section 4.2.       reference model against published vectors;
+                                                                                                                                                 testbench tag checks
+====  ========  ===============================================================  ==============================================================  ==================================================
+
+3. Second Review
+================
+
+The cases of the second review are listed below.
+
+====  ========  ===============================================================  ==============================================================  ==================================================
+id    severity  failing case                                                     fix                                                             covered by
+====  ========  ===============================================================  ==============================================================  ==================================================
+N1    serious   Outputs released group by group: after 400 pulses of one test    All outputs are released together, after 400 consecutive        ``testmode`` (400 pulses of ``test_clk_0`` alone
+                clock, a capture pulse loads S-box outputs of key-derived        shift cycles in which all four test clocks pulsed; a capture    keep the hold)
+                state from another group, which then shifts out.                 pulse restarts the count.
+N2    serious   Keys survive test mode when the tester stops ``core_clk``: the   A clear flag, set asynchronously by ``test_mode`` or            ``testmode`` with ``core_clk`` stopped
+                read force ends with ``test_mode`` and the bank still holds      ``mbist_en``, forces bank reads to zero until a full clear
+                round keys.                                                      that started after both fell has ended.
+N3    serious   Egress MAC flits follow data of the next epoch, so "a MAC flit   Every data and MAC flit on ``flit_out`` carries its epoch       ``workload`` checks egress epochs by header
+                closes an epoch" mis-assigns flits at a receiver.                number and key set; receivers assign flits by these fields.     fields. Open: ``flit_in`` still takes flits in
+                                                                                 The input port keeps the link order and checks the fields.      link order, so one engine cannot feed another
+N4    serious   No rule closes egress epochs, and either natural rule needs      At most two egress closes per ingress MAC flit, streams with    ``workload``; message model
+                more masks than a MAC flit gives.                                a switch request first, then the oldest; ingress epochs of 32
+                                                                                 to 64 data flits; four waiting tags and a job queue of four.
+N5    minor     Aligned capture clocks switch every flop on one edge and race    The tester pulses one group's test clock per capture cycle.     capture timing in sign-off (planned); test
+                between tester pins.                                             The capture constraints keep the clocks aligned, which is       description hand-off (planned)
+                                                                                 conservative for both setup and hold.
+N6    serious   The first hash key has no service slot after reset.              The key expander computes ``H = E(K, 0)`` and its powers        ``keys``; ``workload`` after reset
+                                                                                 itself; a key is reported loaded only when they are written.
+====  ========  ===============================================================  ==============================================================  ==================================================

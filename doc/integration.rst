@@ -1,0 +1,58 @@
+.. ============================================================================
+.. integration.rst  notes for chip integration
+.. ============================================================================
+
+===============================
+Surigao-IDE Integration Notes
+===============================
+
+1. Placement in the Switch
+==========================
+
+One engine sits between the link layer and the crossbar of each x4 port.
+Flits enter on the west edge and leave on the east edge. The register, key,
+scan, test, memory BIST, clock and reset ports sit on the south edge. The
+block routes signals on M1 to M7 and takes power on M8 and M9 from bumps
+on a 50 um grid, VSS offset from VDD by 25 um in x and y.
+
+2. Start-up
+===========
+
+The following sequence brings the engine into service.
+
+1. Hold ``core_rst_n`` low for at least 160 ``core_clk`` cycles and
+   ``mgmt_rst_n`` for at least 8 ``mgmt_clk`` cycles, with both clocks
+   running.
+2. Wait for ``STATUS.ready``.
+3. Write the routing table (``ROUTE``) and set ``CONTROL.enable``.
+4. Load each downstream stream's key through the key port (eight
+   ``KEY_WORD`` writes and a ``KEY_LOAD``) and request its switch through
+   ``KEY_SWITCH``. The switch is taken at the next ingress MAC flit.
+5. Load the upstream stream's key. The upstream sender makes it current
+   with a key-switch flit.
+
+A key is never read back. ``KEY_STATUS`` shows which sets are loaded and
+which set is current.
+
+3. Flit Output Framing
+======================
+
+Egress MAC flits can follow data flits of the stream's next epoch, because
+an egress tag waits for the ingress tags of the epochs it covers. The
+crossbar and the downstream receiver assign data flits to epochs by the
+epoch and key-set fields of each header. An engine's ``flit_in`` takes the
+link order, in which a MAC flit follows the data of its own epoch, so one
+engine's output cannot feed another engine's input directly.
+
+4. Test
+=======
+
+Before scan, raise ``test_mode``. Every key flop clears at once, and the
+banks are cleared by ``core_clk`` before any read is unforced, whether or not
+``core_clk`` runs in test mode. Every functional output and ``scan_out`` stays
+at zero until 400 consecutive shift cycles in which all four test clocks
+pulsed. Shift at 200 MHz with the four test clocks a quarter period apart.
+In capture, pulse one group's test clock per capture cycle.
+
+Memory BIST runs while ``mbist_en`` is high and reports pass or fail only.
+Keys are cleared by it as by test mode.
