@@ -105,7 +105,7 @@ pending key is loaded. Otherwise it is ignored and counted in
 ``CNT_KEYSW_ERR``. An ignored key-switch flit is not a boundary.
 
 An ingress epoch is the data flits between two boundaries, closed by a MAC
-flit. It must hold at least 32 and at most 64 data flits. Each epoch is one
+flit. It must hold at least 48 and at most 64 data flits. Each epoch is one
 GCM message under the current key:
 
 - IV is ``{32'h0, count}``, where ``count`` is the 64-bit number of epochs
@@ -121,7 +121,7 @@ GCM message under the current key:
 
 A data flit whose epoch field differs from ``count[1:0]``, or whose key set
 field differs from the current set, is still forwarded but fails its epoch.
-An epoch fails when its tag does not match, when it holds fewer than 32 or
+An epoch fails when its tag does not match, when it holds fewer than 48 or
 more than 64 data flits, or when its MAC flit's epoch or key set field is
 wrong or its header bit 8 is set. Failures are counted in
 ``CNT_TAG_FAIL`` and passes in ``CNT_TAG_PASS``.
@@ -171,6 +171,10 @@ The next epoch of the stream uses the new set with ``count`` 0.
 A poisoned egress tag is sent with every bit of slot 0 inverted and header
 bit 8 set. An egress tag is poisoned when any ingress epoch that it holds
 flits of fails, or when one of its flits was dropped at the output queue.
+Ingress epochs shorter than 48 data flits in quick succession can close
+egress epochs faster than their tags are formed. An egress epoch that then
+finds no free tag register gets no MAC flit, and the stream's next MAC flit
+is poisoned.
 
 4.4 Poisoned data flits
 -----------------------
@@ -202,13 +206,15 @@ counted in ``CNT_DROP_SPACING``.
 ``flit_out_ready`` is high. A flit accepted in cycle ``t`` is transferred in
 cycle ``t + 36`` or ``t + 37`` when ``flit_out_ready`` is high, and never
 later than ``t + 39`` if ``flit_out_ready`` has been low for at most two
-cycles since the flit completed. Data flits leave in arrival order. MAC and
+cycles from cycle ``t + 30`` on. Low cycles before that can leave older
+flits queued ahead of it. Data flits leave in arrival order. MAC and
 key-switch flits are inserted in cycles in which no data flit is waiting.
 
 Completed flits wait in a two-entry output queue. A data flit that finds
 the queue full is dropped, counted in ``CNT_DROP_OUTPUT``, and its egress
 epoch's tag is poisoned. The dropped flit keeps its place in the egress
-epoch, so the flits after it keep their counter blocks.
+epoch, so the flits after it keep their counter blocks. A poisoned data
+flit dropped there is counted in ``CNT_DROP_OUTPUT`` only.
 
 6. Register Port
 ================
@@ -281,7 +287,10 @@ addr     name        function
 =======  ==========  ==========================================================
 
 A load clears the target's pending valid bit at once and sets it when the
-schedule, ``H`` and its powers are written, about 200 core cycles later.
+schedule, ``H`` and its powers are written, about 90 core cycles later. A
+load into a set that stopped being current less than 2,048 core cycles ago
+waits until then, because the tag of the epoch that closed with it can
+still need it.
 While a load is busy (``STATUS[1]``), the key port withholds ``key_ack`` of
 the next request until the load ends. A load into a target with a switch
 requested delays that switch until the load ends. An ingress key-switch
@@ -299,8 +308,8 @@ Both resets are asserted asynchronously and released synchronously.
 reset        minimum length    what it clears
 ===========  ================  ===================================================
 core_rst_n   160 core_clk      datapath, routing table, counters, keys and key
-                               banks (the bank clear runs 130 cycles from the
-                               start of the reset), open epochs, output queue
+                               banks (the bank clear runs for 130 cycles after
+                               the reset ends), open epochs, output queue
 mgmt_rst_n   8 mgmt_clk        register and key port handshakes, key staging words
 ===========  ================  ===================================================
 
@@ -309,7 +318,9 @@ register or key request in flight completes in the management domain once
 the core domain leaves reset, and the access is carried out at most once
 after the reset. A management reset alone abandons the request in flight.
 If the core domain had already taken it, the access has been carried out
-exactly once. The core domain's configuration is kept.
+exactly once. The core domain's configuration is kept. A core reset keeps
+the key staging words and abandons a key load in progress, whose target
+then stays not valid.
 
 ``STATUS.ready`` rises when the bank clear has ended after a core reset.
 
@@ -326,7 +337,9 @@ In test mode, ``scan_out`` and the functional outputs ``flit_out_valid``,
 ``flit_out_data``, ``flit_out_stream``, ``reg_ack``, ``reg_rdata`` and
 ``key_ack`` are held at zero from the rise of ``test_mode`` until 400
 consecutive shift cycles (``scan_en`` high) in which all four test clocks
-pulsed. A capture pulse on any test clock before that restarts the count.
+pulsed. A capture pulse on any test clock before that restarts the count,
+and so does a shift cycle in which only some of the test clocks pulse.
+Irregular clock patterns can delay the release but never advance it.
 
 ``mbist_en`` high starts the memory BIST of all 80 macros on ``core_clk``.
 ``mbist_done`` rises when it ends, with ``mbist_fail`` high if any macro

@@ -93,7 +93,7 @@ class EngineCase(unittest.TestCase):
 
         # The switches wait for a MAC flit, so the first epoch goes to a disabled route.
         upstream = Upstream(INGRESS_KEY, 1, seed)
-        data, mac, _ = upstream.epoch([UNROUTED_TAG] * 32)
+        data, mac, _ = upstream.epoch([UNROUTED_TAG] * 48)
         for flit in data + [mac]:
             engine.receive(flit)
 
@@ -283,16 +283,16 @@ class EngineTest(EngineCase):
     def test_two_epochs_one_stream(self):
         engine, upstream = self.bring_up([2])
         ledger = {}
-        self.send(engine, *upstream.epoch([2] * 32), ledger)
-        self.send(engine, *upstream.epoch([2] * 40), ledger)
+        self.send(engine, *upstream.epoch([2] * 48), ledger)
+        self.send(engine, *upstream.epoch([2] * 56), ledger)
 
         self.assertEqual([epoch.count for epoch in engine.egress_epochs], [0, 1])
-        self.assertEqual([len(epoch.flits) for epoch in engine.egress_epochs], [32, 40])
+        self.assertEqual([len(epoch.flits) for epoch in engine.egress_epochs], [48, 56])
         self.check_stream(engine, 2, ledger)
         self.assertEqual(engine.counters["CNT_TAG_PASS"], 3)
         self.assertEqual(engine.counters["CNT_TAG_FAIL"], 0)
         self.assertEqual(engine.counters["CNT_EGRESS_TAGS"], 2)
-        self.assertEqual(engine.counters["CNT_DROP_ROUTE"], 32)
+        self.assertEqual(engine.counters["CNT_DROP_ROUTE"], 48)
 
         data = [output.flit for output in engine.outputs if output.flit.kind == DATA]
         self.assertTrue(all(flit.key_set == 1 and flit.poison == 0 for flit in data))
@@ -302,20 +302,20 @@ class EngineTest(EngineCase):
         ledger = {}
 
         # The two oldest close; stream 7 stays open.
-        self.send(engine, *upstream.epoch([1, 4, 7] + [1] * 29), ledger)
+        self.send(engine, *upstream.epoch([1, 4, 7] + [1] * 45), ledger)
         self.assertEqual(list(engine.egress_open), [7])
 
         # A switch request does not move stream 4 ahead of the older streams 7 and 1.
         engine.load_key(bytes(32), 4)
         engine.request_switch(4)
-        self.send(engine, *upstream.epoch([1, 4] + [4] * 30), ledger)
+        self.send(engine, *upstream.epoch([1, 4] + [4] * 46), ledger)
         tail = engine.outputs[-2:]
         self.assertEqual([(sent.stream, sent.flit.kind) for sent in tail], [(7, MAC), (1, MAC)])
         self.assertEqual(engine.switch_requests, {4})
         self.assertEqual(list(engine.egress_open), [4])
 
         # Stream 4 spans two ingress epochs, closes next and switches after its MAC flit.
-        self.send(engine, *upstream.epoch([4, 1] + [1] * 30), ledger)
+        self.send(engine, *upstream.epoch([4, 1] + [1] * 46), ledger)
         tail = engine.outputs[-3:]
         self.assertEqual([(sent.stream, sent.flit.kind) for sent in tail],
                          [(4, MAC), (1, MAC), (4, KEY_SWITCH)])
@@ -332,13 +332,13 @@ class EngineTest(EngineCase):
     def test_switch_waits_for_close(self):
         engine, upstream = self.bring_up([2, 3, 5])
         ledger = {}
-        self.send(engine, *upstream.epoch([2, 3, 5] + [2] * 29), ledger)
+        self.send(engine, *upstream.epoch([2, 3, 5] + [2] * 45), ledger)
 
         # Stream 5 is the oldest open epoch; stream 3 has none and switches at once.
         for stream in (5, 3, 2):
             engine.load_key(bytes([stream] * 32), stream)
             engine.request_switch(stream)
-        self.send(engine, *upstream.epoch([5, 2] + [2] * 30), ledger)
+        self.send(engine, *upstream.epoch([5, 2] + [2] * 46), ledger)
         tail = engine.outputs[-4:]
         self.assertEqual([(sent.stream, sent.flit.kind) for sent in tail],
                          [(5, MAC), (2, MAC), (2, KEY_SWITCH), (3, KEY_SWITCH), (5, KEY_SWITCH)][-4:])
@@ -352,11 +352,11 @@ class EngineTest(EngineCase):
         ledger = {}
 
         # Stream 2 spans the first two epochs and stream 1 the last two.
-        self.send(engine, *upstream.epoch([0, 1, 2] + [0] * 29), ledger)
-        data, mac, plaintexts = upstream.epoch([0, 1, 2, 1] + [1] * 28)
+        self.send(engine, *upstream.epoch([0, 1, 2] + [0] * 45), ledger)
+        data, mac, plaintexts = upstream.epoch([0, 1, 2, 1] + [1] * 44)
         data[3].tag = 2
         self.send(engine, data, mac, plaintexts, ledger)
-        self.send(engine, *upstream.epoch([0] * 32), ledger)
+        self.send(engine, *upstream.epoch([0] * 48), ledger)
 
         self.assertEqual(engine.counters["CNT_TAG_FAIL"], 1)
         self.assertTrue(engine.ingress_epochs[2].failed)
@@ -370,18 +370,18 @@ class EngineTest(EngineCase):
         ledger = {}
 
         # short epoch
-        self.send(engine, *upstream.epoch([3] * 31), ledger)
+        self.send(engine, *upstream.epoch([3] * 47), ledger)
 
         # wrong epoch field in one data flit, under a good tag
-        self.send(engine, *upstream.epoch([3] * 32, misnumbered={5}), ledger)
+        self.send(engine, *upstream.epoch([3] * 48, misnumbered={5}), ledger)
 
         # wrong key set in the MAC flit
-        data, mac, plaintexts = upstream.epoch([3] * 32)
+        data, mac, plaintexts = upstream.epoch([3] * 48)
         mac.key_set ^= 1
         self.send(engine, data, mac, plaintexts, ledger)
 
         # poisoned MAC flit with a good tag
-        data, mac, plaintexts = upstream.epoch([3] * 32)
+        data, mac, plaintexts = upstream.epoch([3] * 48)
         mac.poison = 1
         self.send(engine, data, mac, plaintexts, ledger)
 
@@ -401,7 +401,7 @@ class EngineTest(EngineCase):
         ledger = {}
         engine.load_key(bytes(32))
 
-        data, mac, plaintexts = upstream.epoch([5] * 32)
+        data, mac, plaintexts = upstream.epoch([5] * 48)
         for flit, plaintext in zip(data, plaintexts):
             engine.receive(flit)
             ledger.setdefault(5, []).append(plaintext)
@@ -427,7 +427,7 @@ class EngineTest(EngineCase):
         engine.write_route(9, 1, 6)
         ledger = {}
 
-        data, mac, plaintexts = upstream.epoch([0] * 10 + [9] + [0] * 21, poisoned={4})
+        data, mac, plaintexts = upstream.epoch([0] * 10 + [9] + [0] * 37, poisoned={4})
         for index, (flit, plaintext) in enumerate(zip(data, plaintexts)):
             engine.receive(flit)
             if index not in (4, 10):
@@ -444,7 +444,7 @@ class EngineTest(EngineCase):
         # the ingress epoch still holds both flits and passes
         self.assertEqual(engine.counters["CNT_POISONED"], 2)
         self.assertEqual(engine.counters["CNT_TAG_FAIL"], 0)
-        self.assertEqual(len(engine.ingress_epochs[-1].flits), 32)
+        self.assertEqual(len(engine.ingress_epochs[-1].flits), 48)
         self.check_stream(engine, 0, ledger)
 
     def test_no_ingress_key(self):
@@ -455,13 +455,13 @@ class EngineTest(EngineCase):
         engine.request_switch(0)
 
         upstream = Upstream(INGRESS_KEY, 1, 3)
-        data, mac, _ = upstream.epoch([0] * 32)
+        data, mac, _ = upstream.epoch([0] * 48)
         for flit in data + [mac]:
             engine.receive(flit)
 
-        self.assertEqual(len(engine.outputs), 32)
+        self.assertEqual(len(engine.outputs), 48)
         self.assertTrue(all(sent.flit.poison and sent.flit.slots == [0] * 4 for sent in engine.outputs))
-        self.assertEqual(engine.counters["CNT_POISONED"], 32)
+        self.assertEqual(engine.counters["CNT_POISONED"], 48)
         self.assertEqual(engine.counters["CNT_TAG_PASS"] + engine.counters["CNT_TAG_FAIL"], 0)
         self.assertEqual(engine.switch_requests, {0})
 
@@ -475,17 +475,17 @@ class EngineTest(EngineCase):
         engine, upstream = self.bring_up([4])
         ledger = {}
 
-        data, mac, plaintexts = upstream.epoch([4] * 32)
+        data, mac, plaintexts = upstream.epoch([4] * 48)
         for index, (flit, plaintext) in enumerate(zip(data, plaintexts)):
             engine.receive(flit, output_drop=(index == 7))
             ledger.setdefault(4, []).append(plaintext)
         engine.receive(mac)
 
-        # The dropped flit keeps its place, so the tag is that of all 32 flits, inverted.
+        # The dropped flit keeps its place, so the tag is that of all 48 flits, inverted.
         epoch = engine.egress_epochs[-1]
         sent = [output.flit for output in engine.outputs if output.flit.kind == DATA]
-        self.assertEqual(len(sent), 31)
-        self.assertEqual(len(epoch.flits), 32)
+        self.assertEqual(len(sent), 47)
+        self.assertEqual(len(epoch.flits), 48)
         headers = b"".join(record.header.to_bytes(2, "big") for record in epoch.flits)
         ciphertext, tag = gcm.encrypt(STREAM_KEYS[4], iv_of(0), b"".join(ledger[4]), headers)
         kept = ciphertext[:7 * 64] + ciphertext[8 * 64:]

@@ -9,7 +9,7 @@ from . import aes, gcm
 STREAMS         = 8
 ROUTES          = 16
 SLOTS           = 4
-MIN_EPOCH_FLITS = 32
+MIN_EPOCH_FLITS = 48
 MAX_EPOCH_FLITS = 64
 FLIT_SPACING    = 7
 CLOSES_PER_MAC  = 2
