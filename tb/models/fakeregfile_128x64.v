@@ -1,0 +1,52 @@
+// ============================================================================
+// fakeregfile_128x64.v  behavioural model of the kit's 128 x 64 register file
+// ============================================================================
+
+// One read port and one write port. A read returns the word as it was
+// before a write at the same edge, and the read data hold while ren_in is
+// low. Defining FAKEREGFILE_128X64_STUCK_BIT plants a stuck-at-1 bit in every
+// word of every instance, for the memory BIST failure test.
+
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire [6:0]  raddr_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        wen_in,
+  input  wire        ren_in,
+  output reg  [63:0] rdata_out
+);
+
+`ifdef FAKEREGFILE_128X64_STUCK_BIT
+  localparam [63:0] STUCK_MASK = 64'd1 << `FAKEREGFILE_128X64_STUCK_BIT;
+`else
+  localparam [63:0] STUCK_MASK = 64'd0;
+`endif
+
+  reg [63:0] memory [0:127];
+
+  integer word;
+
+  // write, an unknown enable or address spoils the whole array
+  always @(posedge wclk) begin
+    if (wen_in === 1'bx || (wen_in === 1'b1 && ^waddr_in === 1'bx)) begin
+      for (word = 0; word < 128; word = word + 1) begin
+        memory[word] <= {64{1'bx}};
+      end
+    end else if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read
+  always @(posedge rclk) begin
+    if (ren_in === 1'bx || (ren_in === 1'b1 && ^raddr_in === 1'bx)) begin
+      rdata_out <= {64{1'bx}};
+    end else if (ren_in) begin
+      rdata_out <= memory[raddr_in] | STUCK_MASK;
+    end
+  end
+
+endmodule
