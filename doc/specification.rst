@@ -69,14 +69,16 @@ of ``flit_out_ready`` low are allowed for.
 2.3 Round-unit phases
 ---------------------
 
-A round unit has two stages, SubBytes and then ShiftRows, MixColumns and
-AddRoundKey, and holds two blocks in alternate cycles, its two phases. A
-block keeps one phase for its 28 round cycles. A slot arriving in cycle
-``c`` starts in ``c`` if that cycle's phase is free, else in ``c + 1``.
-With slots at least 14 cycles apart, the other phase is always free by
-then, so the wait is at most one cycle. Both engines of a lane start every
-slot in the same cycle, whether or not each has work, so all four lanes of
-a row finish together.
+A round unit has two stages, the S-box field inversion and then the S-box
+affine map with ShiftRows, MixColumns and AddRoundKey, and holds two
+blocks in alternate cycles, its two phases. The S-box is split this way
+because the inversion alone fills a cycle at the slow corner. A block
+keeps one phase for its 28 round cycles. A slot arriving in cycle ``c``
+starts in ``c`` if that cycle's phase is free, else in ``c + 1``. With
+slots at least 14 cycles apart, the other phase is always free by then, so
+the wait is at most one cycle. Both engines of a lane start every slot in
+the same cycle, whether or not each has work, so all four lanes of a row
+finish together.
 
 ``ROUND_UNITS`` gives each engine one or two round units. A second unit is
 used only when both phases of the first are busy; at one slot every 14
@@ -149,7 +151,8 @@ key ``r`` is read from its bank in the cycle before the stage-2 cycle that
 uses it. The result register XORs both keystreams into ``slot_in_text``
 (held in a per-phase register while the block is in flight) as the use
 flags say, and ``slot_out_valid`` pulses for one cycle, 31 or 32 cycles
-after ``slot_in_valid``.
+after ``slot_in_valid``. The lane asserts that a slot which has to wait
+starts in the next cycle, which holds for slots at least 14 cycles apart.
 
 3.3 Banks
 ---------
@@ -172,12 +175,13 @@ two-bit entry index per stream that advances at every close and is not
 reset by a key switch, so an entry just closed is never reused by the
 stream's next epoch, whatever its header epoch number. Round key 0 and ``Hin^8`` of both
 ingress sets are key registers in each lane, written with
-``bank_select = 3`` and ``bank_addr = {set, 0}`` for round key 0 and
-``{set, 1}`` for ``Hin^8``. The egress engine reads pair A or pair B in a
+``bank_select = 3`` and ``bank_addr = {5'b0, set, 0}`` for round key 0 and
+``{5'b0, set, 1}`` for ``Hin^8``. Key writes are ignored while
+``bank_ready`` is low. The egress engine reads pair A or pair B in a
 given cycle, never both for one block, so its two blocks and the
-accumulator's ``Hs^4`` reads meet on a port only when the accumulator waits
-a cycle. The lane carries an assertion that no two round-key reads meet on
-one bank port.
+accumulator's ``Hs^4`` reads meet on a port only when the accumulator waits,
+for at most two cycles. The lane carries an assertion that no two
+round-key reads meet on one bank port.
 
 3.4 GHASH accumulators
 ----------------------
@@ -191,32 +195,48 @@ The egress accumulator steps the epoch-bank entry ``{step_stream,
 step_epoch}`` on every ``step_valid``: ``P = (first ? 0 : P * Hs^4) ^
 (own ? X : 0)``, ``count = (first ? 0 : count) + 1`` and ``poison = (first ?
 0 : poison) | step_poison``, where ``X`` is the lane's most recent
-``slot_out_text`` of a data slot. A 32-bit digit-serial multiplier takes 4
+``slot_out_text``, taken two to four cycles after the step. A step must
+therefore come no later than 8 cycles after its flit's result, before the
+lane's next result replaces it. A 32-bit digit-serial multiplier takes 4
 cycles. A step to the entry still being written reads it through a bypass.
 
-A read on the ``hash_`` port returns, starting within 8 cycles, the entry
-or partial with every step issued before the request included, in four
-32-bit beats. The two lanes of a column share the top's slot, step and hash
-wiring, so every lane output is zero while its valid is low and the top ORs
-the two lanes of a column together.
+A read on the ``hash_`` port returns the entry or partial with every step
+issued before the request included, in four 32-bit beats. The first beat
+comes 2 to 4 cycles after the request, or up to 11 cycles after it while a
+step to the same entry or partial is in progress. The entry or partial
+must not be stepped again before the last beat, and the next request may
+come in the cycle of the last beat. For an ingress partial ``hash_count``
+and ``hash_poison`` are 0. The two lanes of a column share the top's slot,
+step and hash wiring, so every lane output is zero while its valid is low
+and the top ORs the two lanes of a column together.
 
 3.5 Key zone, bank clear and memory BIST
 ----------------------------------------
 
 The key registers and the flag described below are non-scan flops cleared
-asynchronously by ``test_mode`` or ``mbist_en``. The clear flag is set
-asynchronously while either input is high and synchronously by a core
-reset. While it is set, bank read data are forced to zero on the datapath
-side of the wrappers, after the BIST compare tap, and the clear sequencer
-writes zero to every word of all ten macros (128 cycles, the 32-word banks
-finishing first). A pass that starts after both inputs are low and ends
-clears the flag and raises ``bank_ready``.
+asynchronously by ``test_mode`` or ``mbist_en``. The key registers and the
+egress accumulator's ``Hs^4`` register are also cleared by a core reset.
+The clear flag is set asynchronously while either input is high and
+synchronously by a core reset. While it is set, bank read data are forced
+to zero on the datapath side of the wrappers, after the BIST compare tap,
+and the clear sequencer writes zero to every word of all ten macros (128
+cycles, the 32-word banks finishing first). A pass that starts after both
+inputs are low and ends clears the flag and raises ``bank_ready``.
+
+Passes run whenever the flag is set, except while the memory BIST holds
+the macros. The pass count restarts two cycles after both inputs have
+fallen and ``mbist_start`` is low, and when a core reset is released, so
+``bank_ready`` rises 129 cycles after the first cycle with ``core_rst_n``
+high. The clear therefore follows the reset rather than running inside it.
+A reset is a constant input while it lasts, so a pass inside it could not
+start from a known address.
 
 The memory BIST controller runs a March C- test (write 0; read 0 write 1
 ascending; read 1 write 0 ascending; read 0 write 1 descending; read 1
 write 0 descending; read 0) on all ten macros in parallel while
 ``mbist_start`` is high, then raises ``mbist_done`` with ``mbist_fail`` if
-any read differed.
+any read differed. Every element takes 128 cycles, so the run takes 771
+cycles. Both outputs stay until ``mbist_start`` falls.
 
 3.6 Clocks and scan
 -------------------
@@ -248,7 +268,7 @@ tag combiner      ingress and egress tag computation from lane partials, AAD
                   accumulation, tag compare, egress tag registers, open-epoch poison
 key expander      key staging, AES-256 key schedule, ``H = E(K, 0)`` and its powers,
                   bank broadcast
-registers         register port, routing table, status, counters
+registers         register and key port handshakes, routing table, status, counters
 test control      reset synchronisers, output hold, flush counters, BIST collection
 ================  ==================================================================
 
@@ -274,11 +294,59 @@ shortest ingress epoch.
 4.3 Poison in skid mode
 -----------------------
 
-Each open egress epoch records the first ingress epoch it holds flits of.
-A failed ingress compare sets, in the same cycle, the poison bit of every
-egress tag register waiting on that ingress epoch and the open-epoch poison
-flop of every stream whose open epoch holds flits of it. The open-epoch
-flop is ORed into the tag at close.
+Each open egress epoch records the ingress epochs it holds flits of, by
+their sequence number modulo 8. A failed ingress check sets, in the same
+cycle, the poison bit of every egress tag register waiting on that ingress
+epoch and the open-epoch poison flop of every stream whose open epoch holds
+flits of it. The open-epoch flop is ORed into the tag at close.
+
+Ingress checks complete in close order, and a bad epoch completes as soon
+as the checks before it have. An egress tag register waits until every
+ingress check that was open at its close has completed. The egress unit has
+eight tag registers, which hold every close of legal traffic. A close that
+finds all eight busy, which needs several ingress epochs shorter than 32
+flits in a row, sends no MAC flit, and the stream's next egress tag is
+poisoned.
+
+4.4 Key expander
+----------------
+
+The key expander runs one load at a time on ``core_clk``. It copies the
+eight staging words into its key register, clears them and encrypts the
+zero block under the key with four S-boxes, one state column per cycle. A
+round takes six cycles: four columns, the schedule word and the mix cycle.
+Each round key is written to the lanes as the schedule produces it, and the
+result is ``H = E(K, 0)``. Two or three squarings give ``Hs^4`` or
+``Hin^8``, which is written last, and ``H`` stays in key-zone flops for the
+tag combiner. A load takes about 90 cycles from the take to the last
+``bank_`` write.
+
+After a key switch the retired set is still needed until the tag of the
+epoch that closed with it has been formed. A load into that set therefore
+starts no earlier than 2,048 cycles after the switch.
+
+4.5 Port handshakes
+-------------------
+
+The register and key ports each use a four-phase level handshake. The
+request level crosses into the core domain through a two-flop synchroniser
+and the done level returns the same way. The management reset clears both
+halves. A core reset only stalls the core half and masks ``reg_ack`` and
+``key_ack`` at once, so an access taken before the reset is acknowledged
+after it and never repeated. After a management reset the management half
+takes no request until it has seen the done level low. Key words go from
+``key_wdata`` straight into the staging words and never pass the register
+block.
+
+4.6 Output hold
+---------------
+
+The output hold is counted by non-scan flops on the four stagger-group
+clocks, cleared while ``test_mode`` is low. A wave bit passes from group to group in
+stagger order, a quarter period per step in shift, and each arrival at
+group 3 counts one cycle in which every test clock pulsed. A capture or a
+pulse that moves no wave is noted in its group and reaches group 3 with the
+next arrival, where it voids the cycle or restarts the count.
 
 5. Key Zone and Test Security
 =============================
