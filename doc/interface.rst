@@ -76,7 +76,7 @@ bits          field           meaning
 [7:6]         epoch           epoch number, modulo 4
 [8]           poison          data flit: payload is not valid; MAC flit: tag is poisoned
 [9]           key set         key set of the epoch (0 or 1)
-[15:10]       reserved        0 on ``flit_out``, forwarded as received on data flits
+[15:10]       reserved        forwarded as received on data flits, 0 on other flits on ``flit_out``
 [143:16]      slot 0          ciphertext block 0 (MAC flit: the epoch tag)
 [271:144]     slot 1          ciphertext block 1
 [399:272]     slot 2          ciphertext block 2
@@ -124,7 +124,8 @@ field differs from the current set, is still forwarded but fails its epoch.
 An epoch fails when its tag does not match, when it holds fewer than 48 or
 more than 64 data flits, or when its MAC flit's epoch or key set field is
 wrong or its header bit 8 is set. Failures are counted in
-``CNT_TAG_FAIL`` and passes in ``CNT_TAG_PASS``.
+``CNT_TAG_FAIL`` and passes in ``CNT_TAG_PASS``. A failed epoch is closed
+all the same, so ``count`` advances at every MAC flit while a key is current.
 
 The engine works in skid mode: data flits are forwarded before their
 epoch's tag is checked. A failed ingress epoch poisons every egress epoch
@@ -132,7 +133,8 @@ that holds one of its flits (section 4.3).
 
 With no current ingress key, data flits are forwarded poisoned (section
 4.4) and MAC flits are ignored. No epoch is open then, so a key-switch flit
-is legal whenever a pending key is loaded.
+is legal whenever a pending key is loaded. An ignored MAC flit still marks
+an epoch boundary.
 
 4.2 Egress
 ----------
@@ -171,8 +173,9 @@ The next epoch of the stream uses the new set with ``count`` 0.
 A poisoned egress tag is sent with every bit of slot 0 inverted and header
 bit 8 set. An egress tag is poisoned when any ingress epoch that it holds
 flits of fails, or when one of its flits was dropped at the output queue.
-Ingress epochs shorter than 48 data flits in quick succession can close
-egress epochs faster than their tags are formed. An egress epoch that then
+Ingress epochs shorter than 48 data flits in quick succession, or MAC
+flits held back by ``flit_out_ready``, can close egress epochs faster than
+their tags leave. An egress epoch that then
 finds no free tag register gets no MAC flit, and the stream's next MAC flit
 is poisoned.
 
@@ -182,7 +185,9 @@ is poisoned.
 A data flit whose stream has no current key, or that arrives with no
 current ingress key, or with header bit 8 set, is sent with header bit 8
 set and an all-zero payload, and joins no egress epoch. Its other header
-fields are as received. It is counted in ``CNT_POISONED``.
+fields are as received. It is counted in ``CNT_POISONED``. A data flit that
+arrives with header bit 8 set still belongs to its ingress epoch, whose AAD
+and ciphertext include it.
 
 5. Flit Timing
 ==============
@@ -227,7 +232,9 @@ A request holds ``reg_req`` high with ``reg_write``, ``reg_addr`` and
 valid in that cycle. ``reg_req`` must then be low for at least one cycle.
 Accesses are carried out in the core clock domain and take about ten
 ``mgmt_clk`` cycles. No acknowledge is given while the core domain is in
-reset. Reads of undefined addresses return 0, and writes to them are
+reset, except for an access that the core domain finished before the reset
+began, which can still be acknowledged in the first four ``mgmt_clk`` cycles
+of the reset. Reads of undefined addresses return 0, and writes to them are
 acknowledged and ignored.
 
 6.2 Registers
@@ -331,7 +338,8 @@ then stays not valid.
 a bank clear. Bank read data stay forced to zero until a bank clear that
 began after both inputs fell has ended, so keys never survive test mode or
 memory BIST even if ``core_clk`` is stopped. Every key valid bit is 0 after
-either mode.
+either mode. An egress epoch left open by either mode can still get its MAC
+flit afterwards, and that tag is poisoned.
 
 In test mode, ``scan_out`` and the functional outputs ``flit_out_valid``,
 ``flit_out_data``, ``flit_out_stream``, ``reg_ack``, ``reg_rdata`` and
