@@ -55,4 +55,5 @@ pulsed. Shift at 200 MHz with the four test clocks a quarter period apart.
 In capture, pulse one group's test clock per capture cycle.
 
 Memory BIST runs while ``mbist_en`` is high and reports pass or fail only.
-Keys are cleared by it as by test mode.
+Keys are cleared by it as by test mode. Apply a core reset after test mode
+or memory BIST, before traffic resumes.

@@ -123,9 +123,12 @@ A data flit whose epoch field differs from ``count[1:0]``, or whose key set
 field differs from the current set, is still forwarded but fails its epoch.
 An epoch fails when its tag does not match, when it holds fewer than 48 or
 more than 64 data flits, or when its MAC flit's epoch or key set field is
-wrong or its header bit 8 is set. Failures are counted in
-``CNT_TAG_FAIL`` and passes in ``CNT_TAG_PASS``. A failed epoch is closed
-all the same, so ``count`` advances at every MAC flit while a key is current.
+wrong or its header bit 8 is set. An epoch followed by one of fewer than
+48 data flits can fail as well, because the epoch after that one can
+replace its partial sums in the lanes before they have been read. Failures
+are counted in ``CNT_TAG_FAIL`` and passes in ``CNT_TAG_PASS``. A failed
+epoch is closed all the same, so ``count`` advances at every MAC flit while
+a key is current.
 
 The engine works in skid mode: data flits are forwarded before their
 epoch's tag is checked. A failed ingress epoch poisons every egress epoch
@@ -338,8 +341,9 @@ then stays not valid.
 a bank clear. Bank read data stay forced to zero until a bank clear that
 began after both inputs fell has ended, so keys never survive test mode or
 memory BIST even if ``core_clk`` is stopped. Every key valid bit is 0 after
-either mode. An egress epoch left open by either mode can still get its MAC
-flit afterwards, and that tag is poisoned.
+either mode. Scan leaves every datapath flop in an arbitrary state and
+either mode leaves open epochs without their keys, so a core reset must
+follow test mode or memory BIST before traffic resumes.
 
 In test mode, ``scan_out`` and the functional outputs ``flit_out_valid``,
 ``flit_out_data``, ``flit_out_stream``, ``reg_ack``, ``reg_rdata`` and

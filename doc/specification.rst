@@ -245,7 +245,9 @@ The lane has four stagger-group clock multiplexers, each giving its group
 ``test_clk_g`` in test mode and ``core_clk`` otherwise. Datapath flops are
 assigned to groups after placement. Key-zone flops, the clear sequencer and
 the BIST controller stay on ``core_clk``. Scan ports are declared in the
-RTL with ``scan_out`` tied to ``scan_in`` until chains are stitched.
+RTL with ``scan_out`` tied to ``scan_in`` until chains are stitched. Lane
+chains ``4g`` to ``4g+3`` shift on group ``g``, as do top chains ``128+8g``
+to ``135+8g``.
 
 4. Top
 ======
@@ -285,11 +287,33 @@ where ``L`` is the length block ``{64'(16N), 64'(512N)}`` and ``Dk`` is
 the column-``k`` partial. For an egress epoch ``Dk`` is the XOR of the two
 lanes of column ``k``. For an ingress epoch it is
 ``P(last row, k) ^ P(other row, k) * H^4``, where the last row took the
-epoch's last data flit. ``H^(c-4)`` is ``(H^4)^(N-1)``, formed by squaring
-and multiplying. The top's two tag units each have a 32-bit digit-serial
-multiplier and a squarer. The egress unit needs at most 36 multiplies for
-each MAC flit and the ingress unit 25, within the 231 cycles of the
-shortest ingress epoch.
+epoch's last data flit.
+
+The tag combiner computes every tag and every AAD block product on one
+GF(2^128) multiplier. A multiply is four steps of 64 by 64 bits, each a
+Karatsuba product of three 32 by 32 products registered before they are
+accumulated. A multiply can start every 5 cycles, and its product is ready
+6 cycles after the start. The AAD sums of the eight egress streams and the
+ingress stream share one read and one write port. A full AAD block requests
+the product with ``H``, which goes ahead of all other work.
+
+Each tag has a work register. At the close the stream's AAD sum is copied
+into it, and the power phase raises it in place to ``A * H^(c-4)``, or to
+``A * H^(c-8)`` for an ingress tag, multiplying right to left and squaring
+the base at every exponent bit. A last AAD block not yet multiplied is
+folded in with one more multiply. The data phase then reads the lane
+partials one lane at a time, XORs their beats into a chain register and
+runs the Horner chain of the expression. The ingress chain takes the other
+row's four columns first, which supplies their ``H^4``. Power and data
+phases of different tags run at the same time, and an accepted ingress
+close goes ahead of every egress tag not yet begun.
+
+For one ingress MAC flit of a 48-flit epoch the combiner needs 15 multiplies
+for the ingress tag, at most 14 for each of the two egress tags and 12 for
+AAD blocks. In the long run the two egress epochs closed by a MAC flit hold
+48 flits between them, which limits the work to 48 multiplies, 240 of the
+343 cycles between MAC flits. The lane port carries 24 reads of 6 to 8
+cycles in the same time.
 
 4.3 Poison in skid mode
 -----------------------
@@ -301,12 +325,16 @@ epoch and the open-epoch poison flop of every stream whose open epoch holds
 flits of it. The open-epoch flop is ORed into the tag at close.
 
 Ingress checks complete in close order, and a bad epoch completes as soon
-as the checks before it have. An egress tag register waits until every
-ingress check that was open at its close has completed. The egress unit has
-eight tag registers, which hold every close of legal traffic. A close that
-finds all eight busy, which needs several ingress epochs shorter than 32
-flits in a row, sends no MAC flit, and the stream's next egress tag is
-poisoned.
+as the checks before it have. An egress tag waits until every ingress check
+that was open at its close has completed.
+
+The four egress tag entries form two pairs. Each MAC flit that closes
+egress epochs takes a pair, close 0 its first entry and close 1 the second.
+An entry's tag register takes the mask, and the MAC flit carries it XOR the
+entry's work register. The pairs hold every close of legal traffic. A MAC
+flit that finds both pairs busy, which needs ingress epochs shorter than 48
+flits in a row, sends no MAC flit for its closes, and the next egress tag
+of each of their streams is poisoned.
 
 4.4 Key expander
 ----------------
@@ -382,14 +410,16 @@ mode       ``test_mode``  ``scan_en``  ``mbist_en``  clocks timed
 =========  =============  ===========  ===========  ====================================
 func       0              0            0            core_clk, mgmt_clk
 shift      1              1            0            test clocks at 0, 1.25, 2.50, 3.75 ns; core_clk
-capture    1              0            0            test clocks aligned; core_clk
+capture    1              free         0            test clocks aligned; core_clk
 mbist      0              0            1            core_clk, mgmt_clk
 =========  =============  ===========  ===========  ====================================
 
 In capture the tester pulses one group's test clock per capture cycle and
 holds the other three, so that no edge switches every flop at once. The
 capture constraints keep the four clocks aligned, which bounds both setup
-and hold between groups.
+and hold between groups. ``scan_en`` is left free in capture and timed from
+all four test clocks, because it switches between the last shift edge and
+the capture edge. Outside shift and capture the test clocks are held low.
 
 Flops use synchronous reset, because ASAP7 scan flops have no reset pin.
 The exceptions are the reset synchronisers and the key-zone flops, whose

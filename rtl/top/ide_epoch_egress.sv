@@ -1,0 +1,270 @@
+// ============================================================================
+// ide_epoch_egress.sv  egress epoch state and close selection
+// ============================================================================
+
+module ide_epoch_egress (
+  input  logic         group_clk,
+  input  logic         core_rst_n,
+
+  // route lookup, cycle 1
+  input  logic [2:0]   lookup_stream,
+
+  // decode register, cycle 2
+  input  logic         decode_join,
+  input  logic [2:0]   decode_stream,
+  input  logic         decode_close,
+
+  // egress key state
+  input  logic [7:0]   key_out_set,
+  input  logic [7:0]   key_out_pend_valid,
+  input  logic [7:0]   key_load_busy_out,
+  input  logic [7:0]   switch_request,
+
+  // egress tags still to be sent
+  input  logic         mac_taken,
+  input  logic [2:0]   mac_stream,
+  input  logic [7:0]   keysw_pending,
+
+  // J0 counts of the last closes, held in the spine, cycle 3
+  input  logic [127:0] spine_close_count,
+
+  // epoch of the decoded data flit
+  output logic         stream_first,
+  output logic         stream_set,
+  output logic [63:0]  stream_count,
+  output logic [29:0]  stream_index,
+  output logic [29:0]  stream_index_next,
+  output logic [1:0]   stream_epoch,
+
+  // closes
+  output logic         close_valid_0,
+  output logic [2:0]   close_stream_0,
+  output logic [1:0]   close_epoch_0,
+  output logic         close_set_0,
+  output logic [63:0]  close_count_0,
+  output logic         close_keysw_0,
+  output logic         close_valid_1,
+  output logic [2:0]   close_stream_1,
+  output logic [1:0]   close_epoch_1,
+  output logic         close_set_1,
+  output logic [63:0]  close_count_1,
+  output logic         close_keysw_1,
+
+  // key switches
+  output logic [7:0]   switch_out,
+  output logic [7:0]   keysw_direct,
+  output logic [7:0]   keysw_direct_set
+);
+
+  // ==========================================================================
+  // Stream state
+  // ==========================================================================
+
+  logic [7:0]  open;
+  logic [7:0]  epoch_set;
+  logic [63:0] count     [8];
+  logic [29:0] index     [8];
+  logic [1:0]  epoch     [8];
+  logic [2:0]  waiting   [8];
+  logic [7:0]  older     [8];
+  logic [7:0]  oldest_first;
+  logic [7:0]  oldest_second;
+
+  // ==========================================================================
+  // Lookup register
+  // ==========================================================================
+
+  logic       selected_open;
+  logic       selected_set;
+
+  always_ff @(posedge group_clk) begin
+    selected_open <= open[lookup_stream];
+    selected_set  <= epoch_set[lookup_stream];
+    stream_count  <= count[lookup_stream];
+    stream_index  <= index[lookup_stream];
+    stream_epoch  <= epoch[lookup_stream];
+  end
+
+  assign stream_first      = ~selected_open;
+  assign stream_set        = selected_open ? selected_set : key_out_set[decode_stream];
+  assign stream_index_next = stream_index + 30'd1;
+
+  // ==========================================================================
+  // Age order of open epochs
+  // ==========================================================================
+
+  // older[j][i] is set when stream j opened its epoch before stream i
+  logic [7:0] older_column     [8];
+  logic [7:0] first_candidate;
+  logic [7:0] second_candidate;
+
+  for (genvar stream = 0; stream < 8; stream++) begin : g_age
+    for (genvar other = 0; other < 8; other++) begin : g_other
+      assign older_column[stream][other] = older[other][stream];
+    end
+
+    assign first_candidate[stream]  = open[stream] & ~|(open & older_column[stream]);
+    assign second_candidate[stream] = open[stream] & ~first_candidate[stream]
+                                    & ~|(open & ~first_candidate & older_column[stream]);
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      oldest_first  <= 8'h00;
+      oldest_second <= 8'h00;
+    end else begin
+      oldest_first  <= first_candidate;
+      oldest_second <= second_candidate;
+    end
+  end
+
+  // ==========================================================================
+  // Close selection
+  // ==========================================================================
+
+  logic [7:0] idle;
+  logic [7:0] switch_ready;
+  logic [7:0] direct;
+
+  for (genvar stream = 0; stream < 8; stream++) begin : g_idle
+    assign idle[stream] = (waiting[stream] == 3'd0) & ~keysw_pending[stream];
+  end
+
+  // The two oldest epochs close, and a requested switch is taken at the
+  // stream's close. A stream with no open epoch switches at once, but only
+  // with no MAC or key-switch flit left to send, because its key-switch flit
+  // must not overtake one.
+  assign switch_ready = switch_request & key_out_pend_valid & ~key_load_busy_out;
+  assign direct       = switch_ready & ~open & idle;
+
+  assign close_valid_0 = decode_close & |oldest_first;
+  assign close_valid_1 = decode_close & |oldest_second;
+  assign close_keysw_0 = |(oldest_first & switch_ready);
+  assign close_keysw_1 = |(oldest_second & switch_ready);
+
+  assign switch_out       = decode_close ? (((oldest_first | oldest_second) & switch_ready) | direct) : 8'h00;
+  assign keysw_direct     = decode_close ? direct : 8'h00;
+  assign keysw_direct_set = ~key_out_set;
+
+  // One-hot multiplexers for the closed epochs
+  always_comb begin
+    close_stream_0 = 3'd0;
+    close_stream_1 = 3'd0;
+    close_epoch_0  = 2'd0;
+    close_epoch_1  = 2'd0;
+    close_count_0  = 64'd0;
+    close_count_1  = 64'd0;
+
+    for (int stream = 0; stream < 8; stream++) begin
+      close_stream_0 = close_stream_0 | ({3{oldest_first[stream]}} & 3'(stream));
+      close_stream_1 = close_stream_1 | ({3{oldest_second[stream]}} & 3'(stream));
+      close_epoch_0  = close_epoch_0  | ({2{oldest_first[stream]}} & epoch[stream]);
+      close_epoch_1  = close_epoch_1  | ({2{oldest_second[stream]}} & epoch[stream]);
+      close_count_0  = close_count_0  | ({64{oldest_first[stream]}} & count[stream]);
+      close_count_1  = close_count_1  | ({64{oldest_second[stream]}} & count[stream]);
+    end
+  end
+
+  assign close_set_0 = |(oldest_first & epoch_set);
+  assign close_set_1 = |(oldest_second & epoch_set);
+
+  // ==========================================================================
+  // State update
+  // ==========================================================================
+
+  logic [7:0]  closed;
+  logic [7:0]  joined;
+  logic [7:0]  mac_sent;
+  logic [7:0]  count_clear;
+  logic [7:0]  count_advance_0;
+  logic [7:0]  count_advance_1;
+  logic [63:0] advanced_0;
+  logic [63:0] advanced_1;
+
+  assign closed   = decode_close ? (oldest_first | oldest_second) : 8'h00;
+  assign joined   = decode_join ? (8'h01 << decode_stream) : 8'h00;
+  assign mac_sent = mac_taken ? (8'h01 << mac_stream) : 8'h00;
+
+  // The count update waits a cycle and takes the closed counts from the spine
+  // register, to keep the incrementers off the close selection path.
+  assign advanced_0 = spine_close_count[63:0] + 64'd1;
+  assign advanced_1 = spine_close_count[127:64] + 64'd1;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      count_clear     <= 8'h00;
+      count_advance_0 <= 8'h00;
+      count_advance_1 <= 8'h00;
+    end else begin
+      count_clear     <= switch_out;
+      count_advance_0 <= (decode_close & ~close_keysw_0) ? oldest_first : 8'h00;
+      count_advance_1 <= (decode_close & ~close_keysw_1) ? oldest_second : 8'h00;
+    end
+  end
+
+  for (genvar stream = 0; stream < 8; stream++) begin : g_stream
+    always_ff @(posedge group_clk) begin
+      if (!core_rst_n) begin
+        open[stream]      <= 1'b0;
+        epoch_set[stream] <= 1'b0;
+        count[stream]     <= 64'd0;
+        index[stream]     <= 30'd0;
+        epoch[stream]     <= 2'd0;
+        waiting[stream]   <= 3'd0;
+        older[stream]     <= 8'h00;
+      end else begin
+        if (joined[stream]) begin
+          open[stream]  <= 1'b1;
+          index[stream] <= stream_index_next;
+
+          if (!selected_open) begin
+            epoch_set[stream] <= stream_set;
+            older[stream]     <= 8'h00;
+          end
+        end
+
+        // A stream opening its epoch is younger than every open one
+        if (decode_join & ~selected_open & ~joined[stream]) begin
+          older[stream][decode_stream] <= open[stream];
+        end
+
+        // The bank entry advances at every close, key switch or not, to keep
+        // a new epoch off the entry of the last one.
+        if (closed[stream]) begin
+          open[stream]  <= 1'b0;
+          index[stream] <= 30'd0;
+          epoch[stream] <= epoch[stream] + 2'd1;
+        end
+
+        // Closes not yet sent as MAC flits. The count saturates, because a
+        // close that finds every tag register busy sends no MAC flit.
+        if (closed[stream] & ~mac_sent[stream] & (waiting[stream] != 3'd7)) begin
+          waiting[stream] <= waiting[stream] + 3'd1;
+        end else if (mac_sent[stream] & ~closed[stream]) begin
+          waiting[stream] <= waiting[stream] - 3'd1;
+        end
+
+        if (count_clear[stream]) begin
+          count[stream] <= 64'd0;
+        end else if (count_advance_0[stream]) begin
+          count[stream] <= advanced_0;
+        end else if (count_advance_1[stream]) begin
+          count[stream] <= advanced_1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge group_clk) begin
+    if (core_rst_n) begin
+      for (int stream = 0; stream < 8; stream++) begin
+        assert (!(mac_sent[stream] && waiting[stream] == 3'd0 && !closed[stream]));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,443 @@
+// ============================================================================
+// ide_flit_path.sv  flit path from input to output
+// ============================================================================
+
+module ide_flit_path (
+  input  logic          group_clk,
+  input  logic          core_rst_n,
+
+  // flit ports
+  input  logic          flit_in_valid,
+  input  logic [543:0]  flit_in_data,
+  output logic          flit_out_valid,
+  output logic [543:0]  flit_out_data,
+  output logic [2:0]    flit_out_stream,
+  input  logic          flit_out_ready,
+
+  // lane slots
+  output logic [7:0]    lane_slot_in_valid,
+  output logic [1023:0] lane_slot_in_text,
+  output logic [767:0]  lane_slot_in_ctr_in,
+  output logic [767:0]  lane_slot_in_ctr_out,
+  output logic [7:0]    lane_slot_in_use_in,
+  output logic [7:0]    lane_slot_in_use_out,
+  output logic [7:0]    lane_slot_in_sched_in,
+  output logic [31:0]   lane_slot_in_sched_out,
+  output logic [7:0]    lane_slot_in_hash,
+  output logic [7:0]    lane_slot_in_hash_first,
+  output logic [7:0]    lane_slot_in_hash_epoch,
+  input  logic [7:0]    lane_slot_out_valid,
+  input  logic [1023:0] lane_slot_out_text,
+
+  // lane steps
+  output logic          step_valid,
+  output logic [2:0]    step_stream,
+  output logic [1:0]    step_epoch,
+  output logic [3:0]    step_sched,
+  output logic          step_first,
+  output logic          step_poison,
+  output logic [7:0]    lane_step_own,
+
+  // lane partial hashes
+  output logic [7:0]    lane_hash_req,
+  output logic          hash_kind,
+  output logic [4:0]    hash_addr,
+  input  logic [7:0]    lane_hash_valid,
+  input  logic [255:0]  lane_hash_data,
+  input  logic [71:0]   lane_hash_count,
+  input  logic [7:0]    lane_hash_poison,
+
+  // configuration and status
+  input  logic          engine_ready,
+  input  logic          cfg_enable,
+  input  logic [63:0]   cfg_route,
+
+  // key state
+  input  logic          key_in_cur_valid,
+  input  logic          key_in_pend_valid,
+  input  logic          key_in_set,
+  input  logic [7:0]    key_out_cur_valid,
+  input  logic [7:0]    key_out_pend_valid,
+  input  logic [7:0]    key_out_set,
+  input  logic          key_load_busy_in,
+  input  logic [7:0]    key_load_busy_out,
+  input  logic [255:0]  hash_key_in,
+  input  logic [2047:0] hash_key_out,
+  input  logic [7:0]    switch_request,
+  output logic          switch_in,
+  output logic [7:0]    switch_out,
+
+  // counter pulses
+  output logic [10:0]   count_inc
+);
+
+  // ==========================================================================
+  // Internal nets
+  // ==========================================================================
+
+  // front to epoch control
+  logic [2:0]    lookup_stream;
+  logic          decode_data;
+  logic          decode_mac;
+  logic          decode_keysw;
+  logic [15:0]   decode_header;
+  logic          decode_routed;
+  logic [2:0]    decode_stream;
+  logic          decode_row;
+  logic [127:0]  close_tag;
+  logic [127:0]  spine_close_count;
+
+  // slot descriptors
+  logic          slot_take;
+  logic [383:0]  slot_ctr_in;
+  logic [383:0]  slot_ctr_out;
+  logic [3:0]    slot_use_in;
+  logic [3:0]    slot_use_out;
+  logic          slot_sched_in;
+  logic [15:0]   slot_sched_out;
+  logic          slot_hash;
+  logic          slot_hash_first;
+  logic          slot_hash_epoch;
+
+  // flit record
+  logic          record_forward;
+  logic          record_step;
+  logic          record_poison;
+  logic [15:0]   record_header;
+  logic [1:0]    record_epoch;
+  logic          record_set;
+  logic          record_first;
+  logic          record_in_mask;
+  logic          record_out_mask;
+
+  // key-switch flits
+  logic [7:0]    keysw_direct;
+  logic [7:0]    keysw_direct_set;
+  logic [7:0]    keysw_pending;
+
+  // tag combiner events
+  logic          aad_in_valid;
+  logic [15:0]   aad_in_header;
+  logic          aad_in_first;
+  logic [2:0]    aad_in_id;
+  logic          in_close_valid;
+  logic [2:0]    in_close_id;
+  logic [6:0]    in_close_flits;
+  logic          in_close_parity;
+  logic          in_close_last_row;
+  logic          in_close_set;
+  logic          in_close_bad;
+  logic          in_mask_valid;
+  logic [127:0]  in_mask;
+  logic          aad_out_valid;
+  logic [2:0]    aad_out_stream;
+  logic [15:0]   aad_out_header;
+  logic          aad_out_first;
+  logic [2:0]    aad_out_in_id;
+  logic          out_close_valid;
+  logic          out_close_valid_1;
+  logic [2:0]    out_close_stream;
+  logic [2:0]    out_close_stream_1;
+  logic [1:0]    out_close_epoch;
+  logic [1:0]    out_close_epoch_1;
+  logic          out_close_set;
+  logic          out_close_set_1;
+  logic [15:0]   out_close_header;
+  logic [15:0]   out_close_header_1;
+  logic          out_close_keysw;
+  logic          out_close_keysw_1;
+  logic [2:0]    out_close_in_id;
+  logic          out_mask_valid;
+  logic [127:0]  out_mask;
+  logic [127:0]  out_mask_1;
+
+  // egress MAC flits
+  logic          mac_valid;
+  logic [2:0]    mac_stream;
+  logic [15:0]   mac_header;
+  logic [127:0]  mac_tag;
+  logic          mac_keysw;
+  logic          mac_ready;
+  logic          tag_pass;
+  logic          tag_fail;
+
+  // counter pulses
+  logic          count_flits_in;
+  logic          count_flits_out;
+  logic          count_drop_spacing;
+  logic          count_drop_route;
+  logic          count_drop_off;
+  logic          count_drop_output;
+  logic          count_poisoned;
+  logic          count_keysw_error;
+  logic          count_egress_tags;
+
+  // ==========================================================================
+  // Ingress front
+  // ==========================================================================
+
+  ide_front u_front (
+    .group_clk               (group_clk),
+    .core_rst_n              (core_rst_n),
+    .flit_in_valid           (flit_in_valid),
+    .flit_in_data            (flit_in_data),
+    .cfg_enable              (cfg_enable),
+    .engine_ready            (engine_ready),
+    .cfg_route               (cfg_route),
+    .lookup_stream           (lookup_stream),
+    .decode_data             (decode_data),
+    .decode_mac              (decode_mac),
+    .decode_keysw            (decode_keysw),
+    .decode_header           (decode_header),
+    .decode_routed           (decode_routed),
+    .decode_stream           (decode_stream),
+    .decode_row              (decode_row),
+    .close_tag               (close_tag),
+    .slot_take               (slot_take),
+    .slot_ctr_in             (slot_ctr_in),
+    .slot_ctr_out            (slot_ctr_out),
+    .slot_use_in             (slot_use_in),
+    .slot_use_out            (slot_use_out),
+    .slot_sched_in           (slot_sched_in),
+    .slot_sched_out          (slot_sched_out),
+    .slot_hash               (slot_hash),
+    .slot_hash_first         (slot_hash_first),
+    .slot_hash_epoch         (slot_hash_epoch),
+    .lane_slot_in_valid      (lane_slot_in_valid),
+    .lane_slot_in_text       (lane_slot_in_text),
+    .lane_slot_in_ctr_in     (lane_slot_in_ctr_in),
+    .lane_slot_in_ctr_out    (lane_slot_in_ctr_out),
+    .lane_slot_in_use_in     (lane_slot_in_use_in),
+    .lane_slot_in_use_out    (lane_slot_in_use_out),
+    .lane_slot_in_sched_in   (lane_slot_in_sched_in),
+    .lane_slot_in_sched_out  (lane_slot_in_sched_out),
+    .lane_slot_in_hash       (lane_slot_in_hash),
+    .lane_slot_in_hash_first (lane_slot_in_hash_first),
+    .lane_slot_in_hash_epoch (lane_slot_in_hash_epoch),
+    .spine_close_count       (spine_close_count),
+    .count_flits_in          (count_flits_in),
+    .count_drop_spacing      (count_drop_spacing),
+    .count_drop_off          (count_drop_off),
+    .count_drop_route        (count_drop_route)
+  );
+
+  // ==========================================================================
+  // Epoch control
+  // ==========================================================================
+
+  ide_epoch_control u_epoch_control (
+    .group_clk          (group_clk),
+    .core_rst_n         (core_rst_n),
+    .lookup_stream      (lookup_stream),
+    .decode_data        (decode_data),
+    .decode_mac         (decode_mac),
+    .decode_keysw       (decode_keysw),
+    .decode_header      (decode_header),
+    .decode_routed      (decode_routed),
+    .decode_stream      (decode_stream),
+    .decode_row         (decode_row),
+    .key_in_cur_valid   (key_in_cur_valid),
+    .key_in_pend_valid  (key_in_pend_valid),
+    .key_in_set         (key_in_set),
+    .key_load_busy_in   (key_load_busy_in),
+    .key_out_cur_valid  (key_out_cur_valid),
+    .key_out_pend_valid (key_out_pend_valid),
+    .key_out_set        (key_out_set),
+    .key_load_busy_out  (key_load_busy_out),
+    .switch_request     (switch_request),
+    .switch_in          (switch_in),
+    .switch_out         (switch_out),
+    .slot_take          (slot_take),
+    .slot_ctr_in        (slot_ctr_in),
+    .slot_ctr_out       (slot_ctr_out),
+    .slot_use_in        (slot_use_in),
+    .slot_use_out       (slot_use_out),
+    .slot_sched_in      (slot_sched_in),
+    .slot_sched_out     (slot_sched_out),
+    .slot_hash          (slot_hash),
+    .slot_hash_first    (slot_hash_first),
+    .slot_hash_epoch    (slot_hash_epoch),
+    .spine_close_count  (spine_close_count),
+    .record_forward     (record_forward),
+    .record_step        (record_step),
+    .record_poison      (record_poison),
+    .record_header      (record_header),
+    .record_epoch       (record_epoch),
+    .record_set         (record_set),
+    .record_first       (record_first),
+    .record_in_mask     (record_in_mask),
+    .record_out_mask    (record_out_mask),
+    .mac_taken          (mac_valid & mac_ready),
+    .mac_stream         (mac_stream),
+    .keysw_pending      (keysw_pending),
+    .keysw_direct       (keysw_direct),
+    .keysw_direct_set   (keysw_direct_set),
+    .aad_in_valid       (aad_in_valid),
+    .aad_in_header      (aad_in_header),
+    .aad_in_first       (aad_in_first),
+    .aad_in_id          (aad_in_id),
+    .in_close_valid     (in_close_valid),
+    .in_close_id        (in_close_id),
+    .in_close_flits     (in_close_flits),
+    .in_close_parity    (in_close_parity),
+    .in_close_last_row  (in_close_last_row),
+    .in_close_set       (in_close_set),
+    .in_close_bad       (in_close_bad),
+    .aad_out_valid      (aad_out_valid),
+    .aad_out_stream     (aad_out_stream),
+    .aad_out_header     (aad_out_header),
+    .aad_out_first      (aad_out_first),
+    .aad_out_in_id      (aad_out_in_id),
+    .out_close_valid    (out_close_valid),
+    .out_close_valid_1  (out_close_valid_1),
+    .out_close_stream   (out_close_stream),
+    .out_close_stream_1 (out_close_stream_1),
+    .out_close_epoch    (out_close_epoch),
+    .out_close_epoch_1  (out_close_epoch_1),
+    .out_close_set      (out_close_set),
+    .out_close_set_1    (out_close_set_1),
+    .out_close_header   (out_close_header),
+    .out_close_header_1 (out_close_header_1),
+    .out_close_keysw    (out_close_keysw),
+    .out_close_keysw_1  (out_close_keysw_1),
+    .out_close_in_id    (out_close_in_id),
+    .count_keysw_error  (count_keysw_error)
+  );
+
+  // ==========================================================================
+  // Reassembly
+  // ==========================================================================
+
+  ide_reassembly u_reassembly (
+    .group_clk           (group_clk),
+    .core_rst_n          (core_rst_n),
+    .record_push         (slot_take),
+    .record_forward      (record_forward),
+    .record_step         (record_step),
+    .record_poison       (record_poison),
+    .record_header       (record_header),
+    .record_stream       (decode_stream),
+    .record_epoch        (record_epoch),
+    .record_set          (record_set),
+    .record_first        (record_first),
+    .record_row          (decode_row),
+    .record_in_mask      (record_in_mask),
+    .record_out_mask     (record_out_mask),
+    .lane_slot_out_valid (lane_slot_out_valid),
+    .lane_slot_out_text  (lane_slot_out_text),
+    .in_mask_valid       (in_mask_valid),
+    .in_mask             (in_mask),
+    .out_mask_valid      (out_mask_valid),
+    .out_mask            (out_mask),
+    .out_mask_1          (out_mask_1),
+    .mac_valid           (mac_valid),
+    .mac_stream          (mac_stream),
+    .mac_header          (mac_header),
+    .mac_tag             (mac_tag),
+    .mac_keysw           (mac_keysw),
+    .mac_ready           (mac_ready),
+    .keysw_direct        (keysw_direct),
+    .keysw_direct_set    (keysw_direct_set),
+    .keysw_pending       (keysw_pending),
+    .flit_out_valid      (flit_out_valid),
+    .flit_out_data       (flit_out_data),
+    .flit_out_stream     (flit_out_stream),
+    .flit_out_ready      (flit_out_ready),
+    .step_valid          (step_valid),
+    .step_stream         (step_stream),
+    .step_epoch          (step_epoch),
+    .step_sched          (step_sched),
+    .step_first          (step_first),
+    .step_poison         (step_poison),
+    .lane_step_own       (lane_step_own),
+    .count_flits_out     (count_flits_out),
+    .count_drop_output   (count_drop_output),
+    .count_poisoned      (count_poisoned),
+    .count_egress_tags   (count_egress_tags)
+  );
+
+  // ==========================================================================
+  // Tag combiner
+  // ==========================================================================
+
+  // The combiner's sent pulse is left open because CNT_EGRESS_TAGS counts
+  // transfers on flit_out.
+  ide_tag_combiner u_tag_combiner (
+    .group_clk          (group_clk),
+    .core_rst_n         (core_rst_n),
+    .hash_key_in        (hash_key_in),
+    .hash_key_out       (hash_key_out),
+    .aad_in_valid       (aad_in_valid),
+    .aad_in_header      (aad_in_header),
+    .aad_in_first       (aad_in_first),
+    .aad_in_id          (aad_in_id),
+    .in_close_valid     (in_close_valid),
+    .in_close_id        (in_close_id),
+    .in_close_flits     (in_close_flits),
+    .in_close_parity    (in_close_parity),
+    .in_close_last_row  (in_close_last_row),
+    .in_close_set       (in_close_set),
+    .in_close_bad       (in_close_bad),
+    .in_close_tag       (close_tag),
+    .in_mask_valid      (in_mask_valid),
+    .in_mask            (in_mask),
+    .aad_out_valid      (aad_out_valid),
+    .aad_out_stream     (aad_out_stream),
+    .aad_out_header     (aad_out_header),
+    .aad_out_first      (aad_out_first),
+    .aad_out_in_id      (aad_out_in_id),
+    .out_close_valid    (out_close_valid),
+    .out_close_valid_1  (out_close_valid_1),
+    .out_close_stream   (out_close_stream),
+    .out_close_stream_1 (out_close_stream_1),
+    .out_close_epoch    (out_close_epoch),
+    .out_close_epoch_1  (out_close_epoch_1),
+    .out_close_set      (out_close_set),
+    .out_close_set_1    (out_close_set_1),
+    .out_close_header   (out_close_header),
+    .out_close_header_1 (out_close_header_1),
+    .out_close_keysw    (out_close_keysw),
+    .out_close_keysw_1  (out_close_keysw_1),
+    .out_close_in_id    (out_close_in_id),
+    .out_mask_valid     (out_mask_valid),
+    .out_mask           (out_mask),
+    .out_mask_1         (out_mask_1),
+    .lane_hash_req      (lane_hash_req),
+    .hash_kind          (hash_kind),
+    .hash_addr          (hash_addr),
+    .lane_hash_valid    (lane_hash_valid),
+    .lane_hash_data     (lane_hash_data),
+    .lane_hash_count    (lane_hash_count),
+    .lane_hash_poison   (lane_hash_poison),
+    .mac_valid          (mac_valid),
+    .mac_stream         (mac_stream),
+    .mac_header         (mac_header),
+    .mac_tag            (mac_tag),
+    .mac_keysw          (mac_keysw),
+    .mac_ready          (mac_ready),
+    .tag_pass           (tag_pass),
+    .tag_fail           (tag_fail),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .egress_tag_sent    ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // ==========================================================================
+  // Counter pulses, in register order
+  // ==========================================================================
+
+  assign count_inc = {
+    count_egress_tags,
+    count_keysw_error,
+    tag_fail,
+    tag_pass,
+    count_poisoned,
+    count_drop_output,
+    count_drop_off,
+    count_drop_route,
+    count_drop_spacing,
+    count_flits_out,
+    count_flits_in
+  };
+
+endmodule

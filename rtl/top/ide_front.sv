@@ -1,0 +1,230 @@
+// ============================================================================
+// ide_front.sv  flit input, decode and spine registers
+// ============================================================================
+
+module ide_front (
+  input  logic          group_clk,
+  input  logic          core_rst_n,
+
+  // flit input, CRC bits not used
+  input  logic          flit_in_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [543:0]  flit_in_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // configuration
+  input  logic          cfg_enable,
+  input  logic          engine_ready,
+  input  logic [63:0]   cfg_route,
+
+  // route lookup, cycle 1
+  output logic [2:0]    lookup_stream,
+
+  // decode register, cycle 2
+  output logic          decode_data,
+  output logic          decode_mac,
+  output logic          decode_keysw,
+  output logic [15:0]   decode_header,
+  output logic          decode_routed,
+  output logic [2:0]    decode_stream,
+  output logic          decode_row,
+  output logic [127:0]  close_tag,
+
+  // slot descriptors, cycle 2
+  input  logic          slot_take,
+  input  logic [383:0]  slot_ctr_in,
+  input  logic [383:0]  slot_ctr_out,
+  input  logic [3:0]    slot_use_in,
+  input  logic [3:0]    slot_use_out,
+  input  logic          slot_sched_in,
+  input  logic [15:0]   slot_sched_out,
+  input  logic          slot_hash,
+  input  logic          slot_hash_first,
+  input  logic          slot_hash_epoch,
+
+  // spine, cycle 3
+  output logic [7:0]    lane_slot_in_valid,
+  output logic [1023:0] lane_slot_in_text,
+  output logic [767:0]  lane_slot_in_ctr_in,
+  output logic [767:0]  lane_slot_in_ctr_out,
+  output logic [7:0]    lane_slot_in_use_in,
+  output logic [7:0]    lane_slot_in_use_out,
+  output logic [7:0]    lane_slot_in_sched_in,
+  output logic [31:0]   lane_slot_in_sched_out,
+  output logic [7:0]    lane_slot_in_hash,
+  output logic [7:0]    lane_slot_in_hash_first,
+  output logic [7:0]    lane_slot_in_hash_epoch,
+  output logic [127:0]  spine_close_count,
+
+  // counter pulses
+  output logic          count_flits_in,
+  output logic          count_drop_spacing,
+  output logic          count_drop_off,
+  output logic          count_drop_route
+);
+
+  // ==========================================================================
+  // Input register and spacing rule
+  // ==========================================================================
+
+  logic         enable_q;
+  logic         ready_q;
+  logic [2:0]   spacing_count;
+  logic         spacing_open;
+  logic         accept;
+  logic         input_valid;
+  logic [527:0] input_flit;
+  logic         drop_spacing_q;
+  logic         drop_off_q;
+
+  assign spacing_open = (spacing_count == 3'd7);
+  assign accept       = flit_in_valid & enable_q & ready_q & spacing_open;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      enable_q       <= 1'b0;
+      ready_q        <= 1'b0;
+      spacing_count  <= 3'd7;
+      input_valid    <= 1'b0;
+      drop_spacing_q <= 1'b0;
+      drop_off_q     <= 1'b0;
+    end else begin
+      enable_q       <= cfg_enable;
+      ready_q        <= engine_ready;
+      input_valid    <= accept;
+      drop_spacing_q <= flit_in_valid & enable_q & ready_q & ~spacing_open;
+      drop_off_q     <= flit_in_valid & ~(enable_q & ready_q);
+
+      if (accept) begin
+        spacing_count <= 3'd1;
+      end else if (!spacing_open) begin
+        spacing_count <= spacing_count + 3'd1;
+      end
+    end
+  end
+
+  // The register loads only accepted flits and holds each for at least seven
+  // cycles, long enough for the spine to take the payload from it directly.
+  always_ff @(posedge group_clk) begin
+    if (accept) begin
+      input_flit <= flit_in_data[527:0];
+    end
+  end
+
+  assign close_tag = input_flit[143:16];
+
+  // ==========================================================================
+  // Decode register
+  // ==========================================================================
+
+  logic [3:0] route_entry;
+
+  assign route_entry   = cfg_route[4*input_flit[5:2] +: 4];
+  assign lookup_stream = route_entry[2:0];
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      decode_data  <= 1'b0;
+      decode_mac   <= 1'b0;
+      decode_keysw <= 1'b0;
+    end else begin
+      decode_data  <= input_valid & (input_flit[1:0] == 2'd0);
+      decode_mac   <= input_valid & (input_flit[1:0] == 2'd1);
+      decode_keysw <= input_valid & (input_flit[1:0] == 2'd2);
+    end
+  end
+
+  // Loaded every cycle from the held input register
+  always_ff @(posedge group_clk) begin
+    decode_header <= input_flit[15:0];
+    decode_routed <= route_entry[3];
+    decode_stream <= route_entry[2:0];
+  end
+
+  // ==========================================================================
+  // Spine registers
+  // ==========================================================================
+
+  // One register set per column drives both lanes of the column
+  logic [127:0] spine_text    [4];
+  logic [95:0]  spine_ctr_in  [4];
+  logic [95:0]  spine_ctr_out [4];
+  logic [3:0]   spine_use_in;
+  logic [3:0]   spine_use_out;
+  logic         spine_sched_in;
+  logic [15:0]  spine_sched_out;
+  logic         spine_hash;
+  logic         spine_hash_first;
+  logic         spine_hash_epoch;
+  logic [7:0]   spine_valid;
+
+  // The row toggles in the decode cycle because ignored flits take none.
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      decode_row <= 1'b0;
+    end else if (slot_take) begin
+      decode_row <= ~decode_row;
+    end
+  end
+
+  // The spine loads every cycle because lanes sample it only with
+  // slot_in_valid.
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      spine_valid      <= 8'h00;
+      spine_use_in     <= 4'h0;
+      spine_use_out    <= 4'h0;
+      spine_sched_in   <= 1'b0;
+      spine_sched_out  <= 16'h0000;
+      spine_hash       <= 1'b0;
+      spine_hash_first <= 1'b0;
+      spine_hash_epoch <= 1'b0;
+    end else begin
+      spine_valid      <= slot_take ? (decode_row ? 8'hF0 : 8'h0F) : 8'h00;
+      spine_use_in     <= slot_use_in;
+      spine_use_out    <= slot_use_out;
+      spine_sched_in   <= slot_sched_in;
+      spine_sched_out  <= slot_sched_out;
+      spine_hash       <= slot_hash;
+      spine_hash_first <= slot_hash_first;
+      spine_hash_epoch <= slot_hash_epoch;
+    end
+  end
+
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    always_ff @(posedge group_clk) begin
+      spine_text[column]    <= decode_data ? input_flit[16+128*column +: 128] : 128'h0;
+      spine_ctr_in[column]  <= slot_ctr_in[96*column +: 96];
+      spine_ctr_out[column] <= slot_ctr_out[96*column +: 96];
+    end
+  end
+
+  // Lane fan-out
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign lane_slot_in_text[128*lane +: 128]    = spine_text[lane % 4];
+    assign lane_slot_in_ctr_in[96*lane +: 96]    = spine_ctr_in[lane % 4];
+    assign lane_slot_in_ctr_out[96*lane +: 96]   = spine_ctr_out[lane % 4];
+    assign lane_slot_in_use_in[lane]             = spine_use_in[lane % 4];
+    assign lane_slot_in_use_out[lane]            = spine_use_out[lane % 4];
+    assign lane_slot_in_sched_in[lane]           = spine_sched_in;
+    assign lane_slot_in_sched_out[4*lane +: 4]   = spine_sched_out[4*(lane % 4) +: 4];
+    assign lane_slot_in_hash[lane]               = spine_hash;
+    assign lane_slot_in_hash_first[lane]         = spine_hash_first;
+    assign lane_slot_in_hash_epoch[lane]         = spine_hash_epoch;
+  end
+
+  assign lane_slot_in_valid = spine_valid;
+
+  // J0 counts of the two egress closes, for the count update
+  assign spine_close_count = {spine_ctr_out[2][95:32], spine_ctr_out[1][95:32]};
+
+  // ==========================================================================
+  // Counter pulses
+  // ==========================================================================
+
+  assign count_flits_in     = input_valid;
+  assign count_drop_spacing = drop_spacing_q;
+  assign count_drop_off     = drop_off_q;
+  assign count_drop_route   = decode_data & ~decode_routed;
+
+endmodule

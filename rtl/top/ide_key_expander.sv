@@ -1,0 +1,444 @@
+// ============================================================================
+// ide_key_expander.sv  key staging, AES-256 schedule and hash keys
+// ============================================================================
+
+module ide_key_expander (
+  input  logic            core_clk,
+  input  logic            key_rst_n,
+  input  logic            zone_rst_n,
+  input  logic            mgmt_rst_core_n,
+
+  // key port
+  input  logic            key_write,
+  input  logic [3:0]      key_write_addr,
+  input  logic [31:0]     key_wdata,
+
+  // lane banks
+  input  logic            bank_ready,
+  output logic            bank_write,
+  output logic [1:0]      bank_select,
+  output logic [6:0]      bank_addr,
+  output logic [127:0]    bank_data,
+
+  // key switches
+  input  logic            switch_in,
+  input  logic [7:0]      switch_out,
+
+  // key state
+  output logic            key_load_busy,
+  output logic            key_load_busy_in,
+  output logic [7:0]      key_load_busy_out,
+  output logic            key_in_cur_valid,
+  output logic            key_in_pend_valid,
+  output logic            key_in_set,
+  output logic [7:0]      key_out_cur_valid,
+  output logic [7:0]      key_out_pend_valid,
+  output logic [7:0]      key_out_set,
+  output logic [255:0]    hash_key_in,
+  output logic [2047:0]   hash_key_out
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [1:0] BANK_PAIR_A    = 2'd0;
+  localparam logic [1:0] BANK_PAIR_B    = 2'd1;
+  localparam logic [1:0] BANK_INGRESS   = 2'd2;
+  localparam logic [1:0] BANK_KEY_REG   = 2'd3;
+
+  localparam logic [3:0] KEY_LOAD_ADDR  = 4'd8;
+  localparam logic [3:0] LAST_ROUND     = 4'd14;
+
+  // A retired set can still be read for the tag of the epoch that closed
+  // with it, so a load into it waits 2,048 cycles after the switch.
+  localparam int         GUARD_BITS     = 11;
+
+  typedef enum logic [2:0] {
+    LOAD_IDLE,
+    LOAD_WAIT,
+    LOAD_WHITEN,
+    LOAD_ROUND,
+    LOAD_SQUARE,
+    LOAD_FINISH
+  } load_state_t;
+
+  // ==========================================================================
+  // Signals
+  // ==========================================================================
+
+  logic           load_taken;
+
+  logic [255:0]   staging;
+
+  load_state_t    load_state;
+  logic           target_ingress;
+  logic [2:0]     target_stream;
+  logic           target_set;
+  logic           target_recent;
+  logic [3:0]     round;
+  logic [2:0]     phase;
+  logic           mix_phase;
+  logic [255:0]   window;
+  logic [127:0]   cipher_state;
+
+  logic [31:0]    key_word;
+  logic [31:0]    sbox_in;
+  logic [31:0]    sbox_out;
+  logic [7:0]     rcon;
+  logic [31:0]    schedule_word;
+  logic [127:0]   next_round_key;
+  logic [127:0]   shifted;
+  logic [127:0]   mixed;
+  logic [127:0]   round_out;
+  logic [127:0]   squared;
+  logic           hash_write;
+  logic [4:0]     hash_slot;
+
+  logic           write_now;
+  logic           power_write;
+  logic [3:0]     key_number;
+  logic [1:0]     write_select;
+  logic [6:0]     write_addr;
+  logic [127:0]   write_data;
+
+  logic [8:0]     recent_switch;
+  logic [GUARD_BITS-1:0] guard_count;
+
+  // A core reset clears the expander with the key zone. The staging words
+  // belong to the key port and survive it.
+  assign load_taken = key_write & (key_write_addr == KEY_LOAD_ADDR) & key_rst_n;
+
+  // ==========================================================================
+  // Key staging
+  // ==========================================================================
+
+  always_ff @(posedge core_clk or negedge zone_rst_n) begin
+    if (!zone_rst_n) begin
+      staging <= '0;
+    end else if (!mgmt_rst_core_n || load_taken) begin
+      staging <= '0;
+    end else if (key_write && !key_write_addr[3]) begin
+      staging[{~key_write_addr[2:0], 5'd0} +: 32] <= key_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // Round datapath
+  // ==========================================================================
+
+  // byte 4c + r is row r of column c, byte 0 in bits [127:120]
+  function automatic logic [127:0] shift_rows(input logic [127:0] block);
+    for (int column = 0; column < 4; column++) begin
+      for (int row = 0; row < 4; row++) begin
+        shift_rows[127 - 8 * (4 * column + row) -: 8] =
+          block[127 - 8 * (4 * ((column + row) % 4) + row) -: 8];
+      end
+    end
+  endfunction
+
+  // The S-boxes sit behind a column register, which takes the state columns
+  // in phases 0 to 3 and the schedule word in phase 4. Their results return
+  // one phase later.
+  assign key_word = round[0] ? {window[23:0], window[31:24]} : window[31:0];
+
+  for (genvar i = 0; i < 4; i++) begin : g_sbox
+    ide_aes_sbox u_sbox (
+      .in_byte  (sbox_in[8 * i +: 8]),
+      .out_byte (sbox_out[8 * i +: 8])
+    );
+  end
+
+  assign rcon = round[0] ? (8'h01 << round[3:1]) : 8'h00;
+
+  // next round key from the registered schedule word
+  assign next_round_key[127:96] = window[255:224] ^ schedule_word;
+  assign next_round_key[95:64]  = (window[223:192] ^ window[255:224]) ^ schedule_word;
+  assign next_round_key[63:32]  = (window[191:160] ^ window[223:192] ^ window[255:224]) ^ schedule_word;
+  assign next_round_key[31:0]   = (window[159:128] ^ window[191:160] ^ window[223:192] ^ window[255:224]) ^ schedule_word;
+
+  // round output: MixColumns skipped in the last round
+  assign shifted = shift_rows(cipher_state);
+
+  for (genvar column = 0; column < 4; column++) begin : g_mix
+    ide_aes_mixcolumn u_mix (
+      .in_column  (shifted[127 - 32 * column -: 32]),
+      .out_column (mixed[127 - 32 * column -: 32])
+    );
+  end
+
+  assign round_out = ((round == LAST_ROUND) ? shifted : mixed) ^ window[127:0];
+
+  ide_gf_square u_square (
+    .operand (cipher_state),
+    .square  (squared)
+  );
+
+  // ==========================================================================
+  // Load sequencer
+  // ==========================================================================
+
+  always_ff @(posedge core_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      load_state     <= LOAD_IDLE;
+      target_ingress <= 1'b0;
+      target_stream  <= 3'd0;
+      round          <= 4'd0;
+      phase          <= 3'd0;
+      mix_phase      <= 1'b0;
+      window         <= '0;
+      cipher_state   <= '0;
+      schedule_word  <= '0;
+      sbox_in        <= '0;
+    end else begin
+      case (load_state)
+        LOAD_IDLE: begin
+          if (load_taken) begin
+            window         <= staging;
+            target_ingress <= key_wdata[3];
+            target_stream  <= key_wdata[2:0];
+            load_state     <= LOAD_WAIT;
+          end
+        end
+
+        LOAD_WAIT: begin
+          if (bank_ready && !target_recent) begin
+            load_state <= LOAD_WHITEN;
+          end
+        end
+
+        // plaintext is zero, so the whitened state is round key 0
+        LOAD_WHITEN: begin
+          cipher_state <= window[255:128];
+          round        <= 4'd1;
+          phase        <= 3'd0;
+          mix_phase    <= 1'b0;
+          load_state   <= LOAD_ROUND;
+        end
+
+        // The schedule word is registered in the mix phase and becomes the
+        // next round key in phase 0, so the S-box and the key XORs sit in
+        // separate cycles.
+        LOAD_ROUND: begin
+          if (mix_phase) begin
+            cipher_state  <= round_out;
+            schedule_word <= sbox_out ^ {rcon, 24'h0};
+            phase         <= 3'd0;
+            mix_phase     <= 1'b0;
+            round         <= round + 4'd1;
+            if (round == LAST_ROUND) begin
+              load_state <= LOAD_SQUARE;
+            end
+          end else begin
+            sbox_in      <= (phase == 3'd4) ? key_word : cipher_state[127:96];
+            cipher_state <= {cipher_state[95:0], sbox_out};
+            phase        <= phase + 3'd1;
+            mix_phase    <= (phase == 3'd4);
+            if (phase == 3'd0 && round != 4'd1) begin
+              window <= {window[127:0], next_round_key};
+            end
+          end
+        end
+
+        // H^2, H^4 and for the ingress key H^8
+        LOAD_SQUARE: begin
+          cipher_state <= squared;
+          phase        <= phase + 3'd1;
+          if (phase == {2'b0, target_ingress} + 3'd1) begin
+            load_state <= LOAD_FINISH;
+          end
+        end
+
+        LOAD_FINISH: begin
+          load_state <= LOAD_IDLE;
+        end
+
+        default: begin
+          load_state <= LOAD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign key_load_busy = (load_state != LOAD_IDLE);
+
+  always_comb begin
+    key_load_busy_out = '0;
+    key_load_busy_out[target_stream] = key_load_busy & ~target_ingress;
+  end
+
+  assign key_load_busy_in = key_load_busy & target_ingress;
+
+  // the target's set cannot switch while the load is busy
+  assign target_set    = ~(target_ingress ? key_in_set : key_out_set[target_stream]);
+  assign target_recent = target_ingress ? recent_switch[8] : recent_switch[{1'b0, target_stream}];
+
+  // ==========================================================================
+  // Switch guard
+  // ==========================================================================
+
+  always_ff @(posedge core_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      recent_switch <= '0;
+      guard_count   <= '0;
+    end else if (switch_in || (switch_out != 8'd0)) begin
+      recent_switch <= recent_switch | {switch_in, switch_out};
+      guard_count   <= '0;
+    end else if (recent_switch != 9'd0) begin
+      guard_count <= guard_count + 1'b1;
+      if (&guard_count) begin
+        recent_switch <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bank writes
+  // ==========================================================================
+
+  assign key_number  = (load_state == LOAD_WHITEN) ? 4'd0 : round;
+  assign power_write = (load_state == LOAD_FINISH);
+  assign write_now   = (load_state == LOAD_WHITEN)
+                     | ((load_state == LOAD_ROUND) & (phase == 3'd1))
+                     | power_write;
+
+  // egress: odd keys and key 14 in pair A, key 0, even keys and Hs^4 in pair B
+  always_comb begin
+    if (target_ingress) begin
+      if (power_write) begin
+        write_select = BANK_KEY_REG;
+        write_addr   = {5'd0, target_set, 1'b1};
+      end else if (key_number == 4'd0) begin
+        write_select = BANK_KEY_REG;
+        write_addr   = {5'd0, target_set, 1'b0};
+      end else begin
+        write_select = BANK_INGRESS;
+        write_addr   = {2'd0, target_set, key_number - 4'd1};
+      end
+    end else begin
+      if (power_write) begin
+        write_select = BANK_PAIR_B;
+        write_addr   = {target_stream, target_set, 3'd7};
+      end else if (key_number == LAST_ROUND) begin
+        write_select = BANK_PAIR_A;
+        write_addr   = {target_stream, target_set, 3'd7};
+      end else begin
+        write_select = key_number[0] ? BANK_PAIR_A : BANK_PAIR_B;
+        write_addr   = {target_stream, target_set, key_number[3:1]};
+      end
+    end
+  end
+
+  always_comb begin
+    if (power_write) begin
+      write_data = cipher_state;
+    end else if (load_state == LOAD_WHITEN) begin
+      write_data = window[255:128];
+    end else begin
+      write_data = window[127:0];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      bank_write  <= 1'b0;
+      bank_select <= 2'd0;
+      bank_addr   <= 7'd0;
+      bank_data   <= '0;
+    end else begin
+      bank_write <= write_now;
+      if (write_now) begin
+        bank_select <= write_select;
+        bank_addr   <= write_addr;
+        bank_data   <= write_data;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Hash keys
+  // ==========================================================================
+
+  assign hash_write = (load_state == LOAD_SQUARE) & (phase == 3'd0);
+  assign hash_slot  = target_ingress ? {4'b1000, target_set} : {1'b0, target_stream, target_set};
+
+  // slots 0 to 15 egress {stream, set}, 16 and 17 ingress set 0 and 1;
+  // each slot is written once per load, so it has its own clock gate
+  for (genvar slot = 0; slot < 18; slot++) begin : g_hash
+    logic         slot_clk;
+    logic [127:0] hash_key;
+
+    ide_clock_gate u_clock_gate (
+      .clk       (core_clk),
+      .enable    (hash_write && hash_slot == 5'(slot)),
+      .clk_gated (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge key_rst_n) begin
+      if (!key_rst_n) begin
+        hash_key <= '0;
+      end else begin
+        hash_key <= cipher_state;
+      end
+    end
+
+    if (slot < 16) begin : g_out
+      assign hash_key_out[128 * slot +: 128] = hash_key;
+    end else begin : g_in
+      assign hash_key_in[128 * (slot - 16) +: 128] = hash_key;
+    end
+  end
+
+  // ==========================================================================
+  // Key valid and set bits
+  // ==========================================================================
+
+  always_ff @(posedge core_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      key_in_cur_valid   <= 1'b0;
+      key_in_pend_valid  <= 1'b0;
+      key_in_set         <= 1'b0;
+      key_out_cur_valid  <= '0;
+      key_out_pend_valid <= '0;
+      key_out_set        <= '0;
+    end else begin
+      // switches
+      if (switch_in) begin
+        key_in_set        <= ~key_in_set;
+        key_in_cur_valid  <= key_in_pend_valid;
+        key_in_pend_valid <= 1'b0;
+      end
+      for (int stream = 0; stream < 8; stream++) begin
+        if (switch_out[stream]) begin
+          key_out_set[stream]        <= ~key_out_set[stream];
+          key_out_cur_valid[stream]  <= key_out_pend_valid[stream];
+          key_out_pend_valid[stream] <= 1'b0;
+        end
+      end
+
+      // load start and end
+      if (load_taken) begin
+        if (key_wdata[3]) begin
+          key_in_pend_valid <= 1'b0;
+        end else begin
+          key_out_pend_valid[key_wdata[2:0]] <= 1'b0;
+        end
+      end
+      if (power_write) begin
+        if (target_ingress) begin
+          key_in_pend_valid <= 1'b1;
+        end else begin
+          key_out_pend_valid[target_stream] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The key port takes no request while a load is busy.
+  always_ff @(posedge core_clk) begin
+    if (load_taken) begin
+      assert (load_state == LOAD_IDLE);
+    end
+  end
+
+endmodule

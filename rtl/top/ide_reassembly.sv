@@ -1,0 +1,394 @@
+// ============================================================================
+// ide_reassembly.sv  slot collection, output queue and flit insertion
+// ============================================================================
+
+module ide_reassembly (
+  input  logic          group_clk,
+  input  logic          core_rst_n,
+
+  // flit record at the spine load, cycle 2
+  input  logic          record_push,
+  input  logic          record_forward,
+  input  logic          record_step,
+  input  logic          record_poison,
+  input  logic [15:0]   record_header,
+  input  logic [2:0]    record_stream,
+  input  logic [1:0]    record_epoch,
+  input  logic          record_set,
+  input  logic          record_first,
+  input  logic          record_row,
+  input  logic          record_in_mask,
+  input  logic          record_out_mask,
+
+  // lane results
+  input  logic [7:0]    lane_slot_out_valid,
+  input  logic [1023:0] lane_slot_out_text,
+
+  // tag masks
+  output logic          in_mask_valid,
+  output logic [127:0]  in_mask,
+  output logic          out_mask_valid,
+  output logic [127:0]  out_mask,
+  output logic [127:0]  out_mask_1,
+
+  // egress MAC flits
+  input  logic          mac_valid,
+  input  logic [2:0]    mac_stream,
+  input  logic [15:0]   mac_header,
+  input  logic [127:0]  mac_tag,
+  input  logic          mac_keysw,
+  output logic          mac_ready,
+
+  // key-switch flits without a MAC flit
+  input  logic [7:0]    keysw_direct,
+  input  logic [7:0]    keysw_direct_set,
+  output logic [7:0]    keysw_pending,
+
+  // flit output
+  output logic          flit_out_valid,
+  output logic [543:0]  flit_out_data,
+  output logic [2:0]    flit_out_stream,
+  input  logic          flit_out_ready,
+
+  // egress steps
+  output logic          step_valid,
+  output logic [2:0]    step_stream,
+  output logic [1:0]    step_epoch,
+  output logic [3:0]    step_sched,
+  output logic          step_first,
+  output logic          step_poison,
+  output logic [7:0]    lane_step_own,
+
+  // counter pulses
+  output logic          count_flits_out,
+  output logic          count_drop_output,
+  output logic          count_poisoned,
+  output logic          count_egress_tags
+);
+
+  typedef struct packed {
+    logic        forward;
+    logic        step;
+    logic        poison;
+    logic [15:0] header;
+    logic [2:0]  stream;
+    logic [1:0]  epoch;
+    logic        set;
+    logic        first;
+    logic        row;
+    logic        in_mask;
+    logic        out_mask;
+  } record_t;
+
+  // ==========================================================================
+  // Flit records in flight
+  // ==========================================================================
+
+  // Five records at most are in flight, because flits reach the spine at
+  // least seven cycles apart and return within 33.
+  localparam int RECORD_DEPTH = 5;
+
+  record_t    record_entry [RECORD_DEPTH];
+  record_t    record_in;
+  logic [2:0] record_write;
+  logic [2:0] record_read;
+  logic [2:0] record_count;
+  logic       lane_return;
+
+  assign lane_return = lane_slot_out_valid[0] | lane_slot_out_valid[4];
+
+  always_comb begin
+    record_in.forward  = record_forward;
+    record_in.step     = record_step;
+    record_in.poison   = record_poison;
+    record_in.header   = record_header;
+    record_in.stream   = record_stream;
+    record_in.epoch    = record_epoch;
+    record_in.set      = record_set;
+    record_in.first    = record_first;
+    record_in.row      = record_row;
+    record_in.in_mask  = record_in_mask;
+    record_in.out_mask = record_out_mask;
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      record_write <= 3'd0;
+      record_read  <= 3'd0;
+      record_count <= 3'd0;
+    end else begin
+      if (record_push) begin
+        record_write <= (record_write == 3'(RECORD_DEPTH - 1)) ? 3'd0 : record_write + 3'd1;
+      end
+
+      if (lane_return) begin
+        record_read <= (record_read == 3'(RECORD_DEPTH - 1)) ? 3'd0 : record_read + 3'd1;
+      end
+
+      record_count <= record_count + 3'(record_push) - 3'(lane_return);
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (record_push) begin
+      record_entry[record_write] <= record_in;
+    end
+  end
+
+  // ==========================================================================
+  // Spine return register
+  // ==========================================================================
+
+  logic         return_valid;
+  logic [511:0] return_text;
+  record_t      return_record;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= lane_return;
+    end
+  end
+
+  // The two lanes of a column are ORed and the register loads every cycle,
+  // because lanes drive zero while idle.
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    always_ff @(posedge group_clk) begin
+      return_text[128*column +: 128] <= lane_slot_out_text[128*column +: 128]
+                                      | lane_slot_out_text[128*(column+4) +: 128];
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    return_record <= record_entry[record_read];
+  end
+
+  assign in_mask_valid  = return_valid & return_record.in_mask;
+  assign in_mask        = return_text[127:0];
+  assign out_mask_valid = return_valid & return_record.out_mask;
+  assign out_mask       = return_text[255:128];
+  assign out_mask_1     = return_text[383:256];
+
+  // ==========================================================================
+  // Insertion of MAC and key-switch flits
+  // ==========================================================================
+
+  logic [32:0] forward_age;
+  logic        data_near;
+  logic        data_arrival;
+  logic        queue_free;
+  logic        insert_open;
+
+  logic        followup_valid;
+  logic [2:0]  followup_stream;
+  logic        followup_set;
+  logic [7:0]  direct_pending;
+  logic [7:0]  direct_set;
+  logic [7:0]  direct_pick;
+  logic [2:0]  direct_stream;
+  logic [7:0]  followup_mask;
+
+  logic        insert_followup;
+  logic        insert_mac;
+  logic        insert_direct;
+  logic        insert_valid;
+  logic [15:0] insert_header;
+  logic [2:0]  insert_stream;
+
+  logic        entry_valid_0;
+  logic        entry_valid_1;
+  logic        queue_pop;
+
+  // Bit a is a forwarded data flit that reached the spine a cycles ago. Its
+  // slots are back in the return register 32 or 33 cycles after that.
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      forward_age <= 33'd0;
+    end else begin
+      forward_age <= {forward_age[31:0], record_push & record_forward};
+    end
+  end
+
+  // Insert only into an empty queue with no data flit due in three cycles
+  assign data_arrival = return_valid & return_record.forward;
+  assign data_near    = |forward_age[32:29];
+  assign queue_pop    = entry_valid_0 & flit_out_ready;
+  assign queue_free   = ~entry_valid_1 & (~entry_valid_0 | flit_out_ready);
+  assign insert_open  = queue_free & ~data_arrival & ~data_near;
+
+  // A key-switch flit after a MAC flit goes ahead of every other insertion
+  assign mac_ready       = insert_open & ~followup_valid;
+  assign insert_followup = insert_open & followup_valid;
+  assign insert_mac      = mac_valid & mac_ready;
+  assign insert_direct   = insert_open & ~followup_valid & ~mac_valid & |direct_pending;
+  assign insert_valid    = insert_followup | insert_mac | insert_direct;
+
+  assign direct_pick = direct_pending & (~direct_pending + 8'd1);
+
+  always_comb begin
+    direct_stream = 3'd0;
+
+    for (int stream = 0; stream < 8; stream++) begin
+      direct_stream = direct_stream | ({3{direct_pick[stream]}} & 3'(stream));
+    end
+  end
+
+  always_comb begin
+    if (followup_valid) begin
+      insert_header = {6'd0, followup_set, 9'd2};
+      insert_stream = followup_stream;
+    end else if (mac_valid) begin
+      insert_header = mac_header;
+      insert_stream = mac_stream;
+    end else begin
+      insert_header = {6'd0, |(direct_set & direct_pick), 9'd2};
+      insert_stream = direct_stream;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      followup_valid  <= 1'b0;
+      followup_stream <= 3'd0;
+      followup_set    <= 1'b0;
+      direct_pending  <= 8'h00;
+      direct_set      <= 8'h00;
+    end else begin
+      if (insert_mac & mac_keysw) begin
+        followup_valid  <= 1'b1;
+        followup_stream <= mac_stream;
+        followup_set    <= ~mac_header[9];
+      end else if (insert_followup) begin
+        followup_valid  <= 1'b0;
+      end
+
+      direct_pending <= (direct_pending & ~(insert_direct ? direct_pick : 8'h00)) | keysw_direct;
+      direct_set     <= (direct_set & ~keysw_direct) | (keysw_direct_set & keysw_direct);
+    end
+  end
+
+  assign followup_mask = followup_valid ? (8'h01 << followup_stream) : 8'h00;
+  assign keysw_pending = direct_pending | followup_mask;
+
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+
+  logic         queue_full;
+  logic         push_data;
+  logic         push_valid;
+  logic [527:0] push_flit;
+  logic [2:0]   push_stream;
+  logic [527:0] entry_flit_0;
+  logic [527:0] entry_flit_1;
+  logic [2:0]   entry_stream_0;
+  logic [2:0]   entry_stream_1;
+  logic         entry_shift;
+  logic         load_0;
+  logic         load_1;
+
+  // Entry 0 is the presented flit, entry 1 waits behind it
+  assign queue_full = entry_valid_0 & entry_valid_1 & ~flit_out_ready;
+  assign push_data  = data_arrival & ~queue_full;
+  assign push_valid = push_data | insert_valid;
+
+  always_comb begin
+    if (data_arrival) begin
+      push_flit   = {return_record.poison ? 512'd0 : return_text, return_record.header};
+      push_stream = return_record.stream;
+    end else begin
+      push_flit   = {384'd0, insert_mac ? mac_tag : 128'd0, insert_header};
+      push_stream = insert_stream;
+    end
+  end
+
+  // Entry 0 takes entry 1 or the new flit once it is free after this cycle
+  assign entry_shift = ~entry_valid_0 | queue_pop;
+  assign load_0      = entry_shift & (entry_valid_1 | push_valid);
+  assign load_1      = push_valid & (entry_shift ? entry_valid_1 : ~entry_valid_1);
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      entry_valid_0  <= 1'b0;
+      entry_valid_1  <= 1'b0;
+      entry_stream_0 <= 3'd0;
+      entry_stream_1 <= 3'd0;
+    end else begin
+      if (entry_shift) begin
+        entry_valid_0 <= entry_valid_1 | push_valid;
+      end
+
+      entry_valid_1 <= load_1 | (entry_valid_1 & ~entry_shift);
+
+      if (load_0) begin
+        entry_stream_0 <= entry_valid_1 ? entry_stream_1 : push_stream;
+      end
+
+      if (load_1) begin
+        entry_stream_1 <= push_stream;
+      end
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (load_0) begin
+      entry_flit_0 <= entry_valid_1 ? entry_flit_1 : push_flit;
+    end
+
+    if (load_1) begin
+      entry_flit_1 <= push_flit;
+    end
+  end
+
+  assign flit_out_valid  = entry_valid_0;
+  assign flit_out_data   = {16'd0, entry_flit_0};
+  assign flit_out_stream = entry_stream_0;
+
+  // ==========================================================================
+  // Egress steps
+  // ==========================================================================
+
+  // A flit dropped at the full queue still steps its epoch, with poison
+  ide_reassembly_step u_step (
+    .group_clk      (group_clk),
+    .core_rst_n     (core_rst_n),
+    .request_valid  (return_valid & return_record.step),
+    .request_stream (return_record.stream),
+    .request_epoch  (return_record.epoch),
+    .request_set    (return_record.set),
+    .request_first  (return_record.first),
+    .request_poison (queue_full),
+    .request_row    (return_record.row),
+    .step_valid     (step_valid),
+    .step_stream    (step_stream),
+    .step_epoch     (step_epoch),
+    .step_sched     (step_sched),
+    .step_first     (step_first),
+    .step_poison    (step_poison),
+    .lane_step_own  (lane_step_own)
+  );
+
+  // ==========================================================================
+  // Counter pulses
+  // ==========================================================================
+
+  assign count_flits_out   = queue_pop;
+  assign count_drop_output = data_arrival & queue_full;
+  assign count_poisoned    = push_data & return_record.poison;
+  assign count_egress_tags = queue_pop & (entry_flit_0[1:0] == 2'd1);
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge group_clk) begin
+    if (core_rst_n) begin
+      assert (!(record_push && record_count == 3'(RECORD_DEPTH) && !lane_return));
+      assert (!(lane_return && record_count == 3'd0));
+      assert (!(|(keysw_direct & keysw_pending)));
+      assert (lane_slot_out_valid == 8'h00 || lane_slot_out_valid == 8'h0F || lane_slot_out_valid == 8'hF0);
+    end
+  end
+
+endmodule
