@@ -1949,6 +1949,7 @@ module surigao_ide_tb;
     assert_core_reset();
     wait_cycles(RESET_CORE_CYCLES);
     release_core_reset();
+    plan_routes(1);
     write_routes();
     bring_up(8'h01);
 
