@@ -1,0 +1,71 @@
+# ==============================================================================
+# place_lane.tcl  lane port buffers, pins and timing-driven placement
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/4_scan.odb
+read_constraints func
+check_constrained func
+
+# The test straps are constants in func, and the port buffers and the
+# electrical repair pass constants by. They stay free for the whole
+# placement, since scan_en alone drives every scan flop.
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+
+set_dont_use $::env(DONT_USE)
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+buffer_ports
+
+# A repair by gain builds high-fanout nets such as scan_en as shallow trees,
+# where the repair inside placement would chain one buffer after another
+repair_design -pre_placement -buffer_gain 4.0
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set density 0.65
+
+global_placement -skip_io -density $density
+
+# Every signal port is on the north edge, the one facing the spine, on M5
+place_pins -hor_layers M4 -ver_layers M5 \
+    -exclude left:* -exclude right:* -exclude bottom:*
+
+global_placement -timing_driven -routability_driven -density $density
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# Port, repair and tree buffers join the supplies here
+global_connect
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+write_db $build/5_place.odb

@@ -1,0 +1,66 @@
+# ==============================================================================
+# scan_swap.tcl  datapath flops to scan flops by odb
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/3_pdn.odb
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+
+# scan_replace crashes on ASAP7, so each DFFHQNxN becomes the SDFHxN of its
+# flavour by hand. Both have QN, so the chains invert, and SI loops back to
+# the flop's own QN until the chains are stitched.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set core_clock  [[$block findBTerm core_clk] getNet]
+set swapped 0
+set kept    0
+
+# Key-zone flops, the bank clear and the BIST controller are the flops on
+# core_clk itself rather than on a stagger-group clock, and stay non-scan
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} continue
+    if {[[$inst findITerm CLK] getNet] eq $core_clock} {
+        incr kept
+        continue
+    }
+
+    # Nets of the old flop
+    set name [$inst getName]
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    if {![dict exists $nets QN]} {
+        dict set nets QN [odb::dbNet_create $block ${name}_qn]
+    }
+
+    # Scan flop under the old name
+    $inst rename ${name}_swapped
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    odb::dbInst_destroy $inst
+    dict for {pin net} $nets {
+        [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    [$scan_inst findITerm SI] connect [dict get $nets QN]
+    incr swapped
+}
+utl::info FLW 20 "Scan flops: $swapped swapped, $kept kept non-scan."
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+global_connect
+check_supplies
+
+write_db $build/4_scan.odb

@@ -1,0 +1,105 @@
+# ==============================================================================
+# setup.tcl  kit views, corners and checks for own stages
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    $::env(BUILD_DIR)
+set design   $::env(DESIGN_NAME)
+set sdc_file $::env(SDC_FILE)
+
+set_thread_count 8
+
+# Known kit quirks: a newer FF RVT library than its siblings, register files
+# read once for both corners, a timing group on an output port
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+suppress_message ODB 394
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The threshold flavours that synthesis used, and RVT for the tap cells
+set netlist [open $build/1_synth.v]
+set flavours [lsort -unique [regexp -all -inline {_ASAP7_75t_(?:SL|L|R)\M} [read $netlist]]]
+close $netlist
+set flavours [lsort -unique [concat R [lmap flavour $flavours { string range $flavour 11 end }]]]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macros {fakeregfile_128x64 fakeregfile_32x46}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Each corner takes the kit's five cell libraries and the register files'
+# typical view, which is derated in the SDC
+set parts {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+           OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+           SIMPLE_%s_%s_nldm_211120.lib.gz}
+
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+    foreach flavour $flavours {
+        set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+        foreach part $parts {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $part $vt $kit_corner]
+        }
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Procs
+# ------------------------------------------------------------------------------
+
+# Read the SDC of one mode. Any timer warning while it is read, such as a
+# name that matches nothing, stops the stage.
+proc read_constraints {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    utl::teeStringBegin
+    read_sdc $::sdc_file
+    set said [utl::teeStringEnd]
+    if {[regexp -line {^\[WARNING STA-\d+\].*$} $said warning]} {
+        utl::error FLW 1 "$mode constraints: $warning"
+    }
+    source $::platform/setRC.tcl
+}
+
+# Stop on any endpoint that no constraint reaches
+proc check_constrained {mode} {
+    utl::teeStringBegin
+    check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
+    set said [string trim [utl::teeStringEnd]]
+    if {$said ne ""} {
+        utl::error FLW 2 "$mode constraints leave paths untimed: [lindex [split $said \n] 0]"
+    }
+}
+
+# Stop on a supply pin that is on no net, or a grid in pieces
+proc check_supplies {} {
+    set loose 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr loose
+            }
+        }
+    }
+    if {$loose} {
+        utl::error FLW 3 "$loose supply pins are on no net"
+    }
+    foreach net {VDD VSS} {
+        utl::teeStringBegin
+        check_power_grid -net $net
+        set said [utl::teeStringEnd]
+        if {[regexp -line {^\[(?:WARNING|ERROR) PSM-\d+\].*$} $said problem]} {
+            utl::error FLW 4 "$net grid: $problem"
+        }
+    }
+}

@@ -1,0 +1,7 @@
+run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
+001,ide_lane,synthesis,,,,,,,5748,47349 cells and 10 register files; outline 179.712 x 89.856 um
+002,ide_lane,placement,capture,-12.318,-25.347,0.010,0.100,,6092,scan_en left unbuffered under func case analysis
+002,ide_lane,placement,capture,-0.166,-6.337,0.001,,,,scan_en through a chain of 15 buffers
+002,ide_lane,placement,func,-0.006,-0.043,0.012,0.099,,5806,straps free in placement and trees built by gain
+003,surigao_ide,synthesis,,,,,,,10320,79072 cells with the lanes as black boxes
+004,ide_lane,placement,func,-0.006,-0.043,0.012,0.099,,5806,CI flow; every mode within 6 ps of closing
