@@ -118,8 +118,12 @@ module ide_key_expander (
       staging <= '0;
     end else if (!mgmt_rst_core_n || load_taken) begin
       staging <= '0;
-    end else if (key_write && !key_write_addr[3]) begin
-      staging[{~key_write_addr[2:0], 5'd0} +: 32] <= key_wdata;
+    end else begin
+      for (int word = 0; word < 8; word++) begin
+        if (key_write && key_write_addr == 4'(word)) begin
+          staging[32 * (7 - word) +: 32] <= key_wdata;
+        end
+      end
     end
   end
 

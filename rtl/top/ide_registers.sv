@@ -183,6 +183,7 @@ module ide_registers (
   logic                 control_enable;
   logic [7:0]           key_switch;
   logic [63:0]          route;
+  logic [3:0]           route_word [16];
   logic [31:0]          counter [COUNTERS];
   logic [26:0]          key_status;
 
@@ -202,8 +203,12 @@ module ide_registers (
       key_switch <= (key_switch & ~switch_out)
                   | ((register_write && access_addr == ADDR_SWITCH) ? reg_wdata[7:0] : 8'd0);
 
-      if (register_write && access_addr[7:4] == PAGE_ROUTE) begin
-        route[4 * access_addr[3:0] +: 4] <= reg_wdata[3:0];
+      // One decoded write enable per entry. A variable part-select on the
+      // left-hand side was read differently by the synthesis front end.
+      for (int entry = 0; entry < 16; entry++) begin
+        if (register_write && access_addr == {PAGE_ROUTE, 4'(entry)}) begin
+          route[4 * entry +: 4] <= reg_wdata[3:0];
+        end
       end
     end
   end
@@ -223,6 +228,10 @@ module ide_registers (
 
   assign cfg_enable     = control_enable;
   assign cfg_route      = route;
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_route_word
+    assign route_word[entry] = route[4 * entry +: 4];
+  end
   assign switch_request = key_switch;
 
   // ==========================================================================
@@ -246,7 +255,7 @@ module ide_registers (
         endcase
       end
       PAGE_ROUTE: begin
-        read_value = {28'd0, route[4 * access_addr[3:0] +: 4]};
+        read_value = {28'd0, route_word[access_addr[3:0]]};
       end
       PAGE_COUNTER: begin
         if (access_addr[3:0] < 4'(COUNTERS)) begin
