@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Yosys's ABC hangs when TMPDIR is long and TERM is unset
 export TMPDIR := /tmp
 
-.PHONY: all synth-lane place-lane synth-top check-floorplan early \
+.PHONY: all synth-lane place-lane synth-top check-floorplan early picture \
         early-lane early-top bench model test clean FORCE
 
 all: place-lane synth-top
@@ -141,10 +141,17 @@ early-top: $(TOP)/1_synth.v
 
 early: early-lane early-top
 
-bench:
-	signoff run signoff/surigao_ide.toml -j 8 --only lock,design,bench --out build/signoff/surigao_ide.bench
+# Picture of the placed lane for the README
+picture: $(LANE)/5_place.odb
+	STAGE_DB=$(LANE)/5_place.odb STAGE_DEF=$(LANE)/5_place.def $(OPENROAD) flow/scripts/write_def.tcl > $(LANE)/logs/write_def.log
+	$${PYTHON_EXE:-python3} scripts/render_layout.py $(LANE)/5_place.def doc/images/ide_lane_placed.png
 
+bench:
+	signoff run signoff/surigao_ide.toml -j 6 --only lock,design,bench,mutants --out build/signoff/surigao_ide.bench
+
+# Outside CI. rumur comes from the distribution's packages.
 model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model/murphi
 
 test:
