@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Yosys's ABC hangs when TMPDIR is long and TERM is unset
 export TMPDIR := /tmp
 
-.PHONY: all synth-lane place-lane synth-top check-floorplan early picture \
+.PHONY: all synth-lane synth-lane-two-units place-lane synth-top check-floorplan early picture \
         early-lane early-top bench model test clean FORCE
 
 all: place-lane synth-top
@@ -96,6 +96,19 @@ $(LANE)/reports/5_place_%.txt: $(LANE)/report.sha
 $(LANE)/reports/timing_5_place.txt: $(foreach mode,$(MODES),$(LANE)/reports/5_place_$(mode).txt)
 	@cat $^ > $@
 	@cat $@
+
+# Sizing study of ROUND_UNITS = 2, against the built lane's 1
+LANE_TWO := build/ide_lane_two_units
+
+$(LANE_TWO)/reports/1_synth_stat.txt: $(LANE)/synth.sha
+	@echo "ide_lane, ROUND_UNITS = 2: synthesis"
+	@rm -rf $(LANE_TWO) && mkdir -p $(LANE_TWO)/logs $(LANE_TWO)/reports
+	@$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ide_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE_TWO)/orfs \
+	    VERILOG_TOP_PARAMS="ROUND_UNITS 2" synth \
+	    > $(LANE_TWO)/logs/1_synth.log 2>&1 || { tail -n 20 $(LANE_TWO)/logs/1_synth.log; exit 1; }
+	@cp $(LANE_TWO)/orfs/reports/asap7/ide_lane/base/synth_stat.txt $@
+
+synth-lane-two-units: $(LANE_TWO)/reports/1_synth_stat.txt
 
 synth-lane:  $(LANE)/1_synth.v
 place-lane:  $(LANE)/reports/timing_5_place.txt

@@ -83,7 +83,10 @@ finish together.
 ``ROUND_UNITS`` gives each engine one or two round units. A second unit is
 used only when both phases of the first are busy; at one slot every 14
 cycles that never happens, so the second unit adds no sustained
-throughput. The value is recorded in the run records with the cell counts.
+throughput. The lane synthesized to 46,013 cells with one unit and 60,226
+with two (run 005), so the second unit costs 14,213 cells for no gain and
+takes the lane over its limit of 52,000. ``ROUND_UNITS`` is 1, the value
+nearest the planned 26,000.
 
 3. Lane
 =======

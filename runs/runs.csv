@@ -5,3 +5,6 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 002,ide_lane,placement,func,-0.006,-0.043,0.012,0.099,,5806,straps free in placement and trees built by gain
 003,surigao_ide,synthesis,,,,,,,10320,79072 cells with the lanes as black boxes
 004,ide_lane,placement,func,-0.006,-0.043,0.012,0.099,,5806,CI flow; every mode within 6 ps of closing
+005,ide_lane,placement,func,-0.006,-0.043,0.012,0.099,,5806,CI on a clean clone of 2a16c81; 16 min 39 s; repeats 004
+005,surigao_ide,synthesis,,,,,,,10314,79172 cells with the tag combiner shrunk; about 60400 logic cells
+005,ide_lane,synthesis,,,,,,,8940,ROUND_UNITS 2: 60226 cells against 46013 with one unit
