@@ -40,14 +40,15 @@ R6    serious   A failed compare reaches only waiting tags, so a stream closing 
 R7    serious   Spine of 14 um exceeds the 12 um channel limit.                  Spine 12 um, block about 636 x 146 um.                          floorplan check on the placed top (planned)
 R8    serious   Contiguous reserved M6 band drops about 2% inside a lane.        Reserved stripes spread over the lane height.                   lane ``ir`` check; floorplan check of the stripe
                                                                                                                                                  share
-R9    minor     First lane outline too small for its cells.                      134 x 67 um first outline, sized from the first synthesis.      cell and area counts in the run records
+R9    minor     First lane outline too small for its cells.                      134 x 67 um first outline, sized from the first synthesis.      runs 001 and 005 (lane outline from its first
+                                                                                                                                                 synthesis)
 R10   minor     Lockup between groups 0 and 2 opens at the capture edge.         Chains cross only between neighbouring groups.                  shift-mode hold in sign-off (planned)
 R11   minor     Bank clear needs ``core_clk`` in test mode.                      See N2 below: the clear flag holds the read force until a       ``testmode`` with ``core_clk`` stopped
                                                                                  later clear has ended.
 R12   minor     MBIST reads zeros behind the read force.                         Force after the MBIST compare tap.                              ``mbist``; MBIST simulation on the final netlist
                                                                                                                                                  (planned)
 R13   minor     Latency measured to presentation, not transfer.                  ``latency_cycles`` counts to valid and ready.                   ``workload``, ``backpressure``
-R14   minor     ``ROUND_UNITS`` chosen by size could add logic no function       Kept, with the gain of each value recorded.                     cell counts in the run records
+R14   minor     ``ROUND_UNITS`` chosen by size could add logic no function       Kept, with the gain of each value recorded.                     run 005 (46,013 against 60,226 cells)
                 needs.
 R15   minor     Macro orientation rule fails in the flat frame.                  Rule stated in the lane's frame.                                floorplan check on the lane
 R16   minor     Tag expression incomplete.                                       Full expression in the design specification, section 4.2.       reference model against published vectors;
