@@ -40,7 +40,7 @@ R6    serious   A failed compare reaches only waiting tags, so a stream closing 
 R7    serious   Spine of 14 um exceeds the 12 um channel limit.                  Spine 12 um, block about 636 x 146 um.                          floorplan check on the placed top (planned)
 R8    serious   Contiguous reserved M6 band drops about 2% inside a lane.        Reserved stripes spread over the lane height.                   lane ``ir`` check; floorplan check of the stripe
                                                                                                                                                  share
-R9    minor     First lane outline too small for its cells.                      134 x 67 um first outline, sized from the first synthesis.      runs 001 and 005 (lane outline from its first
+R9    minor     First lane outline too small for its cells.                      Outline from the first synthesis: 179.712 x 89.856 um at 48%.   runs 001 and 005 (lane outline from its first
                                                                                                                                                  synthesis)
 R10   minor     Lockup between groups 0 and 2 opens at the capture edge.         Chains cross only between neighbouring groups.                  shift-mode hold in sign-off (planned)
 R11   minor     Bank clear needs ``core_clk`` in test mode.                      See N2 below: the clear flag holds the read force until a       ``testmode`` with ``core_clk`` stopped
