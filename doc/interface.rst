@@ -354,5 +354,6 @@ and so does a shift cycle in which only some of the test clocks pulse.
 Irregular clock patterns can delay the release but never advance it.
 
 ``mbist_en`` high starts the memory BIST of all 80 macros on ``core_clk``.
-``mbist_done`` rises when it ends, with ``mbist_fail`` high if any macro
-failed. Both stay until ``mbist_en`` falls.
+``mbist_done`` rises when it ends, 771 to 780 cycles after ``mbist_en``
+rose, with ``mbist_fail`` high if any macro failed. Both stay until
+``mbist_en`` falls.

@@ -36,6 +36,8 @@ module surigao_ide_tb;
   localparam int          RESET_CORE_CYCLES = 160;
   localparam int          RESET_MGMT_CYCLES = 8;
   localparam int          FLUSH_SHIFTS      = 400;
+  localparam int          MBIST_FIRST       = 771;
+  localparam int          MBIST_LAST        = 780;
 
   localparam int          READY_HIGH   = 0;
   localparam int          READY_BURSTS = 1;
@@ -1213,6 +1215,25 @@ module surigao_ide_tb;
     $display("SUMMARY window %0d flits over %0.0f ns, %0d processed", window_flits, window_ns, processed);
     if (processed != window_flits)
       fail($sformatf("%0d of %0d flits in the window were processed", processed, window_flits));
+
+    // Each stream in turn holds flits of a failing ingress epoch and then of
+    // the next one before the failure is known, while its neighbour stream
+    // holds none. Two other streams open first, so that the failing MAC flit
+    // closes their epochs and leaves this one open.
+    phase("failed ingress epoch under an open egress epoch");
+    for (int s = 0; s < 8; s++) begin
+      send_data(4'((s + 2) % 8));
+      send_data(4'((s + 4) % 8));
+      for (int n = 2; n < EPOCH_MIN; n++)
+        send_data(4'(s));
+      send_mac(TAMPER_MAC_VALUE);
+      for (int n = 0; n < EPOCH_MIN; n++)
+        send_data(4'(s));
+      send_mac();
+    end
+    wait_drained();
+    close_epochs();
+    check_counters("after failed epochs under open egress epochs");
   endtask
 
   // ==========================================================================
@@ -1696,6 +1717,48 @@ module surigao_ide_tb;
     end
   endtask
 
+  // A core reset a given number of cycles into an ingress KEY_LOAD. The load
+  // is either abandoned, or carried out once after the reset with the staged
+  // key, which an epoch under that key must then pass.
+  task automatic reset_in_load(input int delay);
+    key_t        key = random_key();
+    logic [31:0] status;
+    bit          acked;
+
+    stage_key(key);
+    fork
+      key_access(KEY_LOAD, 32'h8, acked);
+      begin
+        @(negedge mgmt_clk);
+        wait_cycles(delay);
+        #(0.3 * period_ns);
+        assert_core_reset();
+        wait_cycles(RESET_CORE_CYCLES);
+        release_core_reset();
+      end
+    join
+    if (!acked)
+      fail($sformatf("core reset %0d cycles into a key load: no acknowledge", delay));
+
+    wait_ready();
+    wait_cycles(200);
+    reg_read(REG_KEY_STATUS, status);
+    if (!status[17]) begin
+      learn_key_sets();
+      return;
+    end
+
+    ingress.clear_keys(status[26]);
+    ingress.pending_key   = key;
+    ingress.pending_valid = 1;
+    crossbar.clear_keys(status[25:18]);
+    reg_write_word(REG_CONTROL, 32'h1);
+    send_switch(1);
+    send_epoch(EPOCH_MIN);
+    wait_drained(60);
+    check_counters($sformatf("key load carried out after a core reset %0d cycles into it", delay));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] unused;
@@ -1842,6 +1905,10 @@ module surigao_ide_tb;
     phase("management reset swept over a register write");
     for (int delay = 0; delay <= transfer / 4 + 2; delay++)
       reset_in_transfer(0, delay, REG_ROUTE + 8'd7, {28'h0, route_table[7]}, {28'h0, 4'(8 + delay % 8)});
+
+    phase("core reset swept over a key load");
+    for (int delay = 0; delay <= transfer + 4; delay++)
+      reset_in_load(delay);
   endtask
 
   // ==========================================================================
@@ -2000,6 +2067,9 @@ module surigao_ide_tb;
         abort("mbist_done never rose");
     end
     $display("SUMMARY memory BIST took %0d core cycles", core_cycle - start);
+    if (core_cycle - start < MBIST_FIRST || core_cycle - start > MBIST_LAST)
+      fail($sformatf("mbist_done rose %0d cycles after mbist_en, expected %0d to %0d", core_cycle - start,
+                     MBIST_FIRST, MBIST_LAST));
     if (mbist_fail !== 1'b0)
       fail("mbist_fail high on fault-free macros");
     wait_cycles(200);
