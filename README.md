@@ -27,16 +27,16 @@ the commit given.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 005, 2a16c81 |
-| latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 005, 2a16c81 |
-| testbench runs | all pass | 10 of 10 pass | 005, 2a16c81 |
-| lane setup slack, SS, placed | at least -0.050 ns at placement | -0.006 ns (func, mbist), +0.007 ns (shift, capture) | 005, 2a16c81 |
+| flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 006, 78e59a7 |
+| latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 006, 78e59a7 |
+| testbench runs | all pass | 10 of 10 pass, 18.6 s | 006, 78e59a7 |
+| lane setup slack, SS, placed | at least -0.050 ns at placement | -0.006 ns (func, mbist), +0.007 ns (shift, capture) | 006, 78e59a7 |
 | lane cells | at most 52,000 (planned 26,000) | 46,177 placed, `ROUND_UNITS` = 1 (60,226 with 2) | 005, 2a16c81 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan, 49.3% placed | 004, 5b68d40 |
 | top cells, lanes aside | at most 36,000 (planned 18,000); synthesis at most 54,000 logic cells | 79,172, about 60,400 logic: over | 005, 2a16c81 |
 | SLVT share | at most 35% | 0% in the lane | 005, 2a16c81 |
 | lane hold, FF | no violation | +0.012 ns, ideal clocks | 005, 2a16c81 |
-| mutants | 26 of 30, 14 of 20 in control logic | within the bars, eight survivors | 005, 2a16c81 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20; five survivors | 006, 78e59a7 |
 | skew, hold buffers, IR drop, channels, scan chains | as in the specification | not run yet | |
 
 ## Layout of the repository
@@ -62,8 +62,9 @@ installs it from the distribution's packages when it is missing.
 
 ## Tests
 
-CI runs the testbench, the lane flow through placement with its floorplan
-check, the top's synthesis and the early sign-off of both levels:
+CI runs the testbench and its mutants, the lane flow through placement with
+its floorplan check, the top's synthesis and the early sign-off of both
+levels, in about 16 minutes:
 
     make test
 
