@@ -29,7 +29,7 @@ the commit given.
 |---|---|---|---|
 | flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 006, 78e59a7 |
 | latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 006, 78e59a7 |
-| testbench runs | all pass | 10 of 10 pass, 18.6 s | 006, 78e59a7 |
+| testbench runs | all pass | 10 of 10 pass | 006, 78e59a7 |
 | lane setup slack, SS, placed | at least -0.050 ns at placement | -0.006 ns (func, mbist), +0.007 ns (shift, capture) | 006, 78e59a7 |
 | lane cells | at most 52,000 (planned 26,000) | 46,177 placed, `ROUND_UNITS` = 1 (60,226 with 2) | 005, 2a16c81 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan, 49.3% placed | 004, 5b68d40 |
