@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Yosys's ABC hangs when TMPDIR is long and TERM is unset
 export TMPDIR := /tmp
 
-.PHONY: all synth-lane synth-lane-two-units place-lane synth-top check-floorplan early picture \
+.PHONY: all synth-lane synth-lane-two-units place-lane route-lane synth-top check-chains check-floorplan early picture \
         early-lane early-top bench model test clean FORCE
 
 all: place-lane synth-top
@@ -48,7 +48,7 @@ endef
 # ------------------------------------------------------------------------------
 
 LANE     := build/ide_lane
-LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(wildcard flow/common/*.v)
 MODES    := func shift capture mbist
 
 $(LANE)/synth.sha: FORCE
@@ -96,6 +96,63 @@ $(LANE)/reports/5_place_%.txt: $(LANE)/report.sha
 $(LANE)/reports/timing_5_place.txt: $(foreach mode,$(MODES),$(LANE)/reports/5_place_$(mode).txt)
 	@cat $^ > $@
 	@cat $@
+
+# Stagger groups and chains, trees, routing
+$(LANE)/stitch.sha: $(LANE)/5_place.odb FORCE
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/stitch_lane.tcl)
+
+$(LANE)/5_1_stitch.odb: $(LANE)/stitch.sha
+	$(call stage,$(LANE),stitch_lane,5_1_stitch)
+
+$(LANE)/cts.sha: $(LANE)/5_1_stitch.odb FORCE
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/cts_lane.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
+
+$(LANE)/5_2_cts.odb: $(LANE)/cts.sha
+	$(call stage,$(LANE),cts_lane,5_2_cts)
+
+$(LANE)/grt.sha: $(LANE)/5_2_cts.odb FORCE
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/grt_lane.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
+
+$(LANE)/5_3_grt.odb: $(LANE)/grt.sha
+	$(call stage,$(LANE),grt_lane,5_3_grt)
+
+$(LANE)/route.sha: $(LANE)/5_3_grt.odb FORCE
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/route_lane.tcl)
+
+$(LANE)/5_4_route.odb: $(LANE)/route.sha
+	$(call stage,$(LANE),route_lane,5_4_route)
+
+$(LANE)/final.sha: $(LANE)/5_4_route.odb FORCE
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/final_lane.tcl)
+
+$(LANE)/6_final.odb: $(LANE)/final.sha
+	$(call stage,$(LANE),final_lane,6_final)
+
+# GDS: the kit's cells and the layout, register files left empty
+LANE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+LANE_GDS  := $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ --lef-files $(LANE_LEFS) --reference-dir $(CURDIR)/$(LANE)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb $(LANE)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=ide_lane \
+	    -rd in_def=$(LANE)/6_final.def -rd in_files="$(LANE_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(LANE)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/6_gds.log 2>&1 \
+	    || { tail -n 20 $(LANE)/logs/6_gds.log; exit 1; }
+
+# Abstract and timing views of the routed lane, one corner a session
+$(LANE)/ide_lane_%.lib: $(LANE)/6_final.odb
+	$(call stage,$(LANE),abstract_lane,abstract_$*,ABSTRACT_STAGE=6_final VIEW_CORNER=$*)
+
+$(LANE)/ide_lane.lef: $(LANE)/ide_lane_slow.lib
+
+route-lane: $(LANE)/6_final.gds $(LANE)/ide_lane.lef $(foreach corner,slow typical fast,$(LANE)/ide_lane_$(corner).lib)
 
 # Sizing study of ROUND_UNITS = 2, against the built lane's 1
 LANE_TWO := build/ide_lane_two_units
@@ -145,6 +202,19 @@ synth-top: $(TOP)/1_synth.v
 
 check-floorplan: $(LANE)/5_place.odb
 	BUILD_DIR=$(LANE) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Chains traced from scan_in to scan_out, on the stitched lane in CI and on
+# the final lane for the chain description
+check-chains: $(LANE)/5_1_stitch.odb
+	CHAIN_DB=$(LANE)/5_1_stitch.odb CHAIN_DOC=$(LANE)/reports/scan_chains.rst CHAIN_TITLE="Lane scan chains" \
+	    $(OPENROAD) scripts/scan_chains.tcl > $(LANE)/logs/scan_chains.log 2>&1 \
+	    || { grep scan_chains: $(LANE)/logs/scan_chains.log | tail -n 20; exit 1; }
+	@grep scan_chains: $(LANE)/logs/scan_chains.log
+
+doc/scan_chains_lane.rst: $(LANE)/6_final.odb scripts/scan_chains.tcl
+	CHAIN_DB=$(LANE)/6_final.odb CHAIN_DOC=$@ CHAIN_TITLE="Lane scan chains" \
+	    $(OPENROAD) scripts/scan_chains.tcl > $(LANE)/logs/scan_chains_final.log 2>&1 \
+	    || { grep scan_chains: $(LANE)/logs/scan_chains_final.log | tail -n 20; exit 1; }
 
 early-lane: $(LANE)/5_place.odb
 	signoff run signoff/ide_lane.toml -j 8 --early $(LANE)/5_place.odb

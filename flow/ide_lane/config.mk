@@ -10,7 +10,8 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 export PLATFORM        = asap7
 export DESIGN_NAME     = ide_lane
-export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+export VERILOG_FILES   = $(filter-out %/ide_clock_mux.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+                         $(PROJECT_ROOT)/flow/common/ide_clock_mux_asap7.v \
                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
 export SDC_FILE        = $(PROJECT_ROOT)/flow/sdc/ide_lane.sdc
 export SIGNOFF_MODE    = func

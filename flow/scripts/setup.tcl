@@ -41,8 +41,14 @@ set parts {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
            OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
            SIMPLE_%s_%s_nldm_211120.lib.gz}
 
-define_corners slow fast
-foreach {corner kit_corner} {slow SS fast FF} {
+# A timing view is written with its own corner alone
+set corners {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set kit_corners {slow SS typical TT fast FF}
+    set corners [list $::env(VIEW_CORNER) [dict get $kit_corners $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corners]
+foreach {corner kit_corner} $corners {
     foreach flavour $flavours {
         set vt [dict get {R RVT L LVT SL SLVT} $flavour]
         foreach part $parts {

@@ -64,7 +64,16 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_*]
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The lane's timing views leave the clock port undriven, because the top's
+# tree drives it and a driving cell there would enter every arc of the view
+set driven [all_inputs]
+if {[info exists ::env(TIMING_VIEW)]} {
+    set driven [lmap port $driven {
+        if {[regexp {^(core_clk|test_clk_\d)$} [get_name $port]]} continue
+        set port
+    }]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------------------------

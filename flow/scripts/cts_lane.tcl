@@ -1,0 +1,70 @@
+# ==============================================================================
+# cts_lane.tcl  lane clock trees, setup and hold repair
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/5_1_stitch.odb
+read_constraints func
+check_constrained func
+
+# Test straps stay free, so the scan paths of every group get their hold
+# repair on the functional clock, which reaches the same trees
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+set_dont_use $::env(DONT_USE)
+
+# The platform's clock wire is 51 ohm/um, where the M5 that carries the
+# trees has 19
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# core_clk feeds the key zone, the bank clear, the BIST controller, the ten
+# register files and the four group multiplexers. Each multiplexer drives
+# its own group tree.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the built trees' mean arrival, so the SDC is read
+# again
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_clock_skew -digits 3
+report_clock_latency -digits 3 > $build/reports/5_2_cts_latency.rpt
+
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $build/5_2_cts.odb

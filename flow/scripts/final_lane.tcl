@@ -1,0 +1,40 @@
+# ==============================================================================
+# final_lane.tcl  lane fill, final database, netlist and parasitics
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/5_4_route.odb
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Decaps first, then plain fillers, in the flavour of the tap cells
+filler_placement {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef

@@ -1,0 +1,49 @@
+# ==============================================================================
+# grt_lane.tcl  lane global routing and repair on its parasitics
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/5_2_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+set_dont_use $::env(DONT_USE)
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_report_file $build/reports/5_3_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion_repair.rpt
+
+check_placement -verbose
+global_connect
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_guides $build/5_3_grt.guide
+write_db $build/5_3_grt.odb
