@@ -10,7 +10,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Yosys's ABC hangs when TMPDIR is long and TERM is unset
 export TMPDIR := /tmp
 
-.PHONY: all synth-lane synth-lane-two-units place-lane route-lane synth-top check-chains check-floorplan early picture \
+.PHONY: all synth-lane synth-lane-two-units place-lane route-lane synth-top check-chains \
+        check-targets-lane signoff-lane signoff check-floorplan early picture \
         early-lane early-top bench model test clean FORCE
 
 all: place-lane synth-top
@@ -86,14 +87,14 @@ $(LANE)/place.sha: $(LANE)/4_scan.odb FORCE
 $(LANE)/5_place.odb: $(LANE)/place.sha
 	$(call stage,$(LANE),place_lane,5_place)
 
-# Slack of every mode on the placed lane
-$(LANE)/report.sha: $(LANE)/5_place.odb FORCE
+# Slack of every mode on the placed and stitched lane
+$(LANE)/report.sha: $(LANE)/5_1_stitch.odb FORCE
 	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/report_mode.tcl flow/sdc/ide_lane.sdc)
 
-$(LANE)/reports/5_place_%.txt: $(LANE)/report.sha
-	$(call stage,$(LANE),report_mode,report_$*,REPORT_STAGE=5_place REPORT_MODE=$*)
+$(LANE)/reports/5_1_stitch_%.txt: $(LANE)/report.sha
+	$(call stage,$(LANE),report_mode,report_$*,REPORT_STAGE=5_1_stitch REPORT_MODE=$*)
 
-$(LANE)/reports/timing_5_place.txt: $(foreach mode,$(MODES),$(LANE)/reports/5_place_$(mode).txt)
+$(LANE)/reports/timing_5_1_stitch.txt: $(foreach mode,$(MODES),$(LANE)/reports/5_1_stitch_$(mode).txt)
 	@cat $^ > $@
 	@cat $@
 
@@ -122,7 +123,17 @@ $(LANE)/route.sha: $(LANE)/5_3_grt.odb FORCE
 $(LANE)/5_4_route.odb: $(LANE)/route.sha
 	$(call stage,$(LANE),route_lane,5_4_route)
 
-$(LANE)/final.sha: $(LANE)/5_4_route.odb FORCE
+# Last misses repaired on extracted parasitics, with incremental routing
+$(LANE)/5_4_route.spef: $(LANE)/5_4_route.odb flow/scripts/extract.tcl
+	$(call stage,$(LANE),extract,extract_5_4_route,EXTRACT_STAGE=5_4_route)
+
+$(LANE)/eco.sha: $(LANE)/5_4_route.spef FORCE
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/eco_lane.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
+
+$(LANE)/5_5_eco.odb: $(LANE)/eco.sha
+	$(call stage,$(LANE),eco_lane,5_5_eco)
+
+$(LANE)/final.sha: $(LANE)/5_5_eco.odb FORCE
 	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/final_lane.tcl)
 
 $(LANE)/6_final.odb: $(LANE)/final.sha
@@ -168,7 +179,7 @@ $(LANE_TWO)/reports/1_synth_stat.txt: $(LANE)/synth.sha
 synth-lane-two-units: $(LANE_TWO)/reports/1_synth_stat.txt
 
 synth-lane:  $(LANE)/1_synth.v
-place-lane:  $(LANE)/reports/timing_5_place.txt
+place-lane:  $(LANE)/reports/timing_5_1_stitch.txt
 
 # ------------------------------------------------------------------------------
 # Top
@@ -200,8 +211,8 @@ synth-top: $(TOP)/1_synth.v
 # Checks and tests
 # ------------------------------------------------------------------------------
 
-check-floorplan: $(LANE)/5_place.odb
-	BUILD_DIR=$(LANE) $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(LANE)/5_1_stitch.odb
+	BUILD_DIR=$(LANE) CHECK_STAGE=5_1_stitch $(OPENROAD) scripts/check_floorplan.tcl
 
 # Chains traced from scan_in to scan_out, on the stitched lane in CI and on
 # the final lane for the chain description
@@ -216,8 +227,8 @@ doc/scan_chains_lane.rst: $(LANE)/6_final.odb scripts/scan_chains.tcl
 	    $(OPENROAD) scripts/scan_chains.tcl > $(LANE)/logs/scan_chains_final.log 2>&1 \
 	    || { grep scan_chains: $(LANE)/logs/scan_chains_final.log | tail -n 20; exit 1; }
 
-early-lane: $(LANE)/5_place.odb
-	signoff run signoff/ide_lane.toml -j 8 --early $(LANE)/5_place.odb
+early-lane: $(LANE)/5_1_stitch.odb
+	signoff run signoff/ide_lane.toml -j 8 --early $(LANE)/5_1_stitch.odb
 
 early-top: $(TOP)/1_synth.v
 	signoff run signoff/surigao_ide.toml -j 8 --early $(TOP)/1_synth.v
@@ -228,6 +239,24 @@ early: early-lane early-top
 picture: $(LANE)/5_place.odb
 	STAGE_DB=$(LANE)/5_place.odb STAGE_DEF=$(LANE)/5_place.def $(OPENROAD) flow/scripts/write_def.tcl > $(LANE)/logs/write_def.log
 	$${PYTHON_EXE:-python3} scripts/render_layout.py $(LANE)/5_place.def doc/images/ide_lane_placed.png
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Own targets that signoff does not measure, on the final lane
+check-targets-lane: $(LANE)/6_final.odb
+	for mode in func shift; do \
+	    BUILD_DIR=$(LANE) DESIGN_NAME=ide_lane SDC_FILE=flow/sdc/ide_lane.sdc TARGET_STAGE=6_final TARGET_MODE=$$mode \
+	        $(OPENROAD) scripts/check_targets.tcl > $(LANE)/logs/targets_$$mode.log 2>&1 \
+	        || { grep -E "^(PASS|FAIL)|ERROR" $(LANE)/logs/targets_$$mode.log; exit 1; }; \
+	    grep -E "^(PASS|FAIL)" $(LANE)/logs/targets_$$mode.log; \
+	done
+
+signoff-lane: route-lane
+	signoff run signoff/ide_lane.toml -j 8 --out build/signoff/ide_lane
+
+signoff: signoff-lane doc/scan_chains_lane.rst check-targets-lane
 
 bench:
 	signoff run signoff/surigao_ide.toml -j 6 --only lock,design,bench,mutants --out build/signoff/surigao_ide.bench

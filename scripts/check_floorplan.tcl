@@ -31,7 +31,7 @@ proc box_of {object} {
     rect_of [$object getBBox]
 }
 
-read_db $build/5_place.odb
+read_db $build/$::env(CHECK_STAGE).odb
 
 # ------------------------------------------------------------------------------
 # Starting utilization

@@ -56,8 +56,8 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 modes     = ["shift", "capture"]
 
-# In func and mbist the scan ports carry no test data. They keep a core cycle,
-# with 0.15 ns left for scan_out tied to scan_in until the chains are stitched.
+# In func and mbist the scan ports carry no test data. They keep a core cycle
+# like the spine ports.
 [[timing.port]]
 name      = "scan_*"
 input_ns  = [0.000, 0.350]
@@ -82,7 +82,7 @@ load_ff   = 5
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps datapath flops for scan flops after the floorplan and ties their enable to scan_en"
+reason = "the flow swaps datapath flops for scan flops after the floorplan, ties their enable to scan_en, stitches the chains and hangs each flop on its stagger group's clock multiplexer, which passes core_clk while test_mode is low"

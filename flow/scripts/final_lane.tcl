@@ -4,15 +4,21 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/5_4_route.odb
+read_db $build/5_5_eco.odb
 
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
-# Decaps first, then plain fillers, in the flavour of the tap cells
-filler_placement {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decaps first, then plain fillers, in each flavour that the cells use, so
+# that every gap gets the implant of its neighbours
+set fillers {}
+foreach flavour $flavours {
+    foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

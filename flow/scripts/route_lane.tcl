@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Routing
 # ------------------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+detailed_route \
     -output_drc $build/reports/5_4_route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/5_4_antennas.rpt

@@ -136,14 +136,10 @@ if {$test_timed} {
             set_input_delay {*}$outside -add_delay -min 0    [get_ports scan_en]
         }
     }
-
-    # scan_out is tied to scan_in until the chains are stitched. The tie is
-    # no path of the finished lane, and 2800 ps at each end leave no room for it.
-    set_false_path -from [get_ports scan_in*] -to [get_ports scan_out*]
 }
 
 # In func and mbist the scan ports carry no test data. They are held to a
-# core cycle like the spine ports, with 150 ps left for the tie.
+# core cycle like the spine ports.
 if {!$test_timed} {
     set outside [at_mean_arrival core_clk]
     set_input_delay  {*}$outside -max 350 [get_ports scan_in*]

@@ -272,7 +272,9 @@ module ide_test_control (
 
   assign output_hold = test_mode & ~released;
 
-  assign scan_out        = scan_out_ungated        & {160{~output_hold}};
+  // Outside test mode the chains end on datapath flops that hold
+  // keystream state, so scan_out is forced low there too
+  assign scan_out        = scan_out_ungated        & {160{test_mode & ~output_hold}};
   assign flit_out_valid  = flit_out_valid_ungated  & ~output_hold;
   assign flit_out_data   = flit_out_data_ungated   & {544{~output_hold}};
   assign flit_out_stream = flit_out_stream_ungated & {3{~output_hold}};

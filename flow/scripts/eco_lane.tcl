@@ -1,0 +1,87 @@
+# ==============================================================================
+# eco_lane.tcl  lane timing repair on extracted parasitics
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/5_4_route.odb
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Global-route estimates read 20 to 45 ps pessimistic here, so the last
+# misses are judged on the router's own wires, extracted in a session of
+# their own because extraction drops the router's patches
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_4_route.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ------------------------------------------------------------------------------
+# Repair and incremental routing
+# ------------------------------------------------------------------------------
+
+# Cells as routed
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Buffering rebuilds a net from its global route, which no longer matches
+# the detailed wires (RSZ-0074), so this repair only sizes cells and swaps
+# their threshold flavour and pins
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Untouched cells are locked, so legalization moves only new and resized
+# ones, and only their nets lose their wires
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+utl::info FLW 43 "$touched nets lose their wires for the repair"
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_5_congestion.rpt
+
+detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+    utl::error FLW 42 "the lane has unrouted nets after the repair"
+}
+global_connect
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+write_db $build/5_5_eco.odb
