@@ -1,0 +1,85 @@
+#!/bin/bash
+# ============================================================================
+# run_scan.sh  scan shift simulation of the lane or the whole block
+# ============================================================================
+
+# run_scan.sh lane|top [cut]. "cut" ties one flop's scan input low in a
+# scratch copy of the lane netlist, and the run must then fail.
+
+set -u
+cd "$(dirname "$0")/../.."
+source tb/netlist/common.sh
+
+LEVEL=${1:-lane}
+FAULT=${2:-}
+
+LANE_STITCHED=${LANE_STITCHED:-build/ide_lane/5_1_stitch.v}
+LANE_CHAINS=${LANE_CHAINS:-build/ide_lane/chains.tsv}
+TOP_NETLIST=${TOP_NETLIST:-build/surigao_ide/1_synth.v}
+TOP_CHAINS=${TOP_CHAINS:-build/surigao_ide/chains.tsv}
+
+BUILD=build/sim/scan_$LEVEL${FAULT:+_$FAULT}
+rm -rf "$BUILD"
+mkdir -p "$BUILD"
+
+# ----------------------------------------------------------------------------
+# Netlists and chain table
+# ----------------------------------------------------------------------------
+
+need_file "$LANE_STITCHED" SCAN
+need_file "$LANE_CHAINS" SCAN
+map_flavours "$LANE_STITCHED" "$BUILD/lane.v"
+
+if [ "$LEVEL" = top ]; then
+  need_file "$TOP_NETLIST" SCAN
+  map_flavours "$TOP_NETLIST" "$BUILD/top.v"
+  top_chains=()
+  if [ -e "$TOP_CHAINS" ]; then
+    top_chains=(--top-chains "$TOP_CHAINS")
+  fi
+  python3 tb/netlist/chains.py --lane-netlist "$LANE_STITCHED" --lane-chains "$LANE_CHAINS" \
+    --top-netlist "$TOP_NETLIST" "${top_chains[@]}" --table "$BUILD/chains.hex" || { echo "SCAN FAIL"; exit 1; }
+  sources=("$BUILD/top.v" "$BUILD/lane.v" tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v)
+  bench=scan_top_tb
+else
+  python3 tb/netlist/chains.py --lane-netlist "$LANE_STITCHED" --lane-chains "$LANE_CHAINS" \
+    --table "$BUILD/chains.hex" --positions "$BUILD/positions.svh" || { echo "SCAN FAIL"; exit 1; }
+  sources=("$BUILD/lane.v" tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v)
+  bench=scan_lane_tb
+fi
+
+# Planted fault: the flop in the middle of chain 5 loses its scan input
+if [ "$FAULT" = cut ]; then
+  victim=$(awk '$1 == 5 { rows[$2] = $3; count++ } END { print rows[int(count / 2)] }' "$LANE_CHAINS" | tr -d '\\')
+  echo "cut: chain 5 at $victim"
+  VICTIM=$victim awk '
+    $1 ~ /^SDFH/ { name = $2; gsub(/\\/, "", name); if (name == ENVIRON["VICTIM"]) cut = 1 }
+    cut && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); cut = 0; done = 1 }
+    { print }
+    END { if (!done) exit 1 }' "$BUILD/lane.v" > "$BUILD/lane_cut.v" || { echo "cut: flop not found"; echo "SCAN FAIL"; exit 1; }
+  mv "$BUILD/lane_cut.v" "$BUILD/lane.v"
+fi
+
+# ----------------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------------
+
+start=$SECONDS
+mapfile -t models < <(kit_models)
+
+# Icarus, because Verilator's build of the kit's UDP flops lets every flop
+# of a chain take its neighbour's new value in the same edge.
+icarus_build $bench "$BUILD" -I "$BUILD" tb/netlist/$bench.sv "${sources[@]}" "${models[@]}" \
+  || { echo "SCAN FAIL"; exit 1; }
+built=$SECONDS
+vvp -n "$BUILD/sim.vvp" +chains="$BUILD/chains.hex" > "$BUILD/run.log" 2>&1
+
+grep -E "^(ERROR|NOTE)" "$BUILD/run.log" | head -n 20
+echo "icarus: build $((built - start)) s, run $((SECONDS - built)) s"
+grep "^SCAN" "$BUILD/run.log" | tail -n 1
+if bench_passed "$BUILD/run.log" SCAN; then
+  echo "scan $LEVEL: PASS"
+else
+  echo "scan $LEVEL: FAIL, see $BUILD/run.log"
+  exit 1
+fi
