@@ -169,7 +169,7 @@ module scan_lane_tb;
 
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if ($isunknown(chain_table[chain])) begin
+      if (^chain_table[chain] === 1'bx) begin
         $display("ERROR chain table %s has no entry for chain %0d", table_file, chain);
         $display("SCAN FAIL");
         $finish;
