@@ -174,3 +174,5 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+include flow/sim.mk

@@ -41,7 +41,10 @@ def scan_flops(netlist):
     return flops
 
 
+# Columns follow the header line where there is one, else the order chain,
+# position, instance, group
 def read_description(path):
+    columns = {"chain": 0, "position": 1, "instance": 2, "group": 3}
     rows = []
     with open(path) as text:
         for number, line in enumerate(text, 1):
@@ -51,10 +54,15 @@ def read_description(path):
             if not fields[0].isdigit():
                 if rows:
                     raise ValueError(f"{path}:{number}: row without a chain index")
+                names = [field.lower() for field in fields]
+                if sorted(names) != sorted(columns):
+                    raise ValueError(f"{path}:{number}: header {' '.join(fields)} lacks chain, position, instance or group")
+                columns = {name: names.index(name) for name in columns}
                 continue
             if len(fields) < 4:
                 raise ValueError(f"{path}:{number}: expected chain, position, instance and group")
-            rows.append((int(fields[0]), int(fields[1]), fields[2], int(fields[3]), number))
+            rows.append((int(fields[columns["chain"]]), int(fields[columns["position"]]),
+                         fields[columns["instance"]], int(fields[columns["group"]]), number))
     return rows
 
 

@@ -3,22 +3,24 @@
 # run_scan.sh  scan shift simulation of the lane or the whole block
 # ============================================================================
 
-# run_scan.sh lane|top [cut]. "cut" ties one flop's scan input low in a
-# scratch copy of the lane netlist, and the run must then fail.
+# run_scan.sh lane|top [cut|capture]. "cut" ties one flop's scan input low
+# in a scratch copy of the lane netlist, and the run must then fail.
+# "capture" pulses test_clk_1 with scan_en low in shift cycle 100 of the top,
+# which must restart the flush count.
 
 set -u
 cd "$(dirname "$0")/../.."
 source tb/netlist/common.sh
 
 LEVEL=${1:-lane}
-FAULT=${2:-}
+VARIANT=${2:-}
 
 LANE_STITCHED=${LANE_STITCHED:-build/ide_lane/5_1_stitch.v}
 LANE_CHAINS=${LANE_CHAINS:-build/ide_lane/chains.tsv}
 TOP_NETLIST=${TOP_NETLIST:-build/surigao_ide/1_synth.v}
 TOP_CHAINS=${TOP_CHAINS:-build/surigao_ide/chains.tsv}
 
-BUILD=build/sim/scan_$LEVEL${FAULT:+_$FAULT}
+BUILD=build/sim/scan_$LEVEL${VARIANT:+_$VARIANT}
 rm -rf "$BUILD"
 mkdir -p "$BUILD"
 
@@ -49,8 +51,13 @@ else
 fi
 
 # Planted fault: the flop in the middle of chain 5 loses its scan input
-if [ "$FAULT" = cut ]; then
-  victim=$(awk '$1 == 5 { rows[$2] = $3; count++ } END { print rows[int(count / 2)] }' "$LANE_CHAINS" | tr -d '\\')
+if [ "$VARIANT" = cut ]; then
+  victim=$(awk '
+    /^#/ || NF == 0 { next }
+    $1 !~ /^[0-9]/ { for (i = 1; i <= NF; i++) column[tolower($i)] = i; next }
+    !("chain" in column) { column["chain"] = 1; column["position"] = 2; column["instance"] = 3 }
+    $column["chain"] == 5 { rows[$column["position"]] = $column["instance"]; count++ }
+    END { print rows[int(count / 2)] }' "$LANE_CHAINS" | tr -d '\\')
   echo "cut: chain 5 at $victim"
   VICTIM=$victim awk '
     $1 ~ /^SDFH/ { name = $2; gsub(/\\/, "", name); if (name == ENVIRON["VICTIM"]) cut = 1 }
@@ -64,6 +71,11 @@ fi
 # Build and run
 # ----------------------------------------------------------------------------
 
+plusargs=(+chains="$BUILD/chains.hex")
+if [ "$VARIANT" = capture ]; then
+  plusargs+=(+capture=100)
+fi
+
 start=$SECONDS
 mapfile -t models < <(kit_models)
 
@@ -72,7 +84,7 @@ mapfile -t models < <(kit_models)
 icarus_build $bench "$BUILD" -I "$BUILD" tb/netlist/$bench.sv "${sources[@]}" "${models[@]}" \
   || { echo "SCAN FAIL"; exit 1; }
 built=$SECONDS
-vvp -n "$BUILD/sim.vvp" +chains="$BUILD/chains.hex" > "$BUILD/run.log" 2>&1
+vvp -n "$BUILD/sim.vvp" "${plusargs[@]}" > "$BUILD/run.log" 2>&1
 
 grep -E "^(ERROR|NOTE)" "$BUILD/run.log" | head -n 20
 echo "icarus: build $((built - start)) s, run $((SECONDS - built)) s"

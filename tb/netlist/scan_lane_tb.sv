@@ -99,8 +99,9 @@ module scan_lane_tb;
   // scan_out after edge k of the chain's group carries the bit driven for
   // edge k - length + 1, inverted once per flop
   task automatic check_chain(input int chain, input int edge_index, input bit after);
-    int   source;
-    logic expected;
+    int    source;
+    logic  expected;
+    string side;
 
     if (length[chain] == 0) begin
       source   = edge_index;
@@ -112,9 +113,13 @@ module scan_lane_tb;
     if (source < 0)
       return;
     compared[chain]++;
+    if (after)
+      side = "after";
+    else
+      side = "before";
     if (scan_out[chain] !== expected)
-      error($sformatf("chain %0d %s edge %0d: scan_out %b, expected %b", chain, after ? "after" : "before",
-                      edge_index, scan_out[chain], expected));
+      error($sformatf("chain %0d %s edge %0d: scan_out %b, expected %b", chain, side, edge_index,
+                      scan_out[chain], expected));
   endtask
 
   task automatic check_flop(input int chain, input int position, input logic value);
