@@ -16,7 +16,9 @@ TOP_CHAINS    ?= $(TOP)/chains.tsv
 sim-four-state: $(TOP_NETLIST) $(LANE_NETLIST)
 	TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) tb/netlist/run_four_state.sh
 
-# The top's own chains count as feed-throughs until TOP_CHAINS exists
+# The top's own chains count as feed-throughs until TOP_CHAINS exists.
+# tb/netlist/run_scan.sh top capture repeats the top run with a capture pulse
+# in shift cycle 100, which must restart the flush count.
 sim-scan: $(LANE_STITCHED) $(LANE_CHAINS) $(TOP_STITCHED)
 	@status=0; \
 	export LANE_STITCHED=$(LANE_STITCHED) LANE_CHAINS=$(LANE_CHAINS) \

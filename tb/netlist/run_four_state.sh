@@ -3,9 +3,6 @@
 # run_four_state.sh  four-state simulation of the whole block's netlists
 # ============================================================================
 
-# run_four_state.sh [no_mgmt_reset]. "no_mgmt_reset" never asserts
-# mgmt_rst_n, and the run must then fail.
-
 set -u
 cd "$(dirname "$0")/../.."
 source tb/netlist/common.sh
@@ -23,6 +20,7 @@ need_file "$LANE_NETLIST" FOUR-STATE
 map_flavours "$TOP_NETLIST" "$BUILD/top.v"
 map_flavours "$LANE_NETLIST" "$BUILD/lane.v"
 
+# Planted fault. mgmt_rst_n is never asserted, and the run must then fail.
 plusargs=()
 if [ "$FAULT" = no_mgmt_reset ]; then
   plusargs=(+skip_mgmt_reset)

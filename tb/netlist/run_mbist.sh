@@ -3,9 +3,6 @@
 # run_mbist.sh  memory BIST simulation of the lane netlist
 # ============================================================================
 
-# run_mbist.sh [stuck]. "stuck" reads one bit of one macro as 0, and the
-# run must then fail.
-
 set -u
 cd "$(dirname "$0")/../.."
 source tb/netlist/common.sh
@@ -22,6 +19,7 @@ mkdir -p "$BUILD"
 need_file "$LANE_NETLIST" MBIST
 map_flavours "$LANE_NETLIST" "$BUILD/lane.v"
 
+# Planted fault. One bit of one macro reads as 0, and the run must then fail.
 plusargs=()
 if [ "$FAULT" = stuck ]; then
   memories=(tb/netlist/fakeregfile_128x64_stuck.v tb/netlist/fakeregfile_32x46_stuck.v)

@@ -1,12 +1,7 @@
 #!/bin/bash
 # ============================================================================
-# run_scan.sh  scan shift simulation of the lane or the whole block
+# run_scan.sh  scan shift simulation of the lane or the block
 # ============================================================================
-
-# run_scan.sh lane|top [cut|capture]. "cut" ties one flop's scan input low
-# in a scratch copy of the lane netlist, and the run must then fail.
-# "capture" pulses test_clk_1 with scan_en low in shift cycle 100 of the top,
-# which must restart the flush count.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -50,7 +45,8 @@ else
   bench=scan_lane_tb
 fi
 
-# Planted fault: the flop in the middle of chain 5 loses its scan input
+# Planted fault. The flop in the middle of chain 5 loses its scan input, and
+# the run must then fail.
 if [ "$VARIANT" = cut ]; then
   victim=$(awk '
     /^#/ || NF == 0 { next }
@@ -71,6 +67,7 @@ fi
 # Build and run
 # ----------------------------------------------------------------------------
 
+# A capture pulse in shift cycle 100 must restart the flush count
 plusargs=(+chains="$BUILD/chains.hex")
 if [ "$VARIANT" = capture ]; then
   plusargs+=(+capture=100)

@@ -112,12 +112,14 @@ module scan_top_tb;
     if (flit_out_valid === 1'b1)
       flits_out++;
 
+  // every held output, whenever one of them changes
   always @(hold_expected or scan_out or flit_out_valid or flit_out_data or flit_out_stream or reg_ack
            or reg_rdata or key_ack)
-    if (hold_expected && {scan_out, flit_out_valid, flit_out_data, flit_out_stream, reg_ack, reg_rdata, key_ack} !== '0)
-      error($sformatf("%t: output under hold: scan_out %h, flit_out_valid %b, flit_out_stream %b, reg_ack %b, reg_rdata %h, key_ack %b, flit_out_data %s",
-                      $time, scan_out, flit_out_valid, flit_out_stream, reg_ack, reg_rdata, key_ack,
-                      flit_out_data === '0 ? "0" : "not 0"));
+    if (hold_expected && {scan_out, flit_out_valid, flit_out_data, flit_out_stream, reg_ack, reg_rdata,
+                          key_ack} !== '0)
+      error($sformatf("%t: held output not 0, scan_out %h, flit_out_valid %b, flit_out_data (OR) %b, flit_out_stream %b, reg_ack %b, reg_rdata %h, key_ack %b",
+                      $time, scan_out, flit_out_valid, |flit_out_data, flit_out_stream, reg_ack, reg_rdata,
+                      key_ack));
 
   // ==========================================================================
   // Register and key ports
@@ -366,7 +368,7 @@ module scan_top_tb;
       if (compared[chain] < COMPARED)
         error($sformatf("chain %0d compared only %0d times", chain, compared[chain]));
 
-    $display("SCAN %s: %0d chains, %0d shift cycles, hold lifted at cycle %0d, %0d errors",
+    $display("SCAN %s: %0d chains, %0d shift cycles, outputs held through cycle %0d, %0d errors",
              errors == 0 ? "PASS" : "FAIL", CHAINS, cycles_total, release_cycle + 1, errors);
     $finish;
   end
