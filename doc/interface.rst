@@ -352,6 +352,7 @@ consecutive shift cycles (``scan_en`` high) in which all four test clocks
 pulsed. A capture pulse on any test clock before that restarts the count,
 and so does a shift cycle in which only some of the test clocks pulse.
 Irregular clock patterns can delay the release but never advance it.
+While ``test_mode`` is low, ``scan_out`` is 0.
 
 ``mbist_en`` high starts the memory BIST of all 80 macros on ``core_clk``.
 ``mbist_done`` rises when it ends, 771 to 780 cycles after ``mbist_en``
