@@ -88,13 +88,14 @@ module four_state_tb;
       $display("ERROR %s", message);
   endtask
 
-  // every control output, at every falling edge of either clock
+  // every control output, at every falling edge of either clock, and
+  // scan_out at 0 while test_mode is low
   task automatic check_controls(input string clock);
     if (^{flit_out_valid, reg_ack, key_ack, mbist_done, mbist_fail} === 1'bx)
       error($sformatf("%t (%s): flit_out_valid %b, reg_ack %b, key_ack %b, mbist_done %b, mbist_fail %b",
                       $time, clock, flit_out_valid, reg_ack, key_ack, mbist_done, mbist_fail));
-    if (^scan_out === 1'bx)
-      error($sformatf("%t (%s): scan_out %h", $time, clock, scan_out));
+    if (scan_out !== '0)
+      error($sformatf("%t (%s): scan_out %h with test_mode low", $time, clock, scan_out));
   endtask
 
   always @(negedge core_clk)
