@@ -301,6 +301,11 @@ module scan_top_tb;
       $display("NOTE capture on test_clk_%0d in shift cycle %0d", capture_group, capture_cycle);
     release_cycle = capture_cycle + FLUSH_SHIFTS;
     cycles_total  = release_cycle + 1 + COMPARED;
+    if (cycles_total > CYCLES_MAX) begin
+      $display("ERROR %0d shift cycles exceed the bench's %0d", cycles_total, CYCLES_MAX);
+      $display("SCAN FAIL");
+      $finish;
+    end
 
     // resets, then the bank clear
     fork
