@@ -273,3 +273,5 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+include flow/sim.mk
