@@ -1,5 +1,5 @@
 # ==============================================================================
-# stitch_lane.tcl  stagger groups and scan chains by location
+# stitch.tcl  stagger groups and scan chains by location
 # ==============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -7,8 +7,13 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/5_place.odb
 set block [ord::get_db_block]
 
+# Per level: the multiplexers' hierarchy, the first chain of the level's own
+# flops, chains per group and the edge that holds the scan ports
+set mux_prefix       $::env(STITCH_MUX_PREFIX)
+set first_chain      $::env(STITCH_FIRST_CHAIN)
+set chains_per_group $::env(STITCH_CHAINS_PER_GROUP)
+set port_edge        $::env(STITCH_PORT_EDGE)
 set groups           4
-set chains_per_group 4
 set max_chain        400
 
 # ------------------------------------------------------------------------------
@@ -20,7 +25,7 @@ set max_chain        400
 set group_nets {}
 set group_muxes {}
 for {set group 0} {$group < $groups} {incr group} {
-    set mux [$block findInst "g_group\\\[$group\\\].u_clock_mux/u_mux"]
+    set mux [$block findInst "${mux_prefix}g_group\\\[$group\\\].u_clock_mux/u_mux"]
     if {$mux eq "NULL"} {
         utl::error FLW 30 "no clock multiplexer for stagger group $group"
     }
@@ -38,10 +43,9 @@ for {set group 0} {$group < $groups} {incr group} {
 # Tiles
 # ------------------------------------------------------------------------------
 
-# Tiles of a ninth of the lane's height, about 10 um square, take the four
-# groups in a 2 x 2 pattern, so every group is spread evenly under the bumps
-set die       [$block getDieArea]
-set tile      [expr {[ord::dbu_to_microns [$die dy]] / 9}]
+# Tiles of 9.984 um, a ninth of the lane's height, take the four groups in
+# a 2 x 2 pattern, so every group is spread evenly under the bumps
+set tile 9.984
 set scan_flops [lsort -dictionary [lmap inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     $inst getName
@@ -83,36 +87,36 @@ for {set group 0} {$group < $groups} {incr group} {
     set centre_y [ord::microns_to_dbu [expr {$sum_y / [llength $flops]}]]
     set mux [lindex $group_muxes $group]
     $mux setLocation $centre_x $centre_y
-    [$block findInst "g_group\\\[$group\\\].u_clock_mux/u_select"] setLocation $centre_x $centre_y
+    [$block findInst "${mux_prefix}g_group\\\[$group\\\].u_clock_mux/u_select"] setLocation $centre_x $centre_y
 }
 
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
 
-# Port nets inside the port buffers. Until now each scan_out buffer reads
-# its scan_in buffer.
+# The net inside each scan_in port buffer. Until now it feeds that chain's
+# scan_out directly, or through the output hold, and those loads move to the
+# chain's last flop.
 proc inner_net {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
-    set outer [$bterm getNet]
-    foreach iterm [$outer getITerms] {
-        set buffer [$iterm getInst]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 31 "no port $port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            return [[$buffer findITerm Y] getNet]
-        }
-        if {[$iterm isOutputSignal]} {
-            return [$buffer findITerm A]
+            return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
     utl::error FLW 31 "port $port has no port buffer"
 }
 
 # A group's flops go to its chains in strips west to east. Each chain runs
-# south down the west half of its strip and back north up the east half, so
-# both ends lie near the ports on the north edge.
+# away from the port edge down the west half of its strip and back up the
+# east half, so both ends lie near the ports.
+set away [expr {$port_edge eq "north" ? "-decreasing" : "-increasing"}]
+set back [expr {$port_edge eq "north" ? "-increasing" : "-decreasing"}]
 set table [open $build/chains.tsv w]
 puts $table "chain\tposition\tgroup\tinstance"
-set qn_nets {}
 for {set group 0} {$group < $groups} {incr group} {
     set flops  [lsort -real -index 1 [dict get $members $group]]
     set count  [llength $flops]
@@ -122,15 +126,25 @@ for {set group 0} {$group < $groups} {incr group} {
         set part  [lrange $flops $first $last]
         set half  [expr {[llength $part] / 2}]
         set order [concat \
-            [lsort -real -decreasing -index 2 [lrange $part 0 [expr {$half - 1}]]] \
-            [lsort -real -index 2 [lrange $part $half end]]]
+            [lsort -real $away -index 2 [lrange $part 0 [expr {$half - 1}]]] \
+            [lsort -real $back -index 2 [lrange $part $half end]]]
         if {[llength $order] > $max_chain} {
             utl::error FLW 32 "chain of group $group holds [llength $order] flops"
         }
 
-        set chain    [expr {$group * $chains_per_group + $strip}]
+        set chain    [expr {$first_chain + $group * $chains_per_group + $strip}]
         set previous [inner_net "scan_in\[$chain\]"]
-        set out_pin  [inner_net "scan_out\[$chain\]"]
+        set ends     [lmap iterm [$previous getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {![llength $ends]} {
+            utl::error FLW 33 "scan_in\[$chain\] reaches no scan_out"
+        }
+        foreach iterm $ends {
+            $iterm disconnect
+        }
+
         set position 0
         foreach flop $order {
             set inst [$block findInst [lindex $flop 0]]
@@ -141,27 +155,12 @@ for {set group 0} {$group < $groups} {incr group} {
             puts $table "$chain\t$position\t$group\t[lindex $flop 0]"
             incr position
         }
-        $out_pin disconnect
-        $out_pin connect $previous
+        foreach iterm $ends {
+            $iterm connect $previous
+        }
     }
 }
 close $table
-
-# Buffers left behind on the old scan_in to scan_out ties
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} {
-            odb::dbNet_destroy $output
-        }
-        incr removed
-    }
-}
 
 # ------------------------------------------------------------------------------
 # Result
@@ -173,7 +172,7 @@ global_connect
 check_supplies
 
 foreach group [lsort [dict keys $members]] {
-    utl::info FLW 33 "stagger group $group: [llength [dict get $members $group]] scan flops"
+    utl::info FLW 34 "stagger group $group: [llength [dict get $members $group]] scan flops"
 }
 
 write_db $build/5_1_stitch.odb
