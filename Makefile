@@ -35,11 +35,16 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# Signal and clock layers of each level
+LAYERS_ide_lane    := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
+LAYERS_surigao_ide := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
+
 # One own Tcl stage: level folder, script, result name
 define stage
 	@mkdir -p $(1)/logs $(1)/reports
 	@echo "$(notdir $(1)): $(3)"
-	@BUILD_DIR=$(1) DESIGN_NAME=$(notdir $(1)) SDC_FILE=flow/sdc/$(notdir $(1)).sdc DONT_USE="$(DONT_USE)" $(4) \
+	@BUILD_DIR=$(1) DESIGN_NAME=$(notdir $(1)) SDC_FILE=flow/sdc/$(notdir $(1)).sdc DONT_USE="$(DONT_USE)" \
+	    STAGE_SETUP=$(if $(filter surigao_ide,$(notdir $(1))),setup_top,setup) $(LAYERS_$(notdir $(1))) $(4) \
 	    $(OPENROAD) flow/scripts/$(2).tcl > $(1)/logs/$(3).log 2>&1 \
 	    || { tail -n 20 $(1)/logs/$(3).log; exit 1; }
 endef
@@ -108,38 +113,38 @@ $(LANE)/5_1_stitch.odb: $(LANE)/stitch.sha
 	$(call stage,$(LANE),stitch,5_1_stitch,$(LANE_STITCH))
 
 $(LANE)/cts.sha: $(LANE)/5_1_stitch.odb FORCE
-	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/cts_lane.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/cts.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
 
 $(LANE)/5_2_cts.odb: $(LANE)/cts.sha
-	$(call stage,$(LANE),cts_lane,5_2_cts)
+	$(call stage,$(LANE),cts,5_2_cts)
 
 $(LANE)/grt.sha: $(LANE)/5_2_cts.odb FORCE
-	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/grt_lane.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/grt.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
 
 $(LANE)/5_3_grt.odb: $(LANE)/grt.sha
-	$(call stage,$(LANE),grt_lane,5_3_grt)
+	$(call stage,$(LANE),grt,5_3_grt)
 
 $(LANE)/route.sha: $(LANE)/5_3_grt.odb FORCE
-	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/route_lane.tcl)
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/route.tcl)
 
 $(LANE)/5_4_route.odb: $(LANE)/route.sha
-	$(call stage,$(LANE),route_lane,5_4_route)
+	$(call stage,$(LANE),route,5_4_route)
 
 # Last misses repaired on extracted parasitics, with incremental routing
 $(LANE)/5_4_route.spef: $(LANE)/5_4_route.odb flow/scripts/extract.tcl
 	$(call stage,$(LANE),extract,extract_5_4_route,EXTRACT_STAGE=5_4_route)
 
 $(LANE)/eco.sha: $(LANE)/5_4_route.spef FORCE
-	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/eco_lane.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/eco.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
 
 $(LANE)/5_5_eco.odb: $(LANE)/eco.sha
-	$(call stage,$(LANE),eco_lane,5_5_eco)
+	$(call stage,$(LANE),eco,5_5_eco)
 
 $(LANE)/final.sha: $(LANE)/5_5_eco.odb FORCE
-	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/final_lane.tcl)
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/final.tcl)
 
 $(LANE)/6_final.odb: $(LANE)/final.sha
-	$(call stage,$(LANE),final_lane,6_final)
+	$(call stage,$(LANE),final,6_final)
 
 # GDS: the kit's cells and the layout, register files left empty
 LANE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -2,7 +2,7 @@
 # extract.tcl  parasitics of a routed database
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
 set stage $::env(EXTRACT_STAGE)
 read_db $build/$stage.odb

@@ -2,7 +2,7 @@
 # stitch.tcl  stagger groups and scan chains by location
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
 read_db $build/5_place.odb
 set block [ord::get_db_block]

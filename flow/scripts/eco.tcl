@@ -1,15 +1,15 @@
 # ==============================================================================
-# eco_lane.tcl  lane timing repair on extracted parasitics
+# eco.tcl  timing repair on extracted parasitics
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
 read_db $build/5_4_route.odb
 set ::clock_tree_built 1
 read_constraints func
 unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
 set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -75,7 +75,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_5_congest
 
 detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
-    utl::error FLW 42 "the lane has unrouted nets after the repair"
+    utl::error FLW 42 "unrouted nets after the repair"
 }
 global_connect
 check_supplies

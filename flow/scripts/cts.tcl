@@ -1,8 +1,8 @@
 # ==============================================================================
-# cts_lane.tcl  lane clock trees, setup and hold repair
+# cts.tcl  clock trees, setup and hold repair
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
 read_db $build/5_1_stitch.odb
 read_constraints func
@@ -16,19 +16,20 @@ set_dont_use $::env(DONT_USE)
 # The platform's clock wire is 51 ohm/um, where the M5 that carries the
 # trees has 19
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# core_clk feeds the key zone, the bank clear, the BIST controller, the ten
-# register files and the four group multiplexers. Each multiplexer drives
-# its own group tree.
+# core_clk feeds the key zone, the register files and the four group
+# multiplexers, each of which drives its own group tree. In the top it also
+# feeds the lanes, whose views give their insertion delay, so the tree
+# reaches their clock pins that much earlier.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -1,12 +1,12 @@
 # ==============================================================================
-# route_lane.tcl  lane detailed routing
+# route.tcl  detailed routing
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
 read_db $build/5_3_grt.odb
 read_guides $build/5_3_grt.guide
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -18,7 +18,7 @@ detailed_route \
 check_antennas -report_file $build/reports/5_4_antennas.rpt
 
 if {![design_is_routed]} {
-    utl::error FLW 40 "the lane has unrouted nets"
+    utl::error FLW 40 "unrouted nets"
 }
 
 write_db $build/5_4_route.odb

@@ -1,8 +1,8 @@
 # ==============================================================================
-# final_lane.tcl  lane fill, final database, netlist and parasitics
+# final.tcl  fill, final database, netlist and parasitics
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
 read_db $build/5_5_eco.odb
 

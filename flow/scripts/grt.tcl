@@ -1,8 +1,8 @@
 # ==============================================================================
-# grt_lane.tcl  lane global routing and repair on its parasitics
+# grt.tcl  global routing and repair on its parasitics
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
 read_db $build/5_2_cts.odb
 set ::clock_tree_built 1
@@ -10,7 +10,7 @@ read_constraints func
 unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
 set_dont_use $::env(DONT_USE)
 
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-M6 0.25
 
 # ------------------------------------------------------------------------------
