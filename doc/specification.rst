@@ -245,12 +245,21 @@ cycles. Both outputs stay until ``mbist_start`` falls.
 -------------------
 
 The lane has four stagger-group clock multiplexers, each giving its group
-``test_clk_g`` in test mode and ``core_clk`` otherwise. Datapath flops are
-assigned to groups after placement. Key-zone flops, the clear sequencer and
-the BIST controller stay on ``core_clk``. Scan ports are declared in the
-RTL with ``scan_out`` tied to ``scan_in`` until chains are stitched. Lane
-chains ``4g`` to ``4g+3`` shift on group ``g``, as do top chains ``128+8g``
-to ``135+8g``.
+``test_clk_g`` in test mode and ``core_clk`` otherwise. Synthesis hangs
+every datapath flop on group 0's multiplexer and keeps the other three, so
+that the flow can share the flops out after placement. Key-zone flops, the
+clear sequencer and the BIST controller stay on ``core_clk``.
+
+The placed core is cut into tiles of 9.984 um, a ninth of the lane's
+height, and the tiles take the four groups in a 2 x 2 pattern, so that every
+group is spread evenly under the bumps. Each group's flops are then cut into
+four strips west to east, one chain a strip. A chain runs away from the port
+edge down the west half of its strip and back up the east half, so that
+both of its ends lie near the ports. No chain leaves its group, so the lane
+needs no lockup latch. Lane chains ``4g`` to ``4g+3`` shift on group ``g``,
+as do top chains ``128+8g`` to ``135+8g``. Every scan flop is an SDFH cell,
+whose only output is QN, so a chain inverts at every flop. The generated
+chain description lists each chain with its group and length.
 
 4. Top
 ======

@@ -5,6 +5,10 @@
 include = "signoff/ide_lane.limits.toml"
 design  = "designs/ide_lane.json"
 
+# The tester drives the four test clocks from one source, a quarter period
+# apart in shift and aligned in capture, so their phases are fixed
+related_clocks = [["test_clk_0", "test_clk_1", "test_clk_2", "test_clk_3"]]
+
 [files]
 synth = "build/ide_lane/1_synth.v"
 odb   = "build/ide_lane/6_final.odb"

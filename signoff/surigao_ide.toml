@@ -5,6 +5,10 @@
 include = "signoff/surigao_ide.limits.toml"
 design  = "design.json"
 
+# The tester drives the four test clocks from one source, a quarter period
+# apart in shift and aligned in capture, so their phases are fixed
+related_clocks = [["test_clk_0", "test_clk_1", "test_clk_2", "test_clk_3"]]
+
 [files]
 synth = "build/surigao_ide/1_synth.v"
 odb   = "build/surigao_ide/6_final.odb"

@@ -17,7 +17,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Global-route estimates read 20 to 45 ps pessimistic here, so the last
 # misses are judged on the router's own wires, extracted in a session of
-# their own because extraction drops the router's patches
+# their own because extraction drops the router's patches. Sign-off's
+# extraction read 23 ps worse than this one (runs/007), hence the 30 ps
+# margin.
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_4_route.spef
 }
@@ -40,7 +42,7 @@ foreach inst [$block getInsts] {
 # the detailed wires (RSZ-0074), so this repair only sizes cells and swaps
 # their threshold flavour and pins
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 \
+repair_timing -setup -setup_margin 30 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # Untouched cells are locked, so legalization moves only new and resized

@@ -38,7 +38,7 @@ set m6_offset    [expr {$m6_center - $core_y0 - ($m6_width + $m6_spacing) / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
     -pitch $stripe_pitch -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -49,10 +49,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Register file grid
 # ------------------------------------------------------------------------------
 
-# The core grid's M5 straps cross every macro, whose supply pins are M4 bars
+# A register file's supply pins are M4 bars, 0.096 um wide, and its current
+# can enter at one end of a bar. Under the core grid alone that end lay up to
+# 6 um from a via, 26 mV at 0.6 mW, so M5 straps cross the macros every
+# 1.08 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
     -cells {fakeregfile_128x64 fakeregfile_32x46} -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -87,26 +87,38 @@ set_load 5 [all_outputs]
 # must leave by 300 ps.
 source /opt/signoff/sdc.tcl
 
-set spine_inputs [get_ports {
-    slot_in_* step_* bank_write bank_select* bank_addr* bank_data*
-    hash_req hash_kind hash_addr* core_rst_n mbist_start
-}]
-set spine_outputs [get_ports {
-    slot_out_* bank_ready hash_valid hash_data* hash_count* hash_poison
-    mbist_done mbist_fail
-}]
+# The key zone, the bank clear and the BIST controller stay on core_clk in
+# every mode, while the datapath moves to the stagger groups in shift and
+# capture. Each port is timed against the clocks of the registers behind it.
+set key_inputs  [get_ports {bank_write bank_select* bank_addr* bank_data* mbist_start}]
+set key_outputs [get_ports {bank_ready mbist_done mbist_fail}]
+set data_inputs [get_ports {slot_in_* step_* hash_req hash_kind hash_addr*}]
+set data_outputs [get_ports {slot_out_* hash_valid hash_data* hash_count* hash_poison}]
 
-set spine_clocks core_clk
+set data_clocks core_clk
 if {$test_timed} {
-    lappend spine_clocks test_clk_0 test_clk_1 test_clk_2 test_clk_3
+    set data_clocks {test_clk_0 test_clk_1 test_clk_2 test_clk_3}
 }
-foreach clock $spine_clocks {
-    set outside [at_mean_arrival $clock]
-    set_input_delay  {*}$outside -add_delay -max 350 $spine_inputs
-    set_input_delay  {*}$outside -add_delay -min 0   $spine_inputs
-    set_output_delay {*}$outside -add_delay -max 700 $spine_outputs
-    set_output_delay {*}$outside -add_delay -min 0   $spine_outputs
+
+proc spine_budget {clocks inputs outputs} {
+    foreach clock $clocks {
+        set outside [at_mean_arrival $clock]
+        if {[llength $inputs]} {
+            set_input_delay  {*}$outside -add_delay -max 350 $inputs
+            set_input_delay  {*}$outside -add_delay -min 0   $inputs
+        }
+        if {[llength $outputs]} {
+            set_output_delay {*}$outside -add_delay -max 700 $outputs
+            set_output_delay {*}$outside -add_delay -min 0   $outputs
+        }
+    }
 }
+
+spine_budget core_clk $key_inputs $key_outputs
+spine_budget $data_clocks $data_inputs $data_outputs
+
+# The synchronized core reset reaches both
+spine_budget [lsort -unique [concat core_clk $data_clocks]] [get_ports core_rst_n] {}
 
 # ------------------------------------------------------------------------------
 # Scan ports
