@@ -34,6 +34,21 @@ set density 0.65
 
 global_placement -skip_io -density $density
 
+# One tie cell for every load, placed beside it. Synthesis gives the
+# key-zone flops' unused set pins one tie high, 513 pins on one net.
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] && $master ni $tie_masters} {
+        lappend tie_masters $master
+    }
+}
+foreach master $tie_masters {
+    set lib_cell [lindex [get_lib_cells */$master] 0]
+    set port     [expr {[string match TIEHI* $master] ? "H" : "L"}]
+    repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$master/$port
+}
+
 # Every signal port is on the north edge, the one facing the spine, on M5
 place_pins -hor_layers M4 -ver_layers M5 \
     -exclude left:* -exclude right:* -exclude bottom:*
