@@ -10,10 +10,10 @@ check_constrained func
 
 # Test straps stay free, so the scan paths of every group get their hold
 # repair on the functional clock, which reaches the same trees. scan_en gets
-# a budget here only so that its tree is repaired for hold too.
+# a hold budget here only, so that its tree is repaired for hold too; its
+# setup budget belongs to the 5 ns test clocks.
 unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0   [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 set_dont_use $::env(DONT_USE)
 
 # The platform's clock wire is 51 ohm/um, where the M5 that carries the
@@ -44,8 +44,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints func
 unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0   [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
