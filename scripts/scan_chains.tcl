@@ -48,7 +48,8 @@ proc sinks {net} {
     return $found
 }
 
-# The instance that drives a net, seen through buffers and inverters
+# The instance that drives a net, seen through buffers and inverters; a
+# clock gate is seen through by the caller
 proc root_driver {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -67,6 +68,9 @@ proc root_driver {net} {
 
 proc group_of {flop} {
     set mux [root_driver [[$flop findITerm CLK] getNet]]
+    while {$mux ne "NULL" && [string match ICG* [[$mux getMaster] getName]]} {
+        set mux [root_driver [[$mux findITerm CLK] getNet]]
+    }
     if {$mux eq "NULL" || ![regexp {g_group\\\[(\d)\\\]\.u_clock_mux} [$mux getName] -> group]} {
         return ""
     }

@@ -46,19 +46,45 @@ for {set group 0} {$group < $groups} {incr group} {
 # Tiles of 9.984 um, a ninth of the lane's height, take the four groups in
 # a 2 x 2 pattern, so every group is spread evenly under the bumps
 set tile 9.984
-set scan_flops [lsort -dictionary [lmap inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    $inst getName
-}]]
-
-set members [dict create]
-foreach name $scan_flops {
-    set inst [$block findInst $name]
+proc tile_group {inst} {
     lassign [$inst getLocation] x y
-    set tile_x [expr {int([ord::dbu_to_microns $x] / $tile)}]
-    set tile_y [expr {int([ord::dbu_to_microns $y] / $tile)}]
-    set group  [expr {($tile_x % 2) + 2 * ($tile_y % 2)}]
-    dict lappend members $group [list $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set tile_x [expr {int([ord::dbu_to_microns $x] / $::tile)}]
+    set tile_y [expr {int([ord::dbu_to_microns $y] / $::tile)}]
+    expr {($tile_x % 2) + 2 * ($tile_y % 2)}
+}
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
+# A flop on group 0's multiplexer takes the group of its own tile. A flop
+# behind a clock gate takes the group of the gate, which moves as a whole.
+set group_zero [lindex $group_muxes 0]
+set members [dict create]
+set gates   [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set driver [clock_driver [$inst findITerm CLK]]
+    if {$driver eq $group_zero} {
+        set group [tile_group $inst]
+    } elseif {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]
+              && [clock_driver [$driver findITerm CLK]] eq $group_zero} {
+        set group [tile_group $driver]
+        dict set gates [$driver getName] $group
+    } else {
+        utl::error FLW 35 "scan flop [$inst getName] is not clocked from group 0's multiplexer"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend members $group [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # ------------------------------------------------------------------------------
@@ -69,10 +95,17 @@ for {set group 0} {$group < $groups} {incr group} {
     set net [lindex $group_nets $group]
     foreach flop [dict get $members $group] {
         set clock_pin [[$block findInst [lindex $flop 0]] findITerm CLK]
+        if {[clock_driver $clock_pin] ne $group_zero} continue
         $clock_pin disconnect
         $clock_pin connect $net
     }
 }
+dict for {name group} $gates {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $group_nets $group]
+}
+utl::info FLW 36 "[dict size $gates] clock gates follow the group of their place"
 
 # Each multiplexer stands at the centre of its group's flops
 for {set group 0} {$group < $groups} {incr group} {
