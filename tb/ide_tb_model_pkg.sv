@@ -277,6 +277,11 @@ package ide_tb_model_pkg;
     int          poisoned_tags;
     int          switches;
 
+    // The epoch that the last MAC flit closed
+    int          closed_flits;
+    int          closed_ingress;
+    bit          closed_poison;
+
     // After a key-zone clear a late MAC flit of an older epoch must be poisoned
     function void clear_keys(bit current_set);
       keyed             = 0;
@@ -336,6 +341,7 @@ package ide_tb_model_pkg;
   class egress_receiver;
     egress_stream  streams [8];
     ingress_sender ingress;
+    bit            number_taken;
 
     function new(ingress_sender upstream);
       ingress = upstream;
@@ -411,6 +417,7 @@ package ide_tb_model_pkg;
       logic [63:0]  count;
       schedule_t    schedule;
 
+      number_taken = 0;
       position = state.find(epoch_set, number);
       if (position >= 0) begin
         record = state.open[position];
@@ -419,8 +426,10 @@ package ide_tb_model_pkg;
 
       // Otherwise a new epoch, whose number an epoch that lost its MAC flit may still hold
       if (index < 0) begin
-        if (record != null && !record.short_closes)
+        if (record != null && !record.short_closes) begin
+          number_taken = 1;
           return 0;
+        end
         if (state.keyed && epoch_set == state.set) begin
           count    = state.next_count;
           schedule = state.schedule;
@@ -562,6 +571,9 @@ package ide_tb_model_pkg;
       state.tags++;
       if (poison)
         state.poisoned_tags++;
+      state.closed_flits   = record.flits;
+      state.closed_ingress = record.ingress_epochs.size();
+      state.closed_poison  = poison;
       state.open.delete(position);
     endfunction
 
@@ -731,8 +743,12 @@ package ide_tb_model_pkg;
           receiver.note_output_drop(first_stream(entry.streams));
           continue;
         end
-        fail($sformatf("data flit on stream %0d does not match the flit sent in cycle %0d (tag %0d, streams %b, poison %0d): %s",
-                       stream, entry.in_cycle, entry.tag, entry.streams, entry.poison, describe(flit)));
+        if (receiver.number_taken)
+          fail($sformatf("data flit on stream %0d sent in cycle %0d carries the epoch number and key set of an epoch whose MAC flit has not been sent: %s",
+                         stream, entry.in_cycle, describe(flit)));
+        else
+          fail($sformatf("data flit on stream %0d does not match the flit sent in cycle %0d (tag %0d, streams %b, poison %0d): %s",
+                         stream, entry.in_cycle, entry.tag, entry.streams, entry.poison, describe(flit)));
         return;
       end
 

@@ -39,8 +39,18 @@ module surigao_ide_tb;
   localparam int          MBIST_FIRST       = 771;
   localparam int          MBIST_LAST        = 780;
 
+  // Sweeps of the protocol run. A short epoch of 14 to 19 flits behind a good
+  // one fails 41 to 12 cycles after its close. A failed 48-flit epoch reaches
+  // the egress tags about 143 cycles after its MAC flit, so the sweep of the
+  // next MAC flit runs from 8 cycles before that to 8 after.
+  localparam int          TAG_CLOSE_FIRST = 14;
+  localparam int          TAG_CLOSE_LAST  = 19;
+  localparam int          FORWARD_FIRST   = 131;
+  localparam int          FORWARD_LAST    = 147;
+
   localparam int          READY_HIGH   = 0;
   localparam int          READY_BURSTS = 1;
+  localparam int          READY_DATA   = 2;
 
   // ==========================================================================
   // Device under test
@@ -195,6 +205,8 @@ module surigao_ide_tb;
   int             shift_run;
   longint         last_transfer_cycle;
   longint         mac_out_cycles [$];
+  longint         mac_out_last    [8];
+  longint         switch_out_last [8];
   int             ready_mode;
   int             ready_stall;
   int             burst_left;
@@ -263,8 +275,12 @@ module surigao_ide_tb;
         fail("flit_out changed while waiting for flit_out_ready");
       if (flit_out_valid && flit_out_ready) begin
         last_transfer_cycle = core_cycle;
-        if (flit_out_data[1:0] == FLIT_MAC)
+        if (flit_out_data[1:0] == FLIT_MAC) begin
           mac_out_cycles.push_back(core_cycle);
+          mac_out_last[flit_out_stream] = core_cycle;
+        end
+        if (flit_out_data[1:0] == FLIT_SWITCH)
+          switch_out_last[flit_out_stream] = core_cycle;
         if (trace && flit_out_data[1:0] != FLIT_DATA)
           $display("TRACE cycle %0d out stream %0d: %s", core_cycle, flit_out_stream, describe(flit_out_data));
         board.observe(flit_out_data, flit_out_stream, core_cycle);
@@ -276,11 +292,16 @@ module surigao_ide_tb;
     held_stream = flit_out_stream;
   end
 
-  // flit_out_ready: forced stalls, or bursts of one or two low cycles
+  // flit_out_ready: forced stalls, bursts of one or two low cycles, or a
+  // crossbar that takes a data flit only once the next one is queued, which
+  // never lets the queue empty for a MAC flit
   always @(posedge core_clk) begin
     if (ready_stall > 0) begin
       ready_stall--;
       flit_out_ready <= 1'b0;
+    end else if (ready_mode == READY_DATA) begin
+      flit_out_ready <= !flit_out_ready && flit_out_valid && flit_out_data[1:0] == FLIT_DATA &&
+                        board.pending.size() >= 2 && board.pending[1].in_cycle + 38 <= core_cycle;
     end else if (ready_mode == READY_BURSTS && burst_left > 0) begin
       burst_left--;
       flit_out_ready <= 1'b0;
@@ -406,10 +427,14 @@ module surigao_ide_tb;
     end
   end
 
+  // Callers in parallel processes take turns
+  bit reg_busy;
+
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit acked);
-    if (reg_go)
-      abort("register port requested by two processes");
+    while (reg_busy)
+      @(negedge mgmt_clk);
+    reg_busy            = 1;
     reg_command_write   = write;
     reg_command_address = address;
     reg_command_data    = data;
@@ -418,6 +443,7 @@ module surigao_ide_tb;
     wait (reg_done);
     read_data = reg_result;
     acked     = reg_result_acked;
+    reg_busy  = 0;
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
@@ -476,15 +502,19 @@ module surigao_ide_tb;
     end
   end
 
+  bit key_busy;
+
   task automatic key_access(input logic [3:0] address, input logic [31:0] data, output bit acked);
-    if (key_go)
-      abort("key port requested by two processes");
+    while (key_busy)
+      @(negedge mgmt_clk);
+    key_busy            = 1;
     key_command_address = address;
     key_command_data    = data;
     key_done            = 0;
     key_go              = 1;
     wait (key_done);
-    acked = key_result_acked;
+    acked    = key_result_acked;
+    key_busy = 0;
   endtask
 
   task automatic key_write(input logic [3:0] address, input logic [31:0] data);
@@ -910,6 +940,18 @@ module surigao_ide_tb;
     for (int n = 0; n < EPOCH_MIN; n++)
       send_data(TAG_IDLE);
     send_mac();
+  endtask
+
+  // With routes from plan_routes, tag s goes to stream s. Fill flits go to the
+  // disabled route, so they count in the ingress epoch and open no egress epoch.
+  task automatic send_to(input int stream, input int flits = 1);
+    for (int n = 0; n < flits; n++)
+      send_data(4'(stream));
+  endtask
+
+  task automatic fill_to(input int flits);
+    while (ingress.open_flits() < flits)
+      send_data(TAG_IDLE);
   endtask
 
   // traffic_on stops at the next epoch boundary, traffic_halt at the next flit
@@ -1427,6 +1469,7 @@ module surigao_ide_tb;
     send_epoch(EPOCH_MIN);
     wait_drained();
     close_epochs();
+
     check_counters("end of skid");
   endtask
 
@@ -2086,6 +2129,387 @@ module surigao_ide_tb;
   endtask
 
   // ==========================================================================
+  // Run 11: protocol-model counterexamples
+  // ==========================================================================
+
+  // Fill flits leave nothing on flit_out, so the quiet time of wait_drained
+  // can pass before the MAC flits of the last close have left
+  task automatic settle();
+    longint start = core_cycle;
+
+    wait_drained();
+    while (core_cycle - start < 500 || core_cycle - last_transfer_cycle < 300)
+      @(negedge core_clk);
+  endtask
+
+  task automatic expect_closed(input int stream, input int flits, input int spanned, input bit poisoned,
+                               input string what);
+    egress_stream state = crossbar.streams[stream];
+
+    if (state.closed_flits != flits || state.closed_ingress != spanned || state.closed_poison != poisoned)
+      fail($sformatf("%s: stream %0d closed %0d flits of %0d ingress epochs, poison %0d; expected %0d of %0d, poison %0d",
+                     what, stream, state.closed_flits, state.closed_ingress, state.closed_poison, flits, spanned,
+                     poisoned));
+  endtask
+
+  function automatic void expect_tags(input int stream, input int tags, input int lost, input string what);
+    egress_stream state = crossbar.streams[stream];
+
+    if (state.tags != tags || state.lost_tags != lost)
+      fail($sformatf("%s: stream %0d has %0d MAC flits and %0d lost, expected %0d and %0d", what, stream,
+                     state.tags, state.lost_tags, tags, lost));
+  endfunction
+
+  // A load into a set that stopped being current in cycle retired must not
+  // end before retired + 2,048
+  task automatic wait_load_guarded(input bit to_ingress, input int stream, input longint retired);
+    logic [31:0] status;
+    int          polls = 0;
+
+    forever begin
+      reg_read(REG_KEY_STATUS, status);
+      if (to_ingress ? status[17] : status[8 + stream])
+        break;
+      if (++polls > 400)
+        abort($sformatf("pending key valid bit never set (KEY_STATUS %h)", status));
+    end
+    if (last_ack_cycle < retired + 2048)
+      fail($sformatf("load into a set retired in cycle %0d ended by cycle %0d", retired, last_ack_cycle));
+    wait_keys_loaded(to_ingress, to_ingress ? 8'h00 : 8'(1 << stream));
+  endtask
+
+  // BYPASS: each epoch of stream 0 closes with only stream 0 open, and the
+  // first flit of its next epoch follows the MAC flit by 7 to 35 cycles
+  task automatic case_bypass();
+    int tags = crossbar.streams[0].tags;
+
+    phase("BYPASS: next epoch of one stream right behind its close");
+    for (int offset = 1; offset <= 5; offset++) begin
+      fill_to(offset - 1);
+      send_to(0, EPOCH_MIN + 1 - offset);
+      send_mac();
+    end
+    settle();
+    expect_tags(0, tags + 5, 0, "BYPASS");
+    expect_closed(0, EPOCH_MIN - 4, 1, 0, "BYPASS");
+  endtask
+
+  // EXACT_POISON: stream 2 opens after streams 0 and 1, so the MAC flit of
+  // its first ingress epoch leaves it open
+  task automatic case_exact_poison();
+    phase("EXACT_POISON: failure after the close of an epoch that holds flits of it");
+    send_to(0);
+    send_to(1);
+    send_to(2);
+    fill_to(EPOCH_MIN);
+    send_mac(TAMPER_MAC_VALUE);
+    send_mac();
+    settle();
+    expect_closed(2, 1, 1, 1, "EXACT_POISON, failed epoch checked after the close");
+
+    phase("EXACT_POISON: failure of an ingress epoch that a waiting tag holds no flit of");
+    send_to(0);
+    send_to(1);
+    send_to(2);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    send_to(0);
+    send_to(1);
+    fill_to(EPOCH_MIN);
+    send_mac(TAMPER_MAC_VALUE);
+    settle();
+    expect_closed(2, 1, 1, 0, "EXACT_POISON, failed epoch after the flits");
+    close_epochs();
+
+    // Stream 4 holds flits of the epochs before and after the failing one
+    phase("EXACT_POISON: failure between two ingress epochs that an open epoch holds flits of");
+    for (int s = 0; s < 5; s++)
+      send_to(s);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    send_to(2);
+    send_to(3);
+    fill_to(EPOCH_MIN);
+    send_mac(TAMPER_MAC_VALUE);
+    send_to(4);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    settle();
+    expect_closed(2, 2, 2, 1, "EXACT_POISON, epoch over the failure");
+    expect_closed(4, 2, 2, 0, "EXACT_POISON, epoch around the failure");
+  endtask
+
+  // TAG_AT_CLOSE: a bad close fails within cycles of its MAC flit, long before
+  // the partial hashes of the egress epochs it closes are read. A short epoch
+  // behind a good one fails once the good one's check completes.
+  task automatic case_tag_at_close();
+    int poisoned = crossbar.streams[0].poisoned_tags;
+
+    phase("TAG_AT_CLOSE: bad MAC flit closing stream 0");
+    send_to(0, 4);
+    fill_to(EPOCH_MIN);
+    send_mac(TAMPER_EPOCH);
+    settle();
+    expect_closed(0, 4, 1, 1, "TAG_AT_CLOSE, bad MAC flit");
+
+    // The idle time keeps the next epoch off the good epoch's partial hashes
+    phase("TAG_AT_CLOSE: short epoch behind a good one");
+    for (int flits = TAG_CLOSE_FIRST; flits <= TAG_CLOSE_LAST; flits++) begin
+      fill_to(EPOCH_MIN);
+      send_mac();
+      send_to(0, flits);
+      send_mac();
+      wait_cycles(200);
+    end
+    settle();
+    if (crossbar.streams[0].poisoned_tags != poisoned + TAG_CLOSE_LAST - TAG_CLOSE_FIRST + 2)
+      fail($sformatf("TAG_AT_CLOSE: %0d of %0d MAC flits of stream 0 poisoned",
+                     crossbar.streams[0].poisoned_tags - poisoned, TAG_CLOSE_LAST - TAG_CLOSE_FIRST + 2));
+  endtask
+
+  // OLDEST_FIRST: streams 2 and 3 request a switch, and their epochs are
+  // younger than those of streams 0 and 1
+  task automatic case_oldest_first();
+    phase("OLDEST_FIRST: switch requests on the two youngest of four open epochs");
+    for (int s = 0; s < 4; s++)
+      send_to(s);
+    fork
+      fill_to(EPOCH_MIN);
+      request_switch(8'h0C);
+    join
+    send_mac();
+    send_to(2);
+    send_to(3);
+    send_to(0);
+    send_to(1);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    settle();
+    expect_closed(0, 1, 1, 0, "OLDEST_FIRST, older epoch");
+    expect_closed(1, 1, 1, 0, "OLDEST_FIRST, older epoch");
+    expect_closed(2, 2, 2, 0, "OLDEST_FIRST, epoch with a switch request");
+    expect_closed(3, 2, 2, 0, "OLDEST_FIRST, epoch with a switch request");
+    if ((crossbar.switches_pending() & 8'h0C) != 0)
+      fail("OLDEST_FIRST: switches of streams 2 and 3 not taken at their close");
+  endtask
+
+  // KEYSW_IN_ORDER: the switch request comes after stream 4's close, and an
+  // empty ingress epoch brings the next MAC flit before stream 4's MAC flit
+  // has left
+  task automatic case_switch_order();
+    longint second;
+
+    phase("KEYSW_IN_ORDER: switch request while the stream's MAC flit waits");
+    send_to(4);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    request_switch(8'h10);
+    send_mac();
+    second = last_flit_cycle;
+    wait_cycles(300);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    settle();
+    if (mac_out_last[4] <= second)
+      fail("KEYSW_IN_ORDER: stream 4's MAC flit left before the next ingress MAC flit, so nothing collided");
+    if (switch_out_last[4] <= mac_out_last[4])
+      fail("KEYSW_IN_ORDER: stream 4's key-switch flit left ahead of its MAC flit");
+    if (crossbar.streams[4].switch_expected)
+      fail("KEYSW_IN_ORDER: stream 4's switch not taken");
+  endtask
+
+  // BANK_SLOT_ROTATES and LOAD_AFTER_TAGS: stream 5's first epoch after its
+  // switch (number 0) closes with another switch, the next epoch (number 0
+  // again) starts 7 cycles later, and a load into the set just retired
+  // follows at once
+  task automatic case_bank_entry(output longint retired);
+    key_t next_key = random_key();
+
+    phase("BANK_SLOT_ROTATES and LOAD_AFTER_TAGS: stream 5 switches at the close of its epoch 0");
+    if (crossbar.streams[5].next_count != 0)
+      abort("stream 5 has closed epochs before the bank-entry case");
+    stage_key(next_key);
+    send_to(5);
+    fork
+      fill_to(EPOCH_MIN);
+      request_switch(8'h20);
+    join
+    send_mac();
+    retired = last_flit_cycle;
+
+    // The model learns the new pending key once the switch has been seen
+    fork
+      begin
+        key_write(KEY_LOAD, 32'h5);
+        load_cycle = core_cycle;
+      end
+      begin
+        send_to(5, 4);
+        fill_to(EPOCH_MIN);
+        send_mac();
+      end
+    join
+    wait_switched(8'h20);
+    crossbar.streams[5].pending_key   = next_key;
+    crossbar.streams[5].pending_valid = 0;
+    settle();
+    expect_tags(5, 2, 0, "BANK_SLOT_ROTATES");
+  endtask
+
+  // DEFER_CLOSE, decided differently in the engine: the third MAC flit in a
+  // row finds both tag pairs taken and closes stream 4 without a MAC flit.
+  // Stream 4's next MAC flit must be poisoned.
+  task automatic case_lost_close();
+    int tags [5];
+    int lost [5];
+
+    phase("DEFER_CLOSE: MAC flit with both tag pairs taken");
+    for (int s = 0; s < 5; s++) begin
+      tags[s] = crossbar.streams[s].tags;
+      lost[s] = crossbar.streams[s].lost_tags;
+      send_to(s);
+    end
+    fill_to(EPOCH_MIN);
+    send_mac();
+    send_mac();
+    send_mac();
+    wait_cycles(300);
+    send_to(4);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    settle();
+    for (int s = 0; s < 4; s++) begin
+      expect_tags(s, tags[s] + 1, lost[s], "DEFER_CLOSE");
+      expect_closed(s, 1, 1, 0, "DEFER_CLOSE");
+    end
+    expect_tags(4, tags[4] + 1, lost[4] + 1, "DEFER_CLOSE, stream without a free pair");
+    expect_closed(4, 1, 1, 1, "DEFER_CLOSE, stream's next MAC flit");
+  endtask
+
+  // STREAM_TAG_LIMIT: the crossbar takes stream 1's data flits but never lets
+  // the output queue empty, so no MAC flit leaves over four closes. The
+  // receiver model fails a data flit that carries the epoch number and key
+  // set of an epoch whose MAC flit is still to come.
+  task automatic case_stream_tag_limit();
+    phase("STREAM_TAG_LIMIT: one stream's MAC flits held back over four closes");
+    send_to(1, EPOCH_MIN);
+    send_mac();
+    ready_mode = READY_DATA;
+    for (int n = 0; n < 4; n++) begin
+      send_to(1, EPOCH_MIN);
+      send_mac();
+    end
+    send_to(1, 8);
+    ready_mode = READY_HIGH;
+    fill_to(EPOCH_MIN);
+    send_mac();
+    settle();
+  endtask
+
+  // FORWARD_AT_CLOSE: stream 2 opens after streams 0 and 1 in a failing ingress
+  // epoch, and an empty epoch closes it at a growing gap, so that the failure
+  // meets the close in every cycle around it
+  task automatic case_forward_at_close();
+    int poisoned = crossbar.streams[2].poisoned_tags;
+    int rounds = 0;
+
+    phase("FORWARD_AT_CLOSE: failed check in the cycles around a close");
+    for (int gap = FORWARD_FIRST; gap <= FORWARD_LAST; gap++) begin
+      send_to(0);
+      send_to(1);
+      send_to(2);
+      fill_to(EPOCH_MIN);
+      send_mac(TAMPER_MAC_VALUE);
+      send_mac(TAMPER_NONE, gap);
+      rounds++;
+    end
+    settle();
+    if (crossbar.streams[2].poisoned_tags != poisoned + rounds)
+      fail($sformatf("FORWARD_AT_CLOSE: %0d of %0d MAC flits of stream 2 poisoned",
+                     crossbar.streams[2].poisoned_tags - poisoned, rounds));
+  endtask
+
+  // LOAD_AFTER_TAGS and PARITY_BY_SEQUENCE: the ingress key switches right
+  // after a MAC flit of an even count, the next epoch starts 7 cycles later,
+  // and a load into the set just retired follows at once
+  task automatic case_ingress_switch(output longint retired);
+    key_t next_key = random_key();
+
+    phase("LOAD_AFTER_TAGS and PARITY_BY_SEQUENCE: ingress switch right behind a MAC flit");
+    stage_key(next_key);
+    if (ingress.count[0])
+      send_epoch(EPOCH_MIN);
+    send_epoch(EPOCH_MIN);
+    send_switch(1);
+    retired = last_flit_cycle;
+    fork
+      issue_load(1, 0, next_key);
+      send_epoch(EPOCH_MIN);
+    join
+  endtask
+
+  task automatic test_protocol();
+    longint retired;
+
+    plan_routes(6);
+    write_routes();
+    traffic_tags.push_back(4'd0);
+    traffic_tags.push_back(4'd1);
+    bring_up(8'h3F);
+
+    // Pending keys load under the poison cases
+    fork
+      begin
+        load_key(1, 0, random_key());
+        wait_keys_loaded(1, 8'h00);
+        for (int s = 2; s < 6; s++) begin
+          load_key(0, s, random_key());
+          wait_keys_loaded(0, 8'(1 << s));
+        end
+      end
+      begin
+        case_bypass();
+        case_exact_poison();
+        case_tag_at_close();
+      end
+    join
+    wait_drained();
+    close_epochs();
+    check_counters("after the poison cases");
+
+    case_oldest_first();
+    close_epochs();
+    case_switch_order();
+    close_epochs();
+    check_counters("after the switch cases");
+
+    // The load into stream 5's retired set waits under the lost close
+    case_bank_entry(retired);
+    fork
+      wait_load_guarded(0, 5, retired);
+      begin
+        case_lost_close();
+        close_epochs();
+      end
+    join
+    check_counters("after the close cases");
+
+    case_ingress_switch(retired);
+    fork
+      wait_load_guarded(1, 0, retired);
+      case_forward_at_close();
+    join
+    close_epochs();
+    check_counters("after the ingress switch");
+    check_key_status("after the ingress switch");
+
+    // Last, because a reused epoch number leaves the receiver model unsure
+    case_stream_tag_limit();
+    close_epochs();
+    check_counters("end of protocol");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2137,7 +2561,7 @@ module surigao_ide_tb;
     ack_monitor_on = 1;
     bench_started  = 1;
     if (!(test_name inside {"workload", "single_stream", "keys", "skid", "backpressure",
-                            "spacing", "regs", "resets", "testmode", "mbist"}))
+                            "spacing", "regs", "resets", "testmode", "mbist", "protocol"}))
       abort($sformatf("unknown test %s", test_name));
   end
 
@@ -2219,6 +2643,14 @@ module surigao_ide_tb;
     wait (bench_started);
     if (test_name == "mbist") begin
       test_mbist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "protocol") begin
+      test_protocol();
       finish_run();
     end
   end
