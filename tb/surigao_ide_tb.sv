@@ -1470,6 +1470,25 @@ module surigao_ide_tb;
     wait_drained();
     close_epochs();
 
+    // A bad close of streams 0 and 1 leaves the tag engine without an ingress
+    // job. Stream 0's chain then starts when its lanes are ready, while stream
+    // 1's power phase runs, and the AAD block that stream 2 completes right
+    // after the close moves stream 1's power steps onto that cycle.
+    phase("chain start beside a power step");
+    for (int first = 1; first <= 2; first++)
+      for (int second = 32; second <= 40; second += 8)
+        for (int third = 5; third <= 7; third += 2) begin
+          send_to(0, first);
+          send_to(1, second);
+          send_to(2, third);
+          fill_to(EPOCH_MIN);
+          send_mac(TAMPER_EPOCH);
+          send_to(2, 8 - third);
+          fill_to(EPOCH_MIN);
+          send_mac(TAMPER_EPOCH);
+        end
+    wait_drained();
+    close_epochs();
     check_counters("end of skid");
   endtask
 
