@@ -161,7 +161,9 @@ epoch's number and key set in its header and the tag in slot 0. It leaves
 after every ingress epoch that the egress epoch holds flits of has been
 checked, and can therefore follow data flits of the stream's next epoch. A
 receiver assigns each data flit to an epoch by its epoch and key set
-fields, not by the position of MAC flits.
+fields, not by the position of MAC flits. No data flit carries the epoch
+number and key set of an earlier epoch of its stream whose MAC flit is still
+to come.
 
 A key switch of a downstream stream is requested through ``KEY_SWITCH``
 and is taken once the pending set is loaded, at the stream's next close,
