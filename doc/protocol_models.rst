@@ -89,21 +89,21 @@ on their counterexample, in 38 s together.
 
 The properties checked by the models are listed below.
 
-=========  ==========================================================================  ============
-kind       property                                                                    model
-=========  ==========================================================================  ============
+=========  =========================================================================  ============
+kind       property                                                                   model
+=========  =========================================================================  ============
 ownership  a tag register is released once, for an epoch of its stream and key set    messages
-ownership  an epoch-bank entry and an ingress partial are not restarted before read    messages
-data       an egress tag is poisoned exactly when a covered ingress epoch failed or    both
+ownership  an epoch-bank entry and an ingress partial are not restarted before read   messages
+data       an egress tag is poisoned exactly when a covered ingress epoch failed or   both
            one of its flits was dropped
-data       every step and every hash read include each earlier step of the epoch       pipeline
-order      a key-switch flit follows every MAC flit under the old key                  messages
-order      a data flit's epoch number and key set name no epoch whose MAC flit waits   messages
-order      a hash read starts within 8 cycles of its request                           pipeline
-liveness   every waiting tag can leave                                                 both
-liveness   an egress epoch spans at most the scaled bound of ingress epochs            messages
-liveness   a loaded switch request is taken within the scaled bound of MAC flits       messages
-=========  ==========================================================================  ============
+data       every step and every hash read include each earlier step of the epoch      pipeline
+order      a key-switch flit follows every MAC flit under the old key                 messages
+order      a data flit's epoch number and key set name no epoch whose MAC flit waits  messages
+order      a hash read starts within 8 cycles of its request                          pipeline
+liveness   every waiting tag can leave                                                both
+liveness   an egress epoch spans at most the scaled bound of ingress epochs           messages
+liveness   a loaded switch request is taken within the scaled bound of MAC flits      messages
+=========  =========================================================================  ============
 
 An egress MAC flit leaves only with no data flit waiting, so it follows
 every data flit of its epoch by construction. A data flit still in the lanes
@@ -265,7 +265,9 @@ The model defers such a close. The RTL takes the other safe choice, which
 the interface specification (section 4.3) now states: the epoch is closed
 without a MAC flit and the stream's next tag is poisoned, so a receiver must
 accept an epoch that ends without a MAC flit. The message model has not been
-run with that choice, and this difference stays open.
+run with that choice, and this difference stays open. A close without a MAC
+flit still advances the stream's epoch number, which breaks the guarantee of
+``STREAM_TAG_LIMIT`` in the engine (section 5.6).
 
 5.6 Epoch number reused while its MAC flit waits
 ------------------------------------------------
@@ -281,7 +283,11 @@ whatever its stream has waiting:
    E0. The receiver cannot tell E2's flits from E0's.
 
 At full size, four epochs of one stream must wait, which needs MAC flits
-held back by ``flit_out_ready`` for about three MAC flits.
+held back by ``flit_out_ready`` for about three MAC flits. In the engine at
+most two epochs of a stream wait, one in each tag pair, and the next closes
+of the stream get no MAC flit. Their epoch numbers still advance, so the
+fifth epoch takes the number and key set of the first while its MAC flit
+waits. The testbench case of section 8 shows this, and it fails.
 
 5.7 Epoch-bank entry restarted before it is read
 ------------------------------------------------
@@ -402,3 +408,55 @@ The models leave out the points below.
   specification states.
 - The flit count of an egress epoch whose close is deferred (case 5) is not
   bounded by the models.
+
+8. Testbench Cases
+==================
+
+Every counterexample of section 5 is driven at the ports of ``surigao_ide``
+by the testbench run ``protocol`` (``+test=protocol``). The bench sends
+the flits, MAC flits, key-switch flits, key loads and ``KEY_SWITCH`` writes
+of the trace in the same order and checks the outcome that the decided rule
+guarantees. Its receiver model checks every data flit, tag and key switch on
+``flit_out`` besides. In the run, tag ``s`` is routed to stream ``s`` for
+streams 0 to 5, and fill flits go to a disabled route, so that they count in
+the ingress epoch and open no egress epoch. Each case is labelled with its
+rule in the bench, and its phase name starts with the rule.
+
+======================  ================================================================  ==========================================================
+rule                    sequence at the ports                                             outcome checked
+======================  ================================================================  ==========================================================
+``OLDEST_FIRST``        Streams 0 to 3 open in that order, and switches of streams 2      The MAC flit closes streams 0 and 1. Streams 2 and 3
+                        and 3 are requested with their pending keys loaded.               close at the next MAC flit, with their flits of both
+                                                                                          ingress epochs, and switch there.
+``KEYSW_IN_ORDER``      Stream 4's epoch closes, the switch request follows, and an       Stream 4's MAC flit leaves after the second MAC flit, and
+                        empty ingress epoch brings the next MAC flit at once.             its key-switch flit after its MAC flit.
+``LOAD_AFTER_TAGS``     A load into the set just retired follows the switch at once,      The pending valid bit stays low for 2,048 cycles after
+                        for the ingress key and for stream 5.                             the switch, and the last ingress epoch and the last tag
+                                                                                          of stream 5 under the old key are correct.
+``EXACT_POISON``        Stream 2 opens after streams 0 and 1, so the MAC flit of its      A tag is poisoned exactly when an ingress epoch that it
+                        first ingress epoch leaves it open. The failing epoch is          holds flits of failed.
+                        checked after stream 2's close, holds no flit of a waiting
+                        tag, or lies between two epochs that stream 4 holds flits of.
+``DEFER_CLOSE``         Three MAC flits in a row close streams 0 and 1, 2 and 3, and 4.   The engine's rule: stream 4's epoch gets no MAC flit and
+                                                                                          stream 4's next MAC flit is poisoned. Streams 0 to 3 get
+                                                                                          good tags.
+``STREAM_TAG_LIMIT``    The crossbar takes stream 1's data flits but never lets the       No data flit carries the epoch number and key set of an
+                        output queue empty, over four closes of stream 1.                 epoch whose MAC flit has not been sent. Fails (5.6).
+``BANK_SLOT_ROTATES``   Stream 5's first epoch after a switch closes with another         Both tags of stream 5 are correct.
+                        switch, and its next epoch, number 0 again, starts 7 cycles
+                        after the MAC flit.
+``PARITY_BY_SEQUENCE``  An ingress epoch of even count closes, and the key-switch flit    The epoch before the switch passes.
+                        and the next data flit follow 7 and 14 cycles later.
+``BYPASS``              Five epochs of stream 0 close with nothing else open, and the     Every tag is correct.
+                        next epoch's first flit follows the MAC flit by 7 to 35 cycles.
+``FORWARD_AT_CLOSE``    Stream 2 opens after streams 0 and 1 in a failing ingress         Every tag of stream 2 is poisoned.
+                        epoch, and an empty epoch closes it 131 to 147 cycles later,
+                        around the cycle in which the failure reaches the tags.
+``TAG_AT_CLOSE``        Stream 0 closes at a bad MAC flit, and at short epochs behind     Every tag of stream 0 is poisoned.
+                        good ones that fail 12 to 41 cycles after the close.
+======================  ================================================================  ==========================================================
+
+``DEFER_CLOSE`` is tested with the engine's choice, not the model's. The
+timing of ``FORWARD_AT_CLOSE`` and ``TAG_AT_CLOSE`` depends on the tag
+combiner's schedule, and their sweeps are centred on the delays of the
+current RTL.
