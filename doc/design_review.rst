@@ -36,7 +36,8 @@ R4    serious   Destination tag outside the MAC allows silent re-routing.       
 R5    serious   Key-derived state leaks through functional outputs during the    Every functional output held with ``scan_out``.                 ``testmode``; shift simulation on the final
                 flush.                                                                                                                           netlist and the cone check (planned)
 R6    serious   A failed compare reaches only waiting tags, so a stream closing  Open-epoch poison flops beside the tag registers, set in the    pipeline model; ``skid`` (failure while streams
-                two cycles later leaves with a good tag.                         cycle of the compare.                                           close)
+                two cycles later leaves with a good tag.                         cycle of the compare.                                           close); ``protocol`` (EXACT_POISON,
+                                                                                                                                                 FORWARD_AT_CLOSE, TAG_AT_CLOSE)
 R7    serious   Spine of 14 um exceeds the 12 um channel limit.                  Spine 12 um, block about 636 x 146 um.                          floorplan check on the placed top (planned)
 R8    serious   Contiguous reserved M6 band drops about 2% inside a lane.        Reserved stripes spread over the lane height.                   lane ``ir`` check; floorplan check of the stripe
                                                                                                                                                  share
@@ -70,10 +71,12 @@ N2    serious   Keys survive test mode when the tester stops ``core_clk``: the  
                 read force ends with ``test_mode`` and the bank still holds      ``mbist_en``, forces bank reads to zero until a full clear
                 round keys.                                                      that started after both fell has ended.
 N3    serious   Egress MAC flits follow data of the next epoch, so "a MAC flit   Every data and MAC flit on ``flit_out`` carries its epoch       ``workload`` checks egress epochs by header
-                closes an epoch" mis-assigns flits at a receiver.                number and key set; receivers assign flits by these fields.     fields. Open: ``flit_in`` still takes flits in
-                                                                                 The input port keeps the link order and checks the fields.      link order, so one engine cannot feed another
-N4    serious   No rule closes egress epochs, and either natural rule needs      At most two egress closes per ingress MAC flit, streams with    ``workload``; message model
-                more masks than a MAC flit gives.                                a switch request first, then the oldest; ingress epochs of 32
+                closes an epoch" mis-assigns flits at a receiver.                number and key set; receivers assign flits by these fields.     fields; ``protocol`` (STREAM_TAG_LIMIT) fails, an
+                                                                                 The input port keeps the link order and checks the fields.      epoch number is reused while its MAC flit waits.
+                                                                                                                                                 Open: ``flit_in`` still takes flits in link
+                                                                                                                                                 order, so one engine cannot feed another
+N4    serious   No rule closes egress epochs, and either natural rule needs      At most two egress closes per ingress MAC flit, streams with    ``workload``; message model; ``protocol``
+                more masks than a MAC flit gives.                                a switch request first, then the oldest; ingress epochs of 32   (OLDEST_FIRST, KEYSW_IN_ORDER, DEFER_CLOSE)
                                                                                  to 64 data flits; four waiting tags and a job queue of four.
 N5    minor     Aligned capture clocks switch every flop on one edge and race    The tester pulses one group's test clock per capture cycle.     capture timing in sign-off (planned); test
                 between tester pins.                                             The capture constraints keep the clocks aligned, which is       description hand-off (planned)
