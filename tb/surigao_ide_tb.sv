@@ -1098,7 +1098,12 @@ module surigao_ide_tb;
     core_in_reset = 0;
   endtask
 
+  // Both resets start high for an instant, so that their assertion is an
+  // edge that clears the reset synchronisers from any power-up state
   task automatic power_on_reset();
+    core_rst_n = 1;
+    mgmt_rst_n = 1;
+    #1ps;
     assert_core_reset();
     mgmt_rst_n = 0;
     wait_cycles(RESET_CORE_CYCLES);
