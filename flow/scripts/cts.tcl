@@ -51,7 +51,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3 > $build/reports/5_2_cts_latency.rpt
 
-repair_design
+# Slews are repaired with a margin, because sign-off's extraction read a
+# pin 0.4 ps over the 320 ps limit that the flow had met
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 repair_timing -setup -setup_margin 0 -repair_tns 100

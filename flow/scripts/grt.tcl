@@ -27,7 +27,9 @@ estimate_parasitics -global_routing
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+# Slews are repaired with a margin, because sign-off's extraction read a
+# pin 0.4 ps over the 320 ps limit that the flow had met
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement

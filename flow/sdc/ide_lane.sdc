@@ -173,4 +173,9 @@ if {$test_timed} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks test_clk_*] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks test_clk_*]
     set_false_path -hold -from [get_clocks test_clk_*] -to [get_clocks core_clk]
+
+    # The synchronized core reset leaves the top's core_clk synchroniser and
+    # is steady through shift and capture, which start only after it is
+    # released, so one test period bounds it into the stagger groups
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks test_clk_*]
 }
