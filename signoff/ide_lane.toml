@@ -90,3 +90,179 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps datapath flops for scan flops after the floorplan, ties their enable to scan_en, stitches the chains and hangs each flop on its stagger group's clock multiplexer, which passes core_clk while test_mode is low"
+
+# ------------------------------------------------------------------------------
+# Crossings in capture
+# ------------------------------------------------------------------------------
+
+# In capture the datapath runs on the test clocks while the key zone and the
+# register files stay on core_clk. Test-mode entry clears every key flop and
+# the banks, and bank reads are forced to zero until the clear ends, so only
+# cleared values and bank addresses cross. The SDC bounds each such path to
+# one core cycle without a hold check.
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["slot_in_valid", "u_slot_control.pending"]
+to     = ["u_pair_b.g_macro[*].u_macro.raddr_in", "u_pair_b.g_macro[*].u_macro.ren_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["input_sched_out", "slot_in_sched_out", "u_egress_ghash.power_sched"]
+to     = ["u_pair_b.g_macro[*].u_macro.raddr_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["slot_sched_out"]
+to     = ["u_pair_a.g_macro[*].u_macro.raddr_in", "u_pair_b.g_macro[*].u_macro.raddr_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_key_registers.hash_key_set"]
+to     = ["u_ingress_ghash.partial", "u_ingress_ghash.product_sum"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_key_registers.round_key_set"]
+to     = ["u_ingress_engine.whitened_mapped"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_ingress_bank.g_macro[*].u_macro.rdata_out"]
+to     = ["u_ingress_engine.g_unit[*].u_round_unit.state"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_slot_control.step"]
+to     = ["u_ingress_bank.g_macro[*].u_macro.raddr_in", "u_pair_a.g_macro[*].u_macro.raddr_in", "u_pair_a.g_macro[*].u_macro.ren_in", "u_pair_b.g_macro[*].u_macro.raddr_in", "u_pair_b.g_macro[*].u_macro.ren_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_slot_control.busy", "u_slot_control.phase"]
+to     = ["u_ingress_bank.g_macro[*].u_macro.raddr_in", "u_ingress_bank.g_macro[*].u_macro.ren_in", "u_pair_a.g_macro[*].u_macro.raddr_in", "u_pair_a.g_macro[*].u_macro.ren_in", "u_pair_b.g_macro[*].u_macro.raddr_in", "u_pair_b.g_macro[*].u_macro.ren_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["slot_sched_in"]
+to     = ["u_ingress_bank.g_macro[*].u_macro.raddr_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_egress_ghash.entry_write"]
+to     = ["u_epoch_bank.g_macro[*].u_macro.wen_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_egress_ghash.result_count", "u_egress_ghash.result_poison", "u_egress_ghash.sum"]
+to     = ["u_epoch_bank.g_macro[*].u_macro.wdata_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_egress_ghash.pending"]
+to     = ["u_epoch_bank.g_macro[*].u_macro.ren_in", "u_pair_b.g_macro[*].u_macro.raddr_in", "u_pair_b.g_macro[*].u_macro.ren_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_egress_ghash.entry_write_addr"]
+to     = ["u_epoch_bank.g_macro[*].u_macro.ren_in", "u_epoch_bank.g_macro[*].u_macro.waddr_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_egress_ghash.entry_loading", "u_egress_ghash.write_pending", "u_hash_readout.request", "u_hash_readout.request_kind"]
+to     = ["u_epoch_bank.g_macro[*].u_macro.ren_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_egress_ghash.entry_read", "u_egress_ghash.entry_read_addr", "u_hash_readout.check_addr"]
+to     = ["u_epoch_bank.g_macro[*].u_macro.raddr_in", "u_epoch_bank.g_macro[*].u_macro.ren_in"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_egress_ghash.power"]
+to     = ["u_egress_ghash.sum"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_egress_ghash.power_loading", "u_egress_ghash.running"]
+to     = ["u_egress_ghash.power"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_epoch_bank.g_macro[*].u_macro.rdata_out"]
+to     = ["u_egress_ghash.operand", "u_egress_ghash.result_count", "u_egress_ghash.result_poison", "u_hash_readout.word", "u_hash_readout.word_count", "u_hash_readout.word_poison"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_pair_b.g_macro[*].u_macro.rdata_out"]
+to     = ["u_egress_engine.g_unit[*].u_round_unit.state", "u_egress_engine.whitened_mapped"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_pair_a.g_macro[*].u_macro.rdata_out"]
+to     = ["u_egress_engine.g_unit[*].u_round_unit.state"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_bank_clear.clear"]
+reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
