@@ -52,10 +52,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # A register file's supply pins are M4 bars, 0.096 um wide, and its current
 # can enter at one end of a bar. Under the core grid alone that end lay up to
 # 6 um from a via, 26 mV at 0.6 mW (run 007). Straps of 0.12 um every 1.08 um
-# left 5.4 mV (run 008), so they are twice as wide.
+# left 5.4 mV (run 008), so they are 0.216 um wide, the next width on the
+# M5 grid.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
     -cells {fakeregfile_128x64 fakeregfile_32x46} -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width 0.24 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
