@@ -11,3 +11,4 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 006,ide_lane,placement,func,-0.006,-0.043,0.012,0.099,,5806,CI on a clean clone of 78e59a7; 15 min 14 s; mutants 27 of 30 and 18 of 20
 007,ide_lane,global route,func,-0.042,-1.705,0.005,0,,,flow estimates; 2944 hold buffers
 007,ide_lane,detailed route,func,-0.017,-0.218,-0.007,0,0,6183,signoff on 24a8cbd; ir 3.74%; shift -0.305 from core_clk-timed spine inputs
+008,ide_lane,detailed route,func,0.000,0.000,0.003,0,0,6250,make route-lane on 833a694; signoff 22 passed; shift -0.203 from core_rst_n; ir 0.77%
