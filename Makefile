@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
 .PHONY: all synth-lane synth-lane-two-units place-lane route-lane synth-top check-chains \
-        check-targets-lane signoff-lane signoff check-floorplan early picture \
+        check-targets-lane signoff-lane signoff sim-lane-final check-floorplan early picture \
         early-lane early-top bench model test clean FORCE
 
 all: place-lane synth-top
@@ -243,9 +243,8 @@ early-top: $(TOP)/1_synth.v
 early: early-lane early-top
 
 # Picture of the placed lane for the README
-picture: $(LANE)/5_place.odb
-	STAGE_DB=$(LANE)/5_place.odb STAGE_DEF=$(LANE)/5_place.def $(OPENROAD) flow/scripts/write_def.tcl > $(LANE)/logs/write_def.log
-	$${PYTHON_EXE:-python3} scripts/render_layout.py $(LANE)/5_place.def doc/images/ide_lane_placed.png
+picture: $(LANE)/6_final.odb
+	$${PYTHON_EXE:-python3} scripts/render_layout.py $(LANE)/6_final.def doc/images/ide_lane_routed.png
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -263,7 +262,12 @@ check-targets-lane: $(LANE)/6_final.odb
 signoff-lane: route-lane
 	signoff run signoff/ide_lane.toml -j 8 --out build/signoff/ide_lane
 
-signoff: signoff-lane doc/scan_chains_lane.rst check-targets-lane
+# Memory BIST and scan shift on the final lane netlist
+sim-lane-final: $(LANE)/6_final.odb
+	LANE_NETLIST=$(LANE)/6_final.v tb/netlist/run_mbist.sh
+	LANE_STITCHED=$(LANE)/6_final.v LANE_CHAINS=$(LANE)/chains.tsv tb/netlist/run_scan.sh lane
+
+signoff: signoff-lane doc/scan_chains_lane.rst check-targets-lane sim-lane-final
 
 bench:
 	signoff run signoff/surigao_ide.toml -j 6 --only lock,design,bench,mutants --out build/signoff/surigao_ide.bench
