@@ -75,3 +75,8 @@ group skew, FF             12.0 to 16.1 ps
 
 The chain trace passed on the final database: 16 chains of 128 to 173
 flops, four in each group, none crossing groups (doc/scan_chains_lane.rst).
+
+On the final netlist of this run, ``make sim-lane-final`` passed: the
+memory BIST with good register files (``mbist: PASS``), and a shift of all
+16 chains, longest 173 flops, with no error (``SCAN PASS: 16 chains, 237
+shifts, 0 errors``).
