@@ -34,8 +34,10 @@ module ide_key_expander (
   output logic [7:0]      key_out_cur_valid,
   output logic [7:0]      key_out_pend_valid,
   output logic [7:0]      key_out_set,
-  output logic [255:0]    hash_key_in,
-  output logic [2047:0]   hash_key_out
+
+  // hash key read, {ingress, stream, set}
+  input  logic [4:0]      hash_key_select,
+  output logic [127:0]    hash_key
 );
 
   // ==========================================================================
@@ -368,9 +370,12 @@ module ide_key_expander (
 
   // slots 0 to 15 egress {stream, set}, 16 and 17 ingress set 0 and 1;
   // each slot is written once per load, so it has its own clock gate
+  logic [127:0] hash_slot_key [18];
+  logic [4:0]   read_slot;
+
   for (genvar slot = 0; slot < 18; slot++) begin : g_hash
     logic         slot_clk;
-    logic [127:0] hash_key;
+    logic [127:0] slot_key;
 
     ide_clock_gate u_clock_gate (
       .clk       (core_clk),
@@ -380,16 +385,25 @@ module ide_key_expander (
 
     always_ff @(posedge slot_clk or negedge key_rst_n) begin
       if (!key_rst_n) begin
-        hash_key <= '0;
+        slot_key <= '0;
       end else begin
-        hash_key <= cipher_state;
+        slot_key <= cipher_state;
       end
     end
 
-    if (slot < 16) begin : g_out
-      assign hash_key_out[128 * slot +: 128] = hash_key;
-    end else begin : g_in
-      assign hash_key_in[128 * (slot - 16) +: 128] = hash_key;
+    assign hash_slot_key[slot] = slot_key;
+  end
+
+  // The read multiplexer sits with the slots, so that it absorbs the
+  // inversion of their flops.
+  assign read_slot = hash_key_select[4] ? {4'b1000, hash_key_select[0]} : {1'b0, hash_key_select[3:0]};
+
+  always_comb begin
+    hash_key = '0;
+    for (int slot = 0; slot < 18; slot++) begin
+      if (read_slot == 5'(slot)) begin
+        hash_key = hash_key | hash_slot_key[slot];
+      end
     end
   end
 

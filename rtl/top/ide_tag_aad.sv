@@ -53,7 +53,6 @@ module ide_tag_aad (
   output logic         product_request,
   output logic         product_ready,
   output logic [3:0]   product_row,
-  output logic [7:0]   product_stream,
   output logic         product_set,
   input  logic         product_plan,
   input  logic         product_ending,
@@ -191,7 +190,6 @@ module ide_tag_aad (
   assign write_next      = product_ending;
   assign product_ready   = ((request & ~copy_pending & pick_hot) != '0) & ~write_next & ~do_start & ~do_copy;
   assign product_row     = pick;
-  assign product_stream  = pick_hot[7:0];
   assign product_set     = ((row_set & pick_hot) != '0);
 
   // A header of the next block waits until the full block's product has

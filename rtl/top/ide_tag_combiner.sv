@@ -5,8 +5,8 @@
 module ide_tag_combiner (
   input  logic          group_clk,
   input  logic          core_rst_n,
-  input  logic [255:0]  hash_key_in,
-  input  logic [2047:0] hash_key_out,
+  output logic [4:0]    hash_key_select,
+  input  logic [127:0]  hash_key,
 
   // ingress epoch
   input  logic          aad_in_valid,
@@ -99,7 +99,6 @@ module ide_tag_combiner (
   logic         product_request;
   logic         product_ready;
   logic [3:0]   product_row;
-  logic [7:0]   product_stream;
   logic         product_set;
   logic         product_plan;
   logic         product_ending;
@@ -144,7 +143,6 @@ module ide_tag_combiner (
     .product_request    (product_request),
     .product_ready      (product_ready),
     .product_row        (product_row),
-    .product_stream     (product_stream),
     .product_set        (product_set),
     .product_plan       (product_plan),
     .product_ending     (product_ending),
@@ -161,12 +159,11 @@ module ide_tag_combiner (
   ide_tag_engine u_engine (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
-    .hash_key_in         (hash_key_in),
-    .hash_key_out        (hash_key_out),
+    .hash_key_select     (hash_key_select),
+    .hash_key            (hash_key),
     .product_request     (product_request),
     .product_ready       (product_ready),
     .product_row         (product_row),
-    .product_stream      (product_stream),
     .product_set         (product_set),
     .product_operand     (read_data),
     .product_plan        (product_plan),

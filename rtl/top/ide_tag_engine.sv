@@ -29,14 +29,13 @@
 module ide_tag_engine (
   input  logic          group_clk,
   input  logic          core_rst_n,
-  input  logic [255:0]  hash_key_in,
-  input  logic [2047:0] hash_key_out,
+  output logic [4:0]    hash_key_select,
+  input  logic [127:0]  hash_key,
 
   // AAD block products
   input  logic          product_request,
   input  logic          product_ready,
   input  logic [3:0]    product_row,
-  input  logic [7:0]    product_stream,
   input  logic          product_set,
   input  logic [127:0]  product_operand,
   output logic          product_plan,
@@ -112,26 +111,17 @@ module ide_tag_engine (
   logic         plan_chain;
   logic         plan_power;
   logic         plan_base;
-  logic [1:0]   select_next;
+  logic [4:0]   select_next;
   logic [2:0]   read_next;
   logic         go_aad;
   logic         go_chain;
   logic         go_final;
   logic         go_power;
   logic         go_base;
-  logic [1:0]   key_select;
   logic [3:0]   go_row;
   logic [1:0]   operand_select;
   logic         base_select;
   logic [2:0]   read_select;
-
-  // keys: the stream pair register, then {ingress, set}
-  logic [2:0]   pair_next;
-  logic [2:0]   pair_select;
-  logic [7:0]   pair_hot;
-  logic [255:0] pair_bus;
-  logic [255:0] pair;
-  logic [127:0] key;
 
   // work registers
   logic [127:0] work_row       [5];
@@ -204,22 +194,22 @@ module ide_tag_engine (
   // flops of its own, because logic sharing a decoder with it makes
   // synthesis build it from AND-OR gates.
   assign free_next      = (~multiply_busy | multiply_last) & ~multiply_start;
-  assign product_plan   = free_next & product_ready & (product_row[3] | ((pair_hot & product_stream) != 8'd0));
-  assign plan_chain     = free_next & ~product_request & chain_wants & (chain_ingress | pair_hot[chain_stream]);
+  assign product_plan   = free_next & product_ready;
+  assign plan_chain     = free_next & ~product_request & chain_wants;
   assign plan_power     = free_next & ~product_request & ~chain_wants & power_wants & (chain_phase != PHASE_LOAD);
-  assign plan_base      = (power_phase == PHASE_LOAD) & ~go_base & ~product_plan & ~plan_chain
-                        & (power_entry[2] | pair_hot[power_stream]);
+  assign plan_base      = (power_phase == PHASE_LOAD) & ~go_base & ~product_plan & ~plan_chain;
   assign multiply_start = go_aad | go_chain | go_power;
   assign read_next      = plan_power ? power_entry
                         : (((chain_phase == PHASE_IDLE) && chain_pick) ? chain_next : chain_entry);
 
+  // hash key of the start, {ingress, stream, set}
   always_comb begin
     if (product_plan) begin
-      select_next = {product_row[3], product_set};
+      select_next = {product_row[3], product_row[2:0], product_set};
     end else if (plan_chain) begin
-      select_next = {chain_ingress, chain_set};
+      select_next = {chain_ingress, chain_stream, chain_set};
     end else begin
-      select_next = {power_entry[2], power_set};
+      select_next = {power_entry[2], power_stream, power_set};
     end
   end
 
@@ -240,42 +230,12 @@ module ide_tag_engine (
   end
 
   always_ff @(posedge group_clk) begin
-    key_select     <= select_next;
-    go_row         <= product_row;
-    operand_select <= {plan_chain, plan_power};
-    base_select    <= plan_power;
-    read_select    <= read_next;
+    hash_key_select <= select_next;
+    go_row          <= product_row;
+    operand_select  <= {plan_chain, plan_power};
+    base_select     <= plan_power;
+    read_select     <= read_next;
   end
-
-  // ==========================================================================
-  // Hash keys
-  // ==========================================================================
-
-  // The pair register follows the stream of the next AAD product, else of a
-  // power phase waiting for its base, else of the data phase.
-  always_comb begin
-    if (product_request && !product_row[3]) begin
-      pair_next = product_row[2:0];
-    end else if ((power_phase == PHASE_LOAD) && !power_entry[2]) begin
-      pair_next = power_stream;
-    end else begin
-      pair_next = chain_stream;
-    end
-  end
-
-  assign pair_bus = pair_select[2] ? (pair_select[1] ? (pair_select[0] ? hash_key_out[2047:1792] : hash_key_out[1791:1536])
-                                                      : (pair_select[0] ? hash_key_out[1535:1280] : hash_key_out[1279:1024]))
-                                   : (pair_select[1] ? (pair_select[0] ? hash_key_out[1023:768] : hash_key_out[767:512])
-                                                     : (pair_select[0] ? hash_key_out[511:256] : hash_key_out[255:0]));
-
-  always_ff @(posedge group_clk) begin
-    pair_select <= pair_next;
-    pair_hot    <= 8'd1 << pair_next;
-    pair        <= pair_bus;
-  end
-
-  assign key = key_select[1] ? (key_select[0] ? hash_key_in[255:128] : hash_key_in[127:0])
-                             : (key_select[0] ? pair[255:128] : pair[127:0]);
 
   // ==========================================================================
   // Multiplier
@@ -289,7 +249,7 @@ module ide_tag_engine (
     endcase
   end
 
-  assign multiplier = base_select ? base : key;
+  assign multiplier = base_select ? base : hash_key;
 
   ide_gf_mult u_mult (
     .group_clk    (group_clk),
@@ -467,7 +427,7 @@ module ide_tag_engine (
     end
 
     if (go_base) begin
-      base <= key;
+      base <= hash_key;
     end else if (power_step) begin
       base <= base_square;
     end

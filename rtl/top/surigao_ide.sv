@@ -121,8 +121,8 @@ module surigao_ide (
   logic [7:0]      key_out_cur_valid;
   logic [7:0]      key_out_pend_valid;
   logic [7:0]      key_out_set;
-  logic [255:0]    hash_key_in;
-  logic [2047:0]   hash_key_out;
+  logic [4:0]      hash_key_select;
+  logic [127:0]    hash_key;
   logic            switch_in;
   logic [7:0]      switch_out;
 
@@ -253,8 +253,8 @@ module surigao_ide (
     .key_out_cur_valid  (key_out_cur_valid),
     .key_out_pend_valid (key_out_pend_valid),
     .key_out_set        (key_out_set),
-    .hash_key_in        (hash_key_in),
-    .hash_key_out       (hash_key_out)
+    .hash_key_select    (hash_key_select),
+    .hash_key           (hash_key)
   );
 
   // ==========================================================================
@@ -308,8 +308,8 @@ module surigao_ide (
     .key_out_set             (key_out_set),
     .key_load_busy_in        (key_load_busy_in),
     .key_load_busy_out       (key_load_busy_out),
-    .hash_key_in             (hash_key_in),
-    .hash_key_out            (hash_key_out),
+    .hash_key_select         (hash_key_select),
+    .hash_key                (hash_key),
     .switch_request          (switch_request),
     .switch_in               (switch_in),
     .switch_out              (switch_out),

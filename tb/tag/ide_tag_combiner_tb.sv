@@ -67,6 +67,8 @@ module ide_tag_combiner_tb;
   logic          reset_n;
   logic [255:0]  hash_key_in;
   logic [2047:0] hash_key_out;
+  logic [4:0]    hash_key_select;
+  logic [127:0]  hash_key;
   logic          aad_in_valid;
   logic [15:0]   aad_in_header;
   logic          aad_in_first;
@@ -121,11 +123,15 @@ module ide_tag_combiner_tb;
 
   always #0.5 clock = ~clock;
 
+  // the key expander's read port, {ingress, stream, set}
+  assign hash_key = hash_key_select[4] ? hash_key_in[128 * hash_key_select[0] +: 128]
+                                       : hash_key_out[128 * hash_key_select[3:0] +: 128];
+
   ide_tag_combiner u_dut (
     .group_clk          (clock),
     .core_rst_n         (reset_n),
-    .hash_key_in        (hash_key_in),
-    .hash_key_out       (hash_key_out),
+    .hash_key_select    (hash_key_select),
+    .hash_key           (hash_key),
     .aad_in_valid       (aad_in_valid),
     .aad_in_header      (aad_in_header),
     .aad_in_first       (aad_in_first),
