@@ -33,8 +33,14 @@ module ide_epoch_control (
 
   // slot descriptors to the spine
   output logic         slot_take,
-  output logic [383:0] slot_ctr_in,
-  output logic [383:0] slot_ctr_out,
+  output logic [63:0]  slot_count_in,
+  output logic [29:0]  slot_index_in,
+  output logic [29:0]  slot_index_in_next,
+  output logic [63:0]  slot_count_out,
+  output logic [63:0]  slot_count_out_1,
+  output logic [63:0]  slot_count_out_2,
+  output logic [29:0]  slot_index_out,
+  output logic [29:0]  slot_index_out_next,
   output logic [3:0]   slot_use_in,
   output logic [3:0]   slot_use_out,
   output logic         slot_sched_in,
@@ -214,33 +220,19 @@ module ide_epoch_control (
   // Slot descriptors
   // ==========================================================================
 
-  logic [31:0] block_in  [4];
-  logic [31:0] block_out [4];
-
   // Ignored flits (a key-switch flit not taken, a MAC flit with no ingress
   // key, type 3) take no row and send no slots.
   assign slot_take = decode_data | ingress_close | switch_in;
 
-  // Counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and 3
-  assign block_in[0]  = {ingress_index,      2'd2};
-  assign block_in[1]  = {ingress_index,      2'd3};
-  assign block_in[2]  = {ingress_index_next, 2'd0};
-  assign block_in[3]  = {ingress_index_next, 2'd1};
-  assign block_out[0] = {stream_index,       2'd2};
-  assign block_out[1] = {stream_index,       2'd3};
-  assign block_out[2] = {stream_index_next,  2'd0};
-  assign block_out[3] = {stream_index_next,  2'd1};
-
   // Service slot: J0 of the ingress close in column 0, egress closes in 1 and 2
-  assign slot_ctr_in[95:0]    = {ingress_count, decode_data ? block_in[0] : 32'd1};
-  assign slot_ctr_in[191:96]  = {ingress_count, block_in[1]};
-  assign slot_ctr_in[287:192] = {ingress_count, block_in[2]};
-  assign slot_ctr_in[383:288] = {ingress_count, block_in[3]};
-
-  assign slot_ctr_out[95:0]    = {stream_count, block_out[0]};
-  assign slot_ctr_out[191:96]  = decode_data ? {stream_count, block_out[1]} : {close_count_0, 32'd1};
-  assign slot_ctr_out[287:192] = decode_data ? {stream_count, block_out[2]} : {close_count_1, 32'd1};
-  assign slot_ctr_out[383:288] = {stream_count, block_out[3]};
+  assign slot_count_in       = ingress_count;
+  assign slot_index_in       = ingress_index;
+  assign slot_index_in_next  = ingress_index_next;
+  assign slot_count_out      = stream_count;
+  assign slot_count_out_1    = decode_data ? stream_count : close_count_0;
+  assign slot_count_out_2    = decode_data ? stream_count : close_count_1;
+  assign slot_index_out      = stream_index;
+  assign slot_index_out_next = stream_index_next;
 
   assign slot_use_in  = decode_data ? {4{egress_join}} : {3'b000, ingress_close};
   assign slot_use_out = decode_data ? {4{egress_join}} : {1'b0, close_valid_1, close_valid_0, 1'b0};

@@ -32,8 +32,14 @@ module ide_front (
 
   // slot descriptors, cycle 2
   input  logic          slot_take,
-  input  logic [383:0]  slot_ctr_in,
-  input  logic [383:0]  slot_ctr_out,
+  input  logic [63:0]   slot_count_in,
+  input  logic [29:0]   slot_index_in,
+  input  logic [29:0]   slot_index_in_next,
+  input  logic [63:0]   slot_count_out,
+  input  logic [63:0]   slot_count_out_1,
+  input  logic [63:0]   slot_count_out_2,
+  input  logic [29:0]   slot_index_out,
+  input  logic [29:0]   slot_index_out_next,
   input  logic [3:0]    slot_use_in,
   input  logic [3:0]    slot_use_out,
   input  logic          slot_sched_in,
@@ -104,7 +110,7 @@ module ide_front (
   end
 
   // The register loads only accepted flits and holds each for at least seven
-  // cycles, long enough for the spine to take the payload from it directly.
+  // cycles, long enough for the lanes to take the payload from it directly.
   always_ff @(posedge group_clk) begin
     if (accept) begin
       input_flit <= flit_in_data[527:0];
@@ -145,8 +151,15 @@ module ide_front (
   // Spine registers
   // ==========================================================================
 
-  // One register set per column drives both lanes of the column
-  logic [127:0] spine_text    [4];
+  logic         spine_data;
+  logic [63:0]  spine_count_in;
+  logic [29:0]  spine_index_in;
+  logic [29:0]  spine_index_in_next;
+  logic [63:0]  spine_count_out;
+  logic [63:0]  spine_count_out_1;
+  logic [63:0]  spine_count_out_2;
+  logic [29:0]  spine_index_out;
+  logic [29:0]  spine_index_out_next;
   logic [95:0]  spine_ctr_in  [4];
   logic [95:0]  spine_ctr_out [4];
   logic [3:0]   spine_use_in;
@@ -191,17 +204,34 @@ module ide_front (
     end
   end
 
-  for (genvar column = 0; column < 4; column++) begin : g_column
-    always_ff @(posedge group_clk) begin
-      spine_text[column]    <= decode_data ? input_flit[16+128*column +: 128] : 128'h0;
-      spine_ctr_in[column]  <= slot_ctr_in[96*column +: 96];
-      spine_ctr_out[column] <= slot_ctr_out[96*column +: 96];
-    end
+  // Counter fields shared by the columns are registered once. The counter
+  // block of a service slot is 1, its J0.
+  always_ff @(posedge group_clk) begin
+    spine_data           <= decode_data;
+    spine_count_in       <= slot_count_in;
+    spine_index_in       <= slot_index_in;
+    spine_index_in_next  <= slot_index_in_next;
+    spine_count_out      <= slot_count_out;
+    spine_count_out_1    <= slot_count_out_1;
+    spine_count_out_2    <= slot_count_out_2;
+    spine_index_out      <= slot_index_out;
+    spine_index_out_next <= slot_index_out_next;
   end
 
-  // Lane fan-out
+  // counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and 3
+  assign spine_ctr_in[0]  = {spine_count_in, spine_data ? {spine_index_in, 2'd2} : 32'd1};
+  assign spine_ctr_in[1]  = {spine_count_in, spine_index_in, 2'd3};
+  assign spine_ctr_in[2]  = {spine_count_in, spine_index_in_next, 2'd0};
+  assign spine_ctr_in[3]  = {spine_count_in, spine_index_in_next, 2'd1};
+  assign spine_ctr_out[0] = {spine_count_out, spine_index_out, 2'd2};
+  assign spine_ctr_out[1] = {spine_count_out_1, spine_data ? {spine_index_out, 2'd3} : 32'd1};
+  assign spine_ctr_out[2] = {spine_count_out_2, spine_data ? {spine_index_out_next, 2'd0} : 32'd1};
+  assign spine_ctr_out[3] = {spine_count_out, spine_index_out_next, 2'd1};
+
+  // Lane fan-out. The text comes from the input register, which holds the
+  // flit until the lanes have sampled it, and is zero in a service slot.
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    assign lane_slot_in_text[128*lane +: 128]    = spine_text[lane % 4];
+    assign lane_slot_in_text[128*lane +: 128]    = input_flit[16+128*(lane % 4) +: 128] & {128{spine_data}};
     assign lane_slot_in_ctr_in[96*lane +: 96]    = spine_ctr_in[lane % 4];
     assign lane_slot_in_ctr_out[96*lane +: 96]   = spine_ctr_out[lane % 4];
     assign lane_slot_in_use_in[lane]             = spine_use_in[lane % 4];
@@ -216,7 +246,7 @@ module ide_front (
   assign lane_slot_in_valid = spine_valid;
 
   // J0 counts of the two egress closes, for the count update
-  assign spine_close_count = {spine_ctr_out[2][95:32], spine_ctr_out[1][95:32]};
+  assign spine_close_count = {spine_count_out_2, spine_count_out_1};
 
   // ==========================================================================
   // Counter pulses
