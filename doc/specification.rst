@@ -41,7 +41,10 @@ gives each lane of its row one block in both engines. A MAC or key-switch flit
 gives the four lanes of its row a service slot: lane 0 computes the ingress
 tag mask ``E(Kin, J0)`` of the closing ingress epoch, lanes 1 and 2 the
 egress masks ``E(Ks, J0)`` of the (at most two) egress epochs closed by
-the MAC flit, and lane 3 is idle.
+the MAC flit, and lane 3 is idle. The text of a service slot is zero,
+except in column 0, which keeps the MAC flit's tag. Lane 0 therefore
+returns the tag XOR the mask, which is the GHASH sum that the ingress check
+expects.
 
 2.2 Latency
 -----------
@@ -97,13 +100,13 @@ nearest the planned 26,000.
 The lane's ports are listed below. All are on ``core_clk`` except the test
 and scan ports.
 
-=======================  ===  =====  ====================================================
+=======================  ===  =====  ========================================================
 port                     dir  width  function
-=======================  ===  =====  ====================================================
+=======================  ===  =====  ========================================================
 core_clk                 in   1      core clock
 core_rst_n               in   1      synchronised core reset, active low
 slot_in_valid            in   1      a slot for this lane
-slot_in_text             in   128    ciphertext block (0 for a service slot)
+slot_in_text             in   128    ciphertext block (service slot: 0, MAC tag in column 0)
 slot_in_ctr_in           in   96     ingress counter block [95:0] (or J0); [127:96] are 0
 slot_in_ctr_out          in   96     egress counter block [95:0] (or J0); [127:96] are 0
 slot_in_use_in           in   1      apply the ingress keystream
@@ -143,7 +146,7 @@ mbist_en                 in   1      raw memory BIST enable, clears the key zone
 mbist_start              in   1      memory BIST run, synchronised to core_clk
 mbist_done               out  1      memory BIST finished
 mbist_fail               out  1      memory BIST failed
-=======================  ===  =====  ====================================================
+=======================  ===  =====  ========================================================
 
 3.2 Keystream engines
 ---------------------

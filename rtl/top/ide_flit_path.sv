@@ -84,7 +84,6 @@ module ide_flit_path (
   logic          decode_routed;
   logic [2:0]    decode_stream;
   logic          decode_row;
-  logic [127:0]  close_tag;
   logic [127:0]  spine_close_count;
 
   // slot descriptors
@@ -198,7 +197,6 @@ module ide_flit_path (
     .decode_routed           (decode_routed),
     .decode_stream           (decode_stream),
     .decode_row              (decode_row),
-    .close_tag               (close_tag),
     .slot_take               (slot_take),
     .slot_count_in           (slot_count_in),
     .slot_index_in           (slot_index_in),
@@ -396,7 +394,6 @@ module ide_flit_path (
     .in_close_last_row  (in_close_last_row),
     .in_close_set       (in_close_set),
     .in_close_bad       (in_close_bad),
-    .in_close_tag       (close_tag),
     .in_mask_valid      (in_mask_valid),
     .in_mask            (in_mask),
     .aad_out_valid      (aad_out_valid),

@@ -28,7 +28,6 @@ module ide_front (
   output logic          decode_routed,
   output logic [2:0]    decode_stream,
   output logic          decode_row,
-  output logic [127:0]  close_tag,
 
   // slot descriptors, cycle 2
   input  logic          slot_take,
@@ -116,8 +115,6 @@ module ide_front (
       input_flit <= flit_in_data[527:0];
     end
   end
-
-  assign close_tag = input_flit[143:16];
 
   // ==========================================================================
   // Decode register
@@ -229,9 +226,12 @@ module ide_front (
   assign spine_ctr_out[3] = {spine_count_out, spine_index_out_next, 2'd1};
 
   // Lane fan-out. The text comes from the input register, which holds the
-  // flit until the lanes have sampled it, and is zero in a service slot.
+  // flit until the lanes have sampled it. It is zero in a service slot,
+  // except in column 0, where the tag of a MAC flit makes the ingress mask
+  // the expected GHASH sum.
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    assign lane_slot_in_text[128*lane +: 128]    = input_flit[16+128*(lane % 4) +: 128] & {128{spine_data}};
+    assign lane_slot_in_text[128*lane +: 128]    = input_flit[16+128*(lane % 4) +: 128]
+                                                 & {128{spine_data | (lane % 4 == 0)}};
     assign lane_slot_in_ctr_in[96*lane +: 96]    = spine_ctr_in[lane % 4];
     assign lane_slot_in_ctr_out[96*lane +: 96]   = spine_ctr_out[lane % 4];
     assign lane_slot_in_use_in[lane]             = spine_use_in[lane % 4];

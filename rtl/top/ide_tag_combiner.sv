@@ -20,7 +20,6 @@ module ide_tag_combiner (
   input  logic          in_close_last_row,
   input  logic          in_close_set,
   input  logic          in_close_bad,
-  input  logic [127:0]  in_close_tag,
   input  logic          in_mask_valid,
   input  logic [127:0]  in_mask,
 
@@ -216,7 +215,6 @@ module ide_tag_combiner (
     .in_close_last_row   (in_close_last_row),
     .in_close_set        (in_close_set),
     .in_close_bad        (in_close_bad),
-    .in_close_tag        (in_close_tag),
     .in_mask_valid       (in_mask_valid),
     .in_mask             (in_mask),
     .snapshot_valid      (snapshot_valid & snapshot_entry[2]),

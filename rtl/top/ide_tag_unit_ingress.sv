@@ -24,7 +24,6 @@ module ide_tag_unit_ingress (
   input  logic         in_close_last_row,
   input  logic         in_close_set,
   input  logic         in_close_bad,
-  input  logic [127:0] in_close_tag,
   input  logic         in_mask_valid,
   input  logic [127:0] in_mask,
 
@@ -88,19 +87,21 @@ module ide_tag_unit_ingress (
   end
 
   // The first mask after a good close is its own, because the close before
-  // it is at least 48 flits back and later ones deliver theirs after it.
+  // it is at least 48 flits back and later ones deliver theirs after it. The
+  // lane encrypts J0 with the received tag as its text, so the mask is
+  // already the expected GHASH sum.
   always_ff @(posedge group_clk) begin
+    if (in_mask_valid && mask_waiting) begin
+      expected_tag <= in_mask;
+    end
+
     if (accept) begin
       job_flits    <= in_close_flits;
       job_parity   <= in_close_parity;
       job_last_row <= in_close_last_row;
       job_set      <= in_close_set;
-      expected_tag <= in_close_tag;
       lane_timer   <= 5'd0;
     end else begin
-      if (in_mask_valid && mask_waiting) begin
-        expected_tag <= expected_tag ^ in_mask;
-      end
       if (!lanes_ready) begin
         lane_timer <= lane_timer + 5'd1;
       end

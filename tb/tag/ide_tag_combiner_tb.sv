@@ -80,7 +80,6 @@ module ide_tag_combiner_tb;
   logic          in_close_last_row;
   logic          in_close_set;
   logic          in_close_bad;
-  logic [127:0]  in_close_tag;
   logic          in_mask_valid;
   logic [127:0]  in_mask;
   logic          aad_out_valid;
@@ -143,7 +142,6 @@ module ide_tag_combiner_tb;
     .in_close_last_row  (in_close_last_row),
     .in_close_set       (in_close_set),
     .in_close_bad       (in_close_bad),
-    .in_close_tag       (in_close_tag),
     .in_mask_valid      (in_mask_valid),
     .in_mask            (in_mask),
     .aad_out_valid      (aad_out_valid),
@@ -587,7 +585,6 @@ module ide_tag_combiner_tb;
           in_close_last_row  = item.last_row;
           in_close_set       = item.in_set;
           in_close_bad       = item.bad;
-          in_close_tag       = item.tag;
           out_close_in_id    = item.in_id;
           out_close_valid    = item.close[0];
           out_close_valid_1  = item.close[1];
@@ -627,7 +624,7 @@ module ide_tag_combiner_tb;
         end
         if (events[i].kind == 2'd2 && cycle == event_cycle[i] + MASK_DELAY) begin
           in_mask_valid  = 1'b1;
-          in_mask        = events[i].mask;
+          in_mask        = events[i].mask ^ events[i].tag;
           out_mask_valid = events[i].close[0];
           out_mask       = events[i].close_mask[0];
           out_mask_1     = events[i].close_mask[1];
