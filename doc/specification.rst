@@ -299,12 +299,21 @@ The tag combiner computes every tag and every AAD block product on one
 GF(2^128) multiplier. A multiply is four steps of 64 by 64 bits, each a
 Karatsuba product of three 32 by 32 products registered before they are
 accumulated. A multiply can start every 5 cycles, and its product is ready
-6 cycles after the start. The AAD sums of the eight egress streams and the
-ingress stream share one read and one write port. A full AAD block requests
-the product with ``H``, which goes ahead of all other work.
+6 cycles after the start.
+
+The AAD sums of the eight egress streams and the ingress stream circulate
+in a ring of nine registers, one stage a cycle, and a sum is read and
+changed only while it passes the ring's port, once every 9 cycles. Headers
+wait in a queue of four for their stream's sum and go in at most two a
+pass. A full AAD block requests the product with ``H``, which starts at the
+sum's next pass and is added back three stages behind the port. The
+multiplier is kept free in the five cycles before a requested start, so AAD
+products go ahead of all other work. Of two requests that fall in the same
+five cycles, one that was already passed over goes first, then the ingress
+stream's.
 
 Each tag has a work register. At the close the stream's AAD sum is copied
-into it, and the power phase raises it in place to ``A * H^(c-4)``, or to
+into it at the sum's next pass, and the power phase raises it in place to ``A * H^(c-4)``, or to
 ``A * H^(c-8)`` for an ingress tag, multiplying right to left and squaring
 the base at every exponent bit. A last AAD block not yet multiplied is
 folded in with one more multiply. The data phase then reads the lane

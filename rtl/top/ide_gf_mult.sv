@@ -22,12 +22,12 @@ module ide_gf_mult (
   input  logic [127:0] multiplier,
   output logic         busy,
   output logic         last,
-  output logic         ending,
   output logic         done,
   output logic [127:0] product
 );
 
   logic         active;
+  logic         ending;
   logic [1:0]   step;
   logic [127:0] operand;
   logic [127:0] digits;

@@ -92,7 +92,9 @@ module ide_tag_combiner (
   logic [8:0]   snapshot_count;
   logic         snapshot_set;
   logic         snapshot_fold;
-  logic         work_busy_next;
+  logic         work_write_soon;
+  logic         work_busy;
+  logic [127:0] snapshot_data;
   logic [127:0] read_data;
 
   logic         product_request;
@@ -100,8 +102,6 @@ module ide_tag_combiner (
   logic [3:0]   product_row;
   logic         product_set;
   logic         product_plan;
-  logic         product_ending;
-  logic [3:0]   product_ending_row;
   logic         product_done;
   logic [127:0] product;
 
@@ -133,19 +133,19 @@ module ide_tag_combiner (
     .close_stream_1     (out_close_stream_1),
     .close_out_keep     (out_keep),
     .close_pair         (out_pair),
-    .work_busy_next     (work_busy_next),
     .snapshot_valid     (snapshot_valid),
     .snapshot_entry     (snapshot_entry),
+    .snapshot_data      (snapshot_data),
     .snapshot_count     (snapshot_count),
     .snapshot_set       (snapshot_set),
     .snapshot_fold      (snapshot_fold),
+    .work_write_soon    (work_write_soon),
+    .work_busy          (work_busy),
     .product_request    (product_request),
     .product_ready      (product_ready),
     .product_row        (product_row),
     .product_set        (product_set),
     .product_plan       (product_plan),
-    .product_ending     (product_ending),
-    .product_ending_row (product_ending_row),
     .product_done       (product_done),
     .product            (product),
     .read_data          (read_data)
@@ -166,16 +166,15 @@ module ide_tag_combiner (
     .product_set         (product_set),
     .product_operand     (read_data),
     .product_plan        (product_plan),
-    .product_ending      (product_ending),
-    .product_ending_row  (product_ending_row),
     .product_done        (product_done),
     .product             (product),
     .snapshot_valid      (snapshot_valid),
     .snapshot_entry      (snapshot_entry),
-    .snapshot_data       (read_data),
+    .snapshot_data       (snapshot_data),
     .snapshot_count      (snapshot_count),
     .snapshot_fold       (snapshot_fold),
-    .work_busy_next      (work_busy_next),
+    .work_write_soon     (work_write_soon),
+    .work_busy           (work_busy),
     .egress_two          (entry_two),
     .egress_key          (entry_key),
     .egress_address      (entry_address),

@@ -39,8 +39,6 @@ module ide_tag_engine (
   input  logic          product_set,
   input  logic [127:0]  product_operand,
   output logic          product_plan,
-  output logic          product_ending,
-  output logic [3:0]    product_ending_row,
   output logic          product_done,
   output logic [127:0]  product,
 
@@ -50,7 +48,8 @@ module ide_tag_engine (
   input  logic [127:0]  snapshot_data,
   input  logic [8:0]    snapshot_count,
   input  logic          snapshot_fold,
-  output logic          work_busy_next,
+  input  logic          work_write_soon,
+  output logic          work_busy,
 
   // entry descriptors
   input  logic [1:0]    egress_two,
@@ -96,15 +95,14 @@ module ide_tag_engine (
   // multiplier
   logic         multiply_busy;
   logic         multiply_last;
-  logic         multiply_ending;
   logic         multiply_done;
   logic         multiply_start;
   logic [127:0] multiplicand;
   logic [127:0] multiplier;
   kind_t        kind;
-  logic [3:0]   kind_entry;
+  logic [2:0]   kind_entry;
   kind_t        result_kind;
-  logic [3:0]   result_entry;
+  logic [2:0]   result_entry;
 
   // start plan
   logic         free_next;
@@ -118,7 +116,6 @@ module ide_tag_engine (
   logic         go_final;
   logic         go_power;
   logic         go_base;
-  logic [3:0]   go_row;
   logic [1:0]   operand_select;
   logic         base_select;
   logic [2:0]   read_select;
@@ -195,8 +192,9 @@ module ide_tag_engine (
   // synthesis build it from AND-OR gates.
   assign free_next      = (~multiply_busy | multiply_last) & ~multiply_start;
   assign product_plan   = free_next & product_ready;
-  assign plan_chain     = free_next & ~product_request & chain_wants;
-  assign plan_power     = free_next & ~product_request & ~chain_wants & power_wants & (chain_phase != PHASE_LOAD);
+  assign plan_chain     = free_next & ~product_request & chain_wants & ~(chain_final & work_write_soon);
+  assign plan_power     = free_next & ~product_request & ~chain_wants & power_wants & (chain_phase != PHASE_LOAD)
+                        & ~work_write_soon;
   assign plan_base      = (power_phase == PHASE_LOAD) & ~go_base & ~product_plan & ~plan_chain;
   assign multiply_start = go_aad | go_chain | go_power;
   assign read_next      = plan_power ? power_entry
@@ -231,7 +229,6 @@ module ide_tag_engine (
 
   always_ff @(posedge group_clk) begin
     hash_key_select <= select_next;
-    go_row          <= product_row;
     operand_select  <= {plan_chain, plan_power};
     base_select     <= plan_power;
     read_select     <= read_next;
@@ -259,14 +256,13 @@ module ide_tag_engine (
     .multiplier   (multiplier),
     .busy         (multiply_busy),
     .last         (multiply_last),
-    .ending       (multiply_ending),
     .done         (multiply_done),
     .product      (product)
   );
 
   always_ff @(posedge group_clk) begin
     if (multiply_start) begin
-      kind_entry <= go_aad ? go_row : {1'b0, go_chain ? chain_entry : power_entry};
+      kind_entry <= go_chain ? chain_entry : power_entry;
       if (go_aad) begin
         kind <= KIND_AAD;
       end else if (go_power) begin
@@ -285,24 +281,14 @@ module ide_tag_engine (
     end
   end
 
-  always_ff @(posedge group_clk) begin
-    if (!core_rst_n) begin
-      product_ending <= 1'b0;
-    end else begin
-      product_ending <= multiply_last & (kind == KIND_AAD);
-    end
-  end
-
-  assign product_ending_row = result_entry;
-  assign product_done       = multiply_done & (result_kind == KIND_AAD);
-  assign work_busy_next     = multiply_ending;
+  assign product_done = multiply_done & (result_kind == KIND_AAD);
 
   // ==========================================================================
   // Work registers
   // ==========================================================================
 
   assign product_write = multiply_done & ((result_kind == KIND_POWER) | (result_kind == KIND_FINAL));
-  assign write_entry   = product_write ? result_entry[2:0] : snapshot_entry;
+  assign write_entry   = product_write ? result_entry : snapshot_entry;
   assign write_data    = product_write ? product : snapshot_data;
   assign work_read     = read_select[2] ? work_row[4]
                        : read_select[1] ? (read_select[0] ? work_row[3] : work_row[2])
@@ -326,8 +312,9 @@ module ide_tag_engine (
     end
   end
 
+  assign work_busy    = product_write;
   assign finish_valid = multiply_done & (result_kind == KIND_FINAL);
-  assign finish_entry = result_entry[2:0];
+  assign finish_entry = result_entry;
 
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
