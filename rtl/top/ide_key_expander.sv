@@ -115,18 +115,33 @@ module ide_key_expander (
   // Key staging
   // ==========================================================================
 
-  always_ff @(posedge core_clk or negedge zone_rst_n) begin
-    if (!zone_rst_n) begin
-      staging <= '0;
-    end else if (!mgmt_rst_core_n || load_taken) begin
-      staging <= '0;
-    end else begin
-      for (int word = 0; word < 8; word++) begin
-        if (key_write && key_write_addr == 4'(word)) begin
-          staging[32 * (7 - word) +: 32] <= key_wdata;
-        end
+  // Key-zone registers that hold their value most of the time sit behind
+  // clock gates, like the hash key slots.
+  logic        staging_clear;
+  logic [31:0] staging_word;
+
+  assign staging_clear = ~mgmt_rst_core_n | load_taken;
+  assign staging_word  = staging_clear ? 32'd0 : key_wdata;
+
+  for (genvar word = 0; word < 8; word++) begin : g_staging
+    logic        word_clk;
+    logic [31:0] word_value;
+
+    ide_clock_gate u_clock_gate (
+      .clk       (core_clk),
+      .enable    (staging_clear || (key_write && key_write_addr == 4'(word))),
+      .clk_gated (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge zone_rst_n) begin
+      if (!zone_rst_n) begin
+        word_value <= '0;
+      end else begin
+        word_value <= staging_word;
       end
     end
+
+    assign staging[32 * (7 - word) +: 32] = word_value;
   end
 
   // ==========================================================================
@@ -192,15 +207,10 @@ module ide_key_expander (
       round          <= 4'd0;
       phase          <= 3'd0;
       mix_phase      <= 1'b0;
-      window         <= '0;
-      cipher_state   <= '0;
-      schedule_word  <= '0;
-      sbox_in        <= '0;
     end else begin
       case (load_state)
         LOAD_IDLE: begin
           if (load_taken) begin
-            window         <= staging;
             target_ingress <= key_wdata[3];
             target_stream  <= key_wdata[2:0];
             load_state     <= LOAD_WAIT;
@@ -215,41 +225,29 @@ module ide_key_expander (
 
         // plaintext is zero, so the whitened state is round key 0
         LOAD_WHITEN: begin
-          cipher_state <= window[255:128];
-          round        <= 4'd1;
-          phase        <= 3'd0;
-          mix_phase    <= 1'b0;
-          load_state   <= LOAD_ROUND;
+          round      <= 4'd1;
+          phase      <= 3'd0;
+          mix_phase  <= 1'b0;
+          load_state <= LOAD_ROUND;
         end
 
-        // The schedule word is registered in the mix phase and becomes the
-        // next round key in phase 0, so the S-box and the key XORs sit in
-        // separate cycles.
         LOAD_ROUND: begin
           if (mix_phase) begin
-            cipher_state  <= round_out;
-            schedule_word <= sbox_out ^ {rcon, 24'h0};
-            phase         <= 3'd0;
-            mix_phase     <= 1'b0;
-            round         <= round + 4'd1;
+            phase     <= 3'd0;
+            mix_phase <= 1'b0;
+            round     <= round + 4'd1;
             if (round == LAST_ROUND) begin
               load_state <= LOAD_SQUARE;
             end
           end else begin
-            sbox_in      <= (phase == 3'd4) ? key_word : cipher_state[127:96];
-            cipher_state <= {cipher_state[95:0], sbox_out};
-            phase        <= phase + 3'd1;
-            mix_phase    <= (phase == 3'd4);
-            if (phase == 3'd0 && round != 4'd1) begin
-              window <= {window[127:0], next_round_key};
-            end
+            phase     <= phase + 3'd1;
+            mix_phase <= (phase == 3'd4);
           end
         end
 
         // H^2, H^4 and for the ingress key H^8
         LOAD_SQUARE: begin
-          cipher_state <= squared;
-          phase        <= phase + 3'd1;
+          phase <= phase + 3'd1;
           if (phase == {2'b0, target_ingress} + 3'd1) begin
             load_state <= LOAD_FINISH;
           end
@@ -263,6 +261,88 @@ module ide_key_expander (
           load_state <= LOAD_IDLE;
         end
       endcase
+    end
+  end
+
+  // The schedule word is registered in the mix phase and becomes the next
+  // round key in phase 0, so the S-box and the key XORs sit in separate
+  // cycles. Round key 0 is the whitened state, because the plaintext is zero.
+  logic         round_step;
+  logic         window_load;
+  logic         window_shift;
+  logic         state_load;
+  logic         window_clk;
+  logic         state_clk;
+  logic         column_clk;
+  logic         schedule_clk;
+  logic [127:0] state_next;
+
+  assign round_step   = (load_state == LOAD_ROUND) & ~mix_phase;
+  assign window_load  = (load_state == LOAD_IDLE) & load_taken;
+  assign window_shift = round_step & (phase == 3'd0) & (round != 4'd1);
+  assign state_load   = (load_state == LOAD_WHITEN) | (load_state == LOAD_ROUND) | (load_state == LOAD_SQUARE);
+
+  always_comb begin
+    case (load_state)
+      LOAD_WHITEN: state_next = window[255:128];
+      LOAD_SQUARE: state_next = squared;
+      default:     state_next = mix_phase ? round_out : {cipher_state[95:0], sbox_out};
+    endcase
+  end
+
+  ide_clock_gate u_window_gate (
+    .clk       (core_clk),
+    .enable    (window_load || window_shift),
+    .clk_gated (window_clk)
+  );
+
+  ide_clock_gate u_state_gate (
+    .clk       (core_clk),
+    .enable    (state_load),
+    .clk_gated (state_clk)
+  );
+
+  ide_clock_gate u_column_gate (
+    .clk       (core_clk),
+    .enable    (round_step),
+    .clk_gated (column_clk)
+  );
+
+  ide_clock_gate u_schedule_gate (
+    .clk       (core_clk),
+    .enable    ((load_state == LOAD_ROUND) && mix_phase),
+    .clk_gated (schedule_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      window <= '0;
+    end else begin
+      window <= window_load ? staging : {window[127:0], next_round_key};
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      cipher_state <= '0;
+    end else begin
+      cipher_state <= state_next;
+    end
+  end
+
+  always_ff @(posedge column_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      sbox_in <= '0;
+    end else begin
+      sbox_in <= (phase == 3'd4) ? key_word : cipher_state[127:96];
+    end
+  end
+
+  always_ff @(posedge schedule_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      schedule_word <= '0;
+    end else begin
+      schedule_word <= sbox_out ^ {rcon, 24'h0};
     end
   end
 
@@ -345,19 +425,31 @@ module ide_key_expander (
     end
   end
 
+  logic bank_clk;
+
+  ide_clock_gate u_bank_gate (
+    .clk       (core_clk),
+    .enable    (write_now),
+    .clk_gated (bank_clk)
+  );
+
   always_ff @(posedge core_clk or negedge key_rst_n) begin
     if (!key_rst_n) begin
-      bank_write  <= 1'b0;
+      bank_write <= 1'b0;
+    end else begin
+      bank_write <= write_now;
+    end
+  end
+
+  always_ff @(posedge bank_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
       bank_select <= 2'd0;
       bank_addr   <= 7'd0;
       bank_data   <= '0;
     end else begin
-      bank_write <= write_now;
-      if (write_now) begin
-        bank_select <= write_select;
-        bank_addr   <= write_addr;
-        bank_data   <= write_data;
-      end
+      bank_select <= write_select;
+      bank_addr   <= write_addr;
+      bank_data   <= write_data;
     end
   end
 
