@@ -354,9 +354,11 @@ of each of their streams is poisoned.
 4.4 Key expander
 ----------------
 
-The key expander runs one load at a time on ``core_clk``. It copies the
-eight staging words into its key register, clears them and encrypts the
-zero block under the key with four S-boxes, one state column per cycle. A
+The key expander runs one load at a time on ``core_clk``. The eight
+staging words are its schedule window, because the key port writes no word
+while a load is busy. It encrypts the zero block under the key with four
+S-boxes, one state column per cycle, and clears the window when the load
+ends or a core reset abandons it. A
 round takes six cycles: four columns, the schedule word and the mix cycle.
 Each round key is written to the lanes as the schedule produces it, and the
 result is ``H = E(K, 0)``. Two or three squarings give ``Hs^4`` or

@@ -71,7 +71,6 @@ module ide_key_expander (
 
   logic           load_taken;
 
-  logic [255:0]   staging;
 
   load_state_t    load_state;
   logic           target_ingress;
@@ -81,6 +80,9 @@ module ide_key_expander (
   logic [3:0]     round;
   logic [2:0]     phase;
   logic           mix_phase;
+  logic           loaded;
+  logic           round_step;
+  logic           window_shift;
   logic [255:0]   window;
   logic [127:0]   cipher_state;
 
@@ -112,36 +114,61 @@ module ide_key_expander (
   assign load_taken = key_write & (key_write_addr == KEY_LOAD_ADDR) & key_rst_n;
 
   // ==========================================================================
-  // Key staging
+  // Key staging and schedule window
   // ==========================================================================
 
+  // The window holds the staging words, and from the take of a load on the
+  // last two round keys of the schedule. The key port writes no word while a
+  // load is busy, so the staging words need no register of their own. The
+  // window is cleared once the load has ended or a core reset has abandoned
+  // it, which leaves the staging words cleared as the load requires.
   // Key-zone registers that hold their value most of the time sit behind
   // clock gates, like the hash key slots.
-  logic        staging_clear;
+  logic        window_clear;
   logic [31:0] staging_word;
 
-  assign staging_clear = ~mgmt_rst_core_n | load_taken;
-  assign staging_word  = staging_clear ? 32'd0 : key_wdata;
+  assign window_clear = loaded ? (load_state == LOAD_IDLE) : ~mgmt_rst_core_n;
+  assign staging_word = window_clear ? 32'd0 : key_wdata;
 
-  for (genvar word = 0; word < 8; word++) begin : g_staging
+  for (genvar word = 0; word < 8; word++) begin : g_window
     logic        word_clk;
     logic [31:0] word_value;
+    logic [31:0] word_shifted;
+
+    // the upper half takes the lower half, the lower half the next round key
+    if (word < 4) begin : g_upper
+      assign word_shifted = window[32 * (3 - word) +: 32];
+    end else begin : g_lower
+      assign word_shifted = next_round_key[32 * (7 - word) +: 32];
+    end
 
     ide_clock_gate u_clock_gate (
       .clk       (core_clk),
-      .enable    (staging_clear || (key_write && key_write_addr == 4'(word))),
+      .enable    (window_clear || window_shift || (key_write && key_write_addr == 4'(word))),
       .clk_gated (word_clk)
     );
 
     always_ff @(posedge word_clk or negedge zone_rst_n) begin
       if (!zone_rst_n) begin
         word_value <= '0;
+      end else if (window_shift) begin
+        word_value <= word_shifted;
       end else begin
         word_value <= staging_word;
       end
     end
 
-    assign staging[32 * (7 - word) +: 32] = word_value;
+    assign window[32 * (7 - word) +: 32] = word_value;
+  end
+
+  always_ff @(posedge core_clk or negedge zone_rst_n) begin
+    if (!zone_rst_n) begin
+      loaded <= 1'b0;
+    end else if (load_taken) begin
+      loaded <= 1'b1;
+    end else if (window_clear) begin
+      loaded <= 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -267,18 +294,13 @@ module ide_key_expander (
   // The schedule word is registered in the mix phase and becomes the next
   // round key in phase 0, so the S-box and the key XORs sit in separate
   // cycles. Round key 0 is the whitened state, because the plaintext is zero.
-  logic         round_step;
-  logic         window_load;
-  logic         window_shift;
   logic         state_load;
-  logic         window_clk;
   logic         state_clk;
   logic         column_clk;
   logic         schedule_clk;
   logic [127:0] state_next;
 
   assign round_step   = (load_state == LOAD_ROUND) & ~mix_phase;
-  assign window_load  = (load_state == LOAD_IDLE) & load_taken;
   assign window_shift = round_step & (phase == 3'd0) & (round != 4'd1);
   assign state_load   = (load_state == LOAD_WHITEN) | (load_state == LOAD_ROUND) | (load_state == LOAD_SQUARE);
 
@@ -289,12 +311,6 @@ module ide_key_expander (
       default:     state_next = mix_phase ? round_out : {cipher_state[95:0], sbox_out};
     endcase
   end
-
-  ide_clock_gate u_window_gate (
-    .clk       (core_clk),
-    .enable    (window_load || window_shift),
-    .clk_gated (window_clk)
-  );
 
   ide_clock_gate u_state_gate (
     .clk       (core_clk),
@@ -313,14 +329,6 @@ module ide_key_expander (
     .enable    ((load_state == LOAD_ROUND) && mix_phase),
     .clk_gated (schedule_clk)
   );
-
-  always_ff @(posedge window_clk or negedge key_rst_n) begin
-    if (!key_rst_n) begin
-      window <= '0;
-    end else begin
-      window <= window_load ? staging : {window[127:0], next_round_key};
-    end
-  end
 
   always_ff @(posedge state_clk or negedge key_rst_n) begin
     if (!key_rst_n) begin
