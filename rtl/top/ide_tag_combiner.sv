@@ -109,7 +109,9 @@ module ide_tag_combiner (
   logic [2:0]   finish_entry;
   logic         poison_valid;
   logic [1:0]   poison_entry;
-  logic [639:0] work;
+  logic [1:0]   head_select;
+  logic [127:0] work_head;
+  logic [127:0] work_ingress;
 
   // ==========================================================================
   // AAD sums
@@ -188,7 +190,9 @@ module ide_tag_combiner (
     .finish_entry        (finish_entry),
     .poison_valid        (poison_valid),
     .poison_entry        (poison_entry),
-    .work                (work),
+    .head_select         (head_select),
+    .work_head           (work_head),
+    .work_ingress        (work_ingress),
     .lane_hash_req       (lane_hash_req),
     .hash_kind           (hash_kind),
     .hash_addr           (hash_addr),
@@ -220,7 +224,7 @@ module ide_tag_combiner (
     .snapshot_count      (snapshot_count),
     .snapshot_set        (snapshot_set),
     .finish_valid        (finish_valid & finish_entry[2]),
-    .work                (work[639:512]),
+    .work                (work_ingress),
     .close_keep          (in_keep),
     .job_set             (job_set),
     .job_parity          (job_parity),
@@ -272,7 +276,8 @@ module ide_tag_combiner (
     .finish_entry        (finish_entry),
     .poison_valid        (poison_valid),
     .poison_entry        (poison_entry),
-    .work                (work[511:0]),
+    .head_select         (head_select),
+    .work_head           (work_head),
     .close_keep          (out_keep),
     .close_pair          (out_pair),
     .entry_two           (entry_two),

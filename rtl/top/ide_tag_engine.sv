@@ -67,7 +67,9 @@ module ide_tag_engine (
   output logic [2:0]    finish_entry,
   output logic          poison_valid,
   output logic [1:0]    poison_entry,
-  output logic [639:0]  work,
+  input  logic [1:0]    head_select,
+  output logic [127:0]  work_head,
+  output logic [127:0]  work_ingress,
 
   // lane partial reads
   output logic [7:0]    lane_hash_req,
@@ -306,11 +308,11 @@ module ide_tag_engine (
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 5; e++) begin
-      work[128 * e +: 128] = work_row[e];
-    end
-  end
+  // The egress head is selected here, beside the work registers, so that
+  // the multiplexer absorbs the inversion of their flops.
+  assign work_head    = head_select[1] ? (head_select[0] ? work_row[3] : work_row[2])
+                                       : (head_select[0] ? work_row[1] : work_row[0]);
+  assign work_ingress = work_row[4];
 
   assign work_busy    = product_write;
   assign finish_valid = multiply_done & (result_kind == KIND_FINAL);

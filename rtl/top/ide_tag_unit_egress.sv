@@ -51,7 +51,8 @@ module ide_tag_unit_egress (
   input  logic [2:0]   finish_entry,
   input  logic         poison_valid,
   input  logic [1:0]   poison_entry,
-  input  logic [511:0] work,
+  output logic [1:0]   head_select,
+  input  logic [127:0] work_head,
   output logic         close_keep,
   output logic         close_pair,
   output logic [1:0]   entry_two,
@@ -332,15 +333,14 @@ module ide_tag_unit_egress (
   // ==========================================================================
 
   logic         head_poison;
-  logic [127:0] head_work;
   logic [127:0] head_tag;
 
   // The output multiplexers have select flops of their own, because logic
   // sharing a decoder with them makes synthesis build them from AND-OR gates.
-  assign head_work = output_select[1] ? (output_select[0] ? work[511:384] : work[383:256])
-                                      : (output_select[0] ? work[255:128] : work[127:0]);
-  assign head_tag  = output_select[1] ? (output_select[0] ? entry_tag[3] : entry_tag[2])
-                                      : (output_select[0] ? entry_tag[1] : entry_tag[0]);
+  // The engine selects the head's work register.
+  assign head_select = output_select;
+  assign head_tag    = output_select[1] ? (output_select[0] ? entry_tag[3] : entry_tag[2])
+                                         : (output_select[0] ? entry_tag[1] : entry_tag[0]);
 
   always_comb begin
     head_poison = 1'b0;
@@ -359,7 +359,7 @@ module ide_tag_unit_egress (
     end
   end
 
-  assign mac_tag = head_work ^ head_tag ^ {128{head_poison}};
+  assign mac_tag = work_head ^ head_tag ^ {128{head_poison}};
 
   // ==========================================================================
   // Checks
