@@ -12,7 +12,7 @@
 //
 // Busy covers the four first-stage steps, and a new start may come in the
 // cycle after the last one. Ending marks the last accumulation, and the
-// product is valid in the done cycle after it.
+// product is valid only in the done cycle after it.
 
 module ide_gf_mult (
   input  logic         group_clk,
@@ -31,7 +31,6 @@ module ide_gf_mult (
   logic [1:0]   step;
   logic [127:0] operand;
   logic [127:0] digits;
-  logic         accumulate;
   logic [1:0]   accumulate_step;
   logic [62:0]  high;
   logic [62:0]  low;
@@ -75,24 +74,24 @@ module ide_gf_mult (
   assign x = operand[127:64];
   assign y = digits[127:64];
 
+  // Outside a multiply the operand turns and the products are formed
+  // without use, which saves their hold multiplexers.
   always_ff @(posedge group_clk) begin
     if (start) begin
       for (int i = 0; i < 128; i++) begin
         operand[i] <= multiplicand[127 - i];
         digits[i]  <= multiplier[127 - i];
       end
-    end else if (active) begin
+    end else begin
       operand <= {operand[63:0], operand[127:64]};
-      if (step == 2'd1) begin
+      if (active && (step == 2'd1)) begin
         digits <= {digits[63:0], 64'd0};
       end
     end
 
-    if (active) begin
-      high   <= multiply_32(x[63:32], y[63:32]);
-      low    <= multiply_32(x[31:0], y[31:0]);
-      middle <= multiply_32(x[63:32] ^ x[31:0], y[63:32] ^ y[31:0]);
-    end
+    high   <= multiply_32(x[63:32], y[63:32]);
+    low    <= multiply_32(x[31:0], y[31:0]);
+    middle <= multiply_32(x[63:32] ^ x[31:0], y[63:32] ^ y[31:0]);
   end
 
   // ==========================================================================
@@ -120,10 +119,10 @@ module ide_gf_mult (
             ^ {57'd0, shifted[127:64], 7'b0};
   end
 
+  // The product is read only in the done cycle, so the partial product
+  // loads in every cycle.
   always_ff @(posedge group_clk) begin
-    if (accumulate) begin
-      partial <= accumulate_step[0] ? added : folded;
-    end
+    partial <= accumulate_step[0] ? added : folded;
   end
 
   // ==========================================================================
@@ -134,12 +133,10 @@ module ide_gf_mult (
     if (!core_rst_n) begin
       active          <= 1'b0;
       step            <= 2'd0;
-      accumulate      <= 1'b0;
       accumulate_step <= 2'd0;
       ending          <= 1'b0;
       done            <= 1'b0;
     end else begin
-      accumulate      <= active;
       accumulate_step <= step;
       ending          <= last;
       done            <= ending;
