@@ -8,6 +8,7 @@ module ide_epoch_control (
 
   // route lookup, cycle 1
   input  logic [2:0]   lookup_stream,
+  input  logic         lookup_mac,
 
   // decode register, cycle 2
   input  logic         decode_data,
@@ -37,8 +38,6 @@ module ide_epoch_control (
   output logic [29:0]  slot_index_in,
   output logic [29:0]  slot_index_in_next,
   output logic [63:0]  slot_count_out,
-  output logic [63:0]  slot_count_out_1,
-  output logic [63:0]  slot_count_out_2,
   output logic [29:0]  slot_index_out,
   output logic [29:0]  slot_index_out_next,
   output logic [3:0]   slot_use_in,
@@ -48,7 +47,7 @@ module ide_epoch_control (
   output logic         slot_hash,
   output logic         slot_hash_first,
   output logic         slot_hash_epoch,
-  input  logic [127:0] spine_close_count,
+  input  logic [63:0]  spine_close_count,
 
   // flit record to the reassembly
   output logic         record_forward,
@@ -170,8 +169,8 @@ module ide_epoch_control (
   logic [1:0]  close_epoch_1;
   logic        close_set_0;
   logic        close_set_1;
-  logic [63:0] close_count_0;
-  logic [63:0] close_count_1;
+  logic [1:0]  close_number_0;
+  logic [1:0]  close_number_1;
   logic        close_keysw_0;
   logic        close_keysw_1;
 
@@ -182,6 +181,7 @@ module ide_epoch_control (
     .group_clk          (group_clk),
     .core_rst_n         (core_rst_n),
     .lookup_stream      (lookup_stream),
+    .lookup_mac         (lookup_mac),
     .decode_join        (egress_join),
     .decode_stream      (decode_stream),
     .decode_close       (ingress_close),
@@ -203,13 +203,13 @@ module ide_epoch_control (
     .close_stream_0     (close_stream_0),
     .close_epoch_0      (close_epoch_0),
     .close_set_0        (close_set_0),
-    .close_count_0      (close_count_0),
+    .close_number_0     (close_number_0),
     .close_keysw_0      (close_keysw_0),
     .close_valid_1      (close_valid_1),
     .close_stream_1     (close_stream_1),
     .close_epoch_1      (close_epoch_1),
     .close_set_1        (close_set_1),
-    .close_count_1      (close_count_1),
+    .close_number_1     (close_number_1),
     .close_keysw_1      (close_keysw_1),
     .switch_out         (switch_out),
     .keysw_direct       (keysw_direct),
@@ -229,8 +229,6 @@ module ide_epoch_control (
   assign slot_index_in       = ingress_index;
   assign slot_index_in_next  = ingress_index_next;
   assign slot_count_out      = stream_count;
-  assign slot_count_out_1    = decode_data ? stream_count : close_count_0;
-  assign slot_count_out_2    = decode_data ? stream_count : close_count_1;
   assign slot_index_out      = stream_index;
   assign slot_index_out_next = stream_index_next;
 
@@ -306,13 +304,13 @@ module ide_epoch_control (
     out_close_stream   <= close_stream_0;
     out_close_epoch    <= close_epoch_0;
     out_close_set      <= close_set_0;
-    out_close_header   <= {6'd0, close_set_0, 1'b0, close_count_0[1:0], 4'd0, 2'd1};
+    out_close_header   <= {6'd0, close_set_0, 1'b0, close_number_0, 4'd0, 2'd1};
     out_close_keysw    <= close_keysw_0;
 
     out_close_stream_1 <= close_stream_1;
     out_close_epoch_1  <= close_epoch_1;
     out_close_set_1    <= close_set_1;
-    out_close_header_1 <= {6'd0, close_set_1, 1'b0, close_count_1[1:0], 4'd0, 2'd1};
+    out_close_header_1 <= {6'd0, close_set_1, 1'b0, close_number_1, 4'd0, 2'd1};
     out_close_keysw_1  <= close_keysw_1;
   end
 

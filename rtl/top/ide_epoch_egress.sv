@@ -8,6 +8,7 @@ module ide_epoch_egress (
 
   // route lookup, cycle 1
   input  logic [2:0]   lookup_stream,
+  input  logic         lookup_mac,
 
   // decode register, cycle 2
   input  logic         decode_join,
@@ -25,8 +26,8 @@ module ide_epoch_egress (
   input  logic [2:0]   mac_stream,
   input  logic [7:0]   keysw_pending,
 
-  // J0 counts of the last closes, held in the spine, cycle 3
-  input  logic [127:0] spine_close_count,
+  // J0 count of close 0, held in the spine, cycle 3
+  input  logic [63:0]  spine_close_count,
 
   // epoch of the decoded data flit
   output logic         stream_first,
@@ -41,13 +42,13 @@ module ide_epoch_egress (
   output logic [2:0]   close_stream_0,
   output logic [1:0]   close_epoch_0,
   output logic         close_set_0,
-  output logic [63:0]  close_count_0,
+  output logic [1:0]   close_number_0,
   output logic         close_keysw_0,
   output logic         close_valid_1,
   output logic [2:0]   close_stream_1,
   output logic [1:0]   close_epoch_1,
   output logic         close_set_1,
-  output logic [63:0]  close_count_1,
+  output logic [1:0]   close_number_1,
   output logic         close_keysw_1,
 
   // key switches
@@ -74,15 +75,34 @@ module ide_epoch_egress (
   // Lookup register
   // ==========================================================================
 
+  // A MAC flit uses the lookup for the counts of its closes: that of the
+  // oldest open epoch in cycle 1, so that it is in the lookup register with
+  // the close, and that of the second oldest in cycle 2, for the lanes in
+  // cycle 3. The order of open epochs is settled by then, because the flit
+  // before is at least seven cycles back.
   logic       selected_open;
   logic       selected_set;
+  logic [2:0] lookup_index;
+  logic [2:0] first_index;
+  logic [2:0] second_index;
+
+  always_comb begin
+    first_index  = 3'd0;
+    second_index = 3'd0;
+    for (int stream = 0; stream < 8; stream++) begin
+      first_index  = first_index | ({3{oldest_first[stream]}} & 3'(stream));
+      second_index = second_index | ({3{oldest_second[stream]}} & 3'(stream));
+    end
+  end
+
+  assign lookup_index = decode_close ? second_index : (lookup_mac ? first_index : lookup_stream);
 
   always_ff @(posedge group_clk) begin
-    selected_open <= open[lookup_stream];
-    selected_set  <= epoch_set[lookup_stream];
-    stream_count  <= count[lookup_stream];
-    stream_index  <= index[lookup_stream];
-    stream_epoch  <= epoch[lookup_stream];
+    selected_open <= open[lookup_index];
+    selected_set  <= epoch_set[lookup_index];
+    stream_count  <= count[lookup_index];
+    stream_index  <= index[lookup_index];
+    stream_epoch  <= epoch[lookup_index];
   end
 
   assign stream_first      = ~selected_open;
@@ -146,24 +166,23 @@ module ide_epoch_egress (
   assign keysw_direct     = decode_close ? direct : 8'h00;
   assign keysw_direct_set = ~key_out_set;
 
-  // One-hot multiplexers for the closed epochs
+  // One-hot multiplexers for the closed epochs. The count of close 0 is in
+  // the lookup register, and only the epoch number of close 1 is needed now.
   always_comb begin
-    close_stream_0 = 3'd0;
-    close_stream_1 = 3'd0;
     close_epoch_0  = 2'd0;
     close_epoch_1  = 2'd0;
-    close_count_0  = 64'd0;
-    close_count_1  = 64'd0;
+    close_number_1 = 2'd0;
 
     for (int stream = 0; stream < 8; stream++) begin
-      close_stream_0 = close_stream_0 | ({3{oldest_first[stream]}} & 3'(stream));
-      close_stream_1 = close_stream_1 | ({3{oldest_second[stream]}} & 3'(stream));
       close_epoch_0  = close_epoch_0  | ({2{oldest_first[stream]}} & epoch[stream]);
       close_epoch_1  = close_epoch_1  | ({2{oldest_second[stream]}} & epoch[stream]);
-      close_count_0  = close_count_0  | ({64{oldest_first[stream]}} & count[stream]);
-      close_count_1  = close_count_1  | ({64{oldest_second[stream]}} & count[stream]);
+      close_number_1 = close_number_1 | ({2{oldest_second[stream]}} & count[stream][1:0]);
     end
   end
+
+  assign close_stream_0 = first_index;
+  assign close_stream_1 = second_index;
+  assign close_number_0 = stream_count[1:0];
 
   assign close_set_0 = |(oldest_first & epoch_set);
   assign close_set_1 = |(oldest_second & epoch_set);
@@ -186,9 +205,10 @@ module ide_epoch_egress (
   assign mac_sent = mac_taken ? (8'h01 << mac_stream) : 8'h00;
 
   // The count update waits a cycle and takes the closed counts from the spine
-  // register, to keep the incrementers off the close selection path.
-  assign advanced_0 = spine_close_count[63:0] + 64'd1;
-  assign advanced_1 = spine_close_count[127:64] + 64'd1;
+  // and lookup registers, to keep the incrementers off the close selection
+  // path.
+  assign advanced_0 = spine_close_count + 64'd1;
+  assign advanced_1 = stream_count + 64'd1;
 
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin

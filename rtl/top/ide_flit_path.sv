@@ -77,6 +77,7 @@ module ide_flit_path (
 
   // front to epoch control
   logic [2:0]    lookup_stream;
+  logic          lookup_mac;
   logic          decode_data;
   logic          decode_mac;
   logic          decode_keysw;
@@ -84,7 +85,7 @@ module ide_flit_path (
   logic          decode_routed;
   logic [2:0]    decode_stream;
   logic          decode_row;
-  logic [127:0]  spine_close_count;
+  logic [63:0]   spine_close_count;
 
   // slot descriptors
   logic          slot_take;
@@ -92,8 +93,6 @@ module ide_flit_path (
   logic [29:0]   slot_index_in;
   logic [29:0]   slot_index_in_next;
   logic [63:0]   slot_count_out;
-  logic [63:0]   slot_count_out_1;
-  logic [63:0]   slot_count_out_2;
   logic [29:0]   slot_index_out;
   logic [29:0]   slot_index_out_next;
   logic [3:0]    slot_use_in;
@@ -190,6 +189,7 @@ module ide_flit_path (
     .engine_ready            (engine_ready),
     .cfg_route               (cfg_route),
     .lookup_stream           (lookup_stream),
+    .lookup_mac              (lookup_mac),
     .decode_data             (decode_data),
     .decode_mac              (decode_mac),
     .decode_keysw            (decode_keysw),
@@ -202,8 +202,6 @@ module ide_flit_path (
     .slot_index_in           (slot_index_in),
     .slot_index_in_next      (slot_index_in_next),
     .slot_count_out          (slot_count_out),
-    .slot_count_out_1        (slot_count_out_1),
-    .slot_count_out_2        (slot_count_out_2),
     .slot_index_out          (slot_index_out),
     .slot_index_out_next     (slot_index_out_next),
     .slot_use_in             (slot_use_in),
@@ -239,6 +237,7 @@ module ide_flit_path (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
     .lookup_stream       (lookup_stream),
+    .lookup_mac          (lookup_mac),
     .decode_data         (decode_data),
     .decode_mac          (decode_mac),
     .decode_keysw        (decode_keysw),
@@ -262,8 +261,6 @@ module ide_flit_path (
     .slot_index_in       (slot_index_in),
     .slot_index_in_next  (slot_index_in_next),
     .slot_count_out      (slot_count_out),
-    .slot_count_out_1    (slot_count_out_1),
-    .slot_count_out_2    (slot_count_out_2),
     .slot_index_out      (slot_index_out),
     .slot_index_out_next (slot_index_out_next),
     .slot_use_in         (slot_use_in),

@@ -19,6 +19,7 @@ module ide_front (
 
   // route lookup, cycle 1
   output logic [2:0]    lookup_stream,
+  output logic          lookup_mac,
 
   // decode register, cycle 2
   output logic          decode_data,
@@ -35,8 +36,6 @@ module ide_front (
   input  logic [29:0]   slot_index_in,
   input  logic [29:0]   slot_index_in_next,
   input  logic [63:0]   slot_count_out,
-  input  logic [63:0]   slot_count_out_1,
-  input  logic [63:0]   slot_count_out_2,
   input  logic [29:0]   slot_index_out,
   input  logic [29:0]   slot_index_out_next,
   input  logic [3:0]    slot_use_in,
@@ -59,7 +58,7 @@ module ide_front (
   output logic [7:0]    lane_slot_in_hash,
   output logic [7:0]    lane_slot_in_hash_first,
   output logic [7:0]    lane_slot_in_hash_epoch,
-  output logic [127:0]  spine_close_count,
+  output logic [63:0]   spine_close_count,
 
   // counter pulses
   output logic          count_flits_in,
@@ -124,6 +123,7 @@ module ide_front (
 
   assign route_entry   = cfg_route[4*input_flit[5:2] +: 4];
   assign lookup_stream = route_entry[2:0];
+  assign lookup_mac    = (input_flit[1:0] == 2'd1);
 
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
@@ -153,8 +153,6 @@ module ide_front (
   logic [29:0]  spine_index_in;
   logic [29:0]  spine_index_in_next;
   logic [63:0]  spine_count_out;
-  logic [63:0]  spine_count_out_1;
-  logic [63:0]  spine_count_out_2;
   logic [29:0]  spine_index_out;
   logic [29:0]  spine_index_out_next;
   logic [95:0]  spine_ctr_in  [4];
@@ -209,20 +207,20 @@ module ide_front (
     spine_index_in       <= slot_index_in;
     spine_index_in_next  <= slot_index_in_next;
     spine_count_out      <= slot_count_out;
-    spine_count_out_1    <= slot_count_out_1;
-    spine_count_out_2    <= slot_count_out_2;
     spine_index_out      <= slot_index_out;
     spine_index_out_next <= slot_index_out_next;
   end
 
-  // counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and 3
+  // Counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and
+  // 3. In a service slot the lookup register holds the count of close 1 in
+  // this cycle and the spine that of close 0.
   assign spine_ctr_in[0]  = {spine_count_in, spine_data ? {spine_index_in, 2'd2} : 32'd1};
   assign spine_ctr_in[1]  = {spine_count_in, spine_index_in, 2'd3};
   assign spine_ctr_in[2]  = {spine_count_in, spine_index_in_next, 2'd0};
   assign spine_ctr_in[3]  = {spine_count_in, spine_index_in_next, 2'd1};
   assign spine_ctr_out[0] = {spine_count_out, spine_index_out, 2'd2};
-  assign spine_ctr_out[1] = {spine_count_out_1, spine_data ? {spine_index_out, 2'd3} : 32'd1};
-  assign spine_ctr_out[2] = {spine_count_out_2, spine_data ? {spine_index_out_next, 2'd0} : 32'd1};
+  assign spine_ctr_out[1] = {spine_count_out, spine_data ? {spine_index_out, 2'd3} : 32'd1};
+  assign spine_ctr_out[2] = spine_data ? {spine_count_out, spine_index_out_next, 2'd0} : {slot_count_out, 32'd1};
   assign spine_ctr_out[3] = {spine_count_out, spine_index_out_next, 2'd1};
 
   // Lane fan-out. The text comes from the input register, which holds the
@@ -245,8 +243,8 @@ module ide_front (
 
   assign lane_slot_in_valid = spine_valid;
 
-  // J0 counts of the two egress closes, for the count update
-  assign spine_close_count = {spine_count_out_2, spine_count_out_1};
+  // J0 count of egress close 0, for the count update
+  assign spine_close_count = spine_count_out;
 
   // ==========================================================================
   // Counter pulses
