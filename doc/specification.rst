@@ -393,6 +393,33 @@ group 3 counts one cycle in which every test clock pulsed. A capture or a
 pulse that moves no wave is noted in its group and reaches group 3 with the
 next arrival, where it voids the cycle or restarts the count.
 
+4.7 Clock gates
+---------------
+
+Registers of the top that hold their value in most cycles sit behind clock
+gates instead of hold multiplexers. They are listed below.
+
+=====================  ==========================================================
+unit                   registers
+=====================  ==========================================================
+key expander           hash key slots, staging words and schedule window, cipher
+                       state, S-box and schedule word, bank write data
+tag engine             work registers, power base, chain register, multiplier digits
+egress tags            tag registers, one gate per pair
+ingress check          expected GHASH sum
+egress epochs          epoch count and flit index of each stream
+reassembly             flit records
+=====================  ==========================================================
+
+The key expander's gates are on ``core_clk`` and hold non-scan key-zone
+flops. The others are on the stagger-group clock, and ``scan_en`` opens
+them, so that their flops shift with their chains. A register and its gate
+must stay in one stagger group. The RTL model of the gate takes its enable
+at the falling edge, so every enable comes from flops of the top and none
+from an input port. The input register and the output queue therefore keep their
+hold multiplexers, because ``flit_in_valid`` and ``flit_out_ready`` reach
+their enables within the cycle.
+
 5. Key Zone and Test Security
 =============================
 

@@ -5,6 +5,7 @@
 module ide_epoch_control (
   input  logic         group_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // route lookup, cycle 1
   input  logic [2:0]   lookup_stream,
@@ -180,6 +181,7 @@ module ide_epoch_control (
   ide_epoch_egress u_egress (
     .group_clk          (group_clk),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .lookup_stream      (lookup_stream),
     .lookup_mac         (lookup_mac),
     .decode_join        (egress_join),

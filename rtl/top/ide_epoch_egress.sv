@@ -5,6 +5,7 @@
 module ide_epoch_egress (
   input  logic         group_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // route lookup, cycle 1
   input  logic [2:0]   lookup_stream,
@@ -223,19 +224,56 @@ module ide_epoch_egress (
   end
 
   for (genvar stream = 0; stream < 8; stream++) begin : g_stream
+    logic        count_clk;
+    logic        index_clk;
+    logic [63:0] count_value;
+    logic [29:0] index_value;
+
+    // The count and the flit index change only at events of their stream,
+    // so they sit behind clock gates, which a reset opens.
+    ide_register_gate u_count_gate (
+      .clk       (group_clk),
+      .enable    (!core_rst_n || count_clear[stream] || count_advance_0[stream] || count_advance_1[stream]),
+      .scan_en   (scan_en),
+      .clk_gated (count_clk)
+    );
+
+    ide_register_gate u_index_gate (
+      .clk       (group_clk),
+      .enable    (!core_rst_n || joined[stream] || closed[stream]),
+      .scan_en   (scan_en),
+      .clk_gated (index_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!core_rst_n || count_clear[stream]) begin
+        count_value <= 64'd0;
+      end else begin
+        count_value <= count_advance_0[stream] ? advanced_0 : advanced_1;
+      end
+    end
+
+    always_ff @(posedge index_clk) begin
+      if (!core_rst_n || closed[stream]) begin
+        index_value <= 30'd0;
+      end else begin
+        index_value <= stream_index_next;
+      end
+    end
+
+    assign count[stream] = count_value;
+    assign index[stream] = index_value;
+
     always_ff @(posedge group_clk) begin
       if (!core_rst_n) begin
         open[stream]      <= 1'b0;
         epoch_set[stream] <= 1'b0;
-        count[stream]     <= 64'd0;
-        index[stream]     <= 30'd0;
         epoch[stream]     <= 2'd0;
         waiting[stream]   <= 3'd0;
         older[stream]     <= 8'h00;
       end else begin
         if (joined[stream]) begin
           open[stream]  <= 1'b1;
-          index[stream] <= stream_index_next;
 
           if (!selected_open) begin
             epoch_set[stream] <= stream_set;
@@ -252,7 +290,6 @@ module ide_epoch_egress (
         // a new epoch off the entry of the last one.
         if (closed[stream]) begin
           open[stream]  <= 1'b0;
-          index[stream] <= 30'd0;
           epoch[stream] <= epoch[stream] + 2'd1;
         end
 
@@ -262,14 +299,6 @@ module ide_epoch_egress (
           waiting[stream] <= waiting[stream] + 3'd1;
         end else if (mac_sent[stream] & ~closed[stream]) begin
           waiting[stream] <= waiting[stream] - 3'd1;
-        end
-
-        if (count_clear[stream]) begin
-          count[stream] <= 64'd0;
-        end else if (count_advance_0[stream]) begin
-          count[stream] <= advanced_0;
-        end else if (count_advance_1[stream]) begin
-          count[stream] <= advanced_1;
         end
       end
     end

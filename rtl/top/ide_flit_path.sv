@@ -5,6 +5,7 @@
 module ide_flit_path (
   input  logic          group_clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
 
   // flit ports
   input  logic          flit_in_valid,
@@ -236,6 +237,7 @@ module ide_flit_path (
   ide_epoch_control u_epoch_control (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .lookup_stream       (lookup_stream),
     .lookup_mac          (lookup_mac),
     .decode_data         (decode_data),
@@ -324,6 +326,7 @@ module ide_flit_path (
   ide_reassembly u_reassembly (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .record_push         (slot_take),
     .record_forward      (record_forward),
     .record_step         (record_step),
@@ -378,6 +381,7 @@ module ide_flit_path (
   ide_tag_combiner u_tag_combiner (
     .group_clk          (group_clk),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .hash_key_select    (hash_key_select),
     .hash_key           (hash_key),
     .aad_in_valid       (aad_in_valid),

@@ -17,6 +17,7 @@
 module ide_gf_mult (
   input  logic         group_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [127:0] multiplicand,
   input  logic [127:0] multiplier,
@@ -76,17 +77,32 @@ module ide_gf_mult (
 
   // Outside a multiply the operand turns and the products are formed
   // without use, which saves their hold multiplexers.
+  logic digits_clk;
+
+  ide_register_gate u_digits_gate (
+    .clk       (group_clk),
+    .enable    (start || (active && (step == 2'd1))),
+    .scan_en   (scan_en),
+    .clk_gated (digits_clk)
+  );
+
+  always_ff @(posedge digits_clk) begin
+    if (start) begin
+      for (int i = 0; i < 128; i++) begin
+        digits[i] <= multiplier[127 - i];
+      end
+    end else begin
+      digits <= {digits[63:0], 64'd0};
+    end
+  end
+
   always_ff @(posedge group_clk) begin
     if (start) begin
       for (int i = 0; i < 128; i++) begin
         operand[i] <= multiplicand[127 - i];
-        digits[i]  <= multiplier[127 - i];
       end
     end else begin
       operand <= {operand[63:0], operand[127:64]};
-      if (active && (step == 2'd1)) begin
-        digits <= {digits[63:0], 64'd0};
-      end
     end
 
     high   <= multiply_32(x[63:32], y[63:32]);

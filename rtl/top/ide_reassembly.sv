@@ -5,6 +5,7 @@
 module ide_reassembly (
   input  logic          group_clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
 
   // flit record at the spine load, cycle 2
   input  logic          record_push,
@@ -129,10 +130,22 @@ module ide_reassembly (
     end
   end
 
-  always_ff @(posedge group_clk) begin
-    if (record_push) begin
-      record_entry[record_write] <= record_in;
+  for (genvar entry = 0; entry < RECORD_DEPTH; entry++) begin : g_record
+    logic    entry_clk;
+    record_t entry_value;
+
+    ide_register_gate u_gate (
+      .clk       (group_clk),
+      .enable    (record_push && (record_write == 3'(entry))),
+      .scan_en   (scan_en),
+      .clk_gated (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= record_in;
     end
+
+    assign record_entry[entry] = entry_value;
   end
 
   // ==========================================================================

@@ -5,6 +5,7 @@
 module ide_tag_combiner (
   input  logic          group_clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
   output logic [4:0]    hash_key_select,
   input  logic [127:0]  hash_key,
 
@@ -160,6 +161,7 @@ module ide_tag_combiner (
   ide_tag_engine u_engine (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .hash_key_select     (hash_key_select),
     .hash_key            (hash_key),
     .product_request     (product_request),
@@ -209,6 +211,7 @@ module ide_tag_combiner (
   ide_tag_unit_ingress u_ingress (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .aad_in_valid        (aad_in_valid),
     .aad_in_id           (aad_in_id),
     .in_close_valid      (in_close_valid),
@@ -247,6 +250,7 @@ module ide_tag_combiner (
   ide_tag_unit_egress u_egress (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .aad_out_valid       (aad_out_valid),
     .aad_out_stream      (aad_out_stream),
     .aad_out_first       (aad_out_first),

@@ -29,6 +29,7 @@
 module ide_tag_engine (
   input  logic          group_clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
   output logic [4:0]    hash_key_select,
   input  logic [127:0]  hash_key,
 
@@ -253,6 +254,7 @@ module ide_tag_engine (
   ide_gf_mult u_mult (
     .group_clk    (group_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .start        (multiply_start),
     .multiplicand (multiplicand),
     .multiplier   (multiplier),
@@ -296,11 +298,26 @@ module ide_tag_engine (
                        : read_select[1] ? (read_select[0] ? work_row[3] : work_row[2])
                                         : (read_select[0] ? work_row[1] : work_row[0]);
 
+  for (genvar e = 0; e < 5; e++) begin : g_work
+    logic         row_clk;
+    logic [127:0] row_value;
+
+    ide_register_gate u_gate (
+      .clk       (group_clk),
+      .enable    ((product_write || snapshot_valid) && (write_entry == 3'(e))),
+      .scan_en   (scan_en),
+      .clk_gated (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_value <= write_data;
+    end
+
+    assign work_row[e] = row_value;
+  end
+
   always_ff @(posedge group_clk) begin
     for (int e = 0; e < 5; e++) begin
-      if ((product_write || snapshot_valid) && (write_entry == 3'(e))) begin
-        work_row[e] <= write_data;
-      end
       if (snapshot_valid && (snapshot_entry == 3'(e))) begin
         entry_count[e] <= snapshot_count;
         entry_fold[e]  <= snapshot_fold;
@@ -414,12 +431,19 @@ module ide_tag_engine (
     end else if (power_step) begin
       exponent <= exponent >> 1;
     end
+  end
 
-    if (go_base) begin
-      base <= hash_key;
-    end else if (power_step) begin
-      base <= base_square;
-    end
+  logic base_clk;
+
+  ide_register_gate u_base_gate (
+    .clk       (group_clk),
+    .enable    (go_base || power_step),
+    .scan_en   (scan_en),
+    .clk_gated (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base <= go_base ? hash_key : base_square;
   end
 
   // ==========================================================================
@@ -554,10 +578,19 @@ module ide_tag_engine (
 
   // Every chain start clears the chain register, so a data phase loads it by
   // XOR like the beats and the products, and a beat can meet a product.
-  always_ff @(posedge group_clk) begin
+  logic chain_clk;
+
+  ide_register_gate u_chain_gate (
+    .clk       (group_clk),
+    .enable    (!core_rst_n || go_chain || chain_fill || beat_valid || chain_done),
+    .scan_en   (scan_en),
+    .clk_gated (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
     if (!core_rst_n || go_chain) begin
       chain <= 128'd0;
-    end else if (chain_fill || beat_valid || chain_done) begin
+    end else begin
       chain <= chain ^ placed ^ (chain_fill ? work_read : (chain_done ? product : 128'd0));
     end
   end

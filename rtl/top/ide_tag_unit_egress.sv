@@ -16,6 +16,7 @@
 module ide_tag_unit_egress (
   input  logic         group_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // epoch events
   input  logic         aad_out_valid,
@@ -294,12 +295,28 @@ module ide_tag_unit_egress (
     if (close_any) begin
       mask_taken[mask_write_pointer] <= take;
     end
+  end
 
-    for (int e = 0; e < 4; e++) begin
-      if (mask_here && (mask_pair == 1'(e / 2))) begin
-        entry_tag[e] <= (e % 2 == 0) ? out_mask : out_mask_1;
-      end
+  // both masks of a pair arrive together
+  for (genvar p = 0; p < 2; p++) begin : g_tag
+    logic         pair_clk;
+    logic [127:0] tag_0;
+    logic [127:0] tag_1;
+
+    ide_register_gate u_gate (
+      .clk       (group_clk),
+      .enable    (mask_here && (mask_pair == 1'(p))),
+      .scan_en   (scan_en),
+      .clk_gated (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      tag_0 <= out_mask;
+      tag_1 <= out_mask_1;
     end
+
+    assign entry_tag[2 * p]     = tag_0;
+    assign entry_tag[2 * p + 1] = tag_1;
   end
 
   always_ff @(posedge group_clk) begin

@@ -13,6 +13,7 @@
 module ide_tag_unit_ingress (
   input  logic         group_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // epoch events
   input  logic         aad_in_valid,
@@ -90,11 +91,20 @@ module ide_tag_unit_ingress (
   // it is at least 48 flits back and later ones deliver theirs after it. The
   // lane encrypts J0 with the received tag as its text, so the mask is
   // already the expected GHASH sum.
-  always_ff @(posedge group_clk) begin
-    if (in_mask_valid && mask_waiting) begin
-      expected_tag <= in_mask;
-    end
+  logic expected_clk;
 
+  ide_register_gate u_expected_gate (
+    .clk       (group_clk),
+    .enable    (in_mask_valid && mask_waiting),
+    .scan_en   (scan_en),
+    .clk_gated (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
+    expected_tag <= in_mask;
+  end
+
+  always_ff @(posedge group_clk) begin
     if (accept) begin
       job_flits    <= in_close_flits;
       job_parity   <= in_close_parity;

@@ -129,6 +129,7 @@ module ide_tag_combiner_tb;
   ide_tag_combiner u_dut (
     .group_clk          (clock),
     .core_rst_n         (reset_n),
+    .scan_en            (1'b0),
     .hash_key_select    (hash_key_select),
     .hash_key           (hash_key),
     .aad_in_valid       (aad_in_valid),
@@ -447,7 +448,10 @@ module ide_tag_combiner_tb;
     return low + int'($urandom_range(0, high - low));
   endfunction
 
-  always @(negedge clock) begin
+  // The bench plays registered neighbours, so its stimulus changes just
+  // after the rising edge. A clock gate takes its enable at the falling edge.
+  always @(posedge clock) begin
+    #0.1;
     if (running) begin
       cycle++;
 
