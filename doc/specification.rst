@@ -402,6 +402,7 @@ gates instead of hold multiplexers. They are listed below.
 =====================  ==========================================================
 unit                   registers
 =====================  ==========================================================
+ingress front          input register
 key expander           hash key slots, staging words and schedule window, cipher
                        state, S-box and schedule word, bank write data
 tag engine             work registers, power base, chain register, multiplier digits
@@ -416,9 +417,11 @@ flops. The others are on the stagger-group clock, and ``scan_en`` opens
 them, so that their flops shift with their chains. A register and its gate
 must stay in one stagger group. The RTL model of the gate takes its enable
 at the falling edge, so every enable comes from flops of the top and none
-from an input port. The input register and the output queue therefore keep their
-hold multiplexers, because ``flit_in_valid`` and ``flit_out_ready`` reach
-their enables within the cycle.
+from an input port. The input register therefore follows ``flit_in_data``
+in every cycle in which a flit could be accepted, and holds from an accept
+until the spacing rule opens again. The output queue keeps its hold
+multiplexers, because ``flit_out_ready`` reaches their enables within the
+cycle.
 
 5. Key Zone and Test Security
 =============================

@@ -184,6 +184,7 @@ module ide_flit_path (
   ide_front u_front (
     .group_clk               (group_clk),
     .core_rst_n              (core_rst_n),
+    .scan_en                 (scan_en),
     .flit_in_valid           (flit_in_valid),
     .flit_in_data            (flit_in_data),
     .cfg_enable              (cfg_enable),

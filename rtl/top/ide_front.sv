@@ -5,6 +5,7 @@
 module ide_front (
   input  logic          group_clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
 
   // flit input, CRC bits not used
   input  logic          flit_in_valid,
@@ -107,12 +108,21 @@ module ide_front (
     end
   end
 
-  // The register loads only accepted flits and holds each for at least seven
-  // cycles, long enough for the lanes to take the payload from it directly.
-  always_ff @(posedge group_clk) begin
-    if (accept) begin
-      input_flit <= flit_in_data[527:0];
-    end
+  // The register follows the input while a flit could be accepted and holds
+  // an accepted one for at least seven cycles, long enough for the lanes to
+  // take the payload from it directly. Its clock gate therefore needs no
+  // enable from flit_in_valid, which arrives within the cycle.
+  logic input_clk;
+
+  ide_register_gate u_input_gate (
+    .clk       (group_clk),
+    .enable    (enable_q && ready_q && spacing_open),
+    .scan_en   (scan_en),
+    .clk_gated (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_flit <= flit_in_data[527:0];
   end
 
   // ==========================================================================
