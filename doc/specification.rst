@@ -408,6 +408,7 @@ key expander           hash key slots, staging words and schedule window, cipher
 tag engine             work registers, power base, chain register, multiplier digits
 egress tags            tag registers, one gate per pair
 ingress check          expected GHASH sum
+ingress epoch          epoch count and flit index
 egress epochs          epoch count and flit index of each stream
 reassembly             flit records
 =====================  ==========================================================

@@ -124,6 +124,7 @@ module ide_epoch_control (
   ide_epoch_ingress u_ingress (
     .group_clk         (group_clk),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .decode_data       (decode_data),
     .decode_mac        (decode_mac),
     .decode_keysw      (decode_keysw),

@@ -5,6 +5,7 @@
 module ide_epoch_ingress (
   input  logic        group_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // decode register, cycle 2
   input  logic        decode_data,
@@ -77,33 +78,58 @@ module ide_epoch_ingress (
   // Epoch state
   // ==========================================================================
 
+  // The count and the flit index sit behind clock gates, which a reset opens.
+  logic count_clk;
+  logic index_clk;
+
+  ide_register_gate u_count_gate (
+    .clk       (group_clk),
+    .enable    (!core_rst_n || close_valid || switch_in),
+    .scan_en   (scan_en),
+    .clk_gated (count_clk)
+  );
+
+  ide_register_gate u_index_gate (
+    .clk       (group_clk),
+    .enable    (!core_rst_n || epoch_join || close_valid || switch_in),
+    .scan_en   (scan_en),
+    .clk_gated (index_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!core_rst_n || switch_in) begin
+      epoch_count <= 64'd0;
+    end else begin
+      epoch_count <= epoch_count + 64'd1;
+    end
+  end
+
+  always_ff @(posedge index_clk) begin
+    if (!core_rst_n || close_valid || switch_in) begin
+      epoch_index <= 30'd0;
+    end else begin
+      epoch_index <= epoch_index_next;
+    end
+  end
+
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
-      epoch_count <= 64'd0;
-      epoch_index <= 30'd0;
       epoch_id    <= 3'd0;
       row_first   <= 2'b11;
       last_row    <= 1'b0;
       framing_bad <= 1'b0;
     end else begin
       if (epoch_join) begin
-        epoch_index           <= epoch_index_next;
         row_first[decode_row] <= 1'b0;
         last_row              <= decode_row;
         framing_bad           <= framing_bad | header_mismatch;
       end
 
       if (close_valid) begin
-        epoch_count <= epoch_count + 64'd1;
-        epoch_id    <= epoch_id + 3'd1;
-      end
-
-      if (switch_in) begin
-        epoch_count <= 64'd0;
+        epoch_id <= epoch_id + 3'd1;
       end
 
       if (close_valid | switch_in) begin
-        epoch_index <= 30'd0;
         row_first   <= 2'b11;
         framing_bad <= 1'b0;
       end
