@@ -391,7 +391,9 @@ clocks, cleared while ``test_mode`` is low. A wave bit passes from group to grou
 stagger order, a quarter period per step in shift, and each arrival at
 group 3 counts one cycle in which every test clock pulsed. A capture or a
 pulse that moves no wave is noted in its group and reaches group 3 with the
-next arrival, where it voids the cycle or restarts the count.
+next arrival, where it voids the cycle or restarts the count. The hold
+gates ``flit_out`` at the reassembly's output register and the other
+outputs in test control.
 
 4.7 Clock gates
 ---------------

@@ -14,6 +14,7 @@ module ide_flit_path (
   output logic [543:0]  flit_out_data,
   output logic [2:0]    flit_out_stream,
   input  logic          flit_out_ready,
+  input  logic          output_hold,
 
   // lane slots
   output logic [7:0]    lane_slot_in_valid,
@@ -360,6 +361,7 @@ module ide_flit_path (
     .flit_out_data       (flit_out_data),
     .flit_out_stream     (flit_out_stream),
     .flit_out_ready      (flit_out_ready),
+    .output_hold         (output_hold),
     .step_valid          (step_valid),
     .step_stream         (step_stream),
     .step_epoch          (step_epoch),

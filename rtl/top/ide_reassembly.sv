@@ -50,6 +50,7 @@ module ide_reassembly (
   output logic [543:0]  flit_out_data,
   output logic [2:0]    flit_out_stream,
   input  logic          flit_out_ready,
+  input  logic          output_hold,
 
   // egress steps
   output logic          step_valid,
@@ -354,9 +355,11 @@ module ide_reassembly (
     end
   end
 
-  assign flit_out_valid  = entry_valid_0;
-  assign flit_out_data   = {16'd0, entry_flit_0};
-  assign flit_out_stream = entry_stream_0;
+  // The test-mode output hold gates the output register here, where the
+  // gates take up the inversion of its flops.
+  assign flit_out_valid  = entry_valid_0 & ~output_hold;
+  assign flit_out_data   = {16'd0, entry_flit_0 & {528{~output_hold}}};
+  assign flit_out_stream = entry_stream_0 & {3{~output_hold}};
 
   // ==========================================================================
   // Egress steps

@@ -31,18 +31,13 @@ module ide_test_control (
   input  logic [7:0]     lane_mbist_fail,
   output logic           engine_ready,
 
-  // outputs under hold
+  // outputs under hold; flit_out is held at the output register
+  output logic           output_hold,
   input  logic [159:0]   scan_out_ungated,
-  input  logic           flit_out_valid_ungated,
-  input  logic [543:0]   flit_out_data_ungated,
-  input  logic [2:0]     flit_out_stream_ungated,
   input  logic           reg_ack_ungated,
   input  logic [31:0]    reg_rdata_ungated,
   input  logic           key_ack_ungated,
   output logic [159:0]   scan_out,
-  output logic           flit_out_valid,
-  output logic [543:0]   flit_out_data,
-  output logic [2:0]     flit_out_stream,
   output logic           reg_ack,
   output logic [31:0]    reg_rdata,
   output logic           key_ack
@@ -168,7 +163,6 @@ module ide_test_control (
   logic [8:0]  flush_count;
   logic [8:0]  flush_next;
   logic        released;
-  logic        output_hold;
 
   assign wave_before     = {wave[2:0], ~wave[3]};
   assign arrive          = wave ^ wave_before;
@@ -273,9 +267,6 @@ module ide_test_control (
   assign output_hold = test_mode & ~released;
 
   assign scan_out        = scan_out_ungated        & {160{~output_hold}};
-  assign flit_out_valid  = flit_out_valid_ungated  & ~output_hold;
-  assign flit_out_data   = flit_out_data_ungated   & {544{~output_hold}};
-  assign flit_out_stream = flit_out_stream_ungated & {3{~output_hold}};
   assign reg_ack         = reg_ack_ungated         & ~output_hold;
   assign reg_rdata       = reg_rdata_ungated       & {32{~output_hold}};
   assign key_ack         = key_ack_ungated         & ~output_hold;

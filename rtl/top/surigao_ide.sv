@@ -132,10 +132,8 @@ module surigao_ide (
   logic [7:0]      switch_request;
   logic [10:0]     count_inc;
 
-  // outputs before the hold
-  logic            flit_out_valid_ungated;
-  logic [543:0]    flit_out_data_ungated;
-  logic [2:0]      flit_out_stream_ungated;
+  // output hold and the outputs before it
+  logic            output_hold;
   logic            reg_ack_ungated;
   logic [31:0]     reg_rdata_ungated;
   logic            key_ack_ungated;
@@ -167,17 +165,12 @@ module surigao_ide (
     .lane_mbist_done         (lane_mbist_done),
     .lane_mbist_fail         (lane_mbist_fail),
     .engine_ready            (engine_ready),
+    .output_hold             (output_hold),
     .scan_out_ungated        (scan_out_ungated),
-    .flit_out_valid_ungated  (flit_out_valid_ungated),
-    .flit_out_data_ungated   (flit_out_data_ungated),
-    .flit_out_stream_ungated (flit_out_stream_ungated),
     .reg_ack_ungated         (reg_ack_ungated),
     .reg_rdata_ungated       (reg_rdata_ungated),
     .key_ack_ungated         (key_ack_ungated),
     .scan_out                (scan_out),
-    .flit_out_valid          (flit_out_valid),
-    .flit_out_data           (flit_out_data),
-    .flit_out_stream         (flit_out_stream),
     .reg_ack                 (reg_ack),
     .reg_rdata               (reg_rdata),
     .key_ack                 (key_ack)
@@ -267,10 +260,11 @@ module surigao_ide (
     .scan_en                 (scan_en),
     .flit_in_valid           (flit_in_valid),
     .flit_in_data            (flit_in_data),
-    .flit_out_valid          (flit_out_valid_ungated),
-    .flit_out_data           (flit_out_data_ungated),
-    .flit_out_stream         (flit_out_stream_ungated),
+    .flit_out_valid          (flit_out_valid),
+    .flit_out_data           (flit_out_data),
+    .flit_out_stream         (flit_out_stream),
     .flit_out_ready          (flit_out_ready),
+    .output_hold             (output_hold),
     .lane_slot_in_valid      (lane_slot_in_valid),
     .lane_slot_in_text       (lane_slot_in_text),
     .lane_slot_in_ctr_in     (lane_slot_in_ctr_in),
