@@ -22,6 +22,7 @@ module ide_registers (
   // core domain
   input  logic           group_clk,
   input  logic           core_rst_n,
+  input  logic           scan_en,
   input  logic           mgmt_rst_core_n,
 
   // key expander
@@ -53,6 +54,9 @@ module ide_registers (
   localparam logic [3:0]  PAGE_ROUTE    = 4'h1;
   localparam logic [3:0]  PAGE_COUNTER  = 4'h2;
   localparam int          COUNTERS      = 11;
+
+  // CNT_FLITS_OUT, CNT_DROP_OUTPUT, CNT_POISONED and CNT_EGRESS_TAGS
+  localparam logic [10:0] OUTPUT_EVENTS = 11'b100_0110_0010;
 
   localparam int          REG_PORT      = 0;
   localparam int          KEY_PORT      = 1;
@@ -213,17 +217,46 @@ module ide_registers (
     end
   end
 
-  // counters saturate, and a write clears them even against an increment
-  always_ff @(posedge group_clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
-      if (!core_rst_n) begin
-        counter[index] <= 32'd0;
-      end else if (register_write && access_addr == {PAGE_COUNTER, 4'(index)}) begin
-        counter[index] <= 32'd0;
-      end else if (count_inc[index] && counter[index] != 32'hFFFF_FFFF) begin
-        counter[index] <= counter[index] + 32'd1;
+  // Counters saturate, and a write clears them even against an increment.
+  // A counter sits behind a clock gate, which a reset opens, except those of
+  // output queue events, whose pulses depend on flit_out_ready within the
+  // cycle.
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        clear;
+    logic        step;
+    logic [31:0] value;
+
+    assign clear = register_write && (access_addr == {PAGE_COUNTER, 4'(index)});
+    assign step  = count_inc[index] && (value != 32'hFFFF_FFFF);
+
+    if (OUTPUT_EVENTS[index]) begin : g_plain
+      always_ff @(posedge group_clk) begin
+        if (!core_rst_n || clear) begin
+          value <= 32'd0;
+        end else if (step) begin
+          value <= value + 32'd1;
+        end
+      end
+    end else begin : g_gated
+      logic counter_clk;
+
+      ide_register_gate u_gate (
+        .clk       (group_clk),
+        .enable    (!core_rst_n || clear || step),
+        .scan_en   (scan_en),
+        .clk_gated (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk) begin
+        if (!core_rst_n || clear) begin
+          value <= 32'd0;
+        end else begin
+          value <= value + 32'd1;
+        end
       end
     end
+
+    assign counter[index] = value;
   end
 
   assign cfg_enable     = control_enable;

@@ -198,6 +198,7 @@ module surigao_ide (
     .key_ack            (key_ack_ungated),
     .group_clk          (group_clk),
     .core_rst_n         (core_rst_sync_n),
+    .scan_en            (scan_en),
     .mgmt_rst_core_n    (mgmt_rst_core_n),
     .key_write          (key_write),
     .key_write_addr     (key_write_addr),
