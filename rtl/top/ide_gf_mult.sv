@@ -37,6 +37,7 @@ module ide_gf_mult (
   logic [62:0]  low;
   logic [62:0]  middle;
   logic [127:0] partial;
+  logic [127:0] partial_n;
 
   // ==========================================================================
   // Carry-less products
@@ -136,10 +137,13 @@ module ide_gf_mult (
   end
 
   // The product is read only in the done cycle, so the partial product
-  // loads in every cycle.
+  // loads in every cycle. It is held inverted, so that the flops' inverted
+  // outputs drive the product port.
   always_ff @(posedge group_clk) begin
-    partial <= accumulate_step[0] ? added : folded;
+    partial_n <= ~(accumulate_step[0] ? added : folded);
   end
+
+  assign partial = ~partial_n;
 
   // ==========================================================================
   // Control

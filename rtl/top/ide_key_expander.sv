@@ -449,17 +449,23 @@ module ide_key_expander (
     end
   end
 
+  // The data are held inverted, so that the flops' inverted outputs drive
+  // the lanes.
+  logic [127:0] bank_data_n;
+
   always_ff @(posedge bank_clk or negedge key_rst_n) begin
     if (!key_rst_n) begin
       bank_select <= 2'd0;
       bank_addr   <= 7'd0;
-      bank_data   <= '0;
+      bank_data_n <= '1;
     end else begin
       bank_select <= write_select;
       bank_addr   <= write_addr;
-      bank_data   <= write_data;
+      bank_data_n <= ~write_data;
     end
   end
+
+  assign bank_data = ~bank_data_n;
 
   // ==========================================================================
   // Hash keys
