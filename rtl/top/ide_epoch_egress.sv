@@ -98,13 +98,21 @@ module ide_epoch_egress (
 
   assign lookup_index = decode_close ? second_index : (lookup_mac ? first_index : lookup_stream);
 
+  // The count and the flit index are held inverted, so that the flops'
+  // inverted outputs drive the spine.
+  logic [63:0] stream_count_n;
+  logic [29:0] stream_index_n;
+
   always_ff @(posedge group_clk) begin
-    selected_open <= open[lookup_index];
-    selected_set  <= epoch_set[lookup_index];
-    stream_count  <= count[lookup_index];
-    stream_index  <= index[lookup_index];
-    stream_epoch  <= epoch[lookup_index];
+    selected_open  <= open[lookup_index];
+    selected_set   <= epoch_set[lookup_index];
+    stream_count_n <= ~count[lookup_index];
+    stream_index_n <= ~index[lookup_index];
+    stream_epoch   <= epoch[lookup_index];
   end
+
+  assign stream_count = ~stream_count_n;
+  assign stream_index = ~stream_index_n;
 
   assign stream_first      = ~selected_open;
   assign stream_set        = selected_open ? selected_set : key_out_set[decode_stream];
