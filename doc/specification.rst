@@ -413,6 +413,7 @@ ingress check          expected GHASH sum
 ingress epoch          epoch count and flit index
 egress epochs          epoch count and flit index of each stream
 reassembly             flit records
+registers              counters, except those of output queue events
 =====================  ==========================================================
 
 The key expander's gates are on ``core_clk`` and hold non-scan key-zone
@@ -422,9 +423,9 @@ must stay in one stagger group. The RTL model of the gate takes its enable
 at the falling edge, so every enable comes from flops of the top and none
 from an input port. The input register therefore follows ``flit_in_data``
 in every cycle in which a flit could be accepted, and holds from an accept
-until the spacing rule opens again. The output queue keeps its hold
-multiplexers, because ``flit_out_ready`` reaches their enables within the
-cycle.
+until the spacing rule opens again. The output queue and the counters of
+its events keep their hold multiplexers, because ``flit_out_ready`` reaches
+their enables within the cycle.
 
 5. Key Zone and Test Security
 =============================
