@@ -76,8 +76,6 @@ module ide_gf_mult (
   assign x = operand[127:64];
   assign y = digits[127:64];
 
-  // Outside a multiply the operand turns and the products are formed
-  // without use, which saves their hold multiplexers.
   logic digits_clk;
 
   ide_register_gate u_digits_gate (
@@ -97,6 +95,8 @@ module ide_gf_mult (
     end
   end
 
+  // Outside a multiply the operand turns and the products are formed
+  // without use, which saves their hold multiplexers.
   always_ff @(posedge group_clk) begin
     if (start) begin
       for (int i = 0; i < 128; i++) begin

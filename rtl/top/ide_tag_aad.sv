@@ -90,17 +90,17 @@ module ide_tag_aad (
   row_t       port_in;
   row_t       port_out;
   logic [3:0] port_row;
-  logic [3:0] ahead_row [ROWS];
+  logic [3:0] ahead_row [ROWS - 1];
 
   // ahead_row[k] is the row k stages ahead of the port, at the port in k cycles
   always_comb begin
-    for (int k = 0; k < ROWS; k++) begin
+    for (int k = 0; k < ROWS - 1; k++) begin
       ahead_row[k] = (port_row + 4'(k) >= 4'(ROWS)) ? port_row + 4'(k) - 4'(ROWS) : port_row + 4'(k);
     end
   end
 
-  // The product of a start three passes of the port ago is added in the
-  // stage that the row then leaves.
+  // The product of a start six cycles ago is added as its row moves from
+  // stage 3 to stage 2.
   always_ff @(posedge group_clk) begin
     for (int k = 0; k < ROWS - 1; k++) begin
       if (k == 2) begin
@@ -317,6 +317,7 @@ module ide_tag_aad (
       end
     end
   end
+
   assign product_row   = ahead_row[1];
   assign product_set   = stage[1].set ^ 1'b1;
 
