@@ -148,17 +148,19 @@ module ide_key_expander (
       .clk_gated (word_clk)
     );
 
+    // The upper half is held inverted, so that the lower half's inverted
+    // flop outputs shift into it directly.
     always_ff @(posedge word_clk or negedge zone_rst_n) begin
       if (!zone_rst_n) begin
-        word_value <= '0;
+        word_value <= (word < 4) ? '1 : '0;
       end else if (window_shift) begin
-        word_value <= word_shifted;
+        word_value <= (word < 4) ? ~word_shifted : word_shifted;
       end else begin
-        word_value <= staging_word;
+        word_value <= (word < 4) ? ~staging_word : staging_word;
       end
     end
 
-    assign window[32 * (7 - word) +: 32] = word_value;
+    assign window[32 * (7 - word) +: 32] = (word < 4) ? ~word_value : word_value;
   end
 
   always_ff @(posedge core_clk or negedge zone_rst_n) begin
