@@ -41,7 +41,10 @@ gives each lane of its row one block in both engines. A MAC or key-switch flit
 gives the four lanes of its row a service slot: lane 0 computes the ingress
 tag mask ``E(Kin, J0)`` of the closing ingress epoch, lanes 1 and 2 the
 egress masks ``E(Ks, J0)`` of the (at most two) egress epochs closed by
-the MAC flit, and lane 3 is idle.
+the MAC flit, and lane 3 is idle. The text of a service slot is zero,
+except in column 0, which keeps the MAC flit's tag. Lane 0 therefore
+returns the tag XOR the mask, which is the GHASH sum that the ingress check
+expects.
 
 2.2 Latency
 -----------
@@ -97,13 +100,13 @@ nearest the planned 26,000.
 The lane's ports are listed below. All are on ``core_clk`` except the test
 and scan ports.
 
-=======================  ===  =====  ====================================================
+=======================  ===  =====  ========================================================
 port                     dir  width  function
-=======================  ===  =====  ====================================================
+=======================  ===  =====  ========================================================
 core_clk                 in   1      core clock
 core_rst_n               in   1      synchronised core reset, active low
 slot_in_valid            in   1      a slot for this lane
-slot_in_text             in   128    ciphertext block (0 for a service slot)
+slot_in_text             in   128    ciphertext block (service slot: 0, MAC tag in column 0)
 slot_in_ctr_in           in   96     ingress counter block [95:0] (or J0); [127:96] are 0
 slot_in_ctr_out          in   96     egress counter block [95:0] (or J0); [127:96] are 0
 slot_in_use_in           in   1      apply the ingress keystream
@@ -143,7 +146,7 @@ mbist_en                 in   1      raw memory BIST enable, clears the key zone
 mbist_start              in   1      memory BIST run, synchronised to core_clk
 mbist_done               out  1      memory BIST finished
 mbist_fail               out  1      memory BIST failed
-=======================  ===  =====  ====================================================
+=======================  ===  =====  ========================================================
 
 3.2 Keystream engines
 ---------------------
@@ -305,12 +308,21 @@ The tag combiner computes every tag and every AAD block product on one
 GF(2^128) multiplier. A multiply is four steps of 64 by 64 bits, each a
 Karatsuba product of three 32 by 32 products registered before they are
 accumulated. A multiply can start every 5 cycles, and its product is ready
-6 cycles after the start. The AAD sums of the eight egress streams and the
-ingress stream share one read and one write port. A full AAD block requests
-the product with ``H``, which goes ahead of all other work.
+6 cycles after the start.
+
+The AAD sums of the eight egress streams and the ingress stream circulate
+in a ring of nine registers, one stage a cycle, and a sum is read and
+changed only while it passes the ring's port, once every 9 cycles. Headers
+wait in a queue of four for their stream's sum and go in at most two a
+pass. A full AAD block requests the product with ``H``, which starts at the
+sum's next pass and is added back three stages behind the port. The
+multiplier is kept free in the five cycles before a requested start, so AAD
+products go ahead of all other work. Of two requests that fall in the same
+five cycles, one that was already passed over goes first, then the ingress
+stream's.
 
 Each tag has a work register. At the close the stream's AAD sum is copied
-into it, and the power phase raises it in place to ``A * H^(c-4)``, or to
+into it at the sum's next pass, and the power phase raises it in place to ``A * H^(c-4)``, or to
 ``A * H^(c-8)`` for an ingress tag, multiplying right to left and squaring
 the base at every exponent bit. A last AAD block not yet multiplied is
 folded in with one more multiply. The data phase then reads the lane
@@ -351,9 +363,11 @@ of each of their streams is poisoned.
 4.4 Key expander
 ----------------
 
-The key expander runs one load at a time on ``core_clk``. It copies the
-eight staging words into its key register, clears them and encrypts the
-zero block under the key with four S-boxes, one state column per cycle. A
+The key expander runs one load at a time on ``core_clk``. The eight
+staging words are its schedule window, because the key port writes no word
+while a load is busy. It encrypts the zero block under the key with four
+S-boxes, one state column per cycle, and clears the window when the load
+ends or a core reset abandons it. A
 round takes six cycles: four columns, the schedule word and the mix cycle.
 Each round key is written to the lanes as the schedule produces it, and the
 result is ``H = E(K, 0)``. Two or three squarings give ``Hs^4`` or
@@ -386,7 +400,41 @@ clocks, cleared while ``test_mode`` is low. A wave bit passes from group to grou
 stagger order, a quarter period per step in shift, and each arrival at
 group 3 counts one cycle in which every test clock pulsed. A capture or a
 pulse that moves no wave is noted in its group and reaches group 3 with the
-next arrival, where it voids the cycle or restarts the count.
+next arrival, where it voids the cycle or restarts the count. The hold
+gates ``flit_out`` at the reassembly's output register and the other
+outputs in test control.
+
+4.7 Clock gates
+---------------
+
+Registers of the top that hold their value in most cycles sit behind clock
+gates instead of hold multiplexers. They are listed below.
+
+=====================  ==========================================================
+unit                   registers
+=====================  ==========================================================
+ingress front          input register
+key expander           hash key slots, staging words and schedule window, cipher
+                       state, S-box and schedule word, bank write data
+tag engine             work registers, power base, chain register, multiplier digits
+egress tags            tag registers, one gate per pair
+ingress check          expected GHASH sum
+ingress epoch          epoch count and flit index
+egress epochs          epoch count and flit index of each stream
+reassembly             flit records
+registers              counters, except those of output queue events
+=====================  ==========================================================
+
+The key expander's gates are on ``core_clk`` and hold non-scan key-zone
+flops. The others are on the stagger-group clock, and ``scan_en`` opens
+them, so that their flops shift with their chains. A register and its gate
+must stay in one stagger group. The RTL model of the gate takes its enable
+at the falling edge, so every enable comes from flops of the top and none
+from an input port. The input register therefore follows ``flit_in_data``
+in every cycle in which a flit could be accepted, and holds from an accept
+until the spacing rule opens again. The output queue and the counters of
+its events keep their hold multiplexers, because ``flit_out_ready`` reaches
+their enables within the cycle.
 
 5. Key Zone and Test Security
 =============================

@@ -5,9 +5,11 @@
 module ide_epoch_control (
   input  logic         group_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // route lookup, cycle 1
   input  logic [2:0]   lookup_stream,
+  input  logic         lookup_mac,
 
   // decode register, cycle 2
   input  logic         decode_data,
@@ -33,8 +35,12 @@ module ide_epoch_control (
 
   // slot descriptors to the spine
   output logic         slot_take,
-  output logic [383:0] slot_ctr_in,
-  output logic [383:0] slot_ctr_out,
+  output logic [63:0]  slot_count_in,
+  output logic [29:0]  slot_index_in,
+  output logic [29:0]  slot_index_in_next,
+  output logic [63:0]  slot_count_out,
+  output logic [29:0]  slot_index_out,
+  output logic [29:0]  slot_index_out_next,
   output logic [3:0]   slot_use_in,
   output logic [3:0]   slot_use_out,
   output logic         slot_sched_in,
@@ -42,7 +48,7 @@ module ide_epoch_control (
   output logic         slot_hash,
   output logic         slot_hash_first,
   output logic         slot_hash_epoch,
-  input  logic [127:0] spine_close_count,
+  input  logic [63:0]  spine_close_count,
 
   // flit record to the reassembly
   output logic         record_forward,
@@ -118,6 +124,7 @@ module ide_epoch_control (
   ide_epoch_ingress u_ingress (
     .group_clk         (group_clk),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .decode_data       (decode_data),
     .decode_mac        (decode_mac),
     .decode_keysw      (decode_keysw),
@@ -164,8 +171,8 @@ module ide_epoch_control (
   logic [1:0]  close_epoch_1;
   logic        close_set_0;
   logic        close_set_1;
-  logic [63:0] close_count_0;
-  logic [63:0] close_count_1;
+  logic [1:0]  close_number_0;
+  logic [1:0]  close_number_1;
   logic        close_keysw_0;
   logic        close_keysw_1;
 
@@ -175,7 +182,9 @@ module ide_epoch_control (
   ide_epoch_egress u_egress (
     .group_clk          (group_clk),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .lookup_stream      (lookup_stream),
+    .lookup_mac         (lookup_mac),
     .decode_join        (egress_join),
     .decode_stream      (decode_stream),
     .decode_close       (ingress_close),
@@ -197,13 +206,13 @@ module ide_epoch_control (
     .close_stream_0     (close_stream_0),
     .close_epoch_0      (close_epoch_0),
     .close_set_0        (close_set_0),
-    .close_count_0      (close_count_0),
+    .close_number_0     (close_number_0),
     .close_keysw_0      (close_keysw_0),
     .close_valid_1      (close_valid_1),
     .close_stream_1     (close_stream_1),
     .close_epoch_1      (close_epoch_1),
     .close_set_1        (close_set_1),
-    .close_count_1      (close_count_1),
+    .close_number_1     (close_number_1),
     .close_keysw_1      (close_keysw_1),
     .switch_out         (switch_out),
     .keysw_direct       (keysw_direct),
@@ -214,33 +223,17 @@ module ide_epoch_control (
   // Slot descriptors
   // ==========================================================================
 
-  logic [31:0] block_in  [4];
-  logic [31:0] block_out [4];
-
   // Ignored flits (a key-switch flit not taken, a MAC flit with no ingress
   // key, type 3) take no row and send no slots.
   assign slot_take = decode_data | ingress_close | switch_in;
 
-  // Counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and 3
-  assign block_in[0]  = {ingress_index,      2'd2};
-  assign block_in[1]  = {ingress_index,      2'd3};
-  assign block_in[2]  = {ingress_index_next, 2'd0};
-  assign block_in[3]  = {ingress_index_next, 2'd1};
-  assign block_out[0] = {stream_index,       2'd2};
-  assign block_out[1] = {stream_index,       2'd3};
-  assign block_out[2] = {stream_index_next,  2'd0};
-  assign block_out[3] = {stream_index_next,  2'd1};
-
   // Service slot: J0 of the ingress close in column 0, egress closes in 1 and 2
-  assign slot_ctr_in[95:0]    = {ingress_count, decode_data ? block_in[0] : 32'd1};
-  assign slot_ctr_in[191:96]  = {ingress_count, block_in[1]};
-  assign slot_ctr_in[287:192] = {ingress_count, block_in[2]};
-  assign slot_ctr_in[383:288] = {ingress_count, block_in[3]};
-
-  assign slot_ctr_out[95:0]    = {stream_count, block_out[0]};
-  assign slot_ctr_out[191:96]  = decode_data ? {stream_count, block_out[1]} : {close_count_0, 32'd1};
-  assign slot_ctr_out[287:192] = decode_data ? {stream_count, block_out[2]} : {close_count_1, 32'd1};
-  assign slot_ctr_out[383:288] = {stream_count, block_out[3]};
+  assign slot_count_in       = ingress_count;
+  assign slot_index_in       = ingress_index;
+  assign slot_index_in_next  = ingress_index_next;
+  assign slot_count_out      = stream_count;
+  assign slot_index_out      = stream_index;
+  assign slot_index_out_next = stream_index_next;
 
   assign slot_use_in  = decode_data ? {4{egress_join}} : {3'b000, ingress_close};
   assign slot_use_out = decode_data ? {4{egress_join}} : {1'b0, close_valid_1, close_valid_0, 1'b0};
@@ -314,13 +307,13 @@ module ide_epoch_control (
     out_close_stream   <= close_stream_0;
     out_close_epoch    <= close_epoch_0;
     out_close_set      <= close_set_0;
-    out_close_header   <= {6'd0, close_set_0, 1'b0, close_count_0[1:0], 4'd0, 2'd1};
+    out_close_header   <= {6'd0, close_set_0, 1'b0, close_number_0, 4'd0, 2'd1};
     out_close_keysw    <= close_keysw_0;
 
     out_close_stream_1 <= close_stream_1;
     out_close_epoch_1  <= close_epoch_1;
     out_close_set_1    <= close_set_1;
-    out_close_header_1 <= {6'd0, close_set_1, 1'b0, close_count_1[1:0], 4'd0, 2'd1};
+    out_close_header_1 <= {6'd0, close_set_1, 1'b0, close_number_1, 4'd0, 2'd1};
     out_close_keysw_1  <= close_keysw_1;
   end
 

@@ -5,9 +5,11 @@
 module ide_epoch_egress (
   input  logic         group_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // route lookup, cycle 1
   input  logic [2:0]   lookup_stream,
+  input  logic         lookup_mac,
 
   // decode register, cycle 2
   input  logic         decode_join,
@@ -25,8 +27,8 @@ module ide_epoch_egress (
   input  logic [2:0]   mac_stream,
   input  logic [7:0]   keysw_pending,
 
-  // J0 counts of the last closes, held in the spine, cycle 3
-  input  logic [127:0] spine_close_count,
+  // J0 count of close 0, held in the spine, cycle 3
+  input  logic [63:0]  spine_close_count,
 
   // epoch of the decoded data flit
   output logic         stream_first,
@@ -41,13 +43,13 @@ module ide_epoch_egress (
   output logic [2:0]   close_stream_0,
   output logic [1:0]   close_epoch_0,
   output logic         close_set_0,
-  output logic [63:0]  close_count_0,
+  output logic [1:0]   close_number_0,
   output logic         close_keysw_0,
   output logic         close_valid_1,
   output logic [2:0]   close_stream_1,
   output logic [1:0]   close_epoch_1,
   output logic         close_set_1,
-  output logic [63:0]  close_count_1,
+  output logic [1:0]   close_number_1,
   output logic         close_keysw_1,
 
   // key switches
@@ -74,16 +76,43 @@ module ide_epoch_egress (
   // Lookup register
   // ==========================================================================
 
+  // A MAC flit uses the lookup for the counts of its closes: that of the
+  // oldest open epoch in cycle 1, so that it is in the lookup register with
+  // the close, and that of the second oldest in cycle 2, for the lanes in
+  // cycle 3. The order of open epochs is settled by then, because the flit
+  // before is at least seven cycles back.
   logic       selected_open;
   logic       selected_set;
+  logic [2:0] lookup_index;
+  logic [2:0] first_index;
+  logic [2:0] second_index;
+
+  always_comb begin
+    first_index  = 3'd0;
+    second_index = 3'd0;
+    for (int stream = 0; stream < 8; stream++) begin
+      first_index  = first_index | ({3{oldest_first[stream]}} & 3'(stream));
+      second_index = second_index | ({3{oldest_second[stream]}} & 3'(stream));
+    end
+  end
+
+  assign lookup_index = decode_close ? second_index : (lookup_mac ? first_index : lookup_stream);
+
+  // The count and the flit index are held inverted, so that the flops'
+  // inverted outputs drive the spine.
+  logic [63:0] stream_count_n;
+  logic [29:0] stream_index_n;
 
   always_ff @(posedge group_clk) begin
-    selected_open <= open[lookup_stream];
-    selected_set  <= epoch_set[lookup_stream];
-    stream_count  <= count[lookup_stream];
-    stream_index  <= index[lookup_stream];
-    stream_epoch  <= epoch[lookup_stream];
+    selected_open  <= open[lookup_index];
+    selected_set   <= epoch_set[lookup_index];
+    stream_count_n <= ~count[lookup_index];
+    stream_index_n <= ~index[lookup_index];
+    stream_epoch   <= epoch[lookup_index];
   end
+
+  assign stream_count = ~stream_count_n;
+  assign stream_index = ~stream_index_n;
 
   assign stream_first      = ~selected_open;
   assign stream_set        = selected_open ? selected_set : key_out_set[decode_stream];
@@ -146,24 +175,23 @@ module ide_epoch_egress (
   assign keysw_direct     = decode_close ? direct : 8'h00;
   assign keysw_direct_set = ~key_out_set;
 
-  // One-hot multiplexers for the closed epochs
+  // One-hot multiplexers for the closed epochs. The count of close 0 is in
+  // the lookup register, and only the epoch number of close 1 is needed now.
   always_comb begin
-    close_stream_0 = 3'd0;
-    close_stream_1 = 3'd0;
     close_epoch_0  = 2'd0;
     close_epoch_1  = 2'd0;
-    close_count_0  = 64'd0;
-    close_count_1  = 64'd0;
+    close_number_1 = 2'd0;
 
     for (int stream = 0; stream < 8; stream++) begin
-      close_stream_0 = close_stream_0 | ({3{oldest_first[stream]}} & 3'(stream));
-      close_stream_1 = close_stream_1 | ({3{oldest_second[stream]}} & 3'(stream));
       close_epoch_0  = close_epoch_0  | ({2{oldest_first[stream]}} & epoch[stream]);
       close_epoch_1  = close_epoch_1  | ({2{oldest_second[stream]}} & epoch[stream]);
-      close_count_0  = close_count_0  | ({64{oldest_first[stream]}} & count[stream]);
-      close_count_1  = close_count_1  | ({64{oldest_second[stream]}} & count[stream]);
+      close_number_1 = close_number_1 | ({2{oldest_second[stream]}} & count[stream][1:0]);
     end
   end
+
+  assign close_stream_0 = first_index;
+  assign close_stream_1 = second_index;
+  assign close_number_0 = stream_count[1:0];
 
   assign close_set_0 = |(oldest_first & epoch_set);
   assign close_set_1 = |(oldest_second & epoch_set);
@@ -186,9 +214,10 @@ module ide_epoch_egress (
   assign mac_sent = mac_taken ? (8'h01 << mac_stream) : 8'h00;
 
   // The count update waits a cycle and takes the closed counts from the spine
-  // register, to keep the incrementers off the close selection path.
-  assign advanced_0 = spine_close_count[63:0] + 64'd1;
-  assign advanced_1 = spine_close_count[127:64] + 64'd1;
+  // and lookup registers, to keep the incrementers off the close selection
+  // path.
+  assign advanced_0 = spine_close_count + 64'd1;
+  assign advanced_1 = stream_count + 64'd1;
 
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
@@ -203,19 +232,56 @@ module ide_epoch_egress (
   end
 
   for (genvar stream = 0; stream < 8; stream++) begin : g_stream
+    logic        count_clk;
+    logic        index_clk;
+    logic [63:0] count_value;
+    logic [29:0] index_value;
+
+    // The count and the flit index change only at events of their stream,
+    // so they sit behind clock gates, which a reset opens.
+    ide_register_gate u_count_gate (
+      .clk       (group_clk),
+      .enable    (!core_rst_n || count_clear[stream] || count_advance_0[stream] || count_advance_1[stream]),
+      .scan_en   (scan_en),
+      .clk_gated (count_clk)
+    );
+
+    ide_register_gate u_index_gate (
+      .clk       (group_clk),
+      .enable    (!core_rst_n || joined[stream] || closed[stream]),
+      .scan_en   (scan_en),
+      .clk_gated (index_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!core_rst_n || count_clear[stream]) begin
+        count_value <= 64'd0;
+      end else begin
+        count_value <= count_advance_0[stream] ? advanced_0 : advanced_1;
+      end
+    end
+
+    always_ff @(posedge index_clk) begin
+      if (!core_rst_n || closed[stream]) begin
+        index_value <= 30'd0;
+      end else begin
+        index_value <= stream_index_next;
+      end
+    end
+
+    assign count[stream] = count_value;
+    assign index[stream] = index_value;
+
     always_ff @(posedge group_clk) begin
       if (!core_rst_n) begin
         open[stream]      <= 1'b0;
         epoch_set[stream] <= 1'b0;
-        count[stream]     <= 64'd0;
-        index[stream]     <= 30'd0;
         epoch[stream]     <= 2'd0;
         waiting[stream]   <= 3'd0;
         older[stream]     <= 8'h00;
       end else begin
         if (joined[stream]) begin
           open[stream]  <= 1'b1;
-          index[stream] <= stream_index_next;
 
           if (!selected_open) begin
             epoch_set[stream] <= stream_set;
@@ -232,7 +298,6 @@ module ide_epoch_egress (
         // a new epoch off the entry of the last one.
         if (closed[stream]) begin
           open[stream]  <= 1'b0;
-          index[stream] <= 30'd0;
           epoch[stream] <= epoch[stream] + 2'd1;
         end
 
@@ -242,14 +307,6 @@ module ide_epoch_egress (
           waiting[stream] <= waiting[stream] + 3'd1;
         end else if (mac_sent[stream] & ~closed[stream]) begin
           waiting[stream] <= waiting[stream] - 3'd1;
-        end
-
-        if (count_clear[stream]) begin
-          count[stream] <= 64'd0;
-        end else if (count_advance_0[stream]) begin
-          count[stream] <= advanced_0;
-        end else if (count_advance_1[stream]) begin
-          count[stream] <= advanced_1;
         end
       end
     end

@@ -34,8 +34,10 @@ module ide_key_expander (
   output logic [7:0]      key_out_cur_valid,
   output logic [7:0]      key_out_pend_valid,
   output logic [7:0]      key_out_set,
-  output logic [255:0]    hash_key_in,
-  output logic [2047:0]   hash_key_out
+
+  // hash key read, {ingress, stream, set}
+  input  logic [4:0]      hash_key_select,
+  output logic [127:0]    hash_key
 );
 
   // ==========================================================================
@@ -69,7 +71,6 @@ module ide_key_expander (
 
   logic           load_taken;
 
-  logic [255:0]   staging;
 
   load_state_t    load_state;
   logic           target_ingress;
@@ -79,6 +80,9 @@ module ide_key_expander (
   logic [3:0]     round;
   logic [2:0]     phase;
   logic           mix_phase;
+  logic           loaded;
+  logic           round_step;
+  logic           window_shift;
   logic [255:0]   window;
   logic [127:0]   cipher_state;
 
@@ -110,20 +114,62 @@ module ide_key_expander (
   assign load_taken = key_write & (key_write_addr == KEY_LOAD_ADDR) & key_rst_n;
 
   // ==========================================================================
-  // Key staging
+  // Key staging and schedule window
   // ==========================================================================
+
+  // The window holds the staging words, and from the take of a load on the
+  // last two round keys of the schedule. The key port writes no word while a
+  // load is busy, so the staging words need no register of their own. The
+  // window is cleared once the load has ended or a core reset has abandoned
+  // it, which leaves the staging words cleared as the load requires.
+  // Key-zone registers that hold their value most of the time sit behind
+  // clock gates, like the hash key slots.
+  logic        window_clear;
+  logic [31:0] staging_word;
+
+  assign window_clear = loaded ? (load_state == LOAD_IDLE) : ~mgmt_rst_core_n;
+  assign staging_word = window_clear ? 32'd0 : key_wdata;
+
+  for (genvar word = 0; word < 8; word++) begin : g_window
+    logic        word_clk;
+    logic [31:0] word_value;
+    logic [31:0] word_shifted;
+
+    // the upper half takes the lower half, the lower half the next round key
+    if (word < 4) begin : g_upper
+      assign word_shifted = window[32 * (3 - word) +: 32];
+    end else begin : g_lower
+      assign word_shifted = next_round_key[32 * (7 - word) +: 32];
+    end
+
+    ide_clock_gate u_clock_gate (
+      .clk       (core_clk),
+      .enable    (window_clear || window_shift || (key_write && key_write_addr == 4'(word))),
+      .clk_gated (word_clk)
+    );
+
+    // The upper half is held inverted, so that the lower half's inverted
+    // flop outputs shift into it directly.
+    always_ff @(posedge word_clk or negedge zone_rst_n) begin
+      if (!zone_rst_n) begin
+        word_value <= (word < 4) ? '1 : '0;
+      end else if (window_shift) begin
+        word_value <= (word < 4) ? ~word_shifted : word_shifted;
+      end else begin
+        word_value <= (word < 4) ? ~staging_word : staging_word;
+      end
+    end
+
+    assign window[32 * (7 - word) +: 32] = (word < 4) ? ~word_value : word_value;
+  end
 
   always_ff @(posedge core_clk or negedge zone_rst_n) begin
     if (!zone_rst_n) begin
-      staging <= '0;
-    end else if (!mgmt_rst_core_n || load_taken) begin
-      staging <= '0;
-    end else begin
-      for (int word = 0; word < 8; word++) begin
-        if (key_write && key_write_addr == 4'(word)) begin
-          staging[32 * (7 - word) +: 32] <= key_wdata;
-        end
-      end
+      loaded <= 1'b0;
+    end else if (load_taken) begin
+      loaded <= 1'b1;
+    end else if (window_clear) begin
+      loaded <= 1'b0;
     end
   end
 
@@ -190,15 +236,10 @@ module ide_key_expander (
       round          <= 4'd0;
       phase          <= 3'd0;
       mix_phase      <= 1'b0;
-      window         <= '0;
-      cipher_state   <= '0;
-      schedule_word  <= '0;
-      sbox_in        <= '0;
     end else begin
       case (load_state)
         LOAD_IDLE: begin
           if (load_taken) begin
-            window         <= staging;
             target_ingress <= key_wdata[3];
             target_stream  <= key_wdata[2:0];
             load_state     <= LOAD_WAIT;
@@ -213,41 +254,29 @@ module ide_key_expander (
 
         // plaintext is zero, so the whitened state is round key 0
         LOAD_WHITEN: begin
-          cipher_state <= window[255:128];
-          round        <= 4'd1;
-          phase        <= 3'd0;
-          mix_phase    <= 1'b0;
-          load_state   <= LOAD_ROUND;
+          round      <= 4'd1;
+          phase      <= 3'd0;
+          mix_phase  <= 1'b0;
+          load_state <= LOAD_ROUND;
         end
 
-        // The schedule word is registered in the mix phase and becomes the
-        // next round key in phase 0, so the S-box and the key XORs sit in
-        // separate cycles.
         LOAD_ROUND: begin
           if (mix_phase) begin
-            cipher_state  <= round_out;
-            schedule_word <= sbox_out ^ {rcon, 24'h0};
-            phase         <= 3'd0;
-            mix_phase     <= 1'b0;
-            round         <= round + 4'd1;
+            phase     <= 3'd0;
+            mix_phase <= 1'b0;
+            round     <= round + 4'd1;
             if (round == LAST_ROUND) begin
               load_state <= LOAD_SQUARE;
             end
           end else begin
-            sbox_in      <= (phase == 3'd4) ? key_word : cipher_state[127:96];
-            cipher_state <= {cipher_state[95:0], sbox_out};
-            phase        <= phase + 3'd1;
-            mix_phase    <= (phase == 3'd4);
-            if (phase == 3'd0 && round != 4'd1) begin
-              window <= {window[127:0], next_round_key};
-            end
+            phase     <= phase + 3'd1;
+            mix_phase <= (phase == 3'd4);
           end
         end
 
         // H^2, H^4 and for the ingress key H^8
         LOAD_SQUARE: begin
-          cipher_state <= squared;
-          phase        <= phase + 3'd1;
+          phase <= phase + 3'd1;
           if (phase == {2'b0, target_ingress} + 3'd1) begin
             load_state <= LOAD_FINISH;
           end
@@ -261,6 +290,69 @@ module ide_key_expander (
           load_state <= LOAD_IDLE;
         end
       endcase
+    end
+  end
+
+  // The schedule word is registered in the mix phase and becomes the next
+  // round key in phase 0, so the S-box and the key XORs sit in separate
+  // cycles. Round key 0 is the whitened state, because the plaintext is zero.
+  logic         state_load;
+  logic         state_clk;
+  logic         column_clk;
+  logic         schedule_clk;
+  logic [127:0] state_next;
+
+  assign round_step   = (load_state == LOAD_ROUND) & ~mix_phase;
+  assign window_shift = round_step & (phase == 3'd0) & (round != 4'd1);
+  assign state_load   = (load_state == LOAD_WHITEN) | (load_state == LOAD_ROUND) | (load_state == LOAD_SQUARE);
+
+  always_comb begin
+    case (load_state)
+      LOAD_WHITEN: state_next = window[255:128];
+      LOAD_SQUARE: state_next = squared;
+      default:     state_next = mix_phase ? round_out : {cipher_state[95:0], sbox_out};
+    endcase
+  end
+
+  ide_clock_gate u_state_gate (
+    .clk       (core_clk),
+    .enable    (state_load),
+    .clk_gated (state_clk)
+  );
+
+  ide_clock_gate u_column_gate (
+    .clk       (core_clk),
+    .enable    (round_step),
+    .clk_gated (column_clk)
+  );
+
+  ide_clock_gate u_schedule_gate (
+    .clk       (core_clk),
+    .enable    ((load_state == LOAD_ROUND) && mix_phase),
+    .clk_gated (schedule_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      cipher_state <= '0;
+    end else begin
+      cipher_state <= state_next;
+    end
+  end
+
+  always_ff @(posedge column_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      sbox_in <= '0;
+    end else begin
+      sbox_in <= (phase == 3'd4) ? key_word : cipher_state[127:96];
+    end
+  end
+
+  always_ff @(posedge schedule_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      schedule_word <= '0;
+    end else begin
+      schedule_word <= sbox_out ^ {rcon, 24'h0};
     end
   end
 
@@ -343,21 +435,39 @@ module ide_key_expander (
     end
   end
 
+  logic bank_clk;
+
+  ide_clock_gate u_bank_gate (
+    .clk       (core_clk),
+    .enable    (write_now),
+    .clk_gated (bank_clk)
+  );
+
   always_ff @(posedge core_clk or negedge key_rst_n) begin
     if (!key_rst_n) begin
-      bank_write  <= 1'b0;
-      bank_select <= 2'd0;
-      bank_addr   <= 7'd0;
-      bank_data   <= '0;
+      bank_write <= 1'b0;
     end else begin
       bank_write <= write_now;
-      if (write_now) begin
-        bank_select <= write_select;
-        bank_addr   <= write_addr;
-        bank_data   <= write_data;
-      end
     end
   end
+
+  // The data are held inverted, so that the flops' inverted outputs drive
+  // the lanes.
+  logic [127:0] bank_data_n;
+
+  always_ff @(posedge bank_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      bank_select <= 2'd0;
+      bank_addr   <= 7'd0;
+      bank_data_n <= '1;
+    end else begin
+      bank_select <= write_select;
+      bank_addr   <= write_addr;
+      bank_data_n <= ~write_data;
+    end
+  end
+
+  assign bank_data = ~bank_data_n;
 
   // ==========================================================================
   // Hash keys
@@ -368,9 +478,12 @@ module ide_key_expander (
 
   // slots 0 to 15 egress {stream, set}, 16 and 17 ingress set 0 and 1;
   // each slot is written once per load, so it has its own clock gate
+  logic [127:0] hash_slot_key [18];
+  logic [4:0]   read_slot;
+
   for (genvar slot = 0; slot < 18; slot++) begin : g_hash
     logic         slot_clk;
-    logic [127:0] hash_key;
+    logic [127:0] slot_key;
 
     ide_clock_gate u_clock_gate (
       .clk       (core_clk),
@@ -380,16 +493,25 @@ module ide_key_expander (
 
     always_ff @(posedge slot_clk or negedge key_rst_n) begin
       if (!key_rst_n) begin
-        hash_key <= '0;
+        slot_key <= '0;
       end else begin
-        hash_key <= cipher_state;
+        slot_key <= cipher_state;
       end
     end
 
-    if (slot < 16) begin : g_out
-      assign hash_key_out[128 * slot +: 128] = hash_key;
-    end else begin : g_in
-      assign hash_key_in[128 * (slot - 16) +: 128] = hash_key;
+    assign hash_slot_key[slot] = slot_key;
+  end
+
+  // The read multiplexer sits with the slots, so that it absorbs the
+  // inversion of their flops.
+  assign read_slot = hash_key_select[4] ? {4'b1000, hash_key_select[0]} : {1'b0, hash_key_select[3:0]};
+
+  always_comb begin
+    hash_key = '0;
+    for (int slot = 0; slot < 18; slot++) begin
+      if (read_slot == 5'(slot)) begin
+        hash_key = hash_key | hash_slot_key[slot];
+      end
     end
   end
 

@@ -5,6 +5,7 @@
 module ide_reassembly (
   input  logic          group_clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
 
   // flit record at the spine load, cycle 2
   input  logic          record_push,
@@ -49,6 +50,7 @@ module ide_reassembly (
   output logic [543:0]  flit_out_data,
   output logic [2:0]    flit_out_stream,
   input  logic          flit_out_ready,
+  input  logic          output_hold,
 
   // egress steps
   output logic          step_valid,
@@ -129,10 +131,22 @@ module ide_reassembly (
     end
   end
 
-  always_ff @(posedge group_clk) begin
-    if (record_push) begin
-      record_entry[record_write] <= record_in;
+  for (genvar entry = 0; entry < RECORD_DEPTH; entry++) begin : g_record
+    logic    entry_clk;
+    record_t entry_value;
+
+    ide_register_gate u_gate (
+      .clk       (group_clk),
+      .enable    (record_push && (record_write == 3'(entry))),
+      .scan_en   (scan_en),
+      .clk_gated (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= record_in;
     end
+
+    assign record_entry[entry] = entry_value;
   end
 
   // ==========================================================================
@@ -341,9 +355,11 @@ module ide_reassembly (
     end
   end
 
-  assign flit_out_valid  = entry_valid_0;
-  assign flit_out_data   = {16'd0, entry_flit_0};
-  assign flit_out_stream = entry_stream_0;
+  // The test-mode output hold gates the output register here, where the
+  // gates take up the inversion of its flops.
+  assign flit_out_valid  = entry_valid_0 & ~output_hold;
+  assign flit_out_data   = {16'd0, entry_flit_0 & {528{~output_hold}}};
+  assign flit_out_stream = entry_stream_0 & {3{~output_hold}};
 
   // ==========================================================================
   // Egress steps

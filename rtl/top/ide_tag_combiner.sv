@@ -5,8 +5,9 @@
 module ide_tag_combiner (
   input  logic          group_clk,
   input  logic          core_rst_n,
-  input  logic [255:0]  hash_key_in,
-  input  logic [2047:0] hash_key_out,
+  input  logic          scan_en,
+  output logic [4:0]    hash_key_select,
+  input  logic [127:0]  hash_key,
 
   // ingress epoch
   input  logic          aad_in_valid,
@@ -20,7 +21,6 @@ module ide_tag_combiner (
   input  logic          in_close_last_row,
   input  logic          in_close_set,
   input  logic          in_close_bad,
-  input  logic [127:0]  in_close_tag,
   input  logic          in_mask_valid,
   input  logic [127:0]  in_mask,
 
@@ -93,17 +93,16 @@ module ide_tag_combiner (
   logic [8:0]   snapshot_count;
   logic         snapshot_set;
   logic         snapshot_fold;
-  logic         work_busy_next;
+  logic         work_write_soon;
+  logic         work_busy;
+  logic [127:0] snapshot_data;
   logic [127:0] read_data;
 
   logic         product_request;
   logic         product_ready;
   logic [3:0]   product_row;
-  logic [7:0]   product_stream;
   logic         product_set;
   logic         product_plan;
-  logic         product_ending;
-  logic [3:0]   product_ending_row;
   logic         product_done;
   logic [127:0] product;
 
@@ -111,7 +110,9 @@ module ide_tag_combiner (
   logic [2:0]   finish_entry;
   logic         poison_valid;
   logic [1:0]   poison_entry;
-  logic [639:0] work;
+  logic [1:0]   head_select;
+  logic [127:0] work_head;
+  logic [127:0] work_ingress;
 
   // ==========================================================================
   // AAD sums
@@ -135,20 +136,19 @@ module ide_tag_combiner (
     .close_stream_1     (out_close_stream_1),
     .close_out_keep     (out_keep),
     .close_pair         (out_pair),
-    .work_busy_next     (work_busy_next),
     .snapshot_valid     (snapshot_valid),
     .snapshot_entry     (snapshot_entry),
+    .snapshot_data      (snapshot_data),
     .snapshot_count     (snapshot_count),
     .snapshot_set       (snapshot_set),
     .snapshot_fold      (snapshot_fold),
+    .work_write_soon    (work_write_soon),
+    .work_busy          (work_busy),
     .product_request    (product_request),
     .product_ready      (product_ready),
     .product_row        (product_row),
-    .product_stream     (product_stream),
     .product_set        (product_set),
     .product_plan       (product_plan),
-    .product_ending     (product_ending),
-    .product_ending_row (product_ending_row),
     .product_done       (product_done),
     .product            (product),
     .read_data          (read_data)
@@ -161,25 +161,24 @@ module ide_tag_combiner (
   ide_tag_engine u_engine (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
-    .hash_key_in         (hash_key_in),
-    .hash_key_out        (hash_key_out),
+    .scan_en             (scan_en),
+    .hash_key_select     (hash_key_select),
+    .hash_key            (hash_key),
     .product_request     (product_request),
     .product_ready       (product_ready),
     .product_row         (product_row),
-    .product_stream      (product_stream),
     .product_set         (product_set),
     .product_operand     (read_data),
     .product_plan        (product_plan),
-    .product_ending      (product_ending),
-    .product_ending_row  (product_ending_row),
     .product_done        (product_done),
     .product             (product),
     .snapshot_valid      (snapshot_valid),
     .snapshot_entry      (snapshot_entry),
-    .snapshot_data       (read_data),
+    .snapshot_data       (snapshot_data),
     .snapshot_count      (snapshot_count),
     .snapshot_fold       (snapshot_fold),
-    .work_busy_next      (work_busy_next),
+    .work_write_soon     (work_write_soon),
+    .work_busy           (work_busy),
     .egress_two          (entry_two),
     .egress_key          (entry_key),
     .egress_address      (entry_address),
@@ -193,7 +192,9 @@ module ide_tag_combiner (
     .finish_entry        (finish_entry),
     .poison_valid        (poison_valid),
     .poison_entry        (poison_entry),
-    .work                (work),
+    .head_select         (head_select),
+    .work_head           (work_head),
+    .work_ingress        (work_ingress),
     .lane_hash_req       (lane_hash_req),
     .hash_kind           (hash_kind),
     .hash_addr           (hash_addr),
@@ -210,6 +211,7 @@ module ide_tag_combiner (
   ide_tag_unit_ingress u_ingress (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .aad_in_valid        (aad_in_valid),
     .aad_in_id           (aad_in_id),
     .in_close_valid      (in_close_valid),
@@ -219,14 +221,13 @@ module ide_tag_combiner (
     .in_close_last_row   (in_close_last_row),
     .in_close_set        (in_close_set),
     .in_close_bad        (in_close_bad),
-    .in_close_tag        (in_close_tag),
     .in_mask_valid       (in_mask_valid),
     .in_mask             (in_mask),
     .snapshot_valid      (snapshot_valid & snapshot_entry[2]),
     .snapshot_count      (snapshot_count),
     .snapshot_set        (snapshot_set),
     .finish_valid        (finish_valid & finish_entry[2]),
-    .work                (work[639:512]),
+    .work                (work_ingress),
     .close_keep          (in_keep),
     .job_set             (job_set),
     .job_parity          (job_parity),
@@ -249,6 +250,7 @@ module ide_tag_combiner (
   ide_tag_unit_egress u_egress (
     .group_clk           (group_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .aad_out_valid       (aad_out_valid),
     .aad_out_stream      (aad_out_stream),
     .aad_out_first       (aad_out_first),
@@ -278,7 +280,8 @@ module ide_tag_combiner (
     .finish_entry        (finish_entry),
     .poison_valid        (poison_valid),
     .poison_entry        (poison_entry),
-    .work                (work[511:0]),
+    .head_select         (head_select),
+    .work_head           (work_head),
     .close_keep          (out_keep),
     .close_pair          (out_pair),
     .entry_two           (entry_two),

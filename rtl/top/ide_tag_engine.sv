@@ -29,19 +29,17 @@
 module ide_tag_engine (
   input  logic          group_clk,
   input  logic          core_rst_n,
-  input  logic [255:0]  hash_key_in,
-  input  logic [2047:0] hash_key_out,
+  input  logic          scan_en,
+  output logic [4:0]    hash_key_select,
+  input  logic [127:0]  hash_key,
 
   // AAD block products
   input  logic          product_request,
   input  logic          product_ready,
   input  logic [3:0]    product_row,
-  input  logic [7:0]    product_stream,
   input  logic          product_set,
   input  logic [127:0]  product_operand,
   output logic          product_plan,
-  output logic          product_ending,
-  output logic [3:0]    product_ending_row,
   output logic          product_done,
   output logic [127:0]  product,
 
@@ -51,7 +49,8 @@ module ide_tag_engine (
   input  logic [127:0]  snapshot_data,
   input  logic [8:0]    snapshot_count,
   input  logic          snapshot_fold,
-  output logic          work_busy_next,
+  input  logic          work_write_soon,
+  output logic          work_busy,
 
   // entry descriptors
   input  logic [1:0]    egress_two,
@@ -69,7 +68,9 @@ module ide_tag_engine (
   output logic [2:0]    finish_entry,
   output logic          poison_valid,
   output logic [1:0]    poison_entry,
-  output logic [639:0]  work,
+  input  logic [1:0]    head_select,
+  output logic [127:0]  work_head,
+  output logic [127:0]  work_ingress,
 
   // lane partial reads
   output logic [7:0]    lane_hash_req,
@@ -97,41 +98,30 @@ module ide_tag_engine (
   // multiplier
   logic         multiply_busy;
   logic         multiply_last;
-  logic         multiply_ending;
   logic         multiply_done;
   logic         multiply_start;
   logic [127:0] multiplicand;
   logic [127:0] multiplier;
   kind_t        kind;
-  logic [3:0]   kind_entry;
+  logic [2:0]   kind_entry;
   kind_t        result_kind;
-  logic [3:0]   result_entry;
+  logic [2:0]   result_entry;
 
   // start plan
   logic         free_next;
   logic         plan_chain;
   logic         plan_power;
   logic         plan_base;
-  logic [1:0]   select_next;
+  logic [4:0]   select_next;
   logic [2:0]   read_next;
   logic         go_aad;
   logic         go_chain;
   logic         go_final;
   logic         go_power;
   logic         go_base;
-  logic [1:0]   key_select;
-  logic [3:0]   go_row;
   logic [1:0]   operand_select;
   logic         base_select;
   logic [2:0]   read_select;
-
-  // keys: the stream pair register, then {ingress, set}
-  logic [2:0]   pair_next;
-  logic [2:0]   pair_select;
-  logic [7:0]   pair_hot;
-  logic [255:0] pair_bus;
-  logic [255:0] pair;
-  logic [127:0] key;
 
   // work registers
   logic [127:0] work_row       [5];
@@ -204,22 +194,23 @@ module ide_tag_engine (
   // flops of its own, because logic sharing a decoder with it makes
   // synthesis build it from AND-OR gates.
   assign free_next      = (~multiply_busy | multiply_last) & ~multiply_start;
-  assign product_plan   = free_next & product_ready & (product_row[3] | ((pair_hot & product_stream) != 8'd0));
-  assign plan_chain     = free_next & ~product_request & chain_wants & (chain_ingress | pair_hot[chain_stream]);
-  assign plan_power     = free_next & ~product_request & ~chain_wants & power_wants & (chain_phase != PHASE_LOAD);
-  assign plan_base      = (power_phase == PHASE_LOAD) & ~go_base & ~product_plan & ~plan_chain
-                        & (power_entry[2] | pair_hot[power_stream]);
+  assign product_plan   = free_next & product_ready;
+  assign plan_chain     = free_next & ~product_request & chain_wants & ~(chain_final & work_write_soon);
+  assign plan_power     = free_next & ~product_request & ~chain_wants & power_wants & (chain_phase != PHASE_LOAD)
+                        & ~work_write_soon;
+  assign plan_base      = (power_phase == PHASE_LOAD) & ~go_base & ~product_plan & ~plan_chain;
   assign multiply_start = go_aad | go_chain | go_power;
   assign read_next      = plan_power ? power_entry
                         : (((chain_phase == PHASE_IDLE) && chain_pick) ? chain_next : chain_entry);
 
+  // hash key of the start, {ingress, stream, set}
   always_comb begin
     if (product_plan) begin
-      select_next = {product_row[3], product_set};
+      select_next = {product_row[3], product_row[2:0], product_set};
     end else if (plan_chain) begin
-      select_next = {chain_ingress, chain_set};
+      select_next = {chain_ingress, chain_stream, chain_set};
     end else begin
-      select_next = {power_entry[2], power_set};
+      select_next = {power_entry[2], power_stream, power_set};
     end
   end
 
@@ -240,42 +231,11 @@ module ide_tag_engine (
   end
 
   always_ff @(posedge group_clk) begin
-    key_select     <= select_next;
-    go_row         <= product_row;
-    operand_select <= {plan_chain, plan_power};
-    base_select    <= plan_power;
-    read_select    <= read_next;
+    hash_key_select <= select_next;
+    operand_select  <= {plan_chain, plan_power};
+    base_select     <= plan_power;
+    read_select     <= read_next;
   end
-
-  // ==========================================================================
-  // Hash keys
-  // ==========================================================================
-
-  // The pair register follows the stream of the next AAD product, else of a
-  // power phase waiting for its base, else of the data phase.
-  always_comb begin
-    if (product_request && !product_row[3]) begin
-      pair_next = product_row[2:0];
-    end else if ((power_phase == PHASE_LOAD) && !power_entry[2]) begin
-      pair_next = power_stream;
-    end else begin
-      pair_next = chain_stream;
-    end
-  end
-
-  assign pair_bus = pair_select[2] ? (pair_select[1] ? (pair_select[0] ? hash_key_out[2047:1792] : hash_key_out[1791:1536])
-                                                      : (pair_select[0] ? hash_key_out[1535:1280] : hash_key_out[1279:1024]))
-                                   : (pair_select[1] ? (pair_select[0] ? hash_key_out[1023:768] : hash_key_out[767:512])
-                                                     : (pair_select[0] ? hash_key_out[511:256] : hash_key_out[255:0]));
-
-  always_ff @(posedge group_clk) begin
-    pair_select <= pair_next;
-    pair_hot    <= 8'd1 << pair_next;
-    pair        <= pair_bus;
-  end
-
-  assign key = key_select[1] ? (key_select[0] ? hash_key_in[255:128] : hash_key_in[127:0])
-                             : (key_select[0] ? pair[255:128] : pair[127:0]);
 
   // ==========================================================================
   // Multiplier
@@ -289,24 +249,24 @@ module ide_tag_engine (
     endcase
   end
 
-  assign multiplier = base_select ? base : key;
+  assign multiplier = base_select ? base : hash_key;
 
   ide_gf_mult u_mult (
     .group_clk    (group_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .start        (multiply_start),
     .multiplicand (multiplicand),
     .multiplier   (multiplier),
     .busy         (multiply_busy),
     .last         (multiply_last),
-    .ending       (multiply_ending),
     .done         (multiply_done),
     .product      (product)
   );
 
   always_ff @(posedge group_clk) begin
     if (multiply_start) begin
-      kind_entry <= go_aad ? go_row : {1'b0, go_chain ? chain_entry : power_entry};
+      kind_entry <= go_chain ? chain_entry : power_entry;
       if (go_aad) begin
         kind <= KIND_AAD;
       end else if (go_power) begin
@@ -325,34 +285,39 @@ module ide_tag_engine (
     end
   end
 
-  always_ff @(posedge group_clk) begin
-    if (!core_rst_n) begin
-      product_ending <= 1'b0;
-    end else begin
-      product_ending <= multiply_last & (kind == KIND_AAD);
-    end
-  end
-
-  assign product_ending_row = result_entry;
-  assign product_done       = multiply_done & (result_kind == KIND_AAD);
-  assign work_busy_next     = multiply_ending;
+  assign product_done = multiply_done & (result_kind == KIND_AAD);
 
   // ==========================================================================
   // Work registers
   // ==========================================================================
 
   assign product_write = multiply_done & ((result_kind == KIND_POWER) | (result_kind == KIND_FINAL));
-  assign write_entry   = product_write ? result_entry[2:0] : snapshot_entry;
+  assign write_entry   = product_write ? result_entry : snapshot_entry;
   assign write_data    = product_write ? product : snapshot_data;
   assign work_read     = read_select[2] ? work_row[4]
                        : read_select[1] ? (read_select[0] ? work_row[3] : work_row[2])
                                         : (read_select[0] ? work_row[1] : work_row[0]);
 
+  for (genvar e = 0; e < 5; e++) begin : g_work
+    logic         row_clk;
+    logic [127:0] row_value;
+
+    ide_register_gate u_gate (
+      .clk       (group_clk),
+      .enable    ((product_write || snapshot_valid) && (write_entry == 3'(e))),
+      .scan_en   (scan_en),
+      .clk_gated (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_value <= write_data;
+    end
+
+    assign work_row[e] = row_value;
+  end
+
   always_ff @(posedge group_clk) begin
     for (int e = 0; e < 5; e++) begin
-      if ((product_write || snapshot_valid) && (write_entry == 3'(e))) begin
-        work_row[e] <= write_data;
-      end
       if (snapshot_valid && (snapshot_entry == 3'(e))) begin
         entry_count[e] <= snapshot_count;
         entry_fold[e]  <= snapshot_fold;
@@ -360,14 +325,15 @@ module ide_tag_engine (
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 5; e++) begin
-      work[128 * e +: 128] = work_row[e];
-    end
-  end
+  // The egress head is selected here, beside the work registers, so that
+  // the multiplexer absorbs the inversion of their flops.
+  assign work_head    = head_select[1] ? (head_select[0] ? work_row[3] : work_row[2])
+                                       : (head_select[0] ? work_row[1] : work_row[0]);
+  assign work_ingress = work_row[4];
 
+  assign work_busy    = product_write;
   assign finish_valid = multiply_done & (result_kind == KIND_FINAL);
-  assign finish_entry = result_entry[2:0];
+  assign finish_entry = result_entry;
 
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
@@ -465,12 +431,19 @@ module ide_tag_engine (
     end else if (power_step) begin
       exponent <= exponent >> 1;
     end
+  end
 
-    if (go_base) begin
-      base <= key;
-    end else if (power_step) begin
-      base <= base_square;
-    end
+  logic base_clk;
+
+  ide_register_gate u_base_gate (
+    .clk       (group_clk),
+    .enable    (go_base || power_step),
+    .scan_en   (scan_en),
+    .clk_gated (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base <= go_base ? hash_key : base_square;
   end
 
   // ==========================================================================
@@ -605,10 +578,19 @@ module ide_tag_engine (
 
   // Every chain start clears the chain register, so a data phase loads it by
   // XOR like the beats and the products, and a beat can meet a product.
-  always_ff @(posedge group_clk) begin
+  logic chain_clk;
+
+  ide_register_gate u_chain_gate (
+    .clk       (group_clk),
+    .enable    (!core_rst_n || go_chain || chain_fill || beat_valid || chain_done),
+    .scan_en   (scan_en),
+    .clk_gated (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
     if (!core_rst_n || go_chain) begin
       chain <= 128'd0;
-    end else if (chain_fill || beat_valid || chain_done) begin
+    end else begin
       chain <= chain ^ placed ^ (chain_fill ? work_read : (chain_done ? product : 128'd0));
     end
   end

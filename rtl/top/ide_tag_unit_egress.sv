@@ -16,6 +16,7 @@
 module ide_tag_unit_egress (
   input  logic         group_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // epoch events
   input  logic         aad_out_valid,
@@ -51,7 +52,8 @@ module ide_tag_unit_egress (
   input  logic [2:0]   finish_entry,
   input  logic         poison_valid,
   input  logic [1:0]   poison_entry,
-  input  logic [511:0] work,
+  output logic [1:0]   head_select,
+  input  logic [127:0] work_head,
   output logic         close_keep,
   output logic         close_pair,
   output logic [1:0]   entry_two,
@@ -293,12 +295,28 @@ module ide_tag_unit_egress (
     if (close_any) begin
       mask_taken[mask_write_pointer] <= take;
     end
+  end
 
-    for (int e = 0; e < 4; e++) begin
-      if (mask_here && (mask_pair == 1'(e / 2))) begin
-        entry_tag[e] <= (e % 2 == 0) ? out_mask : out_mask_1;
-      end
+  // both masks of a pair arrive together
+  for (genvar p = 0; p < 2; p++) begin : g_tag
+    logic         pair_clk;
+    logic [127:0] tag_0;
+    logic [127:0] tag_1;
+
+    ide_register_gate u_gate (
+      .clk       (group_clk),
+      .enable    (mask_here && (mask_pair == 1'(p))),
+      .scan_en   (scan_en),
+      .clk_gated (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      tag_0 <= out_mask;
+      tag_1 <= out_mask_1;
     end
+
+    assign entry_tag[2 * p]     = tag_0;
+    assign entry_tag[2 * p + 1] = tag_1;
   end
 
   always_ff @(posedge group_clk) begin
@@ -332,15 +350,14 @@ module ide_tag_unit_egress (
   // ==========================================================================
 
   logic         head_poison;
-  logic [127:0] head_work;
   logic [127:0] head_tag;
 
   // The output multiplexers have select flops of their own, because logic
   // sharing a decoder with them makes synthesis build them from AND-OR gates.
-  assign head_work = output_select[1] ? (output_select[0] ? work[511:384] : work[383:256])
-                                      : (output_select[0] ? work[255:128] : work[127:0]);
-  assign head_tag  = output_select[1] ? (output_select[0] ? entry_tag[3] : entry_tag[2])
-                                      : (output_select[0] ? entry_tag[1] : entry_tag[0]);
+  // The engine selects the head's work register.
+  assign head_select = output_select;
+  assign head_tag    = output_select[1] ? (output_select[0] ? entry_tag[3] : entry_tag[2])
+                                         : (output_select[0] ? entry_tag[1] : entry_tag[0]);
 
   always_comb begin
     head_poison = 1'b0;
@@ -359,7 +376,7 @@ module ide_tag_unit_egress (
     end
   end
 
-  assign mac_tag = head_work ^ head_tag ^ {128{head_poison}};
+  assign mac_tag = work_head ^ head_tag ^ {128{head_poison}};
 
   // ==========================================================================
   // Checks

@@ -121,8 +121,8 @@ module surigao_ide (
   logic [7:0]      key_out_cur_valid;
   logic [7:0]      key_out_pend_valid;
   logic [7:0]      key_out_set;
-  logic [255:0]    hash_key_in;
-  logic [2047:0]   hash_key_out;
+  logic [4:0]      hash_key_select;
+  logic [127:0]    hash_key;
   logic            switch_in;
   logic [7:0]      switch_out;
 
@@ -132,10 +132,8 @@ module surigao_ide (
   logic [7:0]      switch_request;
   logic [10:0]     count_inc;
 
-  // outputs before the hold
-  logic            flit_out_valid_ungated;
-  logic [543:0]    flit_out_data_ungated;
-  logic [2:0]      flit_out_stream_ungated;
+  // output hold and the outputs before it
+  logic            output_hold;
   logic            reg_ack_ungated;
   logic [31:0]     reg_rdata_ungated;
   logic            key_ack_ungated;
@@ -167,17 +165,12 @@ module surigao_ide (
     .lane_mbist_done         (lane_mbist_done),
     .lane_mbist_fail         (lane_mbist_fail),
     .engine_ready            (engine_ready),
+    .output_hold             (output_hold),
     .scan_out_ungated        (scan_out_ungated),
-    .flit_out_valid_ungated  (flit_out_valid_ungated),
-    .flit_out_data_ungated   (flit_out_data_ungated),
-    .flit_out_stream_ungated (flit_out_stream_ungated),
     .reg_ack_ungated         (reg_ack_ungated),
     .reg_rdata_ungated       (reg_rdata_ungated),
     .key_ack_ungated         (key_ack_ungated),
     .scan_out                (scan_out),
-    .flit_out_valid          (flit_out_valid),
-    .flit_out_data           (flit_out_data),
-    .flit_out_stream         (flit_out_stream),
     .reg_ack                 (reg_ack),
     .reg_rdata               (reg_rdata),
     .key_ack                 (key_ack)
@@ -205,6 +198,7 @@ module surigao_ide (
     .key_ack            (key_ack_ungated),
     .group_clk          (group_clk),
     .core_rst_n         (core_rst_sync_n),
+    .scan_en            (scan_en),
     .mgmt_rst_core_n    (mgmt_rst_core_n),
     .key_write          (key_write),
     .key_write_addr     (key_write_addr),
@@ -253,8 +247,8 @@ module surigao_ide (
     .key_out_cur_valid  (key_out_cur_valid),
     .key_out_pend_valid (key_out_pend_valid),
     .key_out_set        (key_out_set),
-    .hash_key_in        (hash_key_in),
-    .hash_key_out       (hash_key_out)
+    .hash_key_select    (hash_key_select),
+    .hash_key           (hash_key)
   );
 
   // ==========================================================================
@@ -264,12 +258,14 @@ module surigao_ide (
   ide_flit_path u_flit_path (
     .group_clk               (group_clk),
     .core_rst_n              (core_rst_sync_n),
+    .scan_en                 (scan_en),
     .flit_in_valid           (flit_in_valid),
     .flit_in_data            (flit_in_data),
-    .flit_out_valid          (flit_out_valid_ungated),
-    .flit_out_data           (flit_out_data_ungated),
-    .flit_out_stream         (flit_out_stream_ungated),
+    .flit_out_valid          (flit_out_valid),
+    .flit_out_data           (flit_out_data),
+    .flit_out_stream         (flit_out_stream),
     .flit_out_ready          (flit_out_ready),
+    .output_hold             (output_hold),
     .lane_slot_in_valid      (lane_slot_in_valid),
     .lane_slot_in_text       (lane_slot_in_text),
     .lane_slot_in_ctr_in     (lane_slot_in_ctr_in),
@@ -308,8 +304,8 @@ module surigao_ide (
     .key_out_set             (key_out_set),
     .key_load_busy_in        (key_load_busy_in),
     .key_load_busy_out       (key_load_busy_out),
-    .hash_key_in             (hash_key_in),
-    .hash_key_out            (hash_key_out),
+    .hash_key_select         (hash_key_select),
+    .hash_key                (hash_key),
     .switch_request          (switch_request),
     .switch_in               (switch_in),
     .switch_out              (switch_out),

@@ -67,6 +67,8 @@ module ide_tag_combiner_tb;
   logic          reset_n;
   logic [255:0]  hash_key_in;
   logic [2047:0] hash_key_out;
+  logic [4:0]    hash_key_select;
+  logic [127:0]  hash_key;
   logic          aad_in_valid;
   logic [15:0]   aad_in_header;
   logic          aad_in_first;
@@ -78,7 +80,6 @@ module ide_tag_combiner_tb;
   logic          in_close_last_row;
   logic          in_close_set;
   logic          in_close_bad;
-  logic [127:0]  in_close_tag;
   logic          in_mask_valid;
   logic [127:0]  in_mask;
   logic          aad_out_valid;
@@ -121,11 +122,16 @@ module ide_tag_combiner_tb;
 
   always #0.5 clock = ~clock;
 
+  // the key expander's read port, {ingress, stream, set}
+  assign hash_key = hash_key_select[4] ? hash_key_in[128 * hash_key_select[0] +: 128]
+                                       : hash_key_out[128 * hash_key_select[3:0] +: 128];
+
   ide_tag_combiner u_dut (
     .group_clk          (clock),
     .core_rst_n         (reset_n),
-    .hash_key_in        (hash_key_in),
-    .hash_key_out       (hash_key_out),
+    .scan_en            (1'b0),
+    .hash_key_select    (hash_key_select),
+    .hash_key           (hash_key),
     .aad_in_valid       (aad_in_valid),
     .aad_in_header      (aad_in_header),
     .aad_in_first       (aad_in_first),
@@ -137,7 +143,6 @@ module ide_tag_combiner_tb;
     .in_close_last_row  (in_close_last_row),
     .in_close_set       (in_close_set),
     .in_close_bad       (in_close_bad),
-    .in_close_tag       (in_close_tag),
     .in_mask_valid      (in_mask_valid),
     .in_mask            (in_mask),
     .aad_out_valid      (aad_out_valid),
@@ -443,7 +448,10 @@ module ide_tag_combiner_tb;
     return low + int'($urandom_range(0, high - low));
   endfunction
 
-  always @(negedge clock) begin
+  // The bench plays registered neighbours, so its stimulus changes just
+  // after the rising edge. A clock gate takes its enable at the falling edge.
+  always @(posedge clock) begin
+    #0.1;
     if (running) begin
       cycle++;
 
@@ -581,7 +589,6 @@ module ide_tag_combiner_tb;
           in_close_last_row  = item.last_row;
           in_close_set       = item.in_set;
           in_close_bad       = item.bad;
-          in_close_tag       = item.tag;
           out_close_in_id    = item.in_id;
           out_close_valid    = item.close[0];
           out_close_valid_1  = item.close[1];
@@ -621,7 +628,7 @@ module ide_tag_combiner_tb;
         end
         if (events[i].kind == 2'd2 && cycle == event_cycle[i] + MASK_DELAY) begin
           in_mask_valid  = 1'b1;
-          in_mask        = events[i].mask;
+          in_mask        = events[i].mask ^ events[i].tag;
           out_mask_valid = events[i].close[0];
           out_mask       = events[i].close_mask[0];
           out_mask_1     = events[i].close_mask[1];
