@@ -75,7 +75,31 @@ utl::info FLW 43 "$touched nets lose their wires for the repair"
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_5_congestion.rpt
 
-detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin that it finds no access to (DRT-1231), on a
+# net that the repair did not touch. The wires of that cell's nets are then
+# taken up too and the routing runs again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $said -> name]} {
+        utl::error FLW 44 "routing after the repair: $message"
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 45 "routing again without the wires of $name"
+}
 if {![design_is_routed]} {
     utl::error FLW 42 "unrouted nets after the repair"
 }
