@@ -1,0 +1,203 @@
+# ==============================================================================
+# setup_top.tcl  kit and lane views for the top's stages
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+# The machine is shared, so the top's stages stay at four threads
+set_thread_count 4
+
+# ------------------------------------------------------------------------------
+# Lane views
+# ------------------------------------------------------------------------------
+
+# The lane flow writes its abstract and one Liberty view a corner here
+set lane_dir [file dirname $build]/ide_lane
+
+read_lef $lane_dir/ide_lane.lef
+read_liberty -corner slow $lane_dir/ide_lane_slow.lib
+read_liberty -corner fast $lane_dir/ide_lane_fast.lib
+
+# ------------------------------------------------------------------------------
+# Procs
+# ------------------------------------------------------------------------------
+
+proc rect_of {box} {
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
+}
+
+# Instances that an instance drives, and "port" for a top port
+proc loads_of {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [$load getInst]
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend loads port
+        }
+    }
+    return $loads
+}
+
+# Lanes by column, west to east, from the placed instances
+proc lane_columns {} {
+    set columns [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "ide_lane"} continue
+        regexp {(\d+)$} [$inst getName] -> index
+        dict lappend columns [expr {$index % 4}] $inst
+    }
+    return $columns
+}
+
+# Cells that exactly one lane column reaches within three levels from its
+# signal pins, forward from its outputs and back from its inputs, clocks
+# aside. Flops end a path. The result maps each cell to its column and the
+# mean x of the lane pins that reach it.
+proc column_cells {} {
+    set clocks {core_clk test_clk_0 test_clk_1 test_clk_2 test_clk_3}
+    set reach [dict create]
+    dict for {column lanes} [lane_columns] {
+        foreach lane $lanes {
+            set frontier {}
+            foreach iterm [$lane getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getName] in $clocks} continue
+                lassign [rect_of [$iterm getBBox]] x0 y0 x1 y1
+                lappend frontier [list $net [$iterm isInputSignal] [expr {($x0 + $x1) / 2}]]
+            }
+            for {set depth 0} {$depth < 3} {incr depth} {
+                set next {}
+                foreach item $frontier {
+                    lassign $item net backward x
+                    foreach iterm [$net getITerms] {
+                        set inst [$iterm getInst]
+                        if {[[$inst getMaster] isBlock]} continue
+                        if {$backward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+                        dict lappend reach $inst [list $column $x]
+                        if {[$inst findITerm CLK] ne "NULL"} continue
+                        foreach other [$inst getITerms] {
+                            if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
+                            if {$backward ? [$other isInputSignal] : [$other isOutputSignal]} {
+                                lappend next [list [$other getNet] $backward $x]
+                            }
+                        }
+                    }
+                }
+                set frontier [lsort -unique $next]
+            }
+        }
+    }
+    set cells [dict create]
+    dict for {inst pins} $reach {
+        set columns [lsort -unique [lmap pin $pins { lindex $pin 0 }]]
+        if {[llength $columns] != 1} continue
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [lindex $pin 1]}]
+        }
+        dict set cells $inst [list [lindex $columns 0] [expr {$sum / [llength $pins]}]]
+    }
+    return $cells
+}
+
+# Every movable cell must belong to a region. A cell outside them, such
+# as a new buffer, joins the region of most of the cells that it connects
+# to, or the spine region when none does.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set spine [$block findGroup spine]
+    set loose [lmap inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set inst
+    }]
+    while {[llength $loose]} {
+        set left {}
+        foreach inst $loose {
+            set votes [dict create]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+                foreach other [[$iterm getNet] getITerms] {
+                    set group [[$other getInst] getGroup]
+                    if {$group ne "NULL"} {
+                        dict incr votes $group
+                    }
+                }
+            }
+            if {![dict size $votes]} {
+                lappend left $inst
+                continue
+            }
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            $best addInst $inst
+        }
+        if {[llength $left] == [llength $loose]} {
+            foreach inst $left {
+                $spine addInst $inst
+            }
+            break
+        }
+        set loose $left
+    }
+}
+
+# Pin sides by interface. Flits enter west and leave east. The register,
+# key, management clock and reset ports stand under the west column, the
+# core clock, test and BIST ports in the middle channel, and each lane
+# chain's scan ports in the gap west of its column, the top's chains under
+# the east column.
+proc constrain_pins {} {
+    set block [ord::get_db_block]
+
+    # Gaps along the south edge, west column first
+    set core [rect_of [$block getCoreArea]]
+    set edges [list [lindex $core 0]]
+    dict for {column lanes} [lane_columns] {
+        lassign [rect_of [[lindex $lanes 0] getBBox]] x0 y0 x1 y1
+        lappend edges $x0 $x1
+    }
+    lappend edges [lindex $core 2]
+    set edges [lsort -real $edges]
+    set gaps {}
+    foreach {x0 x1} $edges {
+        lappend gaps [format "%.3f-%.3f" [expr {$x0 + 1.0}] [expr {$x1 - 1.0}]]
+    }
+
+    # Scan ports by the column of the lane that they reach
+    set scan_gaps [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+        set gap 4
+        set net [$bterm getNet]
+        foreach iterm [$net getITerms] {
+            set insts [list [$iterm getInst]]
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                foreach other [[$iterm getInst] getITerms] {
+                    if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"} {
+                        lappend insts {*}[lmap item [[$other getNet] getITerms] { $item getInst }]
+                    }
+                }
+            }
+            foreach inst $insts {
+                if {[[$inst getMaster] getName] eq "ide_lane" && [regexp {(\d+)$} [$inst getName] -> index]} {
+                    set gap [expr {$index % 4}]
+                }
+            }
+        }
+        dict lappend scan_gaps $gap [$bterm getName]
+    }
+
+    set_io_pin_constraint -pin_names [get_ports {flit_in_*}] -region left:*
+    set_io_pin_constraint -pin_names [get_ports {flit_out_*}] -region right:*
+    set_io_pin_constraint -pin_names [get_ports {reg_* key_* mgmt_*}] -region bottom:[lindex $gaps 0]
+    set_io_pin_constraint -pin_names [get_ports {core_* test_* scan_en mbist_*}] -region bottom:[lindex $gaps 2]
+    dict for {gap names} $scan_gaps {
+        set_io_pin_constraint -pin_names [get_ports $names] -region bottom:[lindex $gaps $gap]
+    }
+}
