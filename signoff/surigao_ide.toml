@@ -49,6 +49,155 @@ name  = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The bumps that pdn_top.tcl places its straps under: VDD from (15.5, 8.8) um
+# on a 50 um grid, VSS 25 um off in x and y. Each bump feeds its M9 strap at
+# three points along the 16 um of its pad.
+[power]
+sources.VDD = [
+    ["M9",   15.5,    2.8], ["M9",   15.5,    8.8], ["M9",   15.5,   14.8],
+    ["M9",   65.5,    2.8], ["M9",   65.5,    8.8], ["M9",   65.5,   14.8],
+    ["M9",  115.5,    2.8], ["M9",  115.5,    8.8], ["M9",  115.5,   14.8],
+    ["M9",  165.5,    2.8], ["M9",  165.5,    8.8], ["M9",  165.5,   14.8],
+    ["M9",  215.5,    2.8], ["M9",  215.5,    8.8], ["M9",  215.5,   14.8],
+    ["M9",  265.5,    2.8], ["M9",  265.5,    8.8], ["M9",  265.5,   14.8],
+    ["M9",  315.5,    2.8], ["M9",  315.5,    8.8], ["M9",  315.5,   14.8],
+    ["M9",  365.5,    2.8], ["M9",  365.5,    8.8], ["M9",  365.5,   14.8],
+    ["M9",  415.5,    2.8], ["M9",  415.5,    8.8], ["M9",  415.5,   14.8],
+    ["M9",  465.5,    2.8], ["M9",  465.5,    8.8], ["M9",  465.5,   14.8],
+    ["M9",  515.5,    2.8], ["M9",  515.5,    8.8], ["M9",  515.5,   14.8],
+    ["M9",  565.5,    2.8], ["M9",  565.5,    8.8], ["M9",  565.5,   14.8],
+    ["M9",  615.5,    2.8], ["M9",  615.5,    8.8], ["M9",  615.5,   14.8],
+    ["M9",  665.5,    2.8], ["M9",  665.5,    8.8], ["M9",  665.5,   14.8],
+    ["M9",  715.5,    2.8], ["M9",  715.5,    8.8], ["M9",  715.5,   14.8],
+    ["M9",  765.5,    2.8], ["M9",  765.5,    8.8], ["M9",  765.5,   14.8],
+    ["M9",  815.5,    2.8], ["M9",  815.5,    8.8], ["M9",  815.5,   14.8],
+    ["M9",   15.5,   52.8], ["M9",   15.5,   58.8], ["M9",   15.5,   64.8],
+    ["M9",   65.5,   52.8], ["M9",   65.5,   58.8], ["M9",   65.5,   64.8],
+    ["M9",  115.5,   52.8], ["M9",  115.5,   58.8], ["M9",  115.5,   64.8],
+    ["M9",  165.5,   52.8], ["M9",  165.5,   58.8], ["M9",  165.5,   64.8],
+    ["M9",  215.5,   52.8], ["M9",  215.5,   58.8], ["M9",  215.5,   64.8],
+    ["M9",  265.5,   52.8], ["M9",  265.5,   58.8], ["M9",  265.5,   64.8],
+    ["M9",  315.5,   52.8], ["M9",  315.5,   58.8], ["M9",  315.5,   64.8],
+    ["M9",  365.5,   52.8], ["M9",  365.5,   58.8], ["M9",  365.5,   64.8],
+    ["M9",  415.5,   52.8], ["M9",  415.5,   58.8], ["M9",  415.5,   64.8],
+    ["M9",  465.5,   52.8], ["M9",  465.5,   58.8], ["M9",  465.5,   64.8],
+    ["M9",  515.5,   52.8], ["M9",  515.5,   58.8], ["M9",  515.5,   64.8],
+    ["M9",  565.5,   52.8], ["M9",  565.5,   58.8], ["M9",  565.5,   64.8],
+    ["M9",  615.5,   52.8], ["M9",  615.5,   58.8], ["M9",  615.5,   64.8],
+    ["M9",  665.5,   52.8], ["M9",  665.5,   58.8], ["M9",  665.5,   64.8],
+    ["M9",  715.5,   52.8], ["M9",  715.5,   58.8], ["M9",  715.5,   64.8],
+    ["M9",  765.5,   52.8], ["M9",  765.5,   58.8], ["M9",  765.5,   64.8],
+    ["M9",  815.5,   52.8], ["M9",  815.5,   58.8], ["M9",  815.5,   64.8],
+    ["M9",   15.5,  102.8], ["M9",   15.5,  108.8], ["M9",   15.5,  114.8],
+    ["M9",   65.5,  102.8], ["M9",   65.5,  108.8], ["M9",   65.5,  114.8],
+    ["M9",  115.5,  102.8], ["M9",  115.5,  108.8], ["M9",  115.5,  114.8],
+    ["M9",  165.5,  102.8], ["M9",  165.5,  108.8], ["M9",  165.5,  114.8],
+    ["M9",  215.5,  102.8], ["M9",  215.5,  108.8], ["M9",  215.5,  114.8],
+    ["M9",  265.5,  102.8], ["M9",  265.5,  108.8], ["M9",  265.5,  114.8],
+    ["M9",  315.5,  102.8], ["M9",  315.5,  108.8], ["M9",  315.5,  114.8],
+    ["M9",  365.5,  102.8], ["M9",  365.5,  108.8], ["M9",  365.5,  114.8],
+    ["M9",  415.5,  102.8], ["M9",  415.5,  108.8], ["M9",  415.5,  114.8],
+    ["M9",  465.5,  102.8], ["M9",  465.5,  108.8], ["M9",  465.5,  114.8],
+    ["M9",  515.5,  102.8], ["M9",  515.5,  108.8], ["M9",  515.5,  114.8],
+    ["M9",  565.5,  102.8], ["M9",  565.5,  108.8], ["M9",  565.5,  114.8],
+    ["M9",  615.5,  102.8], ["M9",  615.5,  108.8], ["M9",  615.5,  114.8],
+    ["M9",  665.5,  102.8], ["M9",  665.5,  108.8], ["M9",  665.5,  114.8],
+    ["M9",  715.5,  102.8], ["M9",  715.5,  108.8], ["M9",  715.5,  114.8],
+    ["M9",  765.5,  102.8], ["M9",  765.5,  108.8], ["M9",  765.5,  114.8],
+    ["M9",  815.5,  102.8], ["M9",  815.5,  108.8], ["M9",  815.5,  114.8],
+    ["M9",   15.5,  152.8], ["M9",   15.5,  158.8], ["M9",   15.5,  164.8],
+    ["M9",   65.5,  152.8], ["M9",   65.5,  158.8], ["M9",   65.5,  164.8],
+    ["M9",  115.5,  152.8], ["M9",  115.5,  158.8], ["M9",  115.5,  164.8],
+    ["M9",  165.5,  152.8], ["M9",  165.5,  158.8], ["M9",  165.5,  164.8],
+    ["M9",  215.5,  152.8], ["M9",  215.5,  158.8], ["M9",  215.5,  164.8],
+    ["M9",  265.5,  152.8], ["M9",  265.5,  158.8], ["M9",  265.5,  164.8],
+    ["M9",  315.5,  152.8], ["M9",  315.5,  158.8], ["M9",  315.5,  164.8],
+    ["M9",  365.5,  152.8], ["M9",  365.5,  158.8], ["M9",  365.5,  164.8],
+    ["M9",  415.5,  152.8], ["M9",  415.5,  158.8], ["M9",  415.5,  164.8],
+    ["M9",  465.5,  152.8], ["M9",  465.5,  158.8], ["M9",  465.5,  164.8],
+    ["M9",  515.5,  152.8], ["M9",  515.5,  158.8], ["M9",  515.5,  164.8],
+    ["M9",  565.5,  152.8], ["M9",  565.5,  158.8], ["M9",  565.5,  164.8],
+    ["M9",  615.5,  152.8], ["M9",  615.5,  158.8], ["M9",  615.5,  164.8],
+    ["M9",  665.5,  152.8], ["M9",  665.5,  158.8], ["M9",  665.5,  164.8],
+    ["M9",  715.5,  152.8], ["M9",  715.5,  158.8], ["M9",  715.5,  164.8],
+    ["M9",  765.5,  152.8], ["M9",  765.5,  158.8], ["M9",  765.5,  164.8],
+    ["M9",  815.5,  152.8], ["M9",  815.5,  158.8], ["M9",  815.5,  164.8]
+]
+sources.VSS = [
+    ["M9",   40.5,   27.8], ["M9",   40.5,   33.8], ["M9",   40.5,   39.8],
+    ["M9",   90.5,   27.8], ["M9",   90.5,   33.8], ["M9",   90.5,   39.8],
+    ["M9",  140.5,   27.8], ["M9",  140.5,   33.8], ["M9",  140.5,   39.8],
+    ["M9",  190.5,   27.8], ["M9",  190.5,   33.8], ["M9",  190.5,   39.8],
+    ["M9",  240.5,   27.8], ["M9",  240.5,   33.8], ["M9",  240.5,   39.8],
+    ["M9",  290.5,   27.8], ["M9",  290.5,   33.8], ["M9",  290.5,   39.8],
+    ["M9",  340.5,   27.8], ["M9",  340.5,   33.8], ["M9",  340.5,   39.8],
+    ["M9",  390.5,   27.8], ["M9",  390.5,   33.8], ["M9",  390.5,   39.8],
+    ["M9",  440.5,   27.8], ["M9",  440.5,   33.8], ["M9",  440.5,   39.8],
+    ["M9",  490.5,   27.8], ["M9",  490.5,   33.8], ["M9",  490.5,   39.8],
+    ["M9",  540.5,   27.8], ["M9",  540.5,   33.8], ["M9",  540.5,   39.8],
+    ["M9",  590.5,   27.8], ["M9",  590.5,   33.8], ["M9",  590.5,   39.8],
+    ["M9",  640.5,   27.8], ["M9",  640.5,   33.8], ["M9",  640.5,   39.8],
+    ["M9",  690.5,   27.8], ["M9",  690.5,   33.8], ["M9",  690.5,   39.8],
+    ["M9",  740.5,   27.8], ["M9",  740.5,   33.8], ["M9",  740.5,   39.8],
+    ["M9",  790.5,   27.8], ["M9",  790.5,   33.8], ["M9",  790.5,   39.8],
+    ["M9",  840.5,   27.8], ["M9",  840.5,   33.8], ["M9",  840.5,   39.8],
+    ["M9",   40.5,   77.8], ["M9",   40.5,   83.8], ["M9",   40.5,   89.8],
+    ["M9",   90.5,   77.8], ["M9",   90.5,   83.8], ["M9",   90.5,   89.8],
+    ["M9",  140.5,   77.8], ["M9",  140.5,   83.8], ["M9",  140.5,   89.8],
+    ["M9",  190.5,   77.8], ["M9",  190.5,   83.8], ["M9",  190.5,   89.8],
+    ["M9",  240.5,   77.8], ["M9",  240.5,   83.8], ["M9",  240.5,   89.8],
+    ["M9",  290.5,   77.8], ["M9",  290.5,   83.8], ["M9",  290.5,   89.8],
+    ["M9",  340.5,   77.8], ["M9",  340.5,   83.8], ["M9",  340.5,   89.8],
+    ["M9",  390.5,   77.8], ["M9",  390.5,   83.8], ["M9",  390.5,   89.8],
+    ["M9",  440.5,   77.8], ["M9",  440.5,   83.8], ["M9",  440.5,   89.8],
+    ["M9",  490.5,   77.8], ["M9",  490.5,   83.8], ["M9",  490.5,   89.8],
+    ["M9",  540.5,   77.8], ["M9",  540.5,   83.8], ["M9",  540.5,   89.8],
+    ["M9",  590.5,   77.8], ["M9",  590.5,   83.8], ["M9",  590.5,   89.8],
+    ["M9",  640.5,   77.8], ["M9",  640.5,   83.8], ["M9",  640.5,   89.8],
+    ["M9",  690.5,   77.8], ["M9",  690.5,   83.8], ["M9",  690.5,   89.8],
+    ["M9",  740.5,   77.8], ["M9",  740.5,   83.8], ["M9",  740.5,   89.8],
+    ["M9",  790.5,   77.8], ["M9",  790.5,   83.8], ["M9",  790.5,   89.8],
+    ["M9",  840.5,   77.8], ["M9",  840.5,   83.8], ["M9",  840.5,   89.8],
+    ["M9",   40.5,  127.8], ["M9",   40.5,  133.8], ["M9",   40.5,  139.8],
+    ["M9",   90.5,  127.8], ["M9",   90.5,  133.8], ["M9",   90.5,  139.8],
+    ["M9",  140.5,  127.8], ["M9",  140.5,  133.8], ["M9",  140.5,  139.8],
+    ["M9",  190.5,  127.8], ["M9",  190.5,  133.8], ["M9",  190.5,  139.8],
+    ["M9",  240.5,  127.8], ["M9",  240.5,  133.8], ["M9",  240.5,  139.8],
+    ["M9",  290.5,  127.8], ["M9",  290.5,  133.8], ["M9",  290.5,  139.8],
+    ["M9",  340.5,  127.8], ["M9",  340.5,  133.8], ["M9",  340.5,  139.8],
+    ["M9",  390.5,  127.8], ["M9",  390.5,  133.8], ["M9",  390.5,  139.8],
+    ["M9",  440.5,  127.8], ["M9",  440.5,  133.8], ["M9",  440.5,  139.8],
+    ["M9",  490.5,  127.8], ["M9",  490.5,  133.8], ["M9",  490.5,  139.8],
+    ["M9",  540.5,  127.8], ["M9",  540.5,  133.8], ["M9",  540.5,  139.8],
+    ["M9",  590.5,  127.8], ["M9",  590.5,  133.8], ["M9",  590.5,  139.8],
+    ["M9",  640.5,  127.8], ["M9",  640.5,  133.8], ["M9",  640.5,  139.8],
+    ["M9",  690.5,  127.8], ["M9",  690.5,  133.8], ["M9",  690.5,  139.8],
+    ["M9",  740.5,  127.8], ["M9",  740.5,  133.8], ["M9",  740.5,  139.8],
+    ["M9",  790.5,  127.8], ["M9",  790.5,  133.8], ["M9",  790.5,  139.8],
+    ["M9",  840.5,  127.8], ["M9",  840.5,  133.8], ["M9",  840.5,  139.8],
+    ["M9",   40.5,  177.8], ["M9",   40.5,  183.8], ["M9",   40.5,  189.8],
+    ["M9",   90.5,  177.8], ["M9",   90.5,  183.8], ["M9",   90.5,  189.8],
+    ["M9",  140.5,  177.8], ["M9",  140.5,  183.8], ["M9",  140.5,  189.8],
+    ["M9",  190.5,  177.8], ["M9",  190.5,  183.8], ["M9",  190.5,  189.8],
+    ["M9",  240.5,  177.8], ["M9",  240.5,  183.8], ["M9",  240.5,  189.8],
+    ["M9",  290.5,  177.8], ["M9",  290.5,  183.8], ["M9",  290.5,  189.8],
+    ["M9",  340.5,  177.8], ["M9",  340.5,  183.8], ["M9",  340.5,  189.8],
+    ["M9",  390.5,  177.8], ["M9",  390.5,  183.8], ["M9",  390.5,  189.8],
+    ["M9",  440.5,  177.8], ["M9",  440.5,  183.8], ["M9",  440.5,  189.8],
+    ["M9",  490.5,  177.8], ["M9",  490.5,  183.8], ["M9",  490.5,  189.8],
+    ["M9",  540.5,  177.8], ["M9",  540.5,  183.8], ["M9",  540.5,  189.8],
+    ["M9",  590.5,  177.8], ["M9",  590.5,  183.8], ["M9",  590.5,  189.8],
+    ["M9",  640.5,  177.8], ["M9",  640.5,  183.8], ["M9",  640.5,  189.8],
+    ["M9",  690.5,  177.8], ["M9",  690.5,  183.8], ["M9",  690.5,  189.8],
+    ["M9",  740.5,  177.8], ["M9",  740.5,  183.8], ["M9",  740.5,  189.8],
+    ["M9",  790.5,  177.8], ["M9",  790.5,  183.8], ["M9",  790.5,  189.8],
+    ["M9",  840.5,  177.8], ["M9",  840.5,  183.8], ["M9",  840.5,  189.8]
+]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 
