@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_floorplan.tcl  placed lane against its floorplan targets
+# check_floorplan.tcl  placed lane or top against floorplan targets
 # ==============================================================================
 
 set build $::env(BUILD_DIR)
@@ -32,6 +32,274 @@ proc box_of {object} {
 }
 
 read_db $build/5_place.odb
+
+# The lane's checks follow the top's, and both end alike
+proc finish {} {
+    if {$::failed} {
+        puts "$::failed floorplan checks failed"
+        exit 1
+    }
+    puts "floorplan checks passed"
+    exit 0
+}
+
+if {[[ord::get_db_block] getName] eq "surigao_ide"} {
+
+    # --------------------------------------------------------------------------
+    # Top outline and lanes
+    # --------------------------------------------------------------------------
+
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    lassign [rect_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+    lassign [rect_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+    puts [format "info  %-22s %.3f x %.3f um" outline [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+
+    # Eight lanes inside the core, on grid, fixed and apart
+    set lanes [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq "ide_lane"} { set inst } else continue }]
+    set grid [$tech getManufacturingGrid]
+    set faults {}
+    foreach inst $lanes {
+        set box [box_of $inst]
+        lassign $box x0 y0 x1 y1
+        lassign [$inst getLocation] x y
+        if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+            lappend faults "[$inst getName] outside the core"
+        }
+        if {$x % $grid || $y % $grid} {
+            lappend faults "[$inst getName] off the manufacturing grid"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "[$inst getName] is [$inst getPlacementStatus]"
+        }
+        foreach other $lanes {
+            if {$other ne $inst && [overlaps $box [box_of $other]]} {
+                lappend faults "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    result lanes_legal [expr {[llength $lanes] == 8 && ![llength $faults]}] \
+        [expr {[llength $faults] ? [lindex $faults 0] : "[llength $lanes] lanes"}]
+
+    # Rows and columns by position
+    set rows    [lsort -real -unique [lmap inst $lanes { lindex [box_of $inst] 1 }]]
+    set columns [lsort -real -unique [lmap inst $lanes { lindex [box_of $inst] 0 }]]
+    result lane_grid [expr {[llength $rows] == 2 && [llength $columns] == 4}] \
+        "[llength $rows] rows and [llength $columns] columns of lanes"
+
+    # North row mirrored about x and south row upright, each lane's port
+    # edge facing the spine, and lanes n and n + 4 in column n mod 4
+    set spine_y0 [expr {[lindex $rows 0] + [um [[[lindex $lanes 0] getMaster] getHeight]]}]
+    set spine_y1 [lindex $rows 1]
+    set faults {}
+    foreach inst $lanes {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set north  [expr {$y0 == [lindex $rows 1]}]
+        set orient [$inst getOrient]
+        if {$orient ne ($north ? "MX" : "R0")} {
+            lappend faults "[$inst getName] $orient in the [expr {$north ? "north" : "south"}] row"
+        }
+        regexp {(\d+)$} [$inst getName] -> index
+        if {$north != ($index < 4) || [lsearch -real $columns $x0] != $index % 4} {
+            lappend faults "[$inst getName] in the wrong row or column"
+        }
+        set edge [expr {$north ? $y0 : $y1}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            lassign [rect_of [$iterm getBBox]] px0 py0 px1 py1
+            if {$py0 > $edge + 0.1 || $py1 < $edge - 0.1} {
+                lappend faults "[$inst getName] pin [[$iterm getMTerm] getName] away from the spine"
+                break
+            }
+        }
+    }
+    result lane_orientation [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [lindex $faults 0] : "north row MX, south row R0, every port edge on the spine"}]
+
+    # Lane pins on the top's M5 tracks, and lane M6 on the top's M6 tracks
+    set faults {}
+    foreach inst $lanes {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set m6_phase [expr {[$inst getOrient] eq "MX" ? 0.032 : 0.0}]
+        if {abs(fmod($y0 - $m6_phase + 0.064, 0.064)) > 0.0005 && abs(fmod($y0 - $m6_phase + 0.064, 0.064) - 0.064) > 0.0005} {
+            lappend faults "[$inst getName] at y $y0 off the M6 tracks"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            lassign [rect_of [$iterm getBBox]] px0 py0 px1 py1
+            set offset [expr {fmod(($px0 + $px1) / 2 - 0.012 + 0.048, 0.048)}]
+            if {$offset > 0.0005 && $offset < 0.0475} {
+                lappend faults "[$inst getName] pin [[$iterm getMTerm] getName] off the M5 tracks"
+                break
+            }
+        }
+    }
+    result lane_tracks [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [lindex $faults 0] : "lane pins on M5 tracks, lane M6 on M6 tracks"}]
+
+    # --------------------------------------------------------------------------
+    # Channels and spine
+    # --------------------------------------------------------------------------
+
+    set widths {}
+    set lane_width [um [[[lindex $lanes 0] getMaster] getWidth]]
+    for {set column 1} {$column < 4} {incr column} {
+        lappend widths [format %.3f [expr {[lindex $columns $column] - [lindex $columns [expr {$column - 1}]] - $lane_width}]]
+    }
+    set spine [expr {$spine_y1 - $spine_y0}]
+    result channels [expr {[lindex [lsort -real $widths] end] <= 12.0}] "between lane columns $widths um (at most 12)"
+    result spine [expr {$spine <= 12.0}] [format "%.3f um between the rows (at most 12)" $spine]
+
+    set west [expr {[lindex $columns 0] - $core_x0}]
+    set east [expr {$core_x1 - [lindex $columns end] - $lane_width}]
+    puts [format "info  %-22s west %.3f um, east %.3f um" columns $west $east]
+
+    # --------------------------------------------------------------------------
+    # Placement
+    # --------------------------------------------------------------------------
+
+    # Cells only outside the lanes, and region members inside their region
+    set inside_lanes 0
+    set lane_boxes [lmap inst $lanes { box_of $inst }]
+    set cells [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} continue; set inst }]
+    foreach inst $cells {
+        set box [box_of $inst]
+        foreach lane $lane_boxes {
+            if {[overlaps $box $lane]} {
+                incr inside_lanes
+                break
+            }
+        }
+    }
+    result cells_outside_lanes [expr {!$inside_lanes}] "$inside_lanes cells over a lane"
+
+    set strays 0
+    foreach region [$block getRegions] {
+        set bounds [rect_of [lindex [$region getBoundaries] 0]]
+        set area 0.0
+        set members 0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                lassign [box_of $inst] x0 y0 x1 y1
+                lassign $bounds rx0 ry0 rx1 ry1
+                if {$x0 < $rx0 - 0.001 || $y0 < $ry0 - 0.001 || $x1 > $rx1 + 0.001 || $y1 > $ry1 + 0.001} {
+                    incr strays
+                }
+                set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+                incr members
+            }
+        }
+        lassign $bounds rx0 ry0 rx1 ry1
+        puts [format "info  %-22s %d cells at %.1f%% of %.0f um2" "region [$region getName]" $members \
+            [expr {100.0 * $area / (($rx1 - $rx0) * ($ry1 - $ry0))}] [expr {($rx1 - $rx0) * ($ry1 - $ry0)}]]
+    }
+    result regions [expr {!$strays}] "$strays region cells outside their region"
+
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set lane_area [expr {8 * $lane_width * [um [[[lindex $lanes 0] getMaster] getHeight]]}]
+    set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+    puts [format "info  %-22s %.1f%% with the lanes, %.1f%% of the core outside them" placed_utilization \
+        [expr {100.0 * ($area + $lane_area) / $core_area}] [expr {100.0 * $area / ($core_area - $lane_area)}]]
+
+    # --------------------------------------------------------------------------
+    # Pins and layers
+    # --------------------------------------------------------------------------
+
+    # Flits west and east on M4, every other port on the south edge on M5
+    set faults {}
+    set counts [dict create west 0 east 0 south 0]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set side [expr {[string match flit_in_* $name] ? "west" : [string match flit_out_* $name] ? "east" : "south"}]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                lassign [rect_of $box] x0 y0 x1 y1
+                switch $side {
+                    west  { set edge [expr {$x0 - $die_x0}] }
+                    east  { set edge [expr {$die_x1 - $x1}] }
+                    south { set edge [expr {$y0 - $die_y0}] }
+                }
+                if {$edge > 0.001 || $layer ne ($side eq "south" ? "M5" : "M4")} {
+                    lappend faults "$name on $layer at ($x0, $y0)"
+                }
+            }
+        }
+        dict incr counts $side
+    }
+    result pin_side [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [lindex $faults 0] : "[dict get $counts west] west, [dict get $counts east] east, [dict get $counts south] south"}]
+
+    # Signals up to M7, M8 and M9 for the supplies only
+    set top_layer [$block getMaxRoutingLayer]
+    set top_name  [expr {$top_layer > 0 ? [[$tech findRoutingLayer $top_layer] getName] : "unset"}]
+    set above {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > 7} {
+                    lappend above [$net getName]
+                }
+            }
+        }
+    }
+    result routing_layers [expr {$top_name eq "M7" && ![llength $above]}] \
+        "signals up to $top_name, [llength [lsort -unique $above]] signal nets above M7"
+
+    # --------------------------------------------------------------------------
+    # Bumps
+    # --------------------------------------------------------------------------
+
+    # Every power source that sign-off is given lies on an M9 strap of its net
+    set config [open signoff/surigao_ide.toml]
+    set text [read $config]
+    close $config
+    set sources [dict create]
+    foreach {all net body} [regexp -all -inline {sources\.(\w+)\s*=\s*(\[(?:[^][]|\[[^][]*\])*\])} $text] {
+        foreach {point layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]} $body] {
+            dict lappend sources $net [list $layer $x $y]
+        }
+    }
+    set faults {}
+    foreach net {VDD VSS} {
+        set straps {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                    lappend straps [list [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
+                }
+            }
+        }
+        set points [expr {[dict exists $sources $net] ? [dict get $sources $net] : {}}]
+        if {![llength $points]} {
+            lappend faults "no $net sources"
+        }
+        foreach point $points {
+            lassign $point layer x y
+            set on 0
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set on 1
+                    break
+                }
+            }
+            if {!$on || $layer ne "M9"} {
+                lappend faults "$net source $layer ($x, $y) off its M9 straps"
+            }
+        }
+    }
+    result power_sources [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [lindex $faults 0] : "[llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS points on M9"}]
+
+    finish
+}
 
 # ------------------------------------------------------------------------------
 # Starting utilization
@@ -293,8 +561,4 @@ foreach inst [$block getInsts] {
 result scan_flops [expr {![llength $faults]}] \
     [expr {[llength $faults] ? [lindex $faults 0] : "$scan scan flops, $plain non-scan on core_clk"}]
 
-if {$failed} {
-    puts "$failed floorplan checks failed"
-    exit 1
-}
-puts "floorplan checks passed"
+finish
