@@ -266,3 +266,9 @@ scheme = "other"
 modes  = ["capture"]
 from   = ["u_bank_clear.clear"]
 reason = "key zone and register files on core_clk, datapath on the test clocks; cleared and bounded in the SDC"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["core_rst_n"]
+reason = "the top's synchronized core reset, steady through shift and capture; bounded to one test period in the SDC"

@@ -178,4 +178,9 @@ if {$test_timed} {
     # is steady through shift and capture, which start only after it is
     # released, so one test period bounds it into the stagger groups
     set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks test_clk_*]
+
+    # The datapath's inputs also reach the register files' read controls on
+    # core_clk. Bank reads are forced to zero in test mode, so a capture
+    # observes nothing through them, and one test period bounds them.
+    set_max_delay 5000 -ignore_clock_latency -from $data_inputs -to [get_clocks core_clk]
 }
