@@ -312,8 +312,9 @@ products go ahead of all other work. Of two requests that fall in the same
 five cycles, one that was already passed over goes first, then the ingress
 stream's.
 
-Each tag has a work register. At the close the stream's AAD sum is copied
-into it at the sum's next pass, and the power phase raises it in place to ``A * H^(c-4)``, or to
+Each tag has a work register. After the close the stream's AAD sum is
+copied into it at the first pass that finds no header of the closed epoch
+queued, and the power phase raises it in place to ``A * H^(c-4)``, or to
 ``A * H^(c-8)`` for an ingress tag, multiplying right to left and squaring
 the base at every exponent bit. A last AAD block not yet multiplied is
 folded in with one more multiply. The data phase then reads the lane

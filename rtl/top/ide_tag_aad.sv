@@ -3,19 +3,19 @@
 // ============================================================================
 
 // Rows 0 to 7 hold the egress streams and row 8 the ingress stream. The rows
-// circulate in a ring of nine stages, one stage a cycle, and every operation
-// on a row happens at the port stage while the row passes it: headers, the
-// start of a block product, and the copy into a work register at a close.
+// circulate in a ring of nine stages, one stage a cycle, so a row comes by
+// the port every 9 cycles, and every operation on a row happens there:
+// headers, the start of a block product and the copy into a work register.
 // Every other stage holds its row inverted, because the kit's flops have only
-// an inverted output. A row therefore comes by every 9 cycles.
+// an inverted output.
 //
 // A full block requests the product sum * H, which starts at the row's next
 // pass and clears the row. The product is XORed into the row six cycles
 // later, three stages behind the port. The engine keeps the multiplier free
-// in the five cycles before a requested start. A close copies the row at its
-// next pass, after the headers of the closed epoch. A block product not yet
-// started is dropped and the job folds it instead. The engine writes no
-// product into a work register in the cycle of a copy. The first header of
+// in the five cycles before a requested start. A close copies the row at the
+// first pass that finds no header of the closed epoch queued, and the engine
+// writes no product into a work register in that cycle. A block product not
+// yet started is dropped and the job folds it instead. The first header of
 // the next epoch waits for the copy, and a close without an entry that finds
 // the copy of the close before still pending, which an empty ingress epoch
 // can, is ignored.
@@ -90,11 +90,11 @@ module ide_tag_aad (
   row_t       port_in;
   row_t       port_out;
   logic [3:0] port_row;
-  logic [3:0] ahead_row [ROWS - 1];
+  logic [3:0] ahead_row [ROWS - 2];
 
   // ahead_row[k] is the row k stages ahead of the port, at the port in k cycles
   always_comb begin
-    for (int k = 0; k < ROWS - 1; k++) begin
+    for (int k = 0; k < ROWS - 2; k++) begin
       ahead_row[k] = (port_row + 4'(k) >= 4'(ROWS)) ? port_row + 4'(k) - 4'(ROWS) : port_row + 4'(k);
     end
   end
@@ -136,8 +136,6 @@ module ide_tag_aad (
   entry_t          queue_out [DEPTH];
   entry_t          queue     [DEPTH];
   logic [DEPTH-1:0] match;
-  logic [DEPTH-1:0] first_flags;
-  logic [DEPTH-1:0] taken_current;
   logic [DEPTH-1:0] taken;
   logic [1:0]      pick      [2];
   logic [1:0]      found;
@@ -147,8 +145,7 @@ module ide_tag_aad (
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       queue[j] = (port_row == 4'd8) ? queue_in[j] : queue_out[j];
-      match[j]       = queue[j].valid & (queue[j].row == port_row);
-      first_flags[j] = queue[j].first;
+      match[j] = queue[j].valid & (queue[j].row == port_row);
     end
 
     found = 2'b00;
@@ -205,37 +202,24 @@ module ide_tag_aad (
 
   // Headers of the row go in in order: those of the open epoch while its
   // block is not full or its product starts now, then the copy, then a first
-  // header and the one after it. A kept copy waits a pass if the engine
-  // writes a work register in this cycle.
+  // header and the one after it. The copy waits for a pass with no header of
+  // the closed epoch left in the queue, so it takes the row as it arrives.
+  // A kept copy also waits a pass if the engine writes a work register in
+  // this cycle.
   always_comb begin
     current[0] = candidate[0].valid & ~candidate[0].first & (~port_request | do_start);
     fill_first = current[0] & (port_in.count[2:0] == 3'd7);
     current[1] = current[0] & ~fill_first & candidate[1].valid & ~candidate[1].first;
     fill       = fill_first | (current[1] & (port_in.count[2:0] == 3'd6));
 
-    taken_current = '0;
-    for (int c = 0; c < 2; c++) begin
-      if (current[c]) begin
-        taken_current[pick[c]] = 1'b1;
-      end
-    end
-
-    // every header of the closed epoch, which come before a first header, is in
-    closed_waiting = 1'b0;
-    for (int j = DEPTH - 1; j >= 0; j--) begin
-      if (match[j] && first_flags[j]) begin
-        closed_waiting = 1'b0;
-      end else if (match[j] && !taken_current[j]) begin
-        closed_waiting = 1'b1;
-      end
-    end
+    // headers of the closed epoch come before a first header
+    closed_waiting = candidate[0].valid & ~candidate[0].first;
     copy_now  = port_copy_pending & ~do_start & ~(copy_keep[port_row] & work_busy) & ~closed_waiting;
 
     new_epoch          = copy_now | ~port_copy_pending;
     place[0]           = current[0] | (candidate[0].valid & candidate[0].first & new_epoch);
     second_after_first = candidate[0].valid & candidate[0].first & new_epoch & candidate[1].valid & ~candidate[1].first;
-    place[1]           = current[1] | second_after_first
-                       | (current[0] & ~fill_first & candidate[1].valid & candidate[1].first & new_epoch);
+    place[1]           = current[1] | second_after_first;
 
     position[0] = candidate[0].first ? 3'd0 : port_in.count[2:0];
     position[1] = second_after_first ? 3'd1
@@ -274,62 +258,83 @@ module ide_tag_aad (
     end
   end
 
+  // The start decisions are registered a cycle ahead, for the row two
+  // stages ahead of the port. Requests are set only at the port, so a
+  // registered window of requests is exact. A close or header arriving in
+  // that cycle is seen at the row's next pass.
+
   // A close drops a full block not yet started, unless a header of the
   // closed epoch waits behind it.
   logic [DEPTH-1:0] behind;
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      behind[j] = (ahead_row[1] == 4'd8) ? (queue_in[j].valid & ~queue_in[j].first)
-                                         : (queue_out[j].valid & ~queue_out[j].first & (queue_out[j].row == ahead_row[1]));
+      behind[j] = (ahead_row[2] == 4'd8) ? (queue_in[j].valid & ~queue_in[j].first)
+                                         : (queue_out[j].valid & ~queue_out[j].first & (queue_out[j].row == ahead_row[2]));
     end
   end
 
   // A start keeps the multiplier for five cycles, so it gives way to a
   // request of higher priority that reaches the port in that time: a row
   // that has already been passed over, then the ingress row.
+  logic            want_next;
+  logic            yield_next;
+  logic            request_next;
   logic            want;
   logic            yield_start;
   logic [ROWS-1:0] missed;
+  logic [3:0]      behind_row;
 
   always_comb begin
-    want        = request[ahead_row[1]] & (~copy_pending[ahead_row[1]] | (behind != '0));
-    yield_start = 1'b0;
-    for (int k = 2; k <= 5; k++) begin
-      if (request[ahead_row[k]] && !missed[ahead_row[1]]
-          && (missed[ahead_row[k]] || ((ahead_row[k] == 4'd8) && (ahead_row[1] != 4'd8)))) begin
-        yield_start = 1'b1;
+    want_next    = request[ahead_row[2]] & (~copy_pending[ahead_row[2]] | (behind != '0));
+    yield_next   = 1'b0;
+    request_next = 1'b0;
+    for (int k = 3; k <= 6; k++) begin
+      if (request[ahead_row[k]] && !missed[ahead_row[2]]
+          && (missed[ahead_row[k]] || ((ahead_row[k] == 4'd8) && (ahead_row[2] != 4'd8)))) begin
+        yield_next = 1'b1;
       end
+    end
+    for (int k = 2; k <= 6; k++) begin
+      request_next = request_next | request[ahead_row[k]];
     end
   end
 
+  // the row eight stages ahead, just behind the port
+  assign behind_row = (port_row == 4'd0) ? 4'd8 : port_row - 4'd1;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      want            <= 1'b0;
+      yield_start     <= 1'b0;
+      product_request <= 1'b0;
+      work_write_soon <= 1'b0;
+    end else begin
+      want            <= want_next;
+      yield_start     <= yield_next;
+      product_request <= request_next;
+      // a kept copy seven cycles ahead, when a product started now would be
+      // written
+      work_write_soon <= copy_pending[behind_row] & copy_keep[behind_row];
+    end
+    product_row <= ahead_row[2];
+  end
+
   assign product_ready = want & ~yield_start;
+  assign product_set   = stage[1].set ^ 1'b1;
 
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
       missed <= '0;
     end else begin
       if (want && !product_plan) begin
-        missed[ahead_row[1]] <= 1'b1;
+        missed[product_row] <= 1'b1;
       end
       if (do_start || copy_now) begin
         missed[port_row] <= 1'b0;
       end
     end
   end
-
-  assign product_row   = ahead_row[1];
-  assign product_set   = stage[1].set ^ 1'b1;
-
-  always_comb begin
-    product_request = 1'b0;
-    for (int k = 1; k <= 5; k++) begin
-      product_request = product_request | request[ahead_row[k]];
-    end
-  end
-
-  // a kept copy seven cycles ahead, when a product started now would be written
-  assign work_write_soon = copy_pending[ahead_row[7]] & copy_keep[ahead_row[7]];
 
   // ==========================================================================
   // Queue update
@@ -451,10 +456,10 @@ module ide_tag_aad (
 
   assign snapshot_valid = copy_now & copy_keep[port_row];
   assign snapshot_entry = copy_entry[port_row];
-  assign snapshot_data  = closed_sum;
-  assign snapshot_count = closed_count;
+  assign snapshot_data  = port_in.sum;
+  assign snapshot_count = port_in.count;
   assign snapshot_set   = port_in.set;
-  assign snapshot_fold  = (closed_count[2:0] != 3'd0) | port_request | fill;
+  assign snapshot_fold  = (port_in.count[2:0] != 3'd0) | port_request;
 
   // ==========================================================================
   // Checks
