@@ -306,12 +306,17 @@ module ide_key_expander (
   assign window_shift = round_step & (phase == 3'd0) & (round != 4'd1);
   assign state_load   = (load_state == LOAD_WHITEN) | (load_state == LOAD_ROUND) | (load_state == LOAD_SQUARE);
 
+  // the S-box column takes the last multiplexer, the longest path
   always_comb begin
-    case (load_state)
-      LOAD_WHITEN: state_next = window[255:128];
-      LOAD_SQUARE: state_next = squared;
-      default:     state_next = mix_phase ? round_out : {cipher_state[95:0], sbox_out};
-    endcase
+    if (round_step) begin
+      state_next = {cipher_state[95:0], sbox_out};
+    end else if (load_state == LOAD_ROUND) begin
+      state_next = round_out;
+    end else if (load_state == LOAD_WHITEN) begin
+      state_next = window[255:128];
+    end else begin
+      state_next = squared;
+    end
   end
 
   ide_clock_gate u_state_gate (
