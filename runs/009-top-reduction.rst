@@ -6,8 +6,9 @@
 009 Top Level Brought under its Size Bar
 ==========================================
 
-The top's synthesized netlist, lanes aside, held about 60,400 logic cells
-against the 54,000 that the size check allows (run 005). Nineteen changes
+The top's synthesized netlist, lanes aside, held 69,762 logic cells
+against the 54,000 that the size check allows (run 005 gave about 60,400,
+with the buffers counted twice). Nineteen changes
 to the top's RTL removed state that was stored more widely than needed and
 shared logic across the free cycles of the 7-cycle flit spacing. Each was
 committed with its own count, taken as every cell of the top module less
@@ -41,9 +42,16 @@ cycles; the protocol run fails as before (signoff/pending).
 Open points
 ===========
 
-- The clock gates in front of datapath registers tie the gate cell's test
-  enable low. Before the top's chains are stitched, the gates must pass the
-  clock in shift, or those flops will not shift.
-- On the reduced RTL with the ten earlier runs, 25 of 30 mutants were
-  caught (the bar is 85%), and 15 of 20 in control logic. The mutant check
-  now waits for the protocol run to pass.
+- The datapath clock gates (``ide_register_gate``) are opened by
+  ``scan_en``, so their flops shift. Stagger-group assignment must keep each
+  gated register with its gate, which the stitching stage does.
+- Some combinational paths are deeper: 261 endpoints now sit behind 14 or
+  more cell levels, against 59 before, mostly in the AAD port and its
+  queues. The deepest is 16 levels, against 17. The top is not placed yet,
+  so no slack has been read.
+- On the final reduced RTL (1920284) with the ten earlier runs, 26 of 30
+  mutants were caught and 17 of 20 in control logic. With the protocol run
+  merged, the mutant check waits for that run to pass.
+- Run 005's figure of about 60,400 logic cells counted the buffers twice.
+  The report lists each cell type per module and again in the hierarchy
+  total, so the starting figure by this count was 69,762.

@@ -18,9 +18,9 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 The design is not signed off. The lane is routed to GDS with its abstract
 and timing views (`make route-lane`) and `signoff run signoff/ide_lane.toml`
 has run on it in every mode at both corners; its open items are in
-`signoff/pending` and the run records. The top is synthesized; its
-floorplan and power grid scripts exist, and its placement, clock trees,
-routing and sign-off are the next work. The testbench fails its protocol
+`signoff/pending` and the run records. The top is synthesized within its
+size bar; its floorplan and power grid scripts exist, and its placement,
+clock trees, routing and sign-off are the next work. The testbench fails its protocol
 run on two RTL faults that the protocol models found, so the mutant check
 cannot run and stands open.
 
@@ -32,22 +32,23 @@ typical-only timing views and are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 008, 833a694 |
-| latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 008, 833a694 |
-| testbench runs | all pass | 10 of 11 pass; `protocol` fails on two RTL faults | 008, d86e51c |
-| lane setup slack, SS, routed | met in every mode | met in func and mbist; -0.203 ns in shift and capture | 008, 833a694 |
-| lane hold, FF, routed | met in every mode | +0.003 ns | 008, 833a694 |
-| lane IR drop | at most 0.6% per rail | 0.77% (VDD), 0.73% (VSS) | 008, 833a694 |
-| lane sign-off | SIGNOFF PASS | 22 checks pass; slack, electrical, ir, crossings, gatesim fail | 008, 833a694 |
-| lane cells | at most 52,000 (planned 26,000) | 46,008 synthesized, 51,341 routed, `ROUND_UNITS` = 1 | 008, 833a694 |
+| flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 010, 9e9ab57 |
+| latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 010, 9e9ab57 |
+| testbench runs | all pass | 10 of 11 pass; `protocol` fails on two RTL faults | 009, f05bd48 |
+| lane setup slack, SS, routed | met in every mode | +0.018 ns in func and mbist; shift and capture met with the SDC of the next commit (-0.213 ns before) | 010, 9e9ab57 |
+| lane hold, FF, routed | met in every mode | +0.006 ns | 010, 9e9ab57 |
+| lane IR drop | at most 0.6% per rail | 0.47% (VDD), 0.44% (VSS) | 010, 9e9ab57 |
+| lane sign-off | SIGNOFF PASS | 23 checks pass; slack, clocks, crossings fail, gatesim open | 010, 9e9ab57 |
+| lane cells | at most 52,000 (planned 26,000) | 46,008 synthesized (41,809 logic), 51,374 routed, `ROUND_UNITS` = 1 | 010, 9e9ab57 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
-| top cells, lanes aside | synthesis at most 54,000 logic cells | 79,257 cells, about 60,400 logic: over | 005, 2a16c81 |
-| skew, core_clk | at most 100 ps | 78.4 ps (SS), 47.1 ps (FF) | 008, 833a694 |
-| skew, each stagger group | at most 100 ps | 20.7 ps or less | 008, 833a694 |
-| hold buffers | under 10% of cell area | 3.1% | 008, 833a694 |
-| SLVT share | at most 35% | 0% | 008, 833a694 |
-| scan chains | at most 400 flops, within a group or through a lockup | 16 chains of 128 to 173 flops, none crossing groups | 008, 833a694 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | open: the protocol run must pass first (27 and 19 on a copy without it) | 008, d86e51c |
+| top cells, lanes aside | synthesis at most 54,000 logic cells | 47,808 logic cells, 54,872 in all | 009, f05bd48 |
+| skew, core_clk | at most 100 ps | 82.8 ps (SS), 62.7 ps (FF); port registers 55.7 ps from the mean against 50 | 010, 9e9ab57 |
+| skew, each stagger group | at most 100 ps | 18.1 ps or less | 010, 9e9ab57 |
+| hold buffers | under 10% of cell area | 3.1% | 010, 9e9ab57 |
+| SLVT share | at most 35% | 0% | 010, 9e9ab57 |
+| scan chains | at most 400 flops, within a group or through a lockup | 16 chains of 136 to 176 flops, none crossing groups | 010, 9e9ab57 |
+| mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 85%; top: open until the protocol run passes | 010, 9e9ab57 |
+| coverage | 90% of lines and branches | lane run: 99.5% and 99.6% | 010, 9e9ab57 |
 | top timing, routing, IR, channels | as in the specification | not run yet | |
 
 ## Layout of the repository
