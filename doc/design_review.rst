@@ -39,15 +39,16 @@ R6    serious   A failed compare reaches only waiting tags, so a stream closing 
                 two cycles later leaves with a good tag.                         cycle of the compare.                                           close); ``protocol`` (EXACT_POISON,
                                                                                                                                                  FORWARD_AT_CLOSE, TAG_AT_CLOSE)
 R7    serious   Spine of 14 um exceeds the 12 um channel limit.                  Spine 12 um, block about 636 x 146 um.                          floorplan check on the placed top (planned)
-R8    serious   Contiguous reserved M6 band drops about 2% inside a lane.        Reserved stripes spread over the lane height.                   lane ``ir`` check; floorplan check of the stripe
-                                                                                                                                                 share
+R8    serious   Contiguous reserved M6 band drops about 2% inside a lane.        Reserved stripes spread over the lane height.                   lane ``ir`` check, 0.47% against 0.6% (run 010);
+                                                                                                                                                 floorplan check of the stripe share
 R9    minor     First lane outline too small for its cells.                      Outline from the first synthesis: 179.712 x 89.856 um at 48%.   runs 001 and 005 (lane outline from its first
                                                                                                                                                  synthesis)
-R10   minor     Lockup between groups 0 and 2 opens at the capture edge.         Chains cross only between neighbouring groups.                  shift-mode hold in sign-off (planned)
+R10   minor     Lockup between groups 0 and 2 opens at the capture edge.         Chains cross only between neighbouring groups.                  no chain crosses groups (chain description);
+                                                                                                                                                 shift-mode hold met in the lane sign-off (run 010)
 R11   minor     Bank clear needs ``core_clk`` in test mode.                      See N2 below: the clear flag holds the read force until a       ``testmode`` with ``core_clk`` stopped
                                                                                  later clear has ended.
-R12   minor     MBIST reads zeros behind the read force.                         Force after the MBIST compare tap.                              ``mbist``; MBIST simulation on the final netlist
-                                                                                                                                                 (planned)
+R12   minor     MBIST reads zeros behind the read force.                         Force after the MBIST compare tap.                              ``mbist``; MBIST simulation passes on the final lane
+                                                                                                                                                 netlist (run 010), fails on a stuck bit
 R13   minor     Latency measured to presentation, not transfer.                  ``latency_cycles`` counts to valid and ready.                   ``workload``, ``backpressure``
 R14   minor     ``ROUND_UNITS`` chosen by size could add logic no function       Kept, with the gain of each value recorded.                     run 005 (46,013 against 60,226 cells)
                 needs.
