@@ -57,3 +57,29 @@ In capture, pulse one group's test clock per capture cycle.
 Memory BIST runs while ``mbist_en`` is high and reports pass or fail only.
 Keys are cleared by it as by test mode. Apply a core reset after test mode
 or memory BIST, before traffic resumes.
+
+5. Lane Views
+=============
+
+``make route-lane`` writes the lane's hand-off views in ``build/ide_lane``,
+listed below.
+
+=========================  ===============================================
+file                       contents
+=========================  ===============================================
+``6_final.gds``            layout, register files left as empty cells
+``ide_lane.lef``           abstract; obstructions follow the lane's own
+                           shapes, so the reserved M6 stripes stay open
+``ide_lane_slow.lib``      timing view at SS, written in a session of its own
+``ide_lane_typical.lib``   timing view at TT
+``ide_lane_fast.lib``      timing view at FF
+``6_final.v``              netlist without fill and taps
+``6_final.spef``           extracted parasitics
+=========================  ===============================================
+
+Each view is written with its corner alone and from the lane's SDC with
+its clock ports undriven, because a driving cell on the clock port would
+enter every arc of the view. The views give the lane's clock insertion
+delay as clock-tree path arcs, so the top's tree reaches the lane's clock
+pins that much earlier. The chain description is doc/scan_chains_lane.rst,
+generated from the final database.
