@@ -81,5 +81,5 @@ Each view is written with its corner alone and from the lane's SDC with
 its clock ports undriven, because a driving cell on the clock port would
 enter every arc of the view. The views give the lane's clock insertion
 delay as clock-tree path arcs, so the top's tree reaches the lane's clock
-pins that much earlier. The chain description is doc/scan_chains_lane.rst,
+pins that much earlier. The chain description, Lane Scan Chains, is
 generated from the final database.

@@ -74,7 +74,7 @@ group skew, FF             12.0 to 16.1 ps
 =========================  =============================
 
 The chain trace passed on the final database: 16 chains of 128 to 173
-flops, four in each group, none crossing groups (doc/scan_chains_lane.rst).
+flops, four in each group, none crossing groups (Lane Scan Chains).
 
 On the final netlist of this run, ``make sim-lane-final`` passed: the
 memory BIST with good register files (``mbist: PASS``), and a shift of all
