@@ -39,7 +39,7 @@ set spine 10.592
 #   east  reassembly without its return registers, tag combiner and the H
 #         registers that only it reads: 6,464 um2, 75.5 + 1.08 um
 # The spine keeps epoch control, the column registers and test control
-# (1,927 um2) at 30% of its rows.
+# (1,927 um2) at 27% of its rows.
 set west_width  23.544
 set east_width  76.54
 set core_x0      1.080
@@ -89,10 +89,13 @@ foreach name $lanes {
     }
 }
 
-# Rows stop 1.08 um short of every lane edge
+# Rows stop 1.08 um short of a lane's sides and 0.54 um short of its port
+# edge, which gives the spine 35 rows
+set halo_x 1.08
+set halo_y 0.54
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.08 -halo_width_y 1.08
+    -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ------------------------------------------------------------------------------
 # Unit regions
@@ -163,12 +166,11 @@ set west [lmap inst $west { if {[dict exists $in_east $inst]} continue; set inst
 # of them. Test control and the column cells join the spine. A region is
 # one box, because the placer spreads a region of several boxes over the
 # box around them all.
-set halo 1.08
-set spine_y0 [expr {$south_y + $lane_height + $halo}]
-set spine_y1 [expr {$north_y - $halo}]
+set spine_y0 [expr {$south_y + $lane_height + $halo_y}]
+set spine_y1 [expr {$north_y - $halo_y}]
 set regions [dict create \
-    west  [list $core_x0 $core_y0 [expr {$columns_x0 - $halo}] $core_y1] \
-    east  [list [expr {$columns_x1 + $halo}] $core_y0 $core_x1 $core_y1] \
+    west  [list $core_x0 $core_y0 [expr {$columns_x0 - $halo_x}] $core_y1] \
+    east  [list [expr {$columns_x1 + $halo_x}] $core_y0 $core_x1 $core_y1] \
     spine [list $columns_x0 $spine_y0 $columns_x1 $spine_y1]]
 
 lappend spine_cells {*}[dict keys $column_cells] {*}[unit_cells {u_test_control/*}]

@@ -1,0 +1,227 @@
+# ==============================================================================
+# place_top.tcl  column registers, port buffers and timing-driven placement
+# ==============================================================================
+
+source [file dirname [info script]]/setup_top.tcl
+
+read_db $build/3_pdn.odb
+read_constraints func
+check_constrained func
+
+set block [ord::get_db_block]
+
+# The test straps are constants in func, and the port buffers and the
+# electrical repair pass constants by. They are free while buffers are
+# built and held at their func values while timing is judged, since the
+# output hold and the test-mode clears then drop out.
+set straps [get_ports {test_mode scan_en mbist_en}]
+
+set_dont_use $::env(DONT_USE)
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ------------------------------------------------------------------------------
+# Column registers
+# ------------------------------------------------------------------------------
+
+# Each lane column's spine and return registers stand in the spine under
+# the lane pins that they drive or take, from the middle rows outwards,
+# and stay fixed through global placement. Their gates follow them there.
+set site_width 0.054
+lassign [rect_of [lindex [[$block findRegion spine] getBoundaries] 0]] spine_x0 spine_y0 spine_x1 spine_y1
+set spine_rows {}
+foreach row [$block getRows] {
+    lassign [rect_of [$row getBBox]] x0 y0 x1 y1
+    if {$y0 >= $spine_y0 - 0.001 && $y1 <= $spine_y1 + 0.001} {
+        lappend spine_rows [list [expr {abs(($y0 + $y1) / 2 - ($spine_y0 + $spine_y1) / 2)}] $y0 [$row getOrient]]
+    }
+}
+set spine_rows [lsort -real -index 0 $spine_rows]
+lassign [rect_of [$block getCoreArea]] core_x0
+
+# Cells already standing in each spine row, the taps and end caps
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+    dict lappend taken [format %.3f $y0] [list $x0 $x1]
+}
+
+proc first_free {row_y x width} {
+    set spans [expr {[dict exists $::taken $row_y] ? [lsort -real -index 0 [dict get $::taken $row_y]] : {}}]
+    foreach span $spans {
+        lassign $span x0 x1
+        if {$x + $width > $x0 + 0.001 && $x < $x1 - 0.001} {
+            set x [expr {$::core_x0 + ceil(($x1 - $::core_x0) / $::site_width - 0.001) * $::site_width}]
+        }
+    }
+    return $x
+}
+
+set registers {}
+dict for {inst place} [column_cells] {
+    if {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers [list $inst {*}$place]
+    }
+}
+
+set placed 0
+set moved  0.0
+foreach register [lsort -real -index 2 $registers] {
+    lassign $register inst column pin_x
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set target [expr {$core_x0 + round(($pin_x - $width / 2 - $core_x0) / $site_width) * $site_width}]
+    set best {}
+    foreach row $spine_rows {
+        lassign $row distance row_y orient
+        set x [first_free [format %.3f $row_y] $target $width]
+        set cost [expr {abs($x - $target) + $distance}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $x $row_y $orient]
+        }
+    }
+    lassign $best cost x row_y orient
+    if {$x + $width > $spine_x1} {
+        utl::error FLW 50 "no room in the spine for [$inst getName]"
+    }
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
+    $inst setPlacementStatus FIRM
+    dict lappend taken [format %.3f $row_y] [list $x [expr {$x + $width}]]
+    incr placed
+    set moved [expr {$moved + abs($x - $target)}]
+}
+utl::info FLW 51 [format "Column registers: %d placed, %.2f um from their pins on average" \
+    $placed [expr {$moved / max($placed, 1)}]]
+
+# Repeaters that the repairs put along wires over a lane move to the
+# nearest rows, in the spine or beside the lane. The lanes have no rows,
+# and the middle of a lane is beyond the legalizer's reach.
+set lane_boxes [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    list {*}[rect_of [$inst getBBox]] [$inst getOrient]
+}]
+
+proc clear_lanes {} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
+        lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        foreach lane $::lane_boxes {
+            lassign $lane lx0 ly0 lx1 ly1 orient
+            if {$x < $lx0 || $x > $lx1 || $y < $ly0 || $y > $ly1} continue
+            set spine_y [expr {$orient eq "MX" ? $ly0 - 0.81 : $ly1 + 0.81}]
+            set moves [list [list [expr {abs($spine_y - $y)}] $x $spine_y] \
+                [list [expr {$x - $lx0 + 1.6}] [expr {$lx0 - 1.6}] $y] \
+                [list [expr {$lx1 - $x + 1.6}] [expr {$lx1 + 1.6}] $y]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance new_x new_y
+            $inst setLocation [ord::microns_to_dbu [expr {$new_x - ($x1 - $x0) / 2}]] \
+                [ord::microns_to_dbu [expr {$new_y - ($y1 - $y0) / 2}]]
+            incr moved
+            break
+        }
+    }
+    utl::info FLW 52 "$moved cells moved off the lanes"
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+unset_case_analysis $straps
+buffer_ports
+set_case_analysis 0 $straps
+
+# Synthesis left a few tie cells, one of which holds 3,400 flop sets and
+# resets across the block. Each load gets a tie of its own beside it.
+set ties [lsort -unique [lmap inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match TIE* $name]} continue
+    set name
+}]]
+foreach tie $ties {
+    repair_tie_fanout $tie/[expr {[string match TIEHI* $tie] ? "H" : "L"}]
+}
+
+# The placer keeps cells of no region out of every region. A repair by
+# gain ahead of placement is left out, because its trees join loads that
+# the regions put 800 um apart.
+join_regions
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set density 0.65
+
+global_placement -skip_io -density $density
+
+# The pin constraints of the floorplan stay in the database
+place_pins -hor_layers M4 -ver_layers M5
+
+# Placement is neither timing- nor routability-driven. The placer leaves
+# the buffers that its timing passes insert outside every region and strings
+# them across the block, and its routability pass inflates the spine's cells
+# beyond its rows and diverges. The repairs below and a trial route judge
+# timing and congestion instead.
+global_placement -density $density
+
+# The column registers may now be sized and legalized with the rest
+foreach register $registers {
+    [lindex $register 0] setPlacementStatus PLACED
+}
+
+# The regions have placed the units and go now. The repairs add buffers
+# along wires that belong to no unit, and the legalizer keeps every cell of
+# no region out of all regions.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# A second repair mends the nets that the first split for load and the
+# moves off the lanes lengthened
+estimate_parasitics -placement
+unset_case_analysis $straps
+repair_design
+clear_lanes
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $straps
+
+# The wire repeaters crowd the spine where buses cross it, so the legalizer
+# may look up to 108 um along a row and 27 um across rows for a site
+set displacement {108 27}
+clear_lanes
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+clear_lanes
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+global_connect
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+write_db $build/5_place.odb
