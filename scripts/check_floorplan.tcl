@@ -173,27 +173,37 @@ if {[[ord::get_db_block] getName] eq "surigao_ide"} {
     }
     result cells_outside_lanes [expr {!$inside_lanes}] "$inside_lanes cells over a lane"
 
+    # The placement drops the unit regions once the units stand, so they
+    # come from the floorplan. The legalizer may nudge a cell out by up to
+    # 5.4 um, 20 rows, where a region is full.
+    set floorplan [odb::dbDatabase_create]
+    odb::read_db $floorplan $build/2_floorplan.odb
     set strays 0
-    foreach region [$block getRegions] {
-        set bounds [rect_of [lindex [$region getBoundaries] 0]]
+    set nudged 0
+    foreach region [[[$floorplan getChip] getBlock] getRegions] {
+        lassign [rect_of [lindex [$region getBoundaries] 0]] rx0 ry0 rx1 ry1
         set area 0.0
         set members 0
         foreach group [$region getGroups] {
-            foreach inst [$group getInsts] {
+            foreach member [$group getInsts] {
+                set inst [$block findInst [$member getName]]
+                if {$inst eq "NULL"} continue
                 lassign [box_of $inst] x0 y0 x1 y1
-                lassign $bounds rx0 ry0 rx1 ry1
-                if {$x0 < $rx0 - 0.001 || $y0 < $ry0 - 0.001 || $x1 > $rx1 + 0.001 || $y1 > $ry1 + 0.001} {
+                set out [expr {max($rx0 - $x0, $ry0 - $y0, $x1 - $rx1, $y1 - $ry1)}]
+                if {$out > 5.4} {
                     incr strays
+                } elseif {$out > 0.001} {
+                    incr nudged
                 }
                 set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
                 incr members
             }
         }
-        lassign $bounds rx0 ry0 rx1 ry1
         puts [format "info  %-22s %d cells at %.1f%% of %.0f um2" "region [$region getName]" $members \
             [expr {100.0 * $area / (($rx1 - $rx0) * ($ry1 - $ry0))}] [expr {($rx1 - $rx0) * ($ry1 - $ry0)}]]
     }
-    result regions [expr {!$strays}] "$strays region cells outside their region"
+    odb::dbDatabase_destroy $floorplan
+    result regions [expr {!$strays}] "$strays unit cells over 5.4 um outside their region, $nudged nudged out less"
 
     set area 0.0
     foreach inst $cells {
