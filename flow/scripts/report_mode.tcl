@@ -2,7 +2,9 @@
 # report_mode.tcl  slack of one mode on a placed database
 # ==============================================================================
 
-source [file dirname [info script]]/setup.tcl
+# A level may name its own setup, as the top does to read the lane views
+set setup [expr {[info exists ::env(STAGE_SETUP)] ? $::env(STAGE_SETUP) : "setup"}]
+source [file dirname [info script]]/$setup.tcl
 
 set mode  $::env(REPORT_MODE)
 set stage $::env(REPORT_STAGE)
