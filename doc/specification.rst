@@ -427,3 +427,56 @@ the capture edge. Outside shift and capture the test clocks are held low.
 Flops use synchronous reset, because ASAP7 scan flops have no reset pin.
 The exceptions are the reset synchronisers and the key-zone flops, whose
 asynchronous clear is their function.
+
+7. Floorplan and Power
+======================
+
+7.1 Floorplan
+-------------
+
+The block is two rows of four lanes around a west-to-east spine, with a
+column of top logic at each end. Lane ``n`` stands in column ``n mod 4``.
+The north row (lanes 0 to 3) is mirrored about x, so that every lane's port
+edge, on M5, faces the spine. The regions are listed below. The column
+widths hold their units' cells at 45% of the rows, from the netlist of
+run 005.
+
+==============  =====================  ================================================
+region          size                   contents
+==============  =====================  ================================================
+lane            179.712 x 89.856 um    one ``ide_lane``
+west column     23.544 um wide         ingress front, registers, key expander
+spine           10.592 um high         slot, step, bank and hash buses, epoch control,
+                                       each column's spine and return registers,
+                                       test control
+channel         11.664 um wide         scan and test routing between lane columns
+east column     76.518 um wide         reassembly, tag combiner, the ``H`` registers
+block           856.062 x 192.510 um
+==============  =====================  ================================================
+
+Channels and the spine are at most 12 um wide. The ``H`` registers belong
+to the key expander but stand beside the tag combiner, which reads all
+2,304 bits, while the key expander writes them 128 bits at a time. Lane
+origins are multiples of 0.432 um in x and of 0.064 um in y (0.032 um off
+for a mirrored lane), so that lane pins and reserved stripes lie on the
+top's M5 and M6 tracks.
+
+Flit inputs are on the west edge and flit outputs on the east edge, on M4.
+All other ports are on the south edge on M5: the register, key and
+management ports under the west column, the core clock, reset, test and
+BIST ports in the middle channel, each lane's scan ports in the gap west of
+its column, and the top's chains under the east column. Top signals route
+on M1 to M7. M8 and M9 carry power only.
+
+7.2 Power
+---------
+
+The lane's supply pins are its M6 straps, one VDD and VSS pair between
+each two reserved stripes. The top's M6 strap pairs continue that pattern,
+7.488 um apart, through the columns and channels, with one pair along the
+middle of the spine. M7, M8 and M9 straps of each supply run every 10 um,
+VDD and VSS 5 um apart, and cross the lane pins and the top's M6. VDD bumps
+stand on a 50 um grid from (15.5, 8.8) um, VSS bumps on the same grid
+25 um off in x and y, each over an M9 strap of its net. Of the 2.4%
+allowed static drop, 1.8% is the top's, from the bumps to the lane pins and
+the top's cells, and 0.6% the lane's.
