@@ -147,14 +147,12 @@ if {$test_timed} {
             set_input_delay {*}$outside -add_delay -min 0    [get_ports scan_en]
         }
     }
-}
 
-# Until the chains are stitched each scan_out is scan_in passed through a
-# lane or held low. The tie is no path of the finished block. The tester's
-# 2500 ps at each end leave no room for it in shift and capture, nor do the
-# 100 ps of a core cycle in func and mbist for a round trip from the south
-# edge to a lane's pins on the spine.
-set_false_path -from [get_ports scan_in*] -to [get_ports scan_out*]
+    # Until the chains are stitched each scan_out is scan_in passed through a
+    # lane or held low. The tie is no path of the finished block, and the
+    # tester's 2500 ps at each end leave no room for it.
+    set_false_path -from [get_ports scan_in*] -to [get_ports scan_out*]
+}
 
 # In func and mbist the scan ports carry no test data and are held to a core
 # cycle like the flit ports
