@@ -1,5 +1,5 @@
 # ==============================================================================
-# place_top.tcl  column registers, port buffers and timing-driven placement
+# place_top.tcl  column registers, port buffers, placement and repair
 # ==============================================================================
 
 source [file dirname [info script]]/setup_top.tcl
