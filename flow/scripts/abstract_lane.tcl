@@ -138,8 +138,10 @@ if {$corner eq "slow"} {
 # ------------------------------------------------------------------------------
 
 # One corner in each session: with both loaded, the fast view takes the slow
-# corner's clock-to-output. The clock ports are undriven in this SDC.
+# corner's clock-to-output. The clock ports are undriven in this SDC, and the
+# clocks are propagated, so that every arc carries the lane's clock insertion.
 set ::env(TIMING_VIEW) 1
+set ::clock_tree_built 1
 read_constraints func
 if {[file exists $build/$stage.spef]} {
     read_spef -corner $corner $build/$stage.spef

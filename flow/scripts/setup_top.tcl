@@ -22,6 +22,19 @@ read_lef $lane_dir/ide_lane.lef
 read_liberty -corner slow $lane_dir/ide_lane_slow.lib
 read_liberty -corner fast $lane_dir/ide_lane_fast.lib
 
+# Until the trees are built, the lanes' clock pins take each clock ahead of
+# the top's registers by the lanes' mean insertion at SS, as the top's trunks
+# will give it (specification, section 7.4). The views carry that insertion
+# in every arc.
+set lane_insertion 317
+rename read_constraints read_mode_constraints
+proc read_constraints {mode} {
+    read_mode_constraints $mode
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        set_clock_latency -$::lane_insertion [get_pins {u_lane_*/core_clk u_lane_*/test_clk_*}]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Procs
 # ------------------------------------------------------------------------------
