@@ -539,24 +539,28 @@ column of top logic at each end. Lane ``n`` stands in column ``n mod 4``.
 The north row (lanes 0 to 3) is mirrored about x, so that every lane's port
 edge, on M5, faces the spine. The regions are listed below. The column
 widths hold their units' cells at 45% of the rows, from the netlist of
-run 005.
+run 005 and, for epoch control, of run 018.
 
 ==============  =====================  ================================================
 region          size                   contents
 ==============  =====================  ================================================
 lane            179.712 x 89.856 um    one ``ide_lane``
-west column     23.544 um wide         ingress front, registers, key expander
-spine           10.592 um high         slot, step, bank and hash buses, epoch control,
+west column     32.616 um wide         ingress front, epoch control, registers,
+                                       key expander
+spine           10.592 um high         slot, step, bank and hash buses,
                                        each column's registers (spine, text,
                                        return, bank, step, read entry, reset,
                                        BIST start),
                                        test control
 channel         11.664 um wide         scan and test routing between lane columns
 east column     76.518 um wide         reassembly, tag combiner, the ``H`` registers
-block           856.062 x 192.510 um
+block           865.134 x 192.510 um
 ==============  =====================  ================================================
 
-Channels and the spine are at most 12 um wide. The ``H`` registers belong
+Channels and the spine are at most 12 um wide. Epoch control stands in the
+west column beside the front and the key expander that feed it, because
+along the 10.6 um spine its 6,900 cells spread over more than 200 um and
+its one-cycle paths carried up to 600 ps of wire (run 018). The ``H`` registers belong
 to the key expander but stand beside the tag combiner, which reads all
 2,304 bits, while the key expander writes them 128 bits at a time. Lane
 origins are multiples of 0.432 um in x and of 0.064 um in y (0.032 um off

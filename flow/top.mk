@@ -3,11 +3,9 @@
 # ==============================================================================
 
 # The top's stages read the lane's abstract and timing views where the
-# lane flow writes them. They run on four threads.
+# lane flow writes them.
 TOP_VIEWS := $(LANE)/ide_lane.lef $(LANE)/ide_lane_slow.lib $(LANE)/ide_lane_fast.lib
 TOP_SETUP := flow/scripts/setup.tcl flow/scripts/setup_top.tcl $(TOP_VIEWS)
-
-$(TOP)/%: OPENROAD := openroad -exit -no_init -threads 4
 
 .PHONY: place-top route-top check-floorplan-top picture-top
 

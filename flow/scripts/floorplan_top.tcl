@@ -32,15 +32,14 @@ set spine 10.592
 # Columns hold their units' synthesized cells at 45%, which leaves room
 # for the port buffers and the trees built ahead of placement, over the
 # 190.35 um core height less the 1.08 um keep-out beside the lanes
-# (netlist of run 005):
+# (netlist of run 005, epoch control from run 018):
 #   west  front without its spine registers, registers, key expander
-#         without the H registers: 1,922 um2, 22.4 + 1.08 um, 23.544 um to
-#         put the first lane on the 0.432 um grid
+#         without the H registers, epoch control: 2,940 um2, 31.5 + 1.08 um,
+#         32.616 um to put the first lane on the 0.432 um grid
 #   east  reassembly without its return registers, tag combiner and the H
 #         registers that only it reads: 6,464 um2, 75.5 + 1.08 um
-# The spine keeps epoch control, the column registers and test control
-# (1,927 um2) at 27% of its rows.
-set west_width  23.544
+# The spine keeps the column registers and test control.
+set west_width  32.616
 set east_width  76.54
 set core_x0      1.080
 set core_y0      1.080
@@ -127,14 +126,31 @@ proc unit_cells {patterns} {
     return $found
 }
 
-set west  [unit_cells {u_flit_path/u_front/* u_registers/* u_key_expander/*}]
+# Epoch control stands beside the front in the west column. Spread along
+# the spine, its one-cycle paths from the front and the key expander
+# carried up to 600 ps of wire (run 018).
+set west  [unit_cells {u_flit_path/u_front/* u_flit_path/u_epoch_control/* u_registers/* u_key_expander/*}]
 set east  [unit_cells {u_flit_path/u_reassembly/* u_flit_path/u_tag_combiner/*}]
-set spine_cells [unit_cells {u_flit_path/u_epoch_control/*}]
+set spine_cells {}
 
 # The H registers belong to the key expander but feed only the tag
 # combiner, 2,304 bits wide. Every key expander cell whose loads all lie
 # in the east column moves there with them, which takes the registers,
-# their clock gates and output inverters.
+# their clock gates and output inverters. Epoch control's registers that
+# feed only the tag combiner, and their output inverters, move too, so
+# that the wire across the block ends at a register.
+proc follows_east {inst} {
+    set name [$inst getName]
+    if {[string match u_key_expander/* $name]} {
+        return 1
+    }
+    if {![string match u_flit_path/u_epoch_control/* $name]} {
+        return 0
+    }
+    set master [[$inst getMaster] getName]
+    expr {[$inst findITerm CLK] ne "NULL" || [string match INV* $master] || [string match BUF* $master]}
+}
+
 set in_east [dict create]
 foreach inst $east {
     dict set in_east $inst 1
@@ -143,7 +159,7 @@ set moved 1
 while {$moved} {
     set moved 0
     foreach inst $west {
-        if {[dict exists $in_east $inst] || ![string match u_key_expander/* [$inst getName]]} continue
+        if {[dict exists $in_east $inst] || ![follows_east $inst]} continue
         set loads [loads_of $inst]
         if {![llength $loads]} continue
         set inside 1

@@ -4,9 +4,6 @@
 
 source [file dirname [info script]]/setup.tcl
 
-# The machine is shared, so the top's stages stay at four threads
-set_thread_count 4
-
 # Repeaters crowd the spine where buses cross it, so the legalizer may look
 # up to 108 um along a row and 27 um across rows for a site
 set displacement {-max_displacement {108 27}}
