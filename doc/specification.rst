@@ -539,7 +539,7 @@ column of top logic at each end. Lane ``n`` stands in column ``n mod 4``.
 The north row (lanes 0 to 3) is mirrored about x, so that every lane's port
 edge, on M5, faces the spine. The regions are listed below. The column
 widths hold their units' cells at 45% of the rows, from the netlist of
-run 005 and, for epoch control, of run 018.
+run 005 and, for epoch control, of run 022.
 
 ==============  =====================  ================================================
 region          size                   contents
@@ -560,12 +560,12 @@ block           865.134 x 192.510 um
 Channels and the spine are at most 12 um wide. Epoch control stands in the
 west column beside the front and the key expander that feed it, because
 along the 10.6 um spine its 6,900 cells spread over more than 200 um and
-its one-cycle paths carried up to 600 ps of wire (run 018). The ``H`` registers belong
-to the key expander but stand beside the tag combiner, which reads all
-2,304 bits, while the key expander writes them 128 bits at a time. Lane
-origins are multiples of 0.432 um in x and of 0.064 um in y (0.032 um off
-for a mirrored lane), so that lane pins and reserved stripes lie on the
-top's M5 and M6 tracks.
+its one-cycle paths carried up to 600 ps of wire (run 022). The ``H``
+registers belong to the key expander but stand beside the tag combiner,
+which reads all 2,304 bits, while the key expander writes them 128 bits at
+a time. Lane origins are multiples of 0.432 um in x and of 0.064 um in y
+(0.032 um off for a mirrored lane), so that lane pins and reserved stripes
+lie on the top's M5 and M6 tracks.
 
 Flit inputs are on the west edge and flit outputs on the east edge, on M4.
 All other ports are on the south edge on M5: the register, key and

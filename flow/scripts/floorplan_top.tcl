@@ -32,7 +32,7 @@ set spine 10.592
 # Columns hold their units' synthesized cells at 45%, which leaves room
 # for the port buffers and the trees built ahead of placement, over the
 # 190.35 um core height less the 1.08 um keep-out beside the lanes
-# (netlist of run 005, epoch control from run 018):
+# (netlist of run 005, epoch control from run 022):
 #   west  front without its spine registers, registers, key expander
 #         without the H registers, epoch control: 2,940 um2, 31.5 + 1.08 um,
 #         32.616 um to put the first lane on the 0.432 um grid
@@ -128,7 +128,7 @@ proc unit_cells {patterns} {
 
 # Epoch control stands beside the front in the west column. Spread along
 # the spine, its one-cycle paths from the front and the key expander
-# carried up to 600 ps of wire (run 018).
+# carried up to 600 ps of wire (run 022).
 set west  [unit_cells {u_flit_path/u_front/* u_flit_path/u_epoch_control/* u_registers/* u_key_expander/*}]
 set east  [unit_cells {u_flit_path/u_reassembly/* u_flit_path/u_tag_combiner/*}]
 set spine_cells {}
