@@ -88,3 +88,18 @@ N5    minor     Aligned capture clocks switch every flop on one edge and race   
 N6    serious   The first hash key has no service slot after reset.              The key expander computes ``H = E(K, 0)`` and its powers        ``keys``; ``workload`` after reset
                                                                                  itself; a key is reported loaded only when they are written.
 ====  ========  ===============================================================  ==============================================================  ==================================================
+
+4. Findings from Runs
+=====================
+
+The layout runs found the case below, which neither review covered.
+
+====  ========  ===============================================================  ==============================================================  ==================================================
+id    severity  failing case                                                     fix                                                             covered by
+====  ========  ===============================================================  ==============================================================  ==================================================
+L1    serious   The top's global route does not converge: 1,340 to 1,460 top     Narrower buses across the spine, assembled in column            global route of the top (runs 016 and 022); open
+                nets cross every lane column, against about 1,500 horizontal     registers: the key expander's bank and hash-key writes in
+                tracks there (the spine's M2, M4 and M6 and the lanes' reserved  beats of 64 and 32 bits, then the slot buses in two beats,
+                M6 stripes). After one pass, M6 is 87% used and 1.0 million      which costs a cycle of the latency budget.
+                track overflows remain around the spine.
+====  ========  ===============================================================  ==============================================================  ==================================================

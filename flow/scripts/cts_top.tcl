@@ -197,6 +197,7 @@ proc legalize {} {
 # ------------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
+unset_clock_latency [lane_clock_pins]
 
 set sink_pins [dict create]
 foreach pin [all_registers -clock_pins -clock core_clk] {
@@ -207,17 +208,7 @@ foreach lane $lanes {
     dict set sink_pins [sta::sta_to_db_pin $pin] $pin
 }
 
-# The lane views give the insertion delay inside a lane
-set view [open $lane_dir/ide_lane_slow.lib]
-set text [read $view]
-close $view
-set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
-foreach side {min max} {
-    if {![regexp $side$pattern $text -> insertion($side)]} {
-        utl::error FLW 60 "no $side clock tree path in the slow lane view"
-    }
-}
-set lane_insertion [expr {($insertion(min) + $insertion(max)) / 2}]
+# The lanes' insertion delay comes from the slow view (setup_top.tcl)
 utl::info FLW 61 [format "lane insertion delay %.1f to %.1f ps (slow)" $insertion(min) $insertion(max)]
 
 # ------------------------------------------------------------------------------

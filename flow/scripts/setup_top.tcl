@@ -19,16 +19,34 @@ read_lef $lane_dir/ide_lane.lef
 read_liberty -corner slow $lane_dir/ide_lane_slow.lib
 read_liberty -corner fast $lane_dir/ide_lane_fast.lib
 
+# The slow view's clock-tree path arcs give the insertion delay inside a lane
+set view [open $lane_dir/ide_lane_slow.lib]
+set text [read $view]
+close $view
+set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
+foreach side {min max} {
+    if {![regexp $side$pattern $text -> insertion($side)]} {
+        utl::error FLW 60 "no $side clock tree path in the slow lane view"
+    }
+}
+set lane_insertion [expr {($insertion(min) + $insertion(max)) / 2}]
+
 # Until the trees are built, the lanes' clock pins take each clock ahead of
 # the top's registers by the lanes' mean insertion at SS, as the top's trunks
 # will give it (specification, section 7.4). The views carry that insertion
-# in every arc.
-set lane_insertion 317
+# in every arc. The latency is taken off again once the clocks propagate,
+# since read_sdc adds to the constraints already read.
+proc lane_clock_pins {} {
+    get_pins {u_lane_*/core_clk u_lane_*/test_clk_*}
+}
+
 rename read_constraints read_mode_constraints
 proc read_constraints {mode} {
     read_mode_constraints $mode
-    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-        set_clock_latency -$::lane_insertion [get_pins {u_lane_*/core_clk u_lane_*/test_clk_*}]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        unset_clock_latency [lane_clock_pins]
+    } else {
+        set_clock_latency -$::lane_insertion [lane_clock_pins]
     }
 }
 
