@@ -104,8 +104,8 @@ module ide_tag_combiner_tb;
   logic [127:0]  out_mask;
   logic [127:0]  out_mask_1;
   logic [7:0]    lane_hash_req;
-  logic          hash_kind;
-  logic [4:0]    hash_addr;
+  logic [3:0]    lane_hash_kind;
+  logic [19:0]   lane_hash_addr;
   logic [7:0]    lane_hash_valid;
   logic [255:0]  lane_hash_data;
   logic [71:0]   lane_hash_count;
@@ -129,6 +129,9 @@ module ide_tag_combiner_tb;
   ide_tag_combiner u_dut (
     .group_clk          (clock),
     .core_rst_n         (reset_n),
+    .test_mode          (1'b0),
+    .core_clk           (clock),
+    .key_clear_n        (reset_n),
     .scan_en            (1'b0),
     .hash_key_select    (hash_key_select),
     .hash_key           (hash_key),
@@ -167,8 +170,8 @@ module ide_tag_combiner_tb;
     .out_mask           (out_mask),
     .out_mask_1         (out_mask_1),
     .lane_hash_req      (lane_hash_req),
-    .hash_kind          (hash_kind),
-    .hash_addr          (hash_addr),
+    .lane_hash_kind     (lane_hash_kind),
+    .lane_hash_addr     (lane_hash_addr),
     .lane_hash_valid    (lane_hash_valid),
     .lane_hash_data     (lane_hash_data),
     .lane_hash_count    (lane_hash_count),
@@ -528,27 +531,31 @@ module ide_tag_combiner_tb;
       // partial read requests, one row of a column at a time
       for (int lane = 0; lane < 8; lane++) begin
         if (lane_hash_req[lane]) begin
-          int partner;
+          int         partner;
+          logic       kind;
+          logic [4:0] entry;
 
           partner = lane ^ 4;
+          kind    = lane_hash_kind[lane % 4];
+          entry   = lane_hash_addr[5 * (lane % 4) +: 5];
           if (read_start[lane] >= 0 || read_start[partner] >= 0 || lane_hash_req[partner]) begin
             $display("ERROR: cycle %0d: lanes %0d and %0d read together", cycle, lane, partner);
             errors++;
           end
           read_start[lane] = cycle + random_range(1, 8);
-          if (hash_kind) begin
-            read_data[lane]   = ingress_partial[lane][hash_addr[0]];
+          if (kind) begin
+            read_data[lane]   = ingress_partial[lane][entry[0]];
             read_count[lane]  = '0;
             read_poison[lane] = 1'b0;
             reads_ingress++;
           end else begin
-            read_data[lane]   = bank_partial[lane][hash_addr];
-            read_count[lane]  = bank_count[lane][hash_addr];
-            read_poison[lane] = bank_poison[lane][hash_addr];
+            read_data[lane]   = bank_partial[lane][entry];
+            read_count[lane]  = bank_count[lane][entry];
+            read_poison[lane] = bank_poison[lane][entry];
             reads_egress++;
-            if (int'(bank_count[lane][hash_addr]) != bank_expect[hash_addr]) begin
-              $display("ERROR: cycle %0d: lane %0d read entry %0d after %0d of %0d steps", cycle, lane, hash_addr,
-                     bank_count[lane][hash_addr], bank_expect[hash_addr]);
+            if (int'(bank_count[lane][entry]) != bank_expect[entry]) begin
+              $display("ERROR: cycle %0d: lane %0d read entry %0d after %0d of %0d steps", cycle, lane, entry,
+                     bank_count[lane][entry], bank_expect[entry]);
               errors++;
             end
           end
