@@ -1180,6 +1180,8 @@ module surigao_ide_tb;
       end
       if (groups == 4'hF)
         shift_run++;
+      else if (groups != 4'h0)
+        shift_run = 0;
     end
     test_clocks[2] = 1'b0;
     #(test_period_ns / 4.0);
@@ -2104,6 +2106,7 @@ module surigao_ide_tb;
     bring_up(8'h01);
     stage_key(random_key());
 
+    // Group 3 alone, shifting and then capturing, restarts the count
     phase("test mode with core_clk stopped throughout");
     traffic_on = 1;
     fork
@@ -2113,7 +2116,14 @@ module surigao_ide_tb;
         enter_test_mode(1);
       end
     join
-    shift_cycles(FLUSH_SHIFTS, 4'hF);
+    shift_cycles(200, 4'hF);
+    shift_cycles(2, 4'h8);
+    shift_cycles(200, 4'hF);
+    capture_pulse(4'h8);
+    shift_cycles(FLUSH_SHIFTS - 1, 4'hF);
+    if (!hold_expected)
+      fail("hold window ended early in the bench");
+    shift_cycles(1, 4'hF);
     check_chains();
     leave_test_mode();
     check_keys_gone("after test mode with core_clk stopped");
