@@ -296,3 +296,17 @@ scheme = "other"
 modes  = ["capture"]
 from   = ["core_rst_n"]
 reason = "the top's synchronized core reset, steady through shift and capture; bounded to one test period in the SDC"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ide_aes_sbox"
+text   = ["default: norm_inverse = 4'h0;"]
+reason = "the case lists all 256 codes of its 8-bit selector, so no input reaches the default"
+
+[[coverage.exclude]]
+module = "ide_mbist"
+text   = ["end else if (|mismatch) begin"]
+reason = "the register-file models never return a wrong bit, so no read differs; the failing case runs on the lane netlist with stuck-bit models (tb/netlist/run_mbist.sh)"

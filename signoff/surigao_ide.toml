@@ -255,3 +255,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps datapath flops for scan flops after the floorplan, ties their enable to scan_en, stitches the chains and hangs each flop on its stagger group's clock multiplexer, which passes core_clk while test_mode is low"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ide_mbist"
+text   = ["end else if (|mismatch) begin"]
+reason = "the register-file models never return a wrong bit, so no read differs; the failing case runs on the lane netlist with stuck-bit models (tb/netlist/run_mbist.sh)"
+
+[[coverage.exclude]]
+module = "ide_key_expander"
+text   = ["default: begin"]
+reason = "the load state machine has six states in three bits, and no input leads to the two unused codes"
+
+[[coverage.exclude]]
+module = "ide_tag_aad"
+text   = ["end else if (place[1] && !current[1]) begin"]
+reason = "a second header placed without being current is the one after a first header, and that case takes the branch above"
