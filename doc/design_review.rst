@@ -69,8 +69,8 @@ The cases of the second review are listed below.
 id    severity  failing case                                                     fix                                                             covered by
 ====  ========  ===============================================================  ==============================================================  ==================================================
 N1    serious   Outputs released group by group: after 400 pulses of one test    All outputs are released together, after 400 consecutive        ``testmode`` (400 pulses of ``test_clk_0`` alone
-                clock, a capture pulse loads S-box outputs of key-derived        shift cycles in which all four test clocks pulsed; a capture    keep the hold)
-                state from another group, which then shifts out.                 pulse restarts the count.
+                clock, a capture pulse loads S-box outputs of key-derived        shift cycles in which all four test clocks pulsed; a capture    keep the hold, and a shift or capture pulse
+                state from another group, which then shifts out.                 pulse restarts the count.                                       of ``test_clk_3`` alone restarts the count)
 N2    serious   Keys survive test mode when the tester stops ``core_clk``: the   A clear flag, set asynchronously by ``test_mode`` or            ``testmode`` with ``core_clk`` stopped
                 read force ends with ``test_mode`` and the bank still holds      ``mbist_en``, forces bank reads to zero until a full clear
                 round keys.                                                      that started after both fell has ended.

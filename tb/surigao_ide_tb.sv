@@ -2116,6 +2116,7 @@ module surigao_ide_tb;
         enter_test_mode(1);
       end
     join
+    scan_in = {5{$urandom}};
     shift_cycles(200, 4'hF);
     shift_cycles(2, 4'h8);
     shift_cycles(200, 4'hF);
