@@ -332,8 +332,20 @@ sim-top-final: $(TOP)/6_final.odb $(LANE)/6_final.odb
 signoff: signoff-lane signoff-top doc/scan_chains_lane.rst check-targets-lane check-shift-ir-lane \
          check-shift-ir-top check-cones-lane check-cones-top flat-timing sim-lane-final sim-top-final
 
+# Testbench, coverage and mutants of each level that has a bench of its own.
+# The lane's run goes beside the top's on three more threads, mostly while
+# the top draws its mutants on one thread, and its log follows the top's.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
+
 bench:
-	signoff run signoff/surigao_ide.toml -j 6 --only lock,design,bench,mutants --out build/signoff/surigao_ide.bench
+	@mkdir -p build/signoff
+	signoff run signoff/ide_lane.toml -j 3 --only $(BENCH_CHECKS) --out build/signoff/ide_lane.bench \
+	    > build/signoff/ide_lane.bench.log 2>&1 & lane=$$!; \
+	status=0; \
+	signoff run signoff/surigao_ide.toml -j 6 --only $(BENCH_CHECKS) --out build/signoff/surigao_ide.bench || status=1; \
+	wait $$lane || status=1; \
+	cat build/signoff/ide_lane.bench.log; \
+	exit $$status
 
 # Outside CI. rumur comes from the distribution's packages.
 model:
