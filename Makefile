@@ -339,7 +339,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	@mkdir -p build/signoff
-	signoff run signoff/ide_lane.toml -j 3 --only $(BENCH_CHECKS) --out build/signoff/ide_lane.bench \
+	@signoff run signoff/ide_lane.toml -j 3 --only $(BENCH_CHECKS) --out build/signoff/ide_lane.bench \
 	    > build/signoff/ide_lane.bench.log 2>&1 & lane=$$!; \
 	status=0; \
 	signoff run signoff/surigao_ide.toml -j 6 --only $(BENCH_CHECKS) --out build/signoff/surigao_ide.bench || status=1; \
