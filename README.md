@@ -55,7 +55,7 @@ typical-only timing views and are estimates.
 | scan chains, top | the same | 32 chains of at most 360 flops, stitched, not yet routed | 016, 72447ad |
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 86.7% and 85% | 015, e9ccfe4; CI on 2c1a66e |
-| coverage | 90% of lines and branches | lane run: 99.5% and 99.6% | 015, e9ccfe4 |
+| coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | placement -0.520 ns, trees -0.717 ns, global route stopped with overflow | 016, 72447ad |
 
 ## Layout of the repository
@@ -81,19 +81,19 @@ installs it from the distribution's packages when it is missing.
 
 ## Tests
 
-CI runs the testbench and its mutants, the lane flow through placement and
-chain stitching with its floorplan and chain checks, the top's synthesis
-and the early sign-off of both levels, in about 20 minutes:
+CI runs the testbench with its coverage and mutants on both levels
+(`make bench`, 16 minutes beside the flow), the lane flow through placement
+and chain stitching with its floorplan and chain checks, the top's
+synthesis and the early sign-off of both levels, in about 20 minutes:
 
     make test
 
 The reference model's tests run with `python3 -m unittest discover -s model`,
-the lane unit bench with `bash tb/lane/run.sh` and the tag-combiner bench
-with `bash tb/tag/run.sh`; the tag-combiner bench does not compile against
-the current tag combiner and is a known miss. `make -k signoff` builds both
-levels to GDS, runs `signoff` on each and then the project's own checks:
-the chain trace, which writes the chain description
-(`doc/scan_chains_lane.rst`), the skew, hold-buffer and SLVT targets
+the lane unit bench with `bash tb/lane/run.sh` and the tag-combiner bench,
+whose eleven runs pass (run 019), with `bash tb/tag/run.sh`.
+`make -k signoff` builds both levels to GDS, runs `signoff` on each and
+then the project's own checks: the chain trace, which writes the chain
+description (`doc/scan_chains_lane.rst`), the skew, hold-buffer and SLVT targets
 (`scripts/check_targets.tcl`), static IR drop in shift
 (`scripts/shift_ir.tcl`), the key cone check (`scripts/key_cones.tcl`),
 flat timing of both levels (`scripts/flat_timing.tcl`) and the
