@@ -247,11 +247,14 @@ module ide_reassembly (
     end
   end
 
-  // Insert only into an empty queue with no data flit due in three cycles
+  // Insert only into an empty queue with no data flit due in three cycles.
+  // The queue counts as empty only with both entries free, not while entry 0
+  // leaves, so that flit_out_ready stays off the insertion and the tag
+  // handshake.
   assign data_arrival = return_valid & return_record.forward;
   assign data_near    = |forward_age[31:28];
   assign queue_pop    = entry_valid_0 & flit_out_ready;
-  assign queue_free   = ~entry_valid_1 & (~entry_valid_0 | flit_out_ready);
+  assign queue_free   = ~entry_valid_1 & ~entry_valid_0;
   assign insert_open  = queue_free & ~data_arrival & ~data_near;
 
   // A key-switch flit after a MAC flit goes ahead of every other insertion
@@ -336,21 +339,18 @@ module ide_reassembly (
 
   logic         queue_full;
   logic         push_data;
-  logic         push_valid;
   logic [527:0] push_flit;
   logic [2:0]   push_stream;
   logic [527:0] entry_flit_0;
   logic [527:0] entry_flit_1;
   logic [2:0]   entry_stream_0;
   logic [2:0]   entry_stream_1;
-  logic         entry_shift;
-  logic         load_0;
-  logic         load_1;
+  logic [1063:0] queue_advance;
+  logic [1063:0] queue_hold;
 
   // Entry 0 is the presented flit, entry 1 waits behind it
   assign queue_full = entry_valid_0 & entry_valid_1 & ~flit_out_ready;
   assign push_data  = data_arrival & ~queue_full;
-  assign push_valid = push_data | insert_valid;
 
   always_comb begin
     if (data_arrival) begin
@@ -362,43 +362,55 @@ module ide_reassembly (
     end
   end
 
-  // Entry 0 takes entry 1 or the new flit once it is free after this cycle
-  assign entry_shift = ~entry_valid_0 | queue_pop;
-  assign load_0      = entry_shift & (entry_valid_1 | push_valid);
-  assign load_1      = push_valid & (entry_shift ? entry_valid_1 : ~entry_valid_1);
+  // Next state with flit_out_ready high (advance) and low (hold), so that the
+  // input, which arrives late in the cycle, selects only between the two at
+  // the flops. Entry 0 leaves on advance and takes entry 1 or the new flit.
+  // On hold a full queue drops the data flit, and a free entry 0 still
+  // loads.
+  logic       advance_push;
+  logic       advance_load_0;
+  logic       advance_valid_1;
+  logic       hold_push;
+  logic       hold_load_0;
+  logic       hold_load_1;
+  logic       hold_valid_0;
+  logic       hold_valid_1;
 
-  always_ff @(posedge group_clk) begin
-    if (!reset_n) begin
-      entry_valid_0  <= 1'b0;
-      entry_valid_1  <= 1'b0;
-      entry_stream_0 <= 3'd0;
-      entry_stream_1 <= 3'd0;
-    end else begin
-      if (entry_shift) begin
-        entry_valid_0 <= entry_valid_1 | push_valid;
-      end
+  assign advance_push    = data_arrival | insert_valid;
+  assign advance_load_0  = entry_valid_1 | advance_push;
+  assign advance_valid_1 = advance_push & entry_valid_1;
 
-      entry_valid_1 <= load_1 | (entry_valid_1 & ~entry_shift);
+  assign hold_push    = (data_arrival & ~(entry_valid_0 & entry_valid_1)) | insert_valid;
+  assign hold_load_0  = ~entry_valid_0 & (entry_valid_1 | hold_push);
+  assign hold_load_1  = hold_push & (entry_valid_0 ? ~entry_valid_1 : entry_valid_1);
+  assign hold_valid_0 = entry_valid_0 | entry_valid_1 | hold_push;
+  assign hold_valid_1 = hold_load_1 | (entry_valid_1 & entry_valid_0);
 
-      if (load_0) begin
-        entry_stream_0 <= entry_valid_1 ? entry_stream_1 : push_stream;
-      end
+  always_comb begin
+    queue_advance = {reset_n & advance_load_0,
+                     reset_n & advance_valid_1,
+                     {3{reset_n}} & (advance_load_0 ? (entry_valid_1 ? entry_stream_1 : push_stream) : entry_stream_0),
+                     {3{reset_n}} & (advance_valid_1 ? push_stream : entry_stream_1),
+                     advance_load_0 ? (entry_valid_1 ? entry_flit_1 : push_flit) : entry_flit_0,
+                     advance_valid_1 ? push_flit : entry_flit_1};
 
-      if (load_1) begin
-        entry_stream_1 <= push_stream;
-      end
-    end
+    queue_hold    = {reset_n & hold_valid_0,
+                     reset_n & hold_valid_1,
+                     {3{reset_n}} & (hold_load_0 ? (entry_valid_1 ? entry_stream_1 : push_stream) : entry_stream_0),
+                     {3{reset_n}} & (hold_load_1 ? push_stream : entry_stream_1),
+                     hold_load_0 ? (entry_valid_1 ? entry_flit_1 : push_flit) : entry_flit_0,
+                     hold_load_1 ? push_flit : entry_flit_1};
   end
 
-  always_ff @(posedge group_clk) begin
-    if (load_0) begin
-      entry_flit_0 <= entry_valid_1 ? entry_flit_1 : push_flit;
-    end
-
-    if (load_1) begin
-      entry_flit_1 <= push_flit;
-    end
-  end
+  ide_ready_register #(
+    .WIDTH (1064)
+  ) u_queue (
+    .clk     (group_clk),
+    .ready   (flit_out_ready),
+    .advance (queue_advance),
+    .hold    (queue_hold),
+    .q       ({entry_valid_0, entry_valid_1, entry_stream_0, entry_stream_1, entry_flit_0, entry_flit_1})
+  );
 
   // The test-mode output hold gates the output register here, where the
   // gates take up the inversion of its flops.
