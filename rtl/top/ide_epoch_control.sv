@@ -9,6 +9,10 @@ module ide_epoch_control (
   input  logic         scan_en,
 
   // route lookup, cycle 1
+  input  logic         lookup_valid,
+  input  logic         lookup_data,
+  input  logic         lookup_routed,
+  input  logic         lookup_poison,
   input  logic [2:0]   lookup_stream,
   input  logic         lookup_mac,
 
@@ -51,23 +55,26 @@ module ide_epoch_control (
   output logic         slot_hash_epoch,
   input  logic [63:0]  spine_close_count,
 
-  // flit record to the reassembly
-  output logic         record_forward,
-  output logic         record_step,
-  output logic         record_poison,
-  output logic [15:0]  record_header,
-  output logic [1:0]   record_epoch,
-  output logic         record_set,
-  output logic         record_first,
-  output logic         record_in_mask,
-  output logic         record_out_mask,
+  // flit record to the reassembly, cycle 3
+  output logic         record_push_q,
+  output logic         record_forward_q,
+  output logic         record_step_q,
+  output logic         record_poison_q,
+  output logic [15:0]  record_header_q,
+  output logic [2:0]   record_stream_q,
+  output logic [1:0]   record_epoch_q,
+  output logic         record_set_q,
+  output logic         record_first_q,
+  output logic         record_row_q,
+  output logic         record_in_mask_q,
+  output logic         record_out_mask_q,
 
   // egress tags and key-switch flits
   input  logic         mac_taken,
   input  logic [2:0]   mac_stream,
   input  logic [7:0]   keysw_pending,
-  output logic [7:0]   keysw_direct,
-  output logic [7:0]   keysw_direct_set,
+  output logic [7:0]   keysw_direct_q,
+  output logic [7:0]   keysw_direct_set_q,
 
   // ingress events to the tag combiner
   output logic         aad_in_valid,
@@ -158,6 +165,9 @@ module ide_epoch_control (
 
   logic        poison;
   logic        egress_join;
+  logic [7:0]  keysw_pending_q;
+  logic [7:0]  keysw_direct;
+  logic [7:0]  keysw_direct_set;
   logic        stream_first;
   logic        stream_set;
   logic [63:0] stream_count;
@@ -177,7 +187,27 @@ module ide_epoch_control (
   logic        close_keysw_0;
   logic        close_keysw_1;
 
-  assign poison      = ~key_in_cur_valid | decode_header[8] | ~key_out_cur_valid[decode_stream];
+  // The join and close decisions are taken from the lookup in cycle 1 and
+  // registered, in epoch control and again in the egress state, so that
+  // neither waits for the decode registers at the west end. The key state
+  // that they read changes only at a key switch, a reset or a key zone
+  // clear, never between a flit's lookup and its decode.
+  logic lookup_close;
+  logic lookup_join;
+  logic lookup_poisoned;
+
+  assign lookup_poisoned = ~key_in_cur_valid | lookup_poison | ~key_out_cur_valid[lookup_stream];
+  assign lookup_close    = lookup_valid & lookup_mac & key_in_cur_valid;
+  assign lookup_join     = lookup_valid & lookup_data & lookup_routed & ~lookup_poisoned;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      poison <= 1'b0;
+    end else begin
+      poison <= lookup_poisoned;
+    end
+  end
+
   assign egress_join = decode_data & decode_routed & ~poison;
 
   ide_epoch_egress u_egress (
@@ -187,16 +217,16 @@ module ide_epoch_control (
     .scan_en            (scan_en),
     .lookup_stream      (lookup_stream),
     .lookup_mac         (lookup_mac),
-    .decode_join        (egress_join),
+    .lookup_join        (lookup_join),
+    .lookup_close       (lookup_close),
     .decode_stream      (decode_stream),
-    .decode_close       (ingress_close),
     .key_out_set        (key_out_set),
     .key_out_pend_valid (key_out_pend_valid),
     .key_load_busy_out  (key_load_busy_out),
     .switch_request     (switch_request),
     .mac_taken          (mac_taken),
     .mac_stream         (mac_stream),
-    .keysw_pending      (keysw_pending),
+    .keysw_pending      (keysw_pending_q),
     .spine_close_count  (spine_close_count),
     .stream_first       (stream_first),
     .stream_set         (stream_set),
@@ -251,22 +281,45 @@ module ide_epoch_control (
   assign slot_hash_epoch = ingress_id[0];
 
   // ==========================================================================
-  // Flit record
+  // Flit record and key-switch registers
   // ==========================================================================
 
+  // Epoch control stands in the spine and the reassembly in the east
+  // column. What passes between them is registered here, so that each way
+  // crosses the block in a cycle of its own. The record is pushed a cycle
+  // after the spine load, and a direct key-switch flit is requested a cycle
+  // later and seen pending three cycles later than without the registers,
+  // which the seven cycles between flits leave room for.
   logic [15:0] output_header;
 
   assign output_header = {decode_header[15:10], stream_set, 1'b0, stream_count[1:0], decode_header[5:2], 2'b00};
 
-  assign record_forward  = decode_data & decode_routed;
-  assign record_step     = egress_join;
-  assign record_poison   = poison;
-  assign record_header   = poison ? (decode_header | 16'h0100) : output_header;
-  assign record_epoch    = stream_epoch;
-  assign record_set      = stream_set;
-  assign record_first    = stream_first;
-  assign record_in_mask  = ingress_close;
-  assign record_out_mask = close_valid_0;
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      record_push_q   <= 1'b0;
+      keysw_direct_q  <= 8'h00;
+      keysw_pending_q <= 8'h00;
+    end else begin
+      record_push_q   <= slot_take;
+      keysw_direct_q  <= keysw_direct;
+      keysw_pending_q <= keysw_pending;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    record_forward_q   <= decode_data & decode_routed;
+    record_step_q      <= egress_join;
+    record_poison_q    <= poison;
+    record_header_q    <= poison ? (decode_header | 16'h0100) : output_header;
+    record_stream_q    <= decode_stream;
+    record_epoch_q     <= stream_epoch;
+    record_set_q       <= stream_set;
+    record_first_q     <= stream_first;
+    record_row_q       <= decode_row;
+    record_in_mask_q   <= ingress_close;
+    record_out_mask_q  <= close_valid_0;
+    keysw_direct_set_q <= keysw_direct_set;
+  end
 
   // ==========================================================================
   // Tag combiner events

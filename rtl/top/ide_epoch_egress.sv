@@ -12,10 +12,12 @@ module ide_epoch_egress (
   input  logic [2:0]   lookup_stream,
   input  logic         lookup_mac,
 
+  // join and close of the flit in lookup, cycle 1
+  input  logic         lookup_join,
+  input  logic         lookup_close,
+
   // decode register, cycle 2
-  input  logic         decode_join,
   input  logic [2:0]   decode_stream,
-  input  logic         decode_close,
 
   // egress key state
   input  logic [7:0]   key_out_set,
@@ -82,8 +84,11 @@ module ide_epoch_egress (
   // the close, and that of the second oldest in cycle 2, for the lanes in
   // cycle 3. The order of open epochs is settled by then, because the flit
   // before is at least seven cycles back.
+  logic       decode_join;
+  logic       decode_close;
   logic       selected_open;
   logic       selected_set;
+  logic       selected_key_set;
   logic [2:0] lookup_index;
   logic [2:0] first_index;
   logic [2:0] second_index;
@@ -104,9 +109,21 @@ module ide_epoch_egress (
   logic [63:0] stream_count_n;
   logic [29:0] stream_index_n;
 
+  // Own copies of the decode cycle's join and close, beside the state
   always_ff @(posedge group_clk) begin
-    selected_open  <= open[lookup_index];
-    selected_set   <= epoch_set[lookup_index];
+    if (!core_rst_n) begin
+      decode_join  <= 1'b0;
+      decode_close <= 1'b0;
+    end else begin
+      decode_join  <= lookup_join;
+      decode_close <= lookup_close;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    selected_open    <= open[lookup_index];
+    selected_set     <= epoch_set[lookup_index];
+    selected_key_set <= key_out_set[lookup_index];
     stream_count_n <= ~count[lookup_index];
     stream_index_n <= ~index[lookup_index];
     stream_epoch   <= epoch[lookup_index];
@@ -116,7 +133,7 @@ module ide_epoch_egress (
   assign stream_index = ~stream_index_n;
 
   assign stream_first      = ~selected_open;
-  assign stream_set        = selected_open ? selected_set : key_out_set[decode_stream];
+  assign stream_set        = selected_open ? selected_set : selected_key_set;
   assign stream_index_next = stream_index + 30'd1;
 
   // ==========================================================================

@@ -81,6 +81,10 @@ module ide_flit_path (
   // ==========================================================================
 
   // front to epoch control
+  logic          lookup_valid;
+  logic          lookup_data;
+  logic          lookup_routed;
+  logic          lookup_poison;
   logic [2:0]    lookup_stream;
   logic          lookup_mac;
   logic          decode_data;
@@ -109,15 +113,6 @@ module ide_flit_path (
   logic          slot_hash_epoch;
 
   // flit record, and its register in the front
-  logic          record_forward;
-  logic          record_step;
-  logic          record_poison;
-  logic [15:0]   record_header;
-  logic [1:0]    record_epoch;
-  logic          record_set;
-  logic          record_first;
-  logic          record_in_mask;
-  logic          record_out_mask;
   logic          record_push_q;
   logic          record_forward_q;
   logic          record_step_q;
@@ -132,12 +127,9 @@ module ide_flit_path (
   logic          record_out_mask_q;
 
   // key-switch flits
-  logic [7:0]    keysw_direct;
-  logic [7:0]    keysw_direct_set;
   logic [7:0]    keysw_pending;
   logic [7:0]    keysw_direct_q;
   logic [7:0]    keysw_direct_set_q;
-  logic [7:0]    keysw_pending_q;
 
   // tag combiner events
   logic          aad_in_valid;
@@ -211,6 +203,10 @@ module ide_flit_path (
     .cfg_enable              (cfg_enable),
     .engine_ready            (engine_ready),
     .cfg_route               (cfg_route),
+    .lookup_valid            (lookup_valid),
+    .lookup_data             (lookup_data),
+    .lookup_routed           (lookup_routed),
+    .lookup_poison           (lookup_poison),
     .lookup_stream           (lookup_stream),
     .lookup_mac              (lookup_mac),
     .decode_data             (decode_data),
@@ -246,33 +242,6 @@ module ide_flit_path (
     .lane_slot_in_hash_first (lane_slot_in_hash_first),
     .lane_slot_in_hash_epoch (lane_slot_in_hash_epoch),
     .spine_close_count       (spine_close_count),
-    .record_forward          (record_forward),
-    .record_step             (record_step),
-    .record_poison           (record_poison),
-    .record_header           (record_header),
-    .record_epoch            (record_epoch),
-    .record_set              (record_set),
-    .record_first            (record_first),
-    .record_in_mask          (record_in_mask),
-    .record_out_mask         (record_out_mask),
-    .record_push_q           (record_push_q),
-    .record_forward_q        (record_forward_q),
-    .record_step_q           (record_step_q),
-    .record_poison_q         (record_poison_q),
-    .record_header_q         (record_header_q),
-    .record_stream_q         (record_stream_q),
-    .record_epoch_q          (record_epoch_q),
-    .record_set_q            (record_set_q),
-    .record_first_q          (record_first_q),
-    .record_row_q            (record_row_q),
-    .record_in_mask_q        (record_in_mask_q),
-    .record_out_mask_q       (record_out_mask_q),
-    .keysw_direct            (keysw_direct),
-    .keysw_direct_set        (keysw_direct_set),
-    .keysw_direct_q          (keysw_direct_q),
-    .keysw_direct_set_q      (keysw_direct_set_q),
-    .keysw_pending           (keysw_pending),
-    .keysw_pending_q         (keysw_pending_q),
     .count_flits_in          (count_flits_in),
     .count_drop_spacing      (count_drop_spacing),
     .count_drop_off          (count_drop_off),
@@ -288,6 +257,10 @@ module ide_flit_path (
     .core_rst_n          (core_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
+    .lookup_valid        (lookup_valid),
+    .lookup_data         (lookup_data),
+    .lookup_routed       (lookup_routed),
+    .lookup_poison       (lookup_poison),
     .lookup_stream       (lookup_stream),
     .lookup_mac          (lookup_mac),
     .decode_data         (decode_data),
@@ -323,20 +296,23 @@ module ide_flit_path (
     .slot_hash_first     (slot_hash_first),
     .slot_hash_epoch     (slot_hash_epoch),
     .spine_close_count   (spine_close_count),
-    .record_forward      (record_forward),
-    .record_step         (record_step),
-    .record_poison       (record_poison),
-    .record_header       (record_header),
-    .record_epoch        (record_epoch),
-    .record_set          (record_set),
-    .record_first        (record_first),
-    .record_in_mask      (record_in_mask),
-    .record_out_mask     (record_out_mask),
+    .record_push_q       (record_push_q),
+    .record_forward_q    (record_forward_q),
+    .record_step_q       (record_step_q),
+    .record_poison_q     (record_poison_q),
+    .record_header_q     (record_header_q),
+    .record_stream_q     (record_stream_q),
+    .record_epoch_q      (record_epoch_q),
+    .record_set_q        (record_set_q),
+    .record_first_q      (record_first_q),
+    .record_row_q        (record_row_q),
+    .record_in_mask_q    (record_in_mask_q),
+    .record_out_mask_q   (record_out_mask_q),
     .mac_taken           (mac_sent),
     .mac_stream          (mac_sent_stream),
-    .keysw_pending       (keysw_pending_q),
-    .keysw_direct        (keysw_direct),
-    .keysw_direct_set    (keysw_direct_set),
+    .keysw_pending       (keysw_pending),
+    .keysw_direct_q      (keysw_direct_q),
+    .keysw_direct_set_q  (keysw_direct_set_q),
     .aad_in_valid        (aad_in_valid),
     .aad_in_header       (aad_in_header),
     .aad_in_first        (aad_in_first),
