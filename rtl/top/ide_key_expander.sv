@@ -6,6 +6,7 @@ module ide_key_expander (
   input  logic            core_clk,
   input  logic            zone_clear_n,
   input  logic            key_clear_n,
+  input  logic            key_clear_east_n,
   input  logic [3:0]      column_key_rst_n,
   input  logic            mgmt_rst_core_n,
 
@@ -557,7 +558,7 @@ module ide_key_expander (
 
   ide_reset_sync u_hash_reset (
     .clk         (core_clk),
-    .async_rst_n (key_clear_n),
+    .async_rst_n (key_clear_east_n),
     .sync_rst_n  (hash_rst_n)
   );
 
@@ -585,7 +586,7 @@ module ide_key_expander (
 
     ide_reset_sync u_reset (
       .clk         (core_clk),
-      .async_rst_n (key_clear_n),
+      .async_rst_n (key_clear_east_n),
       .sync_rst_n  (slot_rst_n)
     );
 

@@ -26,6 +26,7 @@ module ide_test_control (
   // key zone and lanes
   output logic           zone_clear_n,
   output logic           key_clear_n,
+  output logic           key_clear_east_n,
   output logic [3:0]     column_key_rst_n,
   output logic [3:0]     lane_mbist_start,
   input  logic [7:0]     lane_bank_ready,
@@ -114,6 +115,21 @@ module ide_test_control (
   // in the west column and beside the H slots in the east.
   assign zone_clear_n = ~(test_mode | mbist_en);
   assign key_clear_n  = zone_clear_n & core_rst_n;
+
+  // The east column's key clears take the core reset through plain flops
+  // here, two cycles late, because the reset port cannot reach the east
+  // column within its 1 ns budget. Test mode and memory BIST still clear
+  // them at once.
+  logic core_rst_east_n;
+
+  ide_sync u_east_reset (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (core_rst_n),
+    .sync_out (core_rst_east_n)
+  );
+
+  assign key_clear_east_n = zone_clear_n & core_rst_east_n;
 
   // The bank bus registers under each lane column take the key reset from
   // a synchroniser of their own, which the placement puts by their column

@@ -62,6 +62,7 @@ module surigao_ide (
   logic            mgmt_rst_core_n;
   logic            zone_clear_n;
   logic            key_clear_n;
+  logic            key_clear_east_n;
   logic [3:0]      column_key_rst_n;
   logic            engine_ready;
 
@@ -163,6 +164,7 @@ module surigao_ide (
     .mbist_fail              (mbist_fail),
     .zone_clear_n            (zone_clear_n),
     .key_clear_n             (key_clear_n),
+    .key_clear_east_n        (key_clear_east_n),
     .column_key_rst_n        (column_key_rst_n),
     .lane_mbist_start        (lane_mbist_start),
     .lane_bank_ready         (lane_bank_ready),
@@ -231,6 +233,7 @@ module surigao_ide (
     .core_clk           (core_clk),
     .zone_clear_n       (zone_clear_n),
     .key_clear_n        (key_clear_n),
+    .key_clear_east_n   (key_clear_east_n),
     .column_key_rst_n   (column_key_rst_n),
     .mgmt_rst_core_n    (mgmt_rst_core_n),
     .key_write          (key_write),
@@ -265,7 +268,7 @@ module surigao_ide (
     .core_rst_n              (core_rst_sync_n),
     .test_mode               (test_mode),
     .core_clk                (core_clk),
-    .key_clear_n             (key_clear_n),
+    .key_clear_n             (key_clear_east_n),
     .scan_en                 (scan_en),
     .flit_in_valid           (flit_in_valid),
     .flit_in_data            (flit_in_data),
