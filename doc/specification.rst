@@ -388,6 +388,11 @@ synchronises the key zone clears itself, beside the flops that they clear:
 once in the west column, and once for each ``H`` slot and for its write
 registers in the east column. The bank bus registers of each lane column
 take the key reset from a synchroniser of their own in test control.
+The east column's synchronisers, those of the ``H`` slots and of the tag
+engine's power base, take the core reset through two plain flops in test
+control, because the reset port cannot reach the east column within its
+1 ns bound. A core reset therefore clears them two cycles after it
+asserts, while test mode and memory BIST still clear them at once.
 
 After a key switch the retired set is still needed until the tag of the
 epoch that closed with it has been formed. A load into that set therefore
@@ -458,7 +463,11 @@ enable comes from flops of the top and none from an input port. The input
 register therefore follows ``flit_in_data`` in every cycle in which a flit
 could be accepted, and holds from an accept until the spacing rule opens
 again. The output queue keeps its hold multiplexers, because
-``flit_out_ready`` reaches its enables within the cycle. Counter pulses are
+``flit_out_ready`` reaches its enables within the cycle. Its next state is
+formed twice, with and without a transfer, and ``flit_out_ready`` selects
+between the two at the flops. A MAC or key-switch flit is inserted only
+while both queue entries are free, not in the cycle in which the last
+queued flit leaves, so the input reaches no other logic. Counter pulses are
 registered at the counters, and those of the east column at their source as
 well.
 
