@@ -389,8 +389,8 @@ once in the west column, and once for each ``H`` slot and for its write
 registers in the east column. The bank bus registers of each lane column
 take the key reset from a synchroniser of their own in test control.
 The east column's synchronisers, those of the ``H`` slots and of the tag
-engine's power base, take the core reset through two plain flops in test
-control, because the reset port cannot reach the east column within its
+engine's power base, take the synchronised core reset through two plain
+flops in test control, because the reset port cannot reach the east column within its
 1 ns bound. A core reset therefore clears them two cycles after it
 asserts, while test mode and memory BIST still clear them at once.
 

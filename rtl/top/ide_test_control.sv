@@ -116,18 +116,17 @@ module ide_test_control (
   assign zone_clear_n = ~(test_mode | mbist_en);
   assign key_clear_n  = zone_clear_n & core_rst_n;
 
-  // The east column's key clears take the core reset through plain flops
-  // here, two cycles late, because the reset port cannot reach the east
-  // column within its 1 ns budget. Test mode and memory BIST still clear
-  // them at once.
+  // The east column's key clears take the synchronised core reset through
+  // two plain flops, two cycles late, because the reset port cannot reach
+  // the east column within its 1 ns bound. Test mode and memory BIST still
+  // clear them at once.
+  logic core_rst_east_first;
   logic core_rst_east_n;
 
-  ide_sync u_east_reset (
-    .clk      (core_clk),
-    .rst_n    (1'b1),
-    .async_in (core_rst_n),
-    .sync_out (core_rst_east_n)
-  );
+  always_ff @(posedge core_clk) begin
+    core_rst_east_first <= core_rst_sync_n;
+    core_rst_east_n     <= core_rst_east_first;
+  end
 
   assign key_clear_east_n = zone_clear_n & core_rst_east_n;
 
