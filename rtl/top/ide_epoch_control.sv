@@ -39,7 +39,7 @@ module ide_epoch_control (
   output logic [7:0]   switch_out,
 
   // slot descriptors to the spine
-  output logic         slot_take,
+  input  logic         decode_take,
   output logic [63:0]  slot_count_in,
   output logic [29:0]  slot_index_in,
   output logic [29:0]  slot_index_in_next,
@@ -55,19 +55,16 @@ module ide_epoch_control (
   output logic         slot_hash_epoch,
   input  logic [63:0]  spine_close_count,
 
-  // flit record to the reassembly, cycle 3
-  output logic         record_push_q,
-  output logic         record_forward_q,
-  output logic         record_step_q,
-  output logic         record_poison_q,
-  output logic [15:0]  record_header_q,
-  output logic [2:0]   record_stream_q,
-  output logic [1:0]   record_epoch_q,
-  output logic         record_set_q,
-  output logic         record_first_q,
-  output logic         record_row_q,
-  output logic         record_in_mask_q,
-  output logic         record_out_mask_q,
+  // flit record to the reassembly
+  output logic         record_forward,
+  output logic         record_step,
+  output logic         record_poison,
+  output logic [15:0]  record_header,
+  output logic [1:0]   record_epoch,
+  output logic         record_set,
+  output logic         record_first,
+  output logic         record_in_mask,
+  output logic         record_out_mask,
 
   // egress tags and key-switch flits
   input  logic         mac_taken,
@@ -188,10 +185,10 @@ module ide_epoch_control (
   logic        close_keysw_1;
 
   // The join and close decisions are taken from the lookup in cycle 1 and
-  // registered, in epoch control and again in the egress state, so that
-  // neither waits for the decode registers at the west end. The key state
-  // that they read changes only at a key switch, a reset or a key zone
-  // clear, never between a flit's lookup and its decode.
+  // registered, here and again beside the egress state, so that neither
+  // waits for the decode registers in the west column. The key state that
+  // they read changes only at a key switch, a reset or a key zone clear,
+  // never between a flit's lookup and its decode.
   logic lookup_close;
   logic lookup_join;
   logic lookup_poisoned;
@@ -255,8 +252,9 @@ module ide_epoch_control (
   // Slot descriptors
   // ==========================================================================
 
-  // Ignored flits (a key-switch flit not taken, a MAC flit with no ingress
-  // key, type 3) take no row and send no slots.
+  // The front takes its own row decision from the same registers
+  logic slot_take;
+
   assign slot_take = decode_data | ingress_close | switch_in;
 
   // Service slot: J0 of the ingress close in column 0, egress closes in 1 and 2
@@ -281,43 +279,40 @@ module ide_epoch_control (
   assign slot_hash_epoch = ingress_id[0];
 
   // ==========================================================================
-  // Flit record and key-switch registers
+  // Flit record
   // ==========================================================================
 
-  // Epoch control stands in the spine and the reassembly in the east
-  // column. What passes between them is registered here, so that each way
-  // crosses the block in a cycle of its own. The record is pushed a cycle
-  // after the spine load, and a direct key-switch flit is requested a cycle
-  // later and seen pending three cycles later than without the registers,
-  // which the seven cycles between flits leave room for.
   logic [15:0] output_header;
 
   assign output_header = {decode_header[15:10], stream_set, 1'b0, stream_count[1:0], decode_header[5:2], 2'b00};
 
+  assign record_forward  = decode_data & decode_routed;
+  assign record_step     = egress_join;
+  assign record_poison   = poison;
+  assign record_header   = poison ? (decode_header | 16'h0100) : output_header;
+  assign record_epoch    = stream_epoch;
+  assign record_set      = stream_set;
+  assign record_first    = stream_first;
+  assign record_in_mask  = ingress_close;
+  assign record_out_mask = close_valid_0;
+
+  // ==========================================================================
+  // Key-switch registers
+  // ==========================================================================
+
+  // The key-switch flits pass between epoch control and the reassembly
+  // through registers here, which the placement puts between the two. A
+  // direct key-switch flit is requested a cycle later and seen pending
+  // three cycles later than without them, which the seven cycles between
+  // flits leave room for.
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
-      record_push_q   <= 1'b0;
       keysw_direct_q  <= 8'h00;
       keysw_pending_q <= 8'h00;
     end else begin
-      record_push_q   <= slot_take;
       keysw_direct_q  <= keysw_direct;
       keysw_pending_q <= keysw_pending;
     end
-  end
-
-  always_ff @(posedge group_clk) begin
-    record_forward_q   <= decode_data & decode_routed;
-    record_step_q      <= egress_join;
-    record_poison_q    <= poison;
-    record_header_q    <= poison ? (decode_header | 16'h0100) : output_header;
-    record_stream_q    <= decode_stream;
-    record_epoch_q     <= stream_epoch;
-    record_set_q       <= stream_set;
-    record_first_q     <= stream_first;
-    record_row_q       <= decode_row;
-    record_in_mask_q   <= ingress_close;
-    record_out_mask_q  <= close_valid_0;
     keysw_direct_set_q <= keysw_direct_set;
   end
 
@@ -370,6 +365,12 @@ module ide_epoch_control (
     out_close_set_1    <= close_set_1;
     out_close_header_1 <= {6'd0, close_set_1, 1'b0, close_number_1, 4'd0, 2'd1};
     out_close_keysw_1  <= close_keysw_1;
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (core_rst_n && !test_mode) begin
+      assert (decode_take == slot_take);
+    end
   end
 
   assign aad_in_id       = event_id;

@@ -97,7 +97,7 @@ module ide_flit_path (
   logic [63:0]   spine_close_count;
 
   // slot descriptors
-  logic          slot_take;
+  logic          decode_take;
   logic [63:0]   slot_count_in;
   logic [29:0]   slot_index_in;
   logic [29:0]   slot_index_in_next;
@@ -113,6 +113,15 @@ module ide_flit_path (
   logic          slot_hash_epoch;
 
   // flit record, and its register in the front
+  logic          record_forward;
+  logic          record_step;
+  logic          record_poison;
+  logic [15:0]   record_header;
+  logic [1:0]    record_epoch;
+  logic          record_set;
+  logic          record_first;
+  logic          record_in_mask;
+  logic          record_out_mask;
   logic          record_push_q;
   logic          record_forward_q;
   logic          record_step_q;
@@ -216,7 +225,10 @@ module ide_flit_path (
     .decode_routed           (decode_routed),
     .decode_stream           (decode_stream),
     .decode_row              (decode_row),
-    .slot_take               (slot_take),
+    .key_in_cur_valid        (key_in_cur_valid),
+    .key_in_pend_valid       (key_in_pend_valid),
+    .key_load_busy_in        (key_load_busy_in),
+    .decode_take             (decode_take),
     .slot_count_in           (slot_count_in),
     .slot_index_in           (slot_index_in),
     .slot_index_in_next      (slot_index_in_next),
@@ -242,6 +254,27 @@ module ide_flit_path (
     .lane_slot_in_hash_first (lane_slot_in_hash_first),
     .lane_slot_in_hash_epoch (lane_slot_in_hash_epoch),
     .spine_close_count       (spine_close_count),
+    .record_forward          (record_forward),
+    .record_step             (record_step),
+    .record_poison           (record_poison),
+    .record_header           (record_header),
+    .record_epoch            (record_epoch),
+    .record_set              (record_set),
+    .record_first            (record_first),
+    .record_in_mask          (record_in_mask),
+    .record_out_mask         (record_out_mask),
+    .record_push_q           (record_push_q),
+    .record_forward_q        (record_forward_q),
+    .record_step_q           (record_step_q),
+    .record_poison_q         (record_poison_q),
+    .record_header_q         (record_header_q),
+    .record_stream_q         (record_stream_q),
+    .record_epoch_q          (record_epoch_q),
+    .record_set_q            (record_set_q),
+    .record_first_q          (record_first_q),
+    .record_row_q            (record_row_q),
+    .record_in_mask_q        (record_in_mask_q),
+    .record_out_mask_q       (record_out_mask_q),
     .count_flits_in          (count_flits_in),
     .count_drop_spacing      (count_drop_spacing),
     .count_drop_off          (count_drop_off),
@@ -281,7 +314,7 @@ module ide_flit_path (
     .switch_request      (switch_request),
     .switch_in           (switch_in),
     .switch_out          (switch_out),
-    .slot_take           (slot_take),
+    .decode_take         (decode_take),
     .slot_count_in       (slot_count_in),
     .slot_index_in       (slot_index_in),
     .slot_index_in_next  (slot_index_in_next),
@@ -296,18 +329,15 @@ module ide_flit_path (
     .slot_hash_first     (slot_hash_first),
     .slot_hash_epoch     (slot_hash_epoch),
     .spine_close_count   (spine_close_count),
-    .record_push_q       (record_push_q),
-    .record_forward_q    (record_forward_q),
-    .record_step_q       (record_step_q),
-    .record_poison_q     (record_poison_q),
-    .record_header_q     (record_header_q),
-    .record_stream_q     (record_stream_q),
-    .record_epoch_q      (record_epoch_q),
-    .record_set_q        (record_set_q),
-    .record_first_q      (record_first_q),
-    .record_row_q        (record_row_q),
-    .record_in_mask_q    (record_in_mask_q),
-    .record_out_mask_q   (record_out_mask_q),
+    .record_forward      (record_forward),
+    .record_step         (record_step),
+    .record_poison       (record_poison),
+    .record_header       (record_header),
+    .record_epoch        (record_epoch),
+    .record_set          (record_set),
+    .record_first        (record_first),
+    .record_in_mask      (record_in_mask),
+    .record_out_mask     (record_out_mask),
     .mac_taken           (mac_sent),
     .mac_stream          (mac_sent_stream),
     .keysw_pending       (keysw_pending),

@@ -35,8 +35,13 @@ module ide_front (
   output logic [2:0]    decode_stream,
   output logic          decode_row,
 
+  // ingress key state
+  input  logic          key_in_cur_valid,
+  input  logic          key_in_pend_valid,
+  input  logic          key_load_busy_in,
+
   // slot descriptors, cycle 2
-  input  logic          slot_take,
+  output logic          decode_take,
   input  logic [63:0]   slot_count_in,
   input  logic [29:0]   slot_index_in,
   input  logic [29:0]   slot_index_in_next,
@@ -64,6 +69,31 @@ module ide_front (
   output logic [7:0]    lane_slot_in_hash_first,
   output logic [7:0]    lane_slot_in_hash_epoch,
   output logic [63:0]   spine_close_count,
+
+  // flit record from epoch control, cycle 2
+  input  logic          record_forward,
+  input  logic          record_step,
+  input  logic          record_poison,
+  input  logic [15:0]   record_header,
+  input  logic [1:0]    record_epoch,
+  input  logic          record_set,
+  input  logic          record_first,
+  input  logic          record_in_mask,
+  input  logic          record_out_mask,
+
+  // flit record to the reassembly, cycle 3
+  output logic          record_push_q,
+  output logic          record_forward_q,
+  output logic          record_step_q,
+  output logic          record_poison_q,
+  output logic [15:0]   record_header_q,
+  output logic [2:0]    record_stream_q,
+  output logic [1:0]    record_epoch_q,
+  output logic          record_set_q,
+  output logic          record_first_q,
+  output logic          record_row_q,
+  output logic          record_in_mask_q,
+  output logic          record_out_mask_q,
 
   // counter pulses
   output logic          count_flits_in,
@@ -167,130 +197,174 @@ module ide_front (
   // Spine registers
   // ==========================================================================
 
-  logic         spine_data;
+  logic [2:0]   spine_data;
+  logic [63:0]  spine_count_in;
+  logic [29:0]  spine_index_in;
+  logic [29:0]  spine_index_in_next;
   logic [63:0]  spine_count_out;
-  logic [95:0]  column_ctr_in  [4];
-  logic [95:0]  column_ctr_out [4];
-  logic [95:0]  column_ctr_in_q  [4];
-  logic [95:0]  column_ctr_out_q [4];
-  logic [3:0]   column_sched_out_q [4];
-  logic [3:0]   column_use_in_q;
-  logic [3:0]   column_use_out_q;
-  logic [3:0]   column_sched_in_q;
-  logic [3:0]   column_hash_q;
-  logic [3:0]   column_hash_first_q;
+  logic [29:0]  spine_index_out;
+  logic [29:0]  spine_index_out_next;
+  logic [95:0]  spine_ctr_in  [4];
+  logic [95:0]  spine_ctr_out [4];
+  logic [3:0]   spine_use_in;
+  logic [3:0]   spine_use_out;
+  logic         spine_sched_in;
+  logic [15:0]  spine_sched_out;
+  logic         spine_hash;
+  logic         spine_hash_first;
+
+  // Ignored flits (a key-switch flit not taken, a MAC flit with no ingress
+  // key, type 3) take no row and send no slots. The decision is repeated
+  // here from the same registers as in epoch control, which stands in the
+  // spine, so that the valid bits leave for lane column 3 from the west
+  // column without a round trip. The ingress epoch is open from its first
+  // joined data flit to its close or key switch.
+  logic epoch_open;
+  logic take_close;
+  logic take_switch;
+
+  assign take_close  = decode_mac & key_in_cur_valid;
+  assign take_switch = decode_keysw & (~epoch_open | ~key_in_cur_valid) & key_in_pend_valid & ~key_load_busy_in;
+  assign decode_take = decode_data | take_close | take_switch;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      epoch_open <= 1'b0;
+    end else if (take_close | take_switch) begin
+      epoch_open <= 1'b0;
+    end else if (decode_data & key_in_cur_valid) begin
+      epoch_open <= 1'b1;
+    end
+  end
 
   // The row toggles in the decode cycle because ignored flits take none.
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
       decode_row <= 1'b0;
-    end else if (slot_take) begin
+    end else if (decode_take) begin
       decode_row <= ~decode_row;
     end
   end
 
-  // Counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and
-  // 3. The counter block of a service slot is 1, its J0.
-  assign column_ctr_in[0]  = {slot_count_in, decode_data ? {slot_index_in, 2'd2} : 32'd1};
-  assign column_ctr_in[1]  = {slot_count_in, slot_index_in, 2'd3};
-  assign column_ctr_in[2]  = {slot_count_in, slot_index_in_next, 2'd0};
-  assign column_ctr_in[3]  = {slot_count_in, slot_index_in_next, 2'd1};
-  assign column_ctr_out[0] = {slot_count_out, slot_index_out, 2'd2};
-  assign column_ctr_out[1] = {slot_count_out, decode_data ? {slot_index_out, 2'd3} : 32'd1};
-  assign column_ctr_out[2] = {slot_count_out, decode_data ? {slot_index_out_next, 2'd0} : 32'd1};
-  assign column_ctr_out[3] = {slot_count_out, slot_index_out_next, 2'd1};
+  // The spine loads every cycle and needs no reset, because lanes sample it
+  // only with slot_in_valid.
+  always_ff @(posedge group_clk) begin
+    spine_use_in     <= slot_use_in;
+    spine_use_out    <= slot_use_out;
+    spine_sched_in   <= slot_sched_in;
+    spine_sched_out  <= slot_sched_out;
+    spine_hash       <= slot_hash;
+    spine_hash_first <= slot_hash_first;
+  end
 
-  // Column registers. Every slot field is registered under its column's
-  // pins, so that each lane input starts at a flop beside it. The spine
-  // loads every cycle, and the fields need no reset, because lanes sample
-  // them only with slot_in_valid. The valid bits need no reset of their own
-  // either, because a reset clears the decode registers that slot_take
+  // Counter fields shared by the columns are registered once. The counter
+  // block of a service slot is 1, its J0.
+  always_ff @(posedge group_clk) begin
+    spine_count_in       <= slot_count_in;
+    spine_index_in       <= slot_index_in;
+    spine_index_in_next  <= slot_index_in_next;
+    spine_count_out      <= slot_count_out;
+    spine_index_out      <= slot_index_out;
+    spine_index_out_next <= slot_index_out_next;
+  end
+
+  // Counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and
+  // 3. In a service slot the lookup register holds the count of close 1 in
+  // this cycle and the spine that of close 0.
+  assign spine_ctr_in[0]  = {spine_count_in, spine_data[0] ? {spine_index_in, 2'd2} : 32'd1};
+  assign spine_ctr_in[1]  = {spine_count_in, spine_index_in, 2'd3};
+  assign spine_ctr_in[2]  = {spine_count_in, spine_index_in_next, 2'd0};
+  assign spine_ctr_in[3]  = {spine_count_in, spine_index_in_next, 2'd1};
+  assign spine_ctr_out[0] = {spine_count_out, spine_index_out, 2'd2};
+  assign spine_ctr_out[1] = {spine_count_out, spine_data[1] ? {spine_index_out, 2'd3} : 32'd1};
+  assign spine_ctr_out[2] = spine_data[2] ? {spine_count_out, spine_index_out_next, 2'd0} : {slot_count_out, 32'd1};
+  assign spine_ctr_out[3] = {spine_count_out, spine_index_out_next, 2'd1};
+
+  // Lane fan-out
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign lane_slot_in_ctr_in[96*lane +: 96]    = spine_ctr_in[lane % 4];
+    assign lane_slot_in_ctr_out[96*lane +: 96]   = spine_ctr_out[lane % 4];
+    assign lane_slot_in_use_in[lane]             = spine_use_in[lane % 4];
+    assign lane_slot_in_use_out[lane]            = spine_use_out[lane % 4];
+    assign lane_slot_in_sched_in[lane]           = spine_sched_in;
+    assign lane_slot_in_sched_out[4*lane +: 4]   = spine_sched_out[4*(lane % 4) +: 4];
+    assign lane_slot_in_hash[lane]               = spine_hash;
+    assign lane_slot_in_hash_first[lane]         = spine_hash_first;
+  end
+
+  // Column registers. The valid bits, the epoch parity and the data flag
+  // are the same for every column, and each column has copies of its own,
+  // so that the lanes' long setup from slot_in_valid and the counter block
+  // selects start under their pins. The valid bits need no reset of their
+  // own, because a reset clears the decode registers that decode_take
   // comes from.
   //
   // The text copy follows the input register, which holds an accepted flit
   // for six cycles from the cycle after the accept, so the copy holds the
   // flit in the spine cycle. The text is zero in a service slot, except in
   // column 0, where the tag of a MAC flit makes the ingress mask the
-  // expected GHASH sum. The other columns mask it behind the register with
-  // a data flag of their own, which keeps the wide mask off the decode
-  // register's fan-out.
-  logic [3:1] column_data;
-
+  // expected GHASH sum.
   for (genvar column = 0; column < 4; column++) begin : g_column
     logic [127:0] text;
 
-    if (column == 0) begin : g_tag
-      ide_column_register #(
-        .WIDTH (131)
-      ) u_register (
-        .clk   (group_clk),
-        .rst_n (1'b1),
-        .d     ({slot_take & decode_row, slot_take & ~decode_row, slot_hash_epoch,
-                 input_flit[16+128*column +: 128]}),
-        .q     ({lane_slot_in_valid[column + 4], lane_slot_in_valid[column], lane_slot_in_hash_epoch[column],
-                 text})
-      );
-
-      assign lane_slot_in_text[128*column +: 128] = text;
-    end else begin : g_data
-      ide_column_register #(
-        .WIDTH (132)
-      ) u_register (
-        .clk   (group_clk),
-        .rst_n (1'b1),
-        .d     ({slot_take & decode_row, slot_take & ~decode_row, slot_hash_epoch, decode_data,
-                 input_flit[16+128*column +: 128]}),
-        .q     ({lane_slot_in_valid[column + 4], lane_slot_in_valid[column], lane_slot_in_hash_epoch[column],
-                 column_data[column], text})
-      );
-
-      assign lane_slot_in_text[128*column +: 128] = text & {128{column_data[column]}};
-    end
+    assign text = input_flit[16+128*column +: 128] & {128{decode_data | (column == 0)}};
 
     ide_column_register #(
-      .WIDTH (201)
-    ) u_descriptor (
+      .WIDTH (131)
+    ) u_register (
       .clk   (group_clk),
       .rst_n (1'b1),
-      .d     ({column_ctr_in[column], column_ctr_out[column], slot_use_in[column], slot_use_out[column],
-               slot_sched_in, slot_sched_out[4*column +: 4], slot_hash, slot_hash_first}),
-      .q     ({column_ctr_in_q[column], column_ctr_out_q[column], column_use_in_q[column],
-               column_use_out_q[column], column_sched_in_q[column], column_sched_out_q[column],
-               column_hash_q[column], column_hash_first_q[column]})
+      .d     ({decode_take & decode_row, decode_take & ~decode_row, slot_hash_epoch, text}),
+      .q     ({lane_slot_in_valid[column + 4], lane_slot_in_valid[column], lane_slot_in_hash_epoch[column],
+               lane_slot_in_text[128*column +: 128]})
     );
+
+    if (column < 3) begin : g_data
+      ide_column_register u_register (
+        .clk   (group_clk),
+        .rst_n (1'b1),
+        .d     (decode_data),
+        .q     (spine_data[column])
+      );
+    end
 
     assign lane_slot_in_hash_epoch[column + 4]      = lane_slot_in_hash_epoch[column];
     assign lane_slot_in_text[128*(column+4) +: 128] = lane_slot_in_text[128*column +: 128];
   end
 
-  // In a service slot the lookup register holds the count of close 1 in
-  // the spine cycle, and column 2 takes it from there.
-  assign spine_data = column_data[2];
-
-  // Lane fan-out
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    if (lane % 4 == 2) begin : g_close
-      assign lane_slot_in_ctr_out[96*lane +: 96] = {spine_data ? column_ctr_out_q[2][95:32] : slot_count_out,
-                                                    column_ctr_out_q[2][31:0]};
-    end else begin : g_slot
-      assign lane_slot_in_ctr_out[96*lane +: 96] = column_ctr_out_q[lane % 4];
-    end
-
-    assign lane_slot_in_ctr_in[96*lane +: 96]  = column_ctr_in_q[lane % 4];
-    assign lane_slot_in_use_in[lane]           = column_use_in_q[lane % 4];
-    assign lane_slot_in_use_out[lane]          = column_use_out_q[lane % 4];
-    assign lane_slot_in_sched_in[lane]         = column_sched_in_q[lane % 4];
-    assign lane_slot_in_sched_out[4*lane +: 4] = column_sched_out_q[lane % 4];
-    assign lane_slot_in_hash[lane]             = column_hash_q[lane % 4];
-    assign lane_slot_in_hash_first[lane]       = column_hash_first_q[lane % 4];
-  end
-
   // J0 count of egress close 0, for the count update
+  assign spine_close_count = spine_count_out;
+
+  // ==========================================================================
+  // Record and key-switch registers
+  // ==========================================================================
+
+  // Epoch control stands in the spine and the reassembly in the east
+  // column. The record passes between them through these registers, so
+  // that each way crosses the block in a cycle of its own, and is pushed a
+  // cycle after the spine load. The key-switch registers stand in epoch
+  // control.
   always_ff @(posedge group_clk) begin
-    spine_count_out <= slot_count_out;
+    if (!core_rst_n) begin
+      record_push_q <= 1'b0;
+    end else begin
+      record_push_q <= decode_take;
+    end
   end
 
-  assign spine_close_count = spine_count_out;
+  always_ff @(posedge group_clk) begin
+    record_forward_q   <= record_forward;
+    record_step_q      <= record_step;
+    record_poison_q    <= record_poison;
+    record_header_q    <= record_header;
+    record_stream_q    <= decode_stream;
+    record_epoch_q     <= record_epoch;
+    record_set_q       <= record_set;
+    record_first_q     <= record_first;
+    record_row_q       <= decode_row;
+    record_in_mask_q   <= record_in_mask;
+    record_out_mask_q  <= record_out_mask;
+  end
 
   // ==========================================================================
   // Counter pulses

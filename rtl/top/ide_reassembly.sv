@@ -234,7 +234,6 @@ module ide_reassembly (
 
   logic        entry_valid_0;
   logic        entry_valid_1;
-  logic        queue_pop;
 
   // Bit a is a forwarded data flit that reached the spine a + 1 cycles ago,
   // since its record comes a cycle after the spine load. Its slots are back
@@ -253,7 +252,6 @@ module ide_reassembly (
   // handshake.
   assign data_arrival = return_valid & return_record.forward;
   assign data_near    = |forward_age[31:28];
-  assign queue_pop    = entry_valid_0 & flit_out_ready;
   assign queue_free   = ~entry_valid_1 & ~entry_valid_0;
   assign insert_open  = queue_free & ~data_arrival & ~data_near;
 
@@ -338,19 +336,18 @@ module ide_reassembly (
   // ==========================================================================
 
   logic         queue_full;
-  logic         push_data;
   logic [527:0] push_flit;
   logic [2:0]   push_stream;
   logic [527:0] entry_flit_0;
   logic [527:0] entry_flit_1;
   logic [2:0]   entry_stream_0;
   logic [2:0]   entry_stream_1;
-  logic [1063:0] queue_advance;
-  logic [1063:0] queue_hold;
+  logic [1067:0] queue_advance;
+  logic [1067:0] queue_hold;
+  logic [3:0]    count_q;
 
   // Entry 0 is the presented flit, entry 1 waits behind it
   assign queue_full = entry_valid_0 & entry_valid_1 & ~flit_out_ready;
-  assign push_data  = data_arrival & ~queue_full;
 
   always_comb begin
     if (data_arrival) begin
@@ -387,14 +384,22 @@ module ide_reassembly (
   assign hold_valid_1 = hold_load_1 | (entry_valid_1 & entry_valid_0);
 
   always_comb begin
-    queue_advance = {reset_n & advance_load_0,
+    queue_advance = {reset_n & entry_valid_0,
+                     1'b0,
+                     reset_n & data_arrival & return_record.poison,
+                     reset_n & entry_valid_0 & (entry_flit_0[1:0] == 2'd1),
+                     reset_n & advance_load_0,
                      reset_n & advance_valid_1,
                      {3{reset_n}} & (advance_load_0 ? (entry_valid_1 ? entry_stream_1 : push_stream) : entry_stream_0),
                      {3{reset_n}} & (advance_valid_1 ? push_stream : entry_stream_1),
                      advance_load_0 ? (entry_valid_1 ? entry_flit_1 : push_flit) : entry_flit_0,
                      advance_valid_1 ? push_flit : entry_flit_1};
 
-    queue_hold    = {reset_n & hold_valid_0,
+    queue_hold    = {1'b0,
+                     reset_n & data_arrival & entry_valid_0 & entry_valid_1,
+                     reset_n & data_arrival & ~(entry_valid_0 & entry_valid_1) & return_record.poison,
+                     1'b0,
+                     reset_n & hold_valid_0,
                      reset_n & hold_valid_1,
                      {3{reset_n}} & (hold_load_0 ? (entry_valid_1 ? entry_stream_1 : push_stream) : entry_stream_0),
                      {3{reset_n}} & (hold_load_1 ? push_stream : entry_stream_1),
@@ -403,13 +408,13 @@ module ide_reassembly (
   end
 
   ide_ready_register #(
-    .WIDTH (1064)
+    .WIDTH (1068)
   ) u_queue (
     .clk     (group_clk),
     .ready   (flit_out_ready),
     .advance (queue_advance),
     .hold    (queue_hold),
-    .q       ({entry_valid_0, entry_valid_1, entry_stream_0, entry_stream_1, entry_flit_0, entry_flit_1})
+    .q       ({count_q, entry_valid_0, entry_valid_1, entry_stream_0, entry_stream_1, entry_flit_0, entry_flit_1})
   );
 
   // The test-mode output hold gates the output register here, where the
@@ -473,20 +478,13 @@ module ide_reassembly (
   // Counter pulses
   // ==========================================================================
 
-  // Registered here, because the counters stand in the west column
-  always_ff @(posedge group_clk) begin
-    if (!reset_n) begin
-      count_flits_out   <= 1'b0;
-      count_drop_output <= 1'b0;
-      count_poisoned    <= 1'b0;
-      count_egress_tags <= 1'b0;
-    end else begin
-      count_flits_out   <= queue_pop;
-      count_drop_output <= data_arrival & queue_full;
-      count_poisoned    <= push_data & return_record.poison;
-      count_egress_tags <= queue_pop & (entry_flit_0[1:0] == 2'd1);
-    end
-  end
+  // Registered here, because the counters stand in the west column. They
+  // are taken into the queue's register, because they depend on
+  // flit_out_ready.
+  assign count_flits_out   = count_q[3];
+  assign count_drop_output = count_q[2];
+  assign count_poisoned    = count_q[1];
+  assign count_egress_tags = count_q[0];
 
   // ==========================================================================
   // Checks
