@@ -285,9 +285,9 @@ addr     name              access  fields
 6.3 Requests that meet
 ----------------------
 
-- A flit uses the ``ROUTE`` entry as it stands when the flit is decoded. A
-  flit accepted after ``reg_ack`` of a write sees the new value, and one
-  accepted during the access sees either value.
+- A flit uses the ``ROUTE`` entry as it stands in the cycle in which the
+  flit is accepted. A flit accepted after ``reg_ack`` of a write sees the
+  new value, and one accepted during the access sees either value.
 - A ``KEY_SWITCH`` request written in the same core cycle as an ingress MAC
   flit is decoded is taken at the next MAC flit.
 - A counter read returns the value of the core cycle of the access.

@@ -44,6 +44,7 @@ module ide_epoch_control (
   output logic [29:0]  slot_index_in,
   output logic [29:0]  slot_index_in_next,
   output logic [63:0]  slot_count_out,
+  output logic [63:0]  slot_count_second,
   output logic [29:0]  slot_index_out,
   output logic [29:0]  slot_index_out_next,
   output logic [3:0]   slot_use_in,
@@ -63,7 +64,6 @@ module ide_epoch_control (
   output logic [1:0]   record_epoch,
   output logic         record_set,
   output logic         record_first,
-  output logic         record_in_mask,
   output logic         record_out_mask,
 
   // egress tags and key-switch flits
@@ -231,6 +231,7 @@ module ide_epoch_control (
     .stream_index       (stream_index),
     .stream_index_next  (stream_index_next),
     .stream_epoch       (stream_epoch),
+    .second_count       (slot_count_second),
     .close_valid_0      (close_valid_0),
     .close_stream_0     (close_stream_0),
     .close_epoch_0      (close_epoch_0),
@@ -293,7 +294,6 @@ module ide_epoch_control (
   assign record_epoch    = stream_epoch;
   assign record_set      = stream_set;
   assign record_first    = stream_first;
-  assign record_in_mask  = ingress_close;
   assign record_out_mask = close_valid_0;
 
   // ==========================================================================

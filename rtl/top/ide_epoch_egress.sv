@@ -40,6 +40,7 @@ module ide_epoch_egress (
   output logic [29:0]  stream_index,
   output logic [29:0]  stream_index_next,
   output logic [1:0]   stream_epoch,
+  output logic [63:0]  second_count,
 
   // closes
   output logic         close_valid_0,
@@ -225,11 +226,13 @@ module ide_epoch_egress (
     close_epoch_0  = 2'd0;
     close_epoch_1  = 2'd0;
     close_number_1 = 2'd0;
+    second_count   = 64'd0;
 
     for (int stream = 0; stream < 8; stream++) begin
       close_epoch_0  = close_epoch_0  | ({2{oldest_first[stream]}} & epoch[stream]);
       close_epoch_1  = close_epoch_1  | ({2{oldest_second[stream]}} & epoch[stream]);
       close_number_1 = close_number_1 | ({2{oldest_second[stream]}} & count[stream][1:0]);
+      second_count   = second_count | ({64{oldest_second[stream]}} & count[stream]);
     end
   end
 

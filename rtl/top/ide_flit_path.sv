@@ -102,6 +102,7 @@ module ide_flit_path (
   logic [29:0]   slot_index_in;
   logic [29:0]   slot_index_in_next;
   logic [63:0]   slot_count_out;
+  logic [63:0]   slot_count_second;
   logic [29:0]   slot_index_out;
   logic [29:0]   slot_index_out_next;
   logic [3:0]    slot_use_in;
@@ -120,7 +121,6 @@ module ide_flit_path (
   logic [1:0]    record_epoch;
   logic          record_set;
   logic          record_first;
-  logic          record_in_mask;
   logic          record_out_mask;
   logic          record_push_q;
   logic          record_forward_q;
@@ -233,6 +233,7 @@ module ide_flit_path (
     .slot_index_in           (slot_index_in),
     .slot_index_in_next      (slot_index_in_next),
     .slot_count_out          (slot_count_out),
+    .slot_count_second       (slot_count_second),
     .slot_index_out          (slot_index_out),
     .slot_index_out_next     (slot_index_out_next),
     .slot_use_in             (slot_use_in),
@@ -261,7 +262,6 @@ module ide_flit_path (
     .record_epoch            (record_epoch),
     .record_set              (record_set),
     .record_first            (record_first),
-    .record_in_mask          (record_in_mask),
     .record_out_mask         (record_out_mask),
     .record_push_q           (record_push_q),
     .record_forward_q        (record_forward_q),
@@ -319,6 +319,7 @@ module ide_flit_path (
     .slot_index_in       (slot_index_in),
     .slot_index_in_next  (slot_index_in_next),
     .slot_count_out      (slot_count_out),
+    .slot_count_second   (slot_count_second),
     .slot_index_out      (slot_index_out),
     .slot_index_out_next (slot_index_out_next),
     .slot_use_in         (slot_use_in),
@@ -336,7 +337,6 @@ module ide_flit_path (
     .record_epoch        (record_epoch),
     .record_set          (record_set),
     .record_first        (record_first),
-    .record_in_mask      (record_in_mask),
     .record_out_mask     (record_out_mask),
     .mac_taken           (mac_sent),
     .mac_stream          (mac_sent_stream),

@@ -46,6 +46,7 @@ module ide_front (
   input  logic [29:0]   slot_index_in,
   input  logic [29:0]   slot_index_in_next,
   input  logic [63:0]   slot_count_out,
+  input  logic [63:0]   slot_count_second,
   input  logic [29:0]   slot_index_out,
   input  logic [29:0]   slot_index_out_next,
   input  logic [3:0]    slot_use_in,
@@ -78,7 +79,6 @@ module ide_front (
   input  logic [1:0]    record_epoch,
   input  logic          record_set,
   input  logic          record_first,
-  input  logic          record_in_mask,
   input  logic          record_out_mask,
 
   // flit record to the reassembly, cycle 3
@@ -156,8 +156,13 @@ module ide_front (
     .clk_gated (input_clk)
   );
 
+  // The routing table is read here with the input, so that the lookup
+  // starts from flops
+  logic [3:0] input_route;
+
   always_ff @(posedge input_clk) begin
-    input_flit <= flit_in_data[527:0];
+    input_flit  <= flit_in_data[527:0];
+    input_route <= cfg_route[4*flit_in_data[5:2] +: 4];
   end
 
   // ==========================================================================
@@ -166,7 +171,7 @@ module ide_front (
 
   logic [3:0] route_entry;
 
-  assign route_entry   = cfg_route[4*input_flit[5:2] +: 4];
+  assign route_entry   = input_route;
   assign lookup_valid  = input_valid;
   assign lookup_data   = (input_flit[1:0] == 2'd0);
   assign lookup_routed = route_entry[3];
@@ -197,7 +202,8 @@ module ide_front (
   // Spine registers
   // ==========================================================================
 
-  logic [2:0]   spine_data;
+  logic [1:0]   spine_data;
+  logic [95:0]  spine_ctr_out_2;
   logic [63:0]  spine_count_in;
   logic [29:0]  spine_index_in;
   logic [29:0]  spine_index_in_next;
@@ -249,7 +255,7 @@ module ide_front (
   // The spine loads every cycle and needs no reset, because lanes sample it
   // only with slot_in_valid.
   always_ff @(posedge group_clk) begin
-    spine_use_in     <= slot_use_in;
+    spine_use_in     <= decode_data ? slot_use_in : {3'b000, take_close};
     spine_use_out    <= slot_use_out;
     spine_sched_in   <= slot_sched_in;
     spine_sched_out  <= slot_sched_out;
@@ -264,20 +270,22 @@ module ide_front (
     spine_index_in       <= slot_index_in;
     spine_index_in_next  <= slot_index_in_next;
     spine_count_out      <= slot_count_out;
+    spine_ctr_out_2      <= decode_data ? {slot_count_out, slot_index_out_next, 2'd0}
+                                        : {slot_count_second, 32'd1};
     spine_index_out      <= slot_index_out;
     spine_index_out_next <= slot_index_out_next;
   end
 
   // Counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and
-  // 3. In a service slot the lookup register holds the count of close 1 in
-  // this cycle and the spine that of close 0.
+  // 3. In a service slot column 1 takes the count of close 0 and column 2
+  // that of close 1, whose block is formed ahead of its spine register.
   assign spine_ctr_in[0]  = {spine_count_in, spine_data[0] ? {spine_index_in, 2'd2} : 32'd1};
   assign spine_ctr_in[1]  = {spine_count_in, spine_index_in, 2'd3};
   assign spine_ctr_in[2]  = {spine_count_in, spine_index_in_next, 2'd0};
   assign spine_ctr_in[3]  = {spine_count_in, spine_index_in_next, 2'd1};
   assign spine_ctr_out[0] = {spine_count_out, spine_index_out, 2'd2};
   assign spine_ctr_out[1] = {spine_count_out, spine_data[1] ? {spine_index_out, 2'd3} : 32'd1};
-  assign spine_ctr_out[2] = spine_data[2] ? {spine_count_out, spine_index_out_next, 2'd0} : {slot_count_out, 32'd1};
+  assign spine_ctr_out[2] = spine_ctr_out_2;
   assign spine_ctr_out[3] = {spine_count_out, spine_index_out_next, 2'd1};
 
   // Lane fan-out
@@ -303,11 +311,25 @@ module ide_front (
   // for six cycles from the cycle after the accept, so the copy holds the
   // flit in the spine cycle. The text is zero in a service slot, except in
   // column 0, where the tag of a MAC flit makes the ingress mask the
-  // expected GHASH sum.
+  // expected GHASH sum. Each masked column takes the data flag from a
+  // decode register of its own, to keep the mask's fan-out short.
   for (genvar column = 0; column < 4; column++) begin : g_column
     logic [127:0] text;
 
-    assign text = input_flit[16+128*column +: 128] & {128{decode_data | (column == 0)}};
+    if (column == 0) begin : g_tag
+      assign text = input_flit[16+128*column +: 128];
+    end else begin : g_mask
+      logic text_data;
+
+      ide_column_register u_flag (
+        .clk   (group_clk),
+        .rst_n (1'b1),
+        .d     (input_valid & (input_flit[1:0] == 2'd0)),
+        .q     (text_data)
+      );
+
+      assign text = input_flit[16+128*column +: 128] & {128{text_data}};
+    end
 
     ide_column_register #(
       .WIDTH (131)
@@ -319,7 +341,7 @@ module ide_front (
                lane_slot_in_text[128*column +: 128]})
     );
 
-    if (column < 3) begin : g_data
+    if (column < 2) begin : g_data
       ide_column_register u_register (
         .clk   (group_clk),
         .rst_n (1'b1),
@@ -362,7 +384,7 @@ module ide_front (
     record_set_q       <= record_set;
     record_first_q     <= record_first;
     record_row_q       <= decode_row;
-    record_in_mask_q   <= record_in_mask;
+    record_in_mask_q   <= take_close;
     record_out_mask_q  <= record_out_mask;
   end
 
