@@ -29,3 +29,4 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 015,ide_lane,detailed route,capture,0.007,0.000,0.007,0,0,6239,make route-lane on 7f7270f; signoff on e9ccfe4: SIGNOFF PASS (27 passed); ir 0.47%; power 85.0 mW; func setup 0.027
 017,surigao_ide,clock trees,func,-0.641,-774.226,-0.026,,,14437.8,cts.tcl with cts_top.tcl on the stitched database of 8f197f0; one corner a session on the placement estimate; 17378 hold buffers (8.8%); hold misses only on lane-to-top paths under the lane views' ideal clocks; skew 98.1 ps at SS with lanes
 017,surigao_ide,clock trees,func,-0.567,-538.834,0.012,,,13972.7,same scripts with lane views written from propagated clocks; 10966 hold buffers (5.7%); skew 87.2 ps at SS with lanes
+018,surigao_ide,placement,func,-0.187,-74.667,-0.328,,,,make place-top on 6e18bab; 12803 repeaters in 2216 nets; shift -2.254 and capture -3.527 on the scan ports; 538 endpoints below -50 ps against 2462 on run 016
