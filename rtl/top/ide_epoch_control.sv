@@ -9,6 +9,10 @@ module ide_epoch_control (
   input  logic         scan_en,
 
   // route lookup, cycle 1
+  input  logic         lookup_valid,
+  input  logic         lookup_data,
+  input  logic         lookup_routed,
+  input  logic         lookup_poison,
   input  logic [2:0]   lookup_stream,
   input  logic         lookup_mac,
 
@@ -35,11 +39,12 @@ module ide_epoch_control (
   output logic [7:0]   switch_out,
 
   // slot descriptors to the spine
-  output logic         slot_take,
+  input  logic         decode_take,
   output logic [63:0]  slot_count_in,
   output logic [29:0]  slot_index_in,
   output logic [29:0]  slot_index_in_next,
   output logic [63:0]  slot_count_out,
+  output logic [63:0]  slot_count_second,
   output logic [29:0]  slot_index_out,
   output logic [29:0]  slot_index_out_next,
   output logic [3:0]   slot_use_in,
@@ -59,15 +64,14 @@ module ide_epoch_control (
   output logic [1:0]   record_epoch,
   output logic         record_set,
   output logic         record_first,
-  output logic         record_in_mask,
   output logic         record_out_mask,
 
   // egress tags and key-switch flits
   input  logic         mac_taken,
   input  logic [2:0]   mac_stream,
   input  logic [7:0]   keysw_pending,
-  output logic [7:0]   keysw_direct,
-  output logic [7:0]   keysw_direct_set,
+  output logic [7:0]   keysw_direct_q,
+  output logic [7:0]   keysw_direct_set_q,
 
   // ingress events to the tag combiner
   output logic         aad_in_valid,
@@ -158,6 +162,9 @@ module ide_epoch_control (
 
   logic        poison;
   logic        egress_join;
+  logic [7:0]  keysw_pending_q;
+  logic [7:0]  keysw_direct;
+  logic [7:0]  keysw_direct_set;
   logic        stream_first;
   logic        stream_set;
   logic [63:0] stream_count;
@@ -177,7 +184,27 @@ module ide_epoch_control (
   logic        close_keysw_0;
   logic        close_keysw_1;
 
-  assign poison      = ~key_in_cur_valid | decode_header[8] | ~key_out_cur_valid[decode_stream];
+  // The join and close decisions are taken from the lookup in cycle 1 and
+  // registered, here and again beside the egress state, so that neither
+  // waits for the decode registers in the west column. The key state that
+  // they read changes only at a key switch, a reset or a key zone clear,
+  // never between a flit's lookup and its decode.
+  logic lookup_close;
+  logic lookup_join;
+  logic lookup_poisoned;
+
+  assign lookup_poisoned = ~key_in_cur_valid | lookup_poison | ~key_out_cur_valid[lookup_stream];
+  assign lookup_close    = lookup_valid & lookup_mac & key_in_cur_valid;
+  assign lookup_join     = lookup_valid & lookup_data & lookup_routed & ~lookup_poisoned;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      poison <= 1'b0;
+    end else begin
+      poison <= lookup_poisoned;
+    end
+  end
+
   assign egress_join = decode_data & decode_routed & ~poison;
 
   ide_epoch_egress u_egress (
@@ -187,16 +214,16 @@ module ide_epoch_control (
     .scan_en            (scan_en),
     .lookup_stream      (lookup_stream),
     .lookup_mac         (lookup_mac),
-    .decode_join        (egress_join),
+    .lookup_join        (lookup_join),
+    .lookup_close       (lookup_close),
     .decode_stream      (decode_stream),
-    .decode_close       (ingress_close),
     .key_out_set        (key_out_set),
     .key_out_pend_valid (key_out_pend_valid),
     .key_load_busy_out  (key_load_busy_out),
     .switch_request     (switch_request),
     .mac_taken          (mac_taken),
     .mac_stream         (mac_stream),
-    .keysw_pending      (keysw_pending),
+    .keysw_pending      (keysw_pending_q),
     .spine_close_count  (spine_close_count),
     .stream_first       (stream_first),
     .stream_set         (stream_set),
@@ -204,6 +231,7 @@ module ide_epoch_control (
     .stream_index       (stream_index),
     .stream_index_next  (stream_index_next),
     .stream_epoch       (stream_epoch),
+    .second_count       (slot_count_second),
     .close_valid_0      (close_valid_0),
     .close_stream_0     (close_stream_0),
     .close_epoch_0      (close_epoch_0),
@@ -225,8 +253,9 @@ module ide_epoch_control (
   // Slot descriptors
   // ==========================================================================
 
-  // Ignored flits (a key-switch flit not taken, a MAC flit with no ingress
-  // key, type 3) take no row and send no slots.
+  // The front takes its own row decision from the same registers
+  logic slot_take;
+
   assign slot_take = decode_data | ingress_close | switch_in;
 
   // Service slot: J0 of the ingress close in column 0, egress closes in 1 and 2
@@ -265,8 +294,27 @@ module ide_epoch_control (
   assign record_epoch    = stream_epoch;
   assign record_set      = stream_set;
   assign record_first    = stream_first;
-  assign record_in_mask  = ingress_close;
   assign record_out_mask = close_valid_0;
+
+  // ==========================================================================
+  // Key-switch registers
+  // ==========================================================================
+
+  // The key-switch flits pass between epoch control and the reassembly
+  // through registers here, which the placement puts between the two. A
+  // direct key-switch flit is requested a cycle later and seen pending
+  // three cycles later than without them, which the seven cycles between
+  // flits leave room for.
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      keysw_direct_q  <= 8'h00;
+      keysw_pending_q <= 8'h00;
+    end else begin
+      keysw_direct_q  <= keysw_direct;
+      keysw_pending_q <= keysw_pending;
+    end
+    keysw_direct_set_q <= keysw_direct_set;
+  end
 
   // ==========================================================================
   // Tag combiner events
@@ -317,6 +365,12 @@ module ide_epoch_control (
     out_close_set_1    <= close_set_1;
     out_close_header_1 <= {6'd0, close_set_1, 1'b0, close_number_1, 4'd0, 2'd1};
     out_close_keysw_1  <= close_keysw_1;
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (core_rst_n && !test_mode) begin
+      assert (decode_take == slot_take);
+    end
   end
 
   assign aad_in_id       = event_id;

@@ -81,6 +81,10 @@ module ide_flit_path (
   // ==========================================================================
 
   // front to epoch control
+  logic          lookup_valid;
+  logic          lookup_data;
+  logic          lookup_routed;
+  logic          lookup_poison;
   logic [2:0]    lookup_stream;
   logic          lookup_mac;
   logic          decode_data;
@@ -93,11 +97,12 @@ module ide_flit_path (
   logic [63:0]   spine_close_count;
 
   // slot descriptors
-  logic          slot_take;
+  logic          decode_take;
   logic [63:0]   slot_count_in;
   logic [29:0]   slot_index_in;
   logic [29:0]   slot_index_in_next;
   logic [63:0]   slot_count_out;
+  logic [63:0]   slot_count_second;
   logic [29:0]   slot_index_out;
   logic [29:0]   slot_index_out_next;
   logic [3:0]    slot_use_in;
@@ -116,7 +121,6 @@ module ide_flit_path (
   logic [1:0]    record_epoch;
   logic          record_set;
   logic          record_first;
-  logic          record_in_mask;
   logic          record_out_mask;
   logic          record_push_q;
   logic          record_forward_q;
@@ -132,12 +136,9 @@ module ide_flit_path (
   logic          record_out_mask_q;
 
   // key-switch flits
-  logic [7:0]    keysw_direct;
-  logic [7:0]    keysw_direct_set;
   logic [7:0]    keysw_pending;
   logic [7:0]    keysw_direct_q;
   logic [7:0]    keysw_direct_set_q;
-  logic [7:0]    keysw_pending_q;
 
   // tag combiner events
   logic          aad_in_valid;
@@ -211,6 +212,10 @@ module ide_flit_path (
     .cfg_enable              (cfg_enable),
     .engine_ready            (engine_ready),
     .cfg_route               (cfg_route),
+    .lookup_valid            (lookup_valid),
+    .lookup_data             (lookup_data),
+    .lookup_routed           (lookup_routed),
+    .lookup_poison           (lookup_poison),
     .lookup_stream           (lookup_stream),
     .lookup_mac              (lookup_mac),
     .decode_data             (decode_data),
@@ -220,11 +225,15 @@ module ide_flit_path (
     .decode_routed           (decode_routed),
     .decode_stream           (decode_stream),
     .decode_row              (decode_row),
-    .slot_take               (slot_take),
+    .key_in_cur_valid        (key_in_cur_valid),
+    .key_in_pend_valid       (key_in_pend_valid),
+    .key_load_busy_in        (key_load_busy_in),
+    .decode_take             (decode_take),
     .slot_count_in           (slot_count_in),
     .slot_index_in           (slot_index_in),
     .slot_index_in_next      (slot_index_in_next),
     .slot_count_out          (slot_count_out),
+    .slot_count_second       (slot_count_second),
     .slot_index_out          (slot_index_out),
     .slot_index_out_next     (slot_index_out_next),
     .slot_use_in             (slot_use_in),
@@ -253,7 +262,6 @@ module ide_flit_path (
     .record_epoch            (record_epoch),
     .record_set              (record_set),
     .record_first            (record_first),
-    .record_in_mask          (record_in_mask),
     .record_out_mask         (record_out_mask),
     .record_push_q           (record_push_q),
     .record_forward_q        (record_forward_q),
@@ -267,12 +275,6 @@ module ide_flit_path (
     .record_row_q            (record_row_q),
     .record_in_mask_q        (record_in_mask_q),
     .record_out_mask_q       (record_out_mask_q),
-    .keysw_direct            (keysw_direct),
-    .keysw_direct_set        (keysw_direct_set),
-    .keysw_direct_q          (keysw_direct_q),
-    .keysw_direct_set_q      (keysw_direct_set_q),
-    .keysw_pending           (keysw_pending),
-    .keysw_pending_q         (keysw_pending_q),
     .count_flits_in          (count_flits_in),
     .count_drop_spacing      (count_drop_spacing),
     .count_drop_off          (count_drop_off),
@@ -288,6 +290,10 @@ module ide_flit_path (
     .core_rst_n          (core_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
+    .lookup_valid        (lookup_valid),
+    .lookup_data         (lookup_data),
+    .lookup_routed       (lookup_routed),
+    .lookup_poison       (lookup_poison),
     .lookup_stream       (lookup_stream),
     .lookup_mac          (lookup_mac),
     .decode_data         (decode_data),
@@ -308,11 +314,12 @@ module ide_flit_path (
     .switch_request      (switch_request),
     .switch_in           (switch_in),
     .switch_out          (switch_out),
-    .slot_take           (slot_take),
+    .decode_take         (decode_take),
     .slot_count_in       (slot_count_in),
     .slot_index_in       (slot_index_in),
     .slot_index_in_next  (slot_index_in_next),
     .slot_count_out      (slot_count_out),
+    .slot_count_second   (slot_count_second),
     .slot_index_out      (slot_index_out),
     .slot_index_out_next (slot_index_out_next),
     .slot_use_in         (slot_use_in),
@@ -330,13 +337,12 @@ module ide_flit_path (
     .record_epoch        (record_epoch),
     .record_set          (record_set),
     .record_first        (record_first),
-    .record_in_mask      (record_in_mask),
     .record_out_mask     (record_out_mask),
     .mac_taken           (mac_sent),
     .mac_stream          (mac_sent_stream),
-    .keysw_pending       (keysw_pending_q),
-    .keysw_direct        (keysw_direct),
-    .keysw_direct_set    (keysw_direct_set),
+    .keysw_pending       (keysw_pending),
+    .keysw_direct_q      (keysw_direct_q),
+    .keysw_direct_set_q  (keysw_direct_set_q),
     .aad_in_valid        (aad_in_valid),
     .aad_in_header       (aad_in_header),
     .aad_in_first        (aad_in_first),

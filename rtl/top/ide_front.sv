@@ -19,6 +19,10 @@ module ide_front (
   input  logic [63:0]   cfg_route,
 
   // route lookup, cycle 1
+  output logic          lookup_valid,
+  output logic          lookup_data,
+  output logic          lookup_routed,
+  output logic          lookup_poison,
   output logic [2:0]    lookup_stream,
   output logic          lookup_mac,
 
@@ -31,12 +35,18 @@ module ide_front (
   output logic [2:0]    decode_stream,
   output logic          decode_row,
 
+  // ingress key state
+  input  logic          key_in_cur_valid,
+  input  logic          key_in_pend_valid,
+  input  logic          key_load_busy_in,
+
   // slot descriptors, cycle 2
-  input  logic          slot_take,
+  output logic          decode_take,
   input  logic [63:0]   slot_count_in,
   input  logic [29:0]   slot_index_in,
   input  logic [29:0]   slot_index_in_next,
   input  logic [63:0]   slot_count_out,
+  input  logic [63:0]   slot_count_second,
   input  logic [29:0]   slot_index_out,
   input  logic [29:0]   slot_index_out_next,
   input  logic [3:0]    slot_use_in,
@@ -69,7 +79,6 @@ module ide_front (
   input  logic [1:0]    record_epoch,
   input  logic          record_set,
   input  logic          record_first,
-  input  logic          record_in_mask,
   input  logic          record_out_mask,
 
   // flit record to the reassembly, cycle 3
@@ -85,14 +94,6 @@ module ide_front (
   output logic          record_row_q,
   output logic          record_in_mask_q,
   output logic          record_out_mask_q,
-
-  // key-switch flits between epoch control and the reassembly
-  input  logic [7:0]    keysw_direct,
-  input  logic [7:0]    keysw_direct_set,
-  output logic [7:0]    keysw_direct_q,
-  output logic [7:0]    keysw_direct_set_q,
-  input  logic [7:0]    keysw_pending,
-  output logic [7:0]    keysw_pending_q,
 
   // counter pulses
   output logic          count_flits_in,
@@ -155,8 +156,13 @@ module ide_front (
     .clk_gated (input_clk)
   );
 
+  // The routing table is read here with the input, so that the lookup
+  // starts from flops
+  logic [3:0] input_route;
+
   always_ff @(posedge input_clk) begin
-    input_flit <= flit_in_data[527:0];
+    input_flit  <= flit_in_data[527:0];
+    input_route <= cfg_route[4*flit_in_data[5:2] +: 4];
   end
 
   // ==========================================================================
@@ -165,7 +171,11 @@ module ide_front (
 
   logic [3:0] route_entry;
 
-  assign route_entry   = cfg_route[4*input_flit[5:2] +: 4];
+  assign route_entry   = input_route;
+  assign lookup_valid  = input_valid;
+  assign lookup_data   = (input_flit[1:0] == 2'd0);
+  assign lookup_routed = route_entry[3];
+  assign lookup_poison = input_flit[8];
   assign lookup_stream = route_entry[2:0];
   assign lookup_mac    = (input_flit[1:0] == 2'd1);
 
@@ -192,7 +202,8 @@ module ide_front (
   // Spine registers
   // ==========================================================================
 
-  logic [2:0]   spine_data;
+  logic [1:0]   spine_data;
+  logic [95:0]  spine_ctr_out_2;
   logic [63:0]  spine_count_in;
   logic [29:0]  spine_index_in;
   logic [29:0]  spine_index_in_next;
@@ -208,11 +219,35 @@ module ide_front (
   logic         spine_hash;
   logic         spine_hash_first;
 
+  // Ignored flits (a key-switch flit not taken, a MAC flit with no ingress
+  // key, type 3) take no row and send no slots. The decision is repeated
+  // here from the same registers as in epoch control, which stands in the
+  // spine, so that the valid bits leave for lane column 3 from the west
+  // column without a round trip. The ingress epoch is open from its first
+  // joined data flit to its close or key switch.
+  logic epoch_open;
+  logic take_close;
+  logic take_switch;
+
+  assign take_close  = decode_mac & key_in_cur_valid;
+  assign take_switch = decode_keysw & (~epoch_open | ~key_in_cur_valid) & key_in_pend_valid & ~key_load_busy_in;
+  assign decode_take = decode_data | take_close | take_switch;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      epoch_open <= 1'b0;
+    end else if (take_close | take_switch) begin
+      epoch_open <= 1'b0;
+    end else if (decode_data & key_in_cur_valid) begin
+      epoch_open <= 1'b1;
+    end
+  end
+
   // The row toggles in the decode cycle because ignored flits take none.
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
       decode_row <= 1'b0;
-    end else if (slot_take) begin
+    end else if (decode_take) begin
       decode_row <= ~decode_row;
     end
   end
@@ -220,7 +255,7 @@ module ide_front (
   // The spine loads every cycle and needs no reset, because lanes sample it
   // only with slot_in_valid.
   always_ff @(posedge group_clk) begin
-    spine_use_in     <= slot_use_in;
+    spine_use_in     <= decode_data ? slot_use_in : {3'b000, take_close};
     spine_use_out    <= slot_use_out;
     spine_sched_in   <= slot_sched_in;
     spine_sched_out  <= slot_sched_out;
@@ -235,20 +270,22 @@ module ide_front (
     spine_index_in       <= slot_index_in;
     spine_index_in_next  <= slot_index_in_next;
     spine_count_out      <= slot_count_out;
+    spine_ctr_out_2      <= decode_data ? {slot_count_out, slot_index_out_next, 2'd0}
+                                        : {slot_count_second, 32'd1};
     spine_index_out      <= slot_index_out;
     spine_index_out_next <= slot_index_out_next;
   end
 
   // Counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and
-  // 3. In a service slot the lookup register holds the count of close 1 in
-  // this cycle and the spine that of close 0.
+  // 3. In a service slot column 1 takes the count of close 0 and column 2
+  // that of close 1, whose block is formed ahead of its spine register.
   assign spine_ctr_in[0]  = {spine_count_in, spine_data[0] ? {spine_index_in, 2'd2} : 32'd1};
   assign spine_ctr_in[1]  = {spine_count_in, spine_index_in, 2'd3};
   assign spine_ctr_in[2]  = {spine_count_in, spine_index_in_next, 2'd0};
   assign spine_ctr_in[3]  = {spine_count_in, spine_index_in_next, 2'd1};
   assign spine_ctr_out[0] = {spine_count_out, spine_index_out, 2'd2};
   assign spine_ctr_out[1] = {spine_count_out, spine_data[1] ? {spine_index_out, 2'd3} : 32'd1};
-  assign spine_ctr_out[2] = spine_data[2] ? {spine_count_out, spine_index_out_next, 2'd0} : {slot_count_out, 32'd1};
+  assign spine_ctr_out[2] = spine_ctr_out_2;
   assign spine_ctr_out[3] = {spine_count_out, spine_index_out_next, 2'd1};
 
   // Lane fan-out
@@ -267,30 +304,44 @@ module ide_front (
   // are the same for every column, and each column has copies of its own,
   // so that the lanes' long setup from slot_in_valid and the counter block
   // selects start under their pins. The valid bits need no reset of their
-  // own, because a reset clears the decode registers that slot_take comes
-  // from.
+  // own, because a reset clears the decode registers that decode_take
+  // comes from.
   //
   // The text copy follows the input register, which holds an accepted flit
   // for six cycles from the cycle after the accept, so the copy holds the
   // flit in the spine cycle. The text is zero in a service slot, except in
   // column 0, where the tag of a MAC flit makes the ingress mask the
-  // expected GHASH sum.
+  // expected GHASH sum. Each masked column takes the data flag from a
+  // decode register of its own, to keep the mask's fan-out short.
   for (genvar column = 0; column < 4; column++) begin : g_column
     logic [127:0] text;
 
-    assign text = input_flit[16+128*column +: 128] & {128{decode_data | (column == 0)}};
+    if (column == 0) begin : g_tag
+      assign text = input_flit[16+128*column +: 128];
+    end else begin : g_mask
+      logic text_data;
+
+      ide_column_register u_flag (
+        .clk   (group_clk),
+        .rst_n (1'b1),
+        .d     (input_valid & (input_flit[1:0] == 2'd0)),
+        .q     (text_data)
+      );
+
+      assign text = input_flit[16+128*column +: 128] & {128{text_data}};
+    end
 
     ide_column_register #(
       .WIDTH (131)
     ) u_register (
       .clk   (group_clk),
       .rst_n (1'b1),
-      .d     ({slot_take & decode_row, slot_take & ~decode_row, slot_hash_epoch, text}),
+      .d     ({decode_take & decode_row, decode_take & ~decode_row, slot_hash_epoch, text}),
       .q     ({lane_slot_in_valid[column + 4], lane_slot_in_valid[column], lane_slot_in_hash_epoch[column],
                lane_slot_in_text[128*column +: 128]})
     );
 
-    if (column < 3) begin : g_data
+    if (column < 2) begin : g_data
       ide_column_register u_register (
         .clk   (group_clk),
         .rst_n (1'b1),
@@ -311,20 +362,15 @@ module ide_front (
   // ==========================================================================
 
   // Epoch control stands in the spine and the reassembly in the east
-  // column. What passes between them is registered here, so that each way
-  // crosses the block in a cycle of its own. The record is pushed a cycle
-  // after the spine load, and a direct key-switch flit is requested a cycle
-  // later and seen pending three cycles later than without the registers,
-  // which the seven cycles between flits leave room for.
+  // column. The record passes between them through these registers, so
+  // that each way crosses the block in a cycle of its own, and is pushed a
+  // cycle after the spine load. The key-switch registers stand in epoch
+  // control.
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
-      record_push_q   <= 1'b0;
-      keysw_direct_q  <= 8'h00;
-      keysw_pending_q <= 8'h00;
+      record_push_q <= 1'b0;
     end else begin
-      record_push_q   <= slot_take;
-      keysw_direct_q  <= keysw_direct;
-      keysw_pending_q <= keysw_pending;
+      record_push_q <= decode_take;
     end
   end
 
@@ -338,9 +384,8 @@ module ide_front (
     record_set_q       <= record_set;
     record_first_q     <= record_first;
     record_row_q       <= decode_row;
-    record_in_mask_q   <= record_in_mask;
+    record_in_mask_q   <= take_close;
     record_out_mask_q  <= record_out_mask;
-    keysw_direct_set_q <= keysw_direct_set;
   end
 
   // ==========================================================================
