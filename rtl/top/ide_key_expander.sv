@@ -108,7 +108,7 @@ module ide_key_expander (
   logic [3:0]     key_number;
   logic [1:0]     write_select;
   logic [6:0]     write_addr;
-  logic [127:0]   write_data;
+  logic [63:0]    lower_data;
 
   logic [8:0]     recent_switch;
 
@@ -291,10 +291,11 @@ module ide_key_expander (
           end
         end
 
-        // H^2, H^4 and for the ingress key H^8
+        // H^2, H^4 and for the ingress key H^8, then a wait until H has
+        // reached its slot
         LOAD_SQUARE: begin
           phase <= phase + 3'd1;
-          if (phase == {2'b0, target_ingress} + 3'd1) begin
+          if (phase == 3'd4) begin
             load_state <= LOAD_FINISH;
           end
         end
@@ -321,7 +322,8 @@ module ide_key_expander (
 
   assign round_step   = (load_state == LOAD_ROUND) & ~mix_phase;
   assign window_shift = round_step & (phase == 3'd0) & (round != 4'd1);
-  assign state_load   = (load_state == LOAD_WHITEN) | (load_state == LOAD_ROUND) | (load_state == LOAD_SQUARE);
+  assign state_load   = (load_state == LOAD_WHITEN) | (load_state == LOAD_ROUND)
+                      | ((load_state == LOAD_SQUARE) & (phase <= {2'b0, target_ingress} + 3'd1));
 
   // the S-box column takes the last multiplexer, the longest path
   always_comb begin
@@ -477,26 +479,60 @@ module ide_key_expander (
     end
   end
 
+  // A write crosses the block in two 64-bit beats. The lower half goes
+  // with the write, and the upper half a cycle ahead, taken from the value
+  // that its source takes at that edge: the staging words, the next round
+  // key or the last power. The lanes still see a write two cycles after it
+  // is made.
+  logic        upper_beat;
+  logic [63:0] upper_data;
+  logic [63:0] beat_data;
+
   always_comb begin
     if (power_write) begin
-      write_data = cipher_state;
+      lower_data = cipher_state[63:0];
     end else if (load_state == LOAD_WHITEN) begin
-      write_data = window[255:128];
+      lower_data = window[191:128];
     end else begin
-      write_data = window[127:0];
+      lower_data = window[63:0];
     end
   end
 
+  assign upper_beat = (load_state == LOAD_WAIT)
+                    | ((load_state == LOAD_ROUND) & (phase == 3'd0))
+                    | ((load_state == LOAD_SQUARE) & (phase == 3'd4));
+
+  always_comb begin
+    if (load_state == LOAD_WAIT) begin
+      upper_data = window[255:192];
+    end else if (load_state == LOAD_SQUARE) begin
+      upper_data = cipher_state[127:64];
+    end else if (window_shift) begin
+      upper_data = next_round_key[127:64];
+    end else begin
+      upper_data = window[127:64];
+    end
+  end
+
+  assign beat_data = write_now ? lower_data : upper_data;
+
   logic         bank_clk;
+  logic         beat_clk;
   logic         broadcast_write;
   logic [1:0]   broadcast_select;
   logic [6:0]   broadcast_addr;
-  logic [127:0] broadcast_data_n;
+  logic [63:0]  broadcast_data_n;
 
   ide_clock_gate u_bank_gate (
     .clk       (core_clk),
     .enable    (write_now),
     .clk_gated (bank_clk)
+  );
+
+  ide_clock_gate u_beat_gate (
+    .clk       (core_clk),
+    .enable    (upper_beat || write_now),
+    .clk_gated (beat_clk)
   );
 
   always_ff @(posedge core_clk or negedge key_rst_n) begin
@@ -507,53 +543,87 @@ module ide_key_expander (
     end
   end
 
-  // The data are held inverted, so that the flops' inverted outputs drive
-  // the column registers.
   always_ff @(posedge bank_clk or negedge key_rst_n) begin
     if (!key_rst_n) begin
       broadcast_select <= 2'd0;
       broadcast_addr   <= 7'd0;
-      broadcast_data_n <= '1;
     end else begin
       broadcast_select <= write_select;
       broadcast_addr   <= write_addr;
-      broadcast_data_n <= ~write_data;
     end
   end
 
-  // Column registers, under each column's pins, take a write across the
-  // block in a cycle of its own, so the lanes see it a cycle after the
-  // broadcast registers.
+  // The data are held inverted, so that the flops' inverted outputs drive
+  // the column registers.
+  always_ff @(posedge beat_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      broadcast_data_n <= '1;
+    end else begin
+      broadcast_data_n <= ~beat_data;
+    end
+  end
+
+  // Column registers, under each column's pins, take the beats across the
+  // block in a cycle of their own, so the lanes see a write a cycle after
+  // the broadcast registers.
   for (genvar column = 0; column < 4; column++) begin : g_bank_column
-    ide_column_register #(
-      .WIDTH    (138),
-      .KEY_ZONE (1'b1)
-    ) u_register (
-      .clk   (core_clk),
-      .rst_n (column_key_rst_n[column]),
-      .d     ({broadcast_write, broadcast_select, broadcast_addr, ~broadcast_data_n}),
-      .q     ({bank_write[column], bank_select[2*column +: 2], bank_addr[7*column +: 7],
-               bank_data[128*column +: 128]})
+    ide_bank_assembly u_register (
+      .clk    (core_clk),
+      .rst_n  (column_key_rst_n[column]),
+      .write  (broadcast_write),
+      .select (broadcast_select),
+      .addr   (broadcast_addr),
+      .beat   (~broadcast_data_n),
+      .q      ({bank_write[column], bank_select[2*column +: 2], bank_addr[7*column +: 7],
+                bank_data[128*column +: 128]})
     );
+  end
+
+  // Each write needs the bus for two cycles.
+  always_ff @(posedge core_clk) begin
+    if (write_now) begin
+      assert (!broadcast_write);
+    end
   end
 
   // ==========================================================================
   // Hash keys
   // ==========================================================================
 
-  assign hash_write = (load_state == LOAD_SQUARE) & (phase == 3'd0);
+  assign hash_write = (load_state == LOAD_SQUARE) & (phase == 3'd3);
   assign hash_slot  = target_ingress ? {4'b1000, target_set} : {1'b0, target_stream, target_set};
 
-  // The slots stand beside the tag combiner in the east column. A write
-  // crosses the block into registers there and reaches its slot a cycle
-  // later, before the target's valid bit rises. The data register follows
-  // the cipher state in every cycle, which changes only during a load. The
-  // registers and each slot have a key reset synchroniser of their own, so
-  // that each reset tree is short and stays in the column.
+  // H crosses the block in four 32-bit beats, the first as H enters the
+  // cipher state and the others in the first three squaring cycles.
+  // The beat register holds between loads instead of sitting behind a clock
+  // gate. Its hold multiplexer is a load in the west column, so the
+  // floorplan leaves it there rather than moving it to the slots.
+  logic        hash_take;
+  logic        hash_shift;
+  logic [95:0] hash_beats;
+
+  assign hash_take  = (load_state == LOAD_ROUND) & mix_phase & (round == LAST_ROUND);
+  assign hash_shift = (load_state == LOAD_SQUARE) & (phase < 3'd3);
+
+  always_ff @(posedge core_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      hash_beats <= '0;
+    end else if (hash_take) begin
+      hash_beats <= round_out[127:32];
+    end else if (hash_shift) begin
+      hash_beats <= {hash_beats[63:0], cipher_state[31:0]};
+    end
+  end
+
+  // The slots stand beside the tag combiner in the east column. The beats
+  // are assembled there, and the write reaches its slot in the cycle after
+  // the last beat, a cycle before the power write raises the target's
+  // valid bit. The registers and each slot have a key reset synchroniser
+  // of their own, so that each reset tree is short and stays in the column.
   logic         hash_rst_n;
   logic         hash_write_q;
   logic [4:0]   hash_slot_q;
-  logic [127:0] hash_data_q;
+  logic [127:0] hash_data;
 
   ide_reset_sync u_hash_reset (
     .clk         (core_clk),
@@ -561,15 +631,20 @@ module ide_key_expander (
     .sync_rst_n  (hash_rst_n)
   );
 
+  ide_hash_assembly u_hash_assembly (
+    .clk   (core_clk),
+    .rst_n (hash_rst_n),
+    .beat  (hash_beats[95:64]),
+    .key   (hash_data)
+  );
+
   always_ff @(posedge core_clk or negedge hash_rst_n) begin
     if (!hash_rst_n) begin
       hash_write_q <= 1'b0;
       hash_slot_q  <= 5'd0;
-      hash_data_q  <= '0;
     end else begin
       hash_write_q <= hash_write;
       hash_slot_q  <= hash_slot;
-      hash_data_q  <= cipher_state;
     end
   end
 
@@ -599,7 +674,7 @@ module ide_key_expander (
       if (!slot_rst_n) begin
         slot_key <= '0;
       end else begin
-        slot_key <= hash_data_q;
+        slot_key <= hash_data;
       end
     end
 
