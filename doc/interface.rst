@@ -307,7 +307,9 @@ addr     name        function
 =======  ==========  ==========================================================
 
 A load clears the target's pending valid bit at once and sets it when the
-schedule, ``H`` and its powers are written, about 90 core cycles later. A
+schedule, ``H`` and its powers are written, 93 core cycles after the core
+domain takes the load, unless the load has to wait for the banks or for the
+guard time below. A
 load into a set that stopped being current less than 2,048 core cycles ago
 waits until then, because the tag of the epoch that closed with it can
 still need it.

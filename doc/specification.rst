@@ -378,12 +378,37 @@ round takes six cycles: four columns, the schedule word and the mix cycle.
 Each round key is written to the lanes as the schedule produces it, and the
 result is ``H = E(K, 0)``. Two or three squarings give ``Hs^4`` or
 ``Hin^8``, which is written last, and ``H`` stays in key-zone flops for the
-tag combiner. A load takes about 90 cycles from the take to the last
-``bank_`` write. The bank bus passes a key-zone register under each lane
-column, so the lanes take a write a cycle after the broadcast register and
-the last write of a load a cycle after the target's pending valid bit
-rises. The ``H`` slots stand in the east column and take their write from
-registers there, a cycle after the first squaring cycle. The key expander
+tag combiner.
+
+Bank writes and the ``H`` write cross the block on narrow buses into
+key-zone assembly registers at the far end. A bank write goes as two 64-bit beats, the upper
+half in the cycle before the write and the lower half with the address,
+select and strobe, to an assembly register under each lane column. Bank
+writes must therefore be at least two cycles apart. Key 1 follows key 0 by
+two cycles, each later round key the one before by six. The lanes take a
+write a cycle after the broadcast register, and the last write of a load a
+cycle after the target's pending valid bit rises. ``H`` goes as four 32-bit
+beats, bits ``[127:96]`` first, in the first four squaring cycles, to an
+assembly register beside the ``H`` slots in the east column, and is written
+to its slot at the end of the fifth. The squaring state lasts five cycles
+for both targets, so that the slot is written a cycle before the power
+write raises the pending valid bit.
+
+A load that need not wait takes the cycles below, from the take to the
+rise of the pending valid bit.
+
+==========================================  ======
+step                                        cycles
+==========================================  ======
+take and wait for the banks                 2
+whitening, key 0 written                    1
+14 rounds of six cycles                     84
+squarings and ``H`` transfer                5
+power write                                 1
+total                                       93
+==========================================  ======
+
+The key expander
 synchronises the key zone clears itself, beside the flops that they clear:
 once in the west column, and once for each ``H`` slot and for its write
 registers in the east column. The bank bus registers of each lane column
@@ -558,7 +583,7 @@ block           856.062 x 192.510 um
 
 Channels and the spine are at most 12 um wide. The ``H`` registers belong
 to the key expander but stand beside the tag combiner, which reads all
-2,304 bits, while the key expander writes them 128 bits at a time. Lane
+2,304 bits, while the key expander sends them 32 bits a cycle. Lane
 origins are multiples of 0.432 um in x and of 0.064 um in y (0.032 um off
 for a mirrored lane), so that lane pins and reserved stripes lie on the
 top's M5 and M6 tracks.
