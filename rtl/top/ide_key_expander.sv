@@ -108,7 +108,6 @@ module ide_key_expander (
   logic [3:0]     key_number;
   logic [1:0]     write_select;
   logic [6:0]     write_addr;
-  logic [63:0]    lower_data;
 
   logic [8:0]     recent_switch;
 
@@ -449,7 +448,7 @@ module ide_key_expander (
   assign key_number  = (load_state == LOAD_WHITEN) ? 4'd0 : round;
   assign power_write = (load_state == LOAD_FINISH);
   assign write_now   = (load_state == LOAD_WHITEN)
-                     | ((load_state == LOAD_ROUND) & (phase == 3'd1))
+                     | ((load_state == LOAD_ROUND) & (phase == 3'd2))
                      | power_write;
 
   // egress: odd keys and key 14 in pair A, key 0, even keys and Hs^4 in pair B
@@ -479,42 +478,27 @@ module ide_key_expander (
     end
   end
 
-  // A write crosses the block in two 64-bit beats. The lower half goes
-  // with the write, and the upper half a cycle ahead, taken from the value
-  // that its source takes at that edge: the staging words, the next round
-  // key or the last power. The lanes still see a write two cycles after it
-  // is made.
+  // A write crosses the block in two 64-bit beats, the upper half in the
+  // cycle before the strobe and the lower half with it. Round keys are
+  // written in phase 2, so that the window holds each of them through both
+  // beats, as the staging words and the cipher state hold key 0 and the
+  // last power. The load state then picks the beat.
   logic        upper_beat;
-  logic [63:0] upper_data;
   logic [63:0] beat_data;
 
-  always_comb begin
-    if (power_write) begin
-      lower_data = cipher_state[63:0];
-    end else if (load_state == LOAD_WHITEN) begin
-      lower_data = window[191:128];
-    end else begin
-      lower_data = window[63:0];
-    end
-  end
-
   assign upper_beat = (load_state == LOAD_WAIT)
-                    | ((load_state == LOAD_ROUND) & (phase == 3'd0))
+                    | ((load_state == LOAD_ROUND) & (phase == 3'd1))
                     | ((load_state == LOAD_SQUARE) & (phase == 3'd4));
 
   always_comb begin
-    if (load_state == LOAD_WAIT) begin
-      upper_data = window[255:192];
-    end else if (load_state == LOAD_SQUARE) begin
-      upper_data = cipher_state[127:64];
-    end else if (window_shift) begin
-      upper_data = next_round_key[127:64];
-    end else begin
-      upper_data = window[127:64];
-    end
+    case (load_state)
+      LOAD_WAIT:   beat_data = window[255:192];
+      LOAD_WHITEN: beat_data = window[191:128];
+      LOAD_ROUND:  beat_data = phase[1] ? window[63:0] : window[127:64];
+      LOAD_SQUARE: beat_data = cipher_state[127:64];
+      default:     beat_data = cipher_state[63:0];
+    endcase
   end
-
-  assign beat_data = write_now ? lower_data : upper_data;
 
   logic         bank_clk;
   logic         beat_clk;
@@ -594,24 +578,43 @@ module ide_key_expander (
   assign hash_slot  = target_ingress ? {4'b1000, target_set} : {1'b0, target_stream, target_set};
 
   // H crosses the block in four 32-bit beats, the first as H enters the
-  // cipher state and the others in the first three squaring cycles.
-  // The beat register holds between loads instead of sitting behind a clock
-  // gate. Its hold multiplexer is a load in the west column, so the
-  // floorplan leaves it there rather than moving it to the slots.
+  // cipher state and the others in the first three squaring cycles, from a
+  // copy of its lower half. The beat register holds between loads instead
+  // of sitting behind a clock gate. Its hold multiplexer is a load in the
+  // west column, so the floorplan leaves it there rather than moving it to
+  // the slots.
   logic        hash_take;
-  logic        hash_shift;
-  logic [95:0] hash_beats;
+  logic        hash_clk;
+  logic [63:0] hash_rest;
+  logic [31:0] hash_beat;
 
-  assign hash_take  = (load_state == LOAD_ROUND) & mix_phase & (round == LAST_ROUND);
-  assign hash_shift = (load_state == LOAD_SQUARE) & (phase < 3'd3);
+  assign hash_take = (load_state == LOAD_ROUND) & mix_phase & (round == LAST_ROUND);
+
+  ide_clock_gate u_hash_gate (
+    .clk       (core_clk),
+    .enable    ((load_state == LOAD_SQUARE) && (phase == 3'd0)),
+    .clk_gated (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      hash_rest <= '0;
+    end else begin
+      hash_rest <= cipher_state[63:0];
+    end
+  end
 
   always_ff @(posedge core_clk or negedge key_rst_n) begin
     if (!key_rst_n) begin
-      hash_beats <= '0;
+      hash_beat <= '0;
     end else if (hash_take) begin
-      hash_beats <= round_out[127:32];
-    end else if (hash_shift) begin
-      hash_beats <= {hash_beats[63:0], cipher_state[31:0]};
+      hash_beat <= state_next[127:96];
+    end else if ((load_state == LOAD_SQUARE) && (phase == 3'd0)) begin
+      hash_beat <= cipher_state[95:64];
+    end else if ((load_state == LOAD_SQUARE) && (phase == 3'd1)) begin
+      hash_beat <= hash_rest[63:32];
+    end else if ((load_state == LOAD_SQUARE) && (phase == 3'd2)) begin
+      hash_beat <= hash_rest[31:0];
     end
   end
 
@@ -634,7 +637,7 @@ module ide_key_expander (
   ide_hash_assembly u_hash_assembly (
     .clk   (core_clk),
     .rst_n (hash_rst_n),
-    .beat  (hash_beats[95:64]),
+    .beat  (hash_beat),
     .key   (hash_data)
   );
 
