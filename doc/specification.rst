@@ -385,7 +385,7 @@ key-zone assembly registers at the far end. A bank write goes as two 64-bit beat
 half in the cycle before the write and the lower half with the address,
 select and strobe, to an assembly register under each lane column. Bank
 writes must therefore be at least two cycles apart. Key 1 follows key 0 by
-two cycles, each later round key the one before by six. The lanes take a
+three cycles, each later round key the one before by six. The lanes take a
 write a cycle after the broadcast register, and the last write of a load a
 cycle after the target's pending valid bit rises. ``H`` goes as four 32-bit
 beats, bits ``[127:96]`` first, in the first four squaring cycles, to an
@@ -463,8 +463,8 @@ unit                   registers
 =====================  ==========================================================
 ingress front          input register
 key expander           hash key slots, staging words and schedule window, cipher
-                       state, S-box and schedule word, bank write data, switch
-                       times
+                       state, S-box and schedule word, bank write data, lower
+                       half of ``H`` in transfer, switch times
 tag engine             work registers, power base, chain register, multiplier digits
 egress tags            tag registers, one gate per pair
 ingress check          expected GHASH sum
@@ -483,7 +483,10 @@ enable comes from flops of the top and none from an input port. The input
 register therefore follows ``flit_in_data`` in every cycle in which a flit
 could be accepted, and holds from an accept until the spacing rule opens
 again. The output queue keeps its hold multiplexers, because
-``flit_out_ready`` reaches its enables within the cycle. Counter pulses are
+``flit_out_ready`` reaches its enables within the cycle. The key
+expander's ``H`` beat register keeps one too, because the floorplan moves a
+key expander register whose loads all stand in the east column there, and
+its hold multiplexer is a load in the west column. Counter pulses are
 registered at the counters, and those of the east column at their source as
 well.
 
