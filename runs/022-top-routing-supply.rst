@@ -111,3 +111,24 @@ slowing a key load. A column takes a slot once every 7 cycles, so its slot
 bus can cross in two beats for one cycle of the latency budget (37 of 39
 cycles used). Together these take about 450 nets off the cuts in the west
 half and 250 in the east half. Detailed routing was not started.
+
+Trees
+=====
+
+The tree stage (``cts.tcl`` with ``cts_top.tcl``) first ran with the lanes'
+clock pins still taken 310 ps early after the clocks propagated, because
+``read_sdc`` adds to the constraints already read. Hold repair then started
+at -529 ps on the return registers and added 17,287 buffers, and the stage
+was stopped. The latency is now taken off once the tree is built (78779cc
+and its successor), and the stage on the last placement gave, on the
+placement estimate::
+
+   [INFO FLW-0061] lane insertion delay 267.2 to 352.2 ps (slow)
+   [INFO FLW-0065] 131 loads trimmed: from 627.7 to 647.2 ps, target 635.7 ps
+   [INFO RSZ-0032] Inserted 12444 hold buffers.
+   worst slack max -453.496
+   worst slack min -4.469
+
+The hold buffers take 913 um2, 6.3% of the top's 14,448 um2 of cells. One
+overflow pass of global routing on that database, clock nets included,
+left 1.21 million track overflows, with M6 96% used.

@@ -30,3 +30,8 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 017,surigao_ide,clock trees,func,-0.641,-774.226,-0.026,,,14437.8,cts.tcl with cts_top.tcl on the stitched database of 8f197f0; one corner a session on the placement estimate; 17378 hold buffers (8.8%); hold misses only on lane-to-top paths under the lane views' ideal clocks; skew 98.1 ps at SS with lanes
 017,surigao_ide,clock trees,func,-0.567,-538.834,0.012,,,13972.7,same scripts with lane views written from propagated clocks; 10966 hold buffers (5.7%); skew 87.2 ps at SS with lanes
 018,surigao_ide,placement,func,-0.187,-74.667,-0.328,,,,make place-top on 6e18bab; 12803 repeaters in 2216 nets; shift -2.254 and capture -3.527 on the scan ports; 538 endpoints below -50 ps against 2462 on run 016
+022,surigao_ide,placement,func,-0.695,-483.835,-0.328,,,,make on fb3ae86 with lane views from propagated clocks and the lane clock pins 317 ps early; epoch control in the spine
+022,surigao_ide,placement,func,-0.335,-431.787,-0.328,,,,epoch control in a 32.6 um west column; capture -2.295 on the scan_en buffer chain; shift report stops on 3682 untimed endpoints
+022,surigao_ide,placement,func,-0.318,-333.346,,,,,78779cc; epoch control's registers that feed only the tag combiner in the east column
+022,surigao_ide,global route,func,,,,1020889,,,one overflow pass on that placement; M6 87% used; 1340 to 1460 nets across each lane column
+022,surigao_ide,clock trees,func,-0.453,-349.492,-0.004,1206188,,14447.9,tree stage on 9c-series flow with the latency taken off; 12444 hold buffers (6.3%); overflow from one global-route pass
