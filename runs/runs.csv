@@ -34,4 +34,4 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 022,surigao_ide,placement,func,-0.335,-431.787,-0.328,,,,epoch control in a 32.6 um west column; capture -2.295 on the scan_en buffer chain; shift report stops on 3682 untimed endpoints
 022,surigao_ide,placement,func,-0.318,-333.346,,,,,78779cc; epoch control's registers that feed only the tag combiner in the east column
 022,surigao_ide,global route,func,,,,1020889,,,one overflow pass on that placement; M6 87% used; 1340 to 1460 nets across each lane column
-022,surigao_ide,clock trees,func,-0.453,-349.492,-0.004,1206188,,14447.9,tree stage on 9c-series flow with the latency taken off; 12444 hold buffers (6.3%); overflow from one global-route pass
+022,surigao_ide,clock trees,func,-0.453,-349.492,-0.004,1206188,,14447.9,tree stage on 07cc2d8 (RTL before 018); 12444 hold buffers (6.3%); overflow from one global-route pass
