@@ -119,8 +119,9 @@ The tree stage (``cts.tcl`` with ``cts_top.tcl``) first ran with the lanes'
 clock pins still taken 310 ps early after the clocks propagated, because
 ``read_sdc`` adds to the constraints already read. Hold repair then started
 at -529 ps on the return registers and added 17,287 buffers, and the stage
-was stopped. The latency is now taken off once the tree is built (07cc2d8), and the stage on the last
-placement, with the RTL before run 018, gave on the placement estimate::
+was stopped. The latency is now taken off once the tree is built (07cc2d8),
+and the stage on the last placement, with the RTL before run 018, gave on
+the placement estimate::
 
    [INFO FLW-0061] lane insertion delay 267.2 to 352.2 ps (slow)
    [INFO FLW-0065] 131 loads trimmed: from 627.7 to 647.2 ps, target 635.7 ps
