@@ -144,9 +144,9 @@ module ide_front (
 
   // The register follows the input while a flit could be accepted and holds
   // an accepted one for at least seven cycles, long enough for the column
-  // registers to take the payload from it in the spine cycle. Its clock
-  // gate therefore needs no enable from flit_in_valid, which arrives within
-  // the cycle.
+  // registers to take the payload from it in two beats, in cycles 1 and 2.
+  // Its clock gate therefore needs no enable from flit_in_valid, which
+  // arrives within the cycle.
   logic input_clk;
 
   ide_register_gate u_input_gate (
@@ -204,9 +204,6 @@ module ide_front (
 
   logic [1:0]   spine_data;
   logic [95:0]  spine_ctr_out_2;
-  logic [63:0]  spine_count_in;
-  logic [29:0]  spine_index_in;
-  logic [29:0]  spine_index_in_next;
   logic [63:0]  spine_count_out;
   logic [29:0]  spine_index_out;
   logic [29:0]  spine_index_out_next;
@@ -263,12 +260,10 @@ module ide_front (
     spine_hash_first <= slot_hash_first;
   end
 
-  // Counter fields shared by the columns are registered once. The counter
-  // block of a service slot is 1, its J0.
+  // Egress counter fields shared by the columns are registered once. They
+  // come from the lookup register of epoch control, so they are known only
+  // in cycle 2. The counter block of a service slot is 1, its J0.
   always_ff @(posedge group_clk) begin
-    spine_count_in       <= slot_count_in;
-    spine_index_in       <= slot_index_in;
-    spine_index_in_next  <= slot_index_in_next;
     spine_count_out      <= slot_count_out;
     spine_ctr_out_2      <= decode_data ? {slot_count_out, slot_index_out_next, 2'd0}
                                         : {slot_count_second, 32'd1};
@@ -279,10 +274,6 @@ module ide_front (
   // Counter block 4n + k + 2 of slot k in flit n, with n + 1 in slots 2 and
   // 3. In a service slot column 1 takes the count of close 0 and column 2
   // that of close 1, whose block is formed ahead of its spine register.
-  assign spine_ctr_in[0]  = {spine_count_in, spine_data[0] ? {spine_index_in, 2'd2} : 32'd1};
-  assign spine_ctr_in[1]  = {spine_count_in, spine_index_in, 2'd3};
-  assign spine_ctr_in[2]  = {spine_count_in, spine_index_in_next, 2'd0};
-  assign spine_ctr_in[3]  = {spine_count_in, spine_index_in_next, 2'd1};
   assign spine_ctr_out[0] = {spine_count_out, spine_index_out, 2'd2};
   assign spine_ctr_out[1] = {spine_count_out, spine_data[1] ? {spine_index_out, 2'd3} : 32'd1};
   assign spine_ctr_out[2] = spine_ctr_out_2;
@@ -300,46 +291,120 @@ module ide_front (
     assign lane_slot_in_hash_first[lane]         = spine_hash_first;
   end
 
-  // Column registers. The valid bits, the epoch parity and the data flag
-  // are the same for every column, and each column has copies of its own,
-  // so that the lanes' long setup from slot_in_valid and the counter block
-  // selects start under their pins. The valid bits need no reset of their
-  // own, because a reset clears the decode registers that decode_take
-  // comes from.
+  // ==========================================================================
+  // Column registers
+  // ==========================================================================
+
+  // The text and the ingress counter fields cross the block in two beats of
+  // half their width. The input register holds the flit, and the ingress
+  // count and flit index change only at the end of a decode cycle, so both
+  // are settled in cycle 1. The first beat goes into a staging register
+  // under the column in cycle 1 and the second straight into the column
+  // register in cycle 2, which leaves the lanes' inputs as in one beat.
+  // Each beat has a flag register of its own, to keep its fan-out short,
+  // and the bus is zero outside the two beats.
+  logic        ingress_first;
+  logic        ingress_second;
+  logic [61:0] ingress_low;
+  logic [61:0] ingress_high;
+  logic [61:0] ingress_beat;
+
+  ide_column_register u_ingress_first (
+    .clk   (group_clk),
+    .rst_n (1'b1),
+    .d     (accept),
+    .q     (ingress_first)
+  );
+
+  ide_column_register u_ingress_second (
+    .clk   (group_clk),
+    .rst_n (1'b1),
+    .d     (ingress_first),
+    .q     (ingress_second)
+  );
+
+  assign ingress_low  = {slot_count_in[31:0], slot_index_in[14:0], slot_index_in_next[14:0]};
+  assign ingress_high = {slot_count_in[63:32], slot_index_in[29:15], slot_index_in_next[29:15]};
+  assign ingress_beat = (ingress_low & {62{ingress_first}}) | (ingress_high & {62{ingress_second}});
+
+  // The valid bits, the epoch parity and the data flag are the same for
+  // every column, and each column has copies of its own, so that the
+  // lanes' long setup from slot_in_valid and the counter block selects
+  // start under their pins. The valid bits need no reset of their own,
+  // because a reset clears the decode registers that decode_take comes
+  // from.
   //
-  // The text copy follows the input register, which holds an accepted flit
-  // for six cycles from the cycle after the accept, so the copy holds the
-  // flit in the spine cycle. The text is zero in a service slot, except in
-  // column 0, where the tag of a MAC flit makes the ingress mask the
-  // expected GHASH sum. Each masked column takes the data flag from a
-  // decode register of its own, to keep the mask's fan-out short.
+  // The text is zero in a service slot, except in column 0, where the tag
+  // of a MAC flit makes the ingress mask the expected GHASH sum. The beat
+  // flags of a masked column are set for data flits only, so the mask is
+  // applied ahead of the column register.
   for (genvar column = 0; column < 4; column++) begin : g_column
-    logic [127:0] text;
+    logic         text_first;
+    logic         text_second;
+    logic [63:0]  text_beat;
+    logic [46:0]  ingress_column;
+    logic [93:0]  ingress;
+    logic [63:0]  count_in;
+    logic [29:0]  index_in;
 
     if (column == 0) begin : g_tag
-      assign text = input_flit[16+128*column +: 128];
-    end else begin : g_mask
-      logic text_data;
-
-      ide_column_register u_flag (
+      ide_column_register u_first (
         .clk   (group_clk),
         .rst_n (1'b1),
-        .d     (input_valid & (input_flit[1:0] == 2'd0)),
-        .q     (text_data)
+        .d     (accept),
+        .q     (text_first)
       );
-
-      assign text = input_flit[16+128*column +: 128] & {128{text_data}};
+    end else begin : g_mask
+      ide_column_register u_first (
+        .clk   (group_clk),
+        .rst_n (1'b1),
+        .d     (accept & (flit_in_data[1:0] == 2'd0)),
+        .q     (text_first)
+      );
     end
 
+    ide_column_register u_second (
+      .clk   (group_clk),
+      .rst_n (1'b1),
+      .d     (text_first),
+      .q     (text_second)
+    );
+
+    assign text_beat = (input_flit[16+128*column +: 64] & {64{text_first}})
+                     | (input_flit[80+128*column +: 64] & {64{text_second}});
+
+    ide_split_register u_text (
+      .clk  (group_clk),
+      .beat (text_beat),
+      .q    (lane_slot_in_text[128*column +: 128])
+    );
+
     ide_column_register #(
-      .WIDTH (131)
+      .WIDTH (3)
     ) u_register (
       .clk   (group_clk),
       .rst_n (1'b1),
-      .d     ({decode_take & decode_row, decode_take & ~decode_row, slot_hash_epoch, text}),
-      .q     ({lane_slot_in_valid[column + 4], lane_slot_in_valid[column], lane_slot_in_hash_epoch[column],
-               lane_slot_in_text[128*column +: 128]})
+      .d     ({decode_take & decode_row, decode_take & ~decode_row, slot_hash_epoch}),
+      .q     ({lane_slot_in_valid[column + 4], lane_slot_in_valid[column], lane_slot_in_hash_epoch[column]})
     );
+
+    // Columns 0 and 1 take the flit index, 2 and 3 the next one
+    if (column < 2) begin : g_index
+      assign ingress_column = {ingress_beat[61:30], ingress_beat[29:15]};
+    end else begin : g_index_next
+      assign ingress_column = {ingress_beat[61:30], ingress_beat[14:0]};
+    end
+
+    ide_split_register #(
+      .WIDTH (47)
+    ) u_ingress (
+      .clk  (group_clk),
+      .beat (ingress_column),
+      .q    (ingress)
+    );
+
+    assign count_in = {ingress[93:62], ingress[46:15]};
+    assign index_in = {ingress[61:47], ingress[14:0]};
 
     if (column < 2) begin : g_data
       ide_column_register u_register (
@@ -348,6 +413,13 @@ module ide_front (
         .d     (decode_data),
         .q     (spine_data[column])
       );
+    end
+
+    // Ingress counter block
+    if (column == 0) begin : g_ctr_close
+      assign spine_ctr_in[column] = {count_in, spine_data[0] ? {index_in, 2'd2} : 32'd1};
+    end else begin : g_ctr
+      assign spine_ctr_in[column] = {count_in, index_in, 2'(column + 2)};
     end
 
     assign lane_slot_in_hash_epoch[column + 4]      = lane_slot_in_hash_epoch[column];
