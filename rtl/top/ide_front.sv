@@ -298,11 +298,11 @@ module ide_front (
   // The text and the ingress counter fields cross the block in two beats of
   // half their width. The input register holds the flit, and the ingress
   // count and flit index change only at the end of a decode cycle, so both
-  // are settled in cycle 1. The first beat goes into a staging register
-  // under the column in cycle 1 and the second straight into the column
-  // register in cycle 2, which leaves the lanes' inputs as in one beat.
-  // Each beat has a flag register of its own, to keep its fan-out short,
-  // and the bus is zero outside the two beats.
+  // are settled in cycle 1. The low half crosses in cycle 1 and the high
+  // half in cycle 2, and the column register under the lanes shifts the
+  // first beat down, so that the lanes see the same inputs in the spine
+  // cycle as from one beat. Each beat has a flag register of its own, to
+  // keep its fan-out short, and the bus is zero outside the two beats.
   logic        ingress_first;
   logic        ingress_second;
   logic [61:0] ingress_low;

@@ -2,9 +2,9 @@
 // ide_split_register.sv  column register loaded in two beats
 // ============================================================================
 
-// The first beat waits a cycle in the staging register, which stands under
-// the column beside the register, so that the bus across the block carries
-// half the width.
+// The first beat enters the upper half and moves on to the lower half when
+// the second beat arrives. The register thus takes a bus of half its width
+// and needs no staging copy beside it.
 
 module ide_split_register #(
   parameter int WIDTH = 64
@@ -14,11 +14,9 @@ module ide_split_register #(
   output logic [2*WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage;
-
   always_ff @(posedge clk) begin
-    stage <= beat;
-    q     <= {beat, stage};
+    q[2*WIDTH-1:WIDTH] <= beat;
+    q[WIDTH-1:0]       <= q[2*WIDTH-1:WIDTH];
   end
 
 endmodule
