@@ -471,6 +471,42 @@ queued flit leaves, so the input reaches no other logic. Counter pulses are
 registered at the counters, and those of the east column at their source as
 well.
 
+4.8 Slot buses
+--------------
+
+The front hands each slot to the lanes of its column through column
+registers that stand under the column and load at the end of cycle 2, so
+that the lanes' setup starts under their pins. The text of each column and
+the ingress counter fields cross the block in two beats of half their
+width, because the spine has too few horizontal tracks to carry them in
+one. The beats cost no cycle. The input register holds an accepted flit
+from cycle 1, and the ingress count and flit index change only at the end
+of a decode cycle, so both are settled in cycle 1. The low half crosses in
+cycle 1 and the high half in cycle 2. The column register takes each beat
+into its upper half and shifts the first down as the second arrives, so
+the lanes see the same inputs in the spine cycle as from a single beat.
+A lane samples its slot inputs only with ``slot_in_valid``, and their
+values in other cycles are undefined.
+
+The service-slot mask of the text is applied to each beat before the
+column register, because the lanes' setup from ``slot_in_text`` leaves no
+room for a gate after it. Outside the two beats the buses are zero. The
+egress counter fields come from epoch control's lookup register, which
+loads at the end of cycle 1, so they cross in a single beat from shared
+registers in the west column. The buses are listed below.
+
+=========================  ====  =====  ==============================================
+bus                        bits  beats  contents
+=========================  ====  =====  ==============================================
+text, one per column       64    2      ``slot_in_text`` [63:0], then [127:64]
+ingress counter, shared    62    2      count [31:0], index [14:0] and next index
+                                        [14:0], then the upper halves
+valid bits, epoch parity   3     1      one set per column
+egress counter, shared     220   1      count, index, next index, close 1 block
+=========================  ====  =====  ==============================================
+
+Columns 0 and 1 take the flit index and columns 2 and 3 the next index.
+
 5. Key Zone and Test Security
 =============================
 
@@ -557,9 +593,9 @@ lane            179.712 x 89.856 um    one ``ide_lane``
 west column     32.616 um wide         ingress front, epoch control, registers,
                                        key expander
 spine           10.592 um high         slot, step, bank and hash buses,
-                                       each column's registers (spine, text,
-                                       return, bank, step, read entry, reset,
-                                       BIST start),
+                                       each column's registers (spine, text
+                                       and ingress counter, return, bank,
+                                       step, read entry, reset, BIST start),
                                        test control
 channel         11.664 um wide         scan and test routing between lane columns
 east column     76.518 um wide         reassembly, tag combiner, the ``H`` registers
