@@ -182,6 +182,79 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# The electrical repair buffers scan_en's 9,000 loads by load and slew, and
+# strung some 40 large buffers into one chain across the block, 3.5 ns in
+# capture. The net gets a tree here instead. Its loads are halved across the
+# wider side until each cluster holds at most 24 and gets a buffer at its
+# centre, and each level of buffers is cut the same way into groups of four
+# up to the port buffer, which moves to its port.
+proc clusters_of {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items  [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half   [expr {[llength $items] / 2}]
+    concat [clusters_of [lrange $items 0 [expr {$half - 1}]] $size] \
+        [clusters_of [lrange $items $half end] $size]
+}
+
+set scan_port [$block findBTerm scan_en]
+if {[llength [[$scan_port getNet] getITerms]] != 1} {
+    utl::error FLW 54 "scan_en has no port buffer"
+}
+set port_buffer [[lindex [[$scan_port getNet] getITerms] 0] getInst]
+lassign [rect_of [$scan_port getBBox]] port_x
+lassign [rect_of [$block getCoreArea]] core_x0 core_y0
+$port_buffer setLocation [ord::microns_to_dbu $port_x] [ord::microns_to_dbu $core_y0]
+
+set scan_net [[$port_buffer findITerm Y] getNet]
+set items {}
+foreach iterm [$scan_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [rect_of [$iterm getBBox]] x0 y0 x1 y1
+    lappend items [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [$iterm getName]]
+}
+
+set leaf_nets {}
+set tree_buffers 0
+set level 0
+while {$level == 0 || [llength $items] > 4} {
+    set size [expr {$level == 0 ? 24 : 4}]
+    set cell [expr {$level == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    set next {}
+    foreach cluster [clusters_of $items $size] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
+        set pins [lmap item $cluster { get_pins [lindex $item 2] }]
+        incr tree_buffers
+        insert_buffer -buffer_cell $cell -net [get_nets [$scan_net getName]] -load_pins $pins \
+            -location [list $x $y] -buffer_name scan_en_tree -net_name scan_en_tree
+        set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+        if {$level == 0} {
+            lappend leaf_nets [[$buffer findITerm Y] getNet]
+        }
+        lappend next [list $x $y [[$buffer findITerm A] getName]]
+    }
+    set items $next
+    incr level
+}
+utl::info FLW 53 "scan_en tree: $tree_buffers buffers on $level levels"
+clear_lanes
+
+# The leaf nets are held through the electrical repair, so that it cannot
+# chain their loads again. It only adds repeaters to the long nets between
+# levels.
+set leaf_nets [get_nets [lmap net $leaf_nets { $net getName }]]
+set_dont_touch $leaf_nets
+
 # A second repair mends the nets that the first split for load and the
 # moves off the lanes lengthened
 estimate_parasitics -placement
@@ -191,6 +264,7 @@ clear_lanes
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $straps
+unset_dont_touch $leaf_nets
 
 clear_lanes
 detailed_placement {*}$displacement
