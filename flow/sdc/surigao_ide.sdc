@@ -119,6 +119,7 @@ set_output_delay {*}$outside -min 0    $mgmt_outputs
 # Chains 4g to 4g+3 of each lane and chains 128+8g to 135+8g of the top
 # shift on group g
 if {$test_timed} {
+    set early_outputs {}
     foreach group {0 1 2 3} {
         set chains {}
         for {set lane 0} {$lane < 8} {incr lane} {
@@ -136,6 +137,9 @@ if {$test_timed} {
         set_input_delay  {*}$outside -min 0    $inputs
         set_output_delay {*}$outside -max 2500 $outputs
         set_output_delay {*}$outside -min 0    $outputs
+        if {$group < 3} {
+            lappend early_outputs {*}$outputs
+        }
     }
 
     # scan_en switches between the last shift edge and the capture edge, so
@@ -146,6 +150,17 @@ if {$test_timed} {
             set_input_delay {*}$outside -add_delay -max 2500 [get_ports scan_en]
             set_input_delay {*}$outside -add_delay -min 0    [get_ports scan_en]
         }
+    }
+
+    # The release register rises once after test-mode entry, at the group 3
+    # edge that ends the flush, and holds until test_mode falls. In shift,
+    # groups 0 to 2 strobe scan_out before that edge or within a quarter
+    # period of it, so the tester reads their chains from the next strobe
+    # on, and the release reaches them over one more test period.
+    if {$mode eq "shift"} {
+        set released [get_cells u_test_control/released*]
+        set_multicycle_path -setup 2 -from $released -to $early_outputs
+        set_multicycle_path -hold  1 -from $released -to $early_outputs
     }
 }
 
