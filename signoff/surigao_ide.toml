@@ -255,3 +255,81 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps datapath flops for scan flops after the floorplan, ties their enable to scan_en, stitches the chains and hangs each flop on its stagger group's clock multiplexer, which passes core_clk while test_mode is low"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Register and key port handshakes between mgmt_clk and the core half, which
+# runs on group 0's clock
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.request_level", "u_registers.done_level"]
+reason = "four-phase request and done levels of the register and key ports, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.read_data"]
+to     = ["u_registers.read_hold"]
+reason = "read data stand still in the core half from before the done level rises until the next take, and the management half loads them on the synchronised done level"
+
+# The port data reach the core half straight from the pins. The SDC frees
+# them from mgmt_clk with a bound of their own, so the check cannot tie their
+# enables to the request synchroniser, which starts on mgmt_clk.
+[[crossing]]
+scheme = "other"
+from   = ["reg_addr", "reg_write", "reg_wdata", "key_addr", "key_wdata"]
+reason = "the requester holds address and data from the request until the acknowledge, and the core half takes them at the take or a cycle after it, both of which follow the synchronised request level; bounded to 2.8 ns in the SDC"
+
+# Resets and the output release
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "mgmt_rst_n"]
+reason = "both resets assert asynchronously and are released through a two-flop reset synchroniser on each clock that they reach"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_test_control.released"]
+to     = ["u_test_control.u_port_release.*"]
+reason = "the output release clears the register and key ports' release synchroniser on mgmt_clk at once and is released through it"
+
+# ------------------------------------------------------------------------------
+# Crossings in capture
+# ------------------------------------------------------------------------------
+
+# The lane's timing view is written in func, so every lane pin is on core_clk
+# at the top. In capture the lane's datapath behind these pins runs on the
+# test clocks, as do the top's registers at the other end.
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_lane_*.slot_out_text", "u_lane_*.slot_out_valid", "u_lane_*.hash_valid", "u_lane_*.hash_data",
+          "u_lane_*.hash_count", "u_lane_*.hash_poison", "u_lane_*.scan_out"]
+reason = "lane datapath outputs, which the func view puts on core_clk and which capture clocks by the test clocks"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_flit_path.*"]
+to     = ["u_lane_*.slot_in_*", "u_lane_*.step_*", "u_lane_*.hash_req", "u_lane_*.hash_kind", "u_lane_*.hash_addr"]
+reason = "lane datapath inputs, which the func view puts on core_clk and which capture clocks by the test clocks"
+
+# The key expander, the tag engine's power base and test control's resets and
+# ready flag stay on core_clk in capture, while the datapath runs on the test
+# clocks. test_mode holds the key zone and the key expander in their
+# asynchronous clear, and the tester holds both resets, so nothing crosses.
+# The SDC bounds each path to one core cycle without a hold check.
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_key_expander.*", "u_flit_path.u_tag_combiner.u_engine.base",
+          "u_test_control.u_core_reset.sync_rst_n", "u_test_control.u_mgmt_reset_core.sync_rst_n",
+          "u_test_control.engine_ready"]
+reason = "key zone held clear by test_mode and resets held by the tester; bounded to one core cycle in the SDC"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_flit_path.*", "u_registers.*"]
+to     = ["u_key_expander.*", "u_flit_path.u_tag_combiner.u_engine.base", "u_flit_path.u_tag_combiner.u_engine.u_base_gate.*"]
+reason = "datapath into the key zone, which test_mode holds in its asynchronous clear; bounded to one core cycle in the SDC"
