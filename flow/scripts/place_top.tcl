@@ -235,8 +235,11 @@ while {$level == 0 || [llength $items] > 4} {
         set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
         set pins [lmap item $cluster { get_pins [lindex $item 2] }]
         incr tree_buffers
+
+        # Buffers and nets get different names, because the written netlist
+        # cannot hold a cell and a wire of one name
         insert_buffer -buffer_cell $cell -net [get_nets [$scan_net getName]] -load_pins $pins \
-            -location [list $x $y] -buffer_name scan_en_tree -net_name scan_en_tree
+            -location [list $x $y] -buffer_name scan_en_tree -net_name scan_en_net
         set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
         if {$level == 0} {
             lappend leaf_nets [[$buffer findITerm Y] getNet]
