@@ -524,6 +524,22 @@ and hold between groups. ``scan_en`` is left free in capture and timed from
 all four test clocks, because it switches between the last shift edge and
 the capture edge. Outside shift and capture the test clocks are held low.
 
+``scan_en`` reaches its 8,964 loads through a buffer tree that placement
+builds before the electrical repair. Each leaf buffer drives at most 24
+loads of one cluster and each buffer above it at most four, and the port
+buffer stands at the port, so every load is six tree buffers from the port.
+The repair only adds repeaters to the long nets between levels, which
+brought the depth to between 8 and 11 buffers in run 021.
+
+In shift, each group's ``scan_out`` is strobed 2.5 ns ahead of the group's
+own test clock edges. The release (4.6) lifts the hold at the group 3 edge
+that ends the flush, and groups 0 to 2 take their next strobe before that
+edge or less than a quarter period after it. A group's chains are therefore
+read from the bit that it shifts out at its first edge at or after the
+release edge, which for group 3 is the release edge itself. The shift
+constraints give the release two test periods to reach ``scan_out`` of
+groups 0 to 2.
+
 Flops use synchronous reset, because ASAP7 scan flops have no reset pin.
 The exceptions are the reset synchronisers and the key-zone flops, whose
 asynchronous clear is their function.
