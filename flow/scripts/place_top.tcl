@@ -187,9 +187,9 @@ foreach region [$block getRegions] {
 # ------------------------------------------------------------------------------
 
 # The electrical repair buffers scan_en's 9,000 loads by load and slew, and
-# strung some 40 large buffers into one chain across the block, 3.5 ns in
-# capture. The net gets a tree here instead. Its loads are halved across the
-# wider side until each cluster holds at most 24 and gets a buffer at its
+# so strings about 40 large buffers into one chain across the block (3.5 ns
+# in capture). The net gets a tree here instead. Its loads are halved across
+# the wider side until each cluster holds at most 24 and gets a buffer at its
 # centre, and each level of buffers is cut the same way into groups of four
 # up to the port buffer, which moves to its port.
 proc clusters_of {items size} {
