@@ -317,15 +317,16 @@ reason = "lane datapath inputs, which the func view puts on core_clk and which c
 # The key expander, the tag engine's power base and test control's resets and
 # ready flag stay on core_clk in capture, while the datapath runs on the test
 # clocks. test_mode holds the key zone and the key expander in their
-# asynchronous clear, and the tester holds both resets, so nothing crosses.
-# The SDC bounds each path to one core cycle without a hold check.
+# asynchronous clear and the lanes' bank_ready low, and the tester holds both
+# resets, so nothing crosses. The SDC bounds each path to one core cycle
+# without a hold check.
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
 from   = ["u_key_expander.*", "u_flit_path.u_tag_combiner.u_engine.base",
           "u_test_control.u_core_reset.sync_rst_n", "u_test_control.u_mgmt_reset_core.sync_rst_n",
           "u_test_control.engine_ready"]
-reason = "key zone held clear by test_mode and resets held by the tester; bounded to one core cycle in the SDC"
+reason = "key zone held clear and engine_ready held low by test_mode, resets held by the tester; bounded to one core cycle in the SDC"
 
 [[crossing]]
 scheme = "other"
