@@ -12,7 +12,18 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 set_dont_use $::env(DONT_USE)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment M2-M6 0.25
+
+# The top's long buses cross the lanes in the reserved M6 stripes, which
+# hold no lane wire and no pin, so M6 keeps nearly all its tracks there
+if {$design eq "surigao_ide"} {
+    set_global_routing_layer_adjustment M2 0.20
+    set_global_routing_layer_adjustment M3 0.20
+    set_global_routing_layer_adjustment M4 0.10
+    set_global_routing_layer_adjustment M5 0.20
+    set_global_routing_layer_adjustment M6 0.05
+} else {
+    set_global_routing_layer_adjustment M2-M6 0.25
+}
 
 # ------------------------------------------------------------------------------
 # Routing
