@@ -35,3 +35,7 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 022,surigao_ide,placement,func,-0.318,-333.346,,,,,78779cc; epoch control's registers that feed only the tag combiner in the east column
 022,surigao_ide,global route,func,,,,1020889,,,one overflow pass on that placement; M6 87% used; 1340 to 1460 nets across each lane column
 022,surigao_ide,clock trees,func,-0.453,-349.492,-0.004,1206188,,14447.9,tree stage on 07cc2d8 (RTL before 018); 12444 hold buffers (6.3%); overflow from one global-route pass
+019,both,testbench,,,,,,,,make bench on b8b2909: coverage 100% of lines and branches at both levels with five exclusions; mutants top 86.7% and 85%; lane 90% and 90%; 16 min
+020,surigao_ide,synthesis,,,,,,,,d61e1e7: bank data across the spine in two 64-bit beats and H in four 32-bit beats; key expander nets across a lane column from 280 to 122; 58544 cells; key load 93 cycles
+021,surigao_ide,placement,capture,-2.254,-469.0,,,,,scan_en tree of 682 buffers on five levels: scan_en paths +1.240; the rest on lane scan pins under func-only lane views
+023,surigao_ide,synthesis,,,,,,,9264.5,09c9996: text and ingress counter fields across the spine in two beats at no latency; front nets into columns 0 to 3 from 867/738/548/324 to 549/484/373/213; 65359 cells
