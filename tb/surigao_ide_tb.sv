@@ -1786,17 +1786,28 @@ module surigao_ide_tb;
     end
   endtask
 
+  int loads_taken_before_reset;
+
   // A core reset a given number of cycles into an ingress KEY_LOAD. The load
   // is either abandoned, or carried out once after the reset with the staged
   // key, which an epoch under that key must then pass.
+  // A STATUS read one mgmt_clk cycle behind the load tells the two apart. It
+  // reads ready and busy both set only if it ran before the reset and after
+  // the take, so the load must then stay abandoned.
   task automatic reset_in_load(input int delay);
     key_t        key = random_key();
     logic [31:0] status;
+    logic [31:0] status_before;
     bit          acked;
+    bit          read_acked;
 
     stage_key(key);
     fork
       key_access(KEY_LOAD, 32'h8, acked);
+      begin
+        @(negedge mgmt_clk);
+        reg_access(0, REG_STATUS, '0, status_before, read_acked);
+      end
       begin
         @(negedge mgmt_clk);
         wait_cycles(delay);
@@ -1808,10 +1819,17 @@ module surigao_ide_tb;
     join
     if (!acked)
       fail($sformatf("core reset %0d cycles into a key load: no acknowledge", delay));
+    if (!read_acked)
+      fail($sformatf("core reset %0d cycles into a key load: STATUS read not acknowledged", delay));
 
     wait_ready();
     wait_cycles(200);
     reg_read(REG_KEY_STATUS, status);
+    if (status_before[1:0] == 2'b11)
+      loads_taken_before_reset++;
+    if (status_before[1:0] == 2'b11 && status[17])
+      fail($sformatf("core reset %0d cycles into a key load taken before it: load repeated after the reset",
+                     delay));
     if (!status[17]) begin
       learn_key_sets();
       return;
@@ -1976,8 +1994,12 @@ module surigao_ide_tb;
       reset_in_transfer(0, delay, REG_ROUTE + 8'd7, {28'h0, route_table[7]}, {28'h0, 4'(8 + delay % 8)});
 
     phase("core reset swept over a key load");
+    loads_taken_before_reset = 0;
     for (int delay = 0; delay <= transfer + 4; delay++)
       reset_in_load(delay);
+    $display("SUMMARY key load seen busy before the core reset at %0d delays", loads_taken_before_reset);
+    if (loads_taken_before_reset == 0)
+      fail("no core reset of the sweep met a key load already taken");
   endtask
 
   // ==========================================================================
