@@ -17,15 +17,22 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
 The design is not signed off. The lane is routed to GDS with its abstract
 and timing views (`make route-lane`), and `signoff run
-signoff/ide_lane.toml` passes every check on it (run 015). The top is
-synthesized within its size bar, floorplanned, placed and stitched, and its
-clock trees are built. The stock trees differed by up to 0.9 ns and its
-global routing did not converge (run 016); the top's own balanced trunks
-bring the flat core_clk skew, lanes included, to 98.1 ps at SS on the
-placement estimate (run 017, tree stage only). The top has no routed database, GDS or
-sign-off run yet; balancing its trees and moving epoch control to the
-spine's west end are the next work. The testbench passes every run and the
-top's mutant check passes.
+signoff/ide_lane.toml` passes every check on it (run 015). Its timing views
+are now written with propagated clocks, so every arc carries the lane's
+clock insertion (run 022).
+
+The top is synthesized, placed, stitched and has its own balanced clock
+trees, but it is not routed. Its global route overflowed because more of
+the top's nets cross each lane column than the spine and the lanes'
+reserved M6 stripes have tracks for (run 022, review table finding L1).
+The key expander's bank and hash-key writes (run 020) and the front's slot
+text and counter fields (run 023) now cross the spine in narrower beats at
+no flit latency, which takes the nets across a lane column from 1,340 to
+1,460 down to 860 to 1,160 (run 025). Whether global routing now converges
+is recorded in run 025. The top therefore has no routed database, GDS or
+sign-off run yet. The testbench passes every run, coverage is 100% of lines
+and branches at both levels, and the top's mutant check misses its bar by
+one mutant after this session's RTL changes (listed below).
 
 ## Targets and results
 
