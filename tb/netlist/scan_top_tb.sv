@@ -226,7 +226,9 @@ module scan_top_tb;
           #(TEST_PERIOD);
           continue;
         end
-        if (cycle > release_cycle)
+        // Groups 0 to 2 strobe their first bit after the release edge only
+        // after their own next edge, as the shift constraints allow
+        if (cycle > release_cycle + (group < 3 ? 1 : 0))
           for (int chain = 0; chain < CHAINS; chain++)
             if (group_of[chain] == group)
               check_chain(chain, edge_index, 0);
