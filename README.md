@@ -52,18 +52,18 @@ typical-only timing views and are estimates.
 | lane sign-off | SIGNOFF PASS | every check passes | 015, e9ccfe4 |
 | lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,434 placed, `ROUND_UNITS` = 1 | 015, e9ccfe4 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
-| top cells, lanes aside | synthesis at most 54,000 logic cells | 50,419 logic cells, 57,734 in all | 012, a1332e0 |
+| top cells, lanes aside | synthesis at most 54,000 logic cells | 57,796 cells, buffers and ties aside (pending; 50,419 in run 012) | 025, a8c2656 |
 | skew, core_clk, lane | at most 100 ps | 72.2 ps (SS), 45.0 ps (FF) | 015, e9ccfe4 |
 | skew, each stagger group, lane | at most 100 ps | 22.5 ps or less | 015, e9ccfe4 |
-| skew, top | at most 100 ps | 98.1 ps at SS with the lanes, placement estimate (896 ps with the stock trees, run 016) | 017, e9ca307 |
+| skew, top | at most 100 ps | 98.1 ps at SS with the lanes, placement estimate (896 ps with the stock trees, run 016); not measured on run 025's trees | 017, e9ca307 |
 | hold buffers, lane | under 10% of cell area | 2.8% | 015, e9ccfe4 |
 | SLVT share, lane | at most 35% | 0% | 015, e9ccfe4 |
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 116 to 147 flops, none crossing groups | 015, e9ccfe4 |
 | scan chains, top | the same | 32 chains of at most 360 flops, stitched, not yet routed | 016, 72447ad |
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
-| mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 86.7% and 85% | 015, e9ccfe4; CI on 2c1a66e |
+| mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | placement -0.520 ns, trees -0.717 ns, global route stopped with overflow | 016, 72447ad |
+| top timing, routing, IR, channels | as in the specification | placement -0.204 ns func, -2.255 ns shift and capture; trees -0.577 ns, hold buffers 6.4%; global route not converged, no routed database | 025, 8215957 |
 
 ## Layout of the repository
 
