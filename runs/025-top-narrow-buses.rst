@@ -65,3 +65,21 @@ cut x    run 022        run 025
 One overflow pass of global routing on the placement left 631,846 track
 overflows (run 022: 1,020,889), with M6 64% used (87%) and a wirelength of
 1.52 m (1.81 m).
+
+Global Route
+============
+
+The run did not converge in the time there was. On the placement, with
+``-allow_congestion`` and 50 overflow passes allowed, FastRoute had started
+its 20th pass after 80 minutes and was stopped without a report. The
+flow's own stage (``grt.tcl``) on the tree database started its extra
+passes after six minutes of pin access and was stopped at the start of
+pass 18 of 50, after 70 minutes, with overflow left. Detailed routing was
+not started. Each pass took longer than the one before (about two minutes
+at first, five later), so the remaining overflow is not small. The largest
+buses left across the spine are in the east half: the reassembly's return
+registers (394 to 555 nets across columns 2 and 3 and into the east
+column) and the lanes' hash readouts (192). Narrowing either costs a cycle
+of the flit latency or of the tag path, which the specification's budgets
+would have to give.
+

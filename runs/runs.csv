@@ -39,3 +39,6 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 020,surigao_ide,synthesis,,,,,,,,d61e1e7: bank data across the spine in two 64-bit beats and H in four 32-bit beats; key expander nets across a lane column from 280 to 122; 58544 cells; key load 93 cycles
 021,surigao_ide,placement,capture,-2.254,-469.0,,,,,scan_en tree of 682 buffers on five levels: scan_en paths +1.240; the rest on lane scan pins under func-only lane views
 023,surigao_ide,synthesis,,,,,,,9264.5,09c9996: text and ingress counter fields across the spine in two beats at no latency; front nets into columns 0 to 3 from 867/738/548/324 to 549/484/373/213; 65359 cells
+025,surigao_ide,placement,func,-0.204,-55.676,-0.321,631846,,,8215957 with runs 018 020 021 022 023; overflow from one global-route pass; 862 to 1156 nets across a lane column; shift and capture -2.255 on lane scan pins
+025,surigao_ide,clock trees,func,-0.577,-115.540,-0.001,,,14394.8,12422 hold buffers (6.4%); worst on stitched SI pins timed in func and scan_out[128]
+025,surigao_ide,global route,func,,,,,,,029be4d; stopped at extra pass 18 of 50 after 70 min; on the placement 20 passes in 80 min without ending
