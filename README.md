@@ -28,9 +28,9 @@ reserved M6 stripes have tracks for (run 022, review table finding L1).
 The key expander's bank and hash-key writes (run 020) and the front's slot
 text and counter fields (run 023) now cross the spine in narrower beats at
 no flit latency, which takes the nets across a lane column from 1,340 to
-1,460 down to 860 to 1,160 (run 025). Whether global routing now converges
-is recorded in run 025. The top therefore has no routed database, GDS or
-sign-off run yet. The testbench passes every run, coverage is 100% of lines
+1,460 down to 860 to 1,160 (run 025), but global routing still did not
+converge within 70 minutes (run 025). The top therefore has no routed
+database, GDS or sign-off run yet. The testbench passes every run, coverage is 100% of lines
 and branches at both levels, and the top's mutant check misses its bar by
 one mutant after this session's RTL changes (listed below).
 
