@@ -24,15 +24,16 @@ clock insertion (run 022).
 The top is synthesized, placed, stitched and has its own balanced clock
 trees, but it is not routed. Its global route overflowed because more of
 the top's nets cross each lane column than the spine and the lanes'
-reserved M6 stripes have tracks for (run 022, review table finding L1).
-The key expander's bank and hash-key writes (run 020) and the front's slot
-text and counter fields (run 023) now cross the spine in narrower beats at
-no flit latency, which takes the nets across a lane column from 1,340 to
-1,460 down to 860 to 1,160 (run 025), but global routing still did not
-converge within 70 minutes (run 025). The top therefore has no routed
-database, GDS or sign-off run yet. The testbench passes every run, coverage is 100% of lines
-and branches at both levels, and the top's mutant check misses its bar by
-one mutant after this session's RTL changes (listed below).
+reserved M6 stripes have tracks for (run 022, review table finding L1). The
+key expander's bank and hash-key writes (run 020) and the front's slot text
+and counter fields (run 023) now cross the spine in narrower beats at no
+flit latency, which takes the nets across a lane column from 1,340 to 1,460
+down to 860 to 1,160 (run 025), but global routing still did not converge
+within 70 minutes (run 025). The top therefore has no routed database, GDS
+or sign-off run yet. The testbench passes every run, coverage is 100% of
+lines and branches at both levels, and the top's mutant check misses its
+bar by one mutant on the new RTL's draw, a miss listed in `signoff/pending`
+with the top's cell count.
 
 ## Targets and results
 
