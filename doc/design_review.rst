@@ -97,9 +97,9 @@ The layout runs found the case below, which neither review covered.
 ====  ========  ===============================================================  ==============================================================  ==================================================
 id    severity  failing case                                                     fix                                                             covered by
 ====  ========  ===============================================================  ==============================================================  ==================================================
-L1    serious   The top's global route does not converge: 1,340 to 1,460 top     Narrower buses across the spine, assembled in column            global route of the top (runs 016 and 022); open
-                nets cross every lane column, against about 1,500 horizontal     registers: the key expander's bank and hash-key writes in
-                tracks there (the spine's M2, M4 and M6 and the lanes' reserved  beats of 64 and 32 bits, then the slot buses in two beats,
-                M6 stripes). After one pass, M6 is 87% used and 1.0 million      which costs a cycle of the latency budget.
-                track overflows remain around the spine.
+L1    serious   The top's global route does not converge: 1,340 to 1,460 top     Narrower buses across the spine, assembled in registers under   global route of the top (runs 016, 022 and 025);
+                nets cross every lane column, against about 1,500 horizontal     the columns at no flit latency: bank writes in two 64-bit       open, the route does not converge yet
+                tracks there (the spine's M2, M4 and M6 and the lanes' reserved  beats, H in four 32-bit beats, slot text and ingress counter
+                M6 stripes). After one pass, M6 is 87% used and 1.0 million      fields in two beats. 862 to 1,156 nets now cross a lane
+                track overflows remain around the spine.                         column; the return and hash buses remain.
 ====  ========  ===============================================================  ==============================================================  ==================================================
