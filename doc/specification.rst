@@ -2,9 +2,9 @@
 .. specification.rst  Surigao-IDE design specification
 .. ============================================================================
 
-===============================
+================================
 Surigao-IDE Design Specification
-===============================
+================================
 
 1. Design
 =========
