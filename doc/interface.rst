@@ -2,9 +2,9 @@
 .. interface.rst  ports, flit format, registers and key port
 .. ============================================================================
 
-==================================
+===================================
 Surigao-IDE Interface Specification
-==================================
+===================================
 
 1. Overview
 ===========

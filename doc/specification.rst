@@ -133,7 +133,7 @@ bank_ready               out  1      bank clear finished, banks usable
 hash_req                 in   1      partial-hash read request, one cycle
 hash_kind                in   1      0 epoch bank entry, 1 ingress accumulator
 hash_addr                in   5      {stream, epoch} or {4'b0, parity}
-hash_valid               out  1      read data, four cycles; every hash_ output is 0 in other cycles
+hash_valid               out  1      read data, four cycles; every ``hash_`` output is 0 in other cycles
 hash_data                out  32     partial hash, bits [31:0] in the first cycle, [127:96] in the last
 hash_count               out  9      data flits stepped into the entry, first cycle only
 hash_poison              out  1      entry's poison bit, first cycle only
@@ -167,14 +167,14 @@ The banks are built from the kit's register-file macros behind wrappers.
 Words are 128 bits; the upper bits of the 138-bit banks hold zero or, in
 the epoch bank, the count and poison.
 
-===========  =====================  ========================================================
-bank         macros                 word address and contents
-===========  =====================  ========================================================
-egress A     2 x fakeregfile_128x64 ``{sched, i}``: i = 0..6 round keys 1, 3 .. 13; i = 7 round key 14
-egress B     2 x fakeregfile_128x64 ``{sched, i}``: i = 0 round key 0; i = 1..6 round keys 2 .. 12; i = 7 ``Hs^4``
-ingress      3 x fakeregfile_32x46  ``{set, r - 1}`` for round keys r = 1..14
-epoch        3 x fakeregfile_32x46  ``{stream, epoch}``: [127:0] partial, [136:128] count, [137] poison
-===========  =====================  ========================================================
+===========  ======================  ========================================================
+bank         macros                  word address and contents
+===========  ======================  ========================================================
+egress A     2 x fakeregfile_128x64  ``{sched, i}``: i = 0..6 round keys 1, 3 .. 13; i = 7 round key 14
+egress B     2 x fakeregfile_128x64  ``{sched, i}``: i = 0 round key 0; i = 1..6 round keys 2 .. 12; i = 7 ``Hs^4``
+ingress      3 x fakeregfile_32x46   ``{set, r - 1}`` for round keys r = 1..14
+epoch        3 x fakeregfile_32x46   ``{stream, epoch}``: [127:0] partial, [136:128] count, [137] poison
+===========  ======================  ========================================================
 
 ``sched`` is ``{stream, key set}``. The epoch-bank ``epoch`` is a
 two-bit entry index per stream that advances at every close and is not
@@ -571,24 +571,24 @@ groups, and a chain crossing groups can carry it into a shifted group.
 
 The clocks are listed below.
 
-==============================  ========  =============================================
-clock                           period    domain
-==============================  ========  =============================================
-``core_clk``                    1.000 ns  datapath, registers, key expander, clear, BIST
-``mgmt_clk``                    4.000 ns  register and key port handshakes
-``test_clk_0`` to ``test_clk_3`` 5.000 ns  stagger groups in shift and capture
-==============================  ========  =============================================
+================================  ========  =============================================
+clock                             period    domain
+================================  ========  =============================================
+``core_clk``                      1.000 ns  datapath, registers, key expander, clear, BIST
+``mgmt_clk``                      4.000 ns  register and key port handshakes
+``test_clk_0`` to ``test_clk_3``  5.000 ns  stagger groups in shift and capture
+================================  ========  =============================================
 
 The signoff modes are set by case analysis on the static test inputs.
 
-=========  =============  ===========  ===========  ====================================
+=========  =============  ===========  ============  ====================================
 mode       ``test_mode``  ``scan_en``  ``mbist_en``  clocks timed
-=========  =============  ===========  ===========  ====================================
-func       0              0            0            core_clk, mgmt_clk
-shift      1              1            0            test clocks at 0, 1.25, 2.50, 3.75 ns; core_clk
-capture    1              free         0            test clocks aligned; core_clk
-mbist      0              0            1            core_clk, mgmt_clk
-=========  =============  ===========  ===========  ====================================
+=========  =============  ===========  ============  ====================================
+func       0              0            0             core_clk, mgmt_clk
+shift      1              1            0             test clocks at 0, 1.25, 2.50, 3.75 ns; core_clk
+capture    1              free         0             test clocks aligned; core_clk
+mbist      0              0            1             core_clk, mgmt_clk
+=========  =============  ===========  ============  ====================================
 
 In capture the tester pulses one group's test clock per capture cycle and
 holds the other three, so that no edge switches every flop at once. The
