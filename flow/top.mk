@@ -32,7 +32,7 @@ $(TOP)/4_scan.odb: $(TOP)/scan.sha
 	$(call stage,$(TOP),scan_swap,4_scan)
 
 $(TOP)/place.sha: $(TOP)/4_scan.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/place_top.tcl flow/sdc/surigao_ide.sdc,$(DONT_USE))
+	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/place_top.tcl flow/scripts/trunks.tcl flow/sdc/surigao_ide.sdc,$(DONT_USE))
 
 $(TOP)/5_place.odb: $(TOP)/place.sha
 	$(call stage,$(TOP),place_top,5_place)

@@ -4,6 +4,10 @@
 
 source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
+if {![info exists repair_options]} {
+    set repair_options {}
+}
+
 read_db $build/5_1_stitch.odb
 read_constraints func
 check_constrained func
@@ -207,11 +211,11 @@ unset_case_analysis [get_ports test_clk_*]
 # Slews are repaired with a margin, because sign-off's extraction read a
 # pin 0.4 ps over the 320 ps limit that the flow had met
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_options
 if {$repair_hold} {
-    repair_timing -hold -hold_margin 15 -allow_setup_violations
+    repair_timing -hold -hold_margin 15 -allow_setup_violations {*}$repair_options
 }
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_options
 
 detailed_placement {*}$displacement
 optimize_mirroring

@@ -4,6 +4,10 @@
 
 source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
+if {![info exists repair_options]} {
+    set repair_options {}
+}
+
 read_db $build/5_4_route.odb
 set ::clock_tree_built 1
 read_constraints func
@@ -43,7 +47,7 @@ foreach inst [$block getInsts] {
 # their threshold flavour and pins
 global_route -start_incremental
 repair_timing -setup -setup_margin 30 -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 
 # Lane hold on the router's wires. The register files' clock pins come late,
 # so their write inputs need most hold, and global routing read some of those

@@ -4,6 +4,10 @@
 
 source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
+if {![info exists repair_options]} {
+    set repair_options {}
+}
+
 read_db $build/5_2_cts.odb
 set ::clock_tree_built 1
 read_constraints func
@@ -29,8 +33,17 @@ if {$design eq "surigao_ide"} {
 # Routing
 # ------------------------------------------------------------------------------
 
+# Over a lane the router counts about three of the eight M6 tracks of a
+# stripe gcell (runs/026), so the top's trunks read as overflow there that
+# the detailed router has tracks for. Its result is taken as it stands and
+# judged by detailed routing.
 pin_access
-global_route -congestion_report_file $build/reports/5_3_congestion.rpt -verbose
+if {$design eq "surigao_ide"} {
+    global_route -congestion_report_file $build/reports/5_3_congestion.rpt -verbose \
+        -allow_congestion -congestion_iterations 10
+} else {
+    global_route -congestion_report_file $build/reports/5_3_congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
@@ -45,9 +58,9 @@ unset_case_analysis [get_ports test_clk_*]
 # Slews are repaired with a margin, because sign-off's extraction read a
 # pin 0.4 ps over the 320 ps limit that the flow had met
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_options
 if {$repair_hold} {
-    repair_timing -hold -hold_margin 10 -allow_setup_violations
+    repair_timing -hold -hold_margin 10 -allow_setup_violations {*}$repair_options
 }
 detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion_repair.rpt

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/setup_top.tcl
+source [file dirname [info script]]/trunks.tcl
 
 read_db $build/4_scan.odb
 read_constraints func
@@ -252,6 +253,14 @@ while {$level == 0 || [llength $items] > 4} {
 utl::info FLW 53 "scan_en tree: $tree_buffers buffers on $level levels"
 clear_lanes
 
+# ------------------------------------------------------------------------------
+# Trunks
+# ------------------------------------------------------------------------------
+
+# Long nets get their channel repeaters on the reserved M6 stripes before
+# the electrical repair buffers the rest
+plan_trunks
+
 # The leaf nets are held through the electrical repair, so that it cannot
 # chain their loads again. It only adds repeaters to the long nets between
 # levels.
@@ -274,7 +283,7 @@ detailed_placement {*}$displacement
 estimate_parasitics -placement
 # Gate cloning would copy the group clock multiplexers, whose copies then
 # get trees of their own
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning {*}$repair_options
 clear_lanes
 
 # ------------------------------------------------------------------------------

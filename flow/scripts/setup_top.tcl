@@ -40,15 +40,24 @@ proc lane_clock_pins {} {
     get_pins {u_lane_*/core_clk u_lane_*/test_clk_*}
 }
 
+# The top's long nets run on M4 and above, the trunks on M6, so wires are
+# estimated with M4 across and M5 up rather than the kit's mean of all
+# layers, which read a 190 um trunk hop at 240 ps (runs/026)
 rename read_constraints read_mode_constraints
 proc read_constraints {mode} {
     read_mode_constraints $mode
+    set_wire_rc -signal -h_resistance 2.03083E-02 -h_capacitance 1.89434E-01 \
+        -v_resistance 1.93005E-02 -v_capacitance 1.71593E-01
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         unset_clock_latency [lane_clock_pins]
     } else {
         set_clock_latency -$::lane_insertion [lane_clock_pins]
     }
 }
+
+# Timing repair swaps commutative pins without regard to held nets, which
+# the trunks are, so it stays off at the top
+set repair_options {-skip_pin_swap}
 
 # ------------------------------------------------------------------------------
 # Procs
