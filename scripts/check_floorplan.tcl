@@ -176,11 +176,15 @@ if {[[ord::get_db_block] getName] eq "surigao_ide"} {
     # The placement drops the unit regions once the units stand, so they
     # come from the floorplan. The legalizer may nudge a cell out by up to
     # 5.4 um, 20 rows, where a region is full.
-    set floorplan [odb::dbDatabase_create]
-    odb::read_db $floorplan $build/2_floorplan.odb
     set strays 0
     set nudged 0
-    foreach region [[[$floorplan getChip] getBlock] getRegions] {
+    set regions {}
+    set floorplan [odb::dbDatabase_create]
+    if {[file readable $build/2_floorplan.odb]} {
+        odb::read_db $floorplan $build/2_floorplan.odb
+        set regions [[[$floorplan getChip] getBlock] getRegions]
+    }
+    foreach region $regions {
         lassign [rect_of [lindex [$region getBoundaries] 0]] rx0 ry0 rx1 ry1
         set area 0.0
         set members 0
@@ -203,7 +207,11 @@ if {[[ord::get_db_block] getName] eq "surigao_ide"} {
             [expr {100.0 * $area / (($rx1 - $rx0) * ($ry1 - $ry0))}] [expr {($rx1 - $rx0) * ($ry1 - $ry0)}]]
     }
     odb::dbDatabase_destroy $floorplan
-    result regions [expr {!$strays}] "$strays unit cells over 5.4 um outside their region, $nudged nudged out less"
+    if {[llength $regions]} {
+        result regions [expr {!$strays}] "$strays unit cells over 5.4 um outside their region, $nudged nudged out less"
+    } else {
+        result regions 0 "no unit regions in $build/2_floorplan.odb"
+    }
 
     set area 0.0
     foreach inst $cells {
