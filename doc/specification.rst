@@ -753,6 +753,9 @@ same shape as ``core_clk``'s, so the lanes' test clock pins arrive as their
 ``core_clk`` pins do.
 
 Skew is the spread of the registers' clock arrivals across both levels,
-the lanes' registers counted as above. It is at most 100 ps within
-``core_clk`` and within each stagger group. A register's clock pin slew is
-at most 60 ps at the typical corner.
+the lanes' registers counted as above. The views are written in func mode
+and carry no test clock, so in a stagger group a lane counts the middle of
+the insertion range that its final database gives the group's test clock
+with undriven clock ports. Skew is at most 100 ps within ``core_clk`` and
+within each stagger group. A register's clock pin slew is at most 60 ps at
+the typical corner.
