@@ -285,6 +285,37 @@ check-targets-lane: $(LANE)/6_final.odb
 	    done; \
 	done
 
+# The lane's test clock insertion for the top's stagger-group skew, measured
+# with undriven clock ports as in the lane's views, which carry core_clk only.
+# It always reads the lane's extracted parasitics, whatever the top reads.
+$(LANE)/reports/clock_insertion_shift_%.tsv: $(LANE)/6_final.odb scripts/check_targets.tcl
+	@mkdir -p $(LANE)/logs $(LANE)/reports
+	BUILD_DIR=$(LANE) DESIGN_NAME=ide_lane SDC_FILE=flow/sdc/ide_lane.sdc TARGET_STAGE=6_final \
+	    TARGET_MODE=shift VIEW_CORNER=$* TIMING_VIEW=1 TARGET_INSERTION=$@ TARGET_PARASITICS=extracted \
+	    $(OPENROAD) scripts/check_targets.tcl > $(LANE)/logs/insertion_shift_$*.log 2>&1 \
+	    || { grep -E "^FAIL|ERROR|^Error" $(LANE)/logs/insertion_shift_$*.log; rm -f $@; exit 1; }
+
+# The same targets on the final top, each lane counted at its clock pins
+# with its insertion, then the floorplan targets. Every figure is reported
+# past a failing one.
+.PHONY: check-targets-top
+check-targets-top: $(TOP)/6_final.odb $(LANE)/ide_lane.lef $(LANE)/ide_lane_slow.lib $(LANE)/ide_lane_fast.lib \
+                   $(LANE)/reports/clock_insertion_shift_slow.tsv $(LANE)/reports/clock_insertion_shift_fast.tsv
+	@mkdir -p $(TOP)/logs
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        BUILD_DIR=$(TOP) DESIGN_NAME=surigao_ide SDC_FILE=flow/sdc/surigao_ide.sdc TARGET_STAGE=6_final \
+	            TARGET_MODE=$$mode VIEW_CORNER=$$corner \
+	            $(OPENROAD) scripts/check_targets.tcl > $(TOP)/logs/targets_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -E "^(PASS|FAIL|info)|ERROR|^Error" $(TOP)/logs/targets_$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	BUILD_DIR=$(TOP) CHECK_STAGE=6_final $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(TOP)/logs/floorplan_6_final.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|info)|ERROR|^Error" $(TOP)/logs/floorplan_6_final.log || status=1; \
+	exit $$status
+
 # Static IR drop of every stagger slot in shift, at 1.25 times its power
 check-shift-ir-lane: $(LANE)/6_final.odb
 	BUILD_DIR=$(LANE) DESIGN_NAME=ide_lane SDC_FILE=flow/sdc/ide_lane.sdc VIEW_CORNER=typical \
@@ -322,6 +353,15 @@ sim-lane-final: $(LANE)/6_final.odb
 	LANE_NETLIST=$(LANE)/6_final.v tb/netlist/run_mbist.sh
 	LANE_STITCHED=$(LANE)/6_final.v LANE_CHAINS=$(LANE)/chains.tsv tb/netlist/run_scan.sh lane
 
+# Chains and stagger groups of the final top, the lanes' chains traced in
+# the final lane. A failing description is taken away, so that the next run
+# makes it again.
+doc/scan_chains_top.rst: $(TOP)/6_final.odb $(LANE)/6_final.odb scripts/scan_chains.tcl
+	CHAIN_DB=$(TOP)/6_final.odb CHAIN_LANE_DB=$(LANE)/6_final.odb CHAIN_DOC=$@ CHAIN_TITLE="Top scan chains" \
+	    $(OPENROAD) scripts/scan_chains.tcl > $(TOP)/logs/scan_chains_final.log 2>&1 \
+	    || { grep scan_chains: $(TOP)/logs/scan_chains_final.log | tail -n 20; rm -f $@; exit 1; }
+	@grep scan_chains: $(TOP)/logs/scan_chains_final.log
+
 sim-top-final: $(TOP)/6_final.odb $(LANE)/6_final.odb
 	TOP_NETLIST=$(TOP)/6_final.v LANE_NETLIST=$(LANE)/6_final.v tb/netlist/run_four_state.sh
 	LANE_STITCHED=$(LANE)/6_final.v LANE_CHAINS=$(LANE)/chains.tsv \
@@ -329,8 +369,9 @@ sim-top-final: $(TOP)/6_final.odb $(LANE)/6_final.odb
 
 # Every level to GDS, sign-off on each, then the own checks. make -k signoff
 # runs every check past a failing one.
-signoff: signoff-lane signoff-top doc/scan_chains_lane.rst check-targets-lane check-shift-ir-lane \
-         check-shift-ir-top check-cones-lane check-cones-top flat-timing sim-lane-final sim-top-final
+signoff: signoff-lane signoff-top doc/scan_chains_lane.rst doc/scan_chains_top.rst check-targets-lane \
+         check-targets-top check-shift-ir-lane check-shift-ir-top check-cones-lane check-cones-top flat-timing \
+         sim-lane-final sim-top-final
 
 # Testbench, coverage and mutants of each level that has a bench of its own.
 # The lane's run goes beside the top's on three more threads, mostly while
