@@ -53,8 +53,7 @@ proc result {name pass detail} {
 # The top's lanes are read as their abstract and the view of this corner.
 # setup_top.tcl reads both corners, and a pin's arrival is then the worst
 # of the two, so the top keeps to one corner a session here as well.
-set top [expr {$design eq "surigao_ide"}]
-if {$top} {
+if {$design eq "surigao_ide"} {
     set lane_dir [file dirname $build]/ide_lane
     read_lef $lane_dir/ide_lane.lef
     read_liberty -corner $corner $lane_dir/ide_lane_$corner.lib

@@ -45,22 +45,28 @@ else
   bench=scan_lane_tb
 fi
 
-# Planted fault. The flop in the middle of chain 5 loses its scan input, and
-# the run must then fail.
-if [ "$VARIANT" = cut ]; then
-  victim=$(awk '
+# Planted fault. The flop in the middle of the lane's chain 5 (cut) or of
+# the top's chain 140 (cut_top) loses its scan input, and the run must then
+# fail.
+case "$VARIANT" in
+  cut)     cut_chain=5;   cut_table=$LANE_CHAINS; cut_netlist=$BUILD/lane.v ;;
+  cut_top) cut_chain=140; cut_table=$TOP_CHAINS;  cut_netlist=$BUILD/top.v ;;
+  *)       cut_chain= ;;
+esac
+if [ -n "$cut_chain" ]; then
+  victim=$(awk -v chain="$cut_chain" '
     /^#/ || NF == 0 { next }
     $1 !~ /^[0-9]/ { for (i = 1; i <= NF; i++) column[tolower($i)] = i; next }
     !("chain" in column) { column["chain"] = 1; column["position"] = 2; column["instance"] = 3 }
-    $column["chain"] == 5 { rows[$column["position"]] = $column["instance"]; count++ }
-    END { print rows[int(count / 2)] }' "$LANE_CHAINS" | tr -d '\\')
-  echo "cut: chain 5 at $victim"
+    $column["chain"] == chain { rows[$column["position"]] = $column["instance"]; count++ }
+    END { print rows[int(count / 2)] }' "$cut_table" | tr -d '\\')
+  echo "cut: chain $cut_chain at $victim"
   VICTIM=$victim awk '
     $1 ~ /^SDFH/ { name = $2; gsub(/\\/, "", name); if (name == ENVIRON["VICTIM"]) cut = 1 }
     cut && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); cut = 0; done = 1 }
     { print }
-    END { if (!done) exit 1 }' "$BUILD/lane.v" > "$BUILD/lane_cut.v" || { echo "cut: flop not found"; echo "SCAN FAIL"; exit 1; }
-  mv "$BUILD/lane_cut.v" "$BUILD/lane.v"
+    END { if (!done) exit 1 }' "$cut_netlist" > "$cut_netlist.cut" || { echo "cut: flop not found"; echo "SCAN FAIL"; exit 1; }
+  mv "$cut_netlist.cut" "$cut_netlist"
 fi
 
 # ----------------------------------------------------------------------------
