@@ -231,7 +231,7 @@ if {[llength $lanes]} {
     set lane_database $::env(CHAIN_LANE_DB)
     set lane_db [odb::dbDatabase_create]
     odb::read_db $lane_db $lane_database
-    lassign [trace_chains [[$lane_db getChip] getBlock] {} "lane "] lane_rows lane_stitched
+    set lane_rows [lindex [trace_chains [[$lane_db getChip] getBlock] {} "lane "] 0]
     foreach row $lane_rows {
         dict set lane_chains [lindex $row 0] [list [lindex $row 1] [lindex $row 2]]
     }
