@@ -61,9 +61,9 @@ proc gated_outputs {net} {
         if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
         foreach pin [$inst getITerms] {
             if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
-            foreach sink [sinks [$pin getNet]] {
-                if {[string match *dbBTerm* $sink] && [string match scan_out* [$sink getName]]} {
-                    lappend found $sink
+            foreach port [sinks [$pin getNet]] {
+                if {[string match *dbBTerm* $port] && [string match scan_out* [$port getName]]} {
+                    lappend found $port
                 }
             }
         }
