@@ -345,7 +345,11 @@ flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
 signoff-lane: route-lane
 	signoff run signoff/ide_lane.toml -j 8 --out build/signoff/ide_lane
 
-signoff-top: route-top route-lane
+# The power sources in the top's configuration stand under its bumps
+check-bumps: $(TOP)/3_pdn.odb
+	$${PYTHON_EXE:-python3} scripts/bump_sources.py signoff/surigao_ide.toml --check --die $$(cat $(TOP)/die.txt)
+
+signoff-top: route-top route-lane check-bumps
 	signoff run signoff/surigao_ide.toml -j 8 --out build/signoff/surigao_ide
 
 # Memory BIST, scan shift and the four-state run on the final netlists

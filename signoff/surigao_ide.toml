@@ -56,149 +56,150 @@ model = ["tb/models/fakeregfile_32x46.v"]
 # Power
 # ------------------------------------------------------------------------------
 
-# The bumps that pdn_top.tcl places its straps under: VDD from (15.5, 8.8) um
-# on a 50 um grid, VSS 25 um off in x and y. Each bump feeds its M9 strap at
-# three points along the 16 um of its pad.
+# The bumps that pdn_top.tcl places its straps under: VDD on a 50 um grid
+# centred on the die, VSS 25 um off in x and y. Each bump feeds its M9
+# strap at three points along the 16 um of its pad. The lists are written
+# by scripts/bump_sources.py from the die size, which make checks.
 [power]
 sources.VDD = [
-    ["M9",   15.5,    2.8], ["M9",   15.5,    8.8], ["M9",   15.5,   14.8],
-    ["M9",   65.5,    2.8], ["M9",   65.5,    8.8], ["M9",   65.5,   14.8],
-    ["M9",  115.5,    2.8], ["M9",  115.5,    8.8], ["M9",  115.5,   14.8],
-    ["M9",  165.5,    2.8], ["M9",  165.5,    8.8], ["M9",  165.5,   14.8],
-    ["M9",  215.5,    2.8], ["M9",  215.5,    8.8], ["M9",  215.5,   14.8],
-    ["M9",  265.5,    2.8], ["M9",  265.5,    8.8], ["M9",  265.5,   14.8],
-    ["M9",  315.5,    2.8], ["M9",  315.5,    8.8], ["M9",  315.5,   14.8],
-    ["M9",  365.5,    2.8], ["M9",  365.5,    8.8], ["M9",  365.5,   14.8],
-    ["M9",  415.5,    2.8], ["M9",  415.5,    8.8], ["M9",  415.5,   14.8],
-    ["M9",  465.5,    2.8], ["M9",  465.5,    8.8], ["M9",  465.5,   14.8],
-    ["M9",  515.5,    2.8], ["M9",  515.5,    8.8], ["M9",  515.5,   14.8],
-    ["M9",  565.5,    2.8], ["M9",  565.5,    8.8], ["M9",  565.5,   14.8],
-    ["M9",  615.5,    2.8], ["M9",  615.5,    8.8], ["M9",  615.5,   14.8],
-    ["M9",  665.5,    2.8], ["M9",  665.5,    8.8], ["M9",  665.5,   14.8],
-    ["M9",  715.5,    2.8], ["M9",  715.5,    8.8], ["M9",  715.5,   14.8],
-    ["M9",  765.5,    2.8], ["M9",  765.5,    8.8], ["M9",  765.5,   14.8],
-    ["M9",  815.5,    2.8], ["M9",  815.5,    8.8], ["M9",  815.5,   14.8],
-    ["M9",   15.5,   52.8], ["M9",   15.5,   58.8], ["M9",   15.5,   64.8],
-    ["M9",   65.5,   52.8], ["M9",   65.5,   58.8], ["M9",   65.5,   64.8],
-    ["M9",  115.5,   52.8], ["M9",  115.5,   58.8], ["M9",  115.5,   64.8],
-    ["M9",  165.5,   52.8], ["M9",  165.5,   58.8], ["M9",  165.5,   64.8],
-    ["M9",  215.5,   52.8], ["M9",  215.5,   58.8], ["M9",  215.5,   64.8],
-    ["M9",  265.5,   52.8], ["M9",  265.5,   58.8], ["M9",  265.5,   64.8],
-    ["M9",  315.5,   52.8], ["M9",  315.5,   58.8], ["M9",  315.5,   64.8],
-    ["M9",  365.5,   52.8], ["M9",  365.5,   58.8], ["M9",  365.5,   64.8],
-    ["M9",  415.5,   52.8], ["M9",  415.5,   58.8], ["M9",  415.5,   64.8],
-    ["M9",  465.5,   52.8], ["M9",  465.5,   58.8], ["M9",  465.5,   64.8],
-    ["M9",  515.5,   52.8], ["M9",  515.5,   58.8], ["M9",  515.5,   64.8],
-    ["M9",  565.5,   52.8], ["M9",  565.5,   58.8], ["M9",  565.5,   64.8],
-    ["M9",  615.5,   52.8], ["M9",  615.5,   58.8], ["M9",  615.5,   64.8],
-    ["M9",  665.5,   52.8], ["M9",  665.5,   58.8], ["M9",  665.5,   64.8],
-    ["M9",  715.5,   52.8], ["M9",  715.5,   58.8], ["M9",  715.5,   64.8],
-    ["M9",  765.5,   52.8], ["M9",  765.5,   58.8], ["M9",  765.5,   64.8],
-    ["M9",  815.5,   52.8], ["M9",  815.5,   58.8], ["M9",  815.5,   64.8],
-    ["M9",   15.5,  102.8], ["M9",   15.5,  108.8], ["M9",   15.5,  114.8],
-    ["M9",   65.5,  102.8], ["M9",   65.5,  108.8], ["M9",   65.5,  114.8],
-    ["M9",  115.5,  102.8], ["M9",  115.5,  108.8], ["M9",  115.5,  114.8],
-    ["M9",  165.5,  102.8], ["M9",  165.5,  108.8], ["M9",  165.5,  114.8],
-    ["M9",  215.5,  102.8], ["M9",  215.5,  108.8], ["M9",  215.5,  114.8],
-    ["M9",  265.5,  102.8], ["M9",  265.5,  108.8], ["M9",  265.5,  114.8],
-    ["M9",  315.5,  102.8], ["M9",  315.5,  108.8], ["M9",  315.5,  114.8],
-    ["M9",  365.5,  102.8], ["M9",  365.5,  108.8], ["M9",  365.5,  114.8],
-    ["M9",  415.5,  102.8], ["M9",  415.5,  108.8], ["M9",  415.5,  114.8],
-    ["M9",  465.5,  102.8], ["M9",  465.5,  108.8], ["M9",  465.5,  114.8],
-    ["M9",  515.5,  102.8], ["M9",  515.5,  108.8], ["M9",  515.5,  114.8],
-    ["M9",  565.5,  102.8], ["M9",  565.5,  108.8], ["M9",  565.5,  114.8],
-    ["M9",  615.5,  102.8], ["M9",  615.5,  108.8], ["M9",  615.5,  114.8],
-    ["M9",  665.5,  102.8], ["M9",  665.5,  108.8], ["M9",  665.5,  114.8],
-    ["M9",  715.5,  102.8], ["M9",  715.5,  108.8], ["M9",  715.5,  114.8],
-    ["M9",  765.5,  102.8], ["M9",  765.5,  108.8], ["M9",  765.5,  114.8],
-    ["M9",  815.5,  102.8], ["M9",  815.5,  108.8], ["M9",  815.5,  114.8],
-    ["M9",   15.5,  152.8], ["M9",   15.5,  158.8], ["M9",   15.5,  164.8],
-    ["M9",   65.5,  152.8], ["M9",   65.5,  158.8], ["M9",   65.5,  164.8],
-    ["M9",  115.5,  152.8], ["M9",  115.5,  158.8], ["M9",  115.5,  164.8],
-    ["M9",  165.5,  152.8], ["M9",  165.5,  158.8], ["M9",  165.5,  164.8],
-    ["M9",  215.5,  152.8], ["M9",  215.5,  158.8], ["M9",  215.5,  164.8],
-    ["M9",  265.5,  152.8], ["M9",  265.5,  158.8], ["M9",  265.5,  164.8],
-    ["M9",  315.5,  152.8], ["M9",  315.5,  158.8], ["M9",  315.5,  164.8],
-    ["M9",  365.5,  152.8], ["M9",  365.5,  158.8], ["M9",  365.5,  164.8],
-    ["M9",  415.5,  152.8], ["M9",  415.5,  158.8], ["M9",  415.5,  164.8],
-    ["M9",  465.5,  152.8], ["M9",  465.5,  158.8], ["M9",  465.5,  164.8],
-    ["M9",  515.5,  152.8], ["M9",  515.5,  158.8], ["M9",  515.5,  164.8],
-    ["M9",  565.5,  152.8], ["M9",  565.5,  158.8], ["M9",  565.5,  164.8],
-    ["M9",  615.5,  152.8], ["M9",  615.5,  158.8], ["M9",  615.5,  164.8],
-    ["M9",  665.5,  152.8], ["M9",  665.5,  158.8], ["M9",  665.5,  164.8],
-    ["M9",  715.5,  152.8], ["M9",  715.5,  158.8], ["M9",  715.5,  164.8],
-    ["M9",  765.5,  152.8], ["M9",  765.5,  158.8], ["M9",  765.5,  164.8],
-    ["M9",  815.5,  152.8], ["M9",  815.5,  158.8], ["M9",  815.5,  164.8]
+    ["M9",    20.1,   10.9], ["M9",    20.1,   16.9], ["M9",    20.1,   22.9],
+    ["M9",    70.1,   10.9], ["M9",    70.1,   16.9], ["M9",    70.1,   22.9],
+    ["M9",   120.1,   10.9], ["M9",   120.1,   16.9], ["M9",   120.1,   22.9],
+    ["M9",   170.1,   10.9], ["M9",   170.1,   16.9], ["M9",   170.1,   22.9],
+    ["M9",   220.1,   10.9], ["M9",   220.1,   16.9], ["M9",   220.1,   22.9],
+    ["M9",   270.1,   10.9], ["M9",   270.1,   16.9], ["M9",   270.1,   22.9],
+    ["M9",   320.1,   10.9], ["M9",   320.1,   16.9], ["M9",   320.1,   22.9],
+    ["M9",   370.1,   10.9], ["M9",   370.1,   16.9], ["M9",   370.1,   22.9],
+    ["M9",   420.1,   10.9], ["M9",   420.1,   16.9], ["M9",   420.1,   22.9],
+    ["M9",   470.1,   10.9], ["M9",   470.1,   16.9], ["M9",   470.1,   22.9],
+    ["M9",   520.1,   10.9], ["M9",   520.1,   16.9], ["M9",   520.1,   22.9],
+    ["M9",   570.1,   10.9], ["M9",   570.1,   16.9], ["M9",   570.1,   22.9],
+    ["M9",   620.1,   10.9], ["M9",   620.1,   16.9], ["M9",   620.1,   22.9],
+    ["M9",   670.1,   10.9], ["M9",   670.1,   16.9], ["M9",   670.1,   22.9],
+    ["M9",   720.1,   10.9], ["M9",   720.1,   16.9], ["M9",   720.1,   22.9],
+    ["M9",   770.1,   10.9], ["M9",   770.1,   16.9], ["M9",   770.1,   22.9],
+    ["M9",   820.1,   10.9], ["M9",   820.1,   16.9], ["M9",   820.1,   22.9],
+    ["M9",    20.1,   60.9], ["M9",    20.1,   66.9], ["M9",    20.1,   72.9],
+    ["M9",    70.1,   60.9], ["M9",    70.1,   66.9], ["M9",    70.1,   72.9],
+    ["M9",   120.1,   60.9], ["M9",   120.1,   66.9], ["M9",   120.1,   72.9],
+    ["M9",   170.1,   60.9], ["M9",   170.1,   66.9], ["M9",   170.1,   72.9],
+    ["M9",   220.1,   60.9], ["M9",   220.1,   66.9], ["M9",   220.1,   72.9],
+    ["M9",   270.1,   60.9], ["M9",   270.1,   66.9], ["M9",   270.1,   72.9],
+    ["M9",   320.1,   60.9], ["M9",   320.1,   66.9], ["M9",   320.1,   72.9],
+    ["M9",   370.1,   60.9], ["M9",   370.1,   66.9], ["M9",   370.1,   72.9],
+    ["M9",   420.1,   60.9], ["M9",   420.1,   66.9], ["M9",   420.1,   72.9],
+    ["M9",   470.1,   60.9], ["M9",   470.1,   66.9], ["M9",   470.1,   72.9],
+    ["M9",   520.1,   60.9], ["M9",   520.1,   66.9], ["M9",   520.1,   72.9],
+    ["M9",   570.1,   60.9], ["M9",   570.1,   66.9], ["M9",   570.1,   72.9],
+    ["M9",   620.1,   60.9], ["M9",   620.1,   66.9], ["M9",   620.1,   72.9],
+    ["M9",   670.1,   60.9], ["M9",   670.1,   66.9], ["M9",   670.1,   72.9],
+    ["M9",   720.1,   60.9], ["M9",   720.1,   66.9], ["M9",   720.1,   72.9],
+    ["M9",   770.1,   60.9], ["M9",   770.1,   66.9], ["M9",   770.1,   72.9],
+    ["M9",   820.1,   60.9], ["M9",   820.1,   66.9], ["M9",   820.1,   72.9],
+    ["M9",    20.1,  110.9], ["M9",    20.1,  116.9], ["M9",    20.1,  122.9],
+    ["M9",    70.1,  110.9], ["M9",    70.1,  116.9], ["M9",    70.1,  122.9],
+    ["M9",   120.1,  110.9], ["M9",   120.1,  116.9], ["M9",   120.1,  122.9],
+    ["M9",   170.1,  110.9], ["M9",   170.1,  116.9], ["M9",   170.1,  122.9],
+    ["M9",   220.1,  110.9], ["M9",   220.1,  116.9], ["M9",   220.1,  122.9],
+    ["M9",   270.1,  110.9], ["M9",   270.1,  116.9], ["M9",   270.1,  122.9],
+    ["M9",   320.1,  110.9], ["M9",   320.1,  116.9], ["M9",   320.1,  122.9],
+    ["M9",   370.1,  110.9], ["M9",   370.1,  116.9], ["M9",   370.1,  122.9],
+    ["M9",   420.1,  110.9], ["M9",   420.1,  116.9], ["M9",   420.1,  122.9],
+    ["M9",   470.1,  110.9], ["M9",   470.1,  116.9], ["M9",   470.1,  122.9],
+    ["M9",   520.1,  110.9], ["M9",   520.1,  116.9], ["M9",   520.1,  122.9],
+    ["M9",   570.1,  110.9], ["M9",   570.1,  116.9], ["M9",   570.1,  122.9],
+    ["M9",   620.1,  110.9], ["M9",   620.1,  116.9], ["M9",   620.1,  122.9],
+    ["M9",   670.1,  110.9], ["M9",   670.1,  116.9], ["M9",   670.1,  122.9],
+    ["M9",   720.1,  110.9], ["M9",   720.1,  116.9], ["M9",   720.1,  122.9],
+    ["M9",   770.1,  110.9], ["M9",   770.1,  116.9], ["M9",   770.1,  122.9],
+    ["M9",   820.1,  110.9], ["M9",   820.1,  116.9], ["M9",   820.1,  122.9],
+    ["M9",    20.1,  160.9], ["M9",    20.1,  166.9], ["M9",    20.1,  172.9],
+    ["M9",    70.1,  160.9], ["M9",    70.1,  166.9], ["M9",    70.1,  172.9],
+    ["M9",   120.1,  160.9], ["M9",   120.1,  166.9], ["M9",   120.1,  172.9],
+    ["M9",   170.1,  160.9], ["M9",   170.1,  166.9], ["M9",   170.1,  172.9],
+    ["M9",   220.1,  160.9], ["M9",   220.1,  166.9], ["M9",   220.1,  172.9],
+    ["M9",   270.1,  160.9], ["M9",   270.1,  166.9], ["M9",   270.1,  172.9],
+    ["M9",   320.1,  160.9], ["M9",   320.1,  166.9], ["M9",   320.1,  172.9],
+    ["M9",   370.1,  160.9], ["M9",   370.1,  166.9], ["M9",   370.1,  172.9],
+    ["M9",   420.1,  160.9], ["M9",   420.1,  166.9], ["M9",   420.1,  172.9],
+    ["M9",   470.1,  160.9], ["M9",   470.1,  166.9], ["M9",   470.1,  172.9],
+    ["M9",   520.1,  160.9], ["M9",   520.1,  166.9], ["M9",   520.1,  172.9],
+    ["M9",   570.1,  160.9], ["M9",   570.1,  166.9], ["M9",   570.1,  172.9],
+    ["M9",   620.1,  160.9], ["M9",   620.1,  166.9], ["M9",   620.1,  172.9],
+    ["M9",   670.1,  160.9], ["M9",   670.1,  166.9], ["M9",   670.1,  172.9],
+    ["M9",   720.1,  160.9], ["M9",   720.1,  166.9], ["M9",   720.1,  172.9],
+    ["M9",   770.1,  160.9], ["M9",   770.1,  166.9], ["M9",   770.1,  172.9],
+    ["M9",   820.1,  160.9], ["M9",   820.1,  166.9], ["M9",   820.1,  172.9]
 ]
 sources.VSS = [
-    ["M9",   40.5,   27.8], ["M9",   40.5,   33.8], ["M9",   40.5,   39.8],
-    ["M9",   90.5,   27.8], ["M9",   90.5,   33.8], ["M9",   90.5,   39.8],
-    ["M9",  140.5,   27.8], ["M9",  140.5,   33.8], ["M9",  140.5,   39.8],
-    ["M9",  190.5,   27.8], ["M9",  190.5,   33.8], ["M9",  190.5,   39.8],
-    ["M9",  240.5,   27.8], ["M9",  240.5,   33.8], ["M9",  240.5,   39.8],
-    ["M9",  290.5,   27.8], ["M9",  290.5,   33.8], ["M9",  290.5,   39.8],
-    ["M9",  340.5,   27.8], ["M9",  340.5,   33.8], ["M9",  340.5,   39.8],
-    ["M9",  390.5,   27.8], ["M9",  390.5,   33.8], ["M9",  390.5,   39.8],
-    ["M9",  440.5,   27.8], ["M9",  440.5,   33.8], ["M9",  440.5,   39.8],
-    ["M9",  490.5,   27.8], ["M9",  490.5,   33.8], ["M9",  490.5,   39.8],
-    ["M9",  540.5,   27.8], ["M9",  540.5,   33.8], ["M9",  540.5,   39.8],
-    ["M9",  590.5,   27.8], ["M9",  590.5,   33.8], ["M9",  590.5,   39.8],
-    ["M9",  640.5,   27.8], ["M9",  640.5,   33.8], ["M9",  640.5,   39.8],
-    ["M9",  690.5,   27.8], ["M9",  690.5,   33.8], ["M9",  690.5,   39.8],
-    ["M9",  740.5,   27.8], ["M9",  740.5,   33.8], ["M9",  740.5,   39.8],
-    ["M9",  790.5,   27.8], ["M9",  790.5,   33.8], ["M9",  790.5,   39.8],
-    ["M9",  840.5,   27.8], ["M9",  840.5,   33.8], ["M9",  840.5,   39.8],
-    ["M9",   40.5,   77.8], ["M9",   40.5,   83.8], ["M9",   40.5,   89.8],
-    ["M9",   90.5,   77.8], ["M9",   90.5,   83.8], ["M9",   90.5,   89.8],
-    ["M9",  140.5,   77.8], ["M9",  140.5,   83.8], ["M9",  140.5,   89.8],
-    ["M9",  190.5,   77.8], ["M9",  190.5,   83.8], ["M9",  190.5,   89.8],
-    ["M9",  240.5,   77.8], ["M9",  240.5,   83.8], ["M9",  240.5,   89.8],
-    ["M9",  290.5,   77.8], ["M9",  290.5,   83.8], ["M9",  290.5,   89.8],
-    ["M9",  340.5,   77.8], ["M9",  340.5,   83.8], ["M9",  340.5,   89.8],
-    ["M9",  390.5,   77.8], ["M9",  390.5,   83.8], ["M9",  390.5,   89.8],
-    ["M9",  440.5,   77.8], ["M9",  440.5,   83.8], ["M9",  440.5,   89.8],
-    ["M9",  490.5,   77.8], ["M9",  490.5,   83.8], ["M9",  490.5,   89.8],
-    ["M9",  540.5,   77.8], ["M9",  540.5,   83.8], ["M9",  540.5,   89.8],
-    ["M9",  590.5,   77.8], ["M9",  590.5,   83.8], ["M9",  590.5,   89.8],
-    ["M9",  640.5,   77.8], ["M9",  640.5,   83.8], ["M9",  640.5,   89.8],
-    ["M9",  690.5,   77.8], ["M9",  690.5,   83.8], ["M9",  690.5,   89.8],
-    ["M9",  740.5,   77.8], ["M9",  740.5,   83.8], ["M9",  740.5,   89.8],
-    ["M9",  790.5,   77.8], ["M9",  790.5,   83.8], ["M9",  790.5,   89.8],
-    ["M9",  840.5,   77.8], ["M9",  840.5,   83.8], ["M9",  840.5,   89.8],
-    ["M9",   40.5,  127.8], ["M9",   40.5,  133.8], ["M9",   40.5,  139.8],
-    ["M9",   90.5,  127.8], ["M9",   90.5,  133.8], ["M9",   90.5,  139.8],
-    ["M9",  140.5,  127.8], ["M9",  140.5,  133.8], ["M9",  140.5,  139.8],
-    ["M9",  190.5,  127.8], ["M9",  190.5,  133.8], ["M9",  190.5,  139.8],
-    ["M9",  240.5,  127.8], ["M9",  240.5,  133.8], ["M9",  240.5,  139.8],
-    ["M9",  290.5,  127.8], ["M9",  290.5,  133.8], ["M9",  290.5,  139.8],
-    ["M9",  340.5,  127.8], ["M9",  340.5,  133.8], ["M9",  340.5,  139.8],
-    ["M9",  390.5,  127.8], ["M9",  390.5,  133.8], ["M9",  390.5,  139.8],
-    ["M9",  440.5,  127.8], ["M9",  440.5,  133.8], ["M9",  440.5,  139.8],
-    ["M9",  490.5,  127.8], ["M9",  490.5,  133.8], ["M9",  490.5,  139.8],
-    ["M9",  540.5,  127.8], ["M9",  540.5,  133.8], ["M9",  540.5,  139.8],
-    ["M9",  590.5,  127.8], ["M9",  590.5,  133.8], ["M9",  590.5,  139.8],
-    ["M9",  640.5,  127.8], ["M9",  640.5,  133.8], ["M9",  640.5,  139.8],
-    ["M9",  690.5,  127.8], ["M9",  690.5,  133.8], ["M9",  690.5,  139.8],
-    ["M9",  740.5,  127.8], ["M9",  740.5,  133.8], ["M9",  740.5,  139.8],
-    ["M9",  790.5,  127.8], ["M9",  790.5,  133.8], ["M9",  790.5,  139.8],
-    ["M9",  840.5,  127.8], ["M9",  840.5,  133.8], ["M9",  840.5,  139.8],
-    ["M9",   40.5,  177.8], ["M9",   40.5,  183.8], ["M9",   40.5,  189.8],
-    ["M9",   90.5,  177.8], ["M9",   90.5,  183.8], ["M9",   90.5,  189.8],
-    ["M9",  140.5,  177.8], ["M9",  140.5,  183.8], ["M9",  140.5,  189.8],
-    ["M9",  190.5,  177.8], ["M9",  190.5,  183.8], ["M9",  190.5,  189.8],
-    ["M9",  240.5,  177.8], ["M9",  240.5,  183.8], ["M9",  240.5,  189.8],
-    ["M9",  290.5,  177.8], ["M9",  290.5,  183.8], ["M9",  290.5,  189.8],
-    ["M9",  340.5,  177.8], ["M9",  340.5,  183.8], ["M9",  340.5,  189.8],
-    ["M9",  390.5,  177.8], ["M9",  390.5,  183.8], ["M9",  390.5,  189.8],
-    ["M9",  440.5,  177.8], ["M9",  440.5,  183.8], ["M9",  440.5,  189.8],
-    ["M9",  490.5,  177.8], ["M9",  490.5,  183.8], ["M9",  490.5,  189.8],
-    ["M9",  540.5,  177.8], ["M9",  540.5,  183.8], ["M9",  540.5,  189.8],
-    ["M9",  590.5,  177.8], ["M9",  590.5,  183.8], ["M9",  590.5,  189.8],
-    ["M9",  640.5,  177.8], ["M9",  640.5,  183.8], ["M9",  640.5,  189.8],
-    ["M9",  690.5,  177.8], ["M9",  690.5,  183.8], ["M9",  690.5,  189.8],
-    ["M9",  740.5,  177.8], ["M9",  740.5,  183.8], ["M9",  740.5,  189.8],
-    ["M9",  790.5,  177.8], ["M9",  790.5,  183.8], ["M9",  790.5,  189.8],
-    ["M9",  840.5,  177.8], ["M9",  840.5,  183.8], ["M9",  840.5,  189.8]
+    ["M9",    45.1,   35.9], ["M9",    45.1,   41.9], ["M9",    45.1,   47.9],
+    ["M9",    95.1,   35.9], ["M9",    95.1,   41.9], ["M9",    95.1,   47.9],
+    ["M9",   145.1,   35.9], ["M9",   145.1,   41.9], ["M9",   145.1,   47.9],
+    ["M9",   195.1,   35.9], ["M9",   195.1,   41.9], ["M9",   195.1,   47.9],
+    ["M9",   245.1,   35.9], ["M9",   245.1,   41.9], ["M9",   245.1,   47.9],
+    ["M9",   295.1,   35.9], ["M9",   295.1,   41.9], ["M9",   295.1,   47.9],
+    ["M9",   345.1,   35.9], ["M9",   345.1,   41.9], ["M9",   345.1,   47.9],
+    ["M9",   395.1,   35.9], ["M9",   395.1,   41.9], ["M9",   395.1,   47.9],
+    ["M9",   445.1,   35.9], ["M9",   445.1,   41.9], ["M9",   445.1,   47.9],
+    ["M9",   495.1,   35.9], ["M9",   495.1,   41.9], ["M9",   495.1,   47.9],
+    ["M9",   545.1,   35.9], ["M9",   545.1,   41.9], ["M9",   545.1,   47.9],
+    ["M9",   595.1,   35.9], ["M9",   595.1,   41.9], ["M9",   595.1,   47.9],
+    ["M9",   645.1,   35.9], ["M9",   645.1,   41.9], ["M9",   645.1,   47.9],
+    ["M9",   695.1,   35.9], ["M9",   695.1,   41.9], ["M9",   695.1,   47.9],
+    ["M9",   745.1,   35.9], ["M9",   745.1,   41.9], ["M9",   745.1,   47.9],
+    ["M9",   795.1,   35.9], ["M9",   795.1,   41.9], ["M9",   795.1,   47.9],
+    ["M9",   845.1,   35.9], ["M9",   845.1,   41.9], ["M9",   845.1,   47.9],
+    ["M9",    45.1,   85.9], ["M9",    45.1,   91.9], ["M9",    45.1,   97.9],
+    ["M9",    95.1,   85.9], ["M9",    95.1,   91.9], ["M9",    95.1,   97.9],
+    ["M9",   145.1,   85.9], ["M9",   145.1,   91.9], ["M9",   145.1,   97.9],
+    ["M9",   195.1,   85.9], ["M9",   195.1,   91.9], ["M9",   195.1,   97.9],
+    ["M9",   245.1,   85.9], ["M9",   245.1,   91.9], ["M9",   245.1,   97.9],
+    ["M9",   295.1,   85.9], ["M9",   295.1,   91.9], ["M9",   295.1,   97.9],
+    ["M9",   345.1,   85.9], ["M9",   345.1,   91.9], ["M9",   345.1,   97.9],
+    ["M9",   395.1,   85.9], ["M9",   395.1,   91.9], ["M9",   395.1,   97.9],
+    ["M9",   445.1,   85.9], ["M9",   445.1,   91.9], ["M9",   445.1,   97.9],
+    ["M9",   495.1,   85.9], ["M9",   495.1,   91.9], ["M9",   495.1,   97.9],
+    ["M9",   545.1,   85.9], ["M9",   545.1,   91.9], ["M9",   545.1,   97.9],
+    ["M9",   595.1,   85.9], ["M9",   595.1,   91.9], ["M9",   595.1,   97.9],
+    ["M9",   645.1,   85.9], ["M9",   645.1,   91.9], ["M9",   645.1,   97.9],
+    ["M9",   695.1,   85.9], ["M9",   695.1,   91.9], ["M9",   695.1,   97.9],
+    ["M9",   745.1,   85.9], ["M9",   745.1,   91.9], ["M9",   745.1,   97.9],
+    ["M9",   795.1,   85.9], ["M9",   795.1,   91.9], ["M9",   795.1,   97.9],
+    ["M9",   845.1,   85.9], ["M9",   845.1,   91.9], ["M9",   845.1,   97.9],
+    ["M9",    45.1,  135.9], ["M9",    45.1,  141.9], ["M9",    45.1,  147.9],
+    ["M9",    95.1,  135.9], ["M9",    95.1,  141.9], ["M9",    95.1,  147.9],
+    ["M9",   145.1,  135.9], ["M9",   145.1,  141.9], ["M9",   145.1,  147.9],
+    ["M9",   195.1,  135.9], ["M9",   195.1,  141.9], ["M9",   195.1,  147.9],
+    ["M9",   245.1,  135.9], ["M9",   245.1,  141.9], ["M9",   245.1,  147.9],
+    ["M9",   295.1,  135.9], ["M9",   295.1,  141.9], ["M9",   295.1,  147.9],
+    ["M9",   345.1,  135.9], ["M9",   345.1,  141.9], ["M9",   345.1,  147.9],
+    ["M9",   395.1,  135.9], ["M9",   395.1,  141.9], ["M9",   395.1,  147.9],
+    ["M9",   445.1,  135.9], ["M9",   445.1,  141.9], ["M9",   445.1,  147.9],
+    ["M9",   495.1,  135.9], ["M9",   495.1,  141.9], ["M9",   495.1,  147.9],
+    ["M9",   545.1,  135.9], ["M9",   545.1,  141.9], ["M9",   545.1,  147.9],
+    ["M9",   595.1,  135.9], ["M9",   595.1,  141.9], ["M9",   595.1,  147.9],
+    ["M9",   645.1,  135.9], ["M9",   645.1,  141.9], ["M9",   645.1,  147.9],
+    ["M9",   695.1,  135.9], ["M9",   695.1,  141.9], ["M9",   695.1,  147.9],
+    ["M9",   745.1,  135.9], ["M9",   745.1,  141.9], ["M9",   745.1,  147.9],
+    ["M9",   795.1,  135.9], ["M9",   795.1,  141.9], ["M9",   795.1,  147.9],
+    ["M9",   845.1,  135.9], ["M9",   845.1,  141.9], ["M9",   845.1,  147.9],
+    ["M9",    45.1,  185.9], ["M9",    45.1,  191.9], ["M9",    45.1,  197.9],
+    ["M9",    95.1,  185.9], ["M9",    95.1,  191.9], ["M9",    95.1,  197.9],
+    ["M9",   145.1,  185.9], ["M9",   145.1,  191.9], ["M9",   145.1,  197.9],
+    ["M9",   195.1,  185.9], ["M9",   195.1,  191.9], ["M9",   195.1,  197.9],
+    ["M9",   245.1,  185.9], ["M9",   245.1,  191.9], ["M9",   245.1,  197.9],
+    ["M9",   295.1,  185.9], ["M9",   295.1,  191.9], ["M9",   295.1,  197.9],
+    ["M9",   345.1,  185.9], ["M9",   345.1,  191.9], ["M9",   345.1,  197.9],
+    ["M9",   395.1,  185.9], ["M9",   395.1,  191.9], ["M9",   395.1,  197.9],
+    ["M9",   445.1,  185.9], ["M9",   445.1,  191.9], ["M9",   445.1,  197.9],
+    ["M9",   495.1,  185.9], ["M9",   495.1,  191.9], ["M9",   495.1,  197.9],
+    ["M9",   545.1,  185.9], ["M9",   545.1,  191.9], ["M9",   545.1,  197.9],
+    ["M9",   595.1,  185.9], ["M9",   595.1,  191.9], ["M9",   595.1,  197.9],
+    ["M9",   645.1,  185.9], ["M9",   645.1,  191.9], ["M9",   645.1,  197.9],
+    ["M9",   695.1,  185.9], ["M9",   695.1,  191.9], ["M9",   695.1,  197.9],
+    ["M9",   745.1,  185.9], ["M9",   745.1,  191.9], ["M9",   745.1,  197.9],
+    ["M9",   795.1,  185.9], ["M9",   795.1,  191.9], ["M9",   795.1,  197.9],
+    ["M9",   845.1,  185.9], ["M9",   845.1,  191.9], ["M9",   845.1,  197.9]
 ]
 
 # ------------------------------------------------------------------------------

@@ -31,8 +31,9 @@ set spine 10.592
 
 # Columns hold their units' synthesized cells at 45%, which leaves room
 # for the port buffers and the trees built ahead of placement, over the
-# 190.35 um core height less the 1.08 um keep-out beside the lanes
-# (netlist of run 005, epoch control from run 022):
+# 190.35 um core height that the block had before the routing strips, less
+# the 1.08 um keep-out beside the lanes (netlist of run 005, epoch control
+# from run 022). The strips' rows bring that to about 41%.
 #   west  front without its spine registers, registers, key expander
 #         without the H registers, epoch control: 2,940 um2, 31.5 + 1.08 um,
 #         32.616 um to put the first lane on the 0.432 um grid
@@ -45,10 +46,15 @@ set core_x0      1.080
 set core_y0      1.080
 set site_width   0.054
 
-# Rows cover both lane rows and the spine from the first M6 track
-set south_y     [expr {ceil($core_y0 / 0.064) * 0.064}]
+# A routing strip of 30 rows runs along the south and the north edge. The
+# spine and the lanes' reserved M6 stripes give about 1,100 usable tracks
+# across a lane column, against 1,060 to 1,160 top nets that cross one
+# (runs 025 and 026), so the strips carry the rest of the top's trunks with
+# their repeaters. Lane rows start on an M6 track.
+set edge_strip  8.1
+set south_y     [expr {ceil(($core_y0 + $edge_strip) / 0.064) * 0.064}]
 set north_y     [expr {$south_y + $lane_height + $spine}]
-set rows        [expr {int(ceil(($north_y + $lane_height - $core_y0) / 0.27))}]
+set rows        [expr {int(ceil(($north_y + $lane_height + $edge_strip - $core_y0) / 0.27))}]
 set core_y1     [expr {$core_y0 + $rows * 0.27}]
 set columns_x0  [expr {$core_x0 + $west_width}]
 set columns_x1  [expr {$columns_x0 + 4 * $lane_width + 3 * $channel}]

@@ -36,6 +36,12 @@ set bump_x0 [expr {round(10 * ($die_x1 - floor(($die_x1 - 16) / 25) * 25) / 2) /
 set bump_y0 [expr {round(10 * ($die_y1 - floor(($die_y1 - 16) / 25) * 25) / 2) / 10.0}]
 utl::info FLW 40 [format "VDD bumps from (%.1f, %.1f) on a %.0f um grid" $bump_x0 $bump_y0 $bump_pitch]
 
+# The sign-off configuration lists the bumps as power sources, checked
+# against this die size by scripts/bump_sources.py
+set die_file [open $build/die.txt w]
+puts $die_file [format "%.3f %.3f" $die_x1 $die_y1]
+close $die_file
+
 # pdngen counts a strap's offset from the core edge to its centre line
 proc strap_offset {first core_edge} {
     expr {fmod($first - $core_edge + 10 * $::strap_pitch, $::strap_pitch)}

@@ -1,13 +1,14 @@
 # ==============================================================================
-# trunks.tcl  long top nets on the lanes' reserved M6 stripes
+# trunks.tcl  long top nets on reserved stripes and routing strips
 # ==============================================================================
 
-# A net that crosses a lane column can only run on the spine's tracks or on
-# the lanes' reserved M6 stripes. The placement puts both ends and every
-# repeater of such a net in the spine, and the global router then moves too
-# few of them out to the stripes (run 025). Each long net is therefore
-# buffered again here as a trunk on one stripe, with one repeater in each
-# channel that it crosses, standing at the stripe's height. The trunk nets
+# A net that crosses a lane column can only run on the spine's tracks, on
+# the lanes' reserved M6 stripes or in the routing strips along the south
+# and north edges. The placement puts both ends and every repeater of such
+# a net in the spine, and the global router then moves too few of them out
+# (run 025). Each long net is therefore buffered again here as a trunk on
+# one stripe or strip band, with one repeater at each channel that it
+# crosses, standing at the band's height. The trunk nets
 # between repeaters are held, so that later repairs size the repeaters but
 # do not move them back into the spine. The driver's own net stays free for
 # the electrical repair.
@@ -62,6 +63,34 @@ proc stripe_heights {} {
         }
     }
     lsort -integer $heights
+}
+
+# Band heights in the routing strips between the lane rows and the core's
+# south and north edges, one every four rows
+proc strip_heights {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set south {}
+    set north {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set north [expr {$north eq "" ? [$box yMax] : max($north, [$box yMax])}]
+        } else {
+            set south [expr {$south eq "" ? [$box yMin] : min($south, [$box yMin])}]
+        }
+    }
+    set pitch [ord::microns_to_dbu 1.08]
+    set margin [ord::microns_to_dbu 0.6]
+    set heights {}
+    for {set y [expr {[$core yMin] + $margin}]} {$y < $south - $margin} {incr y $pitch} {
+        lappend heights $y
+    }
+    for {set y [expr {$north + $margin}]} {$y < [$core yMax] - $margin} {incr y $pitch} {
+        lappend heights $y
+    }
+    return $heights
 }
 
 # Middle of the spine, between the lane rows
@@ -202,12 +231,15 @@ proc trunk_candidates {min_span max_sinks} {
     lsort -integer -decreasing -index 0 $candidates
 }
 
-# Each trunk takes the stripe with the fewest trunks over its extent, the
-# nearest to the spine among equals, and none takes a stripe that already
-# holds capacity trunks anywhere along it. The rest stay in the spine.
-proc assign_stripes {candidates heights spine_y capacity bin} {
+# Each trunk takes the band with the fewest trunks over its extent, the
+# nearest to the spine among equals, and none takes a band that already
+# holds its capacity anywhere along it. The rest stay in the spine. A
+# stripe takes 24 of its 39 M6 tracks, a strip band of four rows 30 of its
+# 60 or so tracks on M2, M4 and M6.
+proc assign_stripes {candidates capacities spine_y bin} {
     set bins [expr {int([[[ord::get_db_block] getDieArea] xMax] / $bin) + 1}]
     set load [dict create]
+    set heights [dict keys $capacities]
     foreach height $heights {
         dict set load $height [lrepeat $bins 0]
     }
@@ -219,7 +251,7 @@ proc assign_stripes {candidates heights spine_y capacity bin} {
         set best {}
         foreach height $heights {
             set used [tcl::mathfunc::max {*}[lrange [dict get $load $height] $b0 $b1]]
-            if {$used >= $capacity} continue
+            if {$used >= [dict get $capacities $height]} continue
             set cost [list $used [expr {abs($height - $spine_y)}]]
             if {![llength $best] || [lindex $cost 0] < [lindex $best 0] ||
                 ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
@@ -333,18 +365,26 @@ proc build_trunks {assigned cell} {
 }
 
 proc plan_trunks {args} {
-    array set option {-min_span 60 -max_sinks 24 -capacity 30 -cell BUFx8_ASAP7_75t_R}
+    array set option {-min_span 60 -max_sinks 24 -stripe_capacity 24 -strip_capacity 30
+        -cell BUFx8_ASAP7_75t_R}
     array set option $args
     set block [ord::get_db_block]
-    set heights [stripe_heights]
+    set capacities [dict create]
+    foreach height [stripe_heights] {
+        dict set capacities $height $option(-stripe_capacity)
+    }
+    foreach height [strip_heights] {
+        dict set capacities $height $option(-strip_capacity)
+    }
+    set heights [dict keys $capacities]
     set candidates [trunk_candidates $option(-min_span) $option(-max_sinks)]
     set spine_y [spine_centre]
-    set assigned [assign_stripes $candidates $heights $spine_y $option(-capacity) [ord::microns_to_dbu 10]]
+    set assigned [assign_stripes $candidates $capacities $spine_y [ord::microns_to_dbu 10]]
     set removed 0
     foreach trunk $assigned {
         incr removed [llength [lindex $trunk 4]]
     }
     set nets [build_trunks $assigned $option(-cell)]
-    utl::info FLW 70 [format "Trunks: %d of %d long nets on %d stripes, %d repeaters replaced, %d trunk nets held" \
+    utl::info FLW 70 [format "Trunks: %d of %d long nets on %d stripes and strip bands, %d repeaters replaced, %d trunk nets held" \
         [llength $assigned] [llength $candidates] [llength $heights] $removed $nets]
 }
