@@ -114,7 +114,7 @@ $(TOP)/reports/timing_5_place.txt: $(foreach mode,$(MODES),$(TOP)/reports/5_plac
 place-top: $(TOP)/reports/timing_5_place.txt
 
 check-floorplan-top: $(TOP)/5_place.odb
-	BUILD_DIR=$(TOP) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	BUILD_DIR=$(TOP) CHECK_STAGE=5_place openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # Picture of the placed top
 picture-top: $(TOP)/5_place.odb

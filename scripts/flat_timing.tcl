@@ -30,13 +30,35 @@ foreach file [list $lane_dir/6_final.v $lane_dir/6_final.spef $top_dir/6_final.v
 # Libraries
 # ------------------------------------------------------------------------------
 
+# The kit's ICG view drops the rising clock arc where scan_en holds the
+# gate open, which leaves the gated registers untimed in shift. The SEQ
+# view is read with that condition taken out, as signoff reads it.
+proc read_kit_view {path} {
+    if {![string match *_SEQ_* [file tail $path]]} {
+        read_liberty $path
+        return
+    }
+    set input [open $path]
+    set text [read $input]
+    close $input
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        fail "no ICG arc to mend in $path"
+    }
+    file mkdir $::top_dir/liberty
+    set copy $::top_dir/liberty/flat_[file tail $path]
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    read_liberty $copy
+}
+
 set kit_corner [dict get {slow SS fast FF} $corner]
 set parts {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
            OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
            SIMPLE_%s_%s_nldm_211120.lib.gz}
 foreach vt {RVT LVT SLVT} {
     foreach part $parts {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $part $vt $kit_corner]
+        read_kit_view $platform/lib/NLDM/asap7sc7p5t_[format $part $vt $kit_corner]
     }
 }
 foreach macro {fakeregfile_128x64 fakeregfile_32x46} {

@@ -296,19 +296,19 @@ proc dissolve {net repeaters sinks} {
 # One side of a trunk: the stations between the driver and the farthest
 # load, nearest first, less any within 15 um of the driver. Each load hangs
 # on the last repeater short of it.
-proc build_side {net driver_x centres sinks height cell slots held} {
+proc build_side {net driver_x direction centres sinks height cell slots held} {
     upvar $slots slot
     upvar $held held_nets
-    set far [tcl::mathfunc::max {*}[lmap sink $sinks { expr {abs([lindex [pin_point $sink] 0] - $driver_x)} }]]
+    set far [tcl::mathfunc::max {*}[lmap sink $sinks { expr {$direction * ([lindex [pin_point $sink] 0] - $driver_x)} }]]
     set near [ord::microns_to_dbu 15]
     set stations [lmap centre $centres {
-        set distance [expr {abs($centre - $driver_x)}]
+        set distance [expr {$direction * ($centre - $driver_x)}]
         expr {$distance < $far && $distance > $near ? [list $distance $centre] : [continue]}
     }]
     set stations [lsort -integer -index 0 $stations]
     set groups [lrepeat [expr {[llength $stations] + 1}] {}]
     foreach sink $sinks {
-        set distance [expr {abs([lindex [pin_point $sink] 0] - $driver_x)}]
+        set distance [expr {$direction * ([lindex [pin_point $sink] 0] - $driver_x)}]
         set group 0
         foreach station $stations {
             if {[lindex $station 0] < $distance} {
@@ -352,9 +352,9 @@ proc build_trunks {assigned cell} {
         lassign [pin_point $driver] driver_x
         set east [lmap sink $sinks { expr {[lindex [pin_point $sink] 0] > $driver_x ? $sink : [continue]} }]
         set west [lmap sink $sinks { expr {[lindex [pin_point $sink] 0] > $driver_x ? [continue] : $sink} }]
-        foreach side [list $east $west] {
+        foreach side [list $east $west] direction {1 -1} {
             if {[llength $side]} {
-                build_side $net $driver_x $centres $side $height $cell slots held
+                build_side $net $driver_x $direction $centres $side $height $cell slots held
             }
         }
     }
