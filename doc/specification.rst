@@ -24,6 +24,10 @@ register-file macros. The top decodes and steers flits, reassembles them,
 expands keys, schedules epochs and combines the lanes' partial hashes into
 tags.
 
+The RTL is frozen at commit 5e27a9b. A later change to ``rtl/`` needs a
+reason from a timing or sign-off report, a review finding or a failing
+test, named in its commit and in the run record that follows it.
+
 2. Data Flow
 ============
 
@@ -641,9 +645,12 @@ spine           10.592 um high         slot, step, bank and hash buses,
                                        and ingress counter, return, bank,
                                        step, read entry, reset, BIST start),
                                        test control
-channel         11.664 um wide         scan and test routing between lane columns
+channel         11.664 um wide         scan and test routing between lane columns,
+                                       trunk repeaters
+routing strip   8.1 um high            trunks and their repeaters, along the south
+                                       and north edges
 east column     76.518 um wide         reassembly, tag combiner, the ``H`` registers
-block           865.134 x 192.510 um
+block           865.134 x 208.710 um
 ==============  =====================  ================================================
 
 Channels and the spine are at most 12 um wide. Epoch control stands in the
@@ -655,6 +662,18 @@ which reads all 2,304 bits, while the key expander sends them 32 bits a
 cycle. Lane origins are multiples of 0.432 um in x and of 0.064 um in y
 (0.032 um off for a mirrored lane), so that lane pins and reserved stripes
 lie on the top's M5 and M6 tracks.
+
+A top net that crosses a lane column can run only in the spine, on the
+lanes' reserved M6 stripes or in a routing strip, because the lanes block
+M1 to M5 and their own M6 and because M7 runs north to south. The spine
+and the stripes give about 1,100 usable tracks across a lane column, while
+1,060 to 1,160 top nets cross one (runs 025 and 026). Every net whose pins
+lie more than 60 um apart across a channel is therefore built as a trunk.
+It is given one stripe or one strip band of four rows, and one repeater at
+each channel, and at the inner edge of the west or east column, that it
+passes, standing at that height. A stripe takes at most 24 trunks on its 39
+M6 tracks and a strip band at most 30 on its M2, M4 and M6 tracks. The
+trunk nets are held through the later repairs.
 
 Flit inputs are on the west edge and flit outputs on the east edge, on M4.
 All other ports are on the south edge on M5: the register, key and
