@@ -25,6 +25,7 @@ if {$design eq "surigao_ide"} {
     set_global_routing_layer_adjustment M4 0.10
     set_global_routing_layer_adjustment M5 0.20
     set_global_routing_layer_adjustment M6 0.05
+    set_global_routing_layer_adjustment M7 0.0
 } else {
     set_global_routing_layer_adjustment M2-M6 0.25
 }
@@ -37,6 +38,17 @@ if {$design eq "surigao_ide"} {
 # stripe gcell (runs/026), so the top's trunks read as overflow there that
 # the detailed router has tracks for. Its result is taken as it stands and
 # judged by detailed routing.
+# With overflow left, the router drops the clock roots' double spacing a few
+# nets at a time and starts its passes again, nine minutes a round at the
+# top (run 026). The top's clock nets route without it.
+if {$design eq "surigao_ide"} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+
 pin_access
 if {$design eq "surigao_ide"} {
     global_route -congestion_report_file $build/reports/5_3_congestion.rpt -verbose \
