@@ -42,3 +42,9 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 025,surigao_ide,placement,func,-0.204,-55.676,-0.321,631846,,,8215957 with runs 018 020 021 022 023; overflow from one global-route pass; 862 to 1156 nets across a lane column; shift and capture -2.255 on lane scan pins
 025,surigao_ide,clock trees,func,-0.577,-115.540,-0.001,,,14394.8,12422 hold buffers (6.4%); worst on stitched SI pins timed in func and scan_out[128]
 025,surigao_ide,global route,func,,,,,,,029be4d; stopped at extra pass 18 of 50 after 70 min; on the placement 20 passes in 80 min without ending
+026,surigao_ide,placement,func,-0.214,-116.597,,501171,,,79dcc52: trunks on the reserved stripes only (948 of 1627 long nets); trunks ran both ways from a driver (fault); overflow from one global-route pass
+026,surigao_ide,clock trees,func,-0.540,-203.680,-0.002,,,,79dcc52 with the two-way trunk fault; 12471 hold buffers
+026,surigao_ide,placement,func,-0.250,-27.934,,32850,,,0fbe028: routing strips of 30 rows along the south and north edges; 1478 of 1625 long nets as trunks; overflow after ten passes on the placement (26277 on M7 over the lanes)
+026,surigao_ide,clock trees,func,-0.373,-124.659,0.004,,,,0fbe028; 12732 hold buffers
+026,surigao_ide,global route,func,,,,58499,,,efc9346: grt.tcl ten passes in 14.5 min (44454 on M7 over the lanes where FastRoute keeps a third of the tracks)
+026,surigao_ide,detailed route test,,,,,,3921,,0fbe028 placement without trees; five iterations in 62 min on 6 threads: 36170 9606 8207 4469 3921; 3617 left in the spine

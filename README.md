@@ -22,18 +22,20 @@ are now written with propagated clocks, so every arc carries the lane's
 clock insertion (run 022).
 
 The top is synthesized, placed, stitched and has its own balanced clock
-trees, but it is not routed. Its global route overflowed because more of
-the top's nets cross each lane column than the spine and the lanes'
-reserved M6 stripes have tracks for (run 022, review table finding L1). The
-key expander's bank and hash-key writes (run 020) and the front's slot text
-and counter fields (run 023) now cross the spine in narrower beats at no
-flit latency, which takes the nets across a lane column from 1,340 to 1,460
-down to 860 to 1,160 (run 025), but global routing still did not converge
-within 70 minutes (run 025). The top therefore has no routed database, GDS
-or sign-off run yet. The testbench passes every run, coverage is 100% of
-lines and branches at both levels, and the top's mutant check misses its
-bar by one mutant on the new RTL's draw, a miss listed in `signoff/pending`
-with the top's cell count.
+trees, but it is not yet routed to the end. More of the top's nets cross
+each lane column than the spine and the lanes' reserved M6 stripes have
+tracks for (review table finding L1). After the narrower spine buses of
+runs 020 and 023, every long net is now built as a trunk with one repeater
+at each channel on a reserved stripe or on a band of the routing strips of
+30 rows added along the south and north edges (run 026, block 865.1 x
+208.7 um). The flow's global route of the tree database now ends in
+14.5 minutes, and a detailed-route test of the placement came down to
+3,921 violations in five iterations, nearly all among the spine's cells
+(run 026). The top therefore still has no routed database, GDS or sign-off
+run. The RTL is frozen (specification, section 1). The testbench passes
+every run, coverage is 100% of lines and branches at both levels, and the
+top's mutant check misses its bar by one mutant on the RTL's draw, a miss
+listed in `signoff/pending` with the top's cell count.
 
 ## Targets and results
 
@@ -56,7 +58,7 @@ typical-only timing views and are estimates.
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 57,796 cells, buffers and ties aside (pending; 50,419 in run 012) | 025, a8c2656 |
 | skew, core_clk, lane | at most 100 ps | 72.2 ps (SS), 45.0 ps (FF) | 015, e9ccfe4 |
 | skew, each stagger group, lane | at most 100 ps | 22.5 ps or less | 015, e9ccfe4 |
-| skew, top | at most 100 ps | 98.1 ps at SS with the lanes, placement estimate (896 ps with the stock trees, run 016); not measured on run 025's trees | 017, e9ca307 |
+| skew, top | at most 100 ps | core_clk 74.0 ps (SS) and 66.9 ps (FF) with the lanes' insertion; each stagger group 173 to 203 ps (SS), failing, because a lane's test clocks reach its registers about 135 ps sooner than its core_clk and the top's trunks match core_clk; measured by check-targets-top on run 025's trees with placement parasitics | 025 trees, checks of 4fccddd |
 | hold buffers, lane | under 10% of cell area | 2.8% | 015, e9ccfe4 |
 | SLVT share, lane | at most 35% | 0% | 015, e9ccfe4 |
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 116 to 147 flops, none crossing groups | 015, e9ccfe4 |
@@ -64,7 +66,7 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | placement -0.204 ns func, -2.255 ns shift and capture; trees -0.577 ns, hold buffers 6.4%; global route not converged, no routed database | 025, 8215957 |
+| top timing, routing, IR, channels | as in the specification | placement -0.250 ns func (TNS -27.9 ns), shift and capture not reported on this run (run 025: -2.255 ns on the lanes' scan pins); trees -0.373 ns, 12,732 hold buffers; global route 58,499 overflows in the router's own model after ten passes; detailed route not run to the end, no routed database | 026, 0fbe028 and efc9346 |
 
 ## Layout of the repository
 
