@@ -136,6 +136,17 @@ on M2, M3 and M4 among its cells), most under lane columns 0, 2 and 3, 237
 in the west and east columns, 55 over the lanes and none in the strips.
 The trunks themselves route. The spine's cells are the next limit.
 
+The flow's stage did not get past its repair. After the global route it
+starts incremental routing and repairs on the global-route parasitics,
+and every repeater that repair_design adds reroutes its net with a search
+for the nets near each congested gcell (``findNetsNearPosition``, seen in
+a stack of the running stage). With the stripes' overflow in the router's
+model that search ran for 50 minutes without the repair's first progress
+line, and the stage was stopped. The top's repair at global route has to
+work without incremental routing, or after a global route that the router
+models without that overflow. Detailed routing of the top was not started
+in the flow.
+
 The placed endpoints below -50 ps are the front's egress counter fields
 into lanes 3 and 7 (58 each) and the scan inputs into the lanes' scan pins
 (53), which the func constraints hold to the flit input budget.

@@ -62,6 +62,19 @@ estimate_parasitics -global_routing
 # Repair
 # ------------------------------------------------------------------------------
 
+# At the top, each repeater that the repair adds reroutes its net with a
+# search of the congested gcells, which the stripes' overflow in the
+# router's model makes run for hours (run 026). The top keeps its global
+# route as it stands, and its repair follows the detailed route.
+if {$design eq "surigao_ide"} {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    write_guides $build/5_3_grt.guide
+    write_db $build/5_3_grt.odb
+    exit
+}
+
 global_route -start_incremental
 
 # The test clock nets, constant in func, are repaired as plain nets
