@@ -134,7 +134,11 @@ iteration  violations  minutes
 Of the 3,921 left, 3,617 lie in the spine (shorts and end-of-line spacing
 on M2, M3 and M4 among its cells), most under lane columns 0, 2 and 3, 237
 in the west and east columns, 55 over the lanes and none in the strips.
-The trunks themselves route. The spine's cells are the next limit.
+The trunks themselves route. The spine's cells are the next limit. On
+that placement the spine's rows under lane column 0 are 35 to 43% full
+(x from 50 to 150 um), with about 870 repair buffers of the nets from the
+west column that stayed under the 60 um trunk span or found no band, beside
+380 column registers. The same rows under columns 1 to 3 hold 12 to 32%.
 
 The flow's stage did not get past its repair. After the global route it
 starts incremental routing and repairs on the global-route parasitics,
