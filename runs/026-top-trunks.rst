@@ -151,6 +151,17 @@ work without incremental routing, or after a global route that the router
 models without that overflow. Detailed routing of the top was not started
 in the flow.
 
+The stage as it now stands (718ff30) wrote the global route of the tree
+database with the same 58,499 overflows, in 16.5 minutes. On its own
+global-route parasitics it reports -1.401 ns setup (TNS -657 ns) and
+-58 ps hold. Its guides read back in another session give -0.388 ns, on a
+lane hash readout whose trunk runs in a routing strip at about 210 ps a
+190 um hop, which points to its hops on M2 and M4 there rather than M6.
+The worst hold there is -97 ps from ``scan_in`` to a scan input in func,
+where the constraints hold the scan ports to a core cycle. Both go to the
+repair after the detailed route, with more stations along the strips and
+the trunks' layers as the first changes to judge.
+
 The placed endpoints below -50 ps are the front's egress counter fields
 into lanes 3 and 7 (58 each) and the scan inputs into the lanes' scan pins
 (53), which the func constraints hold to the flit input budget.
