@@ -165,3 +165,10 @@ the trunks' layers as the first changes to judge.
 The placed endpoints below -50 ps are the front's egress counter fields
 into lanes 3 and 7 (58 each) and the scan inputs into the lanes' scan pins
 (53), which the func constraints hold to the flit input budget.
+
+The flow's detailed route (``route.tcl``, 8 threads) then started on that
+global route. Its first iteration ended with 60,087 violations after 28
+minutes and its second with 20,748 after a further 31, and it was stopped
+at the end of the working time, with no routed database written. The tree
+stage's clock and hold buffers add to the spine's fill, so the first
+iteration read above the test on the placement (36,170).

@@ -49,3 +49,4 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 026,surigao_ide,global route,func,,,,58499,,,efc9346: grt.tcl ten passes in 14.5 min (44454 on M7 over the lanes where FastRoute keeps a third of the tracks)
 026,surigao_ide,detailed route test,,,,,,3921,,0fbe028 placement without trees; five iterations in 62 min on 6 threads: 36170 9606 8207 4469 3921; 3617 left in the spine
 026,surigao_ide,global route,func,-1.401,-657.102,-0.058,58499,,,718ff30: stage ends at the global route (16.5 min); guides read back in another session give -0.388 on a lane hash trunk in a routing strip
+026,surigao_ide,detailed route,,,,,,20748,,718ff30 tree database: iteration 0 60087 in 28 min and iteration 1 20748 in 31 min on 8 threads; stopped for time, no routed database
