@@ -27,7 +27,10 @@ all: place-lane synth-top
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS     := $(MAKE) -C $(FLOW_HOME) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
-OPENROAD := openroad -exit -no_init -threads 8
+# Thread counts are pinned: a stage repeats exactly only at the same count.
+# The top's detailed routing stages take twelve of the machine's fifteen cores.
+THREADS  := 8
+OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 
 # A stage reruns when the content of its inputs changes, not their dates. The
 # stamp holds their hashes and is rewritten only when one differs.

@@ -62,8 +62,9 @@ $(TOP)/5_3_grt.odb: $(TOP)/grt.sha
 $(TOP)/route.sha: $(TOP)/5_3_grt.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/route.tcl)
 
+$(TOP)/5_4_route.odb: private THREADS := 12
 $(TOP)/5_4_route.odb: $(TOP)/route.sha
-	$(call stage,$(TOP),route,5_4_route)
+	$(call stage,$(TOP),route,5_4_route,DROUTE_END_ITER=30)
 
 $(TOP)/5_4_route.spef: $(TOP)/5_4_route.odb flow/scripts/extract.tcl
 	$(call stage,$(TOP),extract,extract_5_4_route,EXTRACT_STAGE=5_4_route)
@@ -71,6 +72,7 @@ $(TOP)/5_4_route.spef: $(TOP)/5_4_route.odb flow/scripts/extract.tcl
 $(TOP)/eco.sha: $(TOP)/5_4_route.spef FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/eco.tcl flow/sdc/surigao_ide.sdc,$(DONT_USE))
 
+$(TOP)/5_5_eco.odb: private THREADS := 12
 $(TOP)/5_5_eco.odb: $(TOP)/eco.sha
 	$(call stage,$(TOP),eco,5_5_eco)
 
