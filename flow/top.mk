@@ -69,12 +69,20 @@ $(TOP)/5_4_route.odb: $(TOP)/route.sha
 $(TOP)/5_4_route.spef: $(TOP)/5_4_route.odb flow/scripts/extract.tcl
 	$(call stage,$(TOP),extract,extract_5_4_route,EXTRACT_STAGE=5_4_route)
 
-$(TOP)/eco.sha: $(TOP)/5_4_route.spef FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/eco.tcl flow/sdc/surigao_ide.sdc,$(DONT_USE))
+# Delay chains that bring each lane's test clock pins level with the group's
+# own registers in shift, counted on the routed database
+TEST_CLOCK_PADS := $(TOP)/reports/test_clock_pads.tsv
+
+$(TEST_CLOCK_PADS): $(TOP)/5_4_route.spef flow/scripts/test_clocks.tcl \
+                    $(LANE)/reports/clock_insertion_shift_slow.tsv $(LANE)/reports/clock_insertion_shift_fast.tsv
+	$(call stage,$(TOP),test_clocks,test_clocks,TEST_CLOCK_STAGE=5_4_route TEST_CLOCK_TABLE=$@)
+
+$(TOP)/eco.sha: $(TOP)/5_4_route.spef $(TEST_CLOCK_PADS) FORCE
+	$(call stamp,$@,$< $(TEST_CLOCK_PADS) $(TOP_SETUP) flow/scripts/eco.tcl flow/sdc/surigao_ide.sdc,$(DONT_USE))
 
 $(TOP)/5_5_eco.odb: private THREADS := 12
 $(TOP)/5_5_eco.odb: $(TOP)/eco.sha
-	$(call stage,$(TOP),eco,5_5_eco)
+	$(call stage,$(TOP),eco,5_5_eco,TEST_CLOCK_TABLE=$(TEST_CLOCK_PADS))
 
 $(TOP)/final.sha: $(TOP)/5_5_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/final.tcl)

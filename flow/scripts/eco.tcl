@@ -42,41 +42,69 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Delay chains ahead of the lanes' test clock pins, counted in a shift-mode
+# session of their own. Each buffer goes where that session measured it.
+global_route -start_incremental
+if {[info exists ::env(TEST_CLOCK_TABLE)]} {
+    set file [open $::env(TEST_CLOCK_TABLE)]
+    gets $file
+    set pads 0
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] lane clock count cell
+        set pin [get_pins $lane/$clock]
+        lassign [rect_of [[[$block findInst $lane] findITerm $clock] getBBox]] x0 y0 x1 y1
+        for {set index 0} {$index < $count} {incr index} {
+            set name clock_lane_pad_$pads
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr pads
+        }
+    }
+    close $file
+    utl::info FLW 46 "$pads delay buffers on the lanes' test clock pins"
+}
+
 # Buffering rebuilds a net from its global route, which no longer matches
 # the detailed wires (RSZ-0074), so this repair only sizes cells and swaps
 # their threshold flavour and pins
-global_route -start_incremental
 repair_timing -setup -setup_margin 30 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 
-# Lane hold on the router's wires. The register files' clock pins come late,
+# Hold on the router's wires. The lane's register files' clock pins come late,
 # so their write inputs need most hold, and global routing read some of those
 # paths 30 ps slower than they routed (run 011). An endpoint under 6 ps gets
 # buffers ahead of its pin, one for each 5 ps and four at most, named like
 # the hold buffers. Each costs 20 to 25 ps at the slow corner, so only
-# endpoints with 80 ps of setup slack are mended.
-if {$design eq "ide_lane"} {
-    set hold_margin 6
-    set hold_buffers 0
-    set short {}
-    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
-        lappend short [get_property $path endpoint] [get_property $path slack]
-    }
-    foreach {pin slack} $short {
-        set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-        set count 0
-        if {$setup >= 80} {
-            set count [expr {min(4, int(ceil(($hold_margin - $slack) / 5.0)))}]
-        }
-        for {set i 0} {$i < $count} {incr i} {
-            incr hold_buffers
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-                -buffer_name hold_eco_$hold_buffers -net_name hold_eco_net_$hold_buffers
-            [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] rename hold_eco_$hold_buffers
-        }
-        puts [format "%s: hold %.1f ps, setup %.1f ps, %d hold buffers" [get_full_name $pin] $slack $setup $count]
-    }
+# endpoints with 80 ps of setup slack are mended. The top takes up to twelve
+# where the setup slack pays for each, as on its scan inputs into the lanes'
+# scan pins, which the lane views time in func mode too.
+set hold_margin 6
+set hold_buffers 0
+set hold_most  [dict get {ide_lane 4 surigao_ide 12} $design]
+set hold_paths [dict get {ide_lane 100 surigao_ide 2000} $design]
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count $hold_paths -endpoint_path_count 1] {
+    lappend short [get_property $path endpoint] [get_property $path slack]
 }
+foreach {pin slack} $short {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    set count 0
+    if {$setup >= 80} {
+        set count [expr {min($hold_most, int(ceil(($hold_margin - $slack) / 5.0)))}]
+    }
+    if {$design eq "surigao_ide"} {
+        set count [expr {max(0, min($count, int(($setup - 30) / 25)))}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        incr hold_buffers
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -buffer_name hold_eco_$hold_buffers -net_name hold_eco_net_$hold_buffers
+        [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] rename hold_eco_$hold_buffers
+    }
+    puts [format "%s: hold %.1f ps, setup %.1f ps, %d hold buffers" [get_full_name $pin] $slack $setup $count]
+}
+report_worst_slack -min -digits 3
 
 # Untouched cells are locked, so legalization moves only new and resized
 # ones, and only their nets lose their wires
