@@ -64,7 +64,7 @@ $(TOP)/route.sha: $(TOP)/5_3_grt.odb FORCE
 
 $(TOP)/5_4_route.odb: private THREADS := 12
 $(TOP)/5_4_route.odb: $(TOP)/route.sha
-	$(call stage,$(TOP),route,5_4_route,DROUTE_END_ITER=30)
+	$(call stage,$(TOP),route,5_4_route,DROUTE_END_ITER=5)
 
 $(TOP)/5_4_route.spef: $(TOP)/5_4_route.odb flow/scripts/extract.tcl
 	$(call stage,$(TOP),extract,extract_5_4_route,EXTRACT_STAGE=5_4_route)
@@ -82,7 +82,7 @@ $(TOP)/eco.sha: $(TOP)/5_4_route.spef $(TEST_CLOCK_PADS) FORCE
 
 $(TOP)/5_5_eco.odb: private THREADS := 12
 $(TOP)/5_5_eco.odb: $(TOP)/eco.sha
-	$(call stage,$(TOP),eco,5_5_eco,TEST_CLOCK_TABLE=$(TEST_CLOCK_PADS))
+	$(call stage,$(TOP),eco,5_5_eco,TEST_CLOCK_TABLE=$(TEST_CLOCK_PADS) DROUTE_END_ITER=3)
 
 $(TOP)/final.sha: $(TOP)/5_5_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/final.tcl)

@@ -136,13 +136,19 @@ utl::info FLW 43 "$touched nets lose their wires for the repair"
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_5_congestion.rpt
 
+# The top's passes are capped like its routing stage's
+set end_iter 64
+if {[info exists ::env(DROUTE_END_ITER)]} {
+    set end_iter $::env(DROUTE_END_ITER)
+}
+
 # The router can stop on a pin that it finds no access to (DRT-1231), on a
 # net that the repair did not touch. The wires of that cell's nets are then
 # taken up too and the routing runs again.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -droute_end_iter $end_iter -verbose 1
     } message]
     set said [utl::teeStringEnd]
     if {!$failed} {
