@@ -73,11 +73,16 @@ fi
 # Build and run
 # ----------------------------------------------------------------------------
 
-# A capture pulse in shift cycle 100 must restart the flush count
+# A capture pulse in shift cycle 100 must restart the flush count. The top's
+# release checks must reject a bench that compares groups 0 to 2 from the
+# release edge on (single_cycle) and a release one flush cycle ahead of the
+# tester's count (early_release).
 plusargs=(+chains="$BUILD/chains.hex")
-if [ "$VARIANT" = capture ]; then
-  plusargs+=(+capture=100)
-fi
+case "$VARIANT" in
+  capture)       plusargs+=(+capture=100) ;;
+  single_cycle)  plusargs+=(+single_cycle) ;;
+  early_release) plusargs+=(+flush=401) ;;
+esac
 
 start=$SECONDS
 mapfile -t models < <(kit_models)

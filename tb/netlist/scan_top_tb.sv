@@ -16,6 +16,9 @@ module scan_top_tb;
   localparam real         TEST_PERIOD       = 5.0;
   localparam real         QUARTER           = TEST_PERIOD / 4.0;
   localparam real         AROUND            = 0.1;
+  localparam real         STROBE_LEAD       = 2.5;
+  localparam longint      TEST_PERIOD_PS    = 5000;
+  localparam longint      STROBE_LEAD_PS    = 2500;
   localparam logic [7:0]  REG_CONTROL       = 8'h01;
   localparam logic [7:0]  REG_STATUS        = 8'h02;
   localparam logic [7:0]  REG_ROUTE         = 8'h10;
@@ -174,6 +177,131 @@ module scan_top_tb;
   end
 
   // ==========================================================================
+  // Release and the shift multicycle
+  // ==========================================================================
+
+  // A tester strobes each group's scan_out 2.5 ns ahead of the group's test
+  // clock edges. The release register sits on group 3, and the shift
+  // constraints give it two test periods to reach scan_out of groups 0 to 2.
+  // These checks hold the bench to that premise at the ports. Every strobe
+  // up to the release edge reads the hold, and no chain is compared before
+  // the strobe that reads the bit shifted out at its group's first edge at
+  // or after the release edge.
+
+  logic [CHAINS-1:0] group_chains      [4];
+  logic [CHAINS-1:0] scan_out_strobed  = '0;
+  logic [CHAINS-1:0] first_value       [4];
+  int                flush_shifts;
+  int                flush_count;
+  bit                release_seen;
+  longint            release_edge;
+  bit                first_seen        [4];
+  longint            first_launch      [4];
+  bit                second_seen       [4];
+  bit                window_open       [4];
+  bit                window_moved      [4];
+  bit                window_checked    [4];
+  int                reads             [CHAINS];
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // chains 16*lane+4g to 16*lane+4g+3 and 128+8g to 135+8g shift on group g
+  function automatic int port_group(input int chain);
+    return chain < 128 ? (chain % 16) / 4 : (chain - 128) / 8;
+  endfunction
+
+  task automatic note_read(input int chain);
+    int group;
+
+    group = port_group(chain);
+    if (!first_seen[group] || now_ps() < first_launch[group] + TEST_PERIOD_PS - STROBE_LEAD_PS)
+      error($sformatf("%t: chain %0d of group %0d compared ahead of the strobe that reads its first bit after the release edge",
+                      $realtime, chain, group));
+    reads[chain]++;
+  endtask
+
+  initial
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int group = 0; group < 4; group++)
+        group_chains[group][chain] = port_group(chain) == group;
+
+  // The copy trails scan_out by the strobe lead, so at a test clock edge it
+  // shows the value at that group's strobe, before any change made in the
+  // strobe's own time step, as a tester would see it.
+  always @(scan_out)
+    scan_out_strobed <= #(STROBE_LEAD) scan_out;
+
+  always @(scan_out)
+    for (int group = 0; group < 3; group++)
+      if (window_open[group] && (scan_out & group_chains[group]) !== first_value[group])
+        window_moved[group] = 1;
+
+  for (genvar group = 0; group < 4; group++) begin : g_strobe
+    initial forever begin
+      longint            edge_time;
+      logic [CHAINS-1:0] strobed;
+
+      @(posedge test_clk[group]);
+      edge_time = now_ps();
+      strobed   = scan_out_strobed & group_chains[group];
+      if (test_mode !== 1'b1)
+        continue;
+
+      // flush count on group 3, restarted by a capture pulse on any clock
+      if (scan_en !== 1'b1) begin
+        flush_count = 0;
+      end else if (group == 3 && !release_seen) begin
+        flush_count++;
+        if (flush_count == flush_shifts) begin
+          release_seen = 1;
+          release_edge = edge_time;
+        end
+      end
+
+      // held at every strobe up to the release edge
+      if ((!release_seen || edge_time - STROBE_LEAD_PS <= release_edge) && strobed !== '0)
+        error($sformatf("%t: group %0d strobe ahead of the release edge reads scan_out %h, not the hold",
+                        $realtime - STROBE_LEAD, group, strobed));
+
+      // strobe of the first bit after the release edge, then the next edge
+      if (release_seen && first_seen[group] && !second_seen[group]) begin
+        second_seen[group] = 1;
+        if (group < 3 && strobed !== first_value[group])
+          error($sformatf("%t: group %0d multicycle strobe reads %h, settled value %h",
+                          $realtime - STROBE_LEAD, group, strobed, first_value[group]));
+        for (int chain = 0; chain < CHAINS; chain++)
+          if (group_chains[group][chain] && reads[chain] == 0)
+            error($sformatf("%t: chain %0d of group %0d skipped its first bit after the release edge",
+                            $realtime, chain, group));
+      end
+
+      // The release may reach groups 0 to 2 at any time up to the
+      // multicycle strobe, a period after their first edge past it. The bit
+      // read there must stand settled up to the group's next edge, the
+      // window that the output delays give the tester, so a release landing
+      // later shows as a change inside it.
+      if (release_seen && !first_seen[group]) begin
+        first_seen[group]   = 1;
+        first_launch[group] = edge_time;
+        if (group < 3) begin
+          #(TEST_PERIOD - STROBE_LEAD);
+          first_value[group]  = scan_out & group_chains[group];
+          window_moved[group] = 0;
+          window_open[group]  = 1;
+          #(STROBE_LEAD - AROUND);
+          window_open[group]    = 0;
+          window_checked[group] = 1;
+          if (window_moved[group])
+            error($sformatf("%t: group %0d first bit after the release edge moved after the multicycle strobe",
+                            $realtime, group));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Shift schedule
   // ==========================================================================
 
@@ -184,6 +312,8 @@ module scan_top_tb;
   logic        driven      [CHAINS][CYCLES_MAX + 1];
   int          cycles_total;
   int          release_cycle;
+  longint      release_scheduled;
+  bit          single_cycle;
   int          capture_cycle;
   int          capture_group;
   int          groups_done;
@@ -197,6 +327,7 @@ module scan_top_tb;
     logic  expected;
     string side;
 
+    note_read(chain);
     if (length[chain] == 0) begin
       source   = edge_index;
       expected = driven[chain][source];
@@ -217,18 +348,27 @@ module scan_top_tb;
   for (genvar group = 0; group < 4; group++) begin : g_group
     initial begin
       int edge_index;
+      int first_cycle;
 
       wait (shifting);
       #(1.0 + QUARTER * group - AROUND);
       edge_index = 0;
+
+      // Groups 0 to 2 are compared from the bit that they shift out at
+      // their first edge past the release edge, because the shift
+      // constraints give the release two test periods to reach them.
+      // +single_cycle compares them from the release edge on, which the
+      // release checks reject.
+      first_cycle = release_cycle;
+      if (group < 3 && !single_cycle)
+        first_cycle = release_cycle + 1;
+
       for (int cycle = 0; cycle < cycles_total; cycle++) begin
         if (capture_cycle >= 0 && cycle == capture_cycle && group != capture_group) begin
           #(TEST_PERIOD);
           continue;
         end
-        // Groups 0 to 2 strobe their first bit after the release edge only
-        // after their own next edge, as the shift constraints allow
-        if (cycle > release_cycle + (group < 3 ? 1 : 0))
+        if (cycle > first_cycle)
           for (int chain = 0; chain < CHAINS; chain++)
             if (group_of[chain] == group)
               check_chain(chain, edge_index, 0);
@@ -238,9 +378,11 @@ module scan_top_tb;
           hold_expected = 0;
         #(AROUND);
         test_clk[group] = 1'b1;
+        if (group == 3 && cycle == release_cycle)
+          release_scheduled = now_ps();
         #(AROUND);
 
-        if (cycle > release_cycle)
+        if (cycle > first_cycle)
           for (int chain = 0; chain < CHAINS; chain++)
             if (group_of[chain] == group)
               check_chain(chain, edge_index, 1);
@@ -301,7 +443,16 @@ module scan_top_tb;
     capture_group = 1;
     if ($value$plusargs("capture=%d", capture_cycle))
       $display("NOTE capture on test_clk_%0d in shift cycle %0d", capture_group, capture_cycle);
-    release_cycle = capture_cycle + FLUSH_SHIFTS;
+
+    // +flush=N expects the release after N flush cycles, so N above the
+    // block's count stands for a release edge that comes too early
+    flush_shifts = FLUSH_SHIFTS;
+    if ($value$plusargs("flush=%d", flush_shifts))
+      $display("NOTE release expected after %0d flush cycles", flush_shifts);
+    single_cycle = $test$plusargs("single_cycle");
+    if (single_cycle)
+      $display("NOTE groups 0 to 2 compared from the release edge on");
+    release_cycle = capture_cycle + flush_shifts;
     cycles_total  = release_cycle + 1 + COMPARED;
     if (cycles_total > CYCLES_MAX) begin
       $display("ERROR %0d shift cycles exceed the bench's %0d", cycles_total, CYCLES_MAX);
@@ -374,6 +525,18 @@ module scan_top_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       if (compared[chain] < COMPARED)
         error($sformatf("chain %0d compared only %0d times", chain, compared[chain]));
+
+    // the release checks must have run on the scheduled release edge
+    if (!release_seen)
+      error("no release edge counted at the ports");
+    else if (release_edge != release_scheduled)
+      error($sformatf("release edge counted at %0d ps, scheduled at %0d ps", release_edge, release_scheduled));
+    for (int group = 0; group < 4; group++)
+      if (!second_seen[group])
+        error($sformatf("group %0d never reached its second edge after the release edge", group));
+    for (int group = 0; group < 3; group++)
+      if (!window_checked[group])
+        error($sformatf("group %0d release period never checked", group));
 
     $display("SCAN %s: %0d chains, %0d shift cycles, outputs held through cycle %0d, %0d errors",
              errors == 0 ? "PASS" : "FAIL", CHAINS, cycles_total, release_cycle + 1, errors);
