@@ -611,11 +611,12 @@ brought the depth to between 8 and 11 buffers in run 021.
 In shift, each group's ``scan_out`` is strobed 2.5 ns ahead of the group's
 own test clock edges. The release (4.6) lifts the hold at the group 3 edge
 that ends the flush, and groups 0 to 2 take their next strobe before that
-edge or less than a quarter period after it. A group's chains are therefore
+edge or at most a quarter period after it. A group's chains are therefore
 read from the bit that it shifts out at its first edge at or after the
 release edge, which for group 3 is the release edge itself. The shift
 constraints give the release two test periods to reach ``scan_out`` of
-groups 0 to 2.
+groups 0 to 2. The top's shift simulation (``scan_top_tb``, run by
+``make sim-top-final``) checks this premise at the ports on every run.
 
 Flops use synchronous reset, because ASAP7 scan flops have no reset pin.
 The exceptions are the reset synchronisers and the key-zone flops, whose
