@@ -82,7 +82,7 @@ $(TOP)/eco.sha: $(TOP)/5_4_route.spef $(TEST_CLOCK_PADS) FORCE
 
 $(TOP)/5_5_eco.odb: private THREADS := 12
 $(TOP)/5_5_eco.odb: $(TOP)/eco.sha
-	$(call stage,$(TOP),eco,5_5_eco,TEST_CLOCK_TABLE=$(TEST_CLOCK_PADS) DROUTE_END_ITER=3)
+	$(call stage,$(TOP),eco,5_5_eco,TEST_CLOCK_TABLE=$(TEST_CLOCK_PADS) DROUTE_END_ITER=1)
 
 $(TOP)/final.sha: $(TOP)/5_5_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/final.tcl)
