@@ -4,7 +4,26 @@
 
 source [file dirname [info script]]/$::env(STAGE_SETUP).tcl
 
-read_db $build/5_5_eco.odb
+# The top's final database comes straight from its detailed route while
+# its repair stage stays out of the path (runs/027)
+set source 5_5_eco
+if {[info exists ::env(FINAL_SOURCE)]} {
+    set source $::env(FINAL_SOURCE)
+}
+read_db $build/$source.odb
+
+# A net named like an instance, as the top's clock tree names its buffers'
+# outputs, would lose its inner nodes in the SPEF reader, which takes
+# name:node for an instance pin. Such a net gets a suffix.
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        if {[[ord::get_db_block] findNet ${name}_net] ne "NULL"} {
+            utl::error FLW 48 "cannot rename net $name, ${name}_net exists"
+        }
+        $net rename ${name}_net
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Fill

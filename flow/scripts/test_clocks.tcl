@@ -9,6 +9,19 @@ set table    $::env(TEST_CLOCK_TABLE)
 set pad_cell BUFx4_ASAP7_75t_L
 
 read_db $build/$stage.odb
+
+# A net named like an instance, as the top's clock tree names its buffers'
+# outputs, would lose its inner nodes in the SPEF reader, which takes
+# name:node for an instance pin. Such a net gets a suffix.
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        if {[[ord::get_db_block] findNet ${name}_net] ne "NULL"} {
+            utl::error FLW 48 "cannot rename net $name, ${name}_net exists"
+        }
+        $net rename ${name}_net
+    }
+}
 set ::clock_tree_built 1
 read_constraints shift
 set_propagated_clock [all_clocks]
