@@ -7,7 +7,7 @@
 TOP_VIEWS := $(LANE)/ide_lane.lef $(LANE)/ide_lane_slow.lib $(LANE)/ide_lane_fast.lib
 TOP_SETUP := flow/scripts/setup.tcl flow/scripts/setup_top.tcl $(TOP_VIEWS)
 
-.PHONY: place-top route-top check-floorplan-top picture-top
+.PHONY: place-top route-top check-floorplan-top picture-top picture-top-routed
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -135,3 +135,8 @@ picture-top: $(TOP)/5_place.odb
 	STAGE_DB=$< STAGE_DEF=$(TOP)/5_place.def openroad -exit -no_init flow/scripts/write_def.tcl \
 	    > $(TOP)/logs/write_def.log
 	$${PYTHON_EXE:-python3} scripts/render_layout.py $(TOP)/5_place.def $(TOP)/reports/surigao_ide_placed.png
+
+# Picture of the routed top for the documents
+picture-top-routed: $(TOP)/6_final.odb
+	$${PYTHON_EXE:-python3} scripts/render_layout.py $(TOP)/6_final.def doc/images/surigao_ide_routed.png \
+	    $(LANE)/ide_lane.lef

@@ -2,7 +2,7 @@
 # render_layout.py  picture of a placed or routed block
 # ==============================================================================
 
-# Usage: python render_layout.py BLOCK.def OUTPUT.png
+# Usage: python render_layout.py BLOCK.def OUTPUT.png [MACRO.lef ...]
 # Needs the klayout Python module ($PYTHON_EXE) and $FLOW_HOME.
 
 import glob
@@ -19,6 +19,7 @@ platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += [os.path.join(platform, name) for name in ("fakeregfile_128x64.lef", "fakeregfile_32x46.lef")]
+lefs += [os.path.abspath(path) for path in sys.argv[3:]]
 
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -50,5 +51,9 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
+# Picture 900 pixels wide, or 1,200 for a block over twice as wide as tall
+box = view.active_cellview().cell.dbbox()
+width = 1200 if box.width() > 2 * box.height() else 900
+height = max(200, round(width * box.height() / box.width()) + 20)
 view.zoom_fit()
-view.save_image(png_path, 900, 450)
+view.save_image(png_path, width, height)

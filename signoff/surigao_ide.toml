@@ -258,6 +258,40 @@ stage  = "layout"
 reason = "the flow swaps datapath flops for scan flops after the floorplan, ties their enable to scan_en, stitches the chains and hangs each flop on its stagger group's clock multiplexer, which passes core_clk while test_mode is low"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["flit_in_data[528]", "flit_in_data[529]", "flit_in_data[530]",
+         "flit_in_data[531]", "flit_in_data[532]", "flit_in_data[533]",
+         "flit_in_data[534]", "flit_in_data[535]", "flit_in_data[536]",
+         "flit_in_data[537]", "flit_in_data[538]", "flit_in_data[539]",
+         "flit_in_data[540]", "flit_in_data[541]", "flit_in_data[542]",
+         "flit_in_data[543]"]
+reason = "the flit's CRC field belongs to the link layers and is sent as 0 (interface, flit format)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["flit_out_data[528]", "flit_out_data[529]", "flit_out_data[530]",
+         "flit_out_data[531]", "flit_out_data[532]", "flit_out_data[533]",
+         "flit_out_data[534]", "flit_out_data[535]", "flit_out_data[536]",
+         "flit_out_data[537]", "flit_out_data[538]", "flit_out_data[539]",
+         "flit_out_data[540]", "flit_out_data[541]", "flit_out_data[542]",
+         "flit_out_data[543]"]
+reason = "the flit's CRC field belongs to the link layers and is sent as 0 (interface, flit format)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]",
+         "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
+         "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+         "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+         "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds more than eight bits, and a counter clears on any write whatever its data (interface, registers)"
+
+# ------------------------------------------------------------------------------
 # Coverage
 # ------------------------------------------------------------------------------
 
