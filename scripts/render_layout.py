@@ -47,7 +47,7 @@ while not layer.at_end():
     if name in colours:
         properties.fill_color = colours[name]
         properties.frame_color = colours[name]
-        properties.dither_pattern = 0 if name != "M6.BLK" else 9
+        properties.dither_pattern = {"OUTLINE": 1, "M6.BLK": 9}.get(name, 0)
     view.set_layer_properties(layer, properties)
     layer.next()
 

@@ -21,21 +21,26 @@ signoff/ide_lane.toml` passes every check on it (run 015). Its timing views
 are now written with propagated clocks, so every arc carries the lane's
 clock insertion (run 022).
 
-The top is synthesized, placed, stitched and has its own balanced clock
-trees, but it is not yet routed to the end. More of the top's nets cross
-each lane column than the spine and the lanes' reserved M6 stripes have
-tracks for (review table finding L1). After the narrower spine buses of
-runs 020 and 023, every long net is now built as a trunk with one repeater
-at each channel on a reserved stripe or on a band of the routing strips of
-30 rows added along the south and north edges (run 026, block 865.1 x
-208.7 um). The flow's global route of the tree database now ends in
-14.5 minutes, and a detailed-route test of the placement came down to
-3,921 violations in five iterations, nearly all among the spine's cells
-(run 026). The top therefore still has no routed database, GDS or sign-off
-run. The RTL is frozen (specification, section 1). The testbench passes
-every run, coverage is 100% of lines and branches at both levels, and the
-top's mutant check misses its bar by one mutant on the RTL's draw, a miss
-listed in `signoff/pending` with the top's cell count.
+The top is routed to GDS for the first time (run 027), with its final
+database taken straight from the detailed route. It is far from closed:
+9,258 routing violations are left, nearly all among the spine's cells under
+lane column 0, func setup reads -1.69 ns on the routed parasitics because
+the global router put many trunk hops on M2 and M3, and the stagger groups'
+skew misses its target. The repair stage after the detailed route (delay
+chains for the lanes' test clocks, hold buffers, sizing) stays out of the
+path to the final database until the spine routes clean, since its
+incremental global route and routing passes outran the working time. The
+RTL is frozen (specification, section 1). The testbench passes every run,
+coverage is 100% of lines and branches at both levels, and the top's mutant
+check misses its bar by one mutant on the RTL's draw, a miss listed in
+`signoff/pending` with the top's cell count.
+
+![Routed top](doc/images/surigao_ide_routed.png)
+
+The picture is the routed top (`make picture-top-routed`): the eight lanes
+as outlines, the spine between the lane rows, the channels between the lane
+columns, the routing strips along the south and north edges and the west
+and east columns, with M1 in blue and M4 in green.
 
 ## Targets and results
 
@@ -58,15 +63,15 @@ typical-only timing views and are estimates.
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 57,796 cells, buffers and ties aside (pending; 50,419 in run 012) | 025, a8c2656 |
 | skew, core_clk, lane | at most 100 ps | 72.2 ps (SS), 45.0 ps (FF) | 015, e9ccfe4 |
 | skew, each stagger group, lane | at most 100 ps | 22.5 ps or less | 015, e9ccfe4 |
-| skew, top | at most 100 ps | core_clk 74.0 ps (SS) and 66.9 ps (FF) with the lanes' insertion; each stagger group 173 to 203 ps (SS), failing, because a lane's test clocks reach its registers about 135 ps sooner than its core_clk and the top's trunks match core_clk; measured by check-targets-top on run 025's trees with placement parasitics | 025 trees, checks of 4fccddd |
+| skew, top | at most 100 ps | core_clk 131.8 ps (SS, failing) and 96.0 ps (FF); each stagger group 220 to 277 ps (SS) and 137 to 186 ps (FF), failing: a lane's test clocks reach its registers about 135 ps sooner than its core_clk, the delay chains for them stay out of the final database, and group 0's own registers spread 103 ps; check-targets-top on the final top | 027, 588c0bd |
 | hold buffers, lane | under 10% of cell area | 2.8% | 015, e9ccfe4 |
 | SLVT share, lane | at most 35% | 0% | 015, e9ccfe4 |
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 116 to 147 flops, none crossing groups | 015, e9ccfe4 |
-| scan chains, top | the same | 32 chains of at most 360 flops, stitched, not yet routed | 016, 72447ad |
+| scan chains, top | the same | 32 chains of at most 320 flops, 9,246 flops, traced through the lanes on the final top (`doc/scan_chains_top.rst`) | 027, 588c0bd |
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | placement -0.250 ns func (TNS -27.9 ns), shift and capture not reported on this run (run 025: -2.255 ns on the lanes' scan pins); trees -0.373 ns, 12,732 hold buffers; global route 58,499 overflows in the router's own model after ten passes; detailed route not run to the end, no routed database | 026, 0fbe028 and efc9346 |
+| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -42 ps; channels 11.664 um, spine 10.592 um, pin sides and layers pass; placement -0.250 ns (run 026) | 027, 521176f and 588c0bd |
 
 ## Layout of the repository
 
@@ -107,7 +112,10 @@ description (`doc/scan_chains_lane.rst`), the skew, hold-buffer and SLVT targets
 (`scripts/check_targets.tcl`), static IR drop in shift
 (`scripts/shift_ir.tcl`), the key cone check (`scripts/key_cones.tcl`),
 flat timing of both levels (`scripts/flat_timing.tcl`) and the
-final-netlist simulations. The top's steps stop at its global route today,
-so those that need its final database fail. The gate-level simulations
-also run alone with `make sim-four-state`, `make sim-scan` and
-`make sim-mbist`.
+final-netlist simulations. The top's detailed route takes about two hours
+on twelve threads, and `make signoff` fails on the top's open items (run
+027). The gate-level simulations also run alone with `make sim-four-state`,
+`make sim-scan` and `make sim-mbist`. The top's shift simulation checks the
+premise of the release multicycle at the ports, and its variants
+`run_scan.sh top single_cycle` and `run_scan.sh top early_release` must
+fail, as must `run_scan.sh top cut_top`; they are run by hand.
