@@ -50,3 +50,7 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 026,surigao_ide,detailed route test,,,,,,3921,,0fbe028 placement without trees; five iterations in 62 min on 6 threads: 36170 9606 8207 4469 3921; 3617 left in the spine
 026,surigao_ide,global route,func,-1.401,-657.102,-0.058,58499,,,718ff30: stage ends at the global route (16.5 min); guides read back in another session give -0.388 on a lane hash trunk in a routing strip
 026,surigao_ide,detailed route,,,,,,20748,,718ff30 tree database: iteration 0 60087 in 28 min and iteration 1 20748 in 31 min on 8 threads; stopped for time, no routed database
+027,surigao_ide,detailed route,,,,,,44975,,521176f route.tcl with 30 passes on the 718ff30 global route; stopped at 90% of pass 0 after 25 min since 30 passes would outrun the working time
+027,surigao_ide,detailed route,,,,,,9258,,521176f passes 0 to 5 on 12 threads in 125 min: 60087 20748 17914 10954 9896 9258; 6442 in the spine and 5042 west of x = 100 um
+027,surigao_ide,repair stage,func,-1.688,-783.132,-0.048,,,,588c0bd eco.tcl on routed parasitics: -1.694 ns before sizing (3990 endpoints); 267 test-clock delay buffers and 3144 hold buffers; stopped in the incremental global route after 15 min; not in the final database
+027,surigao_ide,final,func,,,,,9258,,588c0bd 6_final from the detailed route; check-targets-top core_clk skew 131.8 ps SS 96.0 FF; stagger groups 220 to 277 ps SS; hold buffers 6.2%; SLVT 0%; 160 chains traced; four-state PASS
