@@ -124,9 +124,74 @@ The stagger groups' top registers alone spread over 38 to 103 ps at SS
 (group 0 from 748 to 851 ps), so the delay chains would not have brought
 group 0 under 100 ps either. The chain trace of the final top passed:
 160 chains, 9,246 top flops and eight lanes of 16 chains
-(``doc/scan_chains_top.rst``).
+(``doc/scan_chains_top.rst``). On the final netlists the four-state run
+passed (no control output unknown after reset) and the scan shift
+simulation passed through all 160 chains, with the outputs held through
+the 400 flush cycles and the release multicycle's premise checked. The
+key cone check passed on the final top. Flat timing of both levels'
+final netlists failed in every mode:
+
+=======  ================  ================
+mode     SS setup / hold   FF setup / hold
+=======  ================  ================
+func     -1.694 / -0.053   -1.299 / -0.060
+shift    -1.915 / -0.202   -1.650 / -0.163
+capture  -1.584 / -0.202   -1.242 / -0.163
+mbist    -1.694 / -0.053   -1.299 / -0.060
+=======  ================  ================
+
+The shift and capture hold misses come from the lanes' test clocks, which
+reach the lanes' registers about 220 ps before the groups' top registers
+without the delay chains. The static IR drop in shift at the top
+(``check-shift-ir-top``) and the MBIST simulation on the final top were
+not run this time.
 
 Sign-off
 ========
 
-SIGNOFF_RESULTS
+``signoff run signoff/surigao_ide.toml`` ran on the final top in two
+runs of its own: every check but drc on eight threads
+(``build/signoff/surigao_ide``, 62 minutes), and drc on nine
+(``build/signoff/surigao_ide.drc9``). The first ended SIGNOFF FAIL, with
+16 checks passed.
+
+===========  ======  ==================================================================
+check        status  figure
+===========  ======  ==================================================================
+lock         PASS
+design       PASS
+bench        PASS    19 of 19 runs
+coverage     PASS    100% of lines and branches
+mutants      OPEN    25 of 30 (pending)
+gatesim      FAIL    all 22 runs stop at the first edge from random starts, on an
+                     assertion in the lane RTL's egress GHASH unit
+size         OPEN    57,796 cells against 54,000 (pending)
+equiv        PASS    final netlist equal to the synthesized one in func
+rtl          FAIL    6,566 of 13,242 registers' next states and 6,526 clocks differ
+structure    FAIL    CRC field and register write data unlisted; passes with the
+                     [[allow]] entries added after the run (own run of structure)
+crossings    PASS
+placement    PASS
+macros       PASS
+grid         PASS
+routing      FAIL    31 of 35 rule items, 3,041 shorts
+power        PASS    715.6 mW, 679.7 mW of it in the lanes
+ir           FAIL    9.2% on VDD, 8.5% on VSS (at most 1.8%)
+lvs          FAIL    330 shorts, VDD to VSS among them
+corners      PASS
+parasitics   PASS
+slack        FAIL    func setup -1.694 ns, shift and capture setup -2.489 ns, hold
+                     -24 ps (SS) and -51 ps (FF capture)
+clocks       FAIL    one port register 50.55 ps from the mean (at most 50)
+electrical   FAIL    2,733 pins over the slew limit at SS
+sdc          PASS
+constrained  PASS
+exceptions   PASS
+levels       FAIL    the lane's run on file predates the top's RTL changes
+goals        PASS
+record       ERROR   no row for the top in runs/signoff.csv yet
+drc          DRC_RESULT
+===========  ======  ==================================================================
+
+Each miss stands in ``signoff/pending`` with its figure. The lane's whole
+run was repeated on this tree for the levels check (LANE_RESULT).
