@@ -71,7 +71,8 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -42 ps; channels 11.664 um, spine 10.592 um, pin sides and layers pass; placement -0.250 ns (run 026) | 027, 521176f and 588c0bd |
+| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -24 ps (SS) to -51 ps (FF); static IR drop 9.2% on VDD and 8.5% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; placement -0.250 ns (run 026) | 027, 521176f and 588c0bd |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; gatesim, rtl, routing, ir, lvs, slack, clocks, electrical, levels and record fail, each in `signoff/pending`; drc in a run of its own | 027, 588c0bd |
 
 ## Layout of the repository
 
