@@ -73,8 +73,7 @@ $(TOP)/5_4_route.spef: $(TOP)/5_4_route.odb flow/scripts/extract.tcl
 # own registers in shift, counted on the routed database
 TEST_CLOCK_PADS := $(TOP)/reports/test_clock_pads.tsv
 
-$(TEST_CLOCK_PADS): $(TOP)/5_4_route.spef flow/scripts/test_clocks.tcl \
-                    $(LANE)/reports/clock_insertion_shift_slow.tsv $(LANE)/reports/clock_insertion_shift_fast.tsv
+$(TEST_CLOCK_PADS): $(TOP)/5_4_route.spef flow/scripts/test_clocks.tcl $(LANE)/reports/clock_insertion_shift_slow.tsv
 	$(call stage,$(TOP),test_clocks,test_clocks,TEST_CLOCK_STAGE=5_4_route TEST_CLOCK_TABLE=$@)
 
 $(TOP)/eco.sha: $(TOP)/5_4_route.spef $(TEST_CLOCK_PADS) FORCE

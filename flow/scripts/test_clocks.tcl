@@ -43,15 +43,13 @@ if {[file exists $build/$stage.spef]} {
 # then gets a chain of buffers that brings the lane's registers to the
 # middle of the group's own registers at the slow corner. The chains go in
 # at the repair stage, whose incremental route wires them.
-foreach corner {slow fast} {
-    set file [open $lane_dir/reports/clock_insertion_shift_$corner.tsv]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^(test_clk_\d)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> clock low high]} {
-            set insertion($corner,$clock) [expr {($low + $high) / 2}]
-        }
+set file [open $lane_dir/reports/clock_insertion_shift_slow.tsv]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(test_clk_\d)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> clock low high]} {
+        set insertion($clock) [expr {($low + $high) / 2}]
     }
-    close $file
 }
+close $file
 
 set block [ord::get_db_block]
 set lanes [lmap inst [$block getInsts] {
@@ -67,6 +65,8 @@ set rows {}
 set added {}
 foreach group {0 1 2 3} {
     set clock test_clk_$group
+    # Registers behind a clock gate whose test enable shift holds high take
+    # no rising edge in the timer, and are counted apart
     set own {}
     set unreached 0
     foreach pin [all_registers -clock_pins -clock $clock] {
@@ -83,7 +83,7 @@ foreach group {0 1 2 3} {
     set target [expr {([lindex $own 0] + [lindex $own end]) / 2}]
     foreach lane $lanes {
         set pin [get_pins [$lane getName]/$clock]
-        set before [expr {[get_property $pin arrival_max_rise] + $insertion(slow,$clock)}]
+        set before [expr {[get_property $pin arrival_max_rise] + $insertion($clock)}]
         set count 0
         set after $before
         while {$target - $after > 12.0 && $count < 12} {
@@ -94,7 +94,7 @@ foreach group {0 1 2 3} {
                 -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
                 -buffer_name $name -net_name ${name}_net
             lappend added $name
-            set after [expr {[get_property $pin arrival_max_rise] + $insertion(slow,$clock)}]
+            set after [expr {[get_property $pin arrival_max_rise] + $insertion($clock)}]
         }
         lappend rows [list [$lane getName] $clock $count $before $after $target [lindex $own 0] [lindex $own end]]
     }
