@@ -36,8 +36,9 @@ R4    serious   Destination tag outside the MAC allows silent re-routing.       
 R5    serious   Key-derived state leaks through functional outputs during the    Every functional output held with ``scan_out``. The lanes'      ``testmode``; shift simulation on the final
                 flush.                                                           whitening registers and the tag engine's power base are         lane netlist (run 015); key cone check
                                                                                  key-zone flops.                                                 (``scripts/key_cones.tcl``) passes on the
-                                                                                                                                                 final lane (run 015) and the top's scan
-                                                                                                                                                 database (run 016)
+                                                                                                                                                 final lane (run 015) and the final top
+                                                                                                                                                 (run 027); top shift simulation on the
+                                                                                                                                                 final netlists (run 027)
 R6    serious   A failed compare reaches only waiting tags, so a stream closing  Open-epoch poison flops beside the tag registers, set in the    pipeline model; ``skid`` (failure while streams
                 two cycles later leaves with a good tag.                         cycle of the compare.                                           close); ``protocol`` (EXACT_POISON,
                                                                                                                                                  FORWARD_AT_CLOSE, TAG_AT_CLOSE)
@@ -47,7 +48,8 @@ R8    serious   Contiguous reserved M6 band drops about 2% inside a lane.       
 R9    minor     First lane outline too small for its cells.                      Outline from the first synthesis: 179.712 x 89.856 um at 48%.   runs 001 and 005 (lane outline from its first
                                                                                                                                                  synthesis)
 R10   minor     Lockup between groups 0 and 2 opens at the capture edge.         Chains cross only between neighbouring groups.                  no chain crosses groups (chain description);
-                                                                                                                                                 shift-mode hold met in the lane sign-off (run 015)
+                                                                                                                                                 shift-mode hold met in the lane sign-off (run 015),
+                                                                                                                                                 missed at the top by 24 ps (run 027, pending)
 R11   minor     Bank clear needs ``core_clk`` in test mode.                      See N2 below: the clear flag holds the read force until a       ``testmode`` with ``core_clk`` stopped
                                                                                  later clear has ended.
 R12   minor     MBIST reads zeros behind the read force.                         Force after the MBIST compare tap.                              ``mbist``; MBIST simulation passes on the final lane
