@@ -57,7 +57,7 @@ typical-only timing views and are estimates.
 | lane hold, routed | met in every mode | +0.007 ns (FF) | 015, e9ccfe4 |
 | lane IR drop | at most 0.6% per rail | 0.47% | 015, e9ccfe4 |
 | lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.60% (slot 0, VDD) | 015, e9ccfe4 |
-| lane sign-off | SIGNOFF PASS | every check passes | 015, e9ccfe4 |
+| lane sign-off | SIGNOFF PASS | every check passed on run 015; on this tree (run 027) gatesim fails, from random starts, on an assertion in the top RTL that the lane's gate-level runs simulate around its netlist (pending) | 015, e9ccfe4; 027, 588c0bd |
 | lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,434 placed, `ROUND_UNITS` = 1 | 015, e9ccfe4 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 57,796 cells, buffers and ties aside (pending; 50,419 in run 012) | 025, a8c2656 |
@@ -72,7 +72,7 @@ typical-only timing views and are estimates.
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -24 ps (SS) to -51 ps (FF); static IR drop 9.2% on VDD and 8.5% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; placement -0.250 ns (run 026) | 027, 521176f and 588c0bd |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; gatesim, rtl, routing, ir, lvs, slack, clocks, electrical, levels and record fail, each in `signoff/pending`; drc in a run of its own | 027, 588c0bd |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; gatesim, rtl, routing, ir, lvs, slack, clocks, electrical, levels and record fail, each in `signoff/pending`; drc, in a run of its own, fails 15 of 18 rule items on 366 sampled windows | 027, 588c0bd |
 
 ## Layout of the repository
 
