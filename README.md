@@ -17,7 +17,10 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
 The design is not signed off. The lane is routed to GDS with its abstract
 and timing views (`make route-lane`), and `signoff run
-signoff/ide_lane.toml` passes every check on it (run 015). Its timing views
+signoff/ide_lane.toml` passed every check on it (run 015). Repeated on
+this tree (run 027), its gate-level runs stop from random starts on an
+assertion in the top's RTL, which they simulate around the lane's
+netlist. Its timing views
 are now written with propagated clocks, so every arc carries the lane's
 clock insertion (run 022).
 
