@@ -196,8 +196,8 @@ drc          FAIL    15 of 18 rule items on 366 of 1,827 windows, 5,448 of them 
 
 Each miss stands in ``signoff/pending`` with its figure. The lane's whole
 run was repeated on this tree for the levels check
-(``build/signoff/ide_lane``). Every check that had ended by the close of
-this record passed but gatesim: the lane's gate-level runs simulate the
+(``build/signoff/ide_lane``): 27 checks passed, record among them, and
+gatesim failed: the lane's gate-level runs simulate the
 top's RTL around the lane's netlist, and they now stop at the first clock
 edge from a random start on an assertion in the key expander (line 570),
 added to the top after run 015, whose reset gate a random start leaves
