@@ -112,7 +112,7 @@ proc buffer_loads {net name master x y {loads {}}} {
         set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     }
     set inst [new_buffer $name $master $x $y]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
@@ -331,7 +331,7 @@ dict for {domain net} $domains {
         lassign $place x parent
         set inst [new_buffer clock_trunk_${domain}_$node $trunk_cell $x $spine_y]
         [$inst findITerm A] connect [expr {$parent eq "" ? $net : [dict get $nodes $domain $parent]}]
-        set output [odb::dbNet_create $block clock_trunk_${domain}_$node]
+        set output [odb::dbNet_create $block clock_trunk_${domain}_${node}_net]
         $output setSigType CLOCK
         [$inst findITerm Y] connect $output
         dict set nodes $domain $node $output

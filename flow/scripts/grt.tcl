@@ -49,10 +49,28 @@ if {$design eq "surigao_ide"} {
     }
 }
 
+# The router gives the layer range of clock trunks only to nets marked as
+# clocks. The held trunk nets take that mark while they are routed, so that
+# their hops run on M4 to M7 (run 027 had 21% of their wire on M2 and 11%
+# on M3, and 400 to 770 ps hops on the worst path).
+set trunk_nets {}
+if {$design eq "surigao_ide"} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && [string match *trunk_net* [$net getName]]} {
+            $net setSigType CLOCK
+            lappend trunk_nets $net
+        }
+    }
+    utl::info FLW 71 "[llength $trunk_nets] trunk nets routed on the clock layers"
+}
+
 pin_access
 if {$design eq "surigao_ide"} {
     global_route -congestion_report_file $build/reports/5_3_congestion.rpt -verbose \
         -allow_congestion -congestion_iterations 10
+    foreach net $trunk_nets {
+        $net setSigType SIGNAL
+    }
 } else {
     global_route -congestion_report_file $build/reports/5_3_congestion.rpt -verbose
 }

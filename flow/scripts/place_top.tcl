@@ -27,6 +27,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Each lane column's spine and return registers stand in the spine under
 # the lane pins that they drive or take, from the middle rows outwards,
 # and stay fixed through global placement. Their gates follow them there.
+# Each register keeps one register width free beside it. Packed solid, the
+# registers under a lane's densest pin group (slot_in_ctr_in and bank_data,
+# 104 pins in 10 um from each lane row) filled the whole spine height there,
+# and the detailed route left 5,042 violations west of x = 100 um (run 027).
 set site_width 0.054
 lassign [rect_of [lindex [[$block findRegion spine] getBoundaries] 0]] spine_x0 spine_y0 spine_x1 spine_y1
 set spine_rows {}
@@ -87,7 +91,7 @@ foreach register [lsort -real -index 2 $registers] {
     $inst setOrient $orient
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
     $inst setPlacementStatus FIRM
-    dict lappend taken [format %.3f $row_y] [list $x [expr {$x + $width}]]
+    dict lappend taken [format %.3f $row_y] [list $x [expr {$x + 2 * $width}]]
     incr placed
     set moved [expr {$moved + abs($x - $target)}]
 }
