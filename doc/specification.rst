@@ -689,10 +689,13 @@ on M1 to M7. M8 and M9 carry power only.
 The lane's supply pins are its M6 straps, one VDD and VSS pair between
 each two reserved stripes. The top's M6 strap pairs continue that pattern,
 7.488 um apart, through the columns and channels, with one pair along the
-middle of the spine. M7, M8 and M9 straps of each supply run every 10 um,
-VDD and VSS 5 um apart, and cross the lane pins and the top's M6. VDD bumps
-stand on a 50 um grid from (15.5, 8.8) um, VSS bumps on the same grid
-25 um off in x and y, each over an M9 strap of its net.
+middle of the spine. The M7 straps of each supply run every 10 um, VDD and
+VSS 5 um apart, and cross the lane pins and the top's M6. VDD bumps stand on
+a 50 um grid from (20.1, 16.9) um, VSS bumps on the same grid 25 um off in
+x and y. The M8 and M9 mesh has nine strap pairs to each bump pitch
+(5.556 um), 1.776 um wide, the widest that the 1 um spacing of wide M8 and
+M9 shapes allows, so that every bump lands on a strap of its net. A bump's
+16 um pad feeds the three M9 straps of its net beneath it.
 
 Static drop is linear in current, so the limit of 3% at 1.25 times the
 measured power is 2.4% at that power. The drops of the two levels add. Of

@@ -16,6 +16,11 @@ def first_bump(die_edge):
     return math.floor(10 * (die_edge - span) / 2 + 0.5) / 10
 
 
+# Each bump's 16 um pad lands on three M9 straps of its net, nine strap
+# pairs to about each 50 um bump pitch (pdn_top.tcl)
+STRAP_PITCH = 5.556
+
+
 def sources(net, die_x, die_y):
     offset = 0.0 if net == "VDD" else 25.0
     x0 = first_bump(die_x) + offset
@@ -25,8 +30,9 @@ def sources(net, die_x, die_y):
     while y < die_y:
         x = x0
         while x < die_x:
-            points = [f'["M9", {x:7.1f}, {pad:6.1f}]' for pad in (y - 6, y, y + 6)]
-            lines.append("    " + ", ".join(points) + ",")
+            for strap in (x - STRAP_PITCH, x, x + STRAP_PITCH):
+                points = [f'["M9", {strap:7.2f}, {pad:6.1f}]' for pad in (y - 6, y, y + 6)]
+                lines.append("    " + ", ".join(points) + ",")
             x += 50
         y += 50
     lines[-1] = lines[-1].rstrip(",")

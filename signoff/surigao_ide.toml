@@ -62,144 +62,416 @@ model = ["tb/models/fakeregfile_32x46.v"]
 # by scripts/bump_sources.py from the die size, which make checks.
 [power]
 sources.VDD = [
-    ["M9",    20.1,   10.9], ["M9",    20.1,   16.9], ["M9",    20.1,   22.9],
-    ["M9",    70.1,   10.9], ["M9",    70.1,   16.9], ["M9",    70.1,   22.9],
-    ["M9",   120.1,   10.9], ["M9",   120.1,   16.9], ["M9",   120.1,   22.9],
-    ["M9",   170.1,   10.9], ["M9",   170.1,   16.9], ["M9",   170.1,   22.9],
-    ["M9",   220.1,   10.9], ["M9",   220.1,   16.9], ["M9",   220.1,   22.9],
-    ["M9",   270.1,   10.9], ["M9",   270.1,   16.9], ["M9",   270.1,   22.9],
-    ["M9",   320.1,   10.9], ["M9",   320.1,   16.9], ["M9",   320.1,   22.9],
-    ["M9",   370.1,   10.9], ["M9",   370.1,   16.9], ["M9",   370.1,   22.9],
-    ["M9",   420.1,   10.9], ["M9",   420.1,   16.9], ["M9",   420.1,   22.9],
-    ["M9",   470.1,   10.9], ["M9",   470.1,   16.9], ["M9",   470.1,   22.9],
-    ["M9",   520.1,   10.9], ["M9",   520.1,   16.9], ["M9",   520.1,   22.9],
-    ["M9",   570.1,   10.9], ["M9",   570.1,   16.9], ["M9",   570.1,   22.9],
-    ["M9",   620.1,   10.9], ["M9",   620.1,   16.9], ["M9",   620.1,   22.9],
-    ["M9",   670.1,   10.9], ["M9",   670.1,   16.9], ["M9",   670.1,   22.9],
-    ["M9",   720.1,   10.9], ["M9",   720.1,   16.9], ["M9",   720.1,   22.9],
-    ["M9",   770.1,   10.9], ["M9",   770.1,   16.9], ["M9",   770.1,   22.9],
-    ["M9",   820.1,   10.9], ["M9",   820.1,   16.9], ["M9",   820.1,   22.9],
-    ["M9",    20.1,   60.9], ["M9",    20.1,   66.9], ["M9",    20.1,   72.9],
-    ["M9",    70.1,   60.9], ["M9",    70.1,   66.9], ["M9",    70.1,   72.9],
-    ["M9",   120.1,   60.9], ["M9",   120.1,   66.9], ["M9",   120.1,   72.9],
-    ["M9",   170.1,   60.9], ["M9",   170.1,   66.9], ["M9",   170.1,   72.9],
-    ["M9",   220.1,   60.9], ["M9",   220.1,   66.9], ["M9",   220.1,   72.9],
-    ["M9",   270.1,   60.9], ["M9",   270.1,   66.9], ["M9",   270.1,   72.9],
-    ["M9",   320.1,   60.9], ["M9",   320.1,   66.9], ["M9",   320.1,   72.9],
-    ["M9",   370.1,   60.9], ["M9",   370.1,   66.9], ["M9",   370.1,   72.9],
-    ["M9",   420.1,   60.9], ["M9",   420.1,   66.9], ["M9",   420.1,   72.9],
-    ["M9",   470.1,   60.9], ["M9",   470.1,   66.9], ["M9",   470.1,   72.9],
-    ["M9",   520.1,   60.9], ["M9",   520.1,   66.9], ["M9",   520.1,   72.9],
-    ["M9",   570.1,   60.9], ["M9",   570.1,   66.9], ["M9",   570.1,   72.9],
-    ["M9",   620.1,   60.9], ["M9",   620.1,   66.9], ["M9",   620.1,   72.9],
-    ["M9",   670.1,   60.9], ["M9",   670.1,   66.9], ["M9",   670.1,   72.9],
-    ["M9",   720.1,   60.9], ["M9",   720.1,   66.9], ["M9",   720.1,   72.9],
-    ["M9",   770.1,   60.9], ["M9",   770.1,   66.9], ["M9",   770.1,   72.9],
-    ["M9",   820.1,   60.9], ["M9",   820.1,   66.9], ["M9",   820.1,   72.9],
-    ["M9",    20.1,  110.9], ["M9",    20.1,  116.9], ["M9",    20.1,  122.9],
-    ["M9",    70.1,  110.9], ["M9",    70.1,  116.9], ["M9",    70.1,  122.9],
-    ["M9",   120.1,  110.9], ["M9",   120.1,  116.9], ["M9",   120.1,  122.9],
-    ["M9",   170.1,  110.9], ["M9",   170.1,  116.9], ["M9",   170.1,  122.9],
-    ["M9",   220.1,  110.9], ["M9",   220.1,  116.9], ["M9",   220.1,  122.9],
-    ["M9",   270.1,  110.9], ["M9",   270.1,  116.9], ["M9",   270.1,  122.9],
-    ["M9",   320.1,  110.9], ["M9",   320.1,  116.9], ["M9",   320.1,  122.9],
-    ["M9",   370.1,  110.9], ["M9",   370.1,  116.9], ["M9",   370.1,  122.9],
-    ["M9",   420.1,  110.9], ["M9",   420.1,  116.9], ["M9",   420.1,  122.9],
-    ["M9",   470.1,  110.9], ["M9",   470.1,  116.9], ["M9",   470.1,  122.9],
-    ["M9",   520.1,  110.9], ["M9",   520.1,  116.9], ["M9",   520.1,  122.9],
-    ["M9",   570.1,  110.9], ["M9",   570.1,  116.9], ["M9",   570.1,  122.9],
-    ["M9",   620.1,  110.9], ["M9",   620.1,  116.9], ["M9",   620.1,  122.9],
-    ["M9",   670.1,  110.9], ["M9",   670.1,  116.9], ["M9",   670.1,  122.9],
-    ["M9",   720.1,  110.9], ["M9",   720.1,  116.9], ["M9",   720.1,  122.9],
-    ["M9",   770.1,  110.9], ["M9",   770.1,  116.9], ["M9",   770.1,  122.9],
-    ["M9",   820.1,  110.9], ["M9",   820.1,  116.9], ["M9",   820.1,  122.9],
-    ["M9",    20.1,  160.9], ["M9",    20.1,  166.9], ["M9",    20.1,  172.9],
-    ["M9",    70.1,  160.9], ["M9",    70.1,  166.9], ["M9",    70.1,  172.9],
-    ["M9",   120.1,  160.9], ["M9",   120.1,  166.9], ["M9",   120.1,  172.9],
-    ["M9",   170.1,  160.9], ["M9",   170.1,  166.9], ["M9",   170.1,  172.9],
-    ["M9",   220.1,  160.9], ["M9",   220.1,  166.9], ["M9",   220.1,  172.9],
-    ["M9",   270.1,  160.9], ["M9",   270.1,  166.9], ["M9",   270.1,  172.9],
-    ["M9",   320.1,  160.9], ["M9",   320.1,  166.9], ["M9",   320.1,  172.9],
-    ["M9",   370.1,  160.9], ["M9",   370.1,  166.9], ["M9",   370.1,  172.9],
-    ["M9",   420.1,  160.9], ["M9",   420.1,  166.9], ["M9",   420.1,  172.9],
-    ["M9",   470.1,  160.9], ["M9",   470.1,  166.9], ["M9",   470.1,  172.9],
-    ["M9",   520.1,  160.9], ["M9",   520.1,  166.9], ["M9",   520.1,  172.9],
-    ["M9",   570.1,  160.9], ["M9",   570.1,  166.9], ["M9",   570.1,  172.9],
-    ["M9",   620.1,  160.9], ["M9",   620.1,  166.9], ["M9",   620.1,  172.9],
-    ["M9",   670.1,  160.9], ["M9",   670.1,  166.9], ["M9",   670.1,  172.9],
-    ["M9",   720.1,  160.9], ["M9",   720.1,  166.9], ["M9",   720.1,  172.9],
-    ["M9",   770.1,  160.9], ["M9",   770.1,  166.9], ["M9",   770.1,  172.9],
-    ["M9",   820.1,  160.9], ["M9",   820.1,  166.9], ["M9",   820.1,  172.9]
+    ["M9",   14.54,   10.9], ["M9",   14.54,   16.9], ["M9",   14.54,   22.9],
+    ["M9",   20.10,   10.9], ["M9",   20.10,   16.9], ["M9",   20.10,   22.9],
+    ["M9",   25.66,   10.9], ["M9",   25.66,   16.9], ["M9",   25.66,   22.9],
+    ["M9",   64.54,   10.9], ["M9",   64.54,   16.9], ["M9",   64.54,   22.9],
+    ["M9",   70.10,   10.9], ["M9",   70.10,   16.9], ["M9",   70.10,   22.9],
+    ["M9",   75.66,   10.9], ["M9",   75.66,   16.9], ["M9",   75.66,   22.9],
+    ["M9",  114.54,   10.9], ["M9",  114.54,   16.9], ["M9",  114.54,   22.9],
+    ["M9",  120.10,   10.9], ["M9",  120.10,   16.9], ["M9",  120.10,   22.9],
+    ["M9",  125.66,   10.9], ["M9",  125.66,   16.9], ["M9",  125.66,   22.9],
+    ["M9",  164.54,   10.9], ["M9",  164.54,   16.9], ["M9",  164.54,   22.9],
+    ["M9",  170.10,   10.9], ["M9",  170.10,   16.9], ["M9",  170.10,   22.9],
+    ["M9",  175.66,   10.9], ["M9",  175.66,   16.9], ["M9",  175.66,   22.9],
+    ["M9",  214.54,   10.9], ["M9",  214.54,   16.9], ["M9",  214.54,   22.9],
+    ["M9",  220.10,   10.9], ["M9",  220.10,   16.9], ["M9",  220.10,   22.9],
+    ["M9",  225.66,   10.9], ["M9",  225.66,   16.9], ["M9",  225.66,   22.9],
+    ["M9",  264.54,   10.9], ["M9",  264.54,   16.9], ["M9",  264.54,   22.9],
+    ["M9",  270.10,   10.9], ["M9",  270.10,   16.9], ["M9",  270.10,   22.9],
+    ["M9",  275.66,   10.9], ["M9",  275.66,   16.9], ["M9",  275.66,   22.9],
+    ["M9",  314.54,   10.9], ["M9",  314.54,   16.9], ["M9",  314.54,   22.9],
+    ["M9",  320.10,   10.9], ["M9",  320.10,   16.9], ["M9",  320.10,   22.9],
+    ["M9",  325.66,   10.9], ["M9",  325.66,   16.9], ["M9",  325.66,   22.9],
+    ["M9",  364.54,   10.9], ["M9",  364.54,   16.9], ["M9",  364.54,   22.9],
+    ["M9",  370.10,   10.9], ["M9",  370.10,   16.9], ["M9",  370.10,   22.9],
+    ["M9",  375.66,   10.9], ["M9",  375.66,   16.9], ["M9",  375.66,   22.9],
+    ["M9",  414.54,   10.9], ["M9",  414.54,   16.9], ["M9",  414.54,   22.9],
+    ["M9",  420.10,   10.9], ["M9",  420.10,   16.9], ["M9",  420.10,   22.9],
+    ["M9",  425.66,   10.9], ["M9",  425.66,   16.9], ["M9",  425.66,   22.9],
+    ["M9",  464.54,   10.9], ["M9",  464.54,   16.9], ["M9",  464.54,   22.9],
+    ["M9",  470.10,   10.9], ["M9",  470.10,   16.9], ["M9",  470.10,   22.9],
+    ["M9",  475.66,   10.9], ["M9",  475.66,   16.9], ["M9",  475.66,   22.9],
+    ["M9",  514.54,   10.9], ["M9",  514.54,   16.9], ["M9",  514.54,   22.9],
+    ["M9",  520.10,   10.9], ["M9",  520.10,   16.9], ["M9",  520.10,   22.9],
+    ["M9",  525.66,   10.9], ["M9",  525.66,   16.9], ["M9",  525.66,   22.9],
+    ["M9",  564.54,   10.9], ["M9",  564.54,   16.9], ["M9",  564.54,   22.9],
+    ["M9",  570.10,   10.9], ["M9",  570.10,   16.9], ["M9",  570.10,   22.9],
+    ["M9",  575.66,   10.9], ["M9",  575.66,   16.9], ["M9",  575.66,   22.9],
+    ["M9",  614.54,   10.9], ["M9",  614.54,   16.9], ["M9",  614.54,   22.9],
+    ["M9",  620.10,   10.9], ["M9",  620.10,   16.9], ["M9",  620.10,   22.9],
+    ["M9",  625.66,   10.9], ["M9",  625.66,   16.9], ["M9",  625.66,   22.9],
+    ["M9",  664.54,   10.9], ["M9",  664.54,   16.9], ["M9",  664.54,   22.9],
+    ["M9",  670.10,   10.9], ["M9",  670.10,   16.9], ["M9",  670.10,   22.9],
+    ["M9",  675.66,   10.9], ["M9",  675.66,   16.9], ["M9",  675.66,   22.9],
+    ["M9",  714.54,   10.9], ["M9",  714.54,   16.9], ["M9",  714.54,   22.9],
+    ["M9",  720.10,   10.9], ["M9",  720.10,   16.9], ["M9",  720.10,   22.9],
+    ["M9",  725.66,   10.9], ["M9",  725.66,   16.9], ["M9",  725.66,   22.9],
+    ["M9",  764.54,   10.9], ["M9",  764.54,   16.9], ["M9",  764.54,   22.9],
+    ["M9",  770.10,   10.9], ["M9",  770.10,   16.9], ["M9",  770.10,   22.9],
+    ["M9",  775.66,   10.9], ["M9",  775.66,   16.9], ["M9",  775.66,   22.9],
+    ["M9",  814.54,   10.9], ["M9",  814.54,   16.9], ["M9",  814.54,   22.9],
+    ["M9",  820.10,   10.9], ["M9",  820.10,   16.9], ["M9",  820.10,   22.9],
+    ["M9",  825.66,   10.9], ["M9",  825.66,   16.9], ["M9",  825.66,   22.9],
+    ["M9",   14.54,   60.9], ["M9",   14.54,   66.9], ["M9",   14.54,   72.9],
+    ["M9",   20.10,   60.9], ["M9",   20.10,   66.9], ["M9",   20.10,   72.9],
+    ["M9",   25.66,   60.9], ["M9",   25.66,   66.9], ["M9",   25.66,   72.9],
+    ["M9",   64.54,   60.9], ["M9",   64.54,   66.9], ["M9",   64.54,   72.9],
+    ["M9",   70.10,   60.9], ["M9",   70.10,   66.9], ["M9",   70.10,   72.9],
+    ["M9",   75.66,   60.9], ["M9",   75.66,   66.9], ["M9",   75.66,   72.9],
+    ["M9",  114.54,   60.9], ["M9",  114.54,   66.9], ["M9",  114.54,   72.9],
+    ["M9",  120.10,   60.9], ["M9",  120.10,   66.9], ["M9",  120.10,   72.9],
+    ["M9",  125.66,   60.9], ["M9",  125.66,   66.9], ["M9",  125.66,   72.9],
+    ["M9",  164.54,   60.9], ["M9",  164.54,   66.9], ["M9",  164.54,   72.9],
+    ["M9",  170.10,   60.9], ["M9",  170.10,   66.9], ["M9",  170.10,   72.9],
+    ["M9",  175.66,   60.9], ["M9",  175.66,   66.9], ["M9",  175.66,   72.9],
+    ["M9",  214.54,   60.9], ["M9",  214.54,   66.9], ["M9",  214.54,   72.9],
+    ["M9",  220.10,   60.9], ["M9",  220.10,   66.9], ["M9",  220.10,   72.9],
+    ["M9",  225.66,   60.9], ["M9",  225.66,   66.9], ["M9",  225.66,   72.9],
+    ["M9",  264.54,   60.9], ["M9",  264.54,   66.9], ["M9",  264.54,   72.9],
+    ["M9",  270.10,   60.9], ["M9",  270.10,   66.9], ["M9",  270.10,   72.9],
+    ["M9",  275.66,   60.9], ["M9",  275.66,   66.9], ["M9",  275.66,   72.9],
+    ["M9",  314.54,   60.9], ["M9",  314.54,   66.9], ["M9",  314.54,   72.9],
+    ["M9",  320.10,   60.9], ["M9",  320.10,   66.9], ["M9",  320.10,   72.9],
+    ["M9",  325.66,   60.9], ["M9",  325.66,   66.9], ["M9",  325.66,   72.9],
+    ["M9",  364.54,   60.9], ["M9",  364.54,   66.9], ["M9",  364.54,   72.9],
+    ["M9",  370.10,   60.9], ["M9",  370.10,   66.9], ["M9",  370.10,   72.9],
+    ["M9",  375.66,   60.9], ["M9",  375.66,   66.9], ["M9",  375.66,   72.9],
+    ["M9",  414.54,   60.9], ["M9",  414.54,   66.9], ["M9",  414.54,   72.9],
+    ["M9",  420.10,   60.9], ["M9",  420.10,   66.9], ["M9",  420.10,   72.9],
+    ["M9",  425.66,   60.9], ["M9",  425.66,   66.9], ["M9",  425.66,   72.9],
+    ["M9",  464.54,   60.9], ["M9",  464.54,   66.9], ["M9",  464.54,   72.9],
+    ["M9",  470.10,   60.9], ["M9",  470.10,   66.9], ["M9",  470.10,   72.9],
+    ["M9",  475.66,   60.9], ["M9",  475.66,   66.9], ["M9",  475.66,   72.9],
+    ["M9",  514.54,   60.9], ["M9",  514.54,   66.9], ["M9",  514.54,   72.9],
+    ["M9",  520.10,   60.9], ["M9",  520.10,   66.9], ["M9",  520.10,   72.9],
+    ["M9",  525.66,   60.9], ["M9",  525.66,   66.9], ["M9",  525.66,   72.9],
+    ["M9",  564.54,   60.9], ["M9",  564.54,   66.9], ["M9",  564.54,   72.9],
+    ["M9",  570.10,   60.9], ["M9",  570.10,   66.9], ["M9",  570.10,   72.9],
+    ["M9",  575.66,   60.9], ["M9",  575.66,   66.9], ["M9",  575.66,   72.9],
+    ["M9",  614.54,   60.9], ["M9",  614.54,   66.9], ["M9",  614.54,   72.9],
+    ["M9",  620.10,   60.9], ["M9",  620.10,   66.9], ["M9",  620.10,   72.9],
+    ["M9",  625.66,   60.9], ["M9",  625.66,   66.9], ["M9",  625.66,   72.9],
+    ["M9",  664.54,   60.9], ["M9",  664.54,   66.9], ["M9",  664.54,   72.9],
+    ["M9",  670.10,   60.9], ["M9",  670.10,   66.9], ["M9",  670.10,   72.9],
+    ["M9",  675.66,   60.9], ["M9",  675.66,   66.9], ["M9",  675.66,   72.9],
+    ["M9",  714.54,   60.9], ["M9",  714.54,   66.9], ["M9",  714.54,   72.9],
+    ["M9",  720.10,   60.9], ["M9",  720.10,   66.9], ["M9",  720.10,   72.9],
+    ["M9",  725.66,   60.9], ["M9",  725.66,   66.9], ["M9",  725.66,   72.9],
+    ["M9",  764.54,   60.9], ["M9",  764.54,   66.9], ["M9",  764.54,   72.9],
+    ["M9",  770.10,   60.9], ["M9",  770.10,   66.9], ["M9",  770.10,   72.9],
+    ["M9",  775.66,   60.9], ["M9",  775.66,   66.9], ["M9",  775.66,   72.9],
+    ["M9",  814.54,   60.9], ["M9",  814.54,   66.9], ["M9",  814.54,   72.9],
+    ["M9",  820.10,   60.9], ["M9",  820.10,   66.9], ["M9",  820.10,   72.9],
+    ["M9",  825.66,   60.9], ["M9",  825.66,   66.9], ["M9",  825.66,   72.9],
+    ["M9",   14.54,  110.9], ["M9",   14.54,  116.9], ["M9",   14.54,  122.9],
+    ["M9",   20.10,  110.9], ["M9",   20.10,  116.9], ["M9",   20.10,  122.9],
+    ["M9",   25.66,  110.9], ["M9",   25.66,  116.9], ["M9",   25.66,  122.9],
+    ["M9",   64.54,  110.9], ["M9",   64.54,  116.9], ["M9",   64.54,  122.9],
+    ["M9",   70.10,  110.9], ["M9",   70.10,  116.9], ["M9",   70.10,  122.9],
+    ["M9",   75.66,  110.9], ["M9",   75.66,  116.9], ["M9",   75.66,  122.9],
+    ["M9",  114.54,  110.9], ["M9",  114.54,  116.9], ["M9",  114.54,  122.9],
+    ["M9",  120.10,  110.9], ["M9",  120.10,  116.9], ["M9",  120.10,  122.9],
+    ["M9",  125.66,  110.9], ["M9",  125.66,  116.9], ["M9",  125.66,  122.9],
+    ["M9",  164.54,  110.9], ["M9",  164.54,  116.9], ["M9",  164.54,  122.9],
+    ["M9",  170.10,  110.9], ["M9",  170.10,  116.9], ["M9",  170.10,  122.9],
+    ["M9",  175.66,  110.9], ["M9",  175.66,  116.9], ["M9",  175.66,  122.9],
+    ["M9",  214.54,  110.9], ["M9",  214.54,  116.9], ["M9",  214.54,  122.9],
+    ["M9",  220.10,  110.9], ["M9",  220.10,  116.9], ["M9",  220.10,  122.9],
+    ["M9",  225.66,  110.9], ["M9",  225.66,  116.9], ["M9",  225.66,  122.9],
+    ["M9",  264.54,  110.9], ["M9",  264.54,  116.9], ["M9",  264.54,  122.9],
+    ["M9",  270.10,  110.9], ["M9",  270.10,  116.9], ["M9",  270.10,  122.9],
+    ["M9",  275.66,  110.9], ["M9",  275.66,  116.9], ["M9",  275.66,  122.9],
+    ["M9",  314.54,  110.9], ["M9",  314.54,  116.9], ["M9",  314.54,  122.9],
+    ["M9",  320.10,  110.9], ["M9",  320.10,  116.9], ["M9",  320.10,  122.9],
+    ["M9",  325.66,  110.9], ["M9",  325.66,  116.9], ["M9",  325.66,  122.9],
+    ["M9",  364.54,  110.9], ["M9",  364.54,  116.9], ["M9",  364.54,  122.9],
+    ["M9",  370.10,  110.9], ["M9",  370.10,  116.9], ["M9",  370.10,  122.9],
+    ["M9",  375.66,  110.9], ["M9",  375.66,  116.9], ["M9",  375.66,  122.9],
+    ["M9",  414.54,  110.9], ["M9",  414.54,  116.9], ["M9",  414.54,  122.9],
+    ["M9",  420.10,  110.9], ["M9",  420.10,  116.9], ["M9",  420.10,  122.9],
+    ["M9",  425.66,  110.9], ["M9",  425.66,  116.9], ["M9",  425.66,  122.9],
+    ["M9",  464.54,  110.9], ["M9",  464.54,  116.9], ["M9",  464.54,  122.9],
+    ["M9",  470.10,  110.9], ["M9",  470.10,  116.9], ["M9",  470.10,  122.9],
+    ["M9",  475.66,  110.9], ["M9",  475.66,  116.9], ["M9",  475.66,  122.9],
+    ["M9",  514.54,  110.9], ["M9",  514.54,  116.9], ["M9",  514.54,  122.9],
+    ["M9",  520.10,  110.9], ["M9",  520.10,  116.9], ["M9",  520.10,  122.9],
+    ["M9",  525.66,  110.9], ["M9",  525.66,  116.9], ["M9",  525.66,  122.9],
+    ["M9",  564.54,  110.9], ["M9",  564.54,  116.9], ["M9",  564.54,  122.9],
+    ["M9",  570.10,  110.9], ["M9",  570.10,  116.9], ["M9",  570.10,  122.9],
+    ["M9",  575.66,  110.9], ["M9",  575.66,  116.9], ["M9",  575.66,  122.9],
+    ["M9",  614.54,  110.9], ["M9",  614.54,  116.9], ["M9",  614.54,  122.9],
+    ["M9",  620.10,  110.9], ["M9",  620.10,  116.9], ["M9",  620.10,  122.9],
+    ["M9",  625.66,  110.9], ["M9",  625.66,  116.9], ["M9",  625.66,  122.9],
+    ["M9",  664.54,  110.9], ["M9",  664.54,  116.9], ["M9",  664.54,  122.9],
+    ["M9",  670.10,  110.9], ["M9",  670.10,  116.9], ["M9",  670.10,  122.9],
+    ["M9",  675.66,  110.9], ["M9",  675.66,  116.9], ["M9",  675.66,  122.9],
+    ["M9",  714.54,  110.9], ["M9",  714.54,  116.9], ["M9",  714.54,  122.9],
+    ["M9",  720.10,  110.9], ["M9",  720.10,  116.9], ["M9",  720.10,  122.9],
+    ["M9",  725.66,  110.9], ["M9",  725.66,  116.9], ["M9",  725.66,  122.9],
+    ["M9",  764.54,  110.9], ["M9",  764.54,  116.9], ["M9",  764.54,  122.9],
+    ["M9",  770.10,  110.9], ["M9",  770.10,  116.9], ["M9",  770.10,  122.9],
+    ["M9",  775.66,  110.9], ["M9",  775.66,  116.9], ["M9",  775.66,  122.9],
+    ["M9",  814.54,  110.9], ["M9",  814.54,  116.9], ["M9",  814.54,  122.9],
+    ["M9",  820.10,  110.9], ["M9",  820.10,  116.9], ["M9",  820.10,  122.9],
+    ["M9",  825.66,  110.9], ["M9",  825.66,  116.9], ["M9",  825.66,  122.9],
+    ["M9",   14.54,  160.9], ["M9",   14.54,  166.9], ["M9",   14.54,  172.9],
+    ["M9",   20.10,  160.9], ["M9",   20.10,  166.9], ["M9",   20.10,  172.9],
+    ["M9",   25.66,  160.9], ["M9",   25.66,  166.9], ["M9",   25.66,  172.9],
+    ["M9",   64.54,  160.9], ["M9",   64.54,  166.9], ["M9",   64.54,  172.9],
+    ["M9",   70.10,  160.9], ["M9",   70.10,  166.9], ["M9",   70.10,  172.9],
+    ["M9",   75.66,  160.9], ["M9",   75.66,  166.9], ["M9",   75.66,  172.9],
+    ["M9",  114.54,  160.9], ["M9",  114.54,  166.9], ["M9",  114.54,  172.9],
+    ["M9",  120.10,  160.9], ["M9",  120.10,  166.9], ["M9",  120.10,  172.9],
+    ["M9",  125.66,  160.9], ["M9",  125.66,  166.9], ["M9",  125.66,  172.9],
+    ["M9",  164.54,  160.9], ["M9",  164.54,  166.9], ["M9",  164.54,  172.9],
+    ["M9",  170.10,  160.9], ["M9",  170.10,  166.9], ["M9",  170.10,  172.9],
+    ["M9",  175.66,  160.9], ["M9",  175.66,  166.9], ["M9",  175.66,  172.9],
+    ["M9",  214.54,  160.9], ["M9",  214.54,  166.9], ["M9",  214.54,  172.9],
+    ["M9",  220.10,  160.9], ["M9",  220.10,  166.9], ["M9",  220.10,  172.9],
+    ["M9",  225.66,  160.9], ["M9",  225.66,  166.9], ["M9",  225.66,  172.9],
+    ["M9",  264.54,  160.9], ["M9",  264.54,  166.9], ["M9",  264.54,  172.9],
+    ["M9",  270.10,  160.9], ["M9",  270.10,  166.9], ["M9",  270.10,  172.9],
+    ["M9",  275.66,  160.9], ["M9",  275.66,  166.9], ["M9",  275.66,  172.9],
+    ["M9",  314.54,  160.9], ["M9",  314.54,  166.9], ["M9",  314.54,  172.9],
+    ["M9",  320.10,  160.9], ["M9",  320.10,  166.9], ["M9",  320.10,  172.9],
+    ["M9",  325.66,  160.9], ["M9",  325.66,  166.9], ["M9",  325.66,  172.9],
+    ["M9",  364.54,  160.9], ["M9",  364.54,  166.9], ["M9",  364.54,  172.9],
+    ["M9",  370.10,  160.9], ["M9",  370.10,  166.9], ["M9",  370.10,  172.9],
+    ["M9",  375.66,  160.9], ["M9",  375.66,  166.9], ["M9",  375.66,  172.9],
+    ["M9",  414.54,  160.9], ["M9",  414.54,  166.9], ["M9",  414.54,  172.9],
+    ["M9",  420.10,  160.9], ["M9",  420.10,  166.9], ["M9",  420.10,  172.9],
+    ["M9",  425.66,  160.9], ["M9",  425.66,  166.9], ["M9",  425.66,  172.9],
+    ["M9",  464.54,  160.9], ["M9",  464.54,  166.9], ["M9",  464.54,  172.9],
+    ["M9",  470.10,  160.9], ["M9",  470.10,  166.9], ["M9",  470.10,  172.9],
+    ["M9",  475.66,  160.9], ["M9",  475.66,  166.9], ["M9",  475.66,  172.9],
+    ["M9",  514.54,  160.9], ["M9",  514.54,  166.9], ["M9",  514.54,  172.9],
+    ["M9",  520.10,  160.9], ["M9",  520.10,  166.9], ["M9",  520.10,  172.9],
+    ["M9",  525.66,  160.9], ["M9",  525.66,  166.9], ["M9",  525.66,  172.9],
+    ["M9",  564.54,  160.9], ["M9",  564.54,  166.9], ["M9",  564.54,  172.9],
+    ["M9",  570.10,  160.9], ["M9",  570.10,  166.9], ["M9",  570.10,  172.9],
+    ["M9",  575.66,  160.9], ["M9",  575.66,  166.9], ["M9",  575.66,  172.9],
+    ["M9",  614.54,  160.9], ["M9",  614.54,  166.9], ["M9",  614.54,  172.9],
+    ["M9",  620.10,  160.9], ["M9",  620.10,  166.9], ["M9",  620.10,  172.9],
+    ["M9",  625.66,  160.9], ["M9",  625.66,  166.9], ["M9",  625.66,  172.9],
+    ["M9",  664.54,  160.9], ["M9",  664.54,  166.9], ["M9",  664.54,  172.9],
+    ["M9",  670.10,  160.9], ["M9",  670.10,  166.9], ["M9",  670.10,  172.9],
+    ["M9",  675.66,  160.9], ["M9",  675.66,  166.9], ["M9",  675.66,  172.9],
+    ["M9",  714.54,  160.9], ["M9",  714.54,  166.9], ["M9",  714.54,  172.9],
+    ["M9",  720.10,  160.9], ["M9",  720.10,  166.9], ["M9",  720.10,  172.9],
+    ["M9",  725.66,  160.9], ["M9",  725.66,  166.9], ["M9",  725.66,  172.9],
+    ["M9",  764.54,  160.9], ["M9",  764.54,  166.9], ["M9",  764.54,  172.9],
+    ["M9",  770.10,  160.9], ["M9",  770.10,  166.9], ["M9",  770.10,  172.9],
+    ["M9",  775.66,  160.9], ["M9",  775.66,  166.9], ["M9",  775.66,  172.9],
+    ["M9",  814.54,  160.9], ["M9",  814.54,  166.9], ["M9",  814.54,  172.9],
+    ["M9",  820.10,  160.9], ["M9",  820.10,  166.9], ["M9",  820.10,  172.9],
+    ["M9",  825.66,  160.9], ["M9",  825.66,  166.9], ["M9",  825.66,  172.9]
 ]
 sources.VSS = [
-    ["M9",    45.1,   35.9], ["M9",    45.1,   41.9], ["M9",    45.1,   47.9],
-    ["M9",    95.1,   35.9], ["M9",    95.1,   41.9], ["M9",    95.1,   47.9],
-    ["M9",   145.1,   35.9], ["M9",   145.1,   41.9], ["M9",   145.1,   47.9],
-    ["M9",   195.1,   35.9], ["M9",   195.1,   41.9], ["M9",   195.1,   47.9],
-    ["M9",   245.1,   35.9], ["M9",   245.1,   41.9], ["M9",   245.1,   47.9],
-    ["M9",   295.1,   35.9], ["M9",   295.1,   41.9], ["M9",   295.1,   47.9],
-    ["M9",   345.1,   35.9], ["M9",   345.1,   41.9], ["M9",   345.1,   47.9],
-    ["M9",   395.1,   35.9], ["M9",   395.1,   41.9], ["M9",   395.1,   47.9],
-    ["M9",   445.1,   35.9], ["M9",   445.1,   41.9], ["M9",   445.1,   47.9],
-    ["M9",   495.1,   35.9], ["M9",   495.1,   41.9], ["M9",   495.1,   47.9],
-    ["M9",   545.1,   35.9], ["M9",   545.1,   41.9], ["M9",   545.1,   47.9],
-    ["M9",   595.1,   35.9], ["M9",   595.1,   41.9], ["M9",   595.1,   47.9],
-    ["M9",   645.1,   35.9], ["M9",   645.1,   41.9], ["M9",   645.1,   47.9],
-    ["M9",   695.1,   35.9], ["M9",   695.1,   41.9], ["M9",   695.1,   47.9],
-    ["M9",   745.1,   35.9], ["M9",   745.1,   41.9], ["M9",   745.1,   47.9],
-    ["M9",   795.1,   35.9], ["M9",   795.1,   41.9], ["M9",   795.1,   47.9],
-    ["M9",   845.1,   35.9], ["M9",   845.1,   41.9], ["M9",   845.1,   47.9],
-    ["M9",    45.1,   85.9], ["M9",    45.1,   91.9], ["M9",    45.1,   97.9],
-    ["M9",    95.1,   85.9], ["M9",    95.1,   91.9], ["M9",    95.1,   97.9],
-    ["M9",   145.1,   85.9], ["M9",   145.1,   91.9], ["M9",   145.1,   97.9],
-    ["M9",   195.1,   85.9], ["M9",   195.1,   91.9], ["M9",   195.1,   97.9],
-    ["M9",   245.1,   85.9], ["M9",   245.1,   91.9], ["M9",   245.1,   97.9],
-    ["M9",   295.1,   85.9], ["M9",   295.1,   91.9], ["M9",   295.1,   97.9],
-    ["M9",   345.1,   85.9], ["M9",   345.1,   91.9], ["M9",   345.1,   97.9],
-    ["M9",   395.1,   85.9], ["M9",   395.1,   91.9], ["M9",   395.1,   97.9],
-    ["M9",   445.1,   85.9], ["M9",   445.1,   91.9], ["M9",   445.1,   97.9],
-    ["M9",   495.1,   85.9], ["M9",   495.1,   91.9], ["M9",   495.1,   97.9],
-    ["M9",   545.1,   85.9], ["M9",   545.1,   91.9], ["M9",   545.1,   97.9],
-    ["M9",   595.1,   85.9], ["M9",   595.1,   91.9], ["M9",   595.1,   97.9],
-    ["M9",   645.1,   85.9], ["M9",   645.1,   91.9], ["M9",   645.1,   97.9],
-    ["M9",   695.1,   85.9], ["M9",   695.1,   91.9], ["M9",   695.1,   97.9],
-    ["M9",   745.1,   85.9], ["M9",   745.1,   91.9], ["M9",   745.1,   97.9],
-    ["M9",   795.1,   85.9], ["M9",   795.1,   91.9], ["M9",   795.1,   97.9],
-    ["M9",   845.1,   85.9], ["M9",   845.1,   91.9], ["M9",   845.1,   97.9],
-    ["M9",    45.1,  135.9], ["M9",    45.1,  141.9], ["M9",    45.1,  147.9],
-    ["M9",    95.1,  135.9], ["M9",    95.1,  141.9], ["M9",    95.1,  147.9],
-    ["M9",   145.1,  135.9], ["M9",   145.1,  141.9], ["M9",   145.1,  147.9],
-    ["M9",   195.1,  135.9], ["M9",   195.1,  141.9], ["M9",   195.1,  147.9],
-    ["M9",   245.1,  135.9], ["M9",   245.1,  141.9], ["M9",   245.1,  147.9],
-    ["M9",   295.1,  135.9], ["M9",   295.1,  141.9], ["M9",   295.1,  147.9],
-    ["M9",   345.1,  135.9], ["M9",   345.1,  141.9], ["M9",   345.1,  147.9],
-    ["M9",   395.1,  135.9], ["M9",   395.1,  141.9], ["M9",   395.1,  147.9],
-    ["M9",   445.1,  135.9], ["M9",   445.1,  141.9], ["M9",   445.1,  147.9],
-    ["M9",   495.1,  135.9], ["M9",   495.1,  141.9], ["M9",   495.1,  147.9],
-    ["M9",   545.1,  135.9], ["M9",   545.1,  141.9], ["M9",   545.1,  147.9],
-    ["M9",   595.1,  135.9], ["M9",   595.1,  141.9], ["M9",   595.1,  147.9],
-    ["M9",   645.1,  135.9], ["M9",   645.1,  141.9], ["M9",   645.1,  147.9],
-    ["M9",   695.1,  135.9], ["M9",   695.1,  141.9], ["M9",   695.1,  147.9],
-    ["M9",   745.1,  135.9], ["M9",   745.1,  141.9], ["M9",   745.1,  147.9],
-    ["M9",   795.1,  135.9], ["M9",   795.1,  141.9], ["M9",   795.1,  147.9],
-    ["M9",   845.1,  135.9], ["M9",   845.1,  141.9], ["M9",   845.1,  147.9],
-    ["M9",    45.1,  185.9], ["M9",    45.1,  191.9], ["M9",    45.1,  197.9],
-    ["M9",    95.1,  185.9], ["M9",    95.1,  191.9], ["M9",    95.1,  197.9],
-    ["M9",   145.1,  185.9], ["M9",   145.1,  191.9], ["M9",   145.1,  197.9],
-    ["M9",   195.1,  185.9], ["M9",   195.1,  191.9], ["M9",   195.1,  197.9],
-    ["M9",   245.1,  185.9], ["M9",   245.1,  191.9], ["M9",   245.1,  197.9],
-    ["M9",   295.1,  185.9], ["M9",   295.1,  191.9], ["M9",   295.1,  197.9],
-    ["M9",   345.1,  185.9], ["M9",   345.1,  191.9], ["M9",   345.1,  197.9],
-    ["M9",   395.1,  185.9], ["M9",   395.1,  191.9], ["M9",   395.1,  197.9],
-    ["M9",   445.1,  185.9], ["M9",   445.1,  191.9], ["M9",   445.1,  197.9],
-    ["M9",   495.1,  185.9], ["M9",   495.1,  191.9], ["M9",   495.1,  197.9],
-    ["M9",   545.1,  185.9], ["M9",   545.1,  191.9], ["M9",   545.1,  197.9],
-    ["M9",   595.1,  185.9], ["M9",   595.1,  191.9], ["M9",   595.1,  197.9],
-    ["M9",   645.1,  185.9], ["M9",   645.1,  191.9], ["M9",   645.1,  197.9],
-    ["M9",   695.1,  185.9], ["M9",   695.1,  191.9], ["M9",   695.1,  197.9],
-    ["M9",   745.1,  185.9], ["M9",   745.1,  191.9], ["M9",   745.1,  197.9],
-    ["M9",   795.1,  185.9], ["M9",   795.1,  191.9], ["M9",   795.1,  197.9],
-    ["M9",   845.1,  185.9], ["M9",   845.1,  191.9], ["M9",   845.1,  197.9]
+    ["M9",   39.54,   35.9], ["M9",   39.54,   41.9], ["M9",   39.54,   47.9],
+    ["M9",   45.10,   35.9], ["M9",   45.10,   41.9], ["M9",   45.10,   47.9],
+    ["M9",   50.66,   35.9], ["M9",   50.66,   41.9], ["M9",   50.66,   47.9],
+    ["M9",   89.54,   35.9], ["M9",   89.54,   41.9], ["M9",   89.54,   47.9],
+    ["M9",   95.10,   35.9], ["M9",   95.10,   41.9], ["M9",   95.10,   47.9],
+    ["M9",  100.66,   35.9], ["M9",  100.66,   41.9], ["M9",  100.66,   47.9],
+    ["M9",  139.54,   35.9], ["M9",  139.54,   41.9], ["M9",  139.54,   47.9],
+    ["M9",  145.10,   35.9], ["M9",  145.10,   41.9], ["M9",  145.10,   47.9],
+    ["M9",  150.66,   35.9], ["M9",  150.66,   41.9], ["M9",  150.66,   47.9],
+    ["M9",  189.54,   35.9], ["M9",  189.54,   41.9], ["M9",  189.54,   47.9],
+    ["M9",  195.10,   35.9], ["M9",  195.10,   41.9], ["M9",  195.10,   47.9],
+    ["M9",  200.66,   35.9], ["M9",  200.66,   41.9], ["M9",  200.66,   47.9],
+    ["M9",  239.54,   35.9], ["M9",  239.54,   41.9], ["M9",  239.54,   47.9],
+    ["M9",  245.10,   35.9], ["M9",  245.10,   41.9], ["M9",  245.10,   47.9],
+    ["M9",  250.66,   35.9], ["M9",  250.66,   41.9], ["M9",  250.66,   47.9],
+    ["M9",  289.54,   35.9], ["M9",  289.54,   41.9], ["M9",  289.54,   47.9],
+    ["M9",  295.10,   35.9], ["M9",  295.10,   41.9], ["M9",  295.10,   47.9],
+    ["M9",  300.66,   35.9], ["M9",  300.66,   41.9], ["M9",  300.66,   47.9],
+    ["M9",  339.54,   35.9], ["M9",  339.54,   41.9], ["M9",  339.54,   47.9],
+    ["M9",  345.10,   35.9], ["M9",  345.10,   41.9], ["M9",  345.10,   47.9],
+    ["M9",  350.66,   35.9], ["M9",  350.66,   41.9], ["M9",  350.66,   47.9],
+    ["M9",  389.54,   35.9], ["M9",  389.54,   41.9], ["M9",  389.54,   47.9],
+    ["M9",  395.10,   35.9], ["M9",  395.10,   41.9], ["M9",  395.10,   47.9],
+    ["M9",  400.66,   35.9], ["M9",  400.66,   41.9], ["M9",  400.66,   47.9],
+    ["M9",  439.54,   35.9], ["M9",  439.54,   41.9], ["M9",  439.54,   47.9],
+    ["M9",  445.10,   35.9], ["M9",  445.10,   41.9], ["M9",  445.10,   47.9],
+    ["M9",  450.66,   35.9], ["M9",  450.66,   41.9], ["M9",  450.66,   47.9],
+    ["M9",  489.54,   35.9], ["M9",  489.54,   41.9], ["M9",  489.54,   47.9],
+    ["M9",  495.10,   35.9], ["M9",  495.10,   41.9], ["M9",  495.10,   47.9],
+    ["M9",  500.66,   35.9], ["M9",  500.66,   41.9], ["M9",  500.66,   47.9],
+    ["M9",  539.54,   35.9], ["M9",  539.54,   41.9], ["M9",  539.54,   47.9],
+    ["M9",  545.10,   35.9], ["M9",  545.10,   41.9], ["M9",  545.10,   47.9],
+    ["M9",  550.66,   35.9], ["M9",  550.66,   41.9], ["M9",  550.66,   47.9],
+    ["M9",  589.54,   35.9], ["M9",  589.54,   41.9], ["M9",  589.54,   47.9],
+    ["M9",  595.10,   35.9], ["M9",  595.10,   41.9], ["M9",  595.10,   47.9],
+    ["M9",  600.66,   35.9], ["M9",  600.66,   41.9], ["M9",  600.66,   47.9],
+    ["M9",  639.54,   35.9], ["M9",  639.54,   41.9], ["M9",  639.54,   47.9],
+    ["M9",  645.10,   35.9], ["M9",  645.10,   41.9], ["M9",  645.10,   47.9],
+    ["M9",  650.66,   35.9], ["M9",  650.66,   41.9], ["M9",  650.66,   47.9],
+    ["M9",  689.54,   35.9], ["M9",  689.54,   41.9], ["M9",  689.54,   47.9],
+    ["M9",  695.10,   35.9], ["M9",  695.10,   41.9], ["M9",  695.10,   47.9],
+    ["M9",  700.66,   35.9], ["M9",  700.66,   41.9], ["M9",  700.66,   47.9],
+    ["M9",  739.54,   35.9], ["M9",  739.54,   41.9], ["M9",  739.54,   47.9],
+    ["M9",  745.10,   35.9], ["M9",  745.10,   41.9], ["M9",  745.10,   47.9],
+    ["M9",  750.66,   35.9], ["M9",  750.66,   41.9], ["M9",  750.66,   47.9],
+    ["M9",  789.54,   35.9], ["M9",  789.54,   41.9], ["M9",  789.54,   47.9],
+    ["M9",  795.10,   35.9], ["M9",  795.10,   41.9], ["M9",  795.10,   47.9],
+    ["M9",  800.66,   35.9], ["M9",  800.66,   41.9], ["M9",  800.66,   47.9],
+    ["M9",  839.54,   35.9], ["M9",  839.54,   41.9], ["M9",  839.54,   47.9],
+    ["M9",  845.10,   35.9], ["M9",  845.10,   41.9], ["M9",  845.10,   47.9],
+    ["M9",  850.66,   35.9], ["M9",  850.66,   41.9], ["M9",  850.66,   47.9],
+    ["M9",   39.54,   85.9], ["M9",   39.54,   91.9], ["M9",   39.54,   97.9],
+    ["M9",   45.10,   85.9], ["M9",   45.10,   91.9], ["M9",   45.10,   97.9],
+    ["M9",   50.66,   85.9], ["M9",   50.66,   91.9], ["M9",   50.66,   97.9],
+    ["M9",   89.54,   85.9], ["M9",   89.54,   91.9], ["M9",   89.54,   97.9],
+    ["M9",   95.10,   85.9], ["M9",   95.10,   91.9], ["M9",   95.10,   97.9],
+    ["M9",  100.66,   85.9], ["M9",  100.66,   91.9], ["M9",  100.66,   97.9],
+    ["M9",  139.54,   85.9], ["M9",  139.54,   91.9], ["M9",  139.54,   97.9],
+    ["M9",  145.10,   85.9], ["M9",  145.10,   91.9], ["M9",  145.10,   97.9],
+    ["M9",  150.66,   85.9], ["M9",  150.66,   91.9], ["M9",  150.66,   97.9],
+    ["M9",  189.54,   85.9], ["M9",  189.54,   91.9], ["M9",  189.54,   97.9],
+    ["M9",  195.10,   85.9], ["M9",  195.10,   91.9], ["M9",  195.10,   97.9],
+    ["M9",  200.66,   85.9], ["M9",  200.66,   91.9], ["M9",  200.66,   97.9],
+    ["M9",  239.54,   85.9], ["M9",  239.54,   91.9], ["M9",  239.54,   97.9],
+    ["M9",  245.10,   85.9], ["M9",  245.10,   91.9], ["M9",  245.10,   97.9],
+    ["M9",  250.66,   85.9], ["M9",  250.66,   91.9], ["M9",  250.66,   97.9],
+    ["M9",  289.54,   85.9], ["M9",  289.54,   91.9], ["M9",  289.54,   97.9],
+    ["M9",  295.10,   85.9], ["M9",  295.10,   91.9], ["M9",  295.10,   97.9],
+    ["M9",  300.66,   85.9], ["M9",  300.66,   91.9], ["M9",  300.66,   97.9],
+    ["M9",  339.54,   85.9], ["M9",  339.54,   91.9], ["M9",  339.54,   97.9],
+    ["M9",  345.10,   85.9], ["M9",  345.10,   91.9], ["M9",  345.10,   97.9],
+    ["M9",  350.66,   85.9], ["M9",  350.66,   91.9], ["M9",  350.66,   97.9],
+    ["M9",  389.54,   85.9], ["M9",  389.54,   91.9], ["M9",  389.54,   97.9],
+    ["M9",  395.10,   85.9], ["M9",  395.10,   91.9], ["M9",  395.10,   97.9],
+    ["M9",  400.66,   85.9], ["M9",  400.66,   91.9], ["M9",  400.66,   97.9],
+    ["M9",  439.54,   85.9], ["M9",  439.54,   91.9], ["M9",  439.54,   97.9],
+    ["M9",  445.10,   85.9], ["M9",  445.10,   91.9], ["M9",  445.10,   97.9],
+    ["M9",  450.66,   85.9], ["M9",  450.66,   91.9], ["M9",  450.66,   97.9],
+    ["M9",  489.54,   85.9], ["M9",  489.54,   91.9], ["M9",  489.54,   97.9],
+    ["M9",  495.10,   85.9], ["M9",  495.10,   91.9], ["M9",  495.10,   97.9],
+    ["M9",  500.66,   85.9], ["M9",  500.66,   91.9], ["M9",  500.66,   97.9],
+    ["M9",  539.54,   85.9], ["M9",  539.54,   91.9], ["M9",  539.54,   97.9],
+    ["M9",  545.10,   85.9], ["M9",  545.10,   91.9], ["M9",  545.10,   97.9],
+    ["M9",  550.66,   85.9], ["M9",  550.66,   91.9], ["M9",  550.66,   97.9],
+    ["M9",  589.54,   85.9], ["M9",  589.54,   91.9], ["M9",  589.54,   97.9],
+    ["M9",  595.10,   85.9], ["M9",  595.10,   91.9], ["M9",  595.10,   97.9],
+    ["M9",  600.66,   85.9], ["M9",  600.66,   91.9], ["M9",  600.66,   97.9],
+    ["M9",  639.54,   85.9], ["M9",  639.54,   91.9], ["M9",  639.54,   97.9],
+    ["M9",  645.10,   85.9], ["M9",  645.10,   91.9], ["M9",  645.10,   97.9],
+    ["M9",  650.66,   85.9], ["M9",  650.66,   91.9], ["M9",  650.66,   97.9],
+    ["M9",  689.54,   85.9], ["M9",  689.54,   91.9], ["M9",  689.54,   97.9],
+    ["M9",  695.10,   85.9], ["M9",  695.10,   91.9], ["M9",  695.10,   97.9],
+    ["M9",  700.66,   85.9], ["M9",  700.66,   91.9], ["M9",  700.66,   97.9],
+    ["M9",  739.54,   85.9], ["M9",  739.54,   91.9], ["M9",  739.54,   97.9],
+    ["M9",  745.10,   85.9], ["M9",  745.10,   91.9], ["M9",  745.10,   97.9],
+    ["M9",  750.66,   85.9], ["M9",  750.66,   91.9], ["M9",  750.66,   97.9],
+    ["M9",  789.54,   85.9], ["M9",  789.54,   91.9], ["M9",  789.54,   97.9],
+    ["M9",  795.10,   85.9], ["M9",  795.10,   91.9], ["M9",  795.10,   97.9],
+    ["M9",  800.66,   85.9], ["M9",  800.66,   91.9], ["M9",  800.66,   97.9],
+    ["M9",  839.54,   85.9], ["M9",  839.54,   91.9], ["M9",  839.54,   97.9],
+    ["M9",  845.10,   85.9], ["M9",  845.10,   91.9], ["M9",  845.10,   97.9],
+    ["M9",  850.66,   85.9], ["M9",  850.66,   91.9], ["M9",  850.66,   97.9],
+    ["M9",   39.54,  135.9], ["M9",   39.54,  141.9], ["M9",   39.54,  147.9],
+    ["M9",   45.10,  135.9], ["M9",   45.10,  141.9], ["M9",   45.10,  147.9],
+    ["M9",   50.66,  135.9], ["M9",   50.66,  141.9], ["M9",   50.66,  147.9],
+    ["M9",   89.54,  135.9], ["M9",   89.54,  141.9], ["M9",   89.54,  147.9],
+    ["M9",   95.10,  135.9], ["M9",   95.10,  141.9], ["M9",   95.10,  147.9],
+    ["M9",  100.66,  135.9], ["M9",  100.66,  141.9], ["M9",  100.66,  147.9],
+    ["M9",  139.54,  135.9], ["M9",  139.54,  141.9], ["M9",  139.54,  147.9],
+    ["M9",  145.10,  135.9], ["M9",  145.10,  141.9], ["M9",  145.10,  147.9],
+    ["M9",  150.66,  135.9], ["M9",  150.66,  141.9], ["M9",  150.66,  147.9],
+    ["M9",  189.54,  135.9], ["M9",  189.54,  141.9], ["M9",  189.54,  147.9],
+    ["M9",  195.10,  135.9], ["M9",  195.10,  141.9], ["M9",  195.10,  147.9],
+    ["M9",  200.66,  135.9], ["M9",  200.66,  141.9], ["M9",  200.66,  147.9],
+    ["M9",  239.54,  135.9], ["M9",  239.54,  141.9], ["M9",  239.54,  147.9],
+    ["M9",  245.10,  135.9], ["M9",  245.10,  141.9], ["M9",  245.10,  147.9],
+    ["M9",  250.66,  135.9], ["M9",  250.66,  141.9], ["M9",  250.66,  147.9],
+    ["M9",  289.54,  135.9], ["M9",  289.54,  141.9], ["M9",  289.54,  147.9],
+    ["M9",  295.10,  135.9], ["M9",  295.10,  141.9], ["M9",  295.10,  147.9],
+    ["M9",  300.66,  135.9], ["M9",  300.66,  141.9], ["M9",  300.66,  147.9],
+    ["M9",  339.54,  135.9], ["M9",  339.54,  141.9], ["M9",  339.54,  147.9],
+    ["M9",  345.10,  135.9], ["M9",  345.10,  141.9], ["M9",  345.10,  147.9],
+    ["M9",  350.66,  135.9], ["M9",  350.66,  141.9], ["M9",  350.66,  147.9],
+    ["M9",  389.54,  135.9], ["M9",  389.54,  141.9], ["M9",  389.54,  147.9],
+    ["M9",  395.10,  135.9], ["M9",  395.10,  141.9], ["M9",  395.10,  147.9],
+    ["M9",  400.66,  135.9], ["M9",  400.66,  141.9], ["M9",  400.66,  147.9],
+    ["M9",  439.54,  135.9], ["M9",  439.54,  141.9], ["M9",  439.54,  147.9],
+    ["M9",  445.10,  135.9], ["M9",  445.10,  141.9], ["M9",  445.10,  147.9],
+    ["M9",  450.66,  135.9], ["M9",  450.66,  141.9], ["M9",  450.66,  147.9],
+    ["M9",  489.54,  135.9], ["M9",  489.54,  141.9], ["M9",  489.54,  147.9],
+    ["M9",  495.10,  135.9], ["M9",  495.10,  141.9], ["M9",  495.10,  147.9],
+    ["M9",  500.66,  135.9], ["M9",  500.66,  141.9], ["M9",  500.66,  147.9],
+    ["M9",  539.54,  135.9], ["M9",  539.54,  141.9], ["M9",  539.54,  147.9],
+    ["M9",  545.10,  135.9], ["M9",  545.10,  141.9], ["M9",  545.10,  147.9],
+    ["M9",  550.66,  135.9], ["M9",  550.66,  141.9], ["M9",  550.66,  147.9],
+    ["M9",  589.54,  135.9], ["M9",  589.54,  141.9], ["M9",  589.54,  147.9],
+    ["M9",  595.10,  135.9], ["M9",  595.10,  141.9], ["M9",  595.10,  147.9],
+    ["M9",  600.66,  135.9], ["M9",  600.66,  141.9], ["M9",  600.66,  147.9],
+    ["M9",  639.54,  135.9], ["M9",  639.54,  141.9], ["M9",  639.54,  147.9],
+    ["M9",  645.10,  135.9], ["M9",  645.10,  141.9], ["M9",  645.10,  147.9],
+    ["M9",  650.66,  135.9], ["M9",  650.66,  141.9], ["M9",  650.66,  147.9],
+    ["M9",  689.54,  135.9], ["M9",  689.54,  141.9], ["M9",  689.54,  147.9],
+    ["M9",  695.10,  135.9], ["M9",  695.10,  141.9], ["M9",  695.10,  147.9],
+    ["M9",  700.66,  135.9], ["M9",  700.66,  141.9], ["M9",  700.66,  147.9],
+    ["M9",  739.54,  135.9], ["M9",  739.54,  141.9], ["M9",  739.54,  147.9],
+    ["M9",  745.10,  135.9], ["M9",  745.10,  141.9], ["M9",  745.10,  147.9],
+    ["M9",  750.66,  135.9], ["M9",  750.66,  141.9], ["M9",  750.66,  147.9],
+    ["M9",  789.54,  135.9], ["M9",  789.54,  141.9], ["M9",  789.54,  147.9],
+    ["M9",  795.10,  135.9], ["M9",  795.10,  141.9], ["M9",  795.10,  147.9],
+    ["M9",  800.66,  135.9], ["M9",  800.66,  141.9], ["M9",  800.66,  147.9],
+    ["M9",  839.54,  135.9], ["M9",  839.54,  141.9], ["M9",  839.54,  147.9],
+    ["M9",  845.10,  135.9], ["M9",  845.10,  141.9], ["M9",  845.10,  147.9],
+    ["M9",  850.66,  135.9], ["M9",  850.66,  141.9], ["M9",  850.66,  147.9],
+    ["M9",   39.54,  185.9], ["M9",   39.54,  191.9], ["M9",   39.54,  197.9],
+    ["M9",   45.10,  185.9], ["M9",   45.10,  191.9], ["M9",   45.10,  197.9],
+    ["M9",   50.66,  185.9], ["M9",   50.66,  191.9], ["M9",   50.66,  197.9],
+    ["M9",   89.54,  185.9], ["M9",   89.54,  191.9], ["M9",   89.54,  197.9],
+    ["M9",   95.10,  185.9], ["M9",   95.10,  191.9], ["M9",   95.10,  197.9],
+    ["M9",  100.66,  185.9], ["M9",  100.66,  191.9], ["M9",  100.66,  197.9],
+    ["M9",  139.54,  185.9], ["M9",  139.54,  191.9], ["M9",  139.54,  197.9],
+    ["M9",  145.10,  185.9], ["M9",  145.10,  191.9], ["M9",  145.10,  197.9],
+    ["M9",  150.66,  185.9], ["M9",  150.66,  191.9], ["M9",  150.66,  197.9],
+    ["M9",  189.54,  185.9], ["M9",  189.54,  191.9], ["M9",  189.54,  197.9],
+    ["M9",  195.10,  185.9], ["M9",  195.10,  191.9], ["M9",  195.10,  197.9],
+    ["M9",  200.66,  185.9], ["M9",  200.66,  191.9], ["M9",  200.66,  197.9],
+    ["M9",  239.54,  185.9], ["M9",  239.54,  191.9], ["M9",  239.54,  197.9],
+    ["M9",  245.10,  185.9], ["M9",  245.10,  191.9], ["M9",  245.10,  197.9],
+    ["M9",  250.66,  185.9], ["M9",  250.66,  191.9], ["M9",  250.66,  197.9],
+    ["M9",  289.54,  185.9], ["M9",  289.54,  191.9], ["M9",  289.54,  197.9],
+    ["M9",  295.10,  185.9], ["M9",  295.10,  191.9], ["M9",  295.10,  197.9],
+    ["M9",  300.66,  185.9], ["M9",  300.66,  191.9], ["M9",  300.66,  197.9],
+    ["M9",  339.54,  185.9], ["M9",  339.54,  191.9], ["M9",  339.54,  197.9],
+    ["M9",  345.10,  185.9], ["M9",  345.10,  191.9], ["M9",  345.10,  197.9],
+    ["M9",  350.66,  185.9], ["M9",  350.66,  191.9], ["M9",  350.66,  197.9],
+    ["M9",  389.54,  185.9], ["M9",  389.54,  191.9], ["M9",  389.54,  197.9],
+    ["M9",  395.10,  185.9], ["M9",  395.10,  191.9], ["M9",  395.10,  197.9],
+    ["M9",  400.66,  185.9], ["M9",  400.66,  191.9], ["M9",  400.66,  197.9],
+    ["M9",  439.54,  185.9], ["M9",  439.54,  191.9], ["M9",  439.54,  197.9],
+    ["M9",  445.10,  185.9], ["M9",  445.10,  191.9], ["M9",  445.10,  197.9],
+    ["M9",  450.66,  185.9], ["M9",  450.66,  191.9], ["M9",  450.66,  197.9],
+    ["M9",  489.54,  185.9], ["M9",  489.54,  191.9], ["M9",  489.54,  197.9],
+    ["M9",  495.10,  185.9], ["M9",  495.10,  191.9], ["M9",  495.10,  197.9],
+    ["M9",  500.66,  185.9], ["M9",  500.66,  191.9], ["M9",  500.66,  197.9],
+    ["M9",  539.54,  185.9], ["M9",  539.54,  191.9], ["M9",  539.54,  197.9],
+    ["M9",  545.10,  185.9], ["M9",  545.10,  191.9], ["M9",  545.10,  197.9],
+    ["M9",  550.66,  185.9], ["M9",  550.66,  191.9], ["M9",  550.66,  197.9],
+    ["M9",  589.54,  185.9], ["M9",  589.54,  191.9], ["M9",  589.54,  197.9],
+    ["M9",  595.10,  185.9], ["M9",  595.10,  191.9], ["M9",  595.10,  197.9],
+    ["M9",  600.66,  185.9], ["M9",  600.66,  191.9], ["M9",  600.66,  197.9],
+    ["M9",  639.54,  185.9], ["M9",  639.54,  191.9], ["M9",  639.54,  197.9],
+    ["M9",  645.10,  185.9], ["M9",  645.10,  191.9], ["M9",  645.10,  197.9],
+    ["M9",  650.66,  185.9], ["M9",  650.66,  191.9], ["M9",  650.66,  197.9],
+    ["M9",  689.54,  185.9], ["M9",  689.54,  191.9], ["M9",  689.54,  197.9],
+    ["M9",  695.10,  185.9], ["M9",  695.10,  191.9], ["M9",  695.10,  197.9],
+    ["M9",  700.66,  185.9], ["M9",  700.66,  191.9], ["M9",  700.66,  197.9],
+    ["M9",  739.54,  185.9], ["M9",  739.54,  191.9], ["M9",  739.54,  197.9],
+    ["M9",  745.10,  185.9], ["M9",  745.10,  191.9], ["M9",  745.10,  197.9],
+    ["M9",  750.66,  185.9], ["M9",  750.66,  191.9], ["M9",  750.66,  197.9],
+    ["M9",  789.54,  185.9], ["M9",  789.54,  191.9], ["M9",  789.54,  197.9],
+    ["M9",  795.10,  185.9], ["M9",  795.10,  191.9], ["M9",  795.10,  197.9],
+    ["M9",  800.66,  185.9], ["M9",  800.66,  191.9], ["M9",  800.66,  197.9],
+    ["M9",  839.54,  185.9], ["M9",  839.54,  191.9], ["M9",  839.54,  197.9],
+    ["M9",  845.10,  185.9], ["M9",  845.10,  191.9], ["M9",  845.10,  197.9],
+    ["M9",  850.66,  185.9], ["M9",  850.66,  191.9], ["M9",  850.66,  197.9]
 ]
 
 # ------------------------------------------------------------------------------

@@ -26,8 +26,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ------------------------------------------------------------------------------
 
 # VDD bumps on a 50 um grid, VSS bumps on the same grid 25 um off in x and
-# y, centred on the die. The M7, M8 and M9 straps of each net run every
-# 10 um through its bump centres, VDD and VSS 5 um apart.
+# y, centred on the die. The M7 straps of each net run every 10 um through
+# its bump centres, VDD and VSS 5 um apart. The M8 and M9 mesh has nine
+# strap pairs in each bump pitch, so that the VSS bumps fall on VSS straps.
 set bump_pitch   50.0
 set strap_pitch  10.0
 lassign [rect_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
@@ -43,8 +44,8 @@ puts $die_file [format "%.3f %.3f" $die_x1 $die_y1]
 close $die_file
 
 # pdngen counts a strap's offset from the core edge to its centre line
-proc strap_offset {first core_edge} {
-    expr {fmod($first - $core_edge + 10 * $::strap_pitch, $::strap_pitch)}
+proc strap_offset {first core_edge {pitch 10.0}} {
+    expr {fmod($first - $core_edge + 200 * $pitch, $pitch)}
 }
 
 # ------------------------------------------------------------------------------
@@ -63,8 +64,12 @@ set m6_spacing 0.096
 set m6_pitch   7.488
 set m6_offset  [expr {fmod($south_lane_y + 4.96 + $m6_width / 2 - $core_y0 + 10 * $m6_pitch, $m6_pitch)}]
 
+# The mesh straps are as wide as the deck's 1 um spacing between wide M8
+# and M9 shapes allows at 2.778 um, since each bump feeds about 19 mA and
+# 1.6 um straps every 10 um left 2.9% of drop at the lanes' edges
 set m7_width   0.544
-set mesh_width 1.6
+set mesh_pitch 5.556
+set mesh_width 1.776
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -74,10 +79,16 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
     -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$strap_pitch / 2 - $m7_width}] \
     -pitch $strap_pitch -offset [strap_offset $bump_x0 $core_x0] -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] \
-    -pitch $strap_pitch -offset [strap_offset $bump_y0 $core_y0] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] \
-    -pitch $strap_pitch -offset [strap_offset $bump_x0 $core_x0] -starts_with POWER
+
+# The 5.556 um mesh pitch is 4 nm longer than a ninth of the bump pitch,
+# so the straps are laid from the middle bump outwards and stray at most
+# 34 nm from the outer bumps
+set middle_x [expr {$bump_x0 + floor(($die_x1 / 2 - $bump_x0) / $bump_pitch) * $bump_pitch}]
+set middle_y [expr {$bump_y0 + floor(($die_y1 / 2 - $bump_y0) / $bump_pitch) * $bump_pitch}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [strap_offset $middle_y $core_y0 $mesh_pitch] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [strap_offset $middle_x $core_x0 $mesh_pitch] -starts_with POWER
 
 # Cut pitches of 0.078 um on V6 and 0.114 um on V8 keep the via arrays
 # within the deck's spacing, which pdngen's own arrays break
