@@ -8,12 +8,11 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 # Design
 # ------------------------------------------------------------------------------
 
-# The lanes are hardened apart and stay black boxes here. The clock gate
-# and clock mux wrappers are replaced by their kit cells.
+# The lanes are hardened apart and stay black boxes here. The clock mux
+# wrapper is replaced by its kit cells.
 export PLATFORM          = asap7
 export DESIGN_NAME       = surigao_ide
-export VERILOG_FILES     = $(filter-out %/ide_clock_gate.sv %/ide_clock_mux.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
-                           $(PROJECT_ROOT)/flow/surigao_ide/ide_clock_gate_asap7.v \
+export VERILOG_FILES     = $(filter-out %/ide_clock_mux.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
                            $(PROJECT_ROOT)/flow/common/ide_clock_mux_asap7.v \
                            $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv)) \
                            $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))

@@ -1,9 +1,10 @@
 // ============================================================================
-// ide_clock_gate.sv  clock gate
+// ide_clock_gate.sv  clock gate on the kit's ICG cell
 // ============================================================================
 
-// The enable is taken on the falling edge, so the gated clock has no glitch.
-// The flow maps the module to the kit's integrated clock gate cell.
+// The kit cell is instantiated here rather than swapped in by the flow, so
+// that the RTL and the netlist hold the same gate. Scan opens a datapath
+// gate through its enable (ide_register_gate), so SE stays low.
 
 module ide_clock_gate (
   input  logic clk,
@@ -11,12 +12,11 @@ module ide_clock_gate (
   output logic clk_gated
 );
 
-  logic enable_low;
-
-  always_ff @(negedge clk) begin
-    enable_low <= enable;
-  end
-
-  assign clk_gated = clk & enable_low;
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (1'b0),
+    .GCLK (clk_gated)
+  );
 
 endmodule
