@@ -15,7 +15,7 @@ module ICGx1_ASAP7_75t_R (
   reg enable_latched;
 
   // Latch open while the clock is low
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK) begin
       enable_latched = ENA | SE;
     end
