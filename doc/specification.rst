@@ -487,11 +487,13 @@ The gates of the key expander and of the tag engine's power base are on
 ``core_clk`` and hold non-scan key-zone flops. The others are on the
 stagger-group clock, and ``scan_en`` opens them, so that their flops shift
 with their chains. A register and its gate must stay in one stagger group.
-The RTL model of the gate takes its enable at the falling edge, so every
-enable comes from flops of the top and none from an input port. The input
-register therefore follows ``flit_in_data`` in every cycle in which a flit
-could be accepted, and holds from an accept until the spacing rule opens
-again. The output queue keeps its hold multiplexers, because
+Each gate is the kit's integrated clock gate cell (``ICGx1_ASAP7_75t_R``),
+in the RTL as in the netlist. Its latch holds the enable while the clock is
+high, and the gate's clock arrives ahead of its registers' local tree, so
+every enable comes from flops of the top and none from an input port.
+The input register therefore follows ``flit_in_data`` in every cycle in
+which a flit could be accepted, and holds from an accept until the spacing
+rule opens again. The output queue keeps its hold multiplexers, because
 ``flit_out_ready`` reaches its enables within the cycle. Its next state is
 formed twice, with and without a transfer, and ``flit_out_ready`` selects
 between the two at the flops. A MAC or key-switch flit is inserted only
