@@ -39,7 +39,7 @@ $(TOP)/5_place.odb: $(TOP)/place.sha
 
 # Stagger groups and the top's own chains, 128 to 159, trees, routing
 TOP_STITCH := STITCH_MUX_PREFIX=u_test_control/ STITCH_FIRST_CHAIN=128 STITCH_CHAINS_PER_GROUP=8 \
-              STITCH_PORT_EDGE=south
+              STITCH_PORT_EDGE=south STITCH_TILE_EDGE=spine
 
 $(TOP)/stitch.sha: $(TOP)/5_place.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/stitch.tcl,$(TOP_STITCH))

@@ -283,7 +283,7 @@ dict for {domain net} $domains {
         }
         set end [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
         set tap [buffer_loads $net clock_tap_${domain}_$region $branch_cell {*}$end $pins]
-        lappend tap_nets clock_tap_${domain}_$region
+        lappend tap_nets [[[$tap findITerm Y] getNet] getName]
         lappend loads [dict create domain $domain region $region pins [list [$tap findITerm A]] end $end cell $branch_cell]
     }
     foreach iterm $gates {

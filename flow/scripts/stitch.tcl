@@ -46,10 +46,30 @@ for {set group 0} {$group < $groups} {incr group} {
 # Tiles of 9.984 um, a ninth of the lane's height, take the four groups in
 # a 2 x 2 pattern, so every group is spread evenly under the bumps
 set tile 9.984
+set tile_origin 0.0
+
+# The top's spine, 10.6 um high, lies nearly all in one row of tiles, which
+# gave its 2,212 column registers to two groups and one chain 403 flops
+# (run 028). At the top a tile edge runs along the middle of the spine.
+if {[info exists ::env(STITCH_TILE_EDGE)] && $::env(STITCH_TILE_EDGE) eq "spine"} {
+    set south 0
+    set north {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+        if {[$inst getOrient] eq "MX"} {
+            set north [expr {$north eq "" ? $y0 : min($north, $y0)}]
+        } else {
+            set south [expr {max($south, $y1)}]
+        }
+    }
+    set tile_origin [expr {fmod(($south + $north) / 2, $tile)}]
+}
+
 proc tile_group {inst} {
     lassign [$inst getLocation] x y
-    set tile_x [expr {int([ord::dbu_to_microns $x] / $::tile)}]
-    set tile_y [expr {int([ord::dbu_to_microns $y] / $::tile)}]
+    set tile_x [expr {int(floor(([ord::dbu_to_microns $x] - $::tile_origin) / $::tile))}]
+    set tile_y [expr {int(floor(([ord::dbu_to_microns $y] - $::tile_origin) / $::tile))}]
     expr {($tile_x % 2) + 2 * ($tile_y % 2)}
 }
 
