@@ -333,6 +333,18 @@ check-shift-ir-top: check-shift-ir-lane $(TOP)/6_final.odb $(LANE)/ide_lane_typi
 	    || { grep -E "^(PASS|FAIL)|ERROR|^Error" $(TOP)/logs/shift_ir.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(TOP)/logs/shift_ir.log
 
+# Static IR drop of the top in func, which stands in for sign-off's ir check.
+# Each lane draws the power of the lane's sign-off run along its supply
+# straps, and the script stops if that run is older than the lane database.
+.PHONY: check-ir-top
+check-ir-top: $(TOP)/6_final.odb $(LANE)/6_final.odb $(LANE)/ide_lane.lef $(LANE)/ide_lane_typical.lib \
+              build/signoff/ide_lane/report.json
+	@mkdir -p $(TOP)/logs
+	BUILD_DIR=$(TOP) DESIGN_NAME=surigao_ide SDC_FILE=flow/sdc/surigao_ide.sdc VIEW_CORNER=typical \
+	    openroad -exit -no_init -threads 2 scripts/top_ir.tcl > $(TOP)/logs/top_ir.log 2>&1 \
+	    || { grep -E "^(PASS|FAIL|info)|ERROR|^Error" $(TOP)/logs/top_ir.log; exit 1; }
+	@grep -E "^(PASS|FAIL|info)" $(TOP)/logs/top_ir.log
+
 # Flat timing of both levels, one sta session a mode and corner
 flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
 	@status=0; \
@@ -377,8 +389,8 @@ sim-top-final: $(TOP)/6_final.odb $(LANE)/6_final.odb
 # Every level to GDS, sign-off on each, then the own checks. make -k signoff
 # runs every check past a failing one.
 signoff: signoff-lane signoff-top doc/scan_chains_lane.rst doc/scan_chains_top.rst check-targets-lane \
-         check-targets-top check-shift-ir-lane check-shift-ir-top check-cones-lane check-cones-top flat-timing \
-         sim-lane-final sim-top-final
+         check-targets-top check-shift-ir-lane check-shift-ir-top check-ir-top check-cones-lane check-cones-top \
+         flat-timing sim-lane-final sim-top-final
 
 # Testbench, coverage and mutants of each level that has a bench of its own.
 # The lane's run goes beside the top's on three more threads, mostly while
