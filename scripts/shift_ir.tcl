@@ -51,6 +51,13 @@ if {$design eq "surigao_ide"} {
 read_db $build/6_final.odb
 set block [ord::get_db_block]
 
+# The lanes draw their current along their supply straps (top_ir.tcl)
+if {$design eq "surigao_ide"} {
+    set ir_procs_only 1
+    source scripts/top_ir.tcl
+    spread_lane_supplies $build $lane_dir
+}
+
 set ::clock_tree_built 1
 read_constraints shift
 read_spef -corner $corner $build/6_final.spef
@@ -121,26 +128,9 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 set feed {}
 if {$design eq "surigao_ide"} {
     file mkdir $build/reports
-    set config [open signoff/$design.toml]
-    set lines [split [read $config] \n]
-    close $config
     foreach {net volts} [list VDD $supply VSS 0.0] {
-        set first [lsearch -regexp $lines "^sources\\.$net\\s*="]
-        set last  [lsearch -start $first -exact $lines "\]"]
-        if {$first < 0 || $last < 0} {
-            utl::error FLW 64 "signoff/$design.toml lists no sources for $net"
-        }
-        set entries [join [lrange $lines $first $last]]
-        set points [regexp -all -inline {\[\s*"M9"\s*,\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} $entries]
-        if {![llength $points]} {
-            utl::error FLW 65 "signoff/$design.toml has no M9 points for $net"
-        }
         set file $build/reports/shift_ir_$net.vsrc
-        set vsrc [open $file w]
-        foreach {match x y} $points {
-            puts $vsrc "$x,$y,1.6,$volts"
-        }
-        close $vsrc
+        write_bump_sources signoff/$design.toml $net $volts $file
         dict set feed $net [list -vsrc $file]
     }
 } else {
