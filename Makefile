@@ -330,8 +330,8 @@ check-shift-ir-lane: $(LANE)/6_final.odb
 check-shift-ir-top: check-shift-ir-lane $(TOP)/6_final.odb $(LANE)/ide_lane_typical.lib
 	BUILD_DIR=$(TOP) DESIGN_NAME=surigao_ide SDC_FILE=flow/sdc/surigao_ide.sdc VIEW_CORNER=typical \
 	    openroad -exit -no_init -threads 4 scripts/shift_ir.tcl > $(TOP)/logs/shift_ir.log 2>&1 \
-	    || { grep -E "^(PASS|FAIL)|ERROR|^Error" $(TOP)/logs/shift_ir.log; exit 1; }
-	@grep -E "^(PASS|FAIL)" $(TOP)/logs/shift_ir.log
+	    || { grep -E "^(PASS|FAIL|info)|ERROR|^Error" $(TOP)/logs/shift_ir.log; exit 1; }
+	@grep -E "^(PASS|FAIL|info)" $(TOP)/logs/shift_ir.log
 
 # Static IR drop of the top in func, which stands in for sign-off's ir check.
 # Each lane draws the power of the lane's sign-off run along its supply

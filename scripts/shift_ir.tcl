@@ -131,7 +131,7 @@ if {$design eq "surigao_ide"} {
     foreach {net volts} [list VDD $supply VSS 0.0] {
         set file $build/reports/shift_ir_$net.vsrc
         write_bump_sources signoff/$design.toml $net $volts $file
-        dict set feed $net [list -vsrc $file]
+        dict set feed $net [list -vsrc $file -voltage_file $build/reports/shift_ir_$net.csv]
     }
 } else {
     dict set feed VDD {}
@@ -236,6 +236,10 @@ foreach group {0 1 2 3} {
         result "$design slot $group $net" [expr {$percent <= $limit}] \
             [format "%.2f%% at %.2f x %.1f mW, %.2f mV (at most %.2f)" \
                 $percent $scale [expr {1e3 * $watts}] [expr {1e3 * $scale * $drop}] $limit]
+        if {$design eq "surigao_ide"} {
+            report_worst_pins $build/reports/shift_ir_$net.csv $net $supply \
+                [lmap inst $lanes { $inst getName }] $scale
+        }
     }
     dict set slot_power $group $watts
 }

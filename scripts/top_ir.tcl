@@ -120,6 +120,32 @@ proc write_bump_sources {config net volts file} {
     close $vsrc
 }
 
+# Worst pin of the lanes and of the top's cells in a voltage file of the
+# solver, each drop times the given scale
+proc report_worst_pins {voltages net supply lane_names scale} {
+    set worst [dict create lane {0.0 ""} cell {0.0 ""}]
+    set table [open $voltages]
+    gets $table
+    while {[gets $table line] >= 0} {
+        lassign [split $line ,] inst term layer x y volts
+        set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+        set kind [expr {$inst in $lane_names ? "lane" : "cell"}]
+        if {$drop > [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $drop "$inst ($x, $y)"]
+        }
+    }
+    close $table
+    if {[lindex [dict get $worst lane] 1] eq ""} {
+        utl::error FLW 91 "$voltages has no lane pin"
+    }
+
+    foreach kind {lane cell} {
+        lassign [dict get $worst $kind] drop where
+        puts [format "info  %-28s %.2f%%, %.2f mV at %s" "$net worst $kind pin" \
+            [expr {100.0 * $scale * $drop / $supply}] [expr {1e3 * $scale * $drop}] $where]
+    }
+}
+
 # shift_ir.tcl takes the procs above and stops here
 if {[info exists ::ir_procs_only]} {
     return
@@ -283,32 +309,11 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
         utl::error FLW 90 "the solver draws [expr {1e3 * $watts}] mW on $net, not [expr {1e3 * $total}] mW"
     }
 
-    # Worst pin of the lanes and of the top's cells
-    set worst [dict create lane {0.0 ""} cell {0.0 ""}]
-    set table [open $voltages]
-    gets $table
-    while {[gets $table line] >= 0} {
-        lassign [split $line ,] inst term layer x y pin_volts
-        set pin_drop [expr {$net eq "VDD" ? $supply - $pin_volts : $pin_volts}]
-        set kind [expr {$inst in $lane_names ? "lane" : "cell"}]
-        if {$pin_drop > [lindex [dict get $worst $kind] 0]} {
-            dict set worst $kind [list $pin_drop "$inst ($x, $y)"]
-        }
-    }
-    close $table
-    if {[lindex [dict get $worst lane] 1] eq ""} {
-        utl::error FLW 91 "$voltages has no lane pin"
-    }
-
     set percent [expr {100.0 * $drop / $supply}]
     result "$design func $net" [expr {$percent <= $limit}] \
         [format "%.2f%% at %.1f mW, %.2f mV (at most %.2f)" \
             $percent [expr {1e3 * $watts}] [expr {1e3 * $drop}] $limit]
-    foreach kind {lane cell} {
-        lassign [dict get $worst $kind] pin_drop where
-        puts [format "info  %-28s %.2f%%, %.2f mV at %s" "$net worst $kind pin" \
-            [expr {100.0 * $pin_drop / $supply}] [expr {1e3 * $pin_drop}] $where]
-    }
+    report_worst_pins $voltages $net $supply $lane_names 1.0
 }
 
 if {$failed} {
