@@ -103,9 +103,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Lane grid
 # ------------------------------------------------------------------------------
 
-# The lanes' supply pins are M6 straps, which the M7 straps cross
+# The lanes' supply pins are M6 straps, which the M7 straps cross. Above
+# and below a lane the halo is only 0.2 um, so that the spine's M5 straps
+# reach its outer rows: with 1.08 um they stopped short of two rows at the
+# south edge and three at the north, whose rails then drew from the
+# channels 190 um away (4.6% in func and up to 73% in shift, run 027 with
+# the own checks).
 define_pdn_grid -name lanes -voltage_domains CORE -macro -orient {R0 MX} \
-    -cells ide_lane -halo {1.08 1.08 1.08 1.08}
+    -cells ide_lane -halo {1.08 0.2 1.08 0.2}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
