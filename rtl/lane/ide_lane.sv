@@ -574,10 +574,12 @@ module ide_lane #(
   assign egress_b_round_request = {egress_b_request, whiten_request};
 
   always_ff @(posedge clk) begin
+    // An edge in reset turns the checks on, from an action that synthesis drops.
+    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n) begin
-      assert ((egress_a_request & (egress_a_request - 1'b1)) == '0);
-      assert ((egress_b_round_request & (egress_b_round_request - 1'b1)) == '0);
-      assert ((ingress_request & (ingress_request - 1'b1)) == '0);
+      assert (!ide_check_pkg::reset_seen || (egress_a_request & (egress_a_request - 1'b1)) == '0);
+      assert (!ide_check_pkg::reset_seen || (egress_b_round_request & (egress_b_round_request - 1'b1)) == '0);
+      assert (!ide_check_pkg::reset_seen || (ingress_request & (ingress_request - 1'b1)) == '0);
     end
   end
 

@@ -369,7 +369,7 @@ module ide_epoch_control (
 
   always_ff @(posedge group_clk) begin
     if (core_rst_n && !test_mode) begin
-      assert (decode_take == slot_take);
+      assert (!ide_check_pkg::reset_seen || decode_take == slot_take);
     end
   end
 

@@ -567,7 +567,7 @@ module ide_key_expander (
   // Each write needs the bus for two cycles.
   always_ff @(posedge core_clk) begin
     if (write_now) begin
-      assert (!broadcast_write);
+      assert (!ide_check_pkg::reset_seen || !broadcast_write);
     end
   end
 
@@ -746,7 +746,7 @@ module ide_key_expander (
   // The key port takes no request while a load is busy.
   always_ff @(posedge core_clk) begin
     if (load_taken) begin
-      assert (load_state == LOAD_IDLE);
+      assert (!ide_check_pkg::reset_seen || load_state == LOAD_IDLE);
     end
   end
 

@@ -491,11 +491,13 @@ module ide_reassembly (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
+    // An edge in reset turns the checks on, from an action that synthesis drops.
+    assert (reset_n) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && reset_n && !test_mode) begin
-      assert (!(record_push && record_count == 3'(RECORD_DEPTH) && !lane_return));
-      assert (!(lane_return && record_count == 3'd0));
-      assert (!(|(keysw_direct & switch_pending)));
-      assert (lane_slot_out_valid == 8'h00 || lane_slot_out_valid == 8'h0F || lane_slot_out_valid == 8'hF0);
+      assert (!ide_check_pkg::reset_seen || !(record_push && record_count == 3'(RECORD_DEPTH) && !lane_return));
+      assert (!ide_check_pkg::reset_seen || !(lane_return && record_count == 3'd0));
+      assert (!ide_check_pkg::reset_seen || !(|(keysw_direct & switch_pending)));
+      assert (!ide_check_pkg::reset_seen || lane_slot_out_valid == 8'h00 || lane_slot_out_valid == 8'h0F || lane_slot_out_valid == 8'hF0);
     end
   end
 

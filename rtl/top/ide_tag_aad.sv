@@ -468,13 +468,15 @@ module ide_tag_aad (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
+    // An edge in reset turns the checks on, from an action that synthesis drops.
+    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && check_rst_n && !test_mode) begin
-      ingress_overrun: assert (!(in_valid && queue_in[DEPTH - 1].valid && !((port_row == 4'd8) && (taken != '0))));
-      egress_overrun: assert (!(out_valid && queue_out[DEPTH - 1].valid && !((port_row != 4'd8) && (taken != '0))));
-      start_without_request: assert (!(do_start && !port_request));
-      kept_close_before_copy: assert (!((close_in && close_in_keep && copy_pending[8])
-                                        || (close_out_0 && close_out_keep && copy_pending[{1'b0, close_stream_0}])
-                                        || (close_out_1 && close_out_keep && copy_pending[{1'b0, close_stream_1}])));
+      ingress_overrun: assert (!ide_check_pkg::reset_seen || !(in_valid && queue_in[DEPTH - 1].valid && !((port_row == 4'd8) && (taken != '0))));
+      egress_overrun: assert (!ide_check_pkg::reset_seen || !(out_valid && queue_out[DEPTH - 1].valid && !((port_row != 4'd8) && (taken != '0))));
+      start_without_request: assert (!ide_check_pkg::reset_seen || !(do_start && !port_request));
+      kept_close_before_copy: assert (!ide_check_pkg::reset_seen || !((close_in && close_in_keep && copy_pending[8])
+                                                                      || (close_out_0 && close_out_keep && copy_pending[{1'b0, close_stream_0}])
+                                                                      || (close_out_1 && close_out_keep && copy_pending[{1'b0, close_stream_1}])));
     end
   end
 

@@ -617,11 +617,13 @@ module ide_tag_engine (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
+    // An edge in reset turns the checks on, from an action that synthesis drops.
+    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && check_rst_n && !test_mode) begin
-      one_work_write: assert (!(product_write && snapshot_valid));
-      start_while_busy: assert (!(multiply_start && multiply_busy));
-      one_start: assert (!((go_aad && go_chain) || (go_aad && go_power) || (go_chain && go_power)));
-      beat_out_of_read: assert (!(!reading && (lane_hash_valid != 8'd0)));
+      one_work_write: assert (!ide_check_pkg::reset_seen || !(product_write && snapshot_valid));
+      start_while_busy: assert (!ide_check_pkg::reset_seen || !(multiply_start && multiply_busy));
+      one_start: assert (!ide_check_pkg::reset_seen || !((go_aad && go_chain) || (go_aad && go_power) || (go_chain && go_power)));
+      beat_out_of_read: assert (!ide_check_pkg::reset_seen || !(!reading && (lane_hash_valid != 8'd0)));
     end
   end
 

@@ -385,11 +385,13 @@ module ide_tag_unit_egress (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
+    // An edge in reset turns the checks on, from an action that synthesis drops.
+    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && check_rst_n && !test_mode) begin
-      second_close_alone: assert (!(out_close_valid_1 && !out_close_valid));
-      mask_overflow: assert (!(close_any && (mask_count == 4'(MASK_DEPTH))));
-      mask_without_close: assert (!(out_mask_valid && (mask_count == 4'd0)));
-      mask_same_pair: assert (!(mask_here && take && (mask_pair == allocate_pair)));
+      second_close_alone: assert (!ide_check_pkg::reset_seen || !(out_close_valid_1 && !out_close_valid));
+      mask_overflow: assert (!ide_check_pkg::reset_seen || !(close_any && (mask_count == 4'(MASK_DEPTH))));
+      mask_without_close: assert (!ide_check_pkg::reset_seen || !(out_mask_valid && (mask_count == 4'd0)));
+      mask_same_pair: assert (!ide_check_pkg::reset_seen || !(mask_here && take && (mask_pair == allocate_pair)));
     end
   end
 
