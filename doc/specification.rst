@@ -622,6 +622,11 @@ Flops use synchronous reset, because ASAP7 scan flops have no reset pin.
 The exceptions are the reset synchronisers and the key-zone flops, whose
 asynchronous clear is their function.
 
+The RTL assertions are checked only after a clock edge at which a checked
+block samples its reset low, as the simulation-only bit
+``ide_check_pkg::reset_seen`` records, because gate-level runs start every
+flop at random.
+
 7. Floorplan and Power
 ======================
 
