@@ -218,8 +218,6 @@ module ide_egress_ghash (
 
   // steps at least seven cycles apart
   always_ff @(posedge clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (rst_n) else ide_check_pkg::reset_seen <= 1'b1;
     if (rst_n) begin
       assert (!ide_check_pkg::reset_seen || !(step_valid && (pending || read_due || entry_loading)));
     end

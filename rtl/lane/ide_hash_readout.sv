@@ -104,8 +104,6 @@ module ide_hash_readout (
 
   // one read at a time, the next request from the last beat on
   always_ff @(posedge clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (rst_n) else ide_check_pkg::reset_seen <= 1'b1;
     if (rst_n) begin
       assert (!ide_check_pkg::reset_seen || !(hash_req && (request || entry_loading || (hash_valid && beat != 2'd3))));
     end

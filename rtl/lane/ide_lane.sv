@@ -574,8 +574,11 @@ module ide_lane #(
   assign egress_b_round_request = {egress_b_request, whiten_request};
 
   always_ff @(posedge clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
+    // An edge in reset outside test mode turns the checks on, and an edge in
+    // test mode, where scan leaves the lane's state arbitrary, turns them off.
+    // Synthesis drops both actions.
+    assert (core_rst_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
+    assert (!test_mode) else ide_check_pkg::reset_seen <= 1'b0;
     if (core_rst_n) begin
       assert (!ide_check_pkg::reset_seen || (egress_a_request & (egress_a_request - 1'b1)) == '0);
       assert (!ide_check_pkg::reset_seen || (egress_b_round_request & (egress_b_round_request - 1'b1)) == '0);

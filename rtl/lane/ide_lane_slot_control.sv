@@ -141,8 +141,6 @@ module ide_lane_slot_control #(
 
   // slot spacing
   always_ff @(posedge clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (rst_n) else ide_check_pkg::reset_seen <= 1'b1;
     if (rst_n) begin
       assert (!ide_check_pkg::reset_seen || !pending || start_late);
       assert (!ide_check_pkg::reset_seen || !(pending && slot_valid));

@@ -417,8 +417,9 @@ module ide_epoch_egress (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
+    // An edge in reset outside test mode turns the checks on, from an action
+    // that synthesis drops.
+    assert (core_rst_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && !test_mode) begin
       for (int stream = 0; stream < 8; stream++) begin
         assert (!ide_check_pkg::reset_seen || !(mac_sent[stream] && waiting[stream] == 2'd0 && !taken[stream]));

@@ -491,8 +491,9 @@ module ide_reassembly (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (reset_n) else ide_check_pkg::reset_seen <= 1'b1;
+    // An edge in reset outside test mode turns the checks on, from an action
+    // that synthesis drops.
+    assert (reset_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && reset_n && !test_mode) begin
       assert (!ide_check_pkg::reset_seen || !(record_push && record_count == 3'(RECORD_DEPTH) && !lane_return));
       assert (!ide_check_pkg::reset_seen || !(lane_return && record_count == 3'd0));

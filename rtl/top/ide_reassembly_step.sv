@@ -68,8 +68,9 @@ module ide_reassembly_step (
   end
 
   always_ff @(posedge group_clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
+    // An edge in reset outside test mode turns the checks on, from an action
+    // that synthesis drops.
+    assert (core_rst_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && check_rst_n && !test_mode) begin
       assert (!ide_check_pkg::reset_seen || !(request_valid && waiting));
     end

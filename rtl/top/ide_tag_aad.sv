@@ -468,8 +468,9 @@ module ide_tag_aad (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
+    // An edge in reset outside test mode turns the checks on, from an action
+    // that synthesis drops.
+    assert (core_rst_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && check_rst_n && !test_mode) begin
       ingress_overrun: assert (!ide_check_pkg::reset_seen || !(in_valid && queue_in[DEPTH - 1].valid && !((port_row == 4'd8) && (taken != '0))));
       egress_overrun: assert (!ide_check_pkg::reset_seen || !(out_valid && queue_out[DEPTH - 1].valid && !((port_row != 4'd8) && (taken != '0))));

@@ -617,8 +617,9 @@ module ide_tag_engine (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
+    // An edge in reset outside test mode turns the checks on, from an action
+    // that synthesis drops.
+    assert (core_rst_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && check_rst_n && !test_mode) begin
       one_work_write: assert (!ide_check_pkg::reset_seen || !(product_write && snapshot_valid));
       start_while_busy: assert (!ide_check_pkg::reset_seen || !(multiply_start && multiply_busy));

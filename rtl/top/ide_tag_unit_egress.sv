@@ -385,8 +385,9 @@ module ide_tag_unit_egress (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
+    // An edge in reset outside test mode turns the checks on, from an action
+    // that synthesis drops.
+    assert (core_rst_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && check_rst_n && !test_mode) begin
       second_close_alone: assert (!ide_check_pkg::reset_seen || !(out_close_valid_1 && !out_close_valid));
       mask_overflow: assert (!ide_check_pkg::reset_seen || !(close_any && (mask_count == 4'(MASK_DEPTH))));

@@ -179,8 +179,9 @@ module ide_tag_unit_ingress (
   // ==========================================================================
 
   always_ff @(posedge group_clk) begin
-    // An edge in reset turns the checks on, from an action that synthesis drops.
-    assert (core_rst_n) else ide_check_pkg::reset_seen <= 1'b1;
+    // An edge in reset outside test mode turns the checks on, from an action
+    // that synthesis drops.
+    assert (core_rst_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
     if (core_rst_n && check_rst_n && !test_mode) begin
       queue_overflow: assert (!ide_check_pkg::reset_seen || !(in_close_valid && (queue_count == 6'd63)));
       accepted_at_head: assert (!ide_check_pkg::reset_seen || !(accept && (queue_count != {5'd0, retire})));
