@@ -622,10 +622,11 @@ Flops use synchronous reset, because ASAP7 scan flops have no reset pin.
 The exceptions are the reset synchronisers and the key-zone flops, whose
 asynchronous clear is their function.
 
-The RTL assertions are checked only after a clock edge at which a checked
-block samples its reset low, as the simulation-only bit
-``ide_check_pkg::reset_seen`` records, because gate-level runs start every
-flop at random.
+The RTL assertions are checked only from a clock edge that samples a reset
+low outside test mode until the next lane clock edge in test mode, as the
+simulation-only bit ``ide_check_pkg::reset_seen`` records, because
+gate-level runs start every flop at random and scan fills the flops with
+arbitrary data.
 
 7. Floorplan and Power
 ======================
