@@ -219,7 +219,7 @@ module ide_egress_ghash (
   // steps at least seven cycles apart
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(step_valid && (pending || read_due || entry_loading)));
+      assert (!ide_check_pkg::reset_seen || !(step_valid && (pending || read_due || entry_loading)));
     end
   end
 

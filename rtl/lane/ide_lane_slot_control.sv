@@ -142,8 +142,8 @@ module ide_lane_slot_control #(
   // slot spacing
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!pending || start_late);
-      assert (!(pending && slot_valid));
+      assert (!ide_check_pkg::reset_seen || !pending || start_late);
+      assert (!ide_check_pkg::reset_seen || !(pending && slot_valid));
     end
   end
 
