@@ -681,8 +681,9 @@ lie more than 60 um apart across a channel is therefore built as a trunk.
 It is given one stripe or one strip band of four rows, and one repeater at
 each channel, and at the inner edge of the west or east column, that it
 passes, standing at that height. A stripe takes at most 24 trunks on its 39
-M6 tracks and a strip band at most 30 on its M2, M4 and M6 tracks. The
-trunk nets are held through the later repairs.
+M6 tracks and a strip band at most 30. The trunk nets are held through the
+later repairs and are routed on M4 to M7 only, because their hops on M2 and
+M3 took 400 to 770 ps each (run 027).
 
 Flit inputs are on the west edge and flit outputs on the east edge, on M4.
 All other ports are on the south edge on M5: the register, key and

@@ -54,3 +54,7 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 027,surigao_ide,detailed route,,,,,,9258,,521176f passes 0 to 5 on 12 threads in 125 min: 60087 20748 17914 10954 9896 9258; 6442 in the spine and 5042 west of x = 100 um
 027,surigao_ide,repair stage,func,-1.688,-783.132,-0.048,,,,588c0bd eco.tcl on routed parasitics: -1.694 ns before sizing (3990 endpoints); 267 test-clock delay buffers and 3144 hold buffers; stopped in the incremental global route after 15 min; not in the final database
 027,surigao_ide,final,func,,,,,9258,,588c0bd 6_final from the detailed route; check-targets-top core_clk skew 131.8 ps SS 96.0 FF; stagger groups 220 to 277 ps SS; hold buffers 6.2%; SLVT 0%; 160 chains traced; four-state PASS
+028,surigao_ide,placement,func,-0.226,-25.996,,,,,74eb53b: column registers at half density (2212 placed 0.82 um from their pins on average); 1477 of 1623 long nets as trunks; M8 and M9 mesh of nine pairs to each bump pitch
+028,surigao_ide,clock trees,func,-0.347,-47.180,-0.011,,,,f102a45: tile edge along the spine's middle (groups 2527 2922 1885 1912 flops; at most 366 a chain); tree nets named apart from their buffers
+028,surigao_ide,global route,func,-1.059,-237.090,-0.068,241434,,,f102a45: 3817 trunk nets on M4 to M7; 112810 overflow on M4 and 59680 on M6 where the routing strips' trunks lost M2 (M4 and M6 at 95 to 100% of their strip tracks); 13.5 min
+028,surigao_ide,global route,func,-1.274,-584.932,-0.077,60989,,,same clock-tree database with the trunk nets left on M2 to M7 (study); 17 min on 4 threads
