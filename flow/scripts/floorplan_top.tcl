@@ -46,12 +46,14 @@ set core_x0      1.080
 set core_y0      1.080
 set site_width   0.054
 
-# A routing strip of 30 rows runs along the south and the north edge. The
+# A routing strip of 44 rows runs along the south and the north edge. The
 # spine and the lanes' reserved M6 stripes give about 1,100 usable tracks
 # across a lane column, against 1,060 to 1,160 top nets that cross one
 # (runs 025 and 026), so the strips carry the rest of the top's trunks with
-# their repeaters. Lane rows start on an M6 track.
-set edge_strip  8.1
+# their repeaters. The trunks route on M4 and M6 there, and 30 rows left
+# those layers 95 to 100% full at global route (run 028), so each strip
+# has ten bands of 20 trunks. Lane rows start on an M6 track.
+set edge_strip  11.88
 set south_y     [expr {ceil(($core_y0 + $edge_strip) / 0.064) * 0.064}]
 set north_y     [expr {$south_y + $lane_height + $spine}]
 set rows        [expr {int(ceil(($north_y + $lane_height + $edge_strip - $core_y0) / 0.27))}]

@@ -234,8 +234,8 @@ proc trunk_candidates {min_span max_sinks} {
 # Each trunk takes the band with the fewest trunks over its extent, the
 # nearest to the spine among equals, and none takes a band that already
 # holds its capacity anywhere along it. The rest stay in the spine. A
-# stripe takes 24 of its 39 M6 tracks, a strip band of four rows 30 of its
-# 60 or so tracks on M2, M4 and M6.
+# stripe takes 24 of its 39 M6 tracks, a strip band of four rows 20 of its
+# 37 or so tracks on M4 and M6, the trunks' layers there.
 proc assign_stripes {candidates capacities spine_y bin} {
     set bins [expr {int([[[ord::get_db_block] getDieArea] xMax] / $bin) + 1}]
     set load [dict create]
@@ -365,7 +365,7 @@ proc build_trunks {assigned cell} {
 }
 
 proc plan_trunks {args} {
-    array set option {-min_span 60 -max_sinks 24 -stripe_capacity 24 -strip_capacity 30
+    array set option {-min_span 60 -max_sinks 24 -stripe_capacity 24 -strip_capacity 20
         -cell BUFx8_ASAP7_75t_R}
     array set option $args
     set block [ord::get_db_block]
