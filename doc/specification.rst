@@ -656,10 +656,10 @@ spine           10.592 um high         slot, step, bank and hash buses,
                                        test control
 channel         11.664 um wide         scan and test routing between lane columns,
                                        trunk repeaters
-routing strip   8.1 um high            trunks and their repeaters, along the south
+routing strip   11.88 um high          trunks and their repeaters, along the south
                                        and north edges
 east column     76.518 um wide         reassembly, tag combiner, the ``H`` registers
-block           865.134 x 208.710 um
+block           865.134 x 216.270 um
 ==============  =====================  ================================================
 
 Channels and the spine are at most 12 um wide. Epoch control stands in the
@@ -681,9 +681,9 @@ lie more than 60 um apart across a channel is therefore built as a trunk.
 It is given one stripe or one strip band of four rows, and one repeater at
 each channel, and at the inner edge of the west or east column, that it
 passes, standing at that height. A stripe takes at most 24 trunks on its 39
-M6 tracks and a strip band at most 30. The trunk nets are held through the
-later repairs and are routed on M4 to M7 only, because their hops on M2 and
-M3 took 400 to 770 ps each (run 027).
+M6 tracks and a strip band at most 20 on its M4 and M6 tracks. The trunk
+nets are held through the later repairs and are routed on M4 to M7 only,
+because their hops on M2 and M3 took 400 to 770 ps each (run 027).
 
 Flit inputs are on the west edge and flit outputs on the east edge, on M4.
 All other ports are on the south edge on M5: the register, key and
@@ -700,7 +700,7 @@ each two reserved stripes. The top's M6 strap pairs continue that pattern,
 7.488 um apart, through the columns and channels, with one pair along the
 middle of the spine. The M7 straps of each supply run every 10 um, VDD and
 VSS 5 um apart, and cross the lane pins and the top's M6. VDD bumps stand on
-a 50 um grid from (20.1, 16.9) um, VSS bumps on the same grid 25 um off in
+a 50 um grid from (20.1, 8.1) um, VSS bumps on the same grid 25 um off in
 x and y. The M8 and M9 mesh has nine strap pairs to each bump pitch
 (5.556 um), 1.776 um wide, the widest that the 1 um spacing of wide M8 and
 M9 shapes allows, so that every bump lands on a strap of its net. A bump's

@@ -17,12 +17,11 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
 The design is not signed off. The lane is routed to GDS with its abstract
 and timing views (`make route-lane`), and `signoff run
-signoff/ide_lane.toml` passed every check on it (run 015). Repeated on
-this tree (run 027), its gate-level runs stop from random starts on an
-assertion in the top's RTL, which they simulate around the lane's
-netlist. Its timing views
-are now written with propagated clocks, so every arc carries the lane's
-clock insertion (run 022).
+signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 015
+and again on this tree in run 028, gate-level runs included, now that the
+RTL's assertions wait for a clock edge in reset (specification, section 6).
+Its timing views are written with propagated clocks, so every arc carries
+the lane's clock insertion (run 022).
 
 The top is routed to GDS for the first time (run 027), with its final
 database taken straight from the detailed route. It is far from closed:
@@ -60,7 +59,7 @@ typical-only timing views and are estimates.
 | lane hold, routed | met in every mode | +0.007 ns (FF) | 015, e9ccfe4 |
 | lane IR drop | at most 0.6% per rail | 0.47% | 015, e9ccfe4 |
 | lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.60% (slot 0, VDD) | 015, e9ccfe4 |
-| lane sign-off | SIGNOFF PASS | every check passed on run 015; on this tree (run 027) gatesim fails, from random starts, on an assertion in the top RTL that the lane's gate-level runs simulate around its netlist (pending) | 015, e9ccfe4; 027, 588c0bd |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`runs/028-signoff-lane.txt`) | 015, e9ccfe4; 028, f406b29 |
 | lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,434 placed, `ROUND_UNITS` = 1 | 015, e9ccfe4 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 57,796 cells, buffers and ties aside (pending; 50,419 in run 012) | 025, a8c2656 |
