@@ -58,3 +58,6 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 028,surigao_ide,clock trees,func,-0.347,-47.180,-0.011,,,,f102a45: tile edge along the spine's middle (groups 2527 2922 1885 1912 flops; at most 366 a chain); tree nets named apart from their buffers
 028,surigao_ide,global route,func,-1.059,-237.090,-0.068,241434,,,f102a45: 3817 trunk nets on M4 to M7; 112810 overflow on M4 and 59680 on M6 where the routing strips' trunks lost M2 (M4 and M6 at 95 to 100% of their strip tracks); 13.5 min
 028,surigao_ide,global route,func,-1.274,-584.932,-0.077,60989,,,same clock-tree database with the trunk nets left on M2 to M7 (study); 17 min on 4 threads
+028,surigao_ide,global route,func,-0.991,-428.586,-0.045,88623,,,same clock-tree database with only the trunks over the lanes on M4 to M7 (study)
+028,surigao_ide,detailed route,,,,,,62854,,f102a45 global route with every trunk on M4 to M7; stopped 15 min into pass 0 at 30% done (12 threads)
+028,ide_lane,sign-off,,0.007,,0.007,,,6239.4,f406b29: SIGNOFF PASS with 28 checks passed on the lane of run 015 and this tree's RTL (gate-level runs pass with the reset-gated assertions)
