@@ -23,19 +23,38 @@ RTL's assertions wait for a clock edge in reset (specification, section 6).
 Its timing views are written with propagated clocks, so every arc carries
 the lane's clock insertion (run 022).
 
-The top is routed to GDS for the first time (run 027), with its final
-database taken straight from the detailed route. It is far from closed:
-9,258 routing violations are left, nearly all among the spine's cells under
-lane column 0, func setup reads -1.69 ns on the routed parasitics because
-the global router put many trunk hops on M2 and M3, and the stagger groups'
-skew misses its target. The repair stage after the detailed route (delay
-chains for the lanes' test clocks, hold buffers, sizing) stays out of the
-path to the final database until the spine routes clean, since its
-incremental global route and routing passes outran the working time. The
-RTL is frozen (specification, section 1). The testbench passes every run,
-coverage is 100% of lines and branches at both levels, and the top's mutant
-check misses its bar by one mutant on the RTL's draw, a miss listed in
-`signoff/pending` with the top's cell count.
+The top was routed to GDS for the first time in run 027, with its final
+database taken straight from the detailed route, and is far from closed:
+9,258 routing violations were left, nearly all among the spine's cells
+under lane column 0, and func setup read -1.69 ns on the routed parasitics
+because the global router put many trunk hops on M2 and M3. Run 028 took
+the top back to global route with the trunks on M4 to M7, the column
+registers at half density in the spine, a mesh of 1.776 um M8 and M9 straps
+and stagger-group tiles split along the spine. Setup at global route moved
+from -1.40 to -1.06 ns (TNS from -657 to -237 ns), but the routing strips'
+M4 and M6 overflowed, so the strips now have 44 rows with ten trunk bands
+of 20 (run 029 follows). No routed database has come from these changes
+yet, so the picture and the sign-off figures below are still run 027's.
+
+Sign-off's ir check cannot judge the top as it stands. Its solver feeds a
+hardened block's supply pin at the centre of each pin rectangle, so each
+lane's current enters the top's grid at twelve points on the lane's centre
+line, which alone makes most of the 9.2% that it read at the lanes (run
+028 measured 8.4% at the lanes' pins with the abstract as written and 0.8%
+with its straps cut into pieces, on the same grid). The check stands in
+`signoff/pending` with a `tool:` reason, and `make check-ir-top` takes its
+place: the same solver at the measured power with each lane fed along a
+cut copy of its straps, against the top's 1.8% per rail. On run 027's top
+it read 4.56% on VDD and 5.00% on VSS, at spine rows whose rails had no
+via stack under the lane columns, which the grid now gives them.
+
+The repair stage after the detailed route (delay chains for the lanes'
+test clocks, hold buffers, sizing) stays out of the path to the final
+database until the spine routes clean. The RTL is frozen (specification,
+section 1). The testbench passes every run, coverage is 100% of lines and
+branches at both levels, and the top's mutant check misses its bar by one
+mutant on the RTL's draw, a miss listed in `signoff/pending` with the top's
+cell count.
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
@@ -73,8 +92,8 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -24 ps (SS) to -51 ps (FF); static IR drop 9.2% on VDD and 8.5% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; placement -0.250 ns (run 026) | 027, 521176f and 588c0bd |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; gatesim, rtl, routing, ir, lvs, slack, clocks, electrical, levels and record fail, each in `signoff/pending`; drc, in a run of its own, fails 15 of 18 rule items on 366 sampled windows | 027, 588c0bd |
+| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -24 ps (SS) to -51 ps (FF); static IR drop (own check, lanes fed along their straps) 4.56% on VDD and 5.00% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 028 at global route: setup -1.059 ns, TNS -237 ns, placement -0.226 ns | 027, 521176f and 588c0bd; 028, f102a45 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; routing, ir (pending as `tool:`), lvs, slack, clocks, electrical and record fail, each in `signoff/pending`; drc, in a run of its own, fails 15 of 18 rule items on 366 sampled windows. Since then, on the same netlists: gatesim passes (22 of 22 runs), rtl reads 621 of 13,243 registers different (pending), and the lane's whole run that the levels check reads passes | 027, 588c0bd; 028, f406b29 |
 
 ## Layout of the repository
 
