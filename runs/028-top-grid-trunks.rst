@@ -100,6 +100,16 @@ The strips were made 44 rows high with ten bands of 20 trunks each
 (19767b8), so that they hold about as many trunks on M4 and M6 alone; that
 run follows as run 029.
 
+The top's global route stage still ends without a repair. A trial of the
+lane's repair sequence on the study route with only the stripes' trunks on
+M4 to M7 (88,623 overflow) spent over 12 minutes in the first pass of
+``repair_design`` without finishing it, on four threads. A stack taken
+there showed the incremental router collecting the nets near every
+congested gcell (``GlobalRouter::updateDirtyRoutes`` calling
+``FastRouteCore::getCongestionNets``) for each repeater added, so the
+repair at global route waits for an overflow that is not tens of
+thousands of gcells.
+
 Placement, Trees and Stitching
 ==============================
 
