@@ -47,7 +47,11 @@ the lanes the same way. On the run-027 top (old mesh) the stand-in read
 check read 22 to 49% on VDD and 30 to 73% on VSS at 1.25 times the slot
 power, the lanes' pins at 0.12 to 0.24%. Both worst points lie in the
 spine's outer rows. With the abstract left uncut, the stand-in reads 6.96%
-at the lanes.
+at the lanes. The stand-in was seen to fail on bad inputs: with a limit of
+6% it passed and with 1.8% it failed as above, a missing lane report
+stopped it (FLW-0084), and so did a lane report whose recorded hash of the
+lane's database had one digit changed (FLW-0087). The lane mode of the
+shift check gave the same log as before, byte for byte.
 
 The mesh was widened as the table shows, which the deck's 1 um spacing
 between wide M8 and M9 shapes and their 2 um width limit allow.
