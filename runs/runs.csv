@@ -61,3 +61,6 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 028,surigao_ide,global route,func,-0.991,-428.586,-0.045,88623,,,same clock-tree database with only the trunks over the lanes on M4 to M7 (study)
 028,surigao_ide,detailed route,,,,,,62854,,f102a45 global route with every trunk on M4 to M7; stopped 15 min into pass 0 at 30% done (12 threads)
 028,ide_lane,sign-off,,0.007,,0.007,,,6239.4,f406b29: SIGNOFF PASS with 28 checks passed on the lane of run 015 and this tree's RTL (gate-level runs pass with the reset-gated assertions)
+029,surigao_ide,placement,func,-0.259,-62.354,,,,,19767b8: routing strips of 44 rows with ten trunk bands of 20; 1452 of 1623 long nets as trunks; die 865.134 x 216.270 um
+029,surigao_ide,clock trees,func,-0.317,-60.992,-0.002,,,,19767b8: stagger groups of 1935 2152 2343 2816 flops
+029,surigao_ide,global route,func,-1.030,-275.871,-0.061,177989,,,19767b8: 3803 trunk nets on M4 to M7; overflow M4 71391 M6 44810 M7 49790; trunk guides in each strip 127 to 137 mm of M4 and 81 to 91 mm of M6 against about 212 and 145 mm of track
