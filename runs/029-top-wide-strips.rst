@@ -9,9 +9,9 @@
 Run 028 routed the trunk nets on M4 to M7 and found the routing strips' M4
 and M6 full, because a strip band of four rows took 30 trunks on tracks
 that counted M2. This run made each strip 44 rows high with ten bands of
-20 trunks (19767b8), which moved the north lane row up by 3.78 um and the
-die to 865.134 x 216.270 um, and took the top from its floorplan to global
-route on eight threads. It also carries the grid of cfba5c6 (every spine
+20 trunks (19767b8), which moved both lane rows up by 3.78 um and made the
+die 7.56 um taller, 865.134 x 216.270 um, and took the top from its
+floorplan to global route on eight threads. It also carries the grid of cfba5c6 (every spine
 rail with its via stack) and the sign-off sources for the new die.
 
 Results

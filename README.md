@@ -33,8 +33,11 @@ registers at half density in the spine, a mesh of 1.776 um M8 and M9 straps
 and stagger-group tiles split along the spine. Setup at global route moved
 from -1.40 to -1.06 ns (TNS from -657 to -237 ns), but the routing strips'
 M4 and M6 overflowed, so the strips now have 44 rows with ten trunk bands
-of 20 (run 029 follows). No routed database has come from these changes
-yet, so the picture and the sign-off figures below are still run 027's.
+of 20. Run 029 took that floorplan to global route at -1.03 ns (TNS
+-276 ns), with the overflow down from 241,434 to 177,989 and left in the
+spine under lane column 0 and over the lanes. No routed database has come
+from these changes yet, so the picture and the sign-off figures below are
+still run 027's.
 
 Sign-off's ir check cannot judge the top as it stands. Its solver feeds a
 hardened block's supply pin at the centre of each pin rectangle, so each
@@ -92,7 +95,7 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -24 ps (SS) to -51 ps (FF); static IR drop (own check, lanes fed along their straps) 4.56% on VDD and 5.00% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 028 at global route: setup -1.059 ns, TNS -237 ns, placement -0.226 ns | 027, 521176f and 588c0bd; 028, f102a45 |
+| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -24 ps (SS) to -51 ps (FF); static IR drop (own check, lanes fed along their straps) 4.56% on VDD and 5.00% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 029 at global route: setup -1.030 ns, TNS -276 ns, overflow 177,989; placement -0.259 ns | 027, 521176f and 588c0bd; 029, 19767b8 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; routing, ir (pending as `tool:`), lvs, slack, clocks, electrical and record fail, each in `signoff/pending`; drc, in a run of its own, fails 15 of 18 rule items on 366 sampled windows. Since then, on the same netlists: gatesim passes (22 of 22 runs), rtl reads 621 of 13,243 registers different (pending), and the lane's whole run that the levels check reads passes | 027, 588c0bd; 028, f406b29 |
 
 ## Layout of the repository
