@@ -45,8 +45,15 @@ Next
 ====
 
 The stage stops at global route, and no detailed route ran on it. The
-trunks over the lanes still carry about 58 mm of M6 guide of some 415 mm
-of stripe, since the router counts few tracks in a stripe's gcells, so
-most trunks reach the spine or a strip; the spine under lane column 0
-remains the fullest place of the top. Both keep the false overflow in the
-tens of thousands, which also stops the repair at global route (run 028).
+router's report shows how it sees the stripes: its gcell rows there are
+about 0.29 um high, and it gives a full row of a stripe 3 horizontal
+tracks (about 26 a stripe, against 24 trunks planned on its 39 M6
+tracks), and the rows at a stripe's edges none. 892 edges inside stripes
+stand over that capacity of 3, nearly all in the stripes within 30 um of
+the spine, which the trunk plan fills first, and 354 more at the stripes'
+edges. The trunk plan's 24 a stripe is therefore too many for the router's
+model near the spine, and trunks overflow into the spine and the strips;
+the spine under lane column 0 remains the fullest place of the top. These
+edges and the 16,000 or so over the lanes with no capacity keep the
+overflow in the tens of thousands, which also stops the repair at global
+route (run 028).
