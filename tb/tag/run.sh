@@ -12,7 +12,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 BUILD=build/tag
-SOURCES="tb/models/ICGx1_ASAP7_75t_R.v rtl/common/ide_clock_gate.sv rtl/common/ide_reset_sync.sv
+SOURCES="rtl/common/ide_check_pkg.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/common/ide_clock_gate.sv rtl/common/ide_reset_sync.sv
          rtl/top/ide_register_gate.sv rtl/top/ide_column_register.sv rtl/top/ide_gf_mult.sv
          rtl/top/ide_gf_square.sv rtl/top/ide_tag_aad.sv
          rtl/top/ide_tag_engine.sv rtl/top/ide_tag_unit_ingress.sv
