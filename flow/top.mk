@@ -83,15 +83,11 @@ $(TOP)/5_5_eco.odb: private THREADS := 12
 $(TOP)/5_5_eco.odb: $(TOP)/eco.sha
 	$(call stage,$(TOP),eco,5_5_eco,TEST_CLOCK_TABLE=$(TEST_CLOCK_PADS) DROUTE_END_ITER=1)
 
-# The repair stage's incremental global route spent over 15 minutes in
-# FastRoute's maze passes, and each of its routing passes takes about
-# 30 minutes at the top, so the final database follows the detailed route
-# until the spine routes clean (runs/027)
-$(TOP)/final.sha: $(TOP)/5_4_route.odb FORCE
+$(TOP)/final.sha: $(TOP)/5_5_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/final.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha
-	$(call stage,$(TOP),final,6_final,FINAL_SOURCE=5_4_route)
+	$(call stage,$(TOP),final,6_final,FINAL_SOURCE=5_5_eco)
 
 # GDS: the kit's cells and the lanes' own GDS, register files left empty
 TOP_LEFS := $(LANE_LEFS) $(LANE)/ide_lane.lef

@@ -147,7 +147,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 43 "$touched nets lose their wires for the repair"
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/5_5_congestion.rpt
+# At the top, the incremental route starts from the stored guides, whose
+# overflow kept its congestion passes going for over 15 minutes (run 027).
+# Without those passes it took 10 minutes for 3,642 nets on that database,
+# and the detailed router settles what overflow is left.
+if {$design eq "surigao_ide"} {
+    global_route -end_incremental -allow_congestion -congestion_iterations 0 \
+        -congestion_report_file $build/reports/5_5_congestion.rpt
+} else {
+    global_route -end_incremental -congestion_report_file $build/reports/5_5_congestion.rpt
+}
 
 # The top's passes are capped like its routing stage's
 set end_iter 64
