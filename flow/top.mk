@@ -83,11 +83,14 @@ $(TOP)/5_5_eco.odb: private THREADS := 12
 $(TOP)/5_5_eco.odb: $(TOP)/eco.sha
 	$(call stage,$(TOP),eco,5_5_eco,TEST_CLOCK_TABLE=$(TEST_CLOCK_PADS) DROUTE_END_ITER=1)
 
-$(TOP)/final.sha: $(TOP)/5_5_eco.odb FORCE
+# The repair stage's routing raised run 030's 10,796 violations past 61,000
+# over 90% of its first pass, which had not ended after 75 minutes, so the
+# final database follows the detailed route until the spine routes clean
+$(TOP)/final.sha: $(TOP)/5_4_route.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/final.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha
-	$(call stage,$(TOP),final,6_final,FINAL_SOURCE=5_5_eco)
+	$(call stage,$(TOP),final,6_final,FINAL_SOURCE=5_4_route)
 
 # GDS: the kit's cells and the lanes' own GDS, register files left empty
 TOP_LEFS := $(LANE_LEFS) $(LANE)/ide_lane.lef
