@@ -205,7 +205,7 @@ place-lane:  $(LANE)/reports/timing_5_1_stitch.txt
 TOP     := build/surigao_ide
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-TOP_SYNTH := $(TOP_RTL) flow/surigao_ide/config.mk flow/scripts/synth_black_boxes.tcl
+TOP_SYNTH := $(TOP_RTL) flow/surigao_ide/config.mk flow/scripts/synth_canonicalize_top.tcl flow/scripts/synth_black_boxes.tcl
 
 $(TOP)/synth.sha: FORCE
 	$(call stamp,$@,$(TOP_SYNTH),$(DONT_USE))

@@ -20,7 +20,7 @@ export SDC_FILE          = $(PROJECT_ROOT)/flow/sdc/surigao_ide.sdc
 export SIGNOFF_MODE      = func
 
 export SYNTH_BLACKBOXES       = ide_lane
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_black_boxes.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonicalize_top.tcl
 
 export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                            $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
