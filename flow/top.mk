@@ -53,11 +53,18 @@ $(TOP)/cts.sha: $(TOP)/5_1_stitch.odb FORCE
 $(TOP)/5_2_cts.odb: $(TOP)/cts.sha
 	$(call stage,$(TOP),cts,5_2_cts)
 
-$(TOP)/grt.sha: $(TOP)/5_2_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/grt.tcl flow/sdc/surigao_ide.sdc,$(DONT_USE))
+# Delay chains that bring each lane's test clock pins level with the
+# group's own registers in shift, counted on the trees
+TREE_CLOCK_PADS := $(TOP)/reports/test_clock_pads_tree.tsv
+
+$(TREE_CLOCK_PADS): $(TOP)/5_2_cts.odb flow/scripts/test_clocks.tcl $(LANE)/reports/clock_insertion_shift_slow.tsv
+	$(call stage,$(TOP),test_clocks,test_clocks_tree,TEST_CLOCK_STAGE=5_2_cts TEST_CLOCK_TABLE=$@)
+
+$(TOP)/grt.sha: $(TOP)/5_2_cts.odb $(TREE_CLOCK_PADS) FORCE
+	$(call stamp,$@,$< $(TREE_CLOCK_PADS) $(TOP_SETUP) flow/scripts/grt.tcl flow/sdc/surigao_ide.sdc,$(DONT_USE))
 
 $(TOP)/5_3_grt.odb: $(TOP)/grt.sha
-	$(call stage,$(TOP),grt,5_3_grt)
+	$(call stage,$(TOP),grt,5_3_grt,TEST_CLOCK_TABLE=$(TREE_CLOCK_PADS))
 
 $(TOP)/route.sha: $(TOP)/5_3_grt.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/route.tcl)
@@ -69,8 +76,7 @@ $(TOP)/5_4_route.odb: $(TOP)/route.sha
 $(TOP)/5_4_route.spef: $(TOP)/5_4_route.odb flow/scripts/extract.tcl
 	$(call stage,$(TOP),extract,extract_5_4_route,EXTRACT_STAGE=5_4_route)
 
-# Delay chains that bring each lane's test clock pins level with the group's
-# own registers in shift, counted on the routed database
+# The rest of the chains, counted on the routed database
 TEST_CLOCK_PADS := $(TOP)/reports/test_clock_pads.tsv
 
 $(TEST_CLOCK_PADS): $(TOP)/5_4_route.spef flow/scripts/test_clocks.tcl $(LANE)/reports/clock_insertion_shift_slow.tsv

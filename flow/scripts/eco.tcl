@@ -55,26 +55,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Delay chains ahead of the lanes' test clock pins, counted in a shift-mode
-# session of their own. Each buffer goes where that session measured it.
+# What the routed clocks still leave the lanes' test clock pins short, counted
+# again in a shift-mode session of its own
 global_route -start_incremental
 if {[info exists ::env(TEST_CLOCK_TABLE)]} {
-    set file [open $::env(TEST_CLOCK_TABLE)]
-    gets $file
-    set pads 0
-    while {[gets $file line] >= 0} {
-        lassign [split $line \t] lane clock count cell
-        set pin [get_pins $lane/$clock]
-        lassign [rect_of [[[$block findInst $lane] findITerm $clock] getBBox]] x0 y0 x1 y1
-        for {set index 0} {$index < $count} {incr index} {
-            set name clock_lane_pad_$pads
-            insert_buffer -buffer_cell $cell -load_pins $pin \
-                -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-                -buffer_name $name -net_name ${name}_net
-            incr pads
-        }
-    }
-    close $file
+    set pads [insert_clock_pads $::env(TEST_CLOCK_TABLE) clock_lane_pad]
     utl::info FLW 46 "$pads delay buffers on the lanes' test clock pins"
 }
 

@@ -17,6 +17,16 @@ set_dont_use $::env(DONT_USE)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# A lane's test clocks reach its registers about 200 ps sooner than its
+# core_clk does, while the top's test clock trunks copy its core_clk trunk
+# to the lanes (run 027). Each lane's test clock pins get the delay chains
+# that a shift-mode session counted on the trees.
+if {[info exists ::env(TEST_CLOCK_TABLE)]} {
+    set pads [insert_clock_pads $::env(TEST_CLOCK_TABLE) clock_tree_pad]
+    utl::info FLW 73 "$pads delay buffers on the lanes' test clock pins"
+    detailed_placement {*}$displacement
+}
+
 # The top's long buses cross the lanes in the reserved M6 stripes, which
 # hold no lane wire and no pin, so M6 keeps nearly all its tracks there
 if {$design eq "surigao_ide"} {

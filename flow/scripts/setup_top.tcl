@@ -68,6 +68,32 @@ proc rect_of {box} {
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
 }
 
+# Delay chains ahead of the lanes' test clock pins, in the counts that a
+# shift-mode session wrote (test_clocks.tcl). Each chain starts at its pin.
+proc insert_clock_pads {table prefix} {
+    set block [ord::get_db_block]
+    set file [open $table]
+    gets $file
+    set pads 0
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] lane clock count cell
+        set pin [get_pins $lane/$clock]
+        lassign [rect_of [[[$block findInst $lane] findITerm $clock] getBBox]] x0 y0 x1 y1
+        for {set index 0} {$index < $count} {incr index} {
+            set name ${prefix}_$pads
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+                -buffer_name $name -net_name ${name}_net
+            set net [[[$block findInst $lane] findITerm $clock] getNet]
+            $net setSigType CLOCK
+            [[$net getFirstOutput] getInst] rename $name
+            incr pads
+        }
+    }
+    close $file
+    return $pads
+}
+
 # Instances that an instance drives, and "port" for a top port
 proc loads_of {inst} {
     set loads {}

@@ -41,8 +41,9 @@ if {[file exists $build/$stage.spef]} {
 # A lane's test clocks reach its registers sooner than its core_clk does,
 # while the top's test-clock trunks copy the core_clk trunk. Each lane pin
 # then gets a chain of buffers that brings the lane's registers to the
-# middle of the group's own registers at the slow corner. The chains go in
-# at the repair stage, whose incremental route wires them.
+# middle of the group's own registers at the slow corner. Chains counted on
+# the trees go in before global routing, and what the routed clocks still
+# leave short goes in at the repair stage.
 set file [open $lane_dir/reports/clock_insertion_shift_slow.tsv]
 foreach line [split [read $file] \n] {
     if {[regexp {^(test_clk_\d)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> clock low high]} {
