@@ -64,3 +64,10 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 029,surigao_ide,placement,func,-0.259,-62.354,,,,,19767b8: routing strips of 44 rows with ten trunk bands of 20; 1452 of 1623 long nets as trunks; die 865.134 x 216.270 um
 029,surigao_ide,clock trees,func,-0.317,-60.992,-0.002,,,,19767b8: stagger groups of 1935 2152 2343 2816 flops
 029,surigao_ide,global route,func,-1.030,-275.871,-0.061,177989,,,19767b8: 3803 trunk nets on M4 to M7; overflow M4 71391 M6 44810 M7 49790; trunk guides in each strip 127 to 137 mm of M4 and 81 to 91 mm of M6 against about 212 and 145 mm of track
+030,surigao_ide,detailed route,,,,,,10796,,b6c940a scripts on run 029's global route: passes 0 to 5 on 12 threads in 161 min (114936 27418 23309 12895 11598 10796); 10085 in the spine in strips 30 to 45 um into each lane column under the lanes' densest pins
+030,surigao_ide,extraction,func,-1.479,-674.250,-0.052,,,,c1eaf46 repair stage's reading of the routed parasitics; trunk hops of 345 to 599 ps from detours
+030,surigao_ide,repair stage,func,,,,,61425,,c1eaf46: 254 test-clock delay buffers and 4394 cells resized; incremental global route 13 min; detailed route past 61425 violations at 90% of its first pass and stopped after 75 min; not in the final database
+031,surigao_ide,synthesis,,,,,,,9340.0,fe12ec8: register arrays mapped to flops word by word ahead of synthesis; 66010 cells; the rtl check proves 14009 of 14017 registers of this netlist and the other 8 pass its random runs
+031,surigao_ide,placement,func,-0.246,-79.586,,,,,fe12ec8: 1455 of 1620 long nets as trunks
+031,surigao_ide,clock trees,func,-0.368,-97.508,-0.002,,,,fe12ec8; 198 delay buffers on the lanes' test clock pins counted on the trees
+031,surigao_ide,global route,func,-0.912,-301.137,-0.054,177852,,,62a0752: the delay chains inserted ahead of global routing; 17 min on 4 threads; no detailed route yet

@@ -23,41 +23,41 @@ RTL's assertions wait for a clock edge in reset (specification, section 6).
 Its timing views are written with propagated clocks, so every arc carries
 the lane's clock insertion (run 022).
 
-The top was routed to GDS for the first time in run 027, with its final
-database taken straight from the detailed route, and is far from closed:
-9,258 routing violations were left, nearly all among the spine's cells
-under lane column 0, and func setup read -1.69 ns on the routed parasitics
-because the global router put many trunk hops on M2 and M3. Run 028 took
-the top back to global route with the trunks on M4 to M7, the column
-registers at half density in the spine, a mesh of 1.776 um M8 and M9 straps
-and stagger-group tiles split along the spine. Setup at global route moved
-from -1.40 to -1.06 ns (TNS from -657 to -237 ns), but the routing strips'
-M4 and M6 overflowed, so the strips now have 44 rows with ten trunk bands
-of 20. Run 029 took that floorplan to global route at -1.03 ns (TNS
--276 ns), with the overflow down from 241,434 to 177,989 and left in the
-spine under lane column 0 and over the lanes. No routed database has come
-from these changes yet, so the picture and the sign-off figures below are
-still run 027's.
+The top is routed to GDS (`make route-top`) and far from closed. Run 030
+routed run 029's floorplan, with routing strips of 44 rows and the trunks
+on M4 to M7: 10,796 routing violations were left after six passes, 93% of
+them in the spine in strips 30 to 45 um into each lane column, where 104 of
+the lane's 708 ports stand in 10 um of its edge and the north and south
+lanes' ports face each other. Func setup reads -1.48 ns at SS on the routed
+parasitics, because the router detoured trunks around those strips, and
+hold -22 ps at SS and -51 ps at FF. The top's own IR check (`make
+check-ir-top`, each lane fed along its straps) now passes at 0.88% on VDD
+and 1.07% on VSS against 1.8%, on the grid of nine M8 and M9 strap pairs to
+each bump pitch.
 
-Sign-off's ir check cannot judge the top as it stands. Its solver feeds a
+Two of sign-off's checks cannot judge the top as it stands, and stand in
+`signoff/pending` with a `tool:` reason. The ir check's solver feeds a
 hardened block's supply pin at the centre of each pin rectangle, so each
-lane's current enters the top's grid at twelve points on the lane's centre
-line, which alone makes most of the 9.2% that it read at the lanes (run
-028 measured 8.4% at the lanes' pins with the abstract as written and 0.8%
-with its straps cut into pieces, on the same grid). The check stands in
-`signoff/pending` with a `tool:` reason, and `make check-ir-top` takes its
-place: the same solver at the measured power with each lane fed along a
-cut copy of its straps, against the top's 1.8% per rail. On run 027's top
-it read 4.56% on VDD and 5.00% on VSS, at spine rows whose rails had no
-via stack under the lane columns, which the grid now gives them.
+lane's current enters the top's grid at twelve points on its centre line,
+and it read 6.25% on VDD there on run 030. `make check-ir-top`, the same
+solver with each lane fed along a cut copy of its straps, stands in. The
+drc check draws no LEF pins for the register files inside the lanes' GDS,
+as it does at the lane's own level, so the lanes' vias onto those pins
+break M4.W.3 at the top alone. The lane's own drc run, which draws them,
+judges those vias.
 
 The repair stage after the detailed route (delay chains for the lanes'
 test clocks, hold buffers, sizing) stays out of the path to the final
-database until the spine routes clean. The RTL is frozen (specification,
-section 1). The testbench passes every run, coverage is 100% of lines and
-branches at both levels, and the top's mutant check misses its bar by one
-mutant on the RTL's draw, a miss listed in `signoff/pending` with the top's
-cell count.
+database. Its incremental global route now ends in 13 minutes, but its
+routing pass took run 030's violations past 61,000 before it was stopped.
+The delay chains are therefore counted on the trees and inserted ahead of
+global routing in the next top run, and the top's synthesis keeps each
+register word's name, which lets the rtl check prove the synthesized
+netlist (run 031, taken to global route at -0.912 ns). The RTL is frozen
+(specification, section 1). The testbench passes every run, coverage is
+100% of lines and branches at both levels, and the top's mutant check
+misses its bar by one mutant on the RTL's draw, a miss listed in
+`signoff/pending` with the top's cell count.
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
