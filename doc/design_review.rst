@@ -100,9 +100,9 @@ The layout runs found the case below, which neither review covered.
 id    severity  failing case                                                     fix                                                             covered by
 ====  ========  ===============================================================  ==============================================================  ==================================================
 L1    serious   The top's global route does not converge: 1,340 to 1,460 top     Narrower buses across the spine, assembled in registers under   global and detailed route of the top (runs 016,
-                nets cross every lane column, against about 1,500 horizontal     the columns at no flit latency (bank writes in two 64-bit       022 and 025 to 029); open until the top's       
-                tracks there (the spine's M2, M4 and M6 and the lanes' reserved  beats, H in four 32-bit beats, slot text and ingress counter    route ends clean
-                M6 stripes). After one pass, M6 is 87% used and 1.0 million      fields in two beats). Every long net is a trunk with one
+                nets cross every lane column, against about 1,500 horizontal     the columns at no flit latency (bank writes in two 64-bit       022 and 025 to 030); open until the top's       
+                tracks there (the spine's M2, M4 and M6 and the lanes' reserved  beats, H in four 32-bit beats, slot text and ingress counter    route ends clean; run 030's violations stand
+                M6 stripes). After one pass, M6 is 87% used and 1.0 million      fields in two beats). Every long net is a trunk with one        under the lanes' densest pins
                 track overflows remain around the spine.                         repeater a channel on a reserved stripe or on a band of the
                                                                                  routing strips of 44 rows added along the south and north
                                                                                  edges (block 216.3 um high).

@@ -93,10 +93,54 @@ its first pass, 36,130 at 50% and 61,425 at 90%, which it had not finished
 after 75 minutes, so it was stopped. The final database follows the
 detailed route again (7b06655), without the delay chains and hold buffers.
 
+Final database and checks
+=========================
+
+The final database was taken from the detailed route (7b06655). Sign-off
+ran in two parts on it, every check but the bench's and drc on four
+threads, then power, ir and levels again with the lane's own run in the
+output folder::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    15 of 15 items passed
+    PASS  power        4 of 4 items passed (716.83 mW)
+    OPEN  routing      4 of 40 items passed (10,817 markers, 3,511 shorts, no open)
+    OPEN  lvs          6 of 7 items passed (279 shorts)
+    OPEN  slack        51 of 84 items passed (func setup -1.4774 ns at SS)
+    OPEN  clocks       48 of 50 items passed (port skew 50.9 ps at SS)
+    OPEN  rtl          5 of 6 items passed (621 of 13,243 registers)
+    OPEN  ir           0 of 2 items passed (6.2479% VDD, 4.8821% VSS)
+
+In the first part the lane's own sign-off report was missing from the
+output folder. The ir check then gave each lane 0 W, read 0.90% on VDD and
+passed, while the levels check failed on the missing run. With the report
+in place it read 6.25% at a lane's centre line, the pin model that its
+``tool:`` row describes. The project's own checks on the same database:
+
+=============================  ===============================  =========
+check                          result                           limit
+=============================  ===============================  =========
+check-ir-top, func             0.88% VDD, 1.07% VSS at 717 mW   1.8%
+check-shift-ir-top, worst      1.46% VSS (slot 3, 1.25 x)       2.25%
+check-targets-top, core skew   103.4 ps SS, 84.8 ps FF          100 ps
+check-targets-top, groups      214 to 263 ps SS                 100 ps
+flat timing, func              setup -1.662 ns, hold -22 ps SS
+flat timing, shift             setup -1.969 ns, hold -151 ps SS
+=============================  ===============================  =========
+
+Both IR checks pass on this grid (mesh of 74eb53b, lane halo of cfba5c6),
+where run 027's read 4.56% and up to 73%.
+
 Next
 ====
 
 The routing hotspots follow the lane's pin clusters, so the lane's ports
 should be spread along its edge (a new lane layout and views), and the
-spine's cells kept away from those clusters meanwhile. The one-cycle paths
-across the die are the other limit, even without detours.
+spine's cells kept away from those clusters meanwhile. A lane placed with
+its pins at least four M5 tracks apart stopped in the repair of its global
+route on a router fault and was not taken further::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (143, 117) usage=65535 limit=3300
+
+The one-cycle paths across the die are the other limit, even without
+detours.

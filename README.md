@@ -81,13 +81,14 @@ typical-only timing views and are estimates.
 | lane hold, routed | met in every mode | +0.007 ns (FF) | 015, e9ccfe4 |
 | lane IR drop | at most 0.6% per rail | 0.47% | 015, e9ccfe4 |
 | lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.60% (slot 0, VDD) | 015, e9ccfe4 |
+| top shift IR drop, worst slot | at most 2.25% at 1.25 times its power (the top's share of 3%) | 1.46% (slot 3, VSS; lanes' pins 0.09%) | 030, 7b06655 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`runs/028-signoff-lane.txt`) | 015, e9ccfe4; 028, f406b29 |
 | lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,434 placed, `ROUND_UNITS` = 1 | 015, e9ccfe4 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
-| top cells, lanes aside | synthesis at most 54,000 logic cells | 57,796 cells, buffers and ties aside (pending; 50,419 in run 012) | 025, a8c2656 |
+| top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012) | 031, fe12ec8 |
 | skew, core_clk, lane | at most 100 ps | 72.2 ps (SS), 45.0 ps (FF) | 015, e9ccfe4 |
 | skew, each stagger group, lane | at most 100 ps | 22.5 ps or less | 015, e9ccfe4 |
-| skew, top | at most 100 ps | core_clk 131.8 ps (SS, failing) and 96.0 ps (FF); each stagger group 220 to 277 ps (SS) and 137 to 186 ps (FF), failing: a lane's test clocks reach its registers about 135 ps sooner than its core_clk, the delay chains for them stay out of the final database, and group 0's own registers spread 103 ps; check-targets-top on the final top | 027, 588c0bd |
+| skew, top | at most 100 ps | core_clk 103.4 ps (SS, failing) and 84.8 ps (FF); each stagger group 214 to 263 ps (SS) and 127 to 172 ps (FF), failing: a lane's test clocks reach its registers about 200 ps sooner than its core_clk, and the delay chains for them are not in this final database (run 031 inserts them ahead of global routing); check-targets-top on the final top | 030, 7b06655 |
 | hold buffers, lane | under 10% of cell area | 2.8% | 015, e9ccfe4 |
 | SLVT share, lane | at most 35% | 0% | 015, e9ccfe4 |
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 116 to 147 flops, none crossing groups | 015, e9ccfe4 |
@@ -95,7 +96,7 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -24 ps (SS) to -51 ps (FF); static IR drop (own check, lanes fed along their straps) 4.56% on VDD and 5.00% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 029 at global route: setup -1.030 ns, TNS -276 ns, overflow 177,989; placement -0.259 ns | 027, 521176f and 588c0bd; 029, 19767b8 |
+| top timing, routing, IR, channels | as in the specification | detailed route 10,796 violations after six passes, 93% in the spine under the lanes' densest pins; func setup -1.477 ns at SS (2,809 endpoints) on the extracted final top, trunk hops of 345 to 599 ps where the router detoured; hold -22 ps (SS) and -51 ps (FF); flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 031 at global route: setup -0.912 ns, TNS -301 ns | 030, b6c940a (route) and 7b06655 (final, checks); 031, 62a0752 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; routing, ir (pending as `tool:`), lvs, slack, clocks, electrical and record fail, each in `signoff/pending`; drc, in a run of its own, fails 15 of 18 rule items on 366 sampled windows. Since then, on the same netlists: gatesim passes (22 of 22 runs), rtl reads 621 of 13,243 registers different (pending), and the lane's whole run that the levels check reads passes | 027, 588c0bd; 028, f406b29 |
 
 ## Layout of the repository
