@@ -97,7 +97,7 @@ typical-only timing views and are estimates.
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | detailed route 10,796 violations after six passes, 93% in the spine under the lanes' densest pins; func setup -1.477 ns at SS (2,809 endpoints) on the extracted final top, trunk hops of 345 to 599 ps where the router detoured; hold -22 ps (SS) and -51 ps (FF); flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 031 at global route: setup -0.912 ns, TNS -301 ns | 030, b6c940a (route) and 7b06655 (final, checks); 031, 62a0752 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; routing, ir (pending as `tool:`), lvs, slack, clocks, electrical and record fail, each in `signoff/pending`; drc, in a run of its own, fails 15 of 18 rule items on 366 sampled windows. Since then, on the same netlists: gatesim passes (22 of 22 runs), rtl reads 621 of 13,243 registers different (pending), and the lane's whole run that the levels check reads passes | 027, 588c0bd; 028, f406b29 |
+| top sign-off | SIGNOFF PASS | not signed off: on run 030's final top, equiv, structure, crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions and levels pass; size, rtl, routing, lvs, slack, clocks, electrical and ir (pending as `tool:`) fail, each in `signoff/pending`; drc fails 13 of 16 rule items on 383 sampled windows, 4,399 of its markers on the lanes' vias onto register-file pins (pending as `tool:`); the function checks were not repeated on it (the RTL is unchanged, and CI runs them) (`runs/030-signoff-top.txt`) | 030, 7b06655 |
 
 ## Layout of the repository
 
