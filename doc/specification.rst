@@ -784,13 +784,15 @@ port like ``core_clk`` and feeds its multiplexer and a lane trunk of the
 same shape as ``core_clk``'s, so the lanes' test clock pins arrive as their
 ``core_clk`` pins do.
 
-A lane's test clocks reach its registers about 135 ps sooner than its
+A lane's test clocks reach its registers about 200 ps sooner than its
 ``core_clk`` does at the slow corner, because they pass no gate and fewer
-stages inside the lane. After detailed routing, each lane test clock pin
+stages inside the lane, and the top's test clock trunks carry none of the
+delay buffers that balance its ``core_clk`` trunk. Each lane test clock pin
 therefore gets a chain of BUFx4 delay buffers beside the pin, counted on the
-routed top in shift at the slow corner, so that the lane's registers land
-within 12 ps of the middle of the range of the group's own registers. The
-repair stage adds the chains and routes them with its other changes.
+trees in shift at the slow corner, so that the lane's registers land within
+12 ps of the middle of the range of the group's own registers. Global
+routing inserts the chains (run 031: 198 buffers). The repair stage counts
+them again on the routed top and adds what is left.
 
 Skew is the spread of the registers' clock arrivals across both levels,
 the lanes' registers counted as above. The views are written in func mode

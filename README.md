@@ -52,8 +52,9 @@ database. Its incremental global route now ends in 13 minutes, but its
 routing pass took run 030's violations past 61,000 before it was stopped.
 The delay chains are therefore counted on the trees and inserted ahead of
 global routing in the next top run, and the top's synthesis keeps each
-register word's name, which lets the rtl check prove the synthesized
-netlist (run 031, taken to global route at -0.912 ns). The RTL is frozen
+register word's name, so that the rtl check matches every register of the
+synthesized netlist, 14,009 of them by proof and 8 by its random runs (run
+031, taken to global route at -0.912 ns). The RTL is frozen
 (specification, section 1). The testbench passes every run, coverage is
 100% of lines and branches at both levels, and the top's mutant check
 misses its bar by one mutant on the RTL's draw, a miss listed in
