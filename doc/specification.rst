@@ -784,10 +784,12 @@ port like ``core_clk`` and feeds its multiplexer and a lane trunk of the
 same shape as ``core_clk``'s, so the lanes' test clock pins arrive as their
 ``core_clk`` pins do.
 
-A lane's test clocks reach its registers about 200 ps sooner than its
+A lane's test clocks reach its registers about 135 ps sooner than its
 ``core_clk`` does at the slow corner, because they pass no gate and fewer
-stages inside the lane, and the top's test clock trunks carry none of the
-delay buffers that balance its ``core_clk`` trunk. Each lane test clock pin
+stages inside the lane. The top's test clock trunks also carry none of the
+delay buffers that balance its ``core_clk`` trunk, so a lane's registers
+see their group's test clock about 200 ps before the group's own registers
+on the top (run 030). Each lane test clock pin
 therefore gets a chain of BUFx4 delay buffers beside the pin, counted on the
 trees in shift at the slow corner, so that the lane's registers land within
 12 ps of the middle of the range of the group's own registers. Global
