@@ -32,8 +32,9 @@ database of this netlist.
 Test clock chains
 =================
 
-A lane's test clocks reach its registers about 200 ps sooner than its
-core_clk does, and run 030's stagger groups read 214 to 263 ps of skew at SS
+A lane's registers see their group's test clock about 200 ps before the
+group's own top registers, and run 030's stagger groups read 214 to 263 ps
+of skew at SS
 without the chains that the repair stage was to add. test_clocks.tcl now
 counts them on the trees and global routing inserts them (62a0752): 198
 BUFx4 on the 32 lane test clock pins, each pin within 12 ps of its group's

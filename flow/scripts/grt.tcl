@@ -17,10 +17,11 @@ set_dont_use $::env(DONT_USE)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# A lane's test clocks reach its registers about 200 ps sooner than its
-# core_clk does, while the top's test clock trunks copy its core_clk trunk
-# to the lanes (run 027). Each lane's test clock pins get the delay chains
-# that a shift-mode session counted on the trees.
+# A lane's registers see their group's test clock about 200 ps before the
+# group's own top registers, because the lane's test clocks pass fewer
+# stages than its core_clk and the top's test clock trunks copy its core_clk
+# trunk without the delay buffers (run 030). Each lane's test clock pins
+# get the delay chains that a shift-mode session counted on the trees.
 if {[info exists ::env(TEST_CLOCK_TABLE)]} {
     set pads [insert_clock_pads $::env(TEST_CLOCK_TABLE) clock_tree_pad]
     utl::info FLW 73 "$pads delay buffers on the lanes' test clock pins"

@@ -89,7 +89,7 @@ typical-only timing views and are estimates.
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012) | 031, fe12ec8 |
 | skew, core_clk, lane | at most 100 ps | 72.2 ps (SS), 45.0 ps (FF) | 015, e9ccfe4 |
 | skew, each stagger group, lane | at most 100 ps | 22.5 ps or less | 015, e9ccfe4 |
-| skew, top | at most 100 ps | core_clk 103.4 ps (SS, failing) and 84.8 ps (FF); each stagger group 214 to 263 ps (SS) and 127 to 172 ps (FF), failing: a lane's test clocks reach its registers about 200 ps sooner than its core_clk, and the delay chains for them are not in this final database (run 031 inserts them ahead of global routing); check-targets-top on the final top | 030, 7b06655 |
+| skew, top | at most 100 ps | core_clk 103.4 ps (SS, failing) and 84.8 ps (FF); each stagger group 214 to 263 ps (SS) and 127 to 172 ps (FF), failing: a lane's registers see their group's test clock about 200 ps before the group's own top registers, and the delay chains for them are not in this final database (run 031 inserts them ahead of global routing); check-targets-top on the final top | 030, 7b06655 |
 | hold buffers, lane | under 10% of cell area | 2.8% | 015, e9ccfe4 |
 | SLVT share, lane | at most 35% | 0% | 015, e9ccfe4 |
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 116 to 147 flops, none crossing groups | 015, e9ccfe4 |
