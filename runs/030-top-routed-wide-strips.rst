@@ -142,5 +142,8 @@ route on a router fault and was not taken further::
 
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (143, 117) usage=65535 limit=3300
 
+It stopped the same way, at gcell (157, 120), with the clock roots'
+non-default rules taken off as at the top.
+
 The one-cycle paths across the die are the other limit, even without
 detours.
