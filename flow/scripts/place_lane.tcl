@@ -49,8 +49,12 @@ foreach master $tie_masters {
     repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$master/$port
 }
 
-# Every signal port is on the north edge, the one facing the spine, on M5
-place_pins -hor_layers M4 -ver_layers M5 \
+# Every signal port is on the north edge, the one facing the spine, on M5.
+# Pins stand at least four M5 tracks apart. Placed freely they gathered 104
+# to 10 um beside the counter and bank logic, where the facing lanes' pins
+# meet in the spine, and the top's routing violations gathered there (run
+# 030). Four tracks give the 708 pins 136 of the edge's 180 um.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude bottom:*
 
 global_placement -timing_driven -routability_driven -density $density
