@@ -23,41 +23,42 @@ RTL's assertions wait for a clock edge in reset (specification, section 6).
 Its timing views are written with propagated clocks, so every arc carries
 the lane's clock insertion (run 022).
 
-The top was routed to GDS for the first time in run 027, with its final
-database taken straight from the detailed route, and is far from closed:
-9,258 routing violations were left, nearly all among the spine's cells
-under lane column 0, and func setup read -1.69 ns on the routed parasitics
-because the global router put many trunk hops on M2 and M3. Run 028 took
-the top back to global route with the trunks on M4 to M7, the column
-registers at half density in the spine, a mesh of 1.776 um M8 and M9 straps
-and stagger-group tiles split along the spine. Setup at global route moved
-from -1.40 to -1.06 ns (TNS from -657 to -237 ns), but the routing strips'
-M4 and M6 overflowed, so the strips now have 44 rows with ten trunk bands
-of 20. Run 029 took that floorplan to global route at -1.03 ns (TNS
--276 ns), with the overflow down from 241,434 to 177,989 and left in the
-spine under lane column 0 and over the lanes. No routed database has come
-from these changes yet, so the picture and the sign-off figures below are
-still run 027's.
+The top is routed to GDS (`make route-top`) and far from closed. Run 030
+routed run 029's floorplan, with routing strips of 44 rows and the trunks
+on M4 to M7: 10,796 routing violations were left after six passes, 93% of
+them in the spine in strips 30 to 45 um into each lane column, where 104 of
+the lane's 708 ports stand in 10 um of its edge and the north and south
+lanes' ports face each other. Func setup reads -1.48 ns at SS on the routed
+parasitics, because the router detoured trunks around those strips, and
+hold -22 ps at SS and -51 ps at FF. The top's own IR check (`make
+check-ir-top`, each lane fed along its straps) now passes at 0.88% on VDD
+and 1.07% on VSS against 1.8%, on the grid of nine M8 and M9 strap pairs to
+each bump pitch.
 
-Sign-off's ir check cannot judge the top as it stands. Its solver feeds a
+Two of sign-off's checks cannot judge the top as it stands, and stand in
+`signoff/pending` with a `tool:` reason. The ir check's solver feeds a
 hardened block's supply pin at the centre of each pin rectangle, so each
-lane's current enters the top's grid at twelve points on the lane's centre
-line, which alone makes most of the 9.2% that it read at the lanes (run
-028 measured 8.4% at the lanes' pins with the abstract as written and 0.8%
-with its straps cut into pieces, on the same grid). The check stands in
-`signoff/pending` with a `tool:` reason, and `make check-ir-top` takes its
-place: the same solver at the measured power with each lane fed along a
-cut copy of its straps, against the top's 1.8% per rail. On run 027's top
-it read 4.56% on VDD and 5.00% on VSS, at spine rows whose rails had no
-via stack under the lane columns, which the grid now gives them.
+lane's current enters the top's grid at twelve points on its centre line,
+and it read 6.25% on VDD there on run 030. `make check-ir-top`, the same
+solver with each lane fed along a cut copy of its straps, stands in. The
+drc check draws no LEF pins for the register files inside the lanes' GDS,
+as it does at the lane's own level, so the lanes' vias onto those pins
+break M4.W.3 at the top alone. The lane's own drc run, which draws them,
+judges those vias.
 
 The repair stage after the detailed route (delay chains for the lanes'
 test clocks, hold buffers, sizing) stays out of the path to the final
-database until the spine routes clean. The RTL is frozen (specification,
-section 1). The testbench passes every run, coverage is 100% of lines and
-branches at both levels, and the top's mutant check misses its bar by one
-mutant on the RTL's draw, a miss listed in `signoff/pending` with the top's
-cell count.
+database. Its incremental global route now ends in 13 minutes, but its
+routing pass took run 030's violations past 61,000 before it was stopped.
+The delay chains are therefore counted on the trees and inserted ahead of
+global routing in the next top run, and the top's synthesis keeps each
+register word's name, so that the rtl check matches every register of the
+synthesized netlist, 14,009 of them by proof and 8 by its random runs (run
+031, taken to global route at -0.912 ns). The RTL is frozen
+(specification, section 1). The testbench passes every run, coverage is
+100% of lines and branches at both levels, and the top's mutant check
+misses its bar by one mutant on the RTL's draw, a miss listed in
+`signoff/pending` with the top's cell count.
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
@@ -81,13 +82,14 @@ typical-only timing views and are estimates.
 | lane hold, routed | met in every mode | +0.007 ns (FF) | 015, e9ccfe4 |
 | lane IR drop | at most 0.6% per rail | 0.47% | 015, e9ccfe4 |
 | lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.60% (slot 0, VDD) | 015, e9ccfe4 |
+| top shift IR drop, worst slot | at most 2.25% at 1.25 times its power (the top's share of 3%) | 1.46% (slot 3, VSS; lanes' pins 0.09%) | 030, 7b06655 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`runs/028-signoff-lane.txt`) | 015, e9ccfe4; 028, f406b29 |
 | lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,434 placed, `ROUND_UNITS` = 1 | 015, e9ccfe4 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
-| top cells, lanes aside | synthesis at most 54,000 logic cells | 57,796 cells, buffers and ties aside (pending; 50,419 in run 012) | 025, a8c2656 |
+| top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012) | 031, fe12ec8 |
 | skew, core_clk, lane | at most 100 ps | 72.2 ps (SS), 45.0 ps (FF) | 015, e9ccfe4 |
 | skew, each stagger group, lane | at most 100 ps | 22.5 ps or less | 015, e9ccfe4 |
-| skew, top | at most 100 ps | core_clk 131.8 ps (SS, failing) and 96.0 ps (FF); each stagger group 220 to 277 ps (SS) and 137 to 186 ps (FF), failing: a lane's test clocks reach its registers about 135 ps sooner than its core_clk, the delay chains for them stay out of the final database, and group 0's own registers spread 103 ps; check-targets-top on the final top | 027, 588c0bd |
+| skew, top | at most 100 ps | core_clk 103.4 ps (SS, failing) and 84.8 ps (FF); each stagger group 214 to 263 ps (SS) and 127 to 172 ps (FF), failing: a lane's registers see their group's test clock about 200 ps before the group's own top registers, and the delay chains for them are not in this final database (run 031 inserts them ahead of global routing); check-targets-top on the final top | 030, 7b06655 |
 | hold buffers, lane | under 10% of cell area | 2.8% | 015, e9ccfe4 |
 | SLVT share, lane | at most 35% | 0% | 015, e9ccfe4 |
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 116 to 147 flops, none crossing groups | 015, e9ccfe4 |
@@ -95,8 +97,8 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | detailed route 9,258 violations after six passes, nearly all in the spine under lane column 0; func setup -1.694 ns (TNS -892 ns) on the routed parasitics, trunk hops on M2 and M3 at 400 to 770 ps each; hold -24 ps (SS) to -51 ps (FF); static IR drop (own check, lanes fed along their straps) 4.56% on VDD and 5.00% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 029 at global route: setup -1.030 ns, TNS -276 ns, overflow 177,989; placement -0.259 ns | 027, 521176f and 588c0bd; 029, 19767b8 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, among them bench, coverage, equiv, crossings, power, grid, macros, sdc, constrained and exceptions; routing, ir (pending as `tool:`), lvs, slack, clocks, electrical and record fail, each in `signoff/pending`; drc, in a run of its own, fails 15 of 18 rule items on 366 sampled windows. Since then, on the same netlists: gatesim passes (22 of 22 runs), rtl reads 621 of 13,243 registers different (pending), and the lane's whole run that the levels check reads passes | 027, 588c0bd; 028, f406b29 |
+| top timing, routing, IR, channels | as in the specification | detailed route 10,796 violations after six passes, 93% in the spine under the lanes' densest pins; func setup -1.477 ns at SS (2,809 endpoints) on the extracted final top, trunk hops of 345 to 599 ps where the router detoured; hold -22 ps (SS) and -51 ps (FF); flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 031 at global route: setup -0.912 ns, TNS -301 ns | 030, b6c940a (route) and 7b06655 (final, checks); 031, 62a0752 |
+| top sign-off | SIGNOFF PASS | not signed off: on run 030's final top, equiv, structure, crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions and levels pass; size, rtl, routing, lvs, slack, clocks, electrical and ir (pending as `tool:`) fail, each in `signoff/pending`; drc fails 13 of 16 rule items on 383 sampled windows, 4,399 of its markers on the lanes' vias onto register-file pins (pending as `tool:`); the function checks were not repeated on it (the RTL is unchanged, and CI runs them) (`runs/030-signoff-top.txt`) | 030, 7b06655 |
 
 ## Layout of the repository
 
