@@ -104,7 +104,13 @@ if {$design eq "surigao_ide"} {
     exit
 }
 
-global_route -start_incremental
+# The repairs work on the resizer's own estimates of the nets that they
+# change. With an incremental route of this script's own opened around
+# them as well, the route that closed it stopped on an edge whose usage
+# went below zero (GRT-0228, usage 65535) once the lane's pins were spread,
+# so that route covers only the legalization's moves. The second pass
+# repairs on the rerouted parasitics what the first pass's estimates
+# missed (-62 ps after the first pass, +0.003 ns after the second).
 
 # The test clock nets, constant in func, are repaired as plain nets
 unset_case_analysis [get_ports test_clk_*]
@@ -112,12 +118,19 @@ unset_case_analysis [get_ports test_clk_*]
 # Slews are repaired with a margin, because sign-off's extraction read a
 # pin 0.4 ps over the 320 ps limit that the flow had met
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_options
-if {$repair_hold} {
-    repair_timing -hold -hold_margin 10 -allow_setup_violations {*}$repair_options
+foreach pass {1 2} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_options
+    if {$repair_hold} {
+        repair_timing -hold -hold_margin 10 -allow_setup_violations {*}$repair_options
+    }
+    global_route -start_incremental
+    detailed_placement {*}$displacement
+    global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    utl::info FLW 74 "repair pass $pass rerouted"
+    report_worst_slack -max -digits 3
+    report_checks -path_delay max -digits 3 -group_path_count 5 -format end
 }
-detailed_placement {*}$displacement
-global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion_repair.rpt
 
 check_placement -verbose
 global_connect
