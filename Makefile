@@ -158,9 +158,12 @@ LANE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 LANE_GDS  := $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# KLayout reads every LEF beside the DEF unless told not to, and the
+# lane's own abstracts stand there once a lane has been built
 $(LANE)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $< --output $@ --lef-files $(LANE_LEFS) --reference-dir $(CURDIR)/$(LANE)
+	sed -i 's|<lefdef>|<lefdef>\n   <read-lef-with-def>false</read-lef-with-def>|' $@
 
 $(LANE)/6_final.gds: $(LANE)/6_final.odb $(LANE)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=ide_lane \
