@@ -145,11 +145,21 @@ $(LANE)/eco.sha: $(LANE)/5_4_route.spef FORCE
 $(LANE)/5_5_eco.odb: $(LANE)/eco.sha
 	$(call stage,$(LANE),eco,5_5_eco)
 
-$(LANE)/final.sha: $(LANE)/5_5_eco.odb FORCE
+# A second pass in shift mode, on the first pass's extracted wires
+$(LANE)/5_5_eco.spef: $(LANE)/5_5_eco.odb flow/scripts/extract.tcl
+	$(call stage,$(LANE),extract,extract_5_5_eco,EXTRACT_STAGE=5_5_eco)
+
+$(LANE)/eco_test.sha: $(LANE)/5_5_eco.spef FORCE
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/eco.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
+
+$(LANE)/5_6_eco_test.odb: $(LANE)/eco_test.sha
+	$(call stage,$(LANE),eco,5_6_eco_test,ECO_MODE=shift ECO_SOURCE=5_5_eco ECO_OUTPUT=5_6_eco_test)
+
+$(LANE)/final.sha: $(LANE)/5_6_eco_test.odb FORCE
 	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/final.tcl)
 
 $(LANE)/6_final.odb: $(LANE)/final.sha
-	$(call stage,$(LANE),final,6_final)
+	$(call stage,$(LANE),final,6_final,FINAL_SOURCE=5_6_eco_test)
 
 # GDS: the kit's cells and the layout, register files left empty
 LANE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -8,7 +8,16 @@ if {![info exists repair_options]} {
     set repair_options {}
 }
 
-read_db $build/5_4_route.odb
+# A second pass repairs the lane in shift mode on the first pass's result
+# (ECO_MODE, ECO_SOURCE and ECO_OUTPUT): the func pass leaves the test
+# modes' paths from core_rst_n to the BIST registers alone, whose max delay
+# ignores the capture clock's latency, and its sizing took two of them 9 ps
+# past the limit in shift and capture (run 032)
+set eco_mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_4_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_5_eco"}]
+
+read_db $build/$eco_source.odb
 
 # A net named like an instance, as the top's clock tree names its buffers'
 # outputs, would lose its inner nodes in the SPEF reader, which takes
@@ -23,8 +32,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 set ::clock_tree_built 1
-read_constraints func
-unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+read_constraints $eco_mode
+if {$eco_mode eq "func"} {
+    unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+}
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
@@ -38,7 +49,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # extraction read 23 ps worse than this one (runs/007), hence the 30 ps
 # margin.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_4_route.spef
+    read_spef -corner $corner $build/$eco_source.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -62,6 +73,10 @@ if {[info exists ::env(TEST_CLOCK_TABLE)]} {
     set pads [insert_clock_pads $::env(TEST_CLOCK_TABLE) clock_lane_pad]
     utl::info FLW 46 "$pads delay buffers on the lanes' test clock pins"
 }
+
+# Slews over the limit less 10 ps, as in the global route's repair: the
+# routed wires took four pins of run 032's lane to 324 ps against 320
+repair_design -slew_margin 10 -cap_margin 10
 
 # Buffering rebuilds a net from its global route, which no longer matches
 # the detailed wires (RSZ-0074), so this repair only sizes cells and swaps
@@ -155,7 +170,7 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -droute_end_iter $end_iter -verbose 1
+        detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -droute_end_iter $end_iter -verbose 1
     } message]
     set said [utl::teeStringEnd]
     if {!$failed} {
@@ -184,4 +199,4 @@ check_supplies
 # Result
 # ------------------------------------------------------------------------------
 
-write_db $build/5_5_eco.odb
+write_db $build/$eco_output.odb
