@@ -639,7 +639,12 @@ arbitrary data.
 The block is two rows of four lanes around a west-to-east spine, with a
 column of top logic at each end. Lane ``n`` stands in column ``n mod 4``.
 The north row (lanes 0 to 3) is mirrored about x, so that every lane's port
-edge, on M5, faces the spine. The regions are listed below. The column
+edge, on M5, faces the spine. The lane's signal ports stand at least four
+M5 tracks (0.192 um) apart along that edge: placed freely, 554 of its 706
+gaps were two tracks, 104 ports stood within 10 um, and the top's detailed
+route left 93% of its violations in the spine where the north and south
+lanes' ports faced each other there (run 030). The regions are listed
+below. The column
 widths hold their units' cells at 45% of the rows, from the netlist of
 run 005 and, for epoch control, of run 022.
 
