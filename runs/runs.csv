@@ -71,3 +71,9 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 031,surigao_ide,placement,func,-0.246,-79.586,,,,,fe12ec8: 1455 of 1620 long nets as trunks
 031,surigao_ide,clock trees,func,-0.368,-97.508,-0.002,,,,fe12ec8; 198 delay buffers on the lanes' test clock pins counted on the trees
 031,surigao_ide,global route,func,-0.912,-301.137,-0.054,177852,,,62a0752: the delay chains inserted ahead of global routing; 17 min on 4 threads; no detailed route yet
+032,ide_lane,global route,func,0.003,0.000,0.010,0,,,938766c: ports at least four M5 tracks apart (685 of 705 gaps four tracks; at most 53 in 10 um against 104); two repair passes on the rerouted wires (-0.062 ns after the first)
+032,ide_lane,detailed route,,,,,,0,,938766c: 23 min on 8 threads
+032,ide_lane,sign-off,,0.020,,0.006,,,6275.0,a864012: SIGNOFF PASS with 27 checks passed after the shift-mode repair pass (the lane of 938766c failed slack by 9 ps in shift and capture and electrical by four 324 ps slews); figures recorded
+032,surigao_ide,placement,func,-0.238,-86.294,,,,,938766c lane views (ports four tracks apart)
+032,surigao_ide,clock trees,func,-0.355,-39.707,-0.001,,,,938766c lane views
+032,surigao_ide,global route,func,-1.371,-229.483,-0.051,175775,,,938766c lane views; spine overflow 4817 against 6493 in run 031 (its congestion report, y 101.5 to 112.5 um)

@@ -17,11 +17,13 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
 The design is not signed off. The lane is routed to GDS with its abstract
 and timing views (`make route-lane`), and `signoff run
-signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 015
-and again on this tree in run 028, gate-level runs included, now that the
-RTL's assertions wait for a clock edge in reset (specification, section 6).
-Its timing views are written with propagated clocks, so every arc carries
-the lane's clock insertion (run 022).
+signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 032,
+gate-level runs included, on the lane whose ports stand at least four M5
+tracks apart (specification, section 7.1) and whose repair stage runs a
+second pass in shift mode. Run 015's lane, with most ports two tracks
+apart, passed in runs 015 and 028. Its timing views are written with
+propagated clocks, so every arc carries the lane's clock insertion (run
+022).
 
 The top is routed to GDS (`make route-top`) and far from closed. Run 030
 routed run 029's floorplan, with routing strips of 44 rows and the trunks
@@ -78,23 +80,23 @@ typical-only timing views and are estimates.
 | flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 015, e9ccfe4 |
 | latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 015, e9ccfe4 |
 | testbench runs | all pass | 19 of 19 items of the top's bench | 015, e9ccfe4 |
-| lane setup slack, SS, routed | met in every mode | +0.027 ns in func and mbist, +0.007 ns in shift and capture | 015, e9ccfe4 |
-| lane hold, routed | met in every mode | +0.007 ns (FF) | 015, e9ccfe4 |
-| lane IR drop | at most 0.6% per rail | 0.47% | 015, e9ccfe4 |
-| lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.60% (slot 0, VDD) | 015, e9ccfe4 |
+| lane setup slack, SS, routed | met in every mode | +0.020 ns in func and mbist, +0.028 ns in shift and capture | 032, a864012 |
+| lane hold, routed | met in every mode | +0.006 ns (FF) | 032, a864012 |
+| lane IR drop | at most 0.6% per rail | 0.47% | 032, a864012 |
+| lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.59% (slot 3, VSS) | 032, a864012 |
 | top shift IR drop, worst slot | at most 2.25% at 1.25 times its power (the top's share of 3%) | 1.46% (slot 3, VSS; lanes' pins 0.09%) | 030, 7b06655 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`runs/028-signoff-lane.txt`) | 015, e9ccfe4; 028, f406b29 |
-| lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,434 placed, `ROUND_UNITS` = 1 | 015, e9ccfe4 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures recorded (`runs/032-signoff-lane.txt`) | 032, a864012 |
+| lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,699 in the final lane, `ROUND_UNITS` = 1 | 015, e9ccfe4; 032, a864012 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012) | 031, fe12ec8 |
-| skew, core_clk, lane | at most 100 ps | 72.2 ps (SS), 45.0 ps (FF) | 015, e9ccfe4 |
-| skew, each stagger group, lane | at most 100 ps | 22.5 ps or less | 015, e9ccfe4 |
+| skew, core_clk, lane | at most 100 ps | 75.4 ps (SS), 51.0 ps (FF) | 032, a864012 |
+| skew, each stagger group, lane | at most 100 ps | 19.3 ps or less | 032, a864012 |
 | skew, top | at most 100 ps | core_clk 103.4 ps (SS, failing) and 84.8 ps (FF); each stagger group 214 to 263 ps (SS) and 127 to 172 ps (FF), failing: a lane's registers see their group's test clock about 200 ps before the group's own top registers, and the delay chains for them are not in this final database (run 031 inserts them ahead of global routing); check-targets-top on the final top | 030, 7b06655 |
-| hold buffers, lane | under 10% of cell area | 2.8% | 015, e9ccfe4 |
-| SLVT share, lane | at most 35% | 0% | 015, e9ccfe4 |
-| scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 116 to 147 flops, none crossing groups | 015, e9ccfe4 |
+| hold buffers, lane | under 10% of cell area | 2.8% | 032, a864012 |
+| SLVT share, lane | at most 35% | 0% | 032, a864012 |
+| scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 119 to 143 flops, none crossing groups | 032, a864012 |
 | scan chains, top | the same | 32 chains of at most 320 flops, 9,246 flops, traced through the lanes on the final top (`doc/scan_chains_top.rst`) | 027, 588c0bd |
-| key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 015, e9ccfe4; 016, 72447ad |
+| key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 032, a864012; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | detailed route 10,796 violations after six passes, 93% in the spine under the lanes' densest pins; func setup -1.477 ns at SS (2,809 endpoints) on the extracted final top, trunk hops of 345 to 599 ps where the router detoured; hold -22 ps (SS) and -51 ps (FF); flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 031 at global route: setup -0.912 ns, TNS -301 ns | 030, b6c940a (route) and 7b06655 (final, checks); 031, 62a0752 |
