@@ -2,14 +2,14 @@
 .. 032-lane-spread-pins.rst  lane ports four M5 tracks apart, and the top on it
 .. ============================================================================
 
-=================================================
+====================================================
 032 Lane Ports Four Tracks Apart, and the Top on It
-=================================================
+====================================================
 
 Run 030 left 93% of the top's routing violations in the spine, in strips 30
 to 45 um into each lane column. This run traced them to the lane's ports,
-rebuilt the lane with its ports spread, signed it off, and took the top
-through placement, trees and global routing on it.
+rebuilt the lane with its ports spread, signed it off, and routed the top
+on it.
 
 Cause
 =====
@@ -102,3 +102,68 @@ grew by 0.46 ns while the total fell; the global router's estimate was not
 read path by path, because a session that reads the guides back cannot
 estimate parasitics from them (GRT-0008) and a second global route would
 not fit in memory beside the detailed route.
+
+Detailed route
+==============
+
+The router ran passes 0 to 5 on 12 threads in 115 minutes (run 030: 161),
+at a peak of 31 GB, and left 4,208 violations, 1,371 of them shorts (run
+030: 10,796 and 3,735).
+
+====  ==============  ==============  =======
+pass  run 030         run 032         minutes
+====  ==============  ==============  =======
+0     114,936         106,096         40
+1     27,418          20,511          38
+2     23,309          17,182          16
+3     12,895          6,137           10
+4     11,598          4,858           6
+5     10,796          4,208           6
+====  ==============  ==============  =======
+
+The last pass, by kind and layer (the router's own table)::
+
+    Viol/Layer    M1    M2   V2    M3   V3    M4   V4   M5   V5   M6   V6   M7
+    CutSpcTbl      0     0    0     0  183     0  116    0    9    0    9    0
+    EOL            0   100    0    99    0   115    0   25    0    7    0    2
+    Metal Spacing  3   114    0   169    0   134    0   31    0   22    0    2
+    Short          0   643   28   176    8   403    4   30    1  118    0    1
+    eolKeepOut     0   414    0   344    0   736    0  114    0   42    0    6
+
+By place (markers of the router's report, the spine taken as y = 101.5 to
+114.5 um):
+
+==========================================  ========  ========
+where                                       run 030   run 032
+==========================================  ========  ========
+spine, x = 20 to 100 um (lane column 0)     3,848     2,082
+spine, x = 240 to 280 um (column 1)         1,256     0
+spine, x = 400 to 480 um (column 2)         2,373     123
+spine, x = 620 to 660 um (column 3)         1,849     236
+spine, elsewhere                            761       604
+west column, x = 0 to 40 um, off the spine  615       1,102
+elsewhere                                   94        61
+all                                         10,796    4,208
+==========================================  ========  ========
+
+The strips of columns 1 to 3 are gone. What is left stands where the west
+column meets the spine: the west column's register read data, ingress beats
+and slot indices fan out there into the spine's column registers of lane
+column 0, and 3,184 of the 4,208 markers lie in the west column off the
+spine or in the spine between x = 20 and 100 um. The
+nets named most often in the spine are still the two shared buses
+(``lane_slot_in_ctr_in`` 430, ``lane_bank_data`` 227), then
+``ingress_beat`` (208), ``lane_slot_in_ctr_out`` (169) and
+``lane_hash_data`` (127).
+
+Timing on the routed wires
+==========================
+
+A session of its own read the extracted route in func (the repair stage's
+reading, ``read_constraints func`` with the test ports free): setup -1.182
+ns at SS over 2,785 endpoints, TNS -719 ns, and hold -33 ps over 752
+endpoints (run 030: -1.479 ns over 2,809, -674 ns, -52 ps). The worst path
+leaves lane 0 on ``hash_data[30]`` 555 ps after its clock pin and crosses
+the die to the tag combiner in the east column through three trunk hops of
+490, 433 and 566 ps, the last into an OR4 on 92 fF. Sign-off on this final
+top was started after this record was written.

@@ -25,17 +25,19 @@ apart, passed in runs 015 and 028. Its timing views are written with
 propagated clocks, so every arc carries the lane's clock insertion (run
 022).
 
-The top is routed to GDS (`make route-top`) and far from closed. Run 030
-routed run 029's floorplan, with routing strips of 44 rows and the trunks
-on M4 to M7: 10,796 routing violations were left after six passes, 93% of
-them in the spine in strips 30 to 45 um into each lane column, where 104 of
-the lane's 708 ports stand in 10 um of its edge and the north and south
-lanes' ports face each other. Func setup reads -1.48 ns at SS on the routed
-parasitics, because the router detoured trunks around those strips, and
-hold -22 ps at SS and -51 ps at FF. The top's own IR check (`make
-check-ir-top`, each lane fed along its straps) now passes at 0.88% on VDD
-and 1.07% on VSS against 1.8%, on the grid of nine M8 and M9 strap pairs to
-each bump pitch.
+The top is routed to GDS (`make route-top`) and far from closed. Run 032
+routed it on the lane whose ports stand four M5 tracks apart (on the lane
+views before the lane's shift-mode repair pass, whose views differ only in
+timing): 4,208 routing violations were left after six passes, against
+10,796 in run 030, whose strips of violations in the spine under lane
+columns 1 to 3 are gone. 3,184 of them stand where the west column meets
+the spine and fans its register read data, ingress beats and slot indices
+out to lane column 0. Func setup reads -1.18 ns at SS on the routed
+parasitics (-1.48 ns in run 030), on one-cycle paths across the die whose
+trunk hops take 430 to 570 ps, and hold -33 ps at SS. The top's own IR
+check (`make check-ir-top`, each lane fed along its straps) passed at 0.88%
+on VDD and 1.07% on VSS against 1.8% in run 030, on the grid of nine M8 and
+M9 strap pairs to each bump pitch.
 
 Two of sign-off's checks cannot judge the top as it stands, and stand in
 `signoff/pending` with a `tool:` reason. The ir check's solver feeds a
@@ -64,10 +66,10 @@ misses its bar by one mutant on the RTL's draw, a miss listed in
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
-The picture is the routed top (`make picture-top-routed`): the eight lanes
-as outlines, the spine between the lane rows, the channels between the lane
-columns, the routing strips along the south and north edges and the west
-and east columns, with M1 in blue and M4 in green.
+The picture is run 032's routed top (`make picture-top-routed`): the eight
+lanes as outlines, the spine between the lane rows, the channels between
+the lane columns, the routing strips along the south and north edges and
+the west and east columns, with M1 in blue and M4 in green.
 
 ## Targets and results
 
@@ -99,7 +101,7 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 032, a864012; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | detailed route 10,796 violations after six passes, 93% in the spine under the lanes' densest pins; func setup -1.477 ns at SS (2,809 endpoints) on the extracted final top, trunk hops of 345 to 599 ps where the router detoured; hold -22 ps (SS) and -51 ps (FF); flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass; run 031 at global route: setup -0.912 ns, TNS -301 ns | 030, b6c940a (route) and 7b06655 (final, checks); 031, 62a0752 |
+| top timing, routing, IR, channels | as in the specification | detailed route 4,208 violations after six passes (10,796 in run 030), 3,184 of them where the west column meets the spine; func setup -1.182 ns at SS over 2,785 endpoints and hold -33 ps (752 endpoints) on the extracted routed top, trunk hops of 430 to 570 ps on one-cycle paths across the die; run 030: flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass | 032, 938766c lane views and 62a0752 top scripts (route, extraction); 030, 7b06655 (checks) |
 | top sign-off | SIGNOFF PASS | not signed off: on run 030's final top, equiv, structure, crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions and levels pass; size, rtl, routing, lvs, slack, clocks, electrical and ir (pending as `tool:`) fail, each in `signoff/pending`; drc fails 13 of 16 rule items on 383 sampled windows, 4,399 of its markers on the lanes' vias onto register-file pins (pending as `tool:`); the function checks were not repeated on it (the RTL is unchanged, and CI runs them) (`runs/030-signoff-top.txt`) | 030, 7b06655 |
 
 ## Layout of the repository
