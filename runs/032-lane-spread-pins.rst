@@ -165,5 +165,15 @@ ns at SS over 2,785 endpoints, TNS -719 ns, and hold -33 ps over 752
 endpoints (run 030: -1.479 ns over 2,809, -674 ns, -52 ps). The worst path
 leaves lane 0 on ``hash_data[30]`` 555 ps after its clock pin and crosses
 the die to the tag combiner in the east column through three trunk hops of
-490, 433 and 566 ps, the last into an OR4 on 92 fF. Sign-off on this final
-top was started after this record was written.
+490, 433 and 566 ps, the last into an OR4 on 92 fF.
+
+Final netlist
+=============
+
+On the final top of this run and its lane (938766c), ``make
+sim-top-final``: the four-state run passes (no control output unknown after
+reset), and the top's shift simulation passes through all 160 chains (the
+lanes' 128 and the top's own 32, at most 399 flops), entered in mid-traffic
+after six flits out, with the scan and functional outputs held through cycle 400.
+On the signed-off lane's final netlist (a864012), the MBIST run passes on
+good register files and fails on the planted stuck bit, as it must.
