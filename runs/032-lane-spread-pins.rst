@@ -177,3 +177,17 @@ lanes' 128 and the top's own 32, at most 399 flops), entered in mid-traffic
 after six flits out, with the scan and functional outputs held through cycle 400.
 On the signed-off lane's final netlist (a864012), the MBIST run passes on
 good register files and fails on the planted stuck bit, as it must.
+
+Own checks on the final top
+===========================
+
+``make check-targets-top`` on this run's final top: every stagger group now
+meets 100 ps, at 56.6 to 88.5 ps at SS and 42.6 to 65.9 ps at FF (run 030:
+214 to 263 ps), with the 260 delay buffers on the lanes' test clock pins
+that global routing inserted; the lanes' registers stand within their
+groups' spread. core_clk misses at 144.5 ps at SS and 119.9 ps at FF (run
+030: 103.4 and 84.8 ps), from lane 1's clock pin at 715.0 ps to the key
+expander's slot_key registers at 859.5 ps. Hold buffers are 6.0% of the
+top's cell area and SLVT cells 0%. The floorplan items pass: channels
+11.664 um, spine 10.592 um, pin sides, lane orientation and tracks, and no
+signal net above M7.

@@ -93,7 +93,7 @@ typical-only timing views and are estimates.
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012) | 031, fe12ec8 |
 | skew, core_clk, lane | at most 100 ps | 75.4 ps (SS), 51.0 ps (FF) | 032, a864012 |
 | skew, each stagger group, lane | at most 100 ps | 19.3 ps or less | 032, a864012 |
-| skew, top | at most 100 ps | core_clk 103.4 ps (SS, failing) and 84.8 ps (FF); each stagger group 214 to 263 ps (SS) and 127 to 172 ps (FF), failing: a lane's registers see their group's test clock about 200 ps before the group's own top registers, and the delay chains for them are not in this final database (run 031 inserts them ahead of global routing); check-targets-top on the final top | 030, 7b06655 |
+| skew, top | at most 100 ps | each stagger group 56.6 to 88.5 ps (SS) and 42.6 to 65.9 ps (FF), met with the lanes' test clock delay chains that global routing inserts; core_clk 144.5 ps (SS) and 119.9 ps (FF), failing: the routed clock nets read slower than the trees' estimate and the balance is not repeated after routing (103.4 ps in run 030); check-targets-top on the final top | 032, 938766c lane views |
 | hold buffers, lane | under 10% of cell area | 2.8% | 032, a864012 |
 | SLVT share, lane | at most 35% | 0% | 032, a864012 |
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 119 to 143 flops, none crossing groups | 032, a864012 |
