@@ -183,7 +183,7 @@ Own checks on the final top
 
 ``make check-targets-top`` on this run's final top: every stagger group now
 meets 100 ps, at 56.6 to 88.5 ps at SS and 42.6 to 65.9 ps at FF (run 030:
-214 to 263 ps), with the 260 delay buffers on the lanes' test clock pins
+214 to 263 ps), with the 166 delay buffers on the lanes' test clock pins
 that global routing inserted; the lanes' registers stand within their
 groups' spread. core_clk misses at 144.5 ps at SS and 119.9 ps at FF (run
 030: 103.4 and 84.8 ps), from lane 1's clock pin at 715.0 ps to the key
