@@ -102,7 +102,7 @@ typical-only timing views and are estimates.
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | detailed route 4,208 violations after six passes (10,796 in run 030), 3,184 of them where the west column meets the spine; func setup -1.182 ns at SS over 2,785 endpoints and hold -33 ps (752 endpoints) on the extracted routed top, trunk hops of 430 to 570 ps on one-cycle paths across the die; run 030: flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass | 032, 938766c lane views and 62a0752 top scripts (route, extraction); 030, 7b06655 (checks) |
-| top sign-off | SIGNOFF PASS | not signed off: on run 032's final top, placement, structure, equiv, grid, macros, power, crossings, parasitics, corners, exceptions, constrained and sdc pass; size, electrical, slack, lvs, rtl and ir (pending as `tool:`) fail, each in `signoff/pending`; clocks failed only on a pending row that nothing failed under, since removed; routing, drc and levels were still running when the excerpt was taken (run 030: routing 10,817 markers, drc 13 of 16 rule items on 383 windows); the function checks were not repeated (the RTL is unchanged, and CI runs them) (`runs/032-signoff-top.txt`, `runs/030-signoff-top.txt`) | 032, 938766c lane views; 030, 7b06655 |
+| top sign-off | SIGNOFF PASS | not signed off: on run 032's final top, placement, structure, equiv, grid, macros, power, crossings, parasitics, corners, exceptions, constrained and sdc pass; size, electrical, slack, lvs, rtl and ir (pending as `tool:`) fail, each in `signoff/pending`; clocks failed only on a pending row that nothing failed under, since removed; routing 4,229 markers and 1,384 shorts, no open (10,817 in run 030); drc 15 rule items broken on 383 windows, 5,186 of the markers M4.W.3 (pending as `tool:`) and 613 others (1,456 in run 030); levels read the run of the lane before its shift-mode pass, which failed, where the lane of a864012 passes; the function checks were not repeated (the RTL is unchanged, and CI runs them) (`runs/032-signoff-top.txt`, `runs/030-signoff-top.txt`) | 032, 938766c lane views; 030, 7b06655 |
 
 ## Layout of the repository
 
