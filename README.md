@@ -34,10 +34,10 @@ columns 1 to 3 are gone. 3,184 of them stand where the west column meets
 the spine and fans its register read data, ingress beats and slot indices
 out to lane column 0. Func setup reads -1.18 ns at SS on the routed
 parasitics (-1.48 ns in run 030), on one-cycle paths across the die whose
-trunk hops take 430 to 570 ps, and hold -33 ps at SS. The top's own IR
-check (`make check-ir-top`, each lane fed along its straps) passed at 0.88%
-on VDD and 1.07% on VSS against 1.8% in run 030, on the grid of nine M8 and
-M9 strap pairs to each bump pitch.
+trunk hops take 430 to 570 ps, and sign-off reads hold -0.7 ps at SS and
+-32 ps at FF. The top's own IR check (`make check-ir-top`, each lane fed
+along its straps) passed at 0.88% on VDD and 1.07% on VSS against 1.8% in
+run 030, on the grid of nine M8 and M9 strap pairs to each bump pitch.
 
 Two of sign-off's checks cannot judge the top as it stands, and stand in
 `signoff/pending` with a `tool:` reason. The ir check's solver feeds a
@@ -101,7 +101,7 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 032, a864012; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | detailed route 4,208 violations after six passes (10,796 in run 030), 3,184 of them where the west column meets the spine; func setup -1.182 ns at SS over 2,785 endpoints and hold -33 ps (752 endpoints) on the extracted routed top, trunk hops of 430 to 570 ps on one-cycle paths across the die; run 030: flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass | 032, 938766c lane views and 62a0752 top scripts (route, extraction); 030, 7b06655 (checks) |
+| top timing, routing, IR, channels | as in the specification | detailed route 4,208 violations after six passes (10,796 in run 030), 3,184 of them where the west column meets the spine; func setup -1.182 ns at SS over 2,785 endpoints and hold -33 ps (752 endpoints) on the extracted routed top with the test ports left free (the repair stage's reading; sign-off: -1.1815 ns, hold -0.7 ps at SS and -32 ps at FF), trunk hops of 430 to 570 ps on one-cycle paths across the die; run 030: flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass | 032, 938766c lane views and 62a0752 top scripts (route, extraction); 030, 7b06655 (checks) |
 | top sign-off | SIGNOFF PASS | not signed off: on run 032's final top, placement, structure, equiv, grid, macros, power, crossings, parasitics, corners, exceptions, constrained and sdc pass; size, electrical, slack, lvs, rtl and ir (pending as `tool:`) fail, each in `signoff/pending`; clocks failed only on a pending row that nothing failed under, since removed; routing 4,229 markers and 1,384 shorts, no open (10,817 in run 030); drc 15 rule items broken on 383 windows, 5,186 of the markers M4.W.3 (pending as `tool:`) and 613 others (1,456 in run 030); levels read the run of the lane before its shift-mode pass, which failed, where the lane of a864012 passes; the function checks were not repeated (the RTL is unchanged, and CI runs them) (`runs/032-signoff-top.txt`, `runs/030-signoff-top.txt`) | 032, 938766c lane views; 030, 7b06655 |
 
 ## Layout of the repository
