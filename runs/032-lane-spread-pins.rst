@@ -191,3 +191,22 @@ expander's slot_key registers at 859.5 ps. Hold buffers are 6.0% of the
 top's cell area and SLVT cells 0%. The floorplan items pass: channels
 11.664 um, spine 10.592 um, pin sides, lane orientation and tracks, and no
 signal net above M7.
+
+Sign-off of the top
+===================
+
+``signoff run signoff/surigao_ide.toml --only`` on this run's final top,
+every check but lock, design, bench, coverage, mutants and gatesim (the RTL
+is unchanged, and CI runs them), on 8 threads in 63 minutes
+(``runs/032-signoff-top.txt``). Placement, structure, equiv, grid, macros,
+power (718 mW), crossings, parasitics, corners, exceptions, constrained and
+sdc pass. Open, each in ``signoff/pending``: size (58,249 cells); slack
+(func setup -1.1815 ns at SS over 2,703 endpoints, hold -0.7 ps at SS on 2
+and -32 ps at FF on 632, recovery -0.276 ns, shift -2.43 ns); electrical
+(2,375 slew pins at SS); lvs (306 shorts); routing (4,229 markers, 1,384
+shorts, no open); drc (15 rule items on 383 windows, 5,186 markers M4.W.3
+and 613 others); ir (6.26%, the ``tool:`` row); rtl (407 of 13,317
+registers, all behind the two registers that synthesis merges or folds).
+clocks failed only on its port skew row, under which nothing failed any
+more, and the row was removed. levels failed because the output folder
+held the run of the lane before its shift-mode pass.

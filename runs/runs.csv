@@ -79,3 +79,4 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 032,surigao_ide,global route,func,-1.371,-229.483,-0.051,175775,,,938766c lane views; spine overflow 4817 against 6493 in run 031 (its congestion report, y 101.5 to 112.5 um)
 032,surigao_ide,detailed route,,,,,,4208,,938766c lane views: passes 0 to 5 on 12 threads in 115 min (106096 20511 17182 6137 4858 4208); 1371 shorts; column 1 to 3 spine strips gone; 3184 where the west column meets the spine
 032,surigao_ide,extraction,func,-1.182,-719.242,-0.033,,,,938766c lane views: an STA session of its own on the extracted route (2785 setup and 752 hold endpoints at SS); worst from u_lane_0 hash_data to the tag combiner through trunk hops of 490 433 and 566 ps
+032,surigao_ide,sign-off,func,-1.182,,-0.032,,4229,13619,938766c lane views: signoff --only without the function checks; 12 checks pass; open size slack electrical lvs routing drc ir rtl; clocks failed only on a stale pending row (removed); port skew and stagger groups now met
