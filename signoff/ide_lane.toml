@@ -40,7 +40,7 @@ sdc  = ["flow/sdc/ide_lane.sdc"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
+model = ["tb/models/ide_bank_census_pkg.sv", "tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name  = "fakeregfile_32x46"

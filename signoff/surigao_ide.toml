@@ -46,7 +46,7 @@ lib  = { slow = "build/ide_lane/ide_lane_slow.lib", typical = "build/ide_lane/id
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
+model = ["tb/models/ide_bank_census_pkg.sv", "tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name  = "fakeregfile_32x46"

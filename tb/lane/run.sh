@@ -21,6 +21,7 @@ SOURCES="rtl/common/ide_aes_sbox.sv rtl/common/ide_aes_sbox_map.sv
          rtl/lane/ide_bank_clear.sv rtl/lane/ide_mbist.sv
          rtl/lane/ide_bank_128x128.sv rtl/lane/ide_bank_32x138.sv
          rtl/lane/ide_lane.sv
+         tb/models/ide_bank_census_pkg.sv
          tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v
          tb/lane/tb_lane.sv"
 

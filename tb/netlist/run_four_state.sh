@@ -29,7 +29,7 @@ fi
 start=$SECONDS
 mapfile -t models < <(kit_models)
 icarus_build four_state_tb "$BUILD" tb/netlist/four_state_tb.sv "$BUILD/top.v" "$BUILD/lane.v" \
-  tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v "${models[@]}" \
+  tb/models/ide_bank_census_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v "${models[@]}" \
   || { echo "FOUR-STATE FAIL"; exit 1; }
 built=$SECONDS
 vvp -n "$BUILD/sim.vvp" "${plusargs[@]}" > "$BUILD/run.log" 2>&1

@@ -25,7 +25,7 @@ if [ "$FAULT" = stuck ]; then
   memories=(tb/netlist/fakeregfile_128x64_stuck.v tb/netlist/fakeregfile_32x46_stuck.v)
   plusargs=(+stuck_macro="$STUCK_MACRO" +stuck_bit=$STUCK_BIT +stuck_value=0)
 else
-  memories=(tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v)
+  memories=(tb/models/ide_bank_census_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v)
 fi
 
 start=$SECONDS

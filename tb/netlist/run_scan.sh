@@ -36,12 +36,12 @@ if [ "$LEVEL" = top ]; then
   fi
   python3 tb/netlist/chains.py --lane-netlist "$LANE_STITCHED" --lane-chains "$LANE_CHAINS" \
     --top-netlist "$TOP_NETLIST" "${top_chains[@]}" --table "$BUILD/chains.hex" || { echo "SCAN FAIL"; exit 1; }
-  sources=("$BUILD/top.v" "$BUILD/lane.v" tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v)
+  sources=("$BUILD/top.v" "$BUILD/lane.v" tb/models/ide_bank_census_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v)
   bench=scan_top_tb
 else
   python3 tb/netlist/chains.py --lane-netlist "$LANE_STITCHED" --lane-chains "$LANE_CHAINS" \
     --table "$BUILD/chains.hex" --positions "$BUILD/positions.svh" || { echo "SCAN FAIL"; exit 1; }
-  sources=("$BUILD/lane.v" tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v)
+  sources=("$BUILD/lane.v" tb/models/ide_bank_census_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_32x46.v)
   bench=scan_lane_tb
 fi
 
