@@ -38,6 +38,12 @@ module surigao_ide_tb;
   localparam int          FLUSH_SHIFTS      = 400;
   localparam int          MBIST_FIRST       = 771;
   localparam int          MBIST_LAST        = 780;
+  localparam int          CLEAR_CYCLES      = 131;
+
+  // Register-file words of key material in one lane with both sets of every
+  // stream and of the ingress loaded: four full 128-word macros of the egress
+  // pairs and 28 words in each of the three ingress macros
+  localparam int          KEY_WORDS         = 4 * 128 + 3 * 28;
 
   // Sweeps of the protocol run. A short epoch of 14 to 19 flits behind a good
   // one fails 41 to 12 cycles after its close. A failed 48-flit epoch reaches
@@ -1936,6 +1942,8 @@ module surigao_ide_tb;
     if (value > 1)
       fail($sformatf("CNT_DROP_OFF reads %0d after one flit at the end of a core reset", value));
     drop_off = value;
+    wait_ready();
+    check_banks_clear("after a core reset in mid-traffic");
     wait_cycles(100);
     reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a core reset");
     reg_expect(REG_ROUTE + 8'd0, 32'h0, 32'hFFFF_FFFF, "ROUTE[0] after a core reset");
@@ -2018,6 +2026,7 @@ module surigao_ide_tb;
     board.flush();
 
     wait_ready();
+    check_banks_clear(what);
     learn_key_sets();
     reg_write_word(REG_CONTROL, 32'h1);
     plan_routes(1);
@@ -2039,6 +2048,27 @@ module surigao_ide_tb;
       fail($sformatf("%s: %0d of 5 flits for stream 0 came out poisoned", what, board.poisoned));
     if (counters_read[CNT_TAG_PASS - CNT_FLITS_IN] != 1)
       fail($sformatf("%s: the epoch under key 0 did not pass, so staged key words survived", what));
+  endtask
+
+  // The census counts every register-file word that holds data, over all 80
+  // macros
+  task automatic check_banks_clear(input string what);
+    if (ide_bank_census_pkg::occupied_words != 0)
+      fail($sformatf("%s: %0d register-file words still hold data", what, ide_bank_census_pkg::occupied_words));
+  endtask
+
+  // Pending keys for the ingress and every stream. On top of the current sets
+  // of bring_up(8'hFF) they fill every key word of every lane, so a clear
+  // that skips any of them leaves data behind.
+  task automatic fill_banks();
+    load_key(1, 0, random_key());
+    for (int s = 0; s < 8; s++)
+      load_key(0, s, random_key());
+    wait_keys_loaded(1, 8'hFF);
+    $display("SUMMARY %0d register-file words hold data", ide_bank_census_pkg::occupied_words);
+    if (ide_bank_census_pkg::occupied_words < 8 * KEY_WORDS)
+      fail($sformatf("only %0d register-file words hold data after every key set was loaded",
+                     ide_bank_census_pkg::occupied_words));
   endtask
 
   task automatic enter_test_mode(input bit stop_core_clock);
@@ -2094,7 +2124,8 @@ module surigao_ide_tb;
     plan_routes(1);
     traffic_tags.push_back(4'd0);
     write_routes();
-    bring_up(8'h01);
+    bring_up(8'hFF);
+    fill_banks();
     stage_key(random_key());
 
     // Entry in mid-traffic, then flushes that must keep the hold
@@ -2107,6 +2138,8 @@ module surigao_ide_tb;
         enter_test_mode(0);
       end
     join
+    wait_cycles(CLEAR_CYCLES);
+    check_banks_clear("test mode entry");
     scan_in = {5{$urandom}};
     shift_cycles(FLUSH_SHIFTS, 4'h1);
     shift_cycles(250, 4'hF);
@@ -2125,7 +2158,8 @@ module surigao_ide_tb;
     release_core_reset();
     plan_routes(1);
     write_routes();
-    bring_up(8'h01);
+    bring_up(8'hFF);
+    fill_banks();
     stage_key(random_key());
 
     // Group 3 alone, shifting and then capturing, restarts the count
@@ -2159,7 +2193,8 @@ module surigao_ide_tb;
     plan_routes(1);
     traffic_tags.push_back(4'd0);
     write_routes();
-    bring_up(8'h01);
+    bring_up(8'hFF);
+    fill_banks();
     send_epoch(EPOCH_MIN);
     wait_drained();
     stage_key(random_key());
@@ -2201,6 +2236,8 @@ module surigao_ide_tb;
     reg_expect(CNT_DROP_OFF, 32'(drop_off), 32'hFFFF_FFFF, "flits dropped during memory BIST");
     reg_expect(CNT_FLITS_IN, 32'h0, 32'hFFFF_FFFF, "flits accepted during memory BIST");
     reg_expect(REG_KEY_STATUS, 32'h0, 32'h0003_FFFF, "key valid bits after memory BIST");
+    wait_cycles(CLEAR_CYCLES);
+    check_banks_clear("memory BIST exit");
 
     // The open epochs lost their keys, so a core reset comes before traffic
     assert_core_reset();
