@@ -50,8 +50,10 @@ R9    minor     First lane outline too small for its cells.                     
 R10   minor     Lockup between groups 0 and 2 opens at the capture edge.         Chains cross only between neighbouring groups.                  no chain crosses groups (chain description);
                                                                                                                                                  shift-mode hold met in the lane sign-off (run 015),
                                                                                                                                                  missed at the top by 24 ps (run 027, pending)
-R11   minor     Bank clear needs ``core_clk`` in test mode.                      See N2 below: the clear flag holds the read force until a       ``testmode`` with ``core_clk`` stopped
-                                                                                 later clear has ended.
+R11   minor     Bank clear needs ``core_clk`` in test mode.                      See N2 below: the clear flag holds the read force until a       ``testmode`` with ``core_clk`` stopped. The
+                                                                                 later clear has ended.                                          register-file models' census of words holding
+                                                                                                                                                 data must read zero after test-mode entry,
+                                                                                                                                                 MBIST exit and the core resets that follow.
 R12   minor     MBIST reads zeros behind the read force.                         Force after the MBIST compare tap.                              ``mbist``; MBIST simulation passes on the final lane
                                                                                                                                                  netlist (run 015), fails on a stuck bit
 R13   minor     Latency measured to presentation, not transfer.                  ``latency_cycles`` counts to valid and ready.                   ``workload``, ``backpressure``

@@ -2015,11 +2015,11 @@ module surigao_ide_tb;
   // ==========================================================================
 
   // After a key-zone clear and the core reset that follows it no key is
-  // valid. A flit without an ingress key is poisoned, and with the ingress key
-  // reloaded so are flits for a stream keyed before the clear. The core reset
-  // keeps the staging words, so a load without new words gives key 0 only if
-  // the mode itself cleared the words staged before it. An epoch under key 0
-  // must then pass.
+  // valid and the bank census reads zero. A flit without an ingress key is
+  // poisoned, and with the ingress key reloaded so are flits for a stream
+  // keyed before the clear. The core reset keeps the staging words, so a load
+  // without new words gives key 0 only if the mode itself cleared the words
+  // staged before it. An epoch under key 0 must then pass.
   task automatic check_keys_gone(input string what);
     monitor_on     = 1;
     ack_monitor_on = 1;
