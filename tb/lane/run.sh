@@ -10,7 +10,8 @@ set -u
 cd "$(dirname "$0")/../.."
 
 BUILD=build/lane
-SOURCES="rtl/common/ide_aes_sbox.sv rtl/common/ide_aes_sbox_map.sv
+SOURCES="rtl/common/ide_check_pkg.sv
+         rtl/common/ide_aes_sbox.sv rtl/common/ide_aes_sbox_map.sv
          rtl/common/ide_aes_sbox_inverse.sv
          rtl/common/ide_aes_sbox_affine.sv rtl/common/ide_aes_mixcolumn.sv
          rtl/common/ide_clock_mux.sv rtl/common/ide_reset_sync.sv
