@@ -342,8 +342,25 @@ proc build_side {net driver_x direction centres sinks height cell slots held} {
     }
 }
 
-proc build_trunks {assigned cell} {
+# A strip band has rows along its whole length, so its trunks also get a
+# repeater halfway between stations. A hop of a whole lane column (191 um
+# on M4) took 160 ps at placement, and two half hops about 100 (run 033).
+proc halved {centres} {
+    set halved {}
+    set previous {}
+    foreach centre $centres {
+        if {$previous ne ""} {
+            lappend halved [expr {($previous + $centre) / 2}]
+        }
+        lappend halved $centre
+        set previous $centre
+    }
+    return $halved
+}
+
+proc build_trunks {assigned cell strips} {
     set centres [stations]
+    set strip_centres [halved $centres]
     set slots [dict create]
     set held {}
     foreach trunk $assigned {
@@ -352,9 +369,10 @@ proc build_trunks {assigned cell} {
         lassign [pin_point $driver] driver_x
         set east [lmap sink $sinks { expr {[lindex [pin_point $sink] 0] > $driver_x ? $sink : [continue]} }]
         set west [lmap sink $sinks { expr {[lindex [pin_point $sink] 0] > $driver_x ? [continue] : $sink} }]
+        set band_centres [expr {$height in $strips ? $strip_centres : $centres}]
         foreach side [list $east $west] direction {1 -1} {
             if {[llength $side]} {
-                build_side $net $driver_x $direction $centres $side $height $cell slots held
+                build_side $net $driver_x $direction $band_centres $side $height $cell slots held
             }
         }
     }
@@ -373,7 +391,8 @@ proc plan_trunks {args} {
     foreach height [stripe_heights] {
         dict set capacities $height $option(-stripe_capacity)
     }
-    foreach height [strip_heights] {
+    set strips [strip_heights]
+    foreach height $strips {
         dict set capacities $height $option(-strip_capacity)
     }
     set heights [dict keys $capacities]
@@ -384,7 +403,7 @@ proc plan_trunks {args} {
     foreach trunk $assigned {
         incr removed [llength [lindex $trunk 4]]
     }
-    set nets [build_trunks $assigned $option(-cell)]
+    set nets [build_trunks $assigned $option(-cell) $strips]
     utl::info FLW 70 [format "Trunks: %d of %d long nets on %d stripes and strip bands, %d repeaters replaced, %d trunk nets held" \
         [llength $assigned] [llength $candidates] [llength $heights] $removed $nets]
 }
