@@ -119,11 +119,19 @@ proc area_of {inst} {
 # placement puts them under their column.
 set column_cells [column_cells]
 
+# The front's registers that feed lanes in several columns stand in the
+# spine between the west column and their farthest lane, so that neither
+# side of them crosses the whole block in one cycle.
+set broadcast_cells [broadcast_cells]
+foreach inst [dict keys $broadcast_cells] {
+    dict unset column_cells $inst
+}
+
 # A unit's cells, less the column cells
 proc unit_cells {patterns} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::column_cells $inst]} continue
+        if {[dict exists $::column_cells $inst] || [dict exists $::broadcast_cells $inst]} continue
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 lappend found $inst
@@ -197,7 +205,7 @@ set regions [dict create \
     east  [list [expr {$columns_x1 + $halo_x}] $core_y0 $core_x1 $core_y1] \
     spine [list $columns_x0 $spine_y0 $columns_x1 $spine_y1]]
 
-lappend spine_cells {*}[dict keys $column_cells] {*}[unit_cells {u_test_control/*}]
+lappend spine_cells {*}[dict keys $column_cells] {*}[dict keys $broadcast_cells] {*}[unit_cells {u_test_control/*}]
 foreach {name members} [list west $west east $east spine [lsort -unique $spine_cells]] {
     lassign [dict get $regions $name] x0 y0 x1 y1
     set region [odb::dbRegion_create $block $name]

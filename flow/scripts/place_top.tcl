@@ -69,6 +69,18 @@ dict for {inst place} [column_cells] {
     }
 }
 
+# The front's broadcast registers stand halfway between the west column
+# and their farthest lane pin
+set west_x [expr {($core_x0 + $spine_x0) / 2}]
+set broadcast 0
+dict for {inst far} [broadcast_cells] {
+    if {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers [list $inst broadcast [expr {($west_x + $far) / 2}]]
+        incr broadcast
+    }
+}
+utl::info FLW 55 "Broadcast registers: $broadcast"
+
 set placed 0
 set moved  0.0
 foreach register [lsort -real -index 2 $registers] {

@@ -123,6 +123,51 @@ proc lane_columns {} {
     return $columns
 }
 
+# Front registers that drive lane pins in more than one column, directly
+# or through inverters and buffers, with those inverters and buffers. The
+# result maps each cell to the x of the farthest lane pin that it drives.
+proc broadcast_cells {} {
+    set reach [dict create]
+    dict for {column lanes} [lane_columns] {
+        foreach lane $lanes {
+            foreach iterm [$lane getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+                lassign [rect_of [$iterm getBBox]] x0 y0 x1 y1
+                set x [expr {($x0 + $x1) / 2}]
+                set chain {}
+                for {set depth 0} {$depth < 3} {incr depth} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} break
+                    set inst [$driver getInst]
+                    if {[$inst findITerm CLK] ne "NULL"} {
+                        if {[string match u_flit_path/u_front/* [$inst getName]]} {
+                            dict lappend reach $inst [list $column $x $chain]
+                        }
+                        break
+                    }
+                    set master [[$inst getMaster] getName]
+                    if {![string match INV* $master] && ![string match BUF* $master]} break
+                    lappend chain $inst
+                    set net [[$inst findITerm A] getNet]
+                }
+            }
+        }
+    }
+    set cells [dict create]
+    dict for {register pins} $reach {
+        if {[llength [lsort -unique [lmap pin $pins { lindex $pin 0 }]]] < 2} continue
+        set far [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 1 }]]
+        dict set cells $register $far
+        foreach pin $pins {
+            foreach inst [lindex $pin 2] {
+                dict set cells $inst $far
+            }
+        }
+    }
+    return $cells
+}
+
 # Cells that exactly one lane column reaches within three levels from its
 # signal pins, forward from its outputs and back from its inputs, clocks
 # aside. Flops end a path. The result maps each cell to its column and the
