@@ -343,8 +343,9 @@ proc build_side {net driver_x direction centres sinks height cell slots held} {
 }
 
 # A strip band has rows along its whole length, so its trunks also get a
-# repeater halfway between stations. A hop of a whole lane column (191 um
-# on M4) took 160 ps at placement, and two half hops about 100 (run 033).
+# repeater halfway between stations. A hop across a whole lane column
+# (191 um, with the drops to the lane pins) took 120 to 175 ps at placement
+# in run 032, and a half hop about 60 ps in run 033.
 proc halved {centres} {
     set halved {}
     set previous {}
