@@ -1,0 +1,84 @@
+.. ============================================================================
+.. 033-top-broadcast-registers.rst  top placement closed in func and mbist
+.. ============================================================================
+
+=============================================================
+033 Trunk Half Stations and Broadcast Registers in the Spine
+=============================================================
+
+Run 032's top placed at -0.238 ns, and its failing paths were read group
+by group on the placed database (func, placement parasitics). Almost every
+group failed on trunk hops: one repeater at each channel, so each hop
+crossed a whole lane column (191 um) and, where the trunk ran in a routing
+strip, dropped about 100 um to the lane pins in the spine. Such a hop took
+120 to 175 ps. The worst group was the front's spine registers in the west
+column driving lane column 3, 750 um away, in one cycle:
+
+============================================  =========  =====
+start and end (run 032, placement)            worst ns   ends
+============================================  =========  =====
+front to lanes' ``slot_in_ctr_out``           -0.238     135
+front to lanes' ``slot_in_hash_first``        -0.222     4
+epoch control to the front's column registers -0.196     120
+reassembly to reassembly (return registers)   -0.191     270
+epoch control to epoch control                -0.189     18
+key expander to key expander                  -0.170     5
+tag combiner to tag combiner                  -0.155     280
+============================================  =========  =====
+
+Changes
+=======
+
+The routing strips along the south and north edges have rows over their
+whole length, so a trunk there now gets a repeater halfway between two
+stations as well (``trunks.tcl``). Half hops take about 60 ps at
+placement.
+
+The front's registers that feed lanes in more than one column (67, among
+them ``spine_count_out``, ``spine_index_out``, ``spine_hash`` and
+``spine_hash_first``) stood in the west column with the rest of the front.
+The floorplan now puts them and their output inverters in the spine
+region, and placement fixes each register, like a column register, in the
+spine halfway between the west column and its farthest lane pin, so that
+the wire on either side of it is half the block.
+
+Results
+=======
+
+Run 033 is the top on the signed-off lane of a864012, taken from its
+floorplan. It was placed three ways, the second and third on top of the
+one before:
+
+==================================  ===============  ===========  =========
+placement, func at SS               worst            total        failing
+==================================  ===============  ===========  =========
+run 032 (938766c lane views)        -0.238 ns        -86.3 ns     1,104
+033a, run 032's scripts             -0.239 ns        -85.8 ns
+033b, half stations                 -0.217 ns        -22.4 ns     381
+033c, broadcast registers           -0.045 ns        -2.3 ns      139
+==================================  ===============  ===========  =========
+
+The 139 ends left in 033c are 116 lane scan inputs, which the flow's
+single constraint set times on ``core_clk`` with the flit input's budget,
+and 23 others between -0.026 and 0 ns. Run 033c's four mode reports
+(``make place-top``):
+
+=======  ==================  ==================
+mode     setup (SS)          hold (FF)
+=======  ==================  ==================
+func     -0.045 ns           -0.308 ns
+shift    -2.267 ns           -0.307 ns
+capture  -2.267 ns           -0.307 ns
+mbist    -0.045 ns           -0.308 ns
+=======  ==================  ==================
+
+Hold is repaired after the trees. In shift and capture the worst paths are
+not placement's: the lanes' timing views give their scan pins arcs on
+``core_clk`` (the views are written in func mode), so a lane's
+``scan_out`` reaches a scan port under the one-cycle bound between
+``core_clk`` and the test clocks, and the top's own chains are not yet
+stitched, so each top scan port still passes straight to its scan output.
+Both are listed in ``signoff/pending``.
+
+Runs 033a and 033b were stopped while their trees were built, once 033c
+had placed.

@@ -61,8 +61,10 @@ synthesized netlist, 14,009 of them by proof and 8 by its random runs (run
 031, taken to global route at -0.912 ns). The RTL is frozen
 (specification, section 1). The testbench passes every run, coverage is
 100% of lines and branches at both levels, and the top's mutant check
-misses its bar by one mutant on the RTL's draw, a miss listed in
-`signoff/pending` with the top's cell count.
+passes with 26 of 30 caught, since the register-file models keep a count of
+the words that hold data and the bench requires it to be zero after
+test-mode entry, BIST exit and a core reset (a clear that skips words now
+fails). The top's cell count stays above its bar (`signoff/pending`).
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
@@ -99,7 +101,7 @@ typical-only timing views and are estimates.
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 119 to 143 flops, none crossing groups | 032, a864012 |
 | scan chains, top | the same | 32 chains of at most 320 flops, 9,246 flops, traced through the lanes on the final top (`doc/scan_chains_top.rst`) | 027, 588c0bd |
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 032, a864012; 016, 72447ad |
-| mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 83.3% (pending, survivors that no port reaches) and 90% | 015, e9ccfe4; `make bench` on a8c2656 |
+| mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 86.7% (26 of 30, with the bank census) and 95% | 015, e9ccfe4; `make test` on 632cabf |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | detailed route 4,208 violations after six passes (10,796 in run 030), 3,184 of them where the west column meets the spine; func setup -1.182 ns at SS over 2,785 endpoints and hold -33 ps (752 endpoints) on the extracted routed top with the test ports left free (the repair stage's reading; sign-off: -1.1815 ns, hold -0.7 ps at SS and -32 ps at FF), trunk hops of 430 to 570 ps on one-cycle paths across the die; run 030: flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass | 032, 938766c lane views and 62a0752 top scripts (route, extraction); 030, 7b06655 (checks) |
 | top sign-off | SIGNOFF PASS | not signed off: on run 032's final top, placement, structure, equiv, grid, macros, power, crossings, parasitics, corners, exceptions, constrained and sdc pass; size, electrical, slack, lvs, rtl and ir (pending as `tool:`) fail, each in `signoff/pending`; clocks failed only on a pending row that nothing failed under, since removed; routing 4,229 markers and 1,384 shorts, no open (10,817 in run 030); drc 15 rule items broken on 383 windows, 5,186 of the markers M4.W.3 (pending as `tool:`) and 613 others (1,456 in run 030); levels read the run of the lane before its shift-mode pass, which failed, where the lane of a864012 passes; the function checks were not repeated (the RTL is unchanged, and CI runs them) (`runs/032-signoff-top.txt`, `runs/030-signoff-top.txt`) | 032, 938766c lane views; 030, 7b06655 |
