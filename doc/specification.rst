@@ -658,6 +658,7 @@ spine           10.592 um high         slot, step, bank and hash buses,
                                        each column's registers (spine, text
                                        and ingress counter, return, bank,
                                        step, read entry, reset, BIST start),
+                                       the front's broadcast registers,
                                        test control
 channel         11.664 um wide         scan and test routing between lane columns,
                                        trunk repeaters
@@ -673,7 +674,12 @@ along the 10.6 um spine its 6,900 cells spread over more than 200 um and
 its one-cycle paths carried up to 600 ps of wire (run 022). The ``H``
 registers belong to the key expander but stand beside the tag combiner,
 which reads all 2,304 bits, while the key expander sends them 32 bits a
-cycle. Lane origins are multiples of 0.432 um in x and of 0.064 um in y
+cycle. The front's registers that feed lanes in more than one column (the
+egress count and flit index fields, the hash flags and the schedule bit,
+67 registers) stand in the spine halfway between the west column and the
+farthest lane pin that each one drives. From the west column they crossed
+750 um in one cycle to lane column 3 and failed by up to 238 ps at
+placement (run 032). Halfway, they meet the cycle on both sides (run 033). Lane origins are multiples of 0.432 um in x and of 0.064 um in y
 (0.032 um off for a mirrored lane), so that lane pins and reserved stripes
 lie on the top's M5 and M6 tracks.
 
@@ -685,8 +691,12 @@ and the stripes give about 1,100 usable tracks across a lane column, while
 lie more than 60 um apart across a channel is therefore built as a trunk.
 It is given one stripe or one strip band of four rows, and one repeater at
 each channel, and at the inner edge of the west or east column, that it
-passes, standing at that height. A stripe takes at most 24 trunks on its 39
-M6 tracks and a strip band at most 20 on its M4 and M6 tracks. The trunk
+passes, standing at that height. A strip band has rows along its whole
+length, so its trunks also get a repeater halfway between those stations:
+a hop across a whole lane column took 120 to 175 ps at placement, and a
+half hop takes about 60 ps (runs 032 and 033). A stripe takes at most 24
+trunks on its 39 M6 tracks and a strip band at most 20 on its M4 and M6
+tracks. The trunk
 nets are held through the later repairs and are routed on M4 to M7 only,
 because their hops on M2 and M3 took 400 to 770 ps each (run 027).
 
