@@ -675,7 +675,7 @@ its one-cycle paths carried up to 600 ps of wire (run 022). The ``H``
 registers belong to the key expander but stand beside the tag combiner,
 which reads all 2,304 bits, while the key expander sends them 32 bits a
 cycle. The front's registers that feed lanes in more than one column (the
-egress count and flit index fields, the hash flags and the schedule bit,
+64-bit egress count, the two hash flags and the ingress schedule bit,
 67 registers) stand in the spine halfway between the west column and the
 farthest lane pin that each one drives. From the west column they crossed
 750 um in one cycle to lane column 3 and failed by up to 238 ps at

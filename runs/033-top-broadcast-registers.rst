@@ -34,9 +34,10 @@ whole length, so a trunk there now gets a repeater halfway between two
 stations as well (``trunks.tcl``). Half hops take about 60 ps at
 placement.
 
-The front's registers that feed lanes in more than one column (67, among
-them ``spine_count_out``, ``spine_index_out``, ``spine_hash`` and
-``spine_hash_first``) stood in the west column with the rest of the front.
+The front's registers that feed lanes in more than one column through
+inverters or buffers alone (67: the 64 bits of ``spine_count_out``,
+``spine_hash``, ``spine_hash_first`` and ``spine_sched_in``) stood in the
+west column with the rest of the front.
 The floorplan now puts them and their output inverters in the spine
 region, and placement fixes each register, like a column register, in the
 spine halfway between the west column and its farthest lane pin, so that
