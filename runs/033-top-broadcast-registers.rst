@@ -83,3 +83,35 @@ Both are listed in ``signoff/pending``.
 
 Runs 033a and 033b were stopped while their trees were built, once 033c
 had placed.
+
+Global route
+============
+
+Run 033c went on to its trees and global route with run 032's settings:
+
+================  ========================  ========================
+stage             run 032 (938766c views)   run 033c (a864012 lane)
+================  ========================  ========================
+placement         -0.238 ns, TNS -86.3 ns   -0.045 ns, TNS -2.3 ns
+trees             -0.355 ns, TNS -39.7 ns   -0.429 ns, TNS -86.9 ns
+global route      -1.371 ns, TNS -229 ns    -0.840 ns, TNS -498 ns
+overflow          175,775                   154,713
+================  ========================  ========================
+
+The stages' own figures time the test ports too. A session of its own
+(signoff's func, test straps held) routed the database again and read
+-0.726 ns over 2,910 endpoints. Every group of paths across the block
+fails there by 0.2 to 0.7 ns, for two reasons that placement does not see:
+
+- The global router's wires are longer and more loaded than placement's
+  estimate. A stripe trunk's hop of 191 um, with about 60 fF, takes 250 to
+  320 ps (160 ps at placement). The west column's one-cycle paths to lane
+  column 3 and to the east column carry three to four such hops.
+- The trees deliver ``core_clk`` to the west column at 800 to 815 ps and to
+  the east column and lane column 3's spine registers at 655 to 710 ps,
+  so every path from west to east loses 100 to 160 ps to skew.
+
+Both point at the data flow rather than the placement: a one-cycle hop
+across 750 um does not fit the cycle once routed. Those paths need a
+register stage in the RTL (on the flit path it comes out of the latency
+table's spare cycles), and the tree needs balancing across the block.
