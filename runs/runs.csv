@@ -80,3 +80,8 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 032,surigao_ide,detailed route,,,,,,4208,,938766c lane views: passes 0 to 5 on 12 threads in 115 min (106096 20511 17182 6137 4858 4208); 1371 shorts; column 1 to 3 spine strips gone; 3184 where the west column meets the spine
 032,surigao_ide,extraction,func,-1.182,-719.242,-0.033,,,,938766c lane views: an STA session of its own on the extracted route (2785 setup and 752 hold endpoints at SS); worst from u_lane_0 hash_data to the tag combiner through trunk hops of 490 433 and 566 ps
 032,surigao_ide,sign-off,func,-1.182,,-0.032,,4229,13619,938766c lane views: signoff --only without the function checks; 12 checks pass; open size slack electrical lvs routing drc ir rtl; clocks failed only on a stale pending row (removed); port skew and stagger groups now met
+033,surigao_ide,placement,func,-0.239,-85.822,,,,,033a: run 032's scripts on the a864012 lane views
+033,surigao_ide,placement,func,-0.217,-22.353,,,,,033b: half stations on the strip trunks; 381 failing endpoints against 1098
+033,surigao_ide,placement,func,-0.045,-2.335,-0.308,,,,033c: broadcast registers in the spine; shift and capture -2.267 on the lanes' scan pins (views on core_clk) and unstitched top chains; 139 failing endpoints
+033,surigao_ide,clock tree,func,-0.429,-86.869,-0.005,,,,033c: 13295 hold buffers; the stage's own figures time the test ports too
+033,surigao_ide,global route,func,-0.840,-497.561,-0.057,154713,,,033c: test ports free; a session of its own with the test straps held read -0.726 over 2910 endpoints
