@@ -115,3 +115,40 @@ Both point at the data flow rather than the placement: a one-cycle hop
 across 750 um does not fit the cycle once routed. Those paths need a
 register stage in the RTL (on the flit path it comes out of the latency
 table's spare cycles), and the tree needs balancing across the block.
+
+Detailed route
+==============
+
+The router ran passes 0 to 5 on 12 threads in 147 minutes (run 032: 115)
+at a peak of 31.6 GB, and left 5,585 violations, 1,869 of them shorts
+(run 032: 4,208 and 1,371):
+
+====  ==============  ==============
+pass  run 032         run 033c
+====  ==============  ==============
+0     106,096         96,539
+1     20,511          21,733
+2     17,182          18,584
+3     6,137           7,928
+4     4,858           6,246
+5     4,208           5,585
+====  ==============  ==============
+
+The last pass, by kind and layer (the router's own table)::
+
+    Viol/Layer    M1    M2   V2    M3   V3    M4   V4   M5   V5   M6   V6   M7
+    CutSpcTbl      0     0    0     0  232     0  152    0   27    0   14    0
+    EOL            0   162    0   114    0   155    0   28    0   13    0    1
+    Metal Spacing  4   159    0   185    0   188    0   24    0   35    0    1
+    Short          0   793   31   249   11   629    7   65    3  129    1    4
+    eolKeepOut     0   582    0   397    0   938    0  156    0   66    0    3
+
+4,164 of the markers lie in the spine (3,045 in run 032), 3,168 of them
+between x = 20 and 100 um, where the west column meets lane column 0
+(2,082 in run 032); 186 stand at x = 400 to 420 um, where the broadcast
+registers now sit (23). The nets named there most often are
+``lane_slot_in_ctr_in`` (616), the front's ``ingress_beat`` (346) and
+``lane_bank_data`` (264). The lower overflow of the global route did not
+carry into the detailed route: the half stations put 1,457 more
+repeaters, and their pins, into the strips and channels, and the
+broadcast registers add their nets to the spine's middle.
