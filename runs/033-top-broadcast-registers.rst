@@ -149,6 +149,6 @@ between x = 20 and 100 um, where the west column meets lane column 0
 registers now sit (23). The nets named there most often are
 ``lane_slot_in_ctr_in`` (616), the front's ``ingress_beat`` (346) and
 ``lane_bank_data`` (264). The lower overflow of the global route did not
-carry into the detailed route: the half stations put 1,457 more
-repeaters, and their pins, into the strips and channels, and the
-broadcast registers add their nets to the spine's middle.
+carry into the detailed route. The cause was not traced in this run; the
+1,457 more repeaters of the half stations and the broadcast registers'
+nets in the spine's middle are the changes that reach those places.
