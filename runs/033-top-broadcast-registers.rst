@@ -152,3 +152,24 @@ registers now sit (23). The nets named there most often are
 carry into the detailed route. The cause was not traced in this run; the
 1,457 more repeaters of the half stations and the broadcast registers'
 nets in the spine's middle are the changes that reach those places.
+
+Sign-off and own checks
+=======================
+
+``signoff run --only`` on run 033's final top (``runs/033-signoff-top.txt``):
+structure, equiv, placement, crossings, grid, macros, power, parasitics and
+corners pass; size (58,249 cells), rtl (407 registers behind the two
+merged or folded registers, as in run 032), electrical (1,910 pins over
+the slew limit at SS, 2,375 in run 032), slack (func setup -1.1582 ns at
+SS over 3,295 endpoints, hold -27 ps at FF on 264, shift -2.40 ns at the
+lanes' scan pins, recovery -0.371 ns), lvs (319 shorts) and ir (6.26% on
+VDD at a lane's centre line, the ``tool:`` row, unchanged) stay open. The
+routing and drc checks, run beside it, and clocks, sdc, constrained,
+exceptions and levels had not reported when the session's figures were
+taken.
+
+``make check-targets-top`` passes every item: ``core_clk`` skew 92.7 ps at
+SS and 74.2 ps at FF (144.5 and 119.9 ps in run 032), the stagger groups
+55.9 to 93.9 ps at SS, hold buffers 6.1% and SLVT 0%. Flat timing,
+``check-ir-top`` and the final-netlist simulations were not rerun on run
+033.

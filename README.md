@@ -25,19 +25,24 @@ apart, passed in runs 015 and 028. Its timing views are written with
 propagated clocks, so every arc carries the lane's clock insertion (run
 022).
 
-The top is routed to GDS (`make route-top`) and far from closed. Run 032
-routed it on the lane whose ports stand four M5 tracks apart (on the lane
-views before the lane's shift-mode repair pass, whose views differ only in
-timing): 4,208 routing violations were left after six passes, against
-10,796 in run 030, whose strips of violations in the spine under lane
-columns 1 to 3 are gone. 3,184 of them stand where the west column meets
-the spine and fans its register read data, ingress beats and slot indices
-out to lane column 0. Func setup reads -1.18 ns at SS on the routed
-parasitics (-1.48 ns in run 030), on one-cycle paths across the die whose
-trunk hops take 430 to 570 ps, and sign-off reads hold -0.7 ps at SS and
--32 ps at FF. The top's own IR check (`make check-ir-top`, each lane fed
-along its straps) passed at 0.88% on VDD and 1.07% on VSS against 1.8% in
-run 030, on the grid of nine M8 and M9 strap pairs to each bump pitch.
+The top is routed to GDS (`make route-top`) and far from closed. Run 033
+rebuilt it on the signed-off lane of a864012. Its placement now meets the
+cycle in func and mbist (-0.045 ns at SS, -0.238 ns in run 032): trunks in
+the routing strips get a repeater halfway between stations, and the
+front's 67 broadcast registers stand in the spine halfway to their
+farthest lane pin (`runs/033-top-broadcast-registers.rst`). Shift and
+capture read -2.27 ns there, because the lane views time the lanes' scan
+pins on `core_clk`. Once routed, the one-cycle paths across the block
+still miss: func setup -1.158 ns at SS over 3,295 endpoints in sign-off
+(-1.18 ns in run 032), hold -27 ps at FF, with stripe trunk hops of 250
+to 320 ps and `core_clk` reaching the west column 100 to 160 ps after the
+east column at global route. Those paths need a register stage in the
+RTL. The detailed route left 5,585 violations after six passes (4,208 in
+run 032), 3,168 of them where the west column meets the spine. `core_clk`
+skew now meets its target (92.7 ps at SS, 74.2 ps at FF). The top's own IR
+check (`make check-ir-top`, each lane fed along its straps) passed at
+0.88% on VDD and 1.07% on VSS against 1.8% in run 030, on the grid of nine
+M8 and M9 strap pairs to each bump pitch; it was not rerun on run 033.
 
 Two of sign-off's checks cannot judge the top as it stands, and stand in
 `signoff/pending` with a `tool:` reason. The ir check's solver feeds a
@@ -95,7 +100,7 @@ typical-only timing views and are estimates.
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012) | 031, fe12ec8 |
 | skew, core_clk, lane | at most 100 ps | 75.4 ps (SS), 51.0 ps (FF) | 032, a864012 |
 | skew, each stagger group, lane | at most 100 ps | 19.3 ps or less | 032, a864012 |
-| skew, top | at most 100 ps | each stagger group 56.6 to 88.5 ps (SS) and 42.6 to 65.9 ps (FF), met with the lanes' test clock delay chains that global routing inserts; core_clk 144.5 ps (SS) and 119.9 ps (FF), failing: the routed clock nets read slower than the trees' estimate and the balance is not repeated after routing (103.4 ps in run 030); check-targets-top on the final top | 032, 938766c lane views |
+| skew, top | at most 100 ps | core_clk 92.7 ps (SS) and 74.2 ps (FF); stagger groups 55.9 to 93.9 ps (SS) and 45.6 to 73.5 ps (FF); check-targets-top on the final top | 033, ab2158c |
 | hold buffers, lane | under 10% of cell area | 2.8% | 032, a864012 |
 | SLVT share, lane | at most 35% | 0% | 032, a864012 |
 | scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 119 to 143 flops, none crossing groups | 032, a864012 |
@@ -104,7 +109,7 @@ typical-only timing views and are estimates.
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 86.7% (26 of 30, with the bank census) and 95% | 015, e9ccfe4; `make test` on 632cabf |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | detailed route 4,208 violations after six passes (10,796 in run 030), 3,184 of them where the west column meets the spine; func setup -1.182 ns at SS over 2,785 endpoints and hold -33 ps (752 endpoints) on the extracted routed top with the test ports left free (the repair stage's reading; sign-off: -1.1815 ns, hold -0.7 ps at SS and -32 ps at FF), trunk hops of 430 to 570 ps on one-cycle paths across the die; run 030: flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass | 032, 938766c lane views and 62a0752 top scripts (route, extraction); 030, 7b06655 (checks) |
-| top sign-off | SIGNOFF PASS | not signed off: on run 032's final top, placement, structure, equiv, grid, macros, power, crossings, parasitics, corners, exceptions, constrained and sdc pass; size, electrical, slack, lvs, rtl and ir (pending as `tool:`) fail, each in `signoff/pending`; clocks failed only on a pending row that nothing failed under, since removed; routing 4,229 markers and 1,384 shorts, no open (10,817 in run 030); drc 15 rule items broken on 383 windows, 5,186 of the markers M4.W.3 (pending as `tool:`) and 613 others (1,456 in run 030); levels read the run of the lane before its shift-mode pass, which failed, where the lane of a864012 passes; the function checks were not repeated (the RTL is unchanged, and CI runs them) (`runs/032-signoff-top.txt`, `runs/030-signoff-top.txt`) | 032, 938766c lane views; 030, 7b06655 |
+| top sign-off | SIGNOFF PASS | not signed off: on run 032's final top, placement, structure, equiv, grid, macros, power, crossings, parasitics, corners, exceptions, constrained and sdc pass; size, electrical, slack, lvs, rtl and ir (pending as `tool:`) fail, each in `signoff/pending`; clocks failed only on a pending row that nothing failed under, since removed; routing 4,229 markers and 1,384 shorts, no open (10,817 in run 030); drc 15 rule items broken on 383 windows, 5,186 of the markers M4.W.3 (pending as `tool:`) and 613 others (1,456 in run 030); levels read the run of the lane before its shift-mode pass (`runs/032-signoff-top.txt`). Run 033 (a864012 lane): size, rtl, electrical (1,910 pins), slack (func -1.1582 ns SS, hold -27 ps FF, shift -2.40 ns), lvs (319 shorts) and ir (6.26%, `tool:`) open, structure, equiv, placement, crossings, grid, macros, power, parasitics and corners pass (`runs/033-signoff-top.txt`) | 032, 938766c lane views; 033, ab2158c |
 
 ## Layout of the repository
 
