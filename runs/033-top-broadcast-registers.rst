@@ -164,9 +164,10 @@ the slew limit at SS, 2,375 in run 032), slack (func setup -1.1582 ns at
 SS over 3,295 endpoints, hold -27 ps at FF on 264, shift -2.40 ns at the
 lanes' scan pins, recovery -0.371 ns), lvs (319 shorts) and ir (6.26% on
 VDD at a lane's centre line, the ``tool:`` row, unchanged) stay open. The
-routing and drc checks, run beside it, and clocks, sdc, constrained,
-exceptions and levels had not reported when the session's figures were
-taken.
+routing check, run beside it, breaks 37 of 41 items with about 5,580
+markers, the detailed route's violations. The drc check, and clocks, sdc,
+constrained, exceptions and levels, had not reported when the session's
+figures were taken.
 
 ``make check-targets-top`` passes every item: ``core_clk`` skew 92.7 ps at
 SS and 74.2 ps at FF (144.5 and 119.9 ps in run 032), the stagger groups
