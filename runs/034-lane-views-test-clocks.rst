@@ -66,16 +66,19 @@ signoff's early run of the synthesized top with the trial constraints fails
 constrained: a crossing between core_clk and a test clock must be bounded by
 set_max_delay, and the false paths at the lane pins override the existing
 bounds (crossings/capture: core_clk to test_clk_0, test_clk_n to core_clk).
-The scan_en bound needs the top bench's dead-cycle protocol and assertion,
-written and not yet run. The work stands on the branch views.
+The scan_en bound needs the top bench's dead-cycle protocol and assertion:
+with them the top bench passes (signoff --only design,bench on bd3fd12 of
+the branch views: bench 19 of 19, flit_mbps 9,143, latency 37 cycles), but
+the assertion has not yet been seen to fail on a bad input, and mutants were
+not run. The work stands on the branch views.
 
 Next
 ----
 
 - Bound the lane-pin crossings with set_max_delay, as signoff asks, in place
   of false paths, and judge them on the joined views.
-- Run the top bench with the dead cycle around capture and show its
-  assertion failing once on a capture a quarter period after scan_en falls.
+- Show the bench's scan_en assertion failing once on a capture a quarter
+  period after scan_en falls, and run the mutants with the new bench.
 - Repair the top chains' end wires in the stitch stage (stitch_top.tcl).
 - Rerun the top from the floorplan with the joined views.
 
