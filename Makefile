@@ -182,14 +182,22 @@ $(LANE)/6_final.gds: $(LANE)/6_final.odb $(LANE)/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/6_gds.log 2>&1 \
 	    || { tail -n 20 $(LANE)/logs/6_gds.log; exit 1; }
 
-# Abstract and timing views of the routed lane, one corner a session
+# Abstract and timing views of the routed lane, one corner and mode a session
+# The func view of each corner and its capture view, whose arcs on the test
+# clocks time the scan ports at the top, joined into one view
 $(LANE)/abstract.sha: $(LANE)/6_final.odb FORCE
 	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/abstract_lane.tcl flow/sdc/ide_lane.sdc)
 
-$(LANE)/ide_lane_%.lib: $(LANE)/abstract.sha
-	$(call stage,$(LANE),abstract_lane,abstract_$*,ABSTRACT_STAGE=6_final VIEW_CORNER=$*)
+$(LANE)/views/ide_lane_%.lib: $(LANE)/abstract.sha
+	@mkdir -p $(LANE)/views
+	$(call stage,$(LANE),abstract_lane,abstract_$*,ABSTRACT_STAGE=6_final \
+	    VIEW_CORNER=$(word 1,$(subst _, ,$*)) VIEW_MODE=$(word 2,$(subst _, ,$*)))
 
-$(LANE)/ide_lane.lef: $(LANE)/ide_lane_slow.lib
+$(LANE)/ide_lane_%.lib: $(LANE)/views/ide_lane_%_func.lib $(LANE)/views/ide_lane_%_capture.lib scripts/merge_views.py
+	$${PYTHON_EXE:-python3} scripts/merge_views.py $(LANE)/views/ide_lane_$*_func.lib \
+	    $(LANE)/views/ide_lane_$*_capture.lib $@
+
+$(LANE)/ide_lane.lef: $(LANE)/views/ide_lane_slow_func.lib
 
 route-lane: $(LANE)/6_final.gds $(LANE)/ide_lane.lef $(foreach corner,slow typical fast,$(LANE)/ide_lane_$(corner).lib)
 

@@ -461,6 +461,15 @@ that clock and is released two or three cycles of it later. No path then
 runs from group 3 to those outputs within a quarter period. The
 synchronisers clear with the release at once.
 
+In shift the tester compares the functional outputs only against the hold:
+from the release on they follow the shifting datapath and are not compared,
+so the shift constraints time only the release registers to ``flit_out``.
+The shift constraints also leave every scan flop's D input untimed, since
+``scan_en`` holds each flop's SE high and its D input then selects nothing.
+In the lanes' joined timing views, the test clocks carry the arcs of the
+capture-mode view, and the core_clk arcs of the lanes' datapath and scan
+pins time func and mbist only.
+
 4.7 Clock gates
 ---------------
 

@@ -1,11 +1,12 @@
 # ==============================================================================
-# abstract_lane.tcl  lane LEF abstract and one timing view
+# abstract_lane.tcl  lane LEF abstract and the timing view of one corner and mode
 # ==============================================================================
 
 source [file dirname [info script]]/setup.tcl
 
 set stage  $::env(ABSTRACT_STAGE)
 set corner $::env(VIEW_CORNER)
+set mode   $::env(VIEW_MODE)
 
 read_db $build/$stage.odb
 
@@ -58,7 +59,7 @@ proc below_stubs {x0 x1 y1} {
     return $y1
 }
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef $build/ide_lane.written.lef
     set die    [[ord::get_db_block] getDieArea]
     set width  [ord::dbu_to_microns [$die xMax]]
@@ -137,16 +138,19 @@ if {$corner eq "slow"} {
 # Timing view
 # ------------------------------------------------------------------------------
 
-# One corner in each session: with both loaded, the fast view takes the slow
-# corner's clock-to-output. The clock ports are undriven in this SDC, and the
-# clocks are propagated, so that every arc carries the lane's clock insertion.
+# One corner and one mode in each session: with several corners loaded, the
+# fast view takes the slow corner's clock-to-output. The clock ports are
+# undriven in this SDC, and the clocks are propagated, so that every arc
+# carries the lane's clock insertion. The func view gives the arcs on
+# core_clk, the capture view those on the test clocks, which merge_views.py
+# joins into the lane's view of the corner.
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $mode
 if {[file exists $build/$stage.spef]} {
     read_spef -corner $corner $build/$stage.spef
 } else {
     estimate_parasitics -placement
 }
 write_timing_model -scene $corner -library_name ide_lane_$corner -cell_name ide_lane \
-    $build/ide_lane_$corner.lib
+    $build/views/ide_lane_${corner}_$mode.lib

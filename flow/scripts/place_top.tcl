@@ -110,37 +110,8 @@ foreach register [lsort -real -index 2 $registers] {
 utl::info FLW 51 [format "Column registers: %d placed, %.2f um from their pins on average" \
     $placed [expr {$moved / max($placed, 1)}]]
 
-# Repeaters that the repairs put along wires over a lane move to the
-# nearest rows, in the spine or beside the lane. The lanes have no rows,
-# and the middle of a lane is beyond the legalizer's reach.
-set lane_boxes [lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    list {*}[rect_of [$inst getBBox]] [$inst getOrient]
-}]
-
-proc clear_lanes {} {
-    set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
-        lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
-        foreach lane $::lane_boxes {
-            lassign $lane lx0 ly0 lx1 ly1 orient
-            if {$x < $lx0 || $x > $lx1 || $y < $ly0 || $y > $ly1} continue
-            set spine_y [expr {$orient eq "MX" ? $ly0 - 0.81 : $ly1 + 0.81}]
-            set moves [list [list [expr {abs($spine_y - $y)}] $x $spine_y] \
-                [list [expr {$x - $lx0 + 1.6}] [expr {$lx0 - 1.6}] $y] \
-                [list [expr {$lx1 - $x + 1.6}] [expr {$lx1 + 1.6}] $y]]
-            lassign [lindex [lsort -real -index 0 $moves] 0] distance new_x new_y
-            $inst setLocation [ord::microns_to_dbu [expr {$new_x - ($x1 - $x0) / 2}]] \
-                [ord::microns_to_dbu [expr {$new_y - ($y1 - $y0) / 2}]]
-            incr moved
-            break
-        }
-    }
-    utl::info FLW 52 "$moved cells moved off the lanes"
-}
+# Repeaters that the repairs put over a lane move off it (clear_lanes,
+# setup_top.tcl)
 
 # ------------------------------------------------------------------------------
 # Port buffers

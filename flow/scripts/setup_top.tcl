@@ -19,17 +19,25 @@ read_lef $lane_dir/ide_lane.lef
 read_liberty -corner slow $lane_dir/ide_lane_slow.lib
 read_liberty -corner fast $lane_dir/ide_lane_fast.lib
 
-# The slow view's clock-tree path arcs give the insertion delay inside a lane
+# The slow view's clock-tree path arcs give the insertion delay inside a
+# lane, on each test clock and on core_clk, whose range stays in insertion()
+# for the tree stage's report
 set view [open $lane_dir/ide_lane_slow.lib]
 set text [read $view]
 close $view
 set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
-foreach side {min max} {
-    if {![regexp $side$pattern $text -> insertion($side)]} {
-        utl::error FLW 60 "no $side clock tree path in the slow lane view"
+foreach clock {test_clk_0 test_clk_1 test_clk_2 test_clk_3 core_clk} {
+    set start [string first "pin(\"$clock\")" $text]
+    set end   [string first "    pin(" $text [expr {$start + 1}]]
+    set pin_text [string range $text $start $end]
+    foreach side {min max} {
+        if {$start < 0 || ![regexp $side$pattern $pin_text -> insertion($side)]} {
+            utl::error FLW 60 "no $side clock tree path on $clock in the slow lane view"
+        }
     }
+    set clock_insertion($clock) [expr {($insertion(min) + $insertion(max)) / 2}]
 }
-set lane_insertion [expr {($insertion(min) + $insertion(max)) / 2}]
+set lane_insertion $clock_insertion(core_clk)
 
 # Until the trees are built, the lanes' clock pins take each clock ahead of
 # the top's registers by the lanes' mean insertion at SS, as the top's trunks
@@ -38,6 +46,12 @@ set lane_insertion [expr {($insertion(min) + $insertion(max)) / 2}]
 # since read_sdc adds to the constraints already read.
 proc lane_clock_pins {} {
     get_pins {u_lane_*/core_clk u_lane_*/test_clk_*}
+}
+
+proc lane_clock_latency {} {
+    foreach clock [array names ::clock_insertion] {
+        set_clock_latency -$::clock_insertion($clock) [get_pins u_lane_*/$clock]
+    }
 }
 
 # The top's long nets run on M4 and above, the trunks on M6, so wires are
@@ -51,7 +65,7 @@ proc read_constraints {mode} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         unset_clock_latency [lane_clock_pins]
     } else {
-        set_clock_latency -$::lane_insertion [lane_clock_pins]
+        lane_clock_latency
     }
 }
 
@@ -66,6 +80,37 @@ set repair_options {-skip_pin_swap}
 proc rect_of {box} {
     list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
+}
+
+# Repeaters that the repairs put along wires over a lane move to the
+# nearest rows, in the spine or beside the lane. The lanes have no rows,
+# and the middle of a lane is beyond the legalizer's reach.
+proc clear_lanes {} {
+    set lane_boxes [lmap inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        list {*}[rect_of [$inst getBBox]] [$inst getOrient]
+    }]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
+        lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        foreach lane $lane_boxes {
+            lassign $lane lx0 ly0 lx1 ly1 orient
+            if {$x < $lx0 || $x > $lx1 || $y < $ly0 || $y > $ly1} continue
+            set spine_y [expr {$orient eq "MX" ? $ly0 - 0.81 : $ly1 + 0.81}]
+            set moves [list [list [expr {abs($spine_y - $y)}] $x $spine_y] \
+                [list [expr {$x - $lx0 + 1.6}] [expr {$lx0 - 1.6}] $y] \
+                [list [expr {$lx1 - $x + 1.6}] [expr {$lx1 + 1.6}] $y]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance new_x new_y
+            $inst setLocation [ord::microns_to_dbu [expr {$new_x - ($x1 - $x0) / 2}]] \
+                [ord::microns_to_dbu [expr {$new_y - ($y1 - $y0) / 2}]]
+            incr moved
+            break
+        }
+    }
+    utl::info FLW 52 "$moved cells moved off the lanes"
 }
 
 # Delay chains ahead of the lanes' test clock pins, in the counts that a

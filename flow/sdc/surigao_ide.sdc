@@ -150,6 +150,58 @@ if {$test_timed} {
             set_input_delay {*}$outside -add_delay -max 2500 [get_ports scan_en]
             set_input_delay {*}$outside -add_delay -min 0    [get_ports scan_en]
         }
+
+    }
+
+    # With test_mode high each lane's datapath and chains run on their
+    # groups' test clocks through the lane's group multiplexers. The lane's
+    # capture-mode view has no arc on core_clk at these pins: its scan pins,
+    # its hash and step ports and its slot ports, all but slot_in_valid and
+    # slot_in_sched_out, which also reach the register files' read controls
+    # on core_clk. The arcs on core_clk that the joined view carries at these
+    # pins come from its func view and time func and mbist alone, so in
+    # shift and capture no data passes them.
+    set lane_test_inputs [get_pins {u_lane_*/scan_in* u_lane_*/scan_en u_lane_*/hash_req
+        u_lane_*/hash_kind u_lane_*/hash_addr* u_lane_*/step_* u_lane_*/slot_in_text*
+        u_lane_*/slot_in_ctr_* u_lane_*/slot_in_use_* u_lane_*/slot_in_sched_in
+        u_lane_*/slot_in_hash*}]
+    set lane_test_outputs [get_pins {u_lane_*/scan_out* u_lane_*/hash_valid u_lane_*/hash_data*
+        u_lane_*/hash_count* u_lane_*/hash_poison u_lane_*/slot_out_*}]
+    set_false_path -from [get_clocks core_clk] -through $lane_test_outputs
+    set_false_path -through $lane_test_inputs -to [get_clocks core_clk]
+
+    # In shift scan_en holds every scan flop's SE high, so each flop takes
+    # SI and its D input selects nothing: the kit's scan flop computes
+    # QN = !(SE ? SI : D), and the scan stage (scan_swap.tcl) connects every
+    # SE pin to the scan_en port's net, which placement only buffers. The
+    # datapath paths into D, which run between stagger groups a quarter
+    # period apart, are therefore not timed in shift. No check of the
+    # finished layout yet confirms that each SE pin stays on that net.
+    if {$mode eq "shift"} {
+        set data_pins {}
+        foreach flop [all_registers -cells] {
+            if {[string match SDFH* [get_property [get_lib_cells -of_objects $flop] name]]} {
+                lappend data_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+            }
+        }
+        if {[llength $data_pins]} {
+            set_false_path -to $data_pins
+        }
+    }
+
+    # In shift the tester compares the functional outputs only while the
+    # output hold keeps them at zero (specification, section 4.6); from the
+    # release on they follow the shifting datapath and are not compared.
+    # Only the hold's release registers are timed to them, as the flit ports'
+    # budget gives; the datapath registers behind the hold gates are not.
+    if {$mode eq "shift"} {
+        set datapath_flops [lmap flop [all_registers -cells] {
+            if {![string match u_flit_path/* [get_full_name $flop]]} continue
+            set flop
+        }]
+        if {[llength $datapath_flops]} {
+            set_false_path -from $datapath_flops -to $flit_outputs
+        }
     }
 
     # The release register rises once after test-mode entry, at the group 3
