@@ -151,6 +151,13 @@ if {$test_timed} {
             set_input_delay {*}$outside -add_delay -min 0    [get_ports scan_en]
         }
 
+        # The tester changes scan_en in a test period in which no test clock
+        # pulses (specification, section 6), so each change has two periods
+        # to reach the flops and the lanes' pins, where the lanes take up to
+        # 1.8 ns of the second to spread it. The top bench checks the rule
+        # at every test clock edge.
+        set_multicycle_path -setup 2 -from [get_ports scan_en]
+        set_multicycle_path -hold  1 -from [get_ports scan_en]
     }
 
     # With test_mode high each lane's datapath and chains run on their
@@ -172,11 +179,10 @@ if {$test_timed} {
 
     # In shift scan_en holds every scan flop's SE high, so each flop takes
     # SI and its D input selects nothing: the kit's scan flop computes
-    # QN = !(SE ? SI : D), and the scan stage (scan_swap.tcl) connects every
-    # SE pin to the scan_en port's net, which placement only buffers. The
-    # datapath paths into D, which run between stagger groups a quarter
-    # period apart, are therefore not timed in shift. No check of the
-    # finished layout yet confirms that each SE pin stays on that net.
+    # QN = !(SE ? SI : D), and the chain check of the stitched database
+    # (scripts/scan_chains.tcl) finds every SE pin on the scan_en port's
+    # repeater tree. The datapath paths into D, which run between stagger
+    # groups a quarter period apart, are therefore not timed in shift.
     if {$mode eq "shift"} {
         set data_pins {}
         foreach flop [all_registers -cells] {
