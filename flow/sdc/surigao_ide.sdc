@@ -179,10 +179,11 @@ if {$test_timed} {
 
     # In shift scan_en holds every scan flop's SE high, so each flop takes
     # SI and its D input selects nothing: the kit's scan flop computes
-    # QN = !(SE ? SI : D), and the chain check of the stitched database
-    # (scripts/scan_chains.tcl) finds every SE pin on the scan_en port's
-    # repeater tree. The datapath paths into D, which run between stagger
-    # groups a quarter period apart, are therefore not timed in shift.
+    # QN = !(SE ? SI : D), and the scan stage (scan_swap.tcl) connects every
+    # SE pin to the scan_en port's net, which placement only buffers. The
+    # datapath paths into D, which run between stagger groups a quarter
+    # period apart, are therefore not timed in shift. No check of the
+    # finished layout yet confirms that each SE pin stays on that net.
     if {$mode eq "shift"} {
         set data_pins {}
         foreach flop [all_registers -cells] {
