@@ -369,6 +369,11 @@ Irregular clock patterns can delay the release but never advance it.
 it, and the register and key ports two or three ``mgmt_clk`` cycles after
 it. While ``test_mode`` is low, ``scan_out`` is 0.
 
+In test mode no test clock rises for one and a half test periods (7.5 ns)
+after ``scan_en`` changes, in either direction: the tester lowers
+``scan_en`` and waits before each capture pulse, and raises it and waits
+before the next shift cycle.
+
 ``mbist_en`` high starts the memory BIST of all 80 macros on ``core_clk``.
 ``mbist_done`` rises when it ends, 771 to 780 cycles after ``mbist_en``
 rose, with ``mbist_fail`` high if any macro failed. Both stay until

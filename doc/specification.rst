@@ -610,7 +610,15 @@ holds the other three, so that no edge switches every flop at once. The
 capture constraints keep the four clocks aligned, which bounds both setup
 and hold between groups. ``scan_en`` is left free in capture and timed from
 all four test clocks, because it switches between the last shift edge and
-the capture edge. Outside shift and capture the test clocks are held low.
+the capture edge. No test clock rises for one and a half test periods after
+a change of ``scan_en``: after the last shift edge the tester lowers
+``scan_en`` and waits before the capture pulse, and after the capture pulse
+it raises ``scan_en`` and waits before the next shift edge. The capture
+constraints time ``scan_en`` with a two-period multicycle from its 2.5 ns
+input budget, which leaves the same 7.5 ns from the change to the next
+rising edge for ``scan_en`` to reach every flop's SE pin and every lane's
+``scan_en`` pin. The top bench checks the gap at every rising test clock
+edge. Outside shift and capture the test clocks are held low.
 
 ``scan_en`` reaches its 8,964 loads through a buffer tree that placement
 builds before the electrical repair. Each leaf buffer drives at most 24

@@ -41,11 +41,13 @@ $(TOP)/5_place.odb: $(TOP)/place.sha
 TOP_STITCH := STITCH_MUX_PREFIX=u_test_control/ STITCH_FIRST_CHAIN=128 STITCH_CHAINS_PER_GROUP=8 \
               STITCH_PORT_EDGE=south STITCH_TILE_EDGE=spine
 
+# The top's stitch repairs its new scan wires in shift (stitch_top.tcl)
 $(TOP)/stitch.sha: $(TOP)/5_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/stitch.tcl,$(TOP_STITCH))
+	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/stitch.tcl flow/scripts/stitch_top.tcl \
+	    flow/sdc/surigao_ide.sdc,$(TOP_STITCH) $(DONT_USE))
 
 $(TOP)/5_1_stitch.odb: $(TOP)/stitch.sha
-	$(call stage,$(TOP),stitch,5_1_stitch,$(TOP_STITCH))
+	$(call stage,$(TOP),stitch_top,5_1_stitch,$(TOP_STITCH))
 
 $(TOP)/cts.sha: $(TOP)/5_1_stitch.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/cts.tcl flow/scripts/cts_top.tcl flow/sdc/surigao_ide.sdc,$(DONT_USE))
@@ -129,7 +131,18 @@ $(TOP)/reports/timing_5_place.txt: $(foreach mode,$(MODES),$(TOP)/reports/5_plac
 	@cat $^ > $@
 	@cat $@
 
-place-top: $(TOP)/reports/timing_5_place.txt
+# The same on the stitched top, where the chains and group clocks exist
+$(TOP)/report_stitch.sha: $(TOP)/5_1_stitch.odb FORCE
+	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/report_mode.tcl flow/sdc/surigao_ide.sdc)
+
+$(TOP)/reports/5_1_stitch_%.txt: $(TOP)/report_stitch.sha
+	$(call stage,$(TOP),report_mode,report_stitch_$*,REPORT_STAGE=5_1_stitch REPORT_MODE=$*)
+
+$(TOP)/reports/timing_5_1_stitch.txt: $(foreach mode,$(MODES),$(TOP)/reports/5_1_stitch_$(mode).txt)
+	@cat $^ > $@
+	@cat $@
+
+place-top: $(TOP)/reports/timing_5_place.txt $(TOP)/reports/timing_5_1_stitch.txt
 
 check-floorplan-top: $(TOP)/5_place.odb
 	BUILD_DIR=$(TOP) CHECK_STAGE=5_place openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl

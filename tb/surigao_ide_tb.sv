@@ -1174,13 +1174,14 @@ module surigao_ide_tb;
 
   // Group g rises at g quarter periods and stays high for half a period. The
   // hold may end with the 400th rise of group 3, so the check stops just before.
-  // scan_en changes in a test period in which no test clock pulses
-  // (specification, section 6), so a shift run that follows a capture or
-  // test-mode entry waits a period and a quarter after raising it
+  // No test clock rises within one and a half test periods after scan_en
+  // changes (specification, section 6), so a shift run that follows a
+  // capture or test-mode entry waits a period and three quarters after
+  // raising it
   task automatic shift_cycles(input int cycles, input logic [3:0] groups);
     if (scan_en !== 1'b1) begin
       scan_en = 1;
-      #(1.25 * test_period_ns);
+      #(1.75 * test_period_ns);
     end
     for (int n = 0; n < cycles; n++) begin
       for (int q = 0; q < 4; q++) begin
@@ -1203,7 +1204,7 @@ module surigao_ide_tb;
 
   task automatic capture_pulse(input logic [3:0] groups);
     scan_en = 0;
-    #(1.25 * test_period_ns);
+    #(1.75 * test_period_ns);
     test_clocks = groups;
     #(test_period_ns / 2.0);
     test_clocks = '0;
@@ -1211,19 +1212,26 @@ module surigao_ide_tb;
     shift_run = 0;
   endtask
 
-  // The capture constraints give each change of scan_en two test periods to
-  // settle (specification, section 6): no test clock may rise within one
-  // test period of a change while test_mode is high
+  // The capture constraints give each change of scan_en two test periods
+  // from a test clock edge, less its 2.5 ns input budget (specification,
+  // section 6): no test clock may rise within one and a half test periods
+  // after a change while test_mode is high
   realtime    scan_en_changed = 0.0;
   logic [3:0] test_clocks_before = '0;
 
-  always @(scan_en)
+  // Both watchers wait on events in a loop: Verilator 5.046 never ran the
+  // one-line form 'always @(scan_en) scan_en_changed = $realtime', so the
+  // check passed a protocol that breaks the rule.
+  initial forever begin
+    @(scan_en);
     scan_en_changed = $realtime;
+  end
 
-  always @(test_clocks) begin
+  initial forever begin
+    @(test_clocks);
     if (test_mode === 1'b1 && (test_clocks & ~test_clocks_before) != 4'h0
-        && $realtime - scan_en_changed <= test_period_ns)
-      fail($sformatf("test clocks %b rose %0.3f ns after scan_en changed, within one test period",
+        && $realtime - scan_en_changed < 1.5 * test_period_ns)
+      fail($sformatf("test clocks %b rose %0.3f ns after scan_en changed, within 1.5 test periods",
                      test_clocks & ~test_clocks_before, $realtime - scan_en_changed));
     test_clocks_before = test_clocks;
   end

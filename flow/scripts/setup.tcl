@@ -83,12 +83,58 @@ proc read_constraints {mode} {
 }
 
 # Stop on any endpoint that no constraint reaches
+#
+# The lanes' timing views carry checks against core_clk and against the
+# lanes' test clock pins. In func and mbist the test clocks are not created
+# and their ports are held low, and OpenSTA's check then lists each lane
+# test clock pin as an unclocked register pin and each lane pin with a test
+# clock check as unconstrained, though the pin keeps its core_clk check.
+# Those two cases pass, and only them: a lane test clock pin in a mode
+# without test clocks, and a lane pin to which a timed path ends.
 proc check_constrained {mode} {
     utl::teeStringBegin
-    check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     set said [string trim [utl::teeStringEnd]]
-    if {$said ne ""} {
-        utl::error FLW 2 "$mode constraints leave paths untimed: [lindex [split $said \n] 0]"
+    set test_clocks [llength [get_clocks -quiet test_clk_*]]
+    set block [ord::get_db_block]
+    set untimed {}
+    set passed 0
+    set warning ""
+    set listed 0
+    foreach line [concat [split $said \n] [list "Warning: end"]] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[string match "Warning:*" $line] || [string match "Error:*" $line]} {
+            # A warning that lists no pin is kept whole
+            if {$warning ne "" && !$listed} {
+                lappend untimed $warning
+            }
+            set warning $line
+            set listed 0
+            continue
+        }
+        incr listed
+        set pin [get_pins -quiet $line]
+        set inst [expr {$pin eq "" ? "NULL" : [$block findInst [get_full_name [get_cells -of_objects $pin]]]}]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            if {[string match "*unclocked*" $warning] && !$test_clocks
+                && [string match test_clk_* [get_property $pin lib_pin_name]]} {
+                incr passed
+                continue
+            }
+            if {[string match "*unconstrained endpoints*" $warning]
+                && [llength [find_timing_paths -to $pin -path_delay max]]} {
+                incr passed
+                continue
+            }
+        }
+        lappend untimed "$warning $line"
+    }
+    if {[llength $untimed]} {
+        utl::error FLW 2 "$mode constraints leave paths untimed: [join [lrange $untimed 0 2] {; }]"
+    }
+    if {$passed} {
+        utl::info FLW 92 "$mode: $passed lane pins that check_setup lists are held low or timed"
     }
 }
 

@@ -151,38 +151,23 @@ if {$test_timed} {
             set_input_delay {*}$outside -add_delay -min 0    [get_ports scan_en]
         }
 
-        # The tester changes scan_en in a test period in which no test clock
-        # pulses (specification, section 6), so each change has two periods
-        # to reach the flops and the lanes' pins, where the lanes take up to
-        # 1.8 ns of the second to spread it. The top bench checks the rule
-        # at every test clock edge.
+        # The tester changes scan_en within its input budget after a test
+        # clock edge and raises no test clock for the next one and a half
+        # periods (specification, section 6), so each change has two periods
+        # from the edge to reach the flops and the lanes' pins, where the
+        # lanes take up to 1.8 ns to spread it. The top bench checks the gap
+        # at every rising test clock edge.
         set_multicycle_path -setup 2 -from [get_ports scan_en]
         set_multicycle_path -hold  1 -from [get_ports scan_en]
     }
-
-    # With test_mode high each lane's datapath and chains run on their
-    # groups' test clocks through the lane's group multiplexers. The lane's
-    # capture-mode view has no arc on core_clk at these pins: its scan pins,
-    # its hash and step ports and its slot ports, all but slot_in_valid and
-    # slot_in_sched_out, which also reach the register files' read controls
-    # on core_clk. The arcs on core_clk that the joined view carries at these
-    # pins come from its func view and time func and mbist alone, so in
-    # shift and capture no data passes them.
-    set lane_test_inputs [get_pins {u_lane_*/scan_in* u_lane_*/scan_en u_lane_*/hash_req
-        u_lane_*/hash_kind u_lane_*/hash_addr* u_lane_*/step_* u_lane_*/slot_in_text*
-        u_lane_*/slot_in_ctr_* u_lane_*/slot_in_use_* u_lane_*/slot_in_sched_in
-        u_lane_*/slot_in_hash*}]
-    set lane_test_outputs [get_pins {u_lane_*/scan_out* u_lane_*/hash_valid u_lane_*/hash_data*
-        u_lane_*/hash_count* u_lane_*/hash_poison u_lane_*/slot_out_*}]
-    set_false_path -from [get_clocks core_clk] -through $lane_test_outputs
-    set_false_path -through $lane_test_inputs -to [get_clocks core_clk]
 
     # In shift scan_en holds every scan flop's SE high, so each flop takes
     # SI and its D input selects nothing: the kit's scan flop computes
     # QN = !(SE ? SI : D), and the scan stage (scan_swap.tcl) connects every
     # SE pin to the scan_en port's net, which placement only buffers. The
     # datapath paths into D, which run between stagger groups a quarter
-    # period apart, are therefore not timed in shift. No check of the
+    # period apart, are therefore not timed in shift. Paths into D from
+    # core_clk and mgmt_clk keep their crossing bounds. No check of the
     # finished layout yet confirms that each SE pin stays on that net.
     if {$mode eq "shift"} {
         set data_pins {}
@@ -192,7 +177,7 @@ if {$test_timed} {
             }
         }
         if {[llength $data_pins]} {
-            set_false_path -to $data_pins
+            set_false_path -from [get_clocks test_clk_*] -to $data_pins
         }
     }
 
