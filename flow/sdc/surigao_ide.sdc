@@ -259,4 +259,13 @@ if {$test_timed} {
         set_false_path -hold -from [get_clocks test_clk_*] -to [get_clocks $clock]
     }
     set_max_delay 2800 -ignore_clock_latency -from $mgmt_inputs -to [get_clocks test_clk_*]
+
+    # The lanes' timing views carry at scan_out both the capture-mode arcs on
+    # the test clocks and the func-mode arcs on core_clk. In shift and
+    # capture each lane's chains run on its group's test clock, so the
+    # core_clk arc at scan_out carries no data there, and no other core_clk
+    # register reaches the scan_out ports. Their crossing is bounded to one
+    # test period, the interval at which the tester strobes them, which
+    # leaves 2.5 ns after the ports' budget.
+    set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports scan_out*]
 }
