@@ -99,7 +99,7 @@ $(LANE)/5_place.odb: $(LANE)/place.sha
 
 # Slack of every mode on the placed and stitched lane
 $(LANE)/report.sha: $(LANE)/5_1_stitch.odb FORCE
-	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/report_mode.tcl flow/sdc/ide_lane.sdc)
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/report_mode.tcl flow/scripts/mend_icg.tcl flow/sdc/ide_lane.sdc)
 
 $(LANE)/reports/5_1_stitch_%.txt: $(LANE)/report.sha
 	$(call stage,$(LANE),report_mode,report_$*,REPORT_STAGE=5_1_stitch REPORT_MODE=$*)

@@ -468,7 +468,12 @@ The shift constraints also leave every scan flop's D input untimed, since
 ``scan_en`` holds each flop's SE high and its D input then selects nothing.
 In the lanes' joined timing views, the test clocks carry the arcs of the
 capture-mode view, and the core_clk arcs of the lanes' datapath and scan
-pins time func and mbist only.
+pins time func and mbist only. In shift and capture every crossing between
+core_clk and the test clocks, those that these arcs form included, is
+bounded to one test period: the key zone is cleared and static there, and
+each such arc carries the lane's own clock insertion, with the scan ports'
+2.5 ns budgets on top. Crossings between mgmt_clk and the test clocks keep
+the bound of one core cycle.
 
 4.7 Clock gates
 ---------------

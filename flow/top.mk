@@ -43,7 +43,7 @@ TOP_STITCH := STITCH_MUX_PREFIX=u_test_control/ STITCH_FIRST_CHAIN=128 STITCH_CH
 
 # The top's stitch repairs its new scan wires in shift (stitch_top.tcl)
 $(TOP)/stitch.sha: $(TOP)/5_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/stitch.tcl flow/scripts/stitch_top.tcl \
+	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/stitch.tcl flow/scripts/stitch_top.tcl flow/scripts/mend_icg.tcl \
 	    flow/sdc/surigao_ide.sdc,$(TOP_STITCH) $(DONT_USE))
 
 $(TOP)/5_1_stitch.odb: $(TOP)/stitch.sha
@@ -122,7 +122,7 @@ route-top: $(TOP)/6_final.gds
 
 # Slack of every mode on the placed top, with the lane views
 $(TOP)/report.sha: $(TOP)/5_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/report_mode.tcl flow/sdc/surigao_ide.sdc)
+	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/report_mode.tcl flow/scripts/mend_icg.tcl flow/sdc/surigao_ide.sdc)
 
 $(TOP)/reports/5_place_%.txt: $(TOP)/report.sha
 	$(call stage,$(TOP),report_mode,report_$*,REPORT_STAGE=5_place REPORT_MODE=$* STAGE_SETUP=setup_top)
@@ -133,7 +133,7 @@ $(TOP)/reports/timing_5_place.txt: $(foreach mode,$(MODES),$(TOP)/reports/5_plac
 
 # The same on the stitched top, where the chains and group clocks exist
 $(TOP)/report_stitch.sha: $(TOP)/5_1_stitch.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/report_mode.tcl flow/sdc/surigao_ide.sdc)
+	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/report_mode.tcl flow/scripts/mend_icg.tcl flow/sdc/surigao_ide.sdc)
 
 $(TOP)/reports/5_1_stitch_%.txt: $(TOP)/report_stitch.sha
 	$(call stage,$(TOP),report_mode,report_stitch_$*,REPORT_STAGE=5_1_stitch REPORT_MODE=$*)

@@ -9,6 +9,9 @@
 # shift by up to 0.173 ns on the stitched database of run 033. The top
 # repairs those wires here in shift, where they are timed, and writes the
 # database again.
+# The repair times shift, where the kit's clock gates pass no clock unless
+# their view is mended (mend_icg.tcl), as in the reports
+source [file dirname [info script]]/mend_icg.tcl
 source [file dirname [info script]]/stitch.tcl
 
 set_dont_use $::env(DONT_USE)

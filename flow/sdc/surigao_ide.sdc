@@ -249,23 +249,29 @@ set_max_delay 2800 -ignore_clock_latency -from $mgmt_inputs -to [get_clocks core
 
 # In shift and capture the key zone, the bank clear and BIST stay on core_clk
 # and the handshakes on mgmt_clk, while the datapath runs on the test clocks.
-# The key zone is cleared and static then, so these crossings are bounded the
-# same way.
+# The key zone is cleared and static then, so these crossings carry no data
+# that changes within a test period. Those with mgmt_clk are bounded to one
+# core cycle like the func crossings.
+#
+# Those with core_clk are bounded to one test period. Besides the key zone,
+# they hold the lanes' func-mode arcs: the lanes' timing views carry at
+# their datapath and scan pins both the capture-mode arcs on the test clocks
+# and the func-mode arcs on core_clk, and in shift and capture each lane's
+# datapath and chains run on its group's test clock, so the core_clk arcs
+# at those pins carry no data there. Each such arc includes the lane's own
+# clock insertion, which -ignore_clock_latency cannot take out, and the
+# scan ports add their 2.5 ns budgets, so a core cycle would be missed by
+# paths that do not exist (run 035's placement: -2.27 ns at the scan_out
+# ports, -1.54 ns from the scan_in ports and -0.28 ns from the lanes' hash
+# ports to the tag engine).
 if {$test_timed} {
+    set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks test_clk_*]
+    set_max_delay 5000 -ignore_clock_latency -from [get_clocks test_clk_*] -to [get_clocks core_clk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks test_clk_*]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks test_clk_*] -to [get_clocks mgmt_clk]
     foreach clock {core_clk mgmt_clk} {
-        set_max_delay 1000 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks test_clk_*]
-        set_max_delay 1000 -ignore_clock_latency -from [get_clocks test_clk_*] -to [get_clocks $clock]
         set_false_path -hold -from [get_clocks $clock] -to [get_clocks test_clk_*]
         set_false_path -hold -from [get_clocks test_clk_*] -to [get_clocks $clock]
     }
     set_max_delay 2800 -ignore_clock_latency -from $mgmt_inputs -to [get_clocks test_clk_*]
-
-    # The lanes' timing views carry at scan_out both the capture-mode arcs on
-    # the test clocks and the func-mode arcs on core_clk. In shift and
-    # capture each lane's chains run on its group's test clock, so the
-    # core_clk arc at scan_out carries no data there, and no other core_clk
-    # register reaches the scan_out ports. Their crossing is bounded to one
-    # test period, the interval at which the tester strobes them, which
-    # leaves 2.5 ns after the ports' budget.
-    set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports scan_out*]
 }
