@@ -79,7 +79,13 @@ file                       contents
 
 Each view is written with its corner alone and from the lane's SDC with
 its clock ports undriven, because a driving cell on the clock port would
-enter every arc of the view. The views give the lane's clock insertion
+enter every arc of the view. Each corner is written twice, in func and in
+capture, each in a session of its own, and ``scripts/merge_views.py`` joins
+the two: the func view whole, plus every capture timing group whose related
+pin is a test clock pin, with the test clock pins' own groups from the
+capture view. The joined view times the datapath and scan pins on
+``core_clk`` in func and mbist and on the stagger groups' test clocks in
+shift and capture. The views give the lane's clock insertion
 delay as clock-tree path arcs, so the top's tree reaches the lane's clock
 pins that much earlier. The chain description, Lane Scan Chains, is
 generated from the final database.

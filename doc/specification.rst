@@ -834,9 +834,11 @@ routing inserts the chains (run 031: 198 buffers). The repair stage counts
 them again on the routed top and adds what is left.
 
 Skew is the spread of the registers' clock arrivals across both levels,
-the lanes' registers counted as above. The views are written in func mode
-and carry no test clock, so in a stagger group a lane counts the middle of
-the insertion range that its final database gives the group's test clock
-with undriven clock ports. Skew is at most 100 ps within ``core_clk`` and
-within each stagger group. A register's clock pin slew is at most 60 ps at
-the typical corner.
+the lanes' registers counted as above. In a stagger group a lane counts
+the middle of the insertion range that its final database gives the
+group's test clock with undriven clock ports; the joined views' test clock
+pins carry the capture view's insertion (180 to 221 ps at SS on test_clk_0
+of the a864012 lane), which the top's stages set as the lanes' clock
+latency until the trees are built. Skew is at most 100 ps within
+``core_clk`` and within each stagger group. A register's clock pin slew is
+at most 60 ps at the typical corner.
