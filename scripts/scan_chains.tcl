@@ -208,12 +208,54 @@ proc trace_chains {block lane_chains prefix} {
             [expr {[llength $flops] ? [[lindex $flops end] getName] : ""}] $lane]
     }
 
-    # Every scan flop on a chain
-    foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]]} {
-            lappend ::errors "${prefix}scan flop [$inst getName] is on no chain"
+    # Every scan flop on a chain, and its SE pin on scan_en: the shift
+    # constraints leave the D pins untimed because scan_en holds every SE
+    # high, so each SE pin must be reached from the scan_en port through
+    # buffers and an even number of inverters, and from nothing else
+    set enabled [dict create]
+    set port [$block findBTerm scan_en]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend ::errors "${prefix}no scan_en port net"
+    } else {
+        set pending [list [list [$port getNet] 0]]
+        while {[llength $pending]} {
+            set pending [lassign $pending item]
+            lassign $item net inverted
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
+                    set flip [expr {[regexp {^INV} $master] ? !$inverted : $inverted}]
+                    foreach pin [$inst getITerms] {
+                        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                            lappend pending [list [$pin getNet] $flip]
+                        }
+                    }
+                } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SE" && !$inverted} {
+                    dict set enabled [$inst getName] 1
+                }
+            }
         }
     }
+    set off_scan_en 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![dict exists $stitched [$inst getName]]} {
+            lappend ::errors "${prefix}scan flop [$inst getName] is on no chain"
+        }
+        if {![dict exists $enabled [$inst getName]]} {
+            incr off_scan_en
+            if {$off_scan_en <= 10} {
+                lappend ::errors "${prefix}scan flop [$inst getName] has its SE pin off the scan_en net"
+            }
+        }
+    }
+    if {$off_scan_en > 10} {
+        lappend ::errors "${prefix}[expr {$off_scan_en - 10}] more scan flops have their SE pin off the scan_en net"
+    }
+    puts "scan_chains: ${prefix}[dict size $enabled] SE pins on the scan_en net"
+
     return [list $rows [dict size $stitched]]
 }
 
