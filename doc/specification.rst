@@ -461,6 +461,20 @@ that clock and is released two or three cycles of it later. No path then
 runs from group 3 to those outputs within a quarter period. The
 synchronisers clear with the release at once.
 
+In shift the tester compares the functional outputs only against the hold:
+from the release on they follow the shifting datapath and are not compared,
+so the shift constraints time only the release registers to ``flit_out``.
+The shift constraints also leave every scan flop's D input untimed, since
+``scan_en`` holds each flop's SE high and its D input then selects nothing.
+In the lanes' joined timing views, the test clocks carry the arcs of the
+capture-mode view, and the core_clk arcs of the lanes' datapath and scan
+pins time func and mbist only. In shift and capture every crossing between
+core_clk and the test clocks, those that these arcs form included, is
+bounded to one test period: the key zone is cleared and static there, and
+each such arc carries the lane's own clock insertion, with the scan ports'
+2.5 ns budgets on top. Crossings between mgmt_clk and the test clocks keep
+the bound of one core cycle.
+
 4.7 Clock gates
 ---------------
 
@@ -601,7 +615,15 @@ holds the other three, so that no edge switches every flop at once. The
 capture constraints keep the four clocks aligned, which bounds both setup
 and hold between groups. ``scan_en`` is left free in capture and timed from
 all four test clocks, because it switches between the last shift edge and
-the capture edge. Outside shift and capture the test clocks are held low.
+the capture edge. No test clock rises for one and a half test periods after
+a change of ``scan_en``: after the last shift edge the tester lowers
+``scan_en`` and waits before the capture pulse, and after the capture pulse
+it raises ``scan_en`` and waits before the next shift edge. The capture
+constraints time ``scan_en`` with a two-period multicycle from its 2.5 ns
+input budget, which leaves the same 7.5 ns from the change to the next
+rising edge for ``scan_en`` to reach every flop's SE pin and every lane's
+``scan_en`` pin. The top bench checks the gap at every rising test clock
+edge. Outside shift and capture the test clocks are held low.
 
 ``scan_en`` reaches its 8,964 loads through a buffer tree that placement
 builds before the electrical repair. Each leaf buffer drives at most 24
@@ -812,9 +834,11 @@ routing inserts the chains (run 031: 198 buffers). The repair stage counts
 them again on the routed top and adds what is left.
 
 Skew is the spread of the registers' clock arrivals across both levels,
-the lanes' registers counted as above. The views are written in func mode
-and carry no test clock, so in a stagger group a lane counts the middle of
-the insertion range that its final database gives the group's test clock
-with undriven clock ports. Skew is at most 100 ps within ``core_clk`` and
-within each stagger group. A register's clock pin slew is at most 60 ps at
-the typical corner.
+the lanes' registers counted as above. In a stagger group a lane counts
+the middle of the insertion range that its final database gives the
+group's test clock with undriven clock ports; the joined views' test clock
+pins carry the capture view's insertion (180 to 221 ps at SS on test_clk_0
+of the a864012 lane), which the top's stages set as the lanes' clock
+latency until the trees are built. Skew is at most 100 ps within
+``core_clk`` and within each stagger group. A register's clock pin slew is
+at most 60 ps at the typical corner.

@@ -150,6 +150,50 @@ if {$test_timed} {
             set_input_delay {*}$outside -add_delay -max 2500 [get_ports scan_en]
             set_input_delay {*}$outside -add_delay -min 0    [get_ports scan_en]
         }
+
+        # The tester changes scan_en within its input budget after a test
+        # clock edge and raises no test clock for the next one and a half
+        # periods (specification, section 6), so each change has two periods
+        # from the edge to reach the flops and the lanes' pins, where the
+        # lanes take up to 1.8 ns to spread it. The top bench checks the gap
+        # at every rising test clock edge.
+        set_multicycle_path -setup 2 -from [get_ports scan_en]
+        set_multicycle_path -hold  1 -from [get_ports scan_en]
+    }
+
+    # In shift scan_en holds every scan flop's SE high, so each flop takes
+    # SI and its D input selects nothing: the kit's scan flop computes
+    # QN = !(SE ? SI : D), and the scan stage (scan_swap.tcl) connects every
+    # SE pin to the scan_en port's net, which placement only buffers. The
+    # datapath paths into D, which run between stagger groups a quarter
+    # period apart, are therefore not timed in shift. Paths into D from
+    # core_clk and mgmt_clk keep their crossing bounds. No check of the
+    # finished layout yet confirms that each SE pin stays on that net.
+    if {$mode eq "shift"} {
+        set data_pins {}
+        foreach flop [all_registers -cells] {
+            if {[string match SDFH* [get_property [get_lib_cells -of_objects $flop] name]]} {
+                lappend data_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+            }
+        }
+        if {[llength $data_pins]} {
+            set_false_path -from [get_clocks test_clk_*] -to $data_pins
+        }
+    }
+
+    # In shift the tester compares the functional outputs only while the
+    # output hold keeps them at zero (specification, section 4.6); from the
+    # release on they follow the shifting datapath and are not compared.
+    # Only the hold's release registers are timed to them, as the flit ports'
+    # budget gives; the datapath registers behind the hold gates are not.
+    if {$mode eq "shift"} {
+        set datapath_flops [lmap flop [all_registers -cells] {
+            if {![string match u_flit_path/* [get_full_name $flop]]} continue
+            set flop
+        }]
+        if {[llength $datapath_flops]} {
+            set_false_path -from $datapath_flops -to $flit_outputs
+        }
     }
 
     # The release register rises once after test-mode entry, at the group 3
@@ -205,12 +249,27 @@ set_max_delay 2800 -ignore_clock_latency -from $mgmt_inputs -to [get_clocks core
 
 # In shift and capture the key zone, the bank clear and BIST stay on core_clk
 # and the handshakes on mgmt_clk, while the datapath runs on the test clocks.
-# The key zone is cleared and static then, so these crossings are bounded the
-# same way.
+# The key zone is cleared and static then, so these crossings carry no data
+# that changes within a test period. Those with mgmt_clk are bounded to one
+# core cycle like the func crossings.
+#
+# Those with core_clk are bounded to one test period. Besides the key zone,
+# they hold the lanes' func-mode arcs: the lanes' timing views carry at
+# their datapath and scan pins both the capture-mode arcs on the test clocks
+# and the func-mode arcs on core_clk, and in shift and capture each lane's
+# datapath and chains run on its group's test clock, so the core_clk arcs
+# at those pins carry no data there. Each such arc includes the lane's own
+# clock insertion, which -ignore_clock_latency cannot take out, and the
+# scan ports add their 2.5 ns budgets, so a core cycle would be missed by
+# paths that do not exist (run 035's placement: -2.27 ns at the scan_out
+# ports, -1.54 ns from the scan_in ports and -0.28 ns from the lanes' hash
+# ports to the tag engine).
 if {$test_timed} {
+    set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks test_clk_*]
+    set_max_delay 5000 -ignore_clock_latency -from [get_clocks test_clk_*] -to [get_clocks core_clk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks test_clk_*]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks test_clk_*] -to [get_clocks mgmt_clk]
     foreach clock {core_clk mgmt_clk} {
-        set_max_delay 1000 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks test_clk_*]
-        set_max_delay 1000 -ignore_clock_latency -from [get_clocks test_clk_*] -to [get_clocks $clock]
         set_false_path -hold -from [get_clocks $clock] -to [get_clocks test_clk_*]
         set_false_path -hold -from [get_clocks test_clk_*] -to [get_clocks $clock]
     }
