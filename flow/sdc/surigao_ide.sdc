@@ -167,8 +167,10 @@ if {$test_timed} {
     # SE pin to the scan_en port's net, which placement only buffers. The
     # datapath paths into D, which run between stagger groups a quarter
     # period apart, are therefore not timed in shift. Paths into D from
-    # core_clk and mgmt_clk keep their crossing bounds. No check of the
-    # finished layout yet confirms that each SE pin stays on that net.
+    # core_clk and mgmt_clk keep their crossing bounds. The chain trace
+    # (scan_chains.tcl) checks that every SE pin is on that net, through
+    # repeaters without inversion, on the stitched lane and on both final
+    # databases.
     if {$mode eq "shift"} {
         set data_pins {}
         foreach flop [all_registers -cells] {
