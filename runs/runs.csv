@@ -88,3 +88,5 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 033,surigao_ide,detailed route,,,,,,5585,,033c: passes 0 to 5 on 12 threads in 147 min (96539 21733 18584 7928 6246 5585); 1869 shorts; 4164 in the spine, 3168 of them at x 20 to 100 um
 033,surigao_ide,sign-off,func,-1.158,,-0.027,,5585,,a864012 lane and ab2158c top scripts: signoff --only without function checks; pass structure equiv placement crossings grid macros power parasitics corners; open size rtl electrical (1910) slack lvs (319 shorts) ir (tool); routing and drc not ended at the time of this row
 034,surigao_ide,placement,shift,-0.173,-0.555,,,,,study on run 033's stitched top: joined lane views and trial test-mode exceptions; not merged (signoff constrained rejects the false paths at lane-pin crossings)
+035,surigao_ide,placement,shift,-0.471,-14.707,,,,,2000b20 (views): joined lane views; core_clk crossings with the test clocks bounded to a test period; capture alike; the misses are the top's unstitched chains; func -0.045 as in 033c
+035,surigao_ide,stitch,shift,0.002,0.000,,,,,2000b20 (views): stitch_top repairs the chain wires in shift (566 buffers); capture +0.002; func -0.245 on the scan_in wires to the top chains' first flops

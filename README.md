@@ -31,8 +31,14 @@ cycle in func and mbist (-0.045 ns at SS, -0.238 ns in run 032): trunks in
 the routing strips get a repeater halfway between stations, and the
 front's 67 broadcast registers stand in the spine halfway to their
 farthest lane pin (`runs/033-top-broadcast-registers.rst`). Shift and
-capture read -2.27 ns there, because the lane views time the lanes' scan
-pins on `core_clk`. Once routed, the one-cycle paths across the block
+capture read -2.27 ns there, because the lane views then timed the lanes'
+scan pins on `core_clk` only. The lane views are now joined from a func
+and a capture view of each corner, and the top's crossings between
+`core_clk` and the test clocks are bounded to one test period in shift and
+capture: run 035 meets both at +0.002 ns on the stitched top at placement
+(`make place-top`), where func reads -0.245 ns on the new scan_in wires
+until the tree stage (`runs/035-top-test-modes-joined-views.rst`). The
+routed figures below are run 033's. Once routed, the one-cycle paths across the block
 still miss: func setup -1.158 ns at SS over 3,295 endpoints in sign-off
 (-1.18 ns in run 032), hold -27 ps at FF, with stripe trunk hops of 250
 to 320 ps and `core_clk` reaching the west column 100 to 160 ps after the
