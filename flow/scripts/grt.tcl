@@ -99,6 +99,12 @@ if {$design eq "surigao_ide"} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -digits 3
+
+    # The worst paths on the routed estimates, which no later stage reads
+    report_checks -path_delay max -digits 1 -group_path_count 5 -format end \
+        > $build/reports/5_3_grt_paths.rpt
+    report_checks -path_delay max -digits 1 -group_path_count 3 -fields {fanout cap slew} \
+        >> $build/reports/5_3_grt_paths.rpt
     write_guides $build/5_3_grt.guide
     write_db $build/5_3_grt.odb
     exit
