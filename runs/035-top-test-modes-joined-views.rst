@@ -92,6 +92,34 @@ database                func        shift       capture     mbist
   tree stage.
 - Hold at placement is read with ideal clocks and not judged.
 
+Clock trees and global route (func, SS, views build)
+----------------------------------------------------
+
+The stitched top was taken on through the clock tree stage and the global
+route (make with the lane's final database and insertion tables held as
+they are, so that the lane is not rebuilt), the global route twice, the
+second time with e789213's path report and the same result:
+
+==================  ===============================  ===============================
+stage               run 035                          run 033c
+==================  ===============================  ===============================
+clock trees         -0.347 ns, 13,272 hold buffers   -0.429 ns, 13,295 hold buffers
+global route        -1.596 ns, overflow 172,484      -0.840 ns, overflow 154,713
+==================  ===============================  ===============================
+
+- At the global route the worst paths are the top chains' ends in func:
+  u_registers/count_step[8] to scan_out[145] through one stitch-wire
+  repeater of 1,560 ps (wire14967), whose net detours through the
+  congested gcells, and scan_out[137] at -1.189 ns. In func the scan ports
+  carry no data (scan_out is held at zero) but are held to a core cycle
+  with a 500 ps output budget. Behind them stand run 033's one-cycle paths:
+  out_close_keysw_1 at -0.758 ns from the key expander's load_state, over
+  the long hop at wire12055 (589 ps) and four trunk stations, and the
+  column key reset synchronisers at -0.278 ns on their 1 ns bound.
+- Overflow rose by 11% (M4 72,011, M6 46,383, M7 43,613), with the stitch
+  repair's 566 buffers in the spine.
+- The test-mode figures after the trees were not read this session.
+
 Tried and dropped
 -----------------
 
@@ -102,7 +130,9 @@ count, made on each netlist), so it does not help the size item.
 Open
 ----
 
-- The stitched top's func misses on the scan_in wires until the tree stage
-  repairs them; the clock tree and global route with the joined views are
-  in the section below when they ended.
+- The top chains' stitch wires in func: a budget for the scan ports in
+  func that matches what they carry there, or a func repair of those wires
+  in the stitch stage, before routing again.
+- Shift and capture after the trees and at the global route on the joined
+  views.
 - Routed top closure, the size item and the rest of signoff/pending stand.

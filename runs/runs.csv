@@ -90,3 +90,5 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 034,surigao_ide,placement,shift,-0.173,-0.555,,,,,study on run 033's stitched top: joined lane views and trial test-mode exceptions; not merged (signoff constrained rejects the false paths at lane-pin crossings)
 035,surigao_ide,placement,shift,-0.471,-14.707,,,,,2000b20 (views): joined lane views; core_clk crossings with the test clocks bounded to a test period; capture alike; the misses are the top's unstitched chains; func -0.045 as in 033c
 035,surigao_ide,stitch,shift,0.002,0.000,,,,,2000b20 (views): stitch_top repairs the chain wires in shift (566 buffers); capture +0.002; func -0.245 on the scan_in wires to the top chains' first flops
+035,surigao_ide,clock trees,func,-0.347,-86963.836,-0.006,,,,2000b20 (views): 13272 hold buffers (033c: -0.429 and 13295)
+035,surigao_ide,global route,func,-1.596,-480455.344,-0.051,172484,,,2000b20 and e789213 (views): worst are the top chains' ends to scan_out[145] in func over a 1560 ps stitch-wire repeater; out_close_keysw_1 -0.758
