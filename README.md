@@ -152,7 +152,9 @@ the lane unit bench with `bash tb/lane/run.sh` and the tag-combiner bench,
 whose eleven runs pass (run 019), with `bash tb/tag/run.sh`.
 `make -k signoff` builds both levels to GDS, runs `signoff` on each and
 then the project's own checks: the chain trace, which writes the chain
-description (`doc/scan_chains_lane.rst`), the skew, hold-buffer and SLVT targets
+description (`doc/scan_chains_lane.rst`) and checks that every scan flop's
+SE pin is on the scan_en net, which the shift constraints rest on (it also
+runs on the stitched lane in `make test`), the skew, hold-buffer and SLVT targets
 (`scripts/check_targets.tcl`), static IR drop in shift
 (`scripts/shift_ir.tcl`), the key cone check (`scripts/key_cones.tcl`),
 flat timing of both levels (`scripts/flat_timing.tcl`) and the
