@@ -466,6 +466,8 @@ from the release on they follow the shifting datapath and are not compared,
 so the shift constraints time only the release registers to ``flit_out``.
 The shift constraints also leave every scan flop's D input untimed, since
 ``scan_en`` holds each flop's SE high and its D input then selects nothing.
+In func and mbist ``scan_en`` holds every SE pin low, so the SI inputs
+select nothing and the paths from ``scan_in`` are timed for hold only.
 In the lanes' joined timing views, the test clocks carry the arcs of the
 capture-mode view, and the core_clk arcs of the lanes' datapath and scan
 pins time func and mbist only. In shift and capture every crossing between

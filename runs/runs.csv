@@ -92,3 +92,9 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 035,surigao_ide,stitch,shift,0.002,0.000,,,,,2000b20 (views): stitch_top repairs the chain wires in shift (566 buffers); capture +0.002; func -0.245 on the scan_in wires to the top chains' first flops
 035,surigao_ide,clock trees,func,-0.347,-86963.836,-0.006,,,,2000b20 (views): 13272 hold buffers (033c: -0.429 and 13295)
 035,surigao_ide,global route,func,-1.596,-480455.344,-0.051,172484,,,2000b20 and e789213 (views): worst are the top chains' ends to scan_out[145] in func over a 1560 ps stitch-wire repeater; out_close_keysw_1 -0.758
+036,ide_lane,stitch,func,0.001,0.000,0.006,,,,1678e2d: stitch_lane repairs func with the straps free (11 buffers and 26 sizes); every mode +0.001 (035 in CI: -0.083 in func and mbist)
+036,surigao_ide,placement,func,-0.024,-0.178,,,,,1678e2d on the 1678e2d lanes (main build); shift and capture -0.471 on the unstitched top chains; mbist -0.024
+036,surigao_ide,stitch,func,-0.027,-0.165,,,,,1678e2d on the 1678e2d lanes (main build); shift and capture +0.001; mbist -0.027; views build on a864012 lanes alike (-0.027 and +0.002)
+036,surigao_ide,clock trees,func,-0.179,-21.849,-0.004,,,,1678e2d (views build): 13271 hold buffers; every mode at once with the straps free
+036,surigao_ide,global route,func,-0.904,-384.107,-0.051,,,,9cfa8e2 (views build): worst from u_key_expander/load_state[2] over three wire repeaters of 270 to 614 ps; per-mode reports not run
+036,ide_lane,sign-off,func,-0.018,-0.319,0.006,,,6281.3,1678e2d: SIGNOFF FAIL on slack (slot_in_valid to input_ctr_in[37]; 32 of 5824 endpoints) and record; 26 checks pass

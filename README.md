@@ -36,8 +36,13 @@ scan pins on `core_clk` only. The lane views are now joined from a func
 and a capture view of each corner, and the top's crossings between
 `core_clk` and the test clocks are bounded to one test period in shift and
 capture: run 035 meets both at +0.002 ns on the stitched top at placement
-(`make place-top`), where func reads -0.245 ns on the new scan_in wires
-until the tree stage (`runs/035-top-test-modes-joined-views.rst`). The
+(`make place-top`, `runs/035-top-test-modes-joined-views.rst`). Run 036
+meets the placement target in every mode at both levels on the stitched
+databases: the top reads -0.027 ns in func and mbist and +0.001 ns in shift
+and capture, the lane +0.001 ns in every mode. The scan_in paths are timed
+for hold only in func and mbist, where `scan_en` holds every SE pin low,
+and the stitch stages repair the loads that the chain wires add
+(`runs/036-scan-wires-func.rst`). The
 routed figures below are run 033's. Once routed, the one-cycle paths across the block
 still miss: func setup -1.158 ns at SS over 3,295 endpoints in sign-off
 (-1.18 ns in run 032), hold -27 ps at FF, with stripe trunk hops of 250
@@ -95,6 +100,7 @@ typical-only timing views and are estimates.
 | flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 015, e9ccfe4 |
 | latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 015, e9ccfe4 |
 | testbench runs | all pass | 19 of 19 items of the top's bench | 015, e9ccfe4 |
+| placement setup slack, SS, stitched | no worse than -0.050 ns in every mode, both levels | lane +0.001 ns in every mode; top -0.027 ns in func and mbist, +0.001 ns in shift and capture | 036, 1678e2d |
 | lane setup slack, SS, routed | met in every mode | +0.020 ns in func and mbist, +0.028 ns in shift and capture | 032, a864012 |
 | lane hold, routed | met in every mode | +0.006 ns (FF) | 032, a864012 |
 | lane IR drop | at most 0.6% per rail | 0.47% | 032, a864012 |
