@@ -155,11 +155,23 @@ $(LANE)/eco_test.sha: $(LANE)/5_5_eco.spef FORCE
 $(LANE)/5_6_eco_test.odb: $(LANE)/eco_test.sha
 	$(call stage,$(LANE),eco,5_6_eco_test,ECO_MODE=shift ECO_SOURCE=5_5_eco ECO_OUTPUT=5_6_eco_test)
 
-$(LANE)/final.sha: $(LANE)/5_6_eco_test.odb FORCE
+# A third pass in func on the second pass's extracted wires: it measures
+# the slew buffers of the first pass, which its sizing ran before, and the
+# wires rerouted after it
+$(LANE)/5_6_eco_test.spef: $(LANE)/5_6_eco_test.odb flow/scripts/extract.tcl
+	$(call stage,$(LANE),extract,extract_5_6_eco_test,EXTRACT_STAGE=5_6_eco_test)
+
+$(LANE)/eco_func.sha: $(LANE)/5_6_eco_test.spef FORCE
+	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/eco.tcl flow/sdc/ide_lane.sdc,$(DONT_USE))
+
+$(LANE)/5_7_eco_func.odb: $(LANE)/eco_func.sha
+	$(call stage,$(LANE),eco,5_7_eco_func,ECO_MODE=func ECO_SOURCE=5_6_eco_test ECO_OUTPUT=5_7_eco_func)
+
+$(LANE)/final.sha: $(LANE)/5_7_eco_func.odb FORCE
 	$(call stamp,$@,$< flow/scripts/setup.tcl flow/scripts/final.tcl)
 
 $(LANE)/6_final.odb: $(LANE)/final.sha
-	$(call stage,$(LANE),final,6_final,FINAL_SOURCE=5_6_eco_test)
+	$(call stage,$(LANE),final,6_final,FINAL_SOURCE=5_7_eco_func)
 
 # GDS: the kit's cells and the layout, register files left empty
 LANE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -13,6 +13,8 @@ if {![info exists repair_options]} {
 # modes' paths from core_rst_n to the BIST registers alone, whose max delay
 # ignores the capture clock's latency, and its sizing took two of them 9 ps
 # past the limit in shift and capture (run 032)
+# A third pass in func on the second's wires measures what the first pass's
+# slew buffers and rerouting did to func, which its sizing could not see.
 set eco_mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_4_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_5_eco"}]
@@ -69,23 +71,36 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Sizing first, while every net still has its extracted wires. A net that
+# a buffer splits, or whose pins are swapped, loses its annotation, and the
+# repair then times it with no wire at all: run 036's lane repair read
+# +30 ps on slot_in_valid's tree behind a new slew buffer, where its route
+# read -17 ps, and on run 036's final lane a pin-swapping repair read +30 ps
+# where the same wires read again gave -10 ps. Without pin swaps the repair's
+# own figure and the wires read again agreed (+29.95 ps after 440 sizes).
+# Buffering rebuilds a net from its global route, which no longer matches
+# the detailed wires (RSZ-0074), so this repair only sizes cells and swaps
+# their threshold flavour.
+global_route -start_incremental
+est::set_parasitics_src detailed_routing
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$repair_options
+
 # What the routed clocks still leave the lanes' test clock pins short, counted
 # again in a shift-mode session of its own
-global_route -start_incremental
 if {[info exists ::env(TEST_CLOCK_TABLE)]} {
     set pads [insert_clock_pads $::env(TEST_CLOCK_TABLE) clock_lane_pad]
     utl::info FLW 46 "$pads delay buffers on the lanes' test clock pins"
 }
 
 # Slews over the limit less 10 ps, as in the global route's repair: the
-# routed wires took four pins of run 032's lane to 324 ps against 320
+# routed wires took four pins of run 032's lane to 324 ps against 320. The
+# buffers split long nets after the sizing above, which cannot see them.
+# After the sizing the resizer would build each net from its global route,
+# which an upsized cell's pin can leave (RSZ-0074), so this repair builds its
+# nets from Steiner trees, and the nets that it makes are estimated alike.
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
-
-# Buffering rebuilds a net from its global route, which no longer matches
-# the detailed wires (RSZ-0074), so this repair only sizes cells and swaps
-# their threshold flavour and pins
-repair_timing -setup -setup_margin 30 -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 
 # Hold on the router's wires. The lane's register files' clock pins come late,
 # so their write inputs need most hold, and global routing read some of those
