@@ -98,3 +98,5 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 036,surigao_ide,clock trees,func,-0.179,-21.849,-0.004,,,,1678e2d (views build): 13271 hold buffers; every mode at once with the straps free
 036,surigao_ide,global route,func,-0.904,-384.107,-0.051,,,,9cfa8e2 (views build): worst from u_key_expander/load_state[2] over three wire repeaters of 270 to 614 ps; per-mode reports not run
 036,ide_lane,sign-off,func,-0.018,-0.319,0.006,,,6281.3,1678e2d: SIGNOFF FAIL on slack (slot_in_valid to input_ctr_in[37]; 32 of 5824 endpoints) and record; 26 checks pass
+037,ide_lane,eco,func,0.003,,0.007,,0,,a687c83: the func pass on the shift pass's rerouted wires starts at +2.6 ps (run 036: -17 ps) and resizes 100 cells
+037,ide_lane,sign-off,func,0.028,,0.007,,,6282.7,a687c83: SIGNOFF PASS with 28 checks; shift and capture +0.035; figures recorded (runs/037-signoff-lane.txt)
