@@ -9,7 +9,7 @@ files each) under one top level (`surigao_ide`).
 
 ![Routed lane](doc/images/ide_lane_routed.png)
 
-The picture is the routed lane (`scripts/render_layout.py` on its final
+The picture is run 037's routed lane (`scripts/render_layout.py` on its final
 DEF): cells and wires, the ten register files along the south edge and the
 twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
