@@ -694,20 +694,21 @@ reason = "lane datapath inputs, which the func view puts on core_clk and which c
 # The key expander, the tag engine's power base and test control's resets and
 # ready flag stay on core_clk in capture, while the datapath runs on the test
 # clocks. test_mode holds the key zone and the key expander in their
-# asynchronous clear and the lanes' bank_ready low, and the tester holds both
-# resets, so nothing crosses. The SDC bounds each path to one core cycle
-# without a hold check.
+# asynchronous clear and the lanes' bank_ready low, and both resets stay
+# released through shift and capture, so nothing crosses. The SDC bounds each
+# path between core_clk and the test clocks to one test period (5 ns) and
+# each path from mgmt_clk to one core cycle, without a hold check.
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
 from   = ["u_key_expander.*", "u_flit_path.u_tag_combiner.u_engine.base",
           "u_test_control.u_core_reset.sync_rst_n", "u_test_control.u_mgmt_reset_core.sync_rst_n",
           "u_test_control.engine_ready"]
-reason = "key zone held clear and engine_ready held low by test_mode, resets held by the tester; bounded to one core cycle in the SDC"
+reason = "key zone held clear and engine_ready held low by test_mode, both resets released and steady through shift and capture; bounded to one test period (5 ns) in the SDC, without a hold check"
 
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
 from   = ["u_flit_path.*", "u_registers.*"]
 to     = ["u_key_expander.*", "u_flit_path.u_tag_combiner.u_engine.base", "u_flit_path.u_tag_combiner.u_engine.u_base_gate.*"]
-reason = "datapath into the key zone, which test_mode holds in its asynchronous clear; bounded to one core cycle in the SDC"
+reason = "datapath into the key zone, which test_mode holds in its asynchronous clear; bounded to one test period (5 ns) from the test clocks and one core cycle from mgmt_clk in the SDC, without a hold check"
