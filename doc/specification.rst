@@ -90,10 +90,13 @@ finish together.
 ``ROUND_UNITS`` gives each engine one or two round units. A second unit is
 used only when both phases of the first are busy; at one slot every 14
 cycles that never happens, so the second unit adds no sustained
-throughput. The lane synthesized to 46,013 cells with one unit and 60,226
-with two (run 005), so the second unit costs 14,213 cells for no gain and
-takes the lane over its limit of 52,000. ``ROUND_UNITS`` is 1, the value
-nearest the planned 26,000.
+throughput. While both phases of the first unit are busy, they read every
+round-key bank in every cycle, so the second unit reads its own copies of
+the banks (3.3). The lane synthesized to 46,013 cells with one unit and
+60,226 with two before the copies (run 005), so the second unit costs
+14,213 cells, and its copies seven macros more, for no gain and takes the
+lane over its limit of 52,000. ``ROUND_UNITS`` is 1, the value nearest the
+planned 26,000.
 
 3. Lane
 =======
@@ -188,10 +191,13 @@ ingress sets are key registers in each lane, written with
 ``bank_select = 3`` and ``bank_addr = {5'b0, set, 0}`` for round key 0 and
 ``{5'b0, set, 1}`` for ``Hin^8``. Key writes are ignored while
 ``bank_ready`` is low. The egress engine reads pair A or pair B in a
-given cycle, never both for one block, so its two blocks and the
-accumulator's ``Hs^4`` reads meet on a port only when the accumulator waits,
-for at most two cycles. The lane carries an assertion that no two
-round-key reads meet on one bank port.
+given cycle, never both for one block, so the two blocks of a round unit
+and the accumulator's ``Hs^4`` reads meet on a port only when the
+accumulator waits, for at most two cycles. The copies of egress A,
+egress B and the ingress bank that a second round unit reads (2.3) take
+every key write, the bank clear and the memory BIST as the originals do,
+and ``Hs^4`` is read from the original pair B. The lane carries an
+assertion that no two round-key reads meet on one bank port.
 
 3.4 GHASH accumulators
 ----------------------
@@ -230,7 +236,7 @@ asynchronously by ``test_mode``, ``mbist_en`` or a core reset. The clear
 flag is set asynchronously while either input is high and synchronously by
 a core reset. While it is set, bank read data are forced to zero on the
 datapath side of the wrappers, after the BIST compare tap, and the clear
-sequencer writes zero to every word of all ten macros (128 cycles, the
+sequencer writes zero to every word of every macro (128 cycles, the
 32-word banks finishing first). A pass that starts after both inputs are
 low and ends clears the flag and raises ``bank_ready``.
 
@@ -244,7 +250,7 @@ start from a known address.
 
 The memory BIST controller runs a March C- test (write 0; read 0 write 1
 ascending; read 1 write 0 ascending; read 0 write 1 descending; read 1
-write 0 descending; read 0) on all ten macros in parallel while
+write 0 descending; read 0) on every macro in parallel while
 ``mbist_start`` is high, then raises ``mbist_done`` with ``mbist_fail`` if
 any read differed. Every element takes 128 cycles, so the run takes 771
 cycles. Both outputs stay until ``mbist_start`` falls.

@@ -22,7 +22,7 @@ module ide_keystream_engine #(
 
   input  logic [95:0]                   counter_block,
   input  logic [127:0]                  whitening_key,
-  input  logic [127:0]                  round_key,
+  input  logic [ROUND_UNITS-1:0][127:0] round_key,
   input  logic                          use_block,
   input  logic [ROUND_UNITS-1:0]        first_round_next,
   input  logic [ROUND_UNITS-1:0]        last_round,
@@ -62,7 +62,7 @@ module ide_keystream_engine #(
       .whitened_mapped (whitened_mapped),
       .first_round     (first_round[unit]),
       .last_round      (last_round[unit]),
-      .round_key       (round_key),
+      .round_key       (round_key[unit]),
       .state           (keystream[unit])
     );
   end

@@ -196,7 +196,8 @@ module ide_lane #(
   // ==========================================================================
 
   // Round key r is read at step 2r - 1 of its block, from pair A for odd r
-  // and for key 14.
+  // and for key 14. Every unit after the first reads its own copies of
+  // pair A, pair B and the ingress bank.
 
   logic [ROUND_UNITS-1:0]      egress_a_request;
   logic [ROUND_UNITS-1:0]      egress_b_request;
@@ -232,7 +233,28 @@ module ide_lane #(
   assign whiten_request = start_now || start_late;
   assign whiten_addr    = {start_now ? slot_in_sched_out : input_sched_out, 3'd0};
 
-  // port multiplexers, one request at a time
+  // A held slot goes to the first unit whose starting phase, the one now in
+  // stage 1, is free. Slot control makes the same choice.
+  logic [ROUND_UNITS-1:0] unit_free;
+  logic [ROUND_UNITS-1:0] start_copy;
+  logic                   lower_busy;
+  logic                   whiten_first;
+
+  always_comb begin
+    for (int unit = 0; unit < ROUND_UNITS; unit++) begin
+      unit_free[unit] = !read_valid[unit] || read_step[unit] == 5'd27;
+    end
+    start_copy   = '0;
+    whiten_first = whiten_request;
+    lower_busy   = start_late && !unit_free[0];
+    for (int unit = 1; unit < ROUND_UNITS; unit++) begin
+      start_copy[unit] = lower_busy && unit_free[unit];
+      whiten_first     = whiten_first && !start_copy[unit];
+      lower_busy       = lower_busy && !unit_free[unit];
+    end
+  end
+
+  // first unit's port multiplexers, one request at a time
   logic         power_port_busy;
   logic         power_read;
   logic [3:0]   power_sched;
@@ -243,21 +265,17 @@ module ide_lane #(
   logic         ingress_read;
   logic [4:0]   ingress_read_addr;
 
-  assign power_port_busy = |egress_b_request || whiten_request;
+  assign power_port_busy = egress_b_request[0] || whiten_first;
 
   always_comb begin
-    pair_a_read       = |egress_a_request;
+    pair_a_read       = egress_a_request[0];
     pair_b_read       = power_port_busy || power_read;
-    ingress_read      = |ingress_request;
-    pair_a_addr       = '0;
-    pair_b_addr       = (whiten_request ? whiten_addr : 7'd0)
-                      | (power_read ? {power_sched, 3'd7} : 7'd0);
-    ingress_read_addr = '0;
-    for (int unit = 0; unit < ROUND_UNITS; unit++) begin
-      pair_a_addr       = pair_a_addr       | (egress_a_request[unit] ? egress_a_addr[unit] : 7'd0);
-      pair_b_addr       = pair_b_addr       | (egress_b_request[unit] ? egress_b_addr[unit] : 7'd0);
-      ingress_read_addr = ingress_read_addr | (ingress_request[unit]  ? ingress_addr[unit]  : 5'd0);
-    end
+    ingress_read      = ingress_request[0];
+    pair_a_addr       = egress_a_request[0] ? egress_a_addr[0] : 7'd0;
+    pair_b_addr       = (whiten_first ? whiten_addr : 7'd0)
+                      | (power_read ? {power_sched, 3'd7} : 7'd0)
+                      | (egress_b_request[0] ? egress_b_addr[0] : 7'd0);
+    ingress_read_addr = ingress_request[0] ? ingress_addr[0] : 5'd0;
   end
 
   // ==========================================================================
@@ -272,6 +290,9 @@ module ide_lane #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [127:0]                 ingress_round_key_0;
   logic [127:0]                 ingress_hash_key;
+  logic [ROUND_UNITS-1:0][127:0] ingress_round_key;
+  logic [ROUND_UNITS-1:0][127:0] egress_round_key;
+  logic [ROUND_UNITS-1:0][127:0] egress_whitening_key;
   logic [ROUND_UNITS-1:0][127:0] keystream_in;
   logic [ROUND_UNITS-1:0][127:0] keystream_out;
   logic                         key_clear;
@@ -279,6 +300,11 @@ module ide_lane #(
   always_ff @(posedge clk) begin
     key_from_a <= pair_a_read;
   end
+
+  // first unit's banks
+  assign ingress_round_key[0]    = ingress_bank_data[127:0];
+  assign egress_round_key[0]     = key_from_a ? pair_a_data : pair_b_data;
+  assign egress_whitening_key[0] = pair_b_data;
 
   ide_keystream_engine #(
     .ROUND_UNITS (ROUND_UNITS)
@@ -288,7 +314,7 @@ module ide_lane #(
     .key_clear        (key_clear),
     .counter_block    (input_ctr_in),
     .whitening_key    (ingress_round_key_0),
-    .round_key        (ingress_bank_data[127:0]),
+    .round_key        (ingress_round_key),
     .use_block        (input_use_in),
     .first_round_next (first_round_next),
     .last_round       (last_round),
@@ -302,8 +328,8 @@ module ide_lane #(
     .key_clk          (core_clk),
     .key_clear        (key_clear),
     .counter_block    (input_ctr_out),
-    .whitening_key    (pair_b_data),
-    .round_key        (key_from_a ? pair_a_data : pair_b_data),
+    .whitening_key    (egress_whitening_key[ROUND_UNITS-1]),
+    .round_key        (egress_round_key),
     .use_block        (input_use_out),
     .first_round_next (first_round_next),
     .last_round       (last_round),
@@ -463,17 +489,17 @@ module ide_lane #(
   // Banks, clear and memory BIST
   // ==========================================================================
 
-  logic             test_read;
-  logic             test_write;
-  logic [6:0]       test_addr;
-  logic             test_pattern;
-  logic             maintenance_select;
-  logic             maintenance_read;
-  logic             maintenance_write;
-  logic [6:0]       maintenance_addr;
-  logic             maintenance_pattern;
-  logic [3:0][63:0] wide_raw;
-  logic [5:0][45:0] narrow_raw;
+  logic                           test_read;
+  logic                           test_write;
+  logic [6:0]                     test_addr;
+  logic                           test_pattern;
+  logic                           maintenance_select;
+  logic                           maintenance_read;
+  logic                           maintenance_write;
+  logic [6:0]                     maintenance_addr;
+  logic                           maintenance_pattern;
+  logic [4*ROUND_UNITS-1:0][63:0] wide_raw;
+  logic [3*ROUND_UNITS+2:0][45:0] narrow_raw;
 
   // BIST owns the macros while it is enabled, the clear sequencer otherwise
   assign maintenance_select  = mbist_start || clear_write;
@@ -550,7 +576,93 @@ module ide_lane #(
     .raw_data            ({narrow_raw[5], narrow_raw[4], narrow_raw[3]})
   );
 
-  ide_mbist u_mbist (
+  // copies of the round key banks for every later unit
+  for (genvar unit = 1; unit < ROUND_UNITS; unit++) begin : g_copy
+    logic         copy_a_read;
+    logic         copy_b_read;
+    logic [6:0]   copy_b_addr;
+    logic [127:0] copy_a_data;
+    logic [127:0] copy_b_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [137:0] copy_ingress_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic         copy_from_a;
+    logic         copy_whitened;
+
+    // The whitening read never meets a round key read here, because the
+    // phase that starts is either empty or reading key 14 from pair A.
+    assign copy_a_read = egress_a_request[unit];
+    assign copy_b_read = egress_b_request[unit] || start_copy[unit];
+    assign copy_b_addr = start_copy[unit] ? whiten_addr : egress_b_addr[unit];
+
+    always_ff @(posedge clk) begin
+      copy_from_a   <= copy_a_read;
+      copy_whitened <= start_copy[unit];
+    end
+
+    assign ingress_round_key[unit] = copy_ingress_data[127:0];
+    assign egress_round_key[unit]  = copy_from_a ? copy_a_data : copy_b_data;
+
+    // The engine loads its whitening register in every cycle, so the copy
+    // supplies round key 0 only in the cycle after its own whitening read.
+    assign egress_whitening_key[unit] = copy_whitened ? copy_b_data : egress_whitening_key[unit - 1];
+
+    ide_bank_128x128 u_pair_a (
+      .clk                 (core_clk),
+      .read                (copy_a_read),
+      .read_addr           (egress_a_addr[unit]),
+      .write               (key_write && bank_select == SELECT_PAIR_A),
+      .write_addr          (bank_addr),
+      .write_data          (bank_data),
+      .read_data           (copy_a_data),
+      .maintenance_select  (maintenance_select),
+      .maintenance_read    (maintenance_read),
+      .maintenance_write   (maintenance_write),
+      .maintenance_addr    (maintenance_addr),
+      .maintenance_pattern (maintenance_pattern),
+      .clear               (clear),
+      .raw_data            ({wide_raw[4 * unit + 1], wide_raw[4 * unit]})
+    );
+
+    ide_bank_128x128 u_pair_b (
+      .clk                 (core_clk),
+      .read                (copy_b_read),
+      .read_addr           (copy_b_addr),
+      .write               (key_write && bank_select == SELECT_PAIR_B),
+      .write_addr          (bank_addr),
+      .write_data          (bank_data),
+      .read_data           (copy_b_data),
+      .maintenance_select  (maintenance_select),
+      .maintenance_read    (maintenance_read),
+      .maintenance_write   (maintenance_write),
+      .maintenance_addr    (maintenance_addr),
+      .maintenance_pattern (maintenance_pattern),
+      .clear               (clear),
+      .raw_data            ({wide_raw[4 * unit + 3], wide_raw[4 * unit + 2]})
+    );
+
+    ide_bank_32x138 u_ingress_bank (
+      .clk                 (core_clk),
+      .read                (ingress_request[unit]),
+      .read_addr           (ingress_addr[unit]),
+      .write               (key_write && bank_select == SELECT_INGRESS),
+      .write_addr          (bank_addr[4:0]),
+      .write_data          ({10'd0, bank_data}),
+      .read_data           (copy_ingress_data),
+      .maintenance_select  (maintenance_select),
+      .maintenance_read    (maintenance_read),
+      .maintenance_write   (maintenance_write),
+      .maintenance_addr    (maintenance_addr),
+      .maintenance_pattern (maintenance_pattern),
+      .clear               (clear),
+      .raw_data            ({narrow_raw[3 * unit + 5], narrow_raw[3 * unit + 4], narrow_raw[3 * unit + 3]})
+    );
+  end
+
+  ide_mbist #(
+    .WIDE_MACROS   (4 * ROUND_UNITS),
+    .NARROW_MACROS (3 * ROUND_UNITS + 3)
+  ) u_mbist (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .start        (mbist_start),
@@ -568,10 +680,22 @@ module ide_lane #(
   // Assertions
   // ==========================================================================
 
-  // no two round-key reads on one bank port
-  logic [ROUND_UNITS:0] egress_b_round_request;
+  // No two round-key reads on one bank port. Pair A and the ingress bank of
+  // each unit take only that unit's stage-1 block.
+  logic [ROUND_UNITS-1:0][1:0] pair_b_round_request;
 
-  assign egress_b_round_request = {egress_b_request, whiten_request};
+  assign pair_b_round_request[0] = {egress_b_request[0], whiten_first};
+
+  for (genvar unit = 1; unit < ROUND_UNITS; unit++) begin : g_copy_request
+    assign pair_b_round_request[unit] = {egress_b_request[unit], start_copy[unit]};
+
+    // slot control loads the unit whose copies gave round key 0
+    always_ff @(posedge clk) begin
+      if (core_rst_n) begin
+        assert (!ide_check_pkg::reset_seen || g_copy[unit].copy_whitened == |load_schedule[2 * unit +: 2]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     // An edge in reset outside test mode turns the checks on, and an edge in
@@ -580,9 +704,9 @@ module ide_lane #(
     assert (core_rst_n || test_mode) else ide_check_pkg::reset_seen <= 1'b1;
     assert (!test_mode) else ide_check_pkg::reset_seen <= 1'b0;
     if (core_rst_n) begin
-      assert (!ide_check_pkg::reset_seen || (egress_a_request & (egress_a_request - 1'b1)) == '0);
-      assert (!ide_check_pkg::reset_seen || (egress_b_round_request & (egress_b_round_request - 1'b1)) == '0);
-      assert (!ide_check_pkg::reset_seen || (ingress_request & (ingress_request - 1'b1)) == '0);
+      for (int unit = 0; unit < ROUND_UNITS; unit++) begin
+        assert (!ide_check_pkg::reset_seen || pair_b_round_request[unit] != 2'b11);
+      end
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// ide_mbist.sv  March C- memory BIST of the lane's ten macros
+// ide_mbist.sv  March C- memory BIST of the lane's macros
 // ============================================================================
 
 // Every element visits one address per cycle. A read and a write of the
@@ -8,37 +8,40 @@
 // data are compared in the cycle after the read, and a mismatch reaches
 // the fail flag one cycle later.
 
-module ide_mbist (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               start,
+module ide_mbist #(
+  parameter int WIDE_MACROS   = 4,
+  parameter int NARROW_MACROS = 6
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           start,
 
   // maintenance port of every bank
-  output logic               test_read,
-  output logic               test_write,
-  output logic [6:0]         test_addr,
-  output logic               test_pattern,
+  output logic                           test_read,
+  output logic                           test_write,
+  output logic [6:0]                     test_addr,
+  output logic                           test_pattern,
 
   // raw read data, before the read force
-  input  logic [3:0][63:0]   wide_data,
-  input  logic [5:0][45:0]   narrow_data,
+  input  logic [WIDE_MACROS-1:0][63:0]   wide_data,
+  input  logic [NARROW_MACROS-1:0][45:0] narrow_data,
 
-  output logic               done,
-  output logic               fail
+  output logic                           done,
+  output logic                           fail
 );
 
   // elements: w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0
   localparam logic [2:0] ELEMENT_LAST = 3'd5;
 
-  logic       running;
-  logic [2:0] element;
-  logic       descending;
-  logic       element_end;
-  logic       compare;
-  logic       compare_narrow;
-  logic       expect_one;
-  logic [9:0] mismatch;
-  logic [1:0] drain;
+  logic                                 running;
+  logic [2:0]                           element;
+  logic                                 descending;
+  logic                                 element_end;
+  logic                                 compare;
+  logic                                 compare_narrow;
+  logic                                 expect_one;
+  logic [WIDE_MACROS+NARROW_MACROS-1:0] mismatch;
+  logic [1:0]                           drain;
 
   assign descending   = element == 3'd3 || element == 3'd4;
   assign element_end  = descending ? test_addr == 7'd0 : test_addr == 7'd127;
@@ -85,15 +88,15 @@ module ide_mbist (
     expect_one     <= !element[0];
   end
 
-  for (genvar macro = 0; macro < 4; macro++) begin : g_wide
+  for (genvar macro = 0; macro < WIDE_MACROS; macro++) begin : g_wide
     always_ff @(posedge clk) begin
       mismatch[macro] <= compare && (expect_one ? !(&wide_data[macro]) : |wide_data[macro]);
     end
   end
 
-  for (genvar macro = 0; macro < 6; macro++) begin : g_narrow
+  for (genvar macro = 0; macro < NARROW_MACROS; macro++) begin : g_narrow
     always_ff @(posedge clk) begin
-      mismatch[4 + macro] <= compare && compare_narrow
+      mismatch[WIDE_MACROS + macro] <= compare && compare_narrow
                           && (expect_one ? !(&narrow_data[macro]) : |narrow_data[macro]);
     end
   end
