@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Runs ROUND_UNITS=1 and 2, then the memory BIST with a stuck bit planted in
-# the 32x46 model. Exits non-zero if any run fails.
+# the 32x46 model. A failed RTL assertion stops its run. Exits non-zero if
+# any run fails.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -39,8 +40,12 @@ run() {
     status=1
     return
   fi
-  $BUILD/$name/tb_lane | tee $BUILD/$name/run.log | grep -E "PASS|FAIL|ERROR"
-  grep -q "^PASS" $BUILD/$name/run.log || status=1
+  $BUILD/$name/tb_lane > $BUILD/$name/run.log 2>&1
+  grep -E "PASS|FAIL|ERROR|%Error" $BUILD/$name/run.log
+  if ! grep -q "^PASS" $BUILD/$name/run.log; then
+    grep -q "^FAIL" $BUILD/$name/run.log || echo "FAIL $name: stopped, see $BUILD/$name/run.log"
+    status=1
+  fi
 }
 
 run round_units_1 -GROUND_UNITS=1

@@ -697,6 +697,45 @@ module tb_lane;
     wait_cycles(40);
   endtask
 
+  // Slots 6 to 13 cycles apart with two units, 14 to 17 with one. A block
+  // holds its phase for 28 cycles and a slot in cycle c can take the phase
+  // of c on unit 0 or that of c + 1 on either unit, so a slot is held back
+  // until fewer than three others arrived in the 28 cycles before it.
+  task automatic run_close_slots(input int slots);
+    int arrival [$];
+    int now;
+    int three_in_flight;
+    now             = 0;
+    three_in_flight = 0;
+
+    for (int slot = 0; slot < slots; slot++) begin
+      int   gap;
+      logic use_in;
+      logic use_out;
+      gap = ROUND_UNITS == 1 ? 14 + $urandom_range(0, 3) : 6 + $urandom_range(0, 7);
+      if ($urandom_range(0, 7) == 0) gap += $urandom_range(1, 30);
+      if (arrival.size() >= 3 && arrival[$ - 2] + 29 > now + gap) gap = arrival[$ - 2] + 29 - now;
+      wait_cycles(gap);
+      now += gap;
+
+      // two earlier blocks still hold their phases in cycle c + 1
+      if (arrival.size() >= 2 && arrival[$ - 1] >= now - 26) three_in_flight++;
+      arrival.push_back(now);
+
+      use_in  = 1'($urandom_range(0, 3) != 0);
+      use_out = 1'($urandom_range(0, 3) != 0);
+      fork
+        send_slot({$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom},
+                  {$urandom, $urandom, $urandom}, use_in, use_out, 1'($urandom_range(0, 1)),
+                  4'($urandom_range(0, 15)), 1'b0, 1'b0, 1'b0);
+      join_none
+    end
+    wait_cycles(40);
+
+    $display("close slots %0d, %0d with two others in flight", slots, three_in_flight);
+    if (ROUND_UNITS > 1 && three_in_flight < slots / 8) fail("too few slots with two others in flight");
+  endtask
+
   task automatic run_mbist(input logic expect_fail);
     int start;
     @(negedge core_clk);
@@ -820,6 +859,7 @@ module tb_lane;
     check_ingress_partial(1'b0);
     check_ingress_partial(1'b1);
     check_read_after_step();
+    run_close_slots(300);
     $display("slots %0d (latency 31: %0d, 32: %0d), hash reads %0d, longest read wait %0d cycles",
              slot_count, latency_31, latency_32, hash_reads, hash_latency_max);
     if (result_queue.size() != 0) fail("slot results missing");
