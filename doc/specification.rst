@@ -435,9 +435,15 @@ does not delay a load into another.
 The register and key ports each use a four-phase level handshake. The
 request level crosses into the core domain through a two-flop synchroniser
 and the done level returns the same way. The management reset clears both
-halves. A core reset only stalls the core half and masks ``reg_ack`` and
-``key_ack`` at once, so an access taken before the reset is acknowledged
-after it and never repeated. After a management reset the management half
+halves. A core reset only stalls the core half. The management half sees
+the core reset through a further two-flop synchroniser behind its reset
+synchroniser, and from then on starts no acknowledge. The acknowledges and
+``reg_rdata`` are driven from flops and gated only by the output hold
+(4.6), so an acknowledge that has started stays on the port for its whole
+``mgmt_clk`` cycle and ends the access even if the core reset begins during
+it. An access taken before the reset is therefore acknowledged once, either
+in the first four ``mgmt_clk`` cycles of the reset or after it, and never
+repeated. After a management reset the management half
 takes no request until it has seen the done level low. Key words go from
 ``key_wdata`` straight into the staging words and never pass the register
 block.

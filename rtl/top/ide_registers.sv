@@ -66,9 +66,10 @@ module ide_registers (
   // in the management domain and answered by a done level from the core
   // domain. Both halves are cleared by the management reset alone. A core
   // reset only stalls the core half, so an access taken before it is
-  // acknowledged after it and never repeated.
+  // acknowledged once, before the reset is seen here or after it ends.
 
   logic [1:0]  port_req;
+  logic        core_running;
   logic [1:0]  request_level;
   logic [1:0]  request_sync;
   logic [1:0]  done_level;
@@ -97,11 +98,23 @@ module ide_registers (
     .sync_out (done_sync)
   );
 
+  // The core reset seen here asserts asynchronously, so it passes two more
+  // flops before it may stop an acknowledge. An acknowledge then changes only
+  // at a mgmt_clk edge, and one that has started is always counted, because
+  // the requester can take it as late as the edge that ends it.
+  ide_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_core_reset_sync (
+    .clk      (mgmt_clk),
+    .rst_n    (mgmt_rst_n),
+    .async_in (core_rst_mgmt_n),
+    .sync_out (core_running)
+  );
+
   // The done level resets high here, so after a management reset a new
-  // request waits until the core half is seen idle. An acknowledge is masked
-  // at once by a core reset, and the request then stays up until the
-  // acknowledge is given in full after the reset.
-  assign answer = request_level & done_sync & ~port_ack & {2{core_rst_mgmt_n}};
+  // request waits until the core half is seen idle
+  assign answer = request_level & done_sync & ~port_ack & {2{core_running}};
 
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
@@ -112,18 +125,18 @@ module ide_registers (
       port_ack  <= answer;
       read_hold <= answer[REG_PORT] ? read_data : 32'd0;
       for (int port = 0; port < 2; port++) begin
-        if (port_ack[port] && core_rst_mgmt_n) begin
+        if (port_ack[port]) begin
           request_level[port] <= 1'b0;
-        end else if (port_req[port] && !request_level[port] && !done_sync[port] && !port_ack[port]) begin
+        end else if (port_req[port] && !request_level[port] && !done_sync[port]) begin
           request_level[port] <= 1'b1;
         end
       end
     end
   end
 
-  assign reg_ack   = port_ack[REG_PORT] & core_rst_mgmt_n;
-  assign key_ack   = port_ack[KEY_PORT] & core_rst_mgmt_n;
-  assign reg_rdata = read_hold & {32{core_rst_mgmt_n}};
+  assign reg_ack   = port_ack[REG_PORT];
+  assign key_ack   = port_ack[KEY_PORT];
+  assign reg_rdata = read_hold;
 
   // core half
   ide_sync #(
