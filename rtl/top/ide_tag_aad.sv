@@ -19,6 +19,10 @@
 // the next epoch waits for the copy, and a close without an entry that finds
 // the copy of the close before still pending, which an empty ingress epoch
 // can, is ignored.
+//
+// A taken close marks every header of its row still queued as closed. The
+// closed epoch's own first header can still be queued then, so the mark and
+// not the first flag tells it from the first header of the next epoch.
 
 module ide_tag_aad (
   input  logic         group_clk,
@@ -81,6 +85,7 @@ module ide_tag_aad (
     logic         valid;
     logic [3:0]   row;
     logic         first;
+    logic         closed;
     logic [15:0]  header;
   } entry_t;
 
@@ -186,6 +191,7 @@ module ide_tag_aad (
   logic            fill_first;
   logic            fill;
   logic            new_epoch;
+  logic            open_first;
   logic [2:0]      position  [2];
   logic [127:0]    placed    [2];
   logic [127:0]    closed_sum;
@@ -207,20 +213,22 @@ module ide_tag_aad (
   // header and the one after it. The copy waits for a pass with no header of
   // the closed epoch left in the queue, so it takes the row as it arrives.
   // A kept copy also waits a pass if the engine writes a work register in
-  // this cycle.
+  // this cycle. The closed epoch's own first header opens the row before the
+  // copy, and the next epoch's opens it with the copy.
   always_comb begin
     current[0] = candidate[0].valid & ~candidate[0].first & (~port_request | do_start);
     fill_first = current[0] & (port_in.count[2:0] == 3'd7);
     current[1] = current[0] & ~fill_first & candidate[1].valid & ~candidate[1].first;
     fill       = fill_first | (current[1] & (port_in.count[2:0] == 3'd6));
 
-    // headers of the closed epoch come before a first header
-    closed_waiting = candidate[0].valid & ~candidate[0].first;
+    // headers of the closed epoch come first, its first header included
+    closed_waiting = candidate[0].valid & candidate[0].closed;
     copy_now  = port_copy_pending & ~do_start & ~(copy_keep[port_row] & work_busy) & ~closed_waiting;
 
     new_epoch          = copy_now | ~port_copy_pending;
-    place[0]           = current[0] | (candidate[0].valid & candidate[0].first & new_epoch);
-    second_after_first = candidate[0].valid & candidate[0].first & new_epoch & candidate[1].valid & ~candidate[1].first;
+    open_first         = candidate[0].valid & candidate[0].first & (new_epoch | candidate[0].closed);
+    place[0]           = current[0] | open_first;
+    second_after_first = open_first & candidate[1].valid & ~candidate[1].first;
     place[1]           = current[1] | second_after_first;
 
     position[0] = candidate[0].first ? 3'd0 : port_in.count[2:0];
@@ -271,8 +279,8 @@ module ide_tag_aad (
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      behind[j] = (ahead_row[2] == 4'd8) ? (queue_in[j].valid & ~queue_in[j].first)
-                                         : (queue_out[j].valid & ~queue_out[j].first & (queue_out[j].row == ahead_row[2]));
+      behind[j] = (ahead_row[2] == 4'd8) ? (queue_in[j].valid & queue_in[j].closed)
+                                         : (queue_out[j].valid & queue_out[j].closed & (queue_out[j].row == ahead_row[2]));
     end
   end
 
@@ -352,9 +360,21 @@ module ide_tag_aad (
   end
 
   // Remaining entries close up in order, and an arriving header joins behind
-  // them.
-  entry_t next_in  [DEPTH];
-  entry_t next_out [DEPTH];
+  // them. A taken close marks the entries of its row.
+  entry_t          next_in  [DEPTH];
+  entry_t          next_out [DEPTH];
+  entry_t          marked_in  [DEPTH];
+  entry_t          marked_out [DEPTH];
+  logic [ROWS-1:0] closing;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      marked_in[j]         = queue_in[j];
+      marked_in[j].closed  = queue_in[j].closed | closing[8];
+      marked_out[j]        = queue_out[j];
+      marked_out[j].closed = queue_out[j].closed | closing[queue_out[j].row];
+    end
+  end
 
   always_comb begin
     int level_in;
@@ -368,19 +388,19 @@ module ide_tag_aad (
     end
     for (int j = 0; j < DEPTH; j++) begin
       if (queue_in[j].valid && !((port_row == 4'd8) && taken[j])) begin
-        next_in[level_in] = queue_in[j];
+        next_in[level_in] = marked_in[j];
         level_in++;
       end
       if (queue_out[j].valid && !((port_row != 4'd8) && taken[j])) begin
-        next_out[level_out] = queue_out[j];
+        next_out[level_out] = marked_out[j];
         level_out++;
       end
     end
     if (in_valid && (level_in < DEPTH)) begin
-      next_in[level_in] = '{1'b1, 4'd8, in_first, in_header};
+      next_in[level_in] = '{1'b1, 4'd8, in_first, 1'b0, in_header};
     end
     if (out_valid && (level_out < DEPTH)) begin
-      next_out[level_out] = '{1'b1, {1'b0, out_stream}, out_first, out_header};
+      next_out[level_out] = '{1'b1, {1'b0, out_stream}, out_first, 1'b0, out_header};
     end
   end
 
@@ -407,6 +427,17 @@ module ide_tag_aad (
   assign close_in_take = close_in & (close_in_keep | ~copy_pending[8]);
   assign close_take_0  = close_out_0 & (close_out_keep | ~copy_pending[{1'b0, close_stream_0}]);
   assign close_take_1  = close_out_1 & (close_out_keep | ~copy_pending[{1'b0, close_stream_1}]);
+
+  always_comb begin
+    closing = '0;
+    closing[8] = close_in_take;
+    if (close_take_0) begin
+      closing[{1'b0, close_stream_0}] = 1'b1;
+    end
+    if (close_take_1) begin
+      closing[{1'b0, close_stream_1}] = 1'b1;
+    end
+  end
 
   always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
