@@ -366,9 +366,15 @@ pairs can be busy at a MAC flit after ingress epochs shorter than 48 flits
 in a row, or while ``flit_out_ready`` holds MAC flits back. The epoch
 control then leaves open an epoch whose stream has a MAC flit waiting, and
 the younger close behind it, and closes the others without a MAC flit. The
-next egress tag of each stream closed that way is poisoned. The epoch control
-follows the pair allocation itself, from its closes and the MAC flits sent,
-and counts the MAC flits that each stream has waiting.
+next egress tag of each stream closed that way is poisoned.
+
+The epoch control follows the pair allocation itself, from its closes and
+the MAC flits sent, and counts the MAC flits that each stream has waiting.
+It sees each MAC flit two cycles after its insertion into the output queue,
+through two registers that cross the block. The tag unit frees a pair for
+allocation from the same MAC flit delayed by the same two cycles, so both
+copies take every close and MAC flit in the same cycle and decide each
+close alike.
 
 4.4 Key expander
 ----------------

@@ -314,6 +314,8 @@ module ide_reassembly (
   // that both cross the block from a register. A stream's MAC flit then
   // leaves its waiting count in the cycle in which its follow-up key-switch
   // flit shows as pending, and the stream never looks idle between them.
+  // The tag unit frees a pair for allocation after the same two cycles, so a
+  // change of this delay must be made there too.
   logic       mac_sent_east;
   logic [2:0] mac_sent_stream_east;
 

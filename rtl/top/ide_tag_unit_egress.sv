@@ -7,6 +7,14 @@
 // of the pair and close 1 entry 1, so each tag register loads its own mask
 // port. The MAC flit carries the tag register XOR the entry's work register.
 //
+// Epoch control keeps its own copy of the allocation, to hold epochs open
+// while both pairs are taken, and sees each MAC flit two cycles after its
+// insertion, through the registers that carry it to the west column. The
+// allocation here frees a pair from its last MAC flit delayed by the same
+// two cycles, so that both copies take the same closes and MAC flits in the
+// same cycles and decide every close alike. An entry stops being ready as
+// soon as its MAC flit is sent.
+//
 // A tag waits until every ingress check open at its close has completed. It
 // is poisoned by the stream's open-epoch flop at the close, by a failed check
 // of an ingress id that its flits carry, or by the lanes. A MAC flit that
@@ -124,6 +132,9 @@ module ide_tag_unit_egress (
   logic       close_any;
   logic       take;
   logic [1:0] pair_used;
+  logic       release_pair;
+  logic [1:0] free_valid;
+  logic [1:0] free_pair;
   logic [1:0] pair_two;
   logic [1:0] pair_masked;
   logic [5:0] pair_wait  [2];
@@ -147,6 +158,7 @@ module ide_tag_unit_egress (
   assign head_pair    = head_hot[2] | head_hot[3];
   assign head_half    = head_hot[1] | head_hot[3];
   assign release_head = mac_valid & mac_ready;
+  assign release_pair = release_head & (head_half | ~pair_two[head_pair]);
 
   // next head, skipping entry 1 of a pair with one close
   always_comb begin
@@ -170,6 +182,7 @@ module ide_tag_unit_egress (
     if (!core_rst_n) begin
       pair_used     <= 2'd0;
       allocate_pair <= 1'b0;
+      free_valid    <= 2'd0;
       head_hot      <= 4'd1;
       output_select <= 2'd0;
       stream_lost   <= 8'd0;
@@ -179,8 +192,10 @@ module ide_tag_unit_egress (
         allocate_pair            <= ~allocate_pair;
       end
 
-      if (release_head && (head_half || !pair_two[head_pair])) begin
-        pair_used[head_pair] <= 1'b0;
+      // a pair is free for allocation when epoch control sees its MAC flit
+      free_valid <= {free_valid[0], release_pair};
+      if (free_valid[1]) begin
+        pair_used[free_pair[1]] <= 1'b0;
       end
       head_hot      <= 4'd1 << head_next;
       output_select <= head_next;
@@ -192,6 +207,10 @@ module ide_tag_unit_egress (
         end
       end
     end
+  end
+
+  always_ff @(posedge group_clk) begin
+    free_pair <= {free_pair[0], head_pair};
   end
 
   always_ff @(posedge group_clk) begin
@@ -263,14 +282,14 @@ module ide_tag_unit_egress (
       entry_ready    <= 4'd0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (allocate[e]) begin
+        if (allocate[e] || (release_head && head_hot[e])) begin
           entry_finished[e] <= 1'b0;
         end else if (finish_valid && (finish_entry == 3'(e))) begin
           entry_finished[e] <= 1'b1;
         end
 
         // registered a cycle late, which keeps the wait compare out of mac_valid
-        entry_ready[e] <= pair_used[e / 2] & entry_finished[e] & pair_masked[e / 2] & (pair_wait[e / 2] == 6'd0)
+        entry_ready[e] <= entry_finished[e] & pair_masked[e / 2] & (pair_wait[e / 2] == 6'd0)
                         & ~allocate[e] & ~(release_head & head_hot[e]);
       end
     end
