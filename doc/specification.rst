@@ -366,7 +366,9 @@ pairs can be busy at a MAC flit after ingress epochs shorter than 48 flits
 in a row, or while ``flit_out_ready`` holds MAC flits back. The epoch
 control then leaves open an epoch whose stream has a MAC flit waiting, and
 the younger close behind it, and closes the others without a MAC flit. The
-next egress tag of each stream closed that way is poisoned.
+next egress tag of each stream closed that way is poisoned. A switch taken
+at such a close sends its key-switch flit without a MAC flit, as a stream
+with no open epoch does.
 
 The epoch control follows the pair allocation itself, from its closes and
 the MAC flits sent, and counts the MAC flits that each stream has waiting.

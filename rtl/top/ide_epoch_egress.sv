@@ -207,7 +207,8 @@ module ide_epoch_egress (
   // The two oldest epochs close, and a requested switch is taken at the
   // stream's close. A stream with no open epoch switches at once, but only
   // with no MAC or key-switch flit left to send, because its key-switch flit
-  // must not overtake one.
+  // must not overtake one. A closed stream has none waiting either when its
+  // close takes no tag pair, since its epoch would otherwise have been held.
   assign switch_ready = switch_request & key_out_pend_valid & ~key_load_busy_out;
   assign direct       = switch_ready & ~open & idle;
 
@@ -216,9 +217,7 @@ module ide_epoch_egress (
   assign close_keysw_0 = |(closing_first & switch_ready);
   assign close_keysw_1 = |(closing_second & switch_ready);
 
-  assign switch_out       = decode_close ? (((closing_first | closing_second) & switch_ready) | direct) : 8'h00;
-  assign keysw_direct     = decode_close ? direct : 8'h00;
-  assign keysw_direct_set = ~key_out_set;
+  assign switch_out = decode_close ? (((closing_first | closing_second) & switch_ready) | direct) : 8'h00;
 
   // One-hot multiplexers for the closed epochs. The count of close 0 is in
   // the lookup register, and only the epoch number of close 1 is needed now.
@@ -297,6 +296,27 @@ module ide_epoch_egress (
       end
     end
   end
+
+  // ==========================================================================
+  // Key-switch flits without a MAC flit
+  // ==========================================================================
+
+  // A close that switches sends its key-switch flit after its MAC flit, and
+  // one that takes no pair sends it directly in the cycle after the close,
+  // when the pair decision is made. The switched stream's new set is then
+  // current already.
+  logic [7:0] switched_last;
+
+  always_ff @(posedge group_clk) begin
+    if (!core_rst_n) begin
+      switched_last <= 8'h00;
+    end else begin
+      switched_last <= closed & switch_ready;
+    end
+  end
+
+  assign keysw_direct     = (decode_close ? direct : 8'h00) | (take ? 8'h00 : switched_last);
+  assign keysw_direct_set = key_out_set ^ ~switched_last;
 
   // ==========================================================================
   // State update
