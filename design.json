@@ -20,7 +20,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=single_stream", "+test=keys", "+test=skid",
                  "+test=backpressure", "+test=spacing", "+test=regs", "+test=resets",
-                 "+test=testmode", "+test=mbist", "+test=protocol"]
+                 "+test=testmode", "+test=mbist", "+test=protocol", "+test=tag_pairs"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ide_model",

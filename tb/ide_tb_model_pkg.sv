@@ -255,6 +255,7 @@ package ide_tb_model_pkg;
     block_t      blocks [$];
     int          ingress_epochs [$];
     bit          output_drop;
+    int          close_serial;
   endclass
 
   class egress_stream;
@@ -276,6 +277,7 @@ package ide_tb_model_pkg;
     int          tags;
     int          poisoned_tags;
     int          switches;
+    int          last_serial;
 
     // The epoch that the last MAC flit closed
     int          closed_flits;
@@ -294,6 +296,7 @@ package ide_tb_model_pkg;
       switch_due        = -1;
       pending_drops     = 0;
       poison_next       = 0;
+      last_serial       = -1;
       foreach (open[i])
         open[i].stale = 1;
     endfunction
@@ -343,10 +346,16 @@ package ide_tb_model_pkg;
     ingress_sender ingress;
     bit            number_taken;
 
+    // Set while MAC flits are held back, so that both tag pairs may be taken
+    // and any epoch opened then may be closed without a MAC flit
+    bit            pairs_may_fill;
+
     function new(ingress_sender upstream);
       ingress = upstream;
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < 8; s++) begin
         streams[s] = new();
+        streams[s].last_serial = -1;
+      end
     endfunction
 
     function void clear_keys(logic [7:0] current_sets);
@@ -406,8 +415,10 @@ package ide_tb_model_pkg;
       return -1;
     endfunction
 
-    // Tries the flit as the expected payload and changes nothing unless it fits
-    function bit accept_data(int stream, flit_t flit, payload_t plain, int ingress_epoch);
+    // Tries the flit as the expected payload and changes nothing unless it fits.
+    // A serial of 0 or more names the egress epoch that the close rule puts the
+    // flit in, counted per stream.
+    function bit accept_data(int stream, flit_t flit, payload_t plain, int ingress_epoch, int serial = -1);
       egress_stream state     = streams[stream];
       egress_epoch  record    = null;
       bit           epoch_set = flit[9];
@@ -447,15 +458,21 @@ package ide_tb_model_pkg;
         if (index < 0)
           return 0;
 
+        if (serial >= 0 && serial == state.last_serial)
+          fail($sformatf("stream %0d data flit opens epoch %0d (set %0d) where the close rule keeps the last epoch open",
+                         stream, number, epoch_set));
         if (record != null) begin
           state.open.delete(position);
           state.lost_tags++;
           state.poison_next = 1;
         end
-        record          = new();
-        record.set      = epoch_set;
-        record.count    = count;
-        record.schedule = schedule;
+        record              = new();
+        record.set          = epoch_set;
+        record.count        = count;
+        record.schedule     = schedule;
+        record.close_serial = serial;
+        record.short_closes = pairs_may_fill;
+        state.last_serial   = serial;
         if (epoch_set != state.set) begin
           state.set              = epoch_set;
           state.schedule         = schedule;
@@ -465,7 +482,9 @@ package ide_tb_model_pkg;
         end
         state.next_count = count + 1;
         state.open.push_back(record);
-      end
+      end else if (serial >= 0 && record.close_serial >= 0 && serial != record.close_serial)
+        fail($sformatf("stream %0d data flit joins epoch %0d (set %0d) after the close rule closed it",
+                       stream, number, epoch_set));
 
       // Flits lost at the output queue keep their block indices
       if (index > record.flits)
@@ -519,6 +538,12 @@ package ide_tb_model_pkg;
                        state.describe_open()));
         return;
       end
+
+      // The key-switch flit of a switch comes before any MAC flit under the new set
+      if (state.switch_expected && state.switched_by_data && flit[9] == state.set)
+        fail($sformatf("stream %0d MAC flit under the new key set %0d before its key-switch flit: %s", stream,
+                       flit[9], describe(flit)));
+
       // Older epochs may have lost their MAC flit after short ingress epochs,
       // and then this MAC flit must be poisoned
       lost              = state.poison_next;
@@ -635,6 +660,7 @@ package ide_tb_model_pkg;
     bit          may_drop_output;
     int          poison;
     bit          window;
+    int          close_serial;
   } expected_t;
 
   class scoreboard;
@@ -719,7 +745,7 @@ package ide_tb_model_pkg;
         return entry.poison != POISON_NO;
       if (entry.poison == POISON_YES)
         return 0;
-      return receiver.accept_data(stream, flit, entry.plain, entry.ingress_epoch);
+      return receiver.accept_data(stream, flit, entry.plain, entry.ingress_epoch, entry.close_serial);
     endfunction
 
     function void observe_data(flit_t flit, int stream, longint now);

@@ -54,9 +54,15 @@ module surigao_ide_tb;
   localparam int          FORWARD_FIRST   = 131;
   localparam int          FORWARD_LAST    = 147;
 
+  // The tag-pair run gives flit_out_ready back from PAIR_OFFSET_FIRST to
+  // PAIR_OFFSET_LAST cycles around a MAC flit
+  localparam int          PAIR_OFFSET_FIRST = -6;
+  localparam int          PAIR_OFFSET_LAST  = 1;
+
   localparam int          READY_HIGH   = 0;
   localparam int          READY_BURSTS = 1;
   localparam int          READY_DATA   = 2;
+  localparam int          READY_HOLD   = 3;
 
   // ==========================================================================
   // Device under test
@@ -300,7 +306,9 @@ module surigao_ide_tb;
 
   // flit_out_ready: forced stalls, bursts of one or two low cycles, or a
   // crossbar that takes a data flit only once the next one is queued, which
-  // never lets the queue empty for a MAC flit
+  // never lets the queue empty for a MAC flit. In the hold mode a MAC or
+  // key-switch flit already queued is taken, so the hold starts with the
+  // first data flit that stays.
   always @(posedge core_clk) begin
     if (ready_stall > 0) begin
       ready_stall--;
@@ -308,6 +316,10 @@ module surigao_ide_tb;
     end else if (ready_mode == READY_DATA) begin
       flit_out_ready <= !flit_out_ready && flit_out_valid && flit_out_data[1:0] == FLIT_DATA &&
                         board.pending.size() >= 2 && board.pending[1].in_cycle + 38 <= core_cycle;
+    end else if (ready_mode == READY_HOLD) begin
+      flit_out_ready <= !flit_out_ready && flit_out_valid &&
+                        (flit_out_data[1:0] != FLIT_DATA ||
+                         board.pending.size() >= 2 && board.pending[1].in_cycle + 38 <= core_cycle);
     end else if (ready_mode == READY_BURSTS && burst_left > 0) begin
       burst_left--;
       flit_out_ready <= 1'b0;
@@ -380,10 +392,34 @@ module surigao_ide_tb;
   logic [31:0] reg_rdata_sampled;
   logic        key_ack_sampled;
 
+  // Board delay between the port pins and the requester's flops, within the
+  // output delay budget of the requirements. Each change of an output
+  // reaches the requester after the delay, so a pulse is never swallowed.
+  bit          board_delay_on;
+  real         board_delay_ns;
+  logic        reg_ack_board;
+  logic [31:0] reg_rdata_board;
+  logic        key_ack_board;
+
+  initial forever begin
+    @(reg_ack or reg_rdata or key_ack);
+    fork
+      automatic logic        ack       = reg_ack;
+      automatic logic [31:0] read_data = reg_rdata;
+      automatic logic        key       = key_ack;
+      begin
+        #(board_delay_ns);
+        reg_ack_board   = ack;
+        reg_rdata_board = read_data;
+        key_ack_board   = key;
+      end
+    join_none
+  end
+
   always @(posedge mgmt_clk) begin
-    reg_ack_sampled   <= reg_ack;
-    reg_rdata_sampled <= reg_rdata;
-    key_ack_sampled   <= key_ack;
+    reg_ack_sampled   <= board_delay_on ? reg_ack_board : reg_ack;
+    reg_rdata_sampled <= board_delay_on ? reg_rdata_board : reg_rdata;
+    key_ack_sampled   <= board_delay_on ? key_ack_board : key_ack;
   end
 
   // Each port has one server process, so that the handshake is not copied into
@@ -796,6 +832,22 @@ module surigao_ide_tb;
   longint close_model_first     [8];
   bit     close_model_uncertain [8];
 
+  // Each close of a stream starts a new serial, which the receiver compares
+  // with the epochs that the flits land in. Short ingress epochs and MAC flits
+  // held back can keep epochs open, so the serials are not given out from
+  // then until every epoch has been closed.
+  int     close_model_serial    [8];
+  bit     close_order_unknown;
+
+  function automatic int close_serial_of(int stream);
+    if (close_order_unknown)
+      return -1;
+    for (int s = 0; s < 8; s++)
+      if (close_model_uncertain[s])
+        return -1;
+    return close_model_serial[stream];
+  endfunction
+
   function automatic void note_open(expected_t entry);
     bit certain = $onehot(entry.streams) && !entry.may_drop_route && entry.poison != POISON_EITHER;
 
@@ -820,6 +872,7 @@ module surigao_ide_tb;
       if (oldest < 0)
         break;
       close_model_open[oldest] = 0;
+      close_model_serial[oldest]++;
       if (!close_model_uncertain[oldest])
         crossbar.note_close(oldest, ingress_epoch, sampled);
     end
@@ -830,9 +883,11 @@ module surigao_ide_tb;
       close_model_open[s]      = 0;
       close_model_uncertain[s] = 0;
     end
+    close_order_unknown = 0;
   endfunction
 
-  task automatic send_data(input logic [3:0] tag, input int tamper = TAMPER_NONE, input bit input_poison = 0);
+  task automatic send_data(input logic [3:0] tag, input int tamper = TAMPER_NONE, input bit input_poison = 0,
+                           input int gap = 7);
     payload_t   plain;
     flit_t      flit;
     expected_t  entry;
@@ -846,14 +901,16 @@ module surigao_ide_tb;
     reserved = random_reserved ? 6'($urandom) : 6'h0;
 
     flit = ingress.data_flit(tag, reserved, plain, input_poison, tamper, epoch);
-    drive_flit(flit, 7, sampled);
+    drive_flit(flit, gap, sampled);
     if (key_clears != clears_before)
       return;
     entry = expect_for(flit[15:0], plain, epoch, input_poison, sampled);
     entry.may_drop_output = output_drops_allowed;
 
     note_accepted(sampled);
-    entry.in_cycle = sampled;
+    entry.in_cycle     = sampled;
+    entry.close_serial = $onehot(entry.streams) && !entry.may_drop_route && entry.poison == POISON_NO ?
+                         close_serial_of(first_stream(entry.streams)) : -1;
     if (entry.streams == 0)
       board.drop_route++;
     else
@@ -868,8 +925,10 @@ module surigao_ide_tb;
     int     clears_before = key_clears;
     longint sampled;
 
-    if (keyed && ingress.open_flits() < EPOCH_MIN)
+    if (keyed && ingress.open_flits() < EPOCH_MIN) begin
       crossbar.note_short_epoch();
+      close_order_unknown = 1;
+    end
     flit = ingress.mac_flit(tamper, pass);
     drive_flit(flit, gap, sampled);
     if (key_clears != clears_before)
@@ -1046,6 +1105,14 @@ module surigao_ide_tb;
     end
     if (crossbar.owed_tags() > 0)
       fail($sformatf("%0d egress epochs never closed", crossbar.owed_tags()));
+    if (ready_mode == READY_HIGH) begin
+      bit quiet = 1;
+      for (int s = 0; s < 8; s++)
+        if (close_model_open[s])
+          quiet = 0;
+      if (quiet)
+        close_order_unknown = 0;
+    end
   endtask
 
   // ==========================================================================
@@ -1883,6 +1950,85 @@ module surigao_ide_tb;
     check_counters($sformatf("key load carried out after a core reset %0d cycles into it", delay));
   endtask
 
+  // The core reset falls fall_ns after the mgmt_clk edge that raises the
+  // acknowledge of a write, and the requester samples the acknowledge through
+  // delay_ns of board delay. The next write follows as soon as the reset ends.
+  task automatic reset_late_in_ack(input bit key_port, input real fall_ns, input real delay_ns);
+    int          first_tag    = $urandom_range(0, 15);
+    int          second_tag   = (first_tag + $urandom_range(1, 15)) % 16;
+    logic [31:0] first_value  = {28'h0, 4'($urandom_range(1, 15))};
+    logic [31:0] second_value = {28'h0, 4'($urandom_range(1, 15))};
+    int          word         = $urandom_range(0, 6);
+    key_t        key          = random_key();
+    real         fall         = fall_ns;
+    real         edge_phase;
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          acked;
+    string       what;
+
+    what = $sformatf("%s written with a core reset %0.3f ns into its acknowledge cycle, seen through %0.3f ns",
+                     key_port ? $sformatf("key word %0d", word) : $sformatf("ROUTE[%0d]", first_tag),
+                     fall_ns, delay_ns);
+    for (int n = 0; n < word && key_port; n++)
+      key_write(4'(n), key[255 - 32*n -: 32]);
+
+    board_delay_ns = delay_ns;
+    board_delay_on = 1;
+    fork
+      if (key_port)
+        key_access(4'(word), key[255 - 32*word -: 32], acked);
+      else
+        reg_access(1, REG_ROUTE + 8'(first_tag), first_value, unused, acked);
+      begin
+        if (key_port)
+          @(posedge key_ack);
+        else
+          @(posedge reg_ack);
+
+        // Keep the fall off the core_clk edges, where the order of events would decide
+        edge_phase = ($realtime + fall) / (0.5 * period_ns) - $floor(($realtime + fall) / (0.5 * period_ns));
+        if (edge_phase < 0.04)
+          fall = fall + 0.03;
+        else if (edge_phase > 0.96)
+          fall = fall - 0.03;
+        #(fall);
+        assert_core_reset();
+        wait_cycles($urandom_range(RESET_CORE_CYCLES, 200));
+        release_core_reset();
+      end
+    join
+
+    if (!key_port) begin
+      set_route(second_tag, second_value[3], second_value[2:0]);
+      reg_read(REG_ROUTE + 8'(second_tag), value);
+      if (value !== second_value)
+        fail($sformatf("%s: ROUTE[%0d] written after the reset reads %h, expected %h", what, second_tag, value,
+                       second_value));
+      reg_read(REG_ROUTE + 8'(first_tag), value);
+      if (value !== 32'h0)
+        fail($sformatf("%s: the write acknowledged before the reset was repeated after it, ROUTE[%0d] reads %h",
+                       what, first_tag, value));
+      board_delay_on = 0;
+      return;
+    end
+
+    // The rest of the key is written at once and must give a passing epoch
+    for (int n = word + 1; n < 8; n++)
+      key_write(4'(n), key[255 - 32*n -: 32]);
+    board_delay_on = 0;
+    wait_ready();
+    learn_key_sets();
+    reg_write_word(REG_CONTROL, 32'h1);
+    issue_load(1, 0, key);
+    wait_keys_loaded(1, 8'h00);
+    send_switch(1);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    wait_cycles(200);
+    check_counters(what);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] unused;
@@ -2039,6 +2185,18 @@ module surigao_ide_tb;
     $display("SUMMARY key load seen busy before the core reset at %0d delays", loads_taken_before_reset);
     if (loads_taken_before_reset == 0)
       fail("no core reset of the sweep met a key load already taken");
+
+    // First a fall 3.872 ns into the cycle seen through 0.626 ns on each port,
+    // then random delays up to the 1.8 ns budget, each with a fall late
+    // enough that the requester takes the acknowledge in its own cycle
+    phase("core reset late in an acknowledge cycle");
+    for (int round = 0; round < 6; round++) begin
+      real delay;
+      real fall;
+      delay = round < 2 ? 0.626 : 0.1 + 0.001 * $urandom_range(0, 1700);
+      fall  = round < 2 ? 3.872 : 4.0 - delay + 0.001 * $urandom_range(10, int'(1000.0 * delay) - 10);
+      reset_late_in_ack(round % 2 == 1 && round < 4, fall, delay);
+    end
   endtask
 
   // ==========================================================================
@@ -2543,7 +2701,8 @@ module surigao_ide_tb;
     phase("STREAM_TAG_LIMIT: one stream's MAC flits held back over four closes");
     send_to(1, EPOCH_MIN);
     send_mac();
-    ready_mode = READY_DATA;
+    ready_mode          = READY_DATA;
+    close_order_unknown = 1;
     for (int n = 0; n < 4; n++) begin
       send_to(1, EPOCH_MIN);
       send_mac();
@@ -2659,6 +2818,211 @@ module surigao_ide_tb;
   endtask
 
   // ==========================================================================
+  // Run 12: tag pairs and closes
+  // ==========================================================================
+
+  // Two streams whose last epochs the previous MAC flit closed get new
+  // flits right before the next MAC flit, and the last flit, 7 cycles ahead
+  // of the MAC flit, is the first and only one of its stream's epoch. The
+  // close then meets that header on its way into the AAD sum when the
+  // stream's row comes by late, so the last flit is moved over every cycle
+  // of the nine-cycle ring. One ingress epoch in five fails, and its egress
+  // tags must be the inverse of the right ones.
+  task automatic case_first_header_queued();
+    int     last  = $urandom_range(0, 7);
+    int     other = (last + $urandom_range(1, 7)) % 8;
+    int     phases [$];
+    int     fill;
+    int     others;
+    longint lag;
+
+    phase("AAD of egress epochs closed right behind their first flits");
+    for (int n = 0; n < 9; n++)
+      phases.push_back(n);
+    phases.shuffle();
+
+    foreach (phases[round]) begin
+      others = $urandom_range(1, 3);
+      fill   = EPOCH_MIN - others - 1 + $urandom_range(0, 2);
+      for (int n = 0; n < fill; n++)
+        send_data(TAG_IDLE, TAMPER_NONE, 0, $urandom_range(7, 9));
+      for (int n = 0; n < others; n++)
+        send_data(4'(other), TAMPER_NONE, 0, $urandom_range(7, 9));
+      lag = (phases[round] - (last_flit_cycle + 7)) % 9;
+      send_data(4'(last), TAMPER_NONE, 0, 7 + int'(lag < 0 ? lag + 9 : lag));
+      send_mac($urandom_range(0, 4) == 0 ? TAMPER_MAC_VALUE : TAMPER_NONE);
+    end
+    settle();
+  endtask
+
+  int macs_at_release;
+
+  // An ingress epoch whose MAC flit closes the epochs of two streams. Their
+  // flits sit in mid-epoch, away from the MAC flit, and a hold of flit_out
+  // that starts with them can first wait for MAC flits still to come.
+  task automatic send_pair_epoch(input int first, input int second, input bit hold, input int release_offset = 0,
+                                 input bit give_back = 0, input int macs_awaited = 0, input longint wait_until = 0);
+    int     total    = EPOCH_MIN + $urandom_range(0, 2);
+    int     position = $urandom_range(28, 40);
+    int     gap      = $urandom_range(7, 9);
+    longint release_cycle;
+
+    while (ingress.open_flits() < position ||
+           ingress.open_flits() < total - 6 && mac_out_cycles.size() < macs_awaited && core_cycle < wait_until)
+      send_data(TAG_IDLE, TAMPER_NONE, 0, $urandom_range(7, 9));
+    if (hold)
+      ready_mode = READY_HOLD;
+    send_data(4'(first), TAMPER_NONE, 0, $urandom_range(7, 9));
+    send_data(4'(second), TAMPER_NONE, 0, $urandom_range(7, 9));
+    while (ingress.open_flits() < total - 4)
+      send_data(TAG_IDLE, TAMPER_NONE, 0, $urandom_range(7, 9));
+
+    // The last flits keep a gap of 7, so the cycle of the MAC flit is known
+    if (give_back) begin
+      release_cycle = last_flit_cycle + 4 * 7 + gap + release_offset;
+      fork
+        begin
+          while (core_cycle < release_cycle)
+            @(negedge core_clk);
+          ready_mode      = READY_HIGH;
+          macs_at_release = mac_out_cycles.size();
+          if (trace)
+            $display("TRACE cycle %0d flit_out_ready given back %0d cycles from the MAC flit", core_cycle,
+                     release_offset);
+        end
+      join_none
+    end
+    while (ingress.open_flits() < total)
+      send_data(TAG_IDLE);
+    send_mac(TAMPER_NONE, gap);
+  endtask
+
+  // The crossbar holds MAC flits back over two MAC flits, so that both tag
+  // pairs are taken, and gives flit_out_ready back in the cycles around the
+  // close of the third. Each MAC flit closes two streams that no waiting MAC
+  // flit belongs to, so the closes are those of the two oldest epochs whether
+  // or not a pair is free, and only the MAC flits of the third MAC flit's
+  // closes may be missing. The next hold waits for those MAC flits, so that
+  // every round starts with both pairs free.
+  task automatic case_pair_freed_at_close();
+    int     order  [$];
+    int     offset [$];
+    int     macs_awaited = 0;
+    longint wait_until   = 0;
+
+    phase("tag pair freed in the cycles around a close");
+    for (int s = 0; s < 8; s++)
+      order.push_back(s);
+    order.shuffle();
+    for (int n = PAIR_OFFSET_FIRST; n <= PAIR_OFFSET_LAST; n++)
+      offset.push_back(n);
+    offset.shuffle();
+
+    crossbar.pairs_may_fill = 1;
+    foreach (offset[round]) begin
+      for (int step = 0; step < 3; step++) begin
+        send_pair_epoch(order[0], order[1], step == 0, offset[round], step == 2, macs_awaited, wait_until);
+        order.push_back(order.pop_front());
+        order.push_back(order.pop_front());
+        macs_awaited = 0;
+      end
+      wait (ready_mode == READY_HIGH);
+      macs_awaited = macs_at_release + 6;
+      wait_until   = last_flit_cycle + 450;
+    end
+    ready_mode = READY_HIGH;
+    settle();
+    close_epochs();
+    crossbar.pairs_may_fill = 0;
+  endtask
+
+  // A stream's switch is taken at a close that finds both tag pairs taken,
+  // either held back by the crossbar or after two empty ingress epochs. The
+  // close has no MAC flit, and the key-switch flit must still come.
+  task automatic case_switch_without_pair(input bit held);
+    int     order [$];
+    int     stream;
+    longint start;
+
+    for (int s = 0; s < 8; s++)
+      order.push_back(s);
+    order.shuffle();
+    stream = order[4];
+    load_key(0, stream, random_key());
+    wait_keys_loaded(0, 8'(1 << stream));
+
+    if (held) begin
+      phase($sformatf("switch of stream %0d at a close with MAC flits held back", stream));
+      crossbar.pairs_may_fill = 1;
+      send_pair_epoch(order[0], order[1], 1);
+      send_pair_epoch(order[2], order[3], 1);
+      fork
+        send_pair_epoch(stream, order[5], 1);
+        begin
+          while (ingress.open_flits() < EPOCH_MIN - 12)
+            @(negedge core_clk);
+          request_switch(8'(1 << stream));
+        end
+      join
+      wait_cycles($urandom_range(20, 40));
+      ready_mode = READY_HIGH;
+      send_pair_epoch(stream, order[5], 0);
+    end else begin
+      phase($sformatf("switch of stream %0d at a close after two empty ingress epochs", stream));
+      for (int n = 0; n < 4; n++)
+        send_to(order[n]);
+      send_to(stream);
+      fork
+        fill_to(EPOCH_MIN);
+        begin
+          while (ingress.open_flits() < EPOCH_MIN - 12)
+            @(negedge core_clk);
+          request_switch(8'(1 << stream));
+        end
+      join
+      send_mac();
+      send_mac();
+      send_mac();
+      wait_cycles(300);
+      send_to(stream);
+      fill_to(EPOCH_MIN);
+      send_mac();
+    end
+    settle();
+
+    // Without its key-switch flit the model cannot follow the stream, so it
+    // is told of the switch after the failure
+    start = core_cycle;
+    while (crossbar.streams[stream].switch_expected && core_cycle - start < 2000)
+      @(negedge core_clk);
+    if (crossbar.streams[stream].switch_expected) begin
+      fail($sformatf("stream %0d switched at a close without a tag pair, and no key-switch flit followed", stream));
+      crossbar.streams[stream].switch_expected  = 0;
+      crossbar.streams[stream].switched_by_data = 0;
+      crossbar.streams[stream].pending_valid    = 0;
+    end
+    close_epochs();
+    crossbar.pairs_may_fill = 0;
+  endtask
+
+  task automatic test_tag_pairs();
+    plan_routes(8);
+    write_routes();
+    bring_up(8'hFF);
+
+    case_first_header_queued();
+    close_epochs();
+    check_counters("after the AAD case");
+
+    case_switch_without_pair(1);
+    case_switch_without_pair(0);
+    check_counters("after the switch cases");
+
+    case_pair_freed_at_close();
+    check_counters("end of tag pairs");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2710,7 +3074,7 @@ module surigao_ide_tb;
     ack_monitor_on = 1;
     bench_started  = 1;
     if (!(test_name inside {"workload", "single_stream", "keys", "skid", "backpressure",
-                            "spacing", "regs", "resets", "testmode", "mbist", "protocol"}))
+                            "spacing", "regs", "resets", "testmode", "mbist", "protocol", "tag_pairs"}))
       abort($sformatf("unknown test %s", test_name));
   end
 
@@ -2800,6 +3164,14 @@ module surigao_ide_tb;
     wait (bench_started);
     if (test_name == "protocol") begin
       test_protocol();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "tag_pairs") begin
+      test_tag_pairs();
       finish_run();
     end
   end
