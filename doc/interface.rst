@@ -86,9 +86,10 @@ bits          field           meaning
 
 Bits [15:0] are the header. A 128-bit slot holds one AES block with byte 0
 in bits [127:120] of the slot, as in the GCM specification's bit strings.
-Slots of MAC and key-switch flits other than slot 0 are zero on
-``flit_out`` and ignored on ``flit_in``. A flit of type 3 is accepted and
-counted in ``CNT_FLITS_IN``, and otherwise ignored.
+Every slot of a key-switch flit on ``flit_out`` is zero, slot 0 included,
+as are the slots of a MAC flit other than slot 0. Slots of MAC and
+key-switch flits other than slot 0 are ignored on ``flit_in``. A flit of
+type 3 is accepted and counted in ``CNT_FLITS_IN``, and otherwise ignored.
 
 4. Streams, Epochs and Tags
 ===========================
@@ -98,11 +99,12 @@ counted in ``CNT_FLITS_IN``, and otherwise ignored.
 
 ``flit_in`` carries one upstream IDE stream. Its key has two sets, current
 and pending. The pending set is always the other of sets 0 and 1, and after
-a core reset set 0 is current with no key valid. A key-switch flit makes the
-pending set current. It is legal only at an epoch boundary, that is, with
-no data flit since the last MAC flit or key-switch flit, and only while a
-pending key is loaded. Otherwise it is ignored and counted in
-``CNT_KEYSW_ERR``. An ignored key-switch flit is not a boundary.
+a core reset set 0 is current with no key valid. A key-switch flit makes
+the pending set current, and its epoch and key set fields are ignored. It
+is legal only at an epoch boundary, that is, with no data flit since the
+last MAC flit or key-switch flit, and only while a pending key is loaded.
+Otherwise it is ignored and counted in ``CNT_KEYSW_ERR``. An ignored
+key-switch flit is not a boundary.
 
 An ingress epoch is the data flits between two boundaries, closed by a MAC
 flit. It must hold at least 48 and at most 64 data flits. Each epoch is one
@@ -159,17 +161,23 @@ header, and the AAD is built from these output headers. The egress MAC flit
 (type 1, the stream's index on ``flit_out_stream``) carries the closed
 epoch's number and key set in its header and the tag in slot 0. It leaves
 after every ingress epoch that the egress epoch holds flits of has been
-checked, and can therefore follow data flits of the stream's next epoch. A
-receiver assigns each data flit to an epoch by its epoch and key set
-fields, not by the position of MAC flits. No data flit carries the epoch
-number and key set of an earlier epoch of its stream whose MAC flit is still
-to come.
+checked, and can therefore follow data flits of the stream's next epoch.
+With ``flit_out_ready`` high, the egress MAC and key-switch flits that an
+ingress MAC flit of legal traffic causes are transferred at most 700 cycles
+after it. The bound follows from the tag schedule of the design
+specification, section 4.2, with every AAD block product and power step
+taken ahead of the tag's own steps. A receiver assigns each data flit to
+an epoch by its epoch and key set fields, not by the position of MAC
+flits. No data flit carries the epoch number and key set of an earlier
+epoch of its stream whose MAC flit is still to come.
 
 A key switch of a downstream stream is requested through ``KEY_SWITCH``
 and is taken once the pending set is loaded, at the stream's next close,
 or at the next ingress MAC flit if the stream has no open epoch and no tag
-waiting. The engine then sends a key-switch flit (type 2, epoch 0, the new
-key set) for the stream, after the closed epoch's MAC flit if there is one.
+waiting. No tag waiting means that no MAC flit of the stream is held in a
+tag register, and one in the output queue counts as sent. The engine then
+sends a key-switch flit (type 2, epoch 0, the new key set) for the stream,
+after the closed epoch's MAC flit if there is one.
 The next epoch of the stream uses the new set with ``count`` 0.
 
 4.3 Poison
@@ -178,18 +186,19 @@ The next epoch of the stream uses the new set with ``count`` 0.
 A poisoned egress tag is sent with every bit of slot 0 inverted and header
 bit 8 set. An egress tag is poisoned when any ingress epoch that it holds
 flits of fails, or when one of its flits was dropped at the output queue.
-Ingress epochs shorter than 48 data flits in quick succession, or MAC
-flits held back by ``flit_out_ready``, can close egress epochs faster than
-their tags leave. An egress epoch that then finds no free tag register
-stays open if its stream still has a MAC flit to send, because closing it
-would let the stream's next epoch take the number of a waiting one. When
-the older of the two epochs that a MAC flit would close stays open, the
-younger stays open as well. Any other epoch that finds no free register is
-closed without a MAC flit, and the stream's next MAC flit is poisoned. The
-rule is applied again at every later MAC flit. An epoch kept open takes
-the flits of every ingress epoch that it stays open over, and may then pass
-the bounds of section 4.2. One of more than 256 data flits gets a wrong
-tag.
+Ingress epochs shorter than 48 data flits in quick succession, or MAC flits
+held back by ``flit_out_ready``, can close egress epochs faster than their
+tags leave. The tag registers form two pairs, and each MAC flit that closes
+egress epochs takes one pair. An egress epoch whose closing MAC flit finds
+both tag pairs taken stays open if its stream still has a MAC flit to send,
+because closing it would let the stream's next epoch take the number of a
+waiting one. When the older of the two epochs that a MAC flit would close
+stays open, the younger stays open as well. Any other epoch whose MAC flit
+finds both pairs taken is closed without a MAC flit, and the stream's next
+MAC flit is poisoned. The rule is applied again at every later MAC flit. An
+epoch kept open takes the flits of every ingress epoch that it stays open
+over, and may then pass the bounds of section 4.2. One of more than 256
+data flits gets a wrong tag.
 
 4.4 Poisoned data flits
 -----------------------
@@ -209,10 +218,11 @@ and ciphertext include it.
 
 ``flit_in_valid`` high in cycle ``t`` delivers a flit. A flit that arrives
 fewer than 7 cycles after the previous accepted flit is dropped and
-counted in ``CNT_DROP_SPACING``. Flits are also dropped while
-``CONTROL.enable`` is 0, while ``STATUS.ready`` is 0 (core reset, bank
-clear, memory BIST) and in test mode; only the first two are counted
-(``CNT_DROP_OFF``). A flit dropped while disabled or not ready is not also
+counted in ``CNT_DROP_SPACING``. Flits are also dropped and counted in
+``CNT_DROP_OFF`` while ``CONTROL.enable`` is 0 or ``STATUS.ready`` is 0
+(bank clear, memory BIST). A flit that arrives while ``core_rst_n`` is low
+or in the two cycles after it rises is dropped and not counted, and so is
+a flit in test mode. A flit dropped while disabled or not ready is not also
 counted in ``CNT_DROP_SPACING``.
 
 5.2 Output
@@ -254,8 +264,10 @@ acknowledged and ignored.
 
 The registers are listed below. Counters saturate at ``32'hFFFF_FFFF`` and
 are cleared by any write; a write and an increment in the same core cycle
-leave the counter at 0. An event is counted up to four core cycles after
-it occurs.
+leave the counter at 0. An event is counted up to four core cycles after it
+occurs. The check of an ingress epoch of legal traffic is counted in
+``CNT_TAG_PASS`` or ``CNT_TAG_FAIL`` at most 350 cycles after its MAC flit,
+on the basis of the bound in section 4.2.
 
 =======  ================  ======  ===========================================================
 addr     name              access  fields
@@ -275,7 +287,7 @@ addr     name              access  fields
 0x23     CNT_DROP_ROUTE    RO/C    data flits dropped by a disabled route
 0x24     CNT_DROP_OFF      RO/C    flits dropped while disabled or not ready
 0x25     CNT_DROP_OUTPUT   RO/C    data flits dropped at a full output queue
-0x26     CNT_POISONED      RO/C    data flits sent poisoned
+0x26     CNT_POISONED      RO/C    poisoned data flits, counted as they enter the output queue
 0x27     CNT_TAG_PASS      RO/C    ingress epochs that passed
 0x28     CNT_TAG_FAIL      RO/C    ingress epochs that failed
 0x29     CNT_KEYSW_ERR     RO/C    ingress key-switch flits ignored
@@ -309,14 +321,15 @@ addr     name        function
 A load clears the target's pending valid bit at once and sets it when the
 schedule, ``H`` and its powers are written, 93 core cycles after the core
 domain takes the load, unless the load has to wait for the banks or for the
-guard time below. A
-load into a set that stopped being current less than 2,048 core cycles ago
-waits until then, because the tag of the epoch that closed with it can
-still need it.
-While a load is busy (``STATUS[1]``), the key port withholds ``key_ack`` of
-the next request until the load ends. A load into a target with a switch
-requested delays that switch until the load ends. An ingress key-switch
-flit during a load of the ingress key is ignored and counted.
+guard time below. A switch clears the pending valid bit of the set that it
+retires, and only a new load sets it, so no second switch can make a
+retired key current again. A load into a set that stopped being current
+less than 2,048 core cycles ago waits until then, because the tag of the
+epoch that closed with it can still need it. While a load is busy
+(``STATUS[1]``), the key port withholds ``key_ack`` of the next request
+until the load ends. A load into a target with a switch requested delays
+that switch until the load ends. An ingress key-switch flit during a load
+of the ingress key is ignored and counted.
 
 8. Resets and Modes
 ===================
@@ -335,11 +348,17 @@ core_rst_n   160 core_clk      datapath, routing table, counters, keys and key
 mgmt_rst_n   8 mgmt_clk        register and key port handshakes, key staging words
 ===========  ================  ===================================================
 
-A core reset alone loses every flit in flight and every open epoch. A
-register or key request in flight completes in the management domain once
-the core domain leaves reset, and the access is carried out at most once
-after the reset. A management reset alone abandons the request in flight.
-If the core domain had already taken it, the access has been carried out
+A core reset alone loses every flit in flight and every open epoch, and
+``flit_out_valid`` can still be high at the second ``core_clk`` edge after
+``core_rst_n`` falls. An acknowledge that is high on ``reg_ack`` or
+``key_ack`` when ``core_rst_n`` falls stays high for its whole ``mgmt_clk``
+cycle and completes the access. Any other register or key request in flight
+completes in the management domain once the core domain leaves reset, or
+earlier as section 6.1 allows, and the access is carried out at most once.
+A management reset alone abandons the request in flight, although
+``reg_ack`` or ``key_ack`` of an access already carried out can still be
+high at the first ``mgmt_clk`` edge after ``mgmt_rst_n`` falls. If the core
+domain had already taken the request, the access has been carried out
 exactly once. The core domain's configuration is kept. A core reset keeps
 the key staging words and abandons a key load in progress, whose target
 then stays not valid.
@@ -353,9 +372,11 @@ then stays not valid.
 a bank clear. Bank read data stay forced to zero until a bank clear that
 began after both inputs fell has ended, so keys never survive test mode or
 memory BIST even if ``core_clk`` is stopped. Every key valid bit is 0 after
-either mode. Scan leaves every datapath flop in an arbitrary state and
-either mode leaves open epochs without their keys, so a core reset must
-follow test mode or memory BIST before traffic resumes.
+either mode. The current-set bits of ``KEY_STATUS`` are undefined from test
+mode or memory BIST until the next core reset. Scan leaves every datapath
+flop in an arbitrary state and either mode leaves open epochs without their
+keys, so a core reset must follow test mode or memory BIST before traffic
+resumes.
 
 In test mode, ``scan_out`` and the functional outputs ``flit_out_valid``,
 ``flit_out_data``, ``flit_out_stream``, ``reg_ack``, ``reg_rdata`` and

@@ -136,8 +136,11 @@ rule                    case   decision
                                egress MAC flit under that set is outstanding.
 ``EXACT_POISON``        4      Open epochs and tag registers record each ingress epoch they
                                hold flits of, and a failure poisons exactly those.
-``DEFER_CLOSE``         5      A MAC flit closes no more epochs than there are free tag
-                               registers. The others stay open.
+``DEFER_CLOSE``         5      With both tag pairs taken, the engine leaves open an epoch
+                               whose stream has a MAC flit waiting, and the younger close
+                               behind it, and closes any other without a MAC flit. The
+                               message model defers every close that finds no free tag
+                               register.
 ``STREAM_TAG_LIMIT``    6      An epoch is not closed while three earlier epochs of its
                                stream wait for their MAC flits.
 ``BANK_SLOT_ROTATES``   7      The epoch-bank entry of a stream advances at every close and
