@@ -152,14 +152,15 @@ installs it from the distribution's packages when it is missing.
 ## Tests
 
 CI runs the testbench with its coverage and mutants on both levels
-(`make bench`, 16 minutes beside the flow), the lane flow through placement
-and chain stitching with its floorplan and chain checks, the top's
-synthesis and the early sign-off of both levels, in about 20 minutes:
+(`make bench`, 16 minutes beside the flow), the lane unit bench with one
+and with two round units (`bash tb/lane/run.sh`), the lane flow through
+placement and chain stitching with its floorplan and chain checks, the
+top's synthesis and the early sign-off of both levels, in about 25 minutes:
 
     make test
 
-The reference model's tests run with `python3 -m unittest discover -s model`,
-the lane unit bench with `bash tb/lane/run.sh` and the tag-combiner bench,
+The reference model's tests run with `python3 -m unittest discover -s model`
+and the tag-combiner bench,
 whose eleven runs pass (run 019), with `bash tb/tag/run.sh`.
 `make -k signoff` builds both levels to GDS, runs `signoff` on each and
 then the project's own checks: the chain trace, which writes the chain
