@@ -100,3 +100,7 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 036,ide_lane,sign-off,func,-0.018,-0.319,0.006,,,6281.3,1678e2d: SIGNOFF FAIL on slack (slot_in_valid to input_ctr_in[37]; 32 of 5824 endpoints) and record; 26 checks pass
 037,ide_lane,eco,func,0.003,,0.007,,0,,a687c83: the func pass on the shift pass's rerouted wires starts at +2.6 ps (run 036: -17 ps) and resizes 100 cells
 037,ide_lane,sign-off,func,0.028,,0.007,,,6282.7,a687c83: SIGNOFF PASS with 28 checks; shift and capture +0.035; figures recorded (runs/037-signoff-lane.txt)
+038,ide_lane,sign-off,func,0.028,,0.007,,,6282.7,ab071a9 with the lane layout of d924be1 (equivalent one-unit logic): SIGNOFF PASS with 27 checks and record; every lane figure repeats run 037
+038,surigao_ide,placement,func,-0.150,-0.310,,,,,c4d2fe2 (RTL repairs) on the 038 lanes; shift and capture -0.471 on the unstitched top chains; mbist -0.150
+038,surigao_ide,stitch,func,-0.136,-0.298,,,,,c4d2fe2 on the 038 lanes; shift and capture -0.057 (hash_beat[26] to key[26]); worst epoch_index to in_close_flits[2] over seven trunk repeaters
+038,surigao_ide,placement,func,-0.229,-2.316,,,,,038b trial: epoch control registers behind west logic kept west; out_close_valid to the AAD queue; stitch stopped (FLW-0032); not kept

@@ -17,9 +17,15 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
 The design is not signed off. The lane is routed to GDS with its abstract
 and timing views (`make route-lane`), and `signoff run
-signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 037,
-gate-level runs included, on the lane whose ports stand at least four M5
-tracks apart (specification, section 7.1). Run 036 rebuilt the lane with
+signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 038
+on ab071a9, gate-level runs included, on the lane whose ports stand at
+least four M5 tracks apart (specification, section 7.1). Run 038's lane
+was laid out at d924be1. The later repair of the two-unit lane leaves the
+one-unit logic unchanged by proof, and sign-off's rtl and equiv checks
+pass the repaired RTL against that netlist, but a fresh synthesis of the
+repaired RTL maps it to 46,029 cells instead of 46,022, so `make
+route-lane` on a later commit lays out a netlist that has not been run
+(`runs/038-rtl-repairs-relayout.rst`). Run 036 rebuilt the lane with
 the stitch stage's func repair, and its sign-off failed slack by 18 ps: the
 repair stage after routing timed the nets that its slew buffers split with
 no wire. That stage now sizes on the extracted wires first, then buffers
@@ -47,7 +53,12 @@ databases: the top reads -0.027 ns in func and mbist and +0.001 ns in shift
 and capture, the lane +0.001 ns in every mode. The scan_in paths are timed
 for hold only in func and mbist, where `scan_en` holds every SE pin low,
 and the stitch stages repair the loads that the chain wires add
-(`runs/036-scan-wires-func.rst`). The
+(`runs/036-scan-wires-func.rst`). Run 038 synthesized the top with the
+repairs of the egress tag path and the register ports and placed it on
+run 038's lanes: the stitched top misses the placement target at -0.136
+ns in func and mbist and -0.057 ns in shift and capture, over five
+endpoints on two wires across the block (epoch control's
+`in_close_flits` and the key expander's `hash_beat[26]`). The
 routed figures below are run 033's. Once routed, the one-cycle paths across the block
 still miss: func setup -1.158 ns at SS over 3,295 endpoints in sign-off
 (-1.18 ns in run 032), hold -27 ps at FF, with stripe trunk hops of 250
@@ -104,17 +115,17 @@ typical-only timing views and are estimates.
 |---|---|---|---|
 | flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 015, e9ccfe4 |
 | latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 015, e9ccfe4 |
-| testbench runs | all pass | 19 of 19 items of the top's bench | 015, e9ccfe4 |
-| placement setup slack, SS, stitched | no worse than -0.050 ns in every mode, both levels | lane +0.001 ns in every mode; top -0.027 ns in func and mbist, +0.001 ns in shift and capture | 036, 1678e2d |
-| lane setup slack, SS, routed | met in every mode | +0.028 ns in func and mbist, +0.035 ns in shift and capture | 037, a687c83 |
-| lane hold, routed | met in every mode | +0.007 ns (FF) | 037, a687c83 |
-| lane IR drop | at most 0.6% per rail | 0.47% (VDD), 0.44% (VSS) | 037, a687c83 |
+| testbench runs | all pass | 20 of 20 items of the top's bench, twelve runs (about 45 s together, above the tool's 40 s) | 038, ab071a9 |
+| placement setup slack, SS, stitched | no worse than -0.050 ns in every mode, both levels | top -0.136 ns in func and mbist, -0.057 ns in shift and capture (not met); run 036: lane +0.001 ns in every mode, top -0.027 ns and +0.001 ns | 038, c4d2fe2; 036, 1678e2d |
+| lane setup slack, SS, routed | met in every mode | +0.028 ns in func and mbist, +0.035 ns in shift and capture | 038, ab071a9 (layout d924be1) |
+| lane hold, routed | met in every mode | +0.007 ns (FF) | 038, ab071a9 (layout d924be1) |
+| lane IR drop | at most 0.6% per rail | 0.47% (VDD), 0.44% (VSS) | 038, ab071a9 (layout d924be1) |
 | lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.60% (slot 3, VDD) | 037, a687c83 |
 | top shift IR drop, worst slot | at most 2.25% at 1.25 times its power (the top's share of 3%) | 1.46% (slot 3, VSS; lanes' pins 0.09%) | 030, 7b06655 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, figures recorded (`runs/037-signoff-lane.txt`); run 036's lane failed slack at -0.018 ns | 037, a687c83 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed and the figures recorded, with the repaired RTL and benches (`runs/038-signoff-lane.txt`); run 036's lane failed slack at -0.018 ns | 038, ab071a9 (layout d924be1) |
 | lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,808 in the final lane, `ROUND_UNITS` = 1 | 015, e9ccfe4; 037, a687c83 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
-| top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012) | 031, fe12ec8 |
+| top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012); run 038's synthesis statistics, with the repairs, count 58,067 cells other than buffers and ties | 031, fe12ec8; 038, c4d2fe2 |
 | skew, core_clk, lane | at most 100 ps | 82.7 ps (SS), 51.5 ps (FF) | 037, a687c83 |
 | skew, each stagger group, lane | at most 100 ps | 22.3 ps or less | 037, a687c83 |
 | skew, top | at most 100 ps | core_clk 92.7 ps (SS) and 74.2 ps (FF); stagger groups 55.9 to 93.9 ps (SS) and 45.6 to 73.5 ps (FF); check-targets-top on the final top | 033, ab2158c |
