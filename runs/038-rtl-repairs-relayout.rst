@@ -138,3 +138,17 @@ Not run or not met
 - The lane layout of a79124f's own synthesis (46,029 cells).
 - The top's coverage and mutants on the merged RTL ran only in
   ``make test``.
+- The tag unit's mend for the pair state delays its pair release to the
+  cycle in which epoch control sees the MAC flit. One unit deciding for
+  both would need a new port through the tag combiner.
+- That a stream's next MAC flit cannot overtake the direct key-switch
+  flit of a switch taken at a close without a pair is argued from the
+  tag's 48-cycle minimum, not tested.
+- With two round units the lane still cannot take a slot one cycle after
+  another, or two cycles after a held slot, because the input register is
+  overwritten first (read from the RTL, not run).
+- The interface specification's 700-cycle and 350-cycle tag bounds
+  (section 4.2 and 6.2) assume that the tag engine's data phase is free
+  when an ingress job becomes ready. That is not proved. A private
+  measurement on legal traffic read at most 444 cycles to the egress MAC
+  flit, 409 to the key-switch flit and 209 to the count.
