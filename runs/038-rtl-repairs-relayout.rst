@@ -129,6 +129,20 @@ ns), because those registers feed deep logic in the east, and its
 stitch stage stopped with FLW-0032 (group 0's chain would hold 414 flops).
 It was not kept.
 
+Early sign-off of the stitched top
+----------------------------------
+
+``signoff run signoff/surigao_ide.toml --early`` on run 038's stitched top
+(``runs/038-signoff-top-early.txt``) failed constrained in shift: the
+false path from the test clocks to the scan flops' D pins left the paths
+between the stagger groups with no bound (test_clk_0 to test_clk_1, 1,040
+endpoints, and eleven more pairs). CI's early run reads the synthesized
+top, whose flops are not yet scan flops, so it never saw them. Those paths
+are now bounded to one test period for setup, with no hold check, and the
+same early run passes lock, placement, exceptions, sdc and constrained
+(33 of 33). The placement figures above were taken with the earlier SDC;
+the change touches only these paths in shift.
+
 Not run or not met
 ------------------
 

@@ -166,7 +166,9 @@ if {$test_timed} {
     # QN = !(SE ? SI : D), and the scan stage (scan_swap.tcl) connects every
     # SE pin to the scan_en port's net, which placement only buffers. The
     # datapath paths into D, which run between stagger groups a quarter
-    # period apart, are therefore not timed in shift. Paths into D from
+    # period apart, are therefore bounded to one test period for setup and
+    # carry no hold check, since a false path would leave the crossings
+    # between the groups unbounded. Paths into D from
     # core_clk and mgmt_clk keep their crossing bounds. The chain trace
     # (scan_chains.tcl) checks that every SE pin is on that net, through
     # repeaters without inversion, on the stitched lane and on both final
@@ -179,7 +181,8 @@ if {$test_timed} {
             }
         }
         if {[llength $data_pins]} {
-            set_false_path -from [get_clocks test_clk_*] -to $data_pins
+            set_max_delay 5000 -ignore_clock_latency -from [get_clocks test_clk_*] -to $data_pins
+            set_false_path -hold -from [get_clocks test_clk_*] -to $data_pins
         }
     }
 
