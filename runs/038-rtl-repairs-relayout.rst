@@ -129,6 +129,29 @@ ns), because those registers feed deep logic in the east, and its
 stitch stage stopped with FLW-0032 (group 0's chain would hold 414 flops).
 It was not kept.
 
+The clock trees and global route followed on the same database (``make
+grt-top THREADS=6``, the SDC of f80aede for the trees and route).
+
+==================  ==========================================  =================
+stage               result                                      run 036
+==================  ==========================================  =================
+5_2_cts             setup -0.202 ns (TNS -21.4 ns) in every     -0.179 ns, 13,271
+                    mode at once, 12,568 hold buffers           hold buffers
+5_3_grt             func and mbist -0.820 ns (TNS -394.8 ns),   func -0.904 ns
+                    shift and capture -0.820 ns (TNS -10.0
+                    and -9.8 ns); hold -40 ps; overflow
+                    160,664 (M4 66,003, M7 44,492, M6 40,640)
+==================  ==========================================  =================
+
+The routed top's worst path is again the key expander's: ``load_state[0]``
+to ``hash_write_q``, -0.820 ns, with ``core_clk`` reaching the west column
+through 800 ps of trunk and pads. Next come a lane's hash port to the tag
+engine's ``poison_valid`` (-0.621 ns), ``epoch_index[17]`` to the front's
+column 3 ingress register (-0.600 ns) and the front's column 3 text
+register (-0.557 ns), one-cycle paths across the block as in runs 033 and
+036. ``core_rst_n`` to the column key reset synchronisers reads -0.504 ns
+(recovery, the pending slack row's -0.371 ns in run 033).
+
 Early sign-off of the stitched top
 ----------------------------------
 
@@ -146,7 +169,6 @@ the change touches only these paths in shift.
 Not run or not met
 ------------------
 
-- The top's clock trees and global route: see below if reported.
 - The top was not routed, and its sign-off was not run on the repaired
   RTL. The last routed top is run 033's.
 - The lane layout of a79124f's own synthesis (46,029 cells).

@@ -104,3 +104,5 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 038,surigao_ide,placement,func,-0.150,-0.310,,,,,c4d2fe2 (RTL repairs) on the 038 lanes; shift and capture -0.471 on the unstitched top chains; mbist -0.150
 038,surigao_ide,stitch,func,-0.136,-0.298,,,,,c4d2fe2 on the 038 lanes; shift and capture -0.057 (hash_beat[26] to key[26]); worst epoch_index to in_close_flits[2] over seven trunk repeaters
 038,surigao_ide,placement,func,-0.229,-2.316,,,,,038b trial: epoch control registers behind west logic kept west; out_close_valid to the AAD queue; stitch stopped (FLW-0032); not kept
+038,surigao_ide,clock trees,func,-0.202,-21.438,0.000,,,,c4d2fe2 on the 038 lanes: 12568 hold buffers; every mode at once with the straps free
+038,surigao_ide,global route,func,-0.820,-394.836,-0.040,160664,,,c4d2fe2 on the 038 lanes: worst u_key_expander/load_state[0] to hash_write_q; shift and capture -0.820

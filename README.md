@@ -58,7 +58,8 @@ repairs of the egress tag path and the register ports and placed it on
 run 038's lanes: the stitched top misses the placement target at -0.136
 ns in func and mbist and -0.057 ns in shift and capture, over five
 endpoints on two wires across the block (epoch control's
-`in_close_flits` and the key expander's `hash_beat[26]`). The
+`in_close_flits` and the key expander's `hash_beat[26]`), and its global
+route reads -0.820 ns in func (run 036: -0.904 ns). It was not routed. The
 routed figures below are run 033's. Once routed, the one-cycle paths across the block
 still miss: func setup -1.158 ns at SS over 3,295 endpoints in sign-off
 (-1.18 ns in run 032), hold -27 ps at FF, with stripe trunk hops of 250
