@@ -106,3 +106,8 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 038,surigao_ide,placement,func,-0.229,-2.316,,,,,038b trial: epoch control registers behind west logic kept west; out_close_valid to the AAD queue; stitch stopped (FLW-0032); not kept
 038,surigao_ide,clock trees,func,-0.202,-21.438,0.000,,,,c4d2fe2 on the 038 lanes: 12568 hold buffers; every mode at once with the straps free
 038,surigao_ide,global route,func,-0.820,-394.836,-0.040,160664,,,c4d2fe2 on the 038 lanes: worst u_key_expander/load_state[0] to hash_write_q; shift and capture -0.820
+039,ide_lane,synthesis,,,,,,,,df93784: 46029 cells (repaired RTL; run 038 laid out the 46022 of d924be1)
+039,ide_lane,global route,func,-0.027,-1.384,0.010,,,,df93784: ingress bank and pair B write ports after the second repair pass (+0.04 ps on estimated wires)
+039,ide_lane,detailed route,,,,,,0,,df93784: 37 min on 8 threads beside the top's route
+039,ide_lane,eco,func,0.028,,0.005,,0,,df93784: the func pass on the shift pass's rerouted wires starts at +28.4 ps and resizes 19 cells
+039,ide_lane,sign-off,func,0.024,,0.0075,,,6281.7,df93784: SIGNOFF PASS with 27 checks and record; shift and capture +0.025 (runs/039-signoff-lane.txt)

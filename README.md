@@ -9,7 +9,7 @@ files each) under one top level (`surigao_ide`).
 
 ![Routed lane](doc/images/ide_lane_routed.png)
 
-The picture is run 037's routed lane (`scripts/render_layout.py` on its final
+The picture is run 039's routed lane (`scripts/render_layout.py` on its final
 DEF): cells and wires, the ten register files along the south edge and the
 twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
@@ -17,15 +17,11 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
 The design is not signed off. The lane is routed to GDS with its abstract
 and timing views (`make route-lane`), and `signoff run
-signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 038
-on ab071a9, gate-level runs included, on the lane whose ports stand at
-least four M5 tracks apart (specification, section 7.1). Run 038's lane
-was laid out at d924be1. The later repair of the two-unit lane leaves the
-one-unit logic unchanged by proof, and sign-off's rtl and equiv checks
-pass the repaired RTL against that netlist, but a fresh synthesis of the
-repaired RTL maps it to 46,029 cells instead of 46,022, so `make
-route-lane` on a later commit lays out a netlist that has not been run
-(`runs/038-rtl-repairs-relayout.rst`). Run 036 rebuilt the lane with
+signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 039
+on df93784, gate-level runs included, on the lane synthesized from the
+repaired RTL and laid out from an empty build folder
+(`runs/039-lane-relayout-top-route.rst`). Its ports stand at least four M5
+tracks apart (specification, section 7.1). Run 036 rebuilt the lane with
 the stitch stage's func repair, and its sign-off failed slack by 18 ps: the
 repair stage after routing timed the nets that its slew buffers split with
 no wire. That stage now sizes on the extracted wires first, then buffers
@@ -118,23 +114,23 @@ typical-only timing views and are estimates.
 | latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 015, e9ccfe4 |
 | testbench runs | all pass | 20 of 20 items of the top's bench, twelve runs (about 45 s together, above the tool's 40 s) | 038, ab071a9 |
 | placement setup slack, SS, stitched | no worse than -0.050 ns in every mode, both levels | top -0.136 ns in func and mbist, -0.057 ns in shift and capture (not met); run 036: lane +0.001 ns in every mode, top -0.027 ns and +0.001 ns | 038, c4d2fe2; 036, 1678e2d |
-| lane setup slack, SS, routed | met in every mode | +0.028 ns in func and mbist, +0.035 ns in shift and capture | 038, ab071a9 (layout d924be1) |
-| lane hold, routed | met in every mode | +0.007 ns (FF) | 038, ab071a9 (layout d924be1) |
-| lane IR drop | at most 0.6% per rail | 0.47% (VDD), 0.44% (VSS) | 038, ab071a9 (layout d924be1) |
-| lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.60% (slot 3, VDD) | 037, a687c83 |
+| lane setup slack, SS, routed | met in every mode | +0.024 ns in func and mbist, +0.025 ns in shift and capture | 039, df93784 |
+| lane hold, routed | met in every mode | +0.0075 ns (FF) | 039, df93784 |
+| lane IR drop | at most 0.6% per rail | 0.47% (VDD), 0.44% (VSS) | 039, df93784 |
+| lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.59% (slot 3, VDD) | 039, df93784 |
 | top shift IR drop, worst slot | at most 2.25% at 1.25 times its power (the top's share of 3%) | 1.46% (slot 3, VSS; lanes' pins 0.09%) | 030, 7b06655 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed and the figures recorded, with the repaired RTL and benches (`runs/038-signoff-lane.txt`); run 036's lane failed slack at -0.018 ns | 038, ab071a9 (layout d924be1) |
-| lane cells | at most 52,000 (planned 26,000) | 46,012 synthesized (41,811 logic), 51,808 in the final lane, `ROUND_UNITS` = 1 | 015, e9ccfe4; 037, a687c83 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed and the figures recorded, on the lane synthesized from the repaired RTL (`runs/039-signoff-lane.txt`); run 036's lane failed slack at -0.018 ns | 039, df93784 |
+| lane cells | at most 52,000 (planned 26,000) | 46,029 synthesized (46,019 counted by sign-off), 51,645 in the final lane, `ROUND_UNITS` = 1 | 039, df93784 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012); run 038's synthesis statistics, with the repairs, count 58,067 cells other than buffers and ties | 031, fe12ec8; 038, c4d2fe2 |
-| skew, core_clk, lane | at most 100 ps | 82.7 ps (SS), 51.5 ps (FF) | 037, a687c83 |
-| skew, each stagger group, lane | at most 100 ps | 22.3 ps or less | 037, a687c83 |
+| skew, core_clk, lane | at most 100 ps | 77.2 ps (SS), 47.2 ps (FF) | 039, df93784 |
+| skew, each stagger group, lane | at most 100 ps | 21.5 ps or less | 039, df93784 |
 | skew, top | at most 100 ps | core_clk 92.7 ps (SS) and 74.2 ps (FF); stagger groups 55.9 to 93.9 ps (SS) and 45.6 to 73.5 ps (FF); check-targets-top on the final top | 033, ab2158c |
-| hold buffers, lane | under 10% of cell area | 2.9% | 037, a687c83 |
-| SLVT share, lane | at most 35% | 0% | 037, a687c83 |
-| scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 119 to 143 flops, none crossing groups; shift simulation of the final lane passes | 037, a687c83 |
+| hold buffers, lane | under 10% of cell area | 2.9% | 039, df93784 |
+| SLVT share, lane | at most 35% | 0% | 039, df93784 |
+| scan chains, lane | at most 400 flops, within a group or through a lockup | 16 chains of 126 to 140 flops, none crossing groups; shift simulation of the final lane passes | 039, df93784 |
 | scan chains, top | the same | 32 chains of at most 320 flops, 9,246 flops, traced through the lanes on the final top (`doc/scan_chains_top.rst`) | 027, 588c0bd |
-| key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 037, a687c83; 016, 72447ad |
+| key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 039, df93784; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 86.7% (26 of 30, with the bank census) and 95% | 015, e9ccfe4; `make test` on 632cabf |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | detailed route 4,208 violations after six passes (10,796 in run 030), 3,184 of them where the west column meets the spine; func setup -1.182 ns at SS over 2,785 endpoints and hold -33 ps (752 endpoints) on the extracted routed top with the test ports left free (the repair stage's reading; sign-off: -1.1815 ns, hold -0.7 ps at SS and -32 ps at FF), trunk hops of 430 to 570 ps on one-cycle paths across the die; run 030: flat timing func setup -1.662 ns (SS); static IR drop (own check, lanes fed along their straps) 0.88% on VDD and 1.07% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass | 032, 938766c lane views and 62a0752 top scripts (route, extraction); 030, 7b06655 (checks) |
