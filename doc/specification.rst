@@ -90,7 +90,8 @@ finish together.
 ``ROUND_UNITS`` gives each engine one or two round units. A second unit is
 used only when both phases of the first are busy; at one slot every 14
 cycles that never happens, so the second unit adds no sustained
-throughput. While both phases of the first unit are busy, they read every
+throughput. With two round units, slots must be at least 10 cycles apart.
+While both phases of the first unit are busy, they read every
 round-key bank in every cycle, so the second unit reads its own copies of
 the banks (3.3). The lane synthesized to 46,013 cells with one unit and
 60,226 with two before the copies (run 005), so the second unit costs
