@@ -177,7 +177,8 @@ or at the next ingress MAC flit if the stream has no open epoch and no tag
 waiting. No tag waiting means that no MAC flit of the stream is held in a
 tag register, and one in the output queue counts as sent. The engine then
 sends a key-switch flit (type 2, epoch 0, the new key set) for the stream,
-after the closed epoch's MAC flit if there is one.
+after the closed epoch's MAC flit if there is one, and before any MAC flit
+under the new set.
 The next epoch of the stream uses the new set with ``count`` 0.
 
 4.3 Poison

@@ -375,7 +375,8 @@ control then leaves open an epoch whose stream has a MAC flit waiting, and
 the younger close behind it, and closes the others without a MAC flit. The
 next egress tag of each stream closed that way is poisoned. A switch taken
 at such a close sends its key-switch flit without a MAC flit, as a stream
-with no open epoch does.
+with no open epoch does. A MAC flit of the stream under the new set waits
+in its tag entry until that key-switch flit has been inserted.
 
 The epoch control follows the pair allocation itself, from its closes and
 the MAC flits sent, and counts the MAC flits that each stream has waiting.

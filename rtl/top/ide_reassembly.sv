@@ -224,6 +224,7 @@ module ide_reassembly (
   logic [2:0]  direct_stream;
   logic [7:0]  followup_mask;
   logic [7:0]  switch_pending;
+  logic        mac_held;
 
   logic        insert_followup;
   logic        insert_mac;
@@ -255,11 +256,14 @@ module ide_reassembly (
   assign queue_free   = ~entry_valid_1 & ~entry_valid_0;
   assign insert_open  = queue_free & ~data_arrival & ~data_near;
 
-  // A key-switch flit after a MAC flit goes ahead of every other insertion
-  assign mac_ready       = insert_open & ~followup_valid;
+  // A key-switch flit after a MAC flit goes ahead of every other insertion.
+  // A MAC flit under the new set of a stream's pending direct switch waits
+  // for that switch's key-switch flit, which the receiver needs first.
+  assign mac_held        = direct_pending[mac_stream] & (mac_header[9] == direct_set[mac_stream]);
+  assign mac_ready       = insert_open & ~followup_valid & ~mac_held;
   assign insert_followup = insert_open & followup_valid;
   assign insert_mac      = mac_valid & mac_ready;
-  assign insert_direct   = insert_open & ~followup_valid & ~mac_valid & |direct_pending;
+  assign insert_direct   = insert_open & ~followup_valid & (~mac_valid | mac_held) & |direct_pending;
   assign insert_valid    = insert_followup | insert_mac | insert_direct;
 
   assign direct_pick = direct_pending & (~direct_pending + 8'd1);
@@ -276,7 +280,7 @@ module ide_reassembly (
     if (followup_valid) begin
       insert_header = {6'd0, followup_set, 9'd2};
       insert_stream = followup_stream;
-    end else if (mac_valid) begin
+    end else if (mac_valid & ~mac_held) begin
       insert_header = mac_header;
       insert_stream = mac_stream;
     end else begin
