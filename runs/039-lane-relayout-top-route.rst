@@ -90,3 +90,57 @@ router (31 GB) met. It was started again once the lane's layout stages had
 ended, on the run 038 lane that the top's placement stands on. Its first
 pass repeated the lost run's 99,336 violations exactly.
 
+The router ran its six passes in 2 h 46 min on 12 threads:
+
+=====  ==========  ==========
+pass   run 039     run 033
+=====  ==========  ==========
+0      99,336      96,539
+1      21,256      21,733
+2      18,729      18,584
+3      7,605       7,928
+4      6,383       6,246
+5      5,723       5,585
+=====  ==========  ==========
+
+About 2,030 of the 5,723 are shorts (M2 911, M4 578, M3 271, M6 133, M5
+75). 3,761 markers stand in the spine (y = 101.5 to 112.5 um), 2,875 of
+them at x = 20 to 100 um, where the west column meets lane column 0, as in
+runs 032 and 033. The nets that they name most are ``lane_slot_in_ctr_in``
+(688), the front's ``ingress_beat`` (295) and ``lane_bank_data`` (251).
+The wire length is 1,868,534 um. The final database and GDS were written,
+and the routed picture in the README is taken from them (``make
+picture-top-routed``).
+
+``signoff run signoff/surigao_ide.toml --only ...`` (every check but
+design, bench, coverage, mutants, gatesim and drc, -j 8) started on that
+top, and a second run took the routing check alone. Before the session
+ended, the machine was replaced and the build folder lost with it, so only
+these results were read:
+
+==========  =========================================================
+check       result
+==========  =========================================================
+lock        pass
+size        open: 58,067 cells against 54,000 (pending row)
+structure   pass
+equiv       pass
+placement   pass
+grid        pass
+crossings   fail: 10 of 15 items
+==========  =========================================================
+
+The crossings check found three groups with no entry. The register port's
+read data reach ``u_registers.reg_rdata``, the flop that now drives the
+port straight, while the qualified entry names its RTL name
+``read_hold`` and so matches nothing. In func and mbist the top's
+``scan_in`` ports reach the lanes' ``scan_in`` pins, which the joined
+lane views time on ``core_clk``. In capture the lanes' reset registers in
+test control (``g_lane_reset``, on ``core_clk``) reach the lanes'
+``core_rst_n`` pins, which the joined views time on the test clocks as
+well. The capture entry for ``u_lane_*.slot_out_text`` and the other
+lane outputs matched nothing either. The remaining checks (slack,
+electrical, lvs, ir, rtl, clocks, routing and the rest) had not reported.
+This top was laid out with the SDC before c02b4bf and on run 038's lane,
+so run 040 takes the top again from synthesis.
+

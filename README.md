@@ -97,7 +97,7 @@ fails). The top's cell count stays above its bar (`signoff/pending`).
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
-The picture is run 033's routed top (`make picture-top-routed`): the eight
+The picture is run 039's routed top (`make picture-top-routed`): the eight
 lanes as outlines, the spine between the lane rows, the channels between
 the lane columns, the routing strips along the south and north edges and
 the west and east columns, with M1 in blue and M4 in green.
