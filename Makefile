@@ -28,7 +28,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS     := $(MAKE) -C $(FLOW_HOME) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 # Thread counts are pinned: a stage repeats exactly only at the same count.
-# The top's detailed routing stages take twelve of the machine's fifteen cores.
+# The top's detailed route takes fourteen of the machine's fifteen cores, its
+# repair stage twelve.
 THREADS  := 8
 OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 

@@ -71,7 +71,7 @@ $(TOP)/5_3_grt.odb: $(TOP)/grt.sha
 $(TOP)/route.sha: $(TOP)/5_3_grt.odb FORCE
 	$(call stamp,$@,$< $(TOP_SETUP) flow/scripts/route.tcl)
 
-$(TOP)/5_4_route.odb: private THREADS := 12
+$(TOP)/5_4_route.odb: private THREADS := 14
 $(TOP)/5_4_route.odb: $(TOP)/route.sha
 	$(call stage,$(TOP),route,5_4_route,DROUTE_END_ITER=5)
 
