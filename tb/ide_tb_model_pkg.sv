@@ -279,6 +279,10 @@ package ide_tb_model_pkg;
     int          switches;
     int          last_serial;
 
+    // Current set of a receiver that follows the key-switch flits
+    bit          receiver_keyed;
+    bit          receiver_set;
+
     // The epoch that the last MAC flit closed
     int          closed_flits;
     int          closed_ingress;
@@ -297,6 +301,8 @@ package ide_tb_model_pkg;
       pending_drops     = 0;
       poison_next       = 0;
       last_serial       = -1;
+      receiver_keyed    = 0;
+      receiver_set      = current_set;
       foreach (open[i])
         open[i].stale = 1;
     endfunction
@@ -513,6 +519,50 @@ package ide_tb_model_pkg;
         state.open[state.open.size() - 1].output_drop = 1;
     endfunction
 
+    // An epoch whose data flits were all dropped at the output queue is known
+    // only from its MAC flit, which must be poisoned
+    function int dropped_epoch(int stream, flit_t flit);
+      egress_stream state = streams[stream];
+      egress_epoch  record;
+      logic [63:0]  count;
+      schedule_t    schedule;
+
+      if (state.pending_drops == 0)
+        return -1;
+      if (state.keyed && flit[9] == state.set) begin
+        count    = state.next_count;
+        schedule = state.schedule;
+      end else if (state.switch_expected && !state.switched_by_data && flit[9] != state.set) begin
+        count    = '0;
+        schedule = expand_key(state.pending_key);
+      end else begin
+        return -1;
+      end
+      if (count[1:0] != flit[7:6])
+        return -1;
+
+      record              = new();
+      record.set          = flit[9];
+      record.count        = count;
+      record.schedule     = schedule;
+      record.output_drop  = 1;
+      record.short_closes = pairs_may_fill;
+
+      // A MAC flit under the new set ahead of its key-switch flit has failed
+      // already, and the model moves to that set to follow the rest
+      if (flit[9] != state.set) begin
+        state.set              = flit[9];
+        state.schedule         = schedule;
+        state.keyed            = 1;
+        state.switched_by_data = 1;
+        state.retired          = cycle;
+      end
+      state.next_count    = count + 1;
+      state.pending_drops = 0;
+      state.open.push_back(record);
+      return state.open.size() - 1;
+    endfunction
+
     function void mac(int stream, flit_t flit);
       egress_stream state = streams[stream];
       egress_epoch  record;
@@ -534,15 +584,22 @@ package ide_tb_model_pkg;
             state.open.delete(i);
             return;
           end
+      end
+
+      // The receiver checks a MAC flit only under its current set, which a
+      // key-switch flit alone changes
+      if (!state.receiver_keyed || flit[9] != state.receiver_set)
+        fail($sformatf("stream %0d MAC flit under key set %0d ahead of the key-switch flit to that set (receiver's current set %s): %s",
+                       stream, flit[9], state.receiver_keyed ? $sformatf("%0d", state.receiver_set) : "none",
+                       describe(flit)));
+
+      if (position < 0)
+        position = dropped_epoch(stream, flit);
+      if (position < 0) begin
         fail($sformatf("stream %0d MAC flit for no open egress epoch: %s; open:%s", stream, describe(flit),
                        state.describe_open()));
         return;
       end
-
-      // The key-switch flit of a switch comes before any MAC flit under the new set
-      if (state.switch_expected && state.switched_by_data && flit[9] == state.set)
-        fail($sformatf("stream %0d MAC flit under the new key set %0d before its key-switch flit: %s", stream,
-                       flit[9], describe(flit)));
 
       // Older epochs may have lost their MAC flit after short ingress epochs,
       // and then this MAC flit must be poisoned
@@ -635,6 +692,8 @@ package ide_tb_model_pkg;
         end
 
       state.keyed            = 1;
+      state.receiver_keyed   = 1;
+      state.receiver_set     = new_set;
       state.pending_valid    = 0;
       state.switch_expected  = 0;
       state.switched_by_data = 0;

@@ -63,6 +63,11 @@ module surigao_ide_tb;
   localparam int          READY_BURSTS = 1;
   localparam int          READY_DATA   = 2;
   localparam int          READY_HOLD   = 3;
+  localparam int          READY_COUNT  = 4;
+
+  // Egress MAC flits of legal traffic leave at most this many cycles after
+  // their ingress MAC flit with flit_out_ready high
+  localparam int          TAG_BOUND    = 700;
 
   // ==========================================================================
   // Device under test
@@ -220,6 +225,7 @@ module surigao_ide_tb;
   longint         mac_out_last    [8];
   longint         switch_out_last [8];
   int             ready_mode;
+  int             ready_transfers;
   int             ready_stall;
   int             burst_left;
   int             burst_gap;
@@ -308,7 +314,8 @@ module surigao_ide_tb;
   // crossbar that takes a data flit only once the next one is queued, which
   // never lets the queue empty for a MAC flit. In the hold mode a MAC or
   // key-switch flit already queued is taken, so the hold starts with the
-  // first data flit that stays.
+  // first data flit that stays. The count mode takes ready_transfers flits
+  // and then holds flit_out_ready low.
   always @(posedge core_clk) begin
     if (ready_stall > 0) begin
       ready_stall--;
@@ -320,6 +327,10 @@ module surigao_ide_tb;
       flit_out_ready <= !flit_out_ready && flit_out_valid &&
                         (flit_out_data[1:0] != FLIT_DATA ||
                          board.pending.size() >= 2 && board.pending[1].in_cycle + 38 <= core_cycle);
+    end else if (ready_mode == READY_COUNT) begin
+      if (flit_out_valid && flit_out_ready && ready_transfers > 0)
+        ready_transfers--;
+      flit_out_ready <= ready_transfers > 0;
     end else if (ready_mode == READY_BURSTS && burst_left > 0) begin
       burst_left--;
       flit_out_ready <= 1'b0;
@@ -3000,7 +3011,81 @@ module surigao_ide_tb;
       crossbar.streams[stream].switch_expected  = 0;
       crossbar.streams[stream].switched_by_data = 0;
       crossbar.streams[stream].pending_valid    = 0;
+      crossbar.streams[stream].receiver_set     = crossbar.streams[stream].set;
     end
+    close_epochs();
+    crossbar.pairs_may_fill = 0;
+  endtask
+
+  // KEYSW_BEFORE_NEXT_MAC: both tag pairs are held by MAC flits behind
+  // flit_out_ready, and the data flits of streams 3 and 4 fill the output
+  // queue, so those of streams 2, 0, 6 and 7 are dropped. Stream 6 switches
+  // at a close without a pair, and stream 1, with no open epoch, at the MAC
+  // flit before it. Three transfers then free pair 0 while both key-switch
+  // flits wait, and the next epochs of streams 6 and 1 close into it. The
+  // receiver model fails a MAC flit under a set that no key-switch flit has
+  // made current.
+  task automatic case_keysw_before_next_mac();
+    phase("KEYSW_BEFORE_NEXT_MAC: key-switch flits waiting while the streams' next epochs close");
+    crossbar.pairs_may_fill = 1;
+
+    // Pair 0
+    fill_to(EPOCH_MIN - 2);
+    send_to(3);
+    send_to(4);
+    send_mac();
+    ready_transfers = 0;
+    ready_mode      = READY_COUNT;
+
+    // Pair 1, with the direct switch of stream 1
+    output_drops_allowed = 1;
+    send_to(2);
+    send_to(0);
+    fork
+      fill_to(EPOCH_MIN);
+      begin
+        while (ingress.open_flits() < EPOCH_MIN - 12)
+          @(negedge core_clk);
+        request_switch(8'h02);
+      end
+    join
+    send_mac();
+
+    // Both pairs taken, so streams 6 and 7 close without a MAC flit
+    send_to(6);
+    send_to(7);
+    fork
+      fill_to(EPOCH_MIN);
+      begin
+        while (ingress.open_flits() < EPOCH_MIN - 12)
+          @(negedge core_clk);
+        request_switch(8'h40);
+      end
+    join
+    send_mac();
+
+    // Stream 4's MAC flit stays in the queue after the three transfers, so
+    // stream 1's flit is queued behind it
+    send_to(6);
+    output_drops_allowed = 0;
+    fork
+      fill_to(EPOCH_MIN - 1);
+      begin
+        while (ingress.open_flits() < 36)
+          @(negedge core_clk);
+        ready_transfers = 3;
+      end
+    join
+    send_to(1);
+    send_mac();
+
+    // flit_out_ready returns once both MAC flits can be ready, because the
+    // key-switch flits would otherwise take the gap ahead of them
+    wait_cycles(TAG_BOUND);
+    ready_mode = READY_HIGH;
+    settle();
+    if ((crossbar.switches_pending() & 8'h42) != 0)
+      fail($sformatf("KEYSW_BEFORE_NEXT_MAC: switches of streams %b not seen", crossbar.switches_pending() & 8'h42));
     close_epochs();
     crossbar.pairs_may_fill = 0;
   endtask
@@ -3018,7 +3103,19 @@ module surigao_ide_tb;
     case_switch_without_pair(0);
     check_counters("after the switch cases");
 
-    case_pair_freed_at_close();
+    // Pending keys of streams 1 and 6 load under the pair case
+    fork
+      begin
+        load_key(0, 1, random_key());
+        wait_keys_loaded(0, 8'h02);
+        load_key(0, 6, random_key());
+        wait_keys_loaded(0, 8'h40);
+      end
+      case_pair_freed_at_close();
+    join
+    check_counters("after the pair case");
+
+    case_keysw_before_next_mac();
     check_counters("end of tag pairs");
   endtask
 
