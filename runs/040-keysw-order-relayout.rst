@@ -1,0 +1,48 @@
+Run 040: the key-switch order repair, and both levels laid out again
+=====================================================================
+
+Question
+--------
+
+Under backpressure the key-switch flit of a switch without a MAC flit
+could leave after the MAC flit of the stream's next epoch, which already
+carries the new key set. A receiver that makes the pending set current on
+the key-switch flit then fails that epoch and every later one. The
+reassembly inserted such a key-switch flit only while no MAC flit of any
+stream was offered, and nothing held back a MAC flit under the set that a
+pending switch makes current. The machine and its build folder had been
+replaced, so both levels start from an empty build. Does the lane still
+sign off at this commit, and what does the top read with every repair in?
+
+Repair and test
+---------------
+
+==========  ==============================================================
+commit      change
+==========  ==============================================================
+2938af1     a MAC flit whose stream has a direct switch pending, under
+            that switch's new set, waits in its tag entry, and the pending
+            direct key-switch flits are inserted first; interface 4.2
+            states the order
+75697f7     the bench's receiver follows the key-switch flits for its
+            current set in every run, and the ``tag_pairs`` run gets the
+            case of the failing input, once for a switch at a close without
+            a pair and once for a stream with no open epoch
+==========  ==============================================================
+
+Both switch paths raise the same pending flags in the reassembly, so the
+one rule covers both. On the RTL before the repair (351b837) the
+``tag_pairs`` run fails on both paths and the other eleven runs pass:
+
+::
+
+  MISMATCH cycle 26011: stream 6 MAC flit under key set 0 ahead of the key-switch flit to that set (receiver's current set 1): type 1 tag 0 epoch 0 poison 1 set 0 ...
+  MISMATCH cycle 26013: stream 1 MAC flit under key set 1 ahead of the key-switch flit to that set (receiver's current set 0): type 1 tag 0 epoch 0 poison 0 set 1 ...
+
+With the repair, ``make bench`` at 75697f7 passes every check of both
+levels: the top's bench 20 of 20 items (twelve runs, 38.7 s together under
+the flow's load), coverage, and mutants 26 of 30 (19 of 20 in control
+logic) at the top and 28 of 30 (18 of 20) in the lane. The ``tag_pairs``
+run grows from 24,376 to 27,148 cycles. The case runs last in its run,
+because the bench's stream model tracks a stream whose epoch lost its MAC
+flit and had every data flit dropped one epoch number behind.

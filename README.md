@@ -112,7 +112,7 @@ typical-only timing views and are estimates.
 |---|---|---|---|
 | flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 015, e9ccfe4 |
 | latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 015, e9ccfe4 |
-| testbench runs | all pass | 20 of 20 items of the top's bench, twelve runs (about 45 s together, above the tool's 40 s) | 038, ab071a9 |
+| testbench runs | all pass | 20 of 20 items of the top's bench, twelve runs, 38.7 s together under the flow's load (44 to 47 s in run 038) | 040, 75697f7 |
 | placement setup slack, SS, stitched | no worse than -0.050 ns in every mode, both levels | top -0.136 ns in func and mbist, -0.057 ns in shift and capture (not met); run 036: lane +0.001 ns in every mode, top -0.027 ns and +0.001 ns | 038, c4d2fe2; 036, 1678e2d |
 | lane setup slack, SS, routed | met in every mode | +0.024 ns in func and mbist, +0.025 ns in shift and capture | 039, df93784 |
 | lane hold, routed | met in every mode | +0.0075 ns (FF) | 039, df93784 |
