@@ -107,6 +107,52 @@ foreach inst [$block getInsts] {
     dict lappend members $group [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# A group whose tiles hold more flops than its chains take gives the excess
+# to the smallest group, those nearest one of its tiles first. Only flops
+# on group 0's multiplexer move, since a gate's flops follow the gate.
+proc tile_distance {x y group} {
+    set distance 0.0
+    foreach position [list $x $y] wanted [list [expr {$group % 2}] [expr {$group / 2}]] {
+        set offset [expr {($position - $::tile_origin) / $::tile}]
+        if {(int(floor($offset)) % 2) == $wanted} continue
+        set fraction [expr {$offset - floor($offset)}]
+        set distance [expr {$distance + pow(min($fraction, 1.0 - $fraction) * $::tile, 2)}]
+    }
+    expr {sqrt($distance)}
+}
+
+set capacity [expr {$chains_per_group * $max_chain}]
+for {set group 0} {$group < $groups} {incr group} {
+    set excess [expr {[llength [dict get $members $group]] - $capacity}]
+    if {$excess <= 0} continue
+
+    set smallest 0
+    for {set other 1} {$other < $groups} {incr other} {
+        if {[llength [dict get $members $other]] < [llength [dict get $members $smallest]]} {
+            set smallest $other
+        }
+    }
+
+    set candidates {}
+    foreach flop [dict get $members $group] {
+        lassign $flop name x y
+        if {[clock_driver [[$block findInst $name] findITerm CLK]] ne $group_zero} continue
+        lappend candidates [list $name $x $y [tile_distance $x $y $smallest]]
+    }
+    set moved [lrange [lsort -real -index 3 $candidates] 0 [expr {$excess - 1}]]
+    set names [dict create]
+    foreach flop $moved {
+        dict set names [lindex $flop 0] 1
+        dict lappend members $smallest [lrange $flop 0 2]
+    }
+    dict set members $group [lmap flop [dict get $members $group] {
+        if {[dict exists $names [lindex $flop 0]]} continue
+        set flop
+    }]
+    utl::info FLW 37 "stagger group $group gives $excess flops to group $smallest, at most\
+        [format %.2f [lindex $moved end 3]] um from its tiles"
+}
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
