@@ -647,7 +647,7 @@ reason = "four-phase request and done levels of the register and key ports, each
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.read_data"]
-to     = ["u_registers.read_hold"]
+to     = ["u_registers.reg_rdata"]
 reason = "read data stand still in the core half from before the done level rises until the next take, and the management half loads them on the synchronised done level"
 
 # The port data reach the core half straight from the pins. The SDC frees
@@ -657,6 +657,16 @@ reason = "read data stand still in the core half from before the done level rise
 scheme = "other"
 from   = ["reg_addr", "reg_write", "reg_wdata", "key_addr", "key_wdata"]
 reason = "the requester holds address and data from the request until the acknowledge, and the core half takes them at the take or a cycle after it, both of which follow the synchronised request level; bounded to 2.8 ns in the SDC"
+
+# In func and mbist scan_en holds every SE pin low, so the scan_in ports
+# select nothing in the lanes' scan flops. The SDC times them for hold only
+# there.
+[[crossing]]
+scheme = "other"
+modes  = ["func", "mbist"]
+from   = ["scan_in"]
+to     = ["u_lane_*.scan_in"]
+reason = "scan_in reaches only the SI inputs of the lanes' scan flops, which scan_en deselects in func and mbist; the chain trace checks that every SE pin is on the scan_en net without inversion"
 
 # Resets and the output release
 [[crossing]]
@@ -674,22 +684,23 @@ reason = "the output release clears the register and key ports' release synchron
 # Crossings in capture
 # ------------------------------------------------------------------------------
 
-# The lane's timing view is written in func, so every lane pin is on core_clk
-# at the top. In capture the lane's datapath behind these pins runs on the
-# test clocks, as do the top's registers at the other end.
+# The lane's timing view joins its func and capture views, so every lane pin
+# carries arcs on core_clk as well as on its test clock. In capture the
+# lane's datapath behind these pins runs on the test clocks, as do the top's
+# registers at the other end.
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
 from   = ["u_lane_*.slot_out_text", "u_lane_*.slot_out_valid", "u_lane_*.hash_valid", "u_lane_*.hash_data",
-          "u_lane_*.hash_count", "u_lane_*.hash_poison", "u_lane_*.scan_out"]
-reason = "lane datapath outputs, which the func view puts on core_clk and which capture clocks by the test clocks"
+          "u_lane_*.hash_count", "u_lane_*.hash_poison"]
+reason = "lane datapath outputs, which the joined view also puts on core_clk and which capture clocks by the test clocks"
 
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
 from   = ["u_flit_path.*"]
 to     = ["u_lane_*.slot_in_*", "u_lane_*.step_*", "u_lane_*.hash_req", "u_lane_*.hash_kind", "u_lane_*.hash_addr"]
-reason = "lane datapath inputs, which the func view puts on core_clk and which capture clocks by the test clocks"
+reason = "lane datapath inputs, which the joined view also puts on core_clk and which capture clocks by the test clocks"
 
 # The key expander, the tag engine's power base and test control's resets and
 # ready flag stay on core_clk in capture, while the datapath runs on the test
@@ -705,6 +716,13 @@ from   = ["u_key_expander.*", "u_flit_path.u_tag_combiner.u_engine.base",
           "u_test_control.u_core_reset.sync_rst_n", "u_test_control.u_mgmt_reset_core.sync_rst_n",
           "u_test_control.engine_ready"]
 reason = "key zone held clear and engine_ready held low by test_mode, both resets released and steady through shift and capture; bounded to one test period (5 ns) in the SDC, without a hold check"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_test_control.g_lane_reset*"]
+to     = ["u_lane_*.core_rst_n"]
+reason = "column copies of the synchronised core reset, which stays released and steady through shift and capture; bounded to one test period (5 ns) in the SDC"
 
 [[crossing]]
 scheme = "other"
