@@ -46,3 +46,23 @@ logic) at the top and 28 of 30 (18 of 20) in the lane. The ``tag_pairs``
 run grows from 24,376 to 27,148 cycles. The case runs last in its run,
 because the bench's stream model tracks a stream whose epoch lost its MAC
 flit and had every data flit dropped one epoch number behind.
+
+Lane
+----
+
+The lane's RTL and scripts are unchanged since df93784. ``make
+route-lane`` laid it out from an empty build folder on 8 threads in 1 h
+40 min, with little else running, and every stage repeated run 039's
+figures: global route -27.4 ps, repair passes starting at -24.8, -62.5 and
++28.4 ps, 51,645 final cells.
+
+``signoff run signoff/ide_lane.toml -j 3 --record`` on it passes every
+check (``runs/040-signoff-lane.txt``): SIGNOFF PASS, 27 checks, setup
++0.024 ns and hold +0.0075 ns, IR 0.47% and 0.44%, 85.05 mW, the figures
+in ``runs/signoff.csv`` unchanged. The project's own checks (``make -k
+check-targets-lane check-shift-ir-lane check-cones-lane
+doc/scan_chains_lane.rst sim-lane-final``) pass with run 039's figures:
+``core_clk`` skew 77.2 ps at SS and 47.2 ps at FF, stagger groups 21.5 ps
+or less, hold buffers 2.9%, no SLVT cell, shift IR drop 0.59% (slot 3,
+VDD), key cones, and the MBIST and 16-chain shift simulations of the final
+netlist. The chain description did not change.
