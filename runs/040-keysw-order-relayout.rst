@@ -66,3 +66,47 @@ doc/scan_chains_lane.rst sim-lane-final``) pass with run 039's figures:
 or less, hold buffers 2.9%, no SLVT cell, shift IR drop 0.59% (slot 3,
 VDD), key cones, and the MBIST and 16-chain shift simulations of the final
 netlist. The chain description did not change.
+
+Top
+---
+
+``make route-top`` took the top from synthesis (2938af1, the lanes of
+this run). Its stitch stage stopped first with FLW-0032: the placement put
+3,218 scan flops in the tiles of stagger group 1, whose eight chains take
+at most 400 flops each. The stitch stage now gives a group's excess flops
+on group 0's multiplexer to the smallest group, those nearest one of its
+tiles first (85f006e): 18 flops, at most 0.49 um from a tile of group 2.
+The lane, far below its groups' capacity, is not changed by it.
+
+The figures are the stages' own, worst setup at SS in func:
+
+=============  ==================================  ==================
+stage          run 040                             run 038
+=============  ==================================  ==================
+placement      -0.151 ns (TNS -0.255 ns)           -0.150 ns
+stitch         -0.096 ns (TNS -0.108 ns), shift    -0.136 ns, shift
+               the same                            -0.057 ns
+clock trees    -0.187 ns (TNS -17.6 ns), 13,288    -0.202 ns, 12,568
+               hold buffers                        hold buffers
+global route   -0.725 ns (TNS -370.7 ns), hold     -0.820 ns (TNS
+               -48 ps, overflow 153,680            -394.8 ns), 160,664
+=============  ==================================  ==================
+
+The worst path at global route runs from the core reset synchroniser in
+test control through epoch control's reset gating to its
+``keysw_direct_q`` registers, 1.13 ns of it over three trunk hops (570,
+205 and 184 ps) across the block:
+
+::
+
+  u_test_control/u_core_reset/sync_rst_n$_DFF_PN0_/CLK              826.8
+  wire12068/Y (BUFx16f_ASAP7_75t_L)                       37.9   1255.4
+  trunk7127/Y (BUFx16f_ASAP7_75t_L)                      570.2   1825.6
+  trunk7126/Y (BUFx16f_ASAP7_75t_L)                      204.7   2030.3
+  trunk7125/Y (BUFx16f_ASAP7_75t_L)                      184.4   2214.7
+  u_flit_path/u_epoch_control/keysw_direct_q[4]$_SDFF_PN0_/D    2383.6
+  slack (VIOLATED)                                               -724.9
+
+These are the one-cycle paths across the block that runs 032 and 033
+found and that need a register stage in the RTL. The detailed route
+followed on 14 threads.

@@ -111,3 +111,8 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 039,ide_lane,detailed route,,,,,,0,,df93784: 37 min on 8 threads beside the top's route
 039,ide_lane,eco,func,0.028,,0.005,,0,,df93784: the func pass on the shift pass's rerouted wires starts at +28.4 ps and resizes 19 cells
 039,ide_lane,sign-off,func,0.024,,0.0075,,,6281.7,df93784: SIGNOFF PASS with 27 checks and record; shift and capture +0.025 (runs/039-signoff-lane.txt)
+040,ide_lane,sign-off,func,0.024,,0.0075,,,6281.7,75697f7 with the lane laid out again from an empty build (inputs as at df93784): SIGNOFF PASS with 27 checks; every figure repeats run 039 (runs/040-signoff-lane.txt)
+040,surigao_ide,placement,func,-0.151,-0.255,,,,,2938af1 (key-switch order) on the 040 lanes; the placement stage's own figure
+040,surigao_ide,stitch,func,-0.096,-0.108,,,,,85f006e (group 1 gives 18 flops to group 2); the stitch stage's figure after its repair; shift the same
+040,surigao_ide,clock trees,func,-0.187,-17.598,0.004,,,,13288 hold buffers; every mode at once with the straps free
+040,surigao_ide,global route,func,-0.725,-370.703,-0.048,153680,,,worst core reset synchroniser to epoch control's keysw_direct_q over a 570 ps trunk hop
