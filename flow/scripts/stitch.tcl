@@ -149,7 +149,7 @@ for {set group 0} {$group < $groups} {incr group} {
         if {[dict exists $names [lindex $flop 0]]} continue
         set flop
     }]
-    utl::info FLW 37 "stagger group $group gives $excess flops to group $smallest, at most\
+    utl::info FLW 38 "stagger group $group gives $excess flops to group $smallest, at most\
         [format %.2f [lindex $moved end 3]] um from its tiles"
 }
 
