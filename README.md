@@ -17,83 +17,62 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 
 The design is not signed off. The lane is routed to GDS with its abstract
 and timing views (`make route-lane`), and `signoff run
-signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 039
-on df93784, gate-level runs included, on the lane synthesized from the
-repaired RTL and laid out from an empty build folder
-(`runs/039-lane-relayout-top-route.rst`). Its ports stand at least four M5
-tracks apart (specification, section 7.1). Run 036 rebuilt the lane with
-the stitch stage's func repair, and its sign-off failed slack by 18 ps: the
-repair stage after routing timed the nets that its slew buffers split with
-no wire. That stage now sizes on the extracted wires first, then buffers
-slews, and runs a shift pass and a func pass on the rerouted wires
-(`runs/037-lane-repair-on-wires.rst`). Run 032's lane, the one under the
-top's routed figures below, passed as well. Run 015's lane, with most ports two tracks
-apart, passed in runs 015 and 028. Its timing views are written with
-propagated clocks, so every arc carries the lane's clock insertion (run
-022).
+signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 040
+on 75697f7, gate-level runs included, on a lane laid out from an empty
+build folder that repeats run 039 (df93784) figure for figure
+(`runs/040-keysw-order-relayout.rst`). Its ports stand at least four M5
+tracks apart (specification, section 7.1). The repair stage after routing
+sizes on the extracted wires first, then buffers slews, and runs a shift
+pass and a func pass on the rerouted wires (run 037). The lane's timing
+views are written with propagated clocks, one corner and mode a session,
+and each corner's func and capture views are joined, so that the top times
+the lanes' scan pins on the test clocks (runs 022 and 035).
 
-The top is routed to GDS (`make route-top`) and far from closed. Run 033
-rebuilt it on the signed-off lane of a864012. Its placement now meets the
-cycle in func and mbist (-0.045 ns at SS, -0.238 ns in run 032): trunks in
-the routing strips get a repeater halfway between stations, and the
-front's 67 broadcast registers stand in the spine halfway to their
-farthest lane pin (`runs/033-top-broadcast-registers.rst`). Shift and
-capture read -2.27 ns there, because the lane views then timed the lanes'
-scan pins on `core_clk` only. The lane views are now joined from a func
-and a capture view of each corner, and the top's crossings between
-`core_clk` and the test clocks are bounded to one test period in shift and
-capture: run 035 meets both at +0.002 ns on the stitched top at placement
-(`make place-top`, `runs/035-top-test-modes-joined-views.rst`). Run 036
-meets the placement target in every mode at both levels on the stitched
-databases: the top reads -0.027 ns in func and mbist and +0.001 ns in shift
-and capture, the lane +0.001 ns in every mode. The scan_in paths are timed
-for hold only in func and mbist, where `scan_en` holds every SE pin low,
-and the stitch stages repair the loads that the chain wires add
-(`runs/036-scan-wires-func.rst`). Run 038 synthesized the top with the
-repairs of the egress tag path and the register ports and placed it on
-run 038's lanes: the stitched top misses the placement target at -0.136
-ns in func and mbist and -0.057 ns in shift and capture, over five
-endpoints on two wires across the block (epoch control's
-`in_close_flits` and the key expander's `hash_beat[26]`), and its global
-route reads -0.820 ns in func (run 036: -0.904 ns). It was not routed. The
-routed figures below are run 033's. Once routed, the one-cycle paths across the block
-still miss: func setup -1.158 ns at SS over 3,295 endpoints in sign-off
-(-1.18 ns in run 032), hold -27 ps at FF, with stripe trunk hops of 250
-to 320 ps and `core_clk` reaching the west column 100 to 160 ps after the
-east column at global route. Those paths need a register stage in the
-RTL. The detailed route left 5,585 violations after six passes (4,208 in
-run 032), 3,168 of them where the west column meets the spine. `core_clk`
-skew now meets its target (92.7 ps at SS, 74.2 ps at FF). The top's own IR
-check (`make check-ir-top`, each lane fed along its straps) passed at
-0.88% on VDD and 1.07% on VSS against 1.8% in run 030, on the grid of nine
-M8 and M9 strap pairs to each bump pitch; it was not rerun on run 033.
+The top is laid out from synthesis with every RTL repair in (the egress
+tag path, the register and key port acknowledge and the key-switch
+order), on run 040's lanes, and far from closed. Its placement reads
+-0.151 ns at SS in func, the stitched top -0.096 ns in func and shift, the
+clock trees -0.187 ns and the global route -0.725 ns with 153,680
+overflow (run 040; -0.820 ns in run 038). The worst paths are one-cycle
+paths across the block, from test control and the west column to epoch
+control and the east column, over trunk hops of 180 to 570 ps, and they
+need a register stage in the RTL. Run 040's detailed route on 14 threads
+ended its first pass at 101,110 violations (run 039: 99,336) and had not
+ended at this commit, so the routed figures below are older.
+
+The last top whose whole sign-off was read is run 033's (a864012 lane,
+before the repairs): func setup -1.158 ns at SS over 3,295 endpoints,
+hold -27 ps at FF, 5,585 routing violations, 3,168 of them where the west
+column meets the spine, and `core_clk` skew 92.7 ps at SS. Run 039 routed
+the repaired top of c4d2fe2 to 5,723 violations. Its sign-off read lock,
+structure, equiv, placement and grid passing, size open, and crossings
+failing on three groups with no entry (the register port's new output
+flop, `scan_in` into the lanes in func, the lanes' reset copies in
+capture). They have entries with their reasons now, and crossings passes
+17 of 17 items on run 040's stitched top. The top's own IR check (`make
+check-ir-top`, each lane fed along its straps) passed at 0.88% on VDD and
+1.07% on VSS in run 030 and was not rerun since.
 
 Two of sign-off's checks cannot judge the top as it stands, and stand in
 `signoff/pending` with a `tool:` reason. The ir check's solver feeds a
 hardened block's supply pin at the centre of each pin rectangle, so each
 lane's current enters the top's grid at twelve points on its centre line,
-and it read 6.25% on VDD there on run 030. `make check-ir-top`, the same
-solver with each lane fed along a cut copy of its straps, stands in. The
-drc check draws no LEF pins for the register files inside the lanes' GDS,
-as it does at the lane's own level, so the lanes' vias onto those pins
-break M4.W.3 at the top alone. The lane's own drc run, which draws them,
-judges those vias.
+and it read 6.26% on VDD there. `make check-ir-top`, the same solver with
+each lane fed along a cut copy of its straps, stands in. The drc check
+draws no LEF pins for the register files inside the lanes' GDS, as it does
+at the lane's own level, so the lanes' vias onto those pins break M4.W.3
+at the top alone. The lane's own drc run, which draws them, judges those
+vias.
 
-The repair stage after the detailed route (delay chains for the lanes'
-test clocks, hold buffers, sizing) stays out of the path to the final
-database. Its incremental global route now ends in 13 minutes, but its
-routing pass took run 030's violations past 61,000 before it was stopped.
-The delay chains are therefore counted on the trees and inserted ahead of
-global routing in the next top run, and the top's synthesis keeps each
-register word's name, so that the rtl check matches every register of the
-synthesized netlist, 14,009 of them by proof and 8 by its random runs (run
-031, taken to global route at -0.912 ns). The RTL is frozen
-(specification, section 1). The testbench passes every run, coverage is
-100% of lines and branches at both levels, and the top's mutant check
-passes with 26 of 30 caught, since the register-file models keep a count of
-the words that hold data and the bench requires it to be zero after
-test-mode entry, BIST exit and a core reset (a clear that skips words now
-fails). The top's cell count stays above its bar (`signoff/pending`).
+The top's repair stage after the detailed route (`make
+build/surigao_ide/5_5_eco.odb`, `flow/scripts/eco.tcl` at this commit)
+stays in the tree and out of the path to the final database, because its
+routing pass took run 030's violations past 61,000. The delay chains for
+the lanes' test clocks are counted on the trees and inserted ahead of
+global routing instead. The RTL is frozen (specification, section 1). The
+testbench passes every run, coverage is 100% of lines and branches at
+both levels, and the mutant checks pass (top 26 of 30, lane 28 of 30, run
+040). The top's cell count stays above its bar (`signoff/pending`).
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
@@ -113,13 +92,13 @@ typical-only timing views and are estimates.
 | flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 015, e9ccfe4 |
 | latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 015, e9ccfe4 |
 | testbench runs | all pass | 20 of 20 items of the top's bench, twelve runs, 38.7 s together under the flow's load (44 to 47 s in run 038) | 040, 75697f7 |
-| placement setup slack, SS, stitched | no worse than -0.050 ns in every mode, both levels | top -0.136 ns in func and mbist, -0.057 ns in shift and capture (not met); run 036: lane +0.001 ns in every mode, top -0.027 ns and +0.001 ns | 038, c4d2fe2; 036, 1678e2d |
+| placement setup slack, SS, stitched | no worse than -0.050 ns in every mode, both levels | top -0.096 ns in func and shift, the stitch stage's own figure (not met); run 038: -0.136 ns in func and mbist, -0.057 ns in shift and capture; run 036: lane +0.001 ns in every mode, top -0.027 ns and +0.001 ns | 040, 85f006e; 038, c4d2fe2; 036, 1678e2d |
 | lane setup slack, SS, routed | met in every mode | +0.024 ns in func and mbist, +0.025 ns in shift and capture | 039, df93784 |
 | lane hold, routed | met in every mode | +0.0075 ns (FF) | 039, df93784 |
 | lane IR drop | at most 0.6% per rail | 0.47% (VDD), 0.44% (VSS) | 039, df93784 |
 | lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.59% (slot 3, VDD) | 039, df93784 |
 | top shift IR drop, worst slot | at most 2.25% at 1.25 times its power (the top's share of 3%) | 1.46% (slot 3, VSS; lanes' pins 0.09%) | 030, 7b06655 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed and the figures recorded, on the lane synthesized from the repaired RTL (`runs/039-signoff-lane.txt`); run 036's lane failed slack at -0.018 ns | 039, df93784 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed and the figures recorded, on the lane laid out again from an empty build (`runs/040-signoff-lane.txt`; run 039 the same at df93784); run 036's lane failed slack at -0.018 ns | 040, 75697f7 |
 | lane cells | at most 52,000 (planned 26,000) | 46,029 synthesized (46,019 counted by sign-off), 51,645 in the final lane, `ROUND_UNITS` = 1 | 039, df93784 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 58,249 cells, buffers and ties aside (pending; 57,796 before the register arrays were mapped word by word, 50,419 in run 012); run 038's synthesis statistics, with the repairs, count 58,067 cells other than buffers and ties | 031, fe12ec8; 038, c4d2fe2 |
