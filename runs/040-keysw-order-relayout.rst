@@ -108,5 +108,24 @@ test control through epoch control's reset gating to its
   slack (VIOLATED)                                               -724.9
 
 These are the one-cycle paths across the block that runs 032 and 033
-found and that need a register stage in the RTL. The detailed route
-followed on 14 threads.
+found and that need a register stage in the RTL.
+
+The detailed route followed on 14 threads. Its first pass ended at
+101,110 violations in 45 min (run 039: 99,336), and its second pass was
+still running at this record's commit.
+
+Not run or not met
+------------------
+
+- The top's detailed route had not ended, so the top has no routed
+  figures, sign-off run or own checks from this run. The last whole
+  sign-off read on the top is run 033's.
+- A CI run (``.ci/run`` on a clean clone) started beside the detailed
+  route was stopped when the two together left no free memory (the router
+  holds 31 GB). The pieces that the changes touch ran on their own: ``make
+  bench`` at 75697f7 (both levels pass), the top's early sign-off on the
+  repaired netlist (lock, exceptions, constrained and sdc pass), and the
+  changed stitch stage on the lane's placed database, which gives run
+  039's chains and +0.9 ps.
+- The top misses its placement target (-0.096 ns against -0.050 ns) and
+  its global route reads -0.725 ns. Its cell count stays above its bar.
