@@ -110,16 +110,36 @@ test control through epoch control's reset gating to its
 These are the one-cycle paths across the block that runs 032 and 033
 found and that need a register stage in the RTL.
 
-The detailed route followed on 14 threads. Its first pass ended at
-101,110 violations in 45 min (run 039: 99,336), and its second pass was
-still running at this record's commit.
+The detailed route followed on 14 threads and ran its six passes in 3 h
+27 min. A CI run beside its second pass left the machine without free
+memory and slowed that pass to 1 h 45 min before it was stopped.
+
+=====  ==========  ==========
+pass   run 040     run 039
+=====  ==========  ==========
+0      101,110     99,336
+1      21,843      21,256
+2      18,294      18,729
+3      7,367       7,605
+4      6,364       6,383
+5      5,816       5,723
+=====  ==========  ==========
+
+1,986 of the 5,816 are shorts (M2 922, M4 578, M3 276, M6 159, M5 51),
+2,217 end-of-line keep-outs and 630 metal spacings. 3,975 markers stand in
+the spine (y = 101.5 to 112.5 um), 2,299 of them at x = 20 to 100 um,
+where the west column meets lane column 0, as in runs 032 to 039. The
+nets that they name most are ``lane_slot_in_ctr_in`` (411), the front's
+``ingress_beat`` (308), ``lane_hash_data`` (189) and ``lane_bank_data``
+(143). The repairs leave the routing problem where it was: the spine at
+the west column needs its own fix.
 
 Not run or not met
 ------------------
 
-- The top's detailed route had not ended, so the top has no routed
-  figures, sign-off run or own checks from this run. The last whole
-  sign-off read on the top is run 033's.
+- The top's final database was written after the detailed route, but
+  its sign-off and own checks were not run in this session. The last
+  whole sign-off read on the top is run 033's.
 - A CI run (``.ci/run`` on a clean clone) started beside the detailed
   route was stopped when the two together left no free memory (the router
   holds 31 GB). The pieces that the changes touch ran on their own: ``make

@@ -116,3 +116,4 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 040,surigao_ide,stitch,func,-0.096,-0.108,,,,,85f006e (group 1 gives 18 flops to group 2); the stitch stage's figure after its repair; shift the same
 040,surigao_ide,clock trees,func,-0.187,-17.598,0.004,,,,13288 hold buffers; every mode at once with the straps free
 040,surigao_ide,global route,func,-0.725,-370.703,-0.048,153680,,,worst core reset synchroniser to epoch control's keysw_direct_q over a 570 ps trunk hop
+040,surigao_ide,detailed route,,,,,,5816,,2938af1 on the 040 lanes: six passes in 3 h 27 min on 14 threads; 1986 shorts; 3975 markers in the spine

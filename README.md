@@ -36,9 +36,11 @@ clock trees -0.187 ns and the global route -0.725 ns with 153,680
 overflow (run 040; -0.820 ns in run 038). The worst paths are one-cycle
 paths across the block, from test control and the west column to epoch
 control and the east column, over trunk hops of 180 to 570 ps, and they
-need a register stage in the RTL. Run 040's detailed route on 14 threads
-ended its first pass at 101,110 violations (run 039: 99,336) and had not
-ended at this commit, so the routed figures below are older.
+need a register stage in the RTL. Run 040's detailed route left 5,816
+violations after six passes (run 039: 5,723), 1,986 of them shorts and
+3,975 in the spine, most where the west column meets lane column 0. The
+sign-off of this routed top was not run; the sign-off figures below are
+older.
 
 The last top whose whole sign-off was read is run 033's (a864012 lane,
 before the repairs): func setup -1.158 ns at SS over 3,295 endpoints,
