@@ -137,9 +137,16 @@ the west column needs its own fix.
 Not run or not met
 ------------------
 
-- The top's final database was written after the detailed route, but
-  its sign-off and own checks were not run in this session. The last
-  whole sign-off read on the top is run 033's.
+- Sign-off on the routed top started (``runs/040-signoff-top.txt``) and
+  read before the session ended: lock, structure, placement, equiv, grid,
+  crossings (17 of 17), power and macros pass; size open (58,335 cells
+  against 54,000), rtl open (407 registers behind base_select and
+  copy_entry, as in runs 032 and 033), ir open as its ``tool:`` row (6.25%
+  on VDD, 4.89% on VSS at the lanes' centre lines, unchanged), routing 4 of
+  34 items. Slack, clocks, electrical, lvs, corners, parasitics, sdc,
+  constrained, exceptions, levels and drc had not reported, and the top's
+  own checks were not run. The last whole sign-off read on the top is run
+  033's.
 - A CI run (``.ci/run`` on a clean clone) started beside the detailed
   route was stopped when the two together left no free memory (the router
   holds 31 GB). The pieces that the changes touch ran on their own: ``make

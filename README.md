@@ -38,9 +38,11 @@ paths across the block, from test control and the west column to epoch
 control and the east column, over trunk hops of 180 to 570 ps, and they
 need a register stage in the RTL. Run 040's detailed route left 5,816
 violations after six passes (run 039: 5,723), 1,986 of them shorts and
-3,975 in the spine, most where the west column meets lane column 0. The
-sign-off of this routed top was not run; the sign-off figures below are
-older.
+3,975 in the spine, most where the west column meets lane column 0. Its
+sign-off read lock, structure, placement, equiv, grid, crossings, power
+and macros passing and size, rtl, ir (`tool:`) and routing open before the
+session ended; slack and the rest were not run, so the timing figures
+below are older.
 
 The last top whose whole sign-off was read is run 033's (a864012 lane,
 before the repairs): func setup -1.158 ns at SS over 3,295 endpoints,
@@ -78,7 +80,7 @@ both levels, and the mutant checks pass (top 26 of 30, lane 28 of 30, run
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
-The picture is run 039's routed top (`make picture-top-routed`): the eight
+The picture is run 040's routed top (`make picture-top-routed`): the eight
 lanes as outlines, the spine between the lane rows, the channels between
 the lane columns, the routing strips along the south and north edges and
 the west and east columns, with M1 in blue and M4 in green.
