@@ -143,8 +143,13 @@ Not run or not met
   against 54,000), rtl open (407 registers behind base_select and
   copy_entry, as in runs 032 and 033), ir open as its ``tool:`` row (6.25%
   on VDD, 4.89% on VSS at the lanes' centre lines, unchanged), routing 4 of
-  34 items. Slack, clocks, electrical, lvs, corners, parasitics, sdc,
-  constrained, exceptions, levels and drc had not reported, and the top's
+  34 items, parasitics and corners pass, slack open (func setup -1.288 ns
+  at SS over 2,739 of 26,494 endpoints, worst the key expander's
+  load_state to epoch control's keysw_direct_q; hold -16 ps at SS and -51
+  ps at FF in the AAD unit; shift -0.983 ns at the key expander's
+  hash_beat; recovery -0.089 ns), electrical open (1,838 slew pins at SS).
+  Clocks, lvs, sdc, constrained, exceptions, levels and drc had not
+  reported, and the top's
   own checks were not run. The last whole sign-off read on the top is run
   033's.
 - A CI run (``.ci/run`` on a clean clone) started beside the detailed
