@@ -162,8 +162,13 @@ foreach port [all_inputs] {
     }
 }
 
-# Flops of each group from their test clock. Every other flop holds.
+# Flops of each group from their test clock. Every other flop holds. A
+# lane's output pin is timed on every test clock whose flops in the lane
+# reach it, since the lane's view joins its func and capture views, so it
+# may stand in several groups and toggles in each of their slots. Any other
+# register output in two groups stops the check.
 set flops [all_registers -edge_triggered -output_pins]
+set lane_names [lmap inst $lanes { $inst getName }]
 set seen [dict create]
 set group_outputs [dict create]
 foreach group {0 1 2 3} {
@@ -173,6 +178,10 @@ foreach group {0 1 2 3} {
     }
     foreach pin [dict get $group_outputs $group] {
         set name [get_full_name $pin]
+        set owner [file dirname $name]
+        if {$owner in $lane_names} {
+            continue
+        }
         if {[dict exists $seen $name]} {
             utl::error FLW 67 "$name is in groups [dict get $seen $name] and $group"
         }
