@@ -134,30 +134,114 @@ nets that they name most are ``lane_slot_in_ctr_in`` (411), the front's
 (143). The repairs leave the routing problem where it was: the spine at
 the west column needs its own fix.
 
+Sign-off of the routed top
+--------------------------
+
+Sign-off on the routed top ran in two parts on the same build folder.
+The first (tree c605f55, ``runs/040-signoff-top.txt``) read lock,
+structure, placement, equiv, grid, crossings (17 of 17), power, macros,
+parasitics and corners passing; size open (58,335 cells against 54,000);
+rtl open (407 of 13,339 registers behind base_select and copy_entry, as in
+runs 032 and 033); ir open as its ``tool:`` row (6.252% on VDD at
+u_lane_2's centre line, 4.885% on VSS at u_lane_0's, run again and
+unchanged); routing 4 of 34 items (5,804 markers, 1,998 shorts, 0 of
+100,226 nets open); slack open (func setup -1.288 ns at SS over 2,739 of
+26,494 endpoints, worst the key expander's load_state to epoch control's
+``keysw_direct_q``; hold -16 ps at SS and -51 ps at FF in the AAD unit;
+shift -0.983 ns at the key expander's hash_beat; recovery -0.089 ns);
+electrical open (1,838 slew pins at SS, worst the front's
+spine_close_count[57] at 1.522 ns).
+
+The rest ran at f06eff2, where no input of the layout had changed
+(``--only clocks,lvs,sdc,constrained,exceptions,levels -j 6`` and
+``--only drc -j 3``, each with its own ``--out``):
+
+==========  ======  ==========================================================
+check       status  reading
+==========  ======  ==========================================================
+clocks      open    46 of 50 items: 3 of 13,314 clock pins over the 60 ps
+                    slew limit at TT in every mode (78.0 ps at the key
+                    expander's g_bank_column[1] register); port skew passes
+                    in every mode and corner (core_clk 37.6 ps at SS against
+                    50 ps; run 033: 52.96 ps)
+lvs         open    338 shorts (VDD to VSS among them), 0 of 100,228 nets open
+                    (run 033: 319 shorts)
+sdc         pass    43 of 43 items
+constrained pass    33 of 33 items
+exceptions  pass    3 of 3 items; the five multicycle and false paths inside
+                    one clock need the project's proof or assertion, as before
+levels      pass    the lane's sign-off report says PASS
+drc         open    15 of 18 items on 383 of 1,914 windows: M4.W.3 5,483
+                    markers and 889 markers in 14 other items (M4.S.2 316,
+                    M4.AUX.3 184, M4.S.1 168, V4 spacing 73, M5.S.2 62, M6.S.2
+                    34 and fewer on M3, M5, M6 and V3 to V6)
+==========  ======  ==========================================================
+
+Of the 889 markers outside M4.W.3, 645 lie in the spine (406 of them at x
+below 100 um, where the west column meets lane column 0) and 202 beside
+the west edge's flit pins (x below 12 um): the places of the detailed
+route's violations. Every one of the 5,483 M4.W.3 markers lies within
+0.108 um of the centre of one of the lanes' M4 to M5 vias onto the
+register files' supply pins (3,530 in each lane, placed in each lane's
+orientation), traced by a short odb and Python script outside the tree,
+so the ``tool:`` row's reason holds on run 040 as it did on run 030.
+
+The project's own checks on the final top (``make -k -o
+build/ide_lane/stitch.sha -o build/surigao_ide/stitch.sha`` with the
+targets below; the ``-o`` keeps make from stitching again for the message
+number that 18b7dfc changed in the stitch script, and every other stage's
+input digest was compared and found unchanged):
+
+======================  ======  ==============================================
+check                   status  reading
+======================  ======  ==============================================
+check-targets-top       fail    core_clk skew 104.3 ps at SS over 13,274 sinks
+                                against 100 ps (front column 1's text register
+                                at 727.0 ps to the tag combiner's egress
+                                stream_ids at 831.3 ps), 97.3 ps at FF; every
+                                stagger group 98.3 ps or less at SS and 93.9
+                                ps or less at FF; hold buffers 6.0%, SLVT 0%;
+                                channels 11.664 um, spine 10.592 um, lane grid,
+                                orientation, tracks, pin sides, layers and
+                                power sources pass
+check-ir-top            pass    0.96% on VDD and 1.14% on VSS at 719.0 mW
+                                (lanes' pins 0.41% and 0.38%), against 1.8%
+check-shift-ir-top      pass    after f06eff2: worst 1.54% (slot 1, VSS)
+                                against 2.25%; before it the check stopped
+                                with FLW-0067, because the lane's joined view
+                                times a lane output such as bank_ready on
+                                several test clocks
+check-cones-top         pass    no key bit reaches a scan flop or an output
+                                outside the stops
+scan chain description  pass    160 chains, 9,263 top flops, eight lanes of
+                                16 chains; top chains of at most 400 flops
+                                (``doc/scan_chains_top.rst``, 15738e9)
+sim-top-final           pass    four-state run, and the scan shift run of 160
+                                chains over 464 shift cycles
+flat-timing             fail    func setup -1.288 ns and hold -30 ps at SS,
+                                -0.928 ns and -51 ps at FF; shift -0.983 ns
+                                and -1.4 ps at SS, -0.518 ns and -34 ps at FF;
+                                capture -0.983 ns and -44 ps at SS, -0.518 ns
+                                and -55 ps at FF; mbist as func
+======================  ======  ==============================================
+
+So the top with every repair reads as run 033's did, with fewer misses
+in clocks (port skew now met) and the same kinds elsewhere: one-cycle
+paths across the block, the routing where the west column meets the
+spine, and the cell count.
+
 Not run or not met
 ------------------
 
-- Sign-off on the routed top started (``runs/040-signoff-top.txt``) and
-  read before the session ended: lock, structure, placement, equiv, grid,
-  crossings (17 of 17), power and macros pass; size open (58,335 cells
-  against 54,000), rtl open (407 registers behind base_select and
-  copy_entry, as in runs 032 and 033), ir open as its ``tool:`` row (6.25%
-  on VDD, 4.89% on VSS at the lanes' centre lines, unchanged), routing 4 of
-  34 items, parasitics and corners pass, slack open (func setup -1.288 ns
-  at SS over 2,739 of 26,494 endpoints, worst the key expander's
-  load_state to epoch control's keysw_direct_q; hold -16 ps at SS and -51
-  ps at FF in the AAD unit; shift -0.983 ns at the key expander's
-  hash_beat; recovery -0.089 ns), electrical open (1,838 slew pins at SS).
-  Clocks, lvs, sdc, constrained, exceptions, levels and drc had not
-  reported, and the top's
-  own checks were not run. The last whole sign-off read on the top is run
-  033's.
+- Every sign-off check of the top has now run on its final database
+  (above); the top is not signed off. Its open items stand in
+  ``signoff/pending`` with run 040's figures.
 - A CI run (``.ci/run`` on a clean clone) started beside the detailed
   route was stopped when the two together left no free memory (the router
-  holds 31 GB). The pieces that the changes touch ran on their own: ``make
-  bench`` at 75697f7 (both levels pass), the top's early sign-off on the
-  repaired netlist (lock, exceptions, constrained and sdc pass), and the
-  changed stitch stage on the lane's placed database, which gives run
-  039's chains and +0.9 ps.
+  holds 31 GB). CI then ran on c3e0a4a and passed in 1,281 s, and on a
+  clean clone of f06eff2 with an empty HOME it passed again, 8 steps in
+  23 min.
+- The top's ``core_clk`` skew reads 104.3 ps at SS against 100 ps (own
+  check); run 033's top read 92.7 ps.
 - The top misses its placement target (-0.096 ns against -0.050 ns) and
   its global route reads -0.725 ns. Its cell count stays above its bar.

@@ -117,3 +117,4 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 040,surigao_ide,clock trees,func,-0.187,-17.598,0.004,,,,13288 hold buffers; every mode at once with the straps free
 040,surigao_ide,global route,func,-0.725,-370.703,-0.048,153680,,,worst core reset synchroniser to epoch control's keysw_direct_q over a 570 ps trunk hop
 040,surigao_ide,detailed route,,,,,,5816,,2938af1 on the 040 lanes: six passes in 3 h 27 min on 14 threads; 1986 shorts; 3975 markers in the spine
+040,surigao_ide,sign-off,func,-1.288,-744.8,-0.051,,5804,,2938af1 on the 040 lanes: every check run (c605f55 and f06eff2); pass lock structure placement equiv grid crossings power macros parasitics corners sdc constrained exceptions levels; open size rtl ir (tool) routing (1998 shorts) slack electrical (1838) clocks (3 TT slew pins) lvs (338 shorts) drc (5483 M4.W.3 tool and 889 others)
