@@ -172,7 +172,8 @@ flits. No data flit carries the epoch number and key set of an earlier
 epoch of its stream whose MAC flit is still to come.
 
 A key switch of a downstream stream is requested through ``KEY_SWITCH``
-and is taken once the pending set is loaded, at the stream's next close,
+and is taken once the pending set is loaded and no key-switch flit of the
+stream waits to enter the output queue, at the stream's next close,
 or at the next ingress MAC flit if the stream has no open epoch and no tag
 waiting. No tag waiting means that no MAC flit of the stream is held in a
 tag register, and one in the output queue counts as sent. The engine then

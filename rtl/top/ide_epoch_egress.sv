@@ -205,11 +205,15 @@ module ide_epoch_egress (
   assign closing_second = hold_second ? 8'h00 : oldest_second;
 
   // The two oldest epochs close, and a requested switch is taken at the
-  // stream's close. A stream with no open epoch switches at once, but only
-  // with no MAC or key-switch flit left to send, because its key-switch flit
-  // must not overtake one. A closed stream has none waiting either when its
-  // close takes no tag pair, since its epoch would otherwise have been held.
-  assign switch_ready = switch_request & key_out_pend_valid & ~key_load_busy_out;
+  // stream's close. A switch waits while the stream still has a key-switch
+  // flit to send, because the reassembly holds one such flit a stream. The
+  // pending bit reaches this point at most four cycles after the request,
+  // and closes are at least seven cycles apart. A stream with no open epoch
+  // switches at once, but only with no MAC flit left to send either, because
+  // its key-switch flit must not overtake one. A closed stream has none
+  // waiting when its close takes no tag pair, since its epoch would
+  // otherwise have been held.
+  assign switch_ready = switch_request & key_out_pend_valid & ~key_load_busy_out & ~keysw_pending;
   assign direct       = switch_ready & ~open & idle;
 
   assign close_valid_0 = decode_close & |closing_first;
