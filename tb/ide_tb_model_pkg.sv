@@ -266,9 +266,18 @@ package ide_tb_model_pkg;
     key_t        pending_key;
     bit          pending_valid;
     bit          switch_expected;
+    bit          switch_set;
     bit          switched_by_data;
     longint      switch_armed;
     int          switch_due;
+
+    // A switch requested, or a key loaded, after the oldest switch was taken
+    // and before its key-switch flit was seen
+    bit          next_switch_expected;
+    longint      next_switch_armed;
+    bit          next_loaded;
+    key_t        next_key;
+    bit          next_key_valid;
     egress_epoch open [$];
     int          pending_drops;
     longint      retired;
@@ -298,6 +307,7 @@ package ide_tb_model_pkg;
       switched_by_data  = 0;
       switch_armed      = -1;
       switch_due        = -1;
+      forget_next_switch();
       pending_drops     = 0;
       poison_next       = 0;
       last_serial       = -1;
@@ -309,6 +319,64 @@ package ide_tb_model_pkg;
 
     function void forget_epochs();
       open.delete();
+    endfunction
+
+    function void forget_next_switch();
+      next_switch_expected = 0;
+      next_switch_armed    = -1;
+      next_loaded          = 0;
+      next_key_valid       = 0;
+    endfunction
+
+    // Taken at a close that had to take it, or shown by data flits
+    function bit switch_taken();
+      return switch_expected && (switched_by_data || switch_due >= 0);
+    endfunction
+
+    // A request while the oldest switch waits for its key-switch flit is a second switch
+    function void note_request();
+      if (switch_taken()) begin
+        next_switch_expected = 1;
+      end else if (!switch_expected) begin
+        switch_expected = 1;
+        switch_set      = !set;
+      end
+    endfunction
+
+    function void note_request_done(longint acknowledged);
+      if (next_switch_expected) begin
+        if (next_key_valid)
+          next_switch_armed = acknowledged;
+      end else if (pending_valid) begin
+        switch_armed = acknowledged;
+      end
+    endfunction
+
+    // A load after the oldest switch was taken fills the set that it retired
+    function void note_load(key_t key);
+      if (switch_taken()) begin
+        next_loaded       = 1;
+        next_key          = key;
+        next_key_valid    = 0;
+        next_switch_armed = -1;
+      end else begin
+        pending_key   = key;
+        pending_valid = 0;
+        switch_armed  = -1;
+        switch_due    = -1;
+      end
+    endfunction
+
+    function void note_loaded(longint now, bit lone);
+      if (next_loaded) begin
+        next_key_valid = 1;
+        if (lone && next_switch_expected && next_switch_armed < 0)
+          next_switch_armed = now;
+      end else begin
+        pending_valid = 1;
+        if (lone && switch_expected && switch_armed < 0)
+          switch_armed = now;
+      end
     endfunction
 
     function int live_epochs();
@@ -431,6 +499,7 @@ package ide_tb_model_pkg;
       logic [1:0]   number    = flit[7:6];
       int           position;
       int           index     = -1;
+      int           skipped   = 0;
       logic [63:0]  count;
       schedule_t    schedule;
 
@@ -450,16 +519,21 @@ package ide_tb_model_pkg;
         if (state.keyed && epoch_set == state.set) begin
           count    = state.next_count;
           schedule = state.schedule;
-          if (count[1:0] != number)
-            return 0;
         end else if (state.switch_expected && epoch_set != state.set && !state.switched_by_data) begin
           count    = '0;
           schedule = expand_key(state.pending_key);
-          if (number != 2'd0)
-            return 0;
         end else begin
           return 0;
         end
+
+        // An epoch whose flits were all lost at the output queue may have been
+        // closed without a MAC flit, so each lost flit can account for one number
+        while (count[1:0] != number && pairs_may_fill && skipped < state.pending_drops) begin
+          count++;
+          skipped++;
+        end
+        if (count[1:0] != number)
+          return 0;
         index = index_of(flit, plain, schedule, count, 0, state.pending_drops);
         if (index < 0)
           return 0;
@@ -470,6 +544,10 @@ package ide_tb_model_pkg;
         if (record != null) begin
           state.open.delete(position);
           state.lost_tags++;
+          state.poison_next = 1;
+        end
+        if (skipped > 0) begin
+          state.lost_tags  += skipped;
           state.poison_next = 1;
         end
         record              = new();
@@ -669,6 +747,9 @@ package ide_tb_model_pkg;
         fail($sformatf("stream %0d key-switch flit with no switch requested", stream));
         return;
       end
+      if (new_set != state.switch_set)
+        fail($sformatf("stream %0d key-switch flit names set %0d, but the oldest switch still expected makes set %0d current",
+                       stream, new_set, state.switch_set));
 
       if (state.switched_by_data) begin
         if (new_set != state.set)
@@ -700,6 +781,21 @@ package ide_tb_model_pkg;
       state.switch_armed     = -1;
       state.switch_due       = -1;
       state.switches++;
+
+      // The next switch becomes the oldest. The engine takes it only once this
+      // flit has entered the output queue, so the first close after the flit
+      // has been seen must take it.
+      if (state.next_loaded) begin
+        state.pending_key   = state.next_key;
+        state.pending_valid = state.next_key_valid;
+      end
+      if (state.next_switch_expected) begin
+        state.switch_expected = 1;
+        state.switch_set      = !new_set;
+        if (state.next_switch_armed >= 0)
+          state.switch_armed = state.next_switch_armed > cycle ? state.next_switch_armed : cycle;
+      end
+      state.forget_next_switch();
     endfunction
   endclass
 

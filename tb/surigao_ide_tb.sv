@@ -224,6 +224,8 @@ module surigao_ide_tb;
   longint         mac_out_cycles [$];
   longint         mac_out_last    [8];
   longint         switch_out_last [8];
+  int             watched_stream = -1;
+  logic [15:0]    watched_headers [$];
   int             ready_mode;
   int             ready_transfers;
   int             ready_stall;
@@ -299,6 +301,8 @@ module surigao_ide_tb;
         end
         if (flit_out_data[1:0] == FLIT_SWITCH)
           switch_out_last[flit_out_stream] = core_cycle;
+        if (flit_out_data[1:0] != FLIT_DATA && int'(flit_out_stream) == watched_stream)
+          watched_headers.push_back(flit_out_data[15:0]);
         if (trace && flit_out_data[1:0] != FLIT_DATA)
           $display("TRACE cycle %0d out stream %0d: %s", core_cycle, flit_out_stream, describe(flit_out_data));
         board.observe(flit_out_data, flit_out_stream, core_cycle);
@@ -594,10 +598,7 @@ module surigao_ide_tb;
       ingress.pending_valid = 0;
       ingress.load_busy     = 1;
     end else begin
-      crossbar.streams[stream].pending_key   = key;
-      crossbar.streams[stream].pending_valid = 0;
-      crossbar.streams[stream].switch_armed  = -1;
-      crossbar.streams[stream].switch_due    = -1;
+      crossbar.streams[stream].note_load(key);
     end
   endtask
 
@@ -638,11 +639,8 @@ module surigao_ide_tb;
       ingress.load_busy     = 0;
     end
     for (int s = 0; s < 8; s++)
-      if (streams[s]) begin
-        crossbar.streams[s].pending_valid = 1;
-        if ($onehot(streams) && crossbar.streams[s].switch_expected && crossbar.streams[s].switch_armed < 0)
-          crossbar.streams[s].switch_armed = core_cycle;
-      end
+      if (streams[s])
+        crossbar.streams[s].note_loaded(core_cycle, $onehot(streams));
   endtask
 
   // The write is carried out before its acknowledge, so a lone switch with its
@@ -650,11 +648,11 @@ module surigao_ide_tb;
   task automatic request_switch(input logic [7:0] streams);
     for (int s = 0; s < 8; s++)
       if (streams[s])
-        crossbar.streams[s].switch_expected = 1;
+        crossbar.streams[s].note_request();
     reg_write_word(REG_KEY_SWITCH, {24'h0, streams});
     for (int s = 0; s < 8; s++)
-      if (streams[s] && $onehot(streams) && crossbar.streams[s].pending_valid)
-        crossbar.streams[s].switch_armed = last_ack_cycle;
+      if (streams[s] && $onehot(streams))
+        crossbar.streams[s].note_request_done(last_ack_cycle);
     if (trace)
       $display("TRACE cycles %0d to %0d KEY_SWITCH write %b", last_req_cycle, last_ack_cycle, streams);
   endtask
@@ -837,6 +835,9 @@ module surigao_ide_tb;
   // Set while the output queue may overflow
   bit output_drops_allowed;
 
+  // Set while flit_out_ready holds the output queue full, so every data flit is lost there
+  bit output_full;
+
   // Egress epochs as the engine opens and closes them, for the time of key
   // switches. A stream that a flit may or may not have reached is left out.
   bit     close_model_open      [8];
@@ -922,10 +923,14 @@ module surigao_ide_tb;
     entry.in_cycle     = sampled;
     entry.close_serial = $onehot(entry.streams) && !entry.may_drop_route && entry.poison == POISON_NO ?
                          close_serial_of(first_stream(entry.streams)) : -1;
-    if (entry.streams == 0)
+    if (entry.streams == 0) begin
       board.drop_route++;
-    else
+    end else if (output_full) begin
+      board.drop_output++;
+      crossbar.note_output_drop(first_stream(entry.streams));
+    end else begin
       board.expect_data(entry);
+    end
     note_open(entry);
   endtask
 
@@ -3090,6 +3095,117 @@ module surigao_ide_tb;
     crossbar.pairs_may_fill = 0;
   endtask
 
+  // SECOND_SWITCH: flit_out_ready holds the output queue full, so both tag
+  // pairs stay taken, and stream 2 switches at a close without a pair. More
+  // than 2,048 cycles later its retired set takes a new key, and a second
+  // request and a second close without a pair come while the first
+  // key-switch flit still waits. Stream 2 must send both key-switch flits in
+  // order, each ahead of every MAC flit under its set, and its later epochs
+  // must check under the second key.
+  task automatic case_second_switch();
+    egress_stream state = crossbar.streams[2];
+    bit           first_set;
+    bit           second_set;
+    int           switches = 0;
+    int           checked  = 0;
+
+    phase("SECOND_SWITCH: second switch of stream 2 while its first key-switch flit waits");
+    load_key(0, 2, random_key());
+    wait_keys_loaded(0, 8'h04);
+    first_set      = !state.set;
+    second_set     = state.set;
+    watched_stream = 2;
+    watched_headers.delete();
+    crossbar.pairs_may_fill = 1;
+
+    // Pair 0, whose data flits stay in the output queue
+    fill_to(EPOCH_MIN - 2);
+    send_to(7);
+    send_to(4);
+    send_mac();
+    ready_transfers = 0;
+    ready_mode      = READY_COUNT;
+    output_full     = 1;
+
+    // Pair 1
+    send_to(5);
+    send_to(6);
+    fill_to(EPOCH_MIN);
+    send_mac();
+
+    // Streams 2 and 3 close without a MAC flit, and stream 2 switches
+    send_to(2);
+    send_to(3);
+    fork
+      fill_to(EPOCH_MIN);
+      begin
+        while (ingress.open_flits() < EPOCH_MIN - 12)
+          @(negedge core_clk);
+        request_switch(8'h04);
+      end
+    join
+    send_mac();
+
+    // Load into the retired set after the guard time, and the second request
+    wait_cycles(2100);
+    load_key(0, 2, random_key());
+    wait_keys_loaded(0, 8'h04);
+    request_switch(8'h04);
+
+    // Streams 2 and 3 close again without a MAC flit
+    send_to(2);
+    send_to(3);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    wait_cycles($urandom_range(100, 200));
+    output_full = 0;
+    ready_mode  = READY_HIGH;
+    settle();
+
+    // Stream 2's next close takes the second switch, and two epochs follow under its key
+    send_to(2);
+    send_to(3);
+    fill_to(EPOCH_MIN);
+    send_mac();
+    for (int n = 0; n < 2; n++) begin
+      send_to(2, 3);
+      fill_to(EPOCH_MIN);
+      send_mac();
+    end
+    wait_cycles(TAG_BOUND);
+    settle();
+
+    // Stream 2 has no MAC flit under its old set in this case, so every MAC
+    // flit under the second set must follow the second key-switch flit
+    foreach (watched_headers[i]) begin
+      logic [15:0] header = watched_headers[i];
+
+      if (header[1:0] == FLIT_SWITCH) begin
+        if (switches < 2 && header[9] != (switches == 0 ? first_set : second_set))
+          fail($sformatf("SECOND_SWITCH: stream 2 key-switch flit %0d names set %0d, expected %0d", switches + 1,
+                         header[9], switches == 0 ? first_set : second_set));
+        switches++;
+      end else if (header[9] == first_set ? switches < 1 : switches < 2) begin
+        fail($sformatf("SECOND_SWITCH: stream 2 MAC flit under set %0d left ahead of the key-switch flit to that set",
+                       header[9]));
+      end else if (header[9] == second_set && !header[8]) begin
+        checked++;
+      end
+    end
+    if (switches != 2)
+      fail($sformatf("SECOND_SWITCH: stream 2 sent %0d key-switch flits, expected one to set %0d and then one to set %0d",
+                     switches, first_set, second_set));
+    if (checked != 2)
+      fail($sformatf("SECOND_SWITCH: stream 2 sent %0d good MAC flits under the second key, expected 2", checked));
+    if (state.switch_expected || state.set != second_set || state.receiver_set != second_set)
+      fail($sformatf("SECOND_SWITCH: stream 2 left in set %0d, receiver in set %0d, switch still expected %0d",
+                     state.set, state.receiver_set, state.switch_expected));
+
+    watched_stream = -1;
+    close_epochs();
+    crossbar.pairs_may_fill = 0;
+  endtask
+
   task automatic test_tag_pairs();
     plan_routes(8);
     write_routes();
@@ -3116,6 +3232,9 @@ module surigao_ide_tb;
     check_counters("after the pair case");
 
     case_keysw_before_next_mac();
+    check_counters("after KEYSW_BEFORE_NEXT_MAC");
+
+    case_second_switch();
     check_counters("end of tag pairs");
   endtask
 
