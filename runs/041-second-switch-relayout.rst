@@ -1,0 +1,107 @@
+Run 041: the second key switch repair, and the top laid out again
+=================================================================
+
+Question
+--------
+
+The reassembly keeps one key-switch flit without a MAC flit per stream.
+Under backpressure a stream could take a second switch at a close without
+a tag pair while the first one's key-switch flit still waited for the
+output queue. The second request merged with the first and overwrote its
+key set, so only one key-switch flit left, naming the second set, and the
+reassembly's own check (no such request for a stream with a switch
+pending) failed. Does the repaired top still read as run 040's did?
+
+Repair and test
+---------------
+
+==========  ==============================================================
+commit      change
+==========  ==============================================================
+62beda6     epoch control takes a switch, at a close or at an ingress MAC
+            flit, only while the stream has no key-switch flit waiting to
+            enter the output queue; interface 4.2 says so
+b27494e     the bench's stream model follows a second switch of a stream
+            requested or loaded before the first one's key-switch flit is
+            seen, each with its own key and set, and the ``tag_pairs`` run
+            gets the case of the failing input (SECOND_SWITCH)
+==========  ==============================================================
+
+The pending bit reaches epoch control at most four cycles after the
+request, and closes are at least seven cycles apart, so the one rule
+covers both switch paths. The second switch is now taken at the stream's
+first close after its first key-switch flit has entered the output queue.
+On the RTL before the repair (the egress epoch control of 229e51a) the
+case stops on the reassembly's check five cycles after the second close,
+on every seed tried (1 to 8, 11 and 23). With the checks off the bench
+reports the merged flit:
+
+::
+
+  MISMATCH cycle 31546: stream 2 key-switch flit names set 1, but the oldest switch still expected makes set 0 current
+  MISMATCH cycle 34258: SECOND_SWITCH: stream 2 sent 1 key-switch flits, expected one to set 0 and then one to set 1
+  BENCH FAIL 18 mismatches
+
+With the repair both key-switch flits leave in order (seed 1):
+
+::
+
+  TRACE cycle 31546 out stream 2: type 2 tag 0 epoch 0 poison 0 set 0 ...
+  TRACE cycle 32622 out stream 2: type 1 tag 0 epoch 1 poison 1 set 0 ...
+  TRACE cycle 32624 out stream 2: type 2 tag 0 epoch 0 poison 0 set 1 ...
+  TRACE cycle 32955 out stream 2: type 1 tag 0 epoch 0 poison 0 set 1 ...
+
+Every one of the twelve runs passes on 62beda6 with seeds 1 to 8, 11 and
+23. Two changes to the model go with the case and loosen it where noted
+below: data flits sent while the output queue is known to be full count
+as output drops at once, and, only while the tag pairs may fill, a new
+egress epoch may skip one epoch number for each such lost flit, which
+counts as a lost tag and requires the stream's next MAC flit to be
+poisoned.
+
+Lane
+----
+
+The lane's RTL and scripts are unchanged, so run 040's lane, its abstract
+and its timing views serve the top. The first start of the top's flow
+(at 62beda6) reran the lane's extraction, because that rule compares the
+extraction script by date and the checkout is new, and then its first
+repair stage, which gave a database of the same size as run 040's. It
+was stopped there, and the top was taken on with every lane file held
+(``make -o`` on each file in the lane's build folder).
+
+Top
+---
+
+``make route-top`` took the top from synthesis (62beda6, run 040's
+lanes). The figures are the stages' own, worst setup at SS in func:
+
+=============  ==================================  ==================
+stage          run 041                             run 040
+=============  ==================================  ==================
+placement      -0.216 ns (TNS -0.653 ns)           -0.151 ns
+stitch         -0.208 ns (TNS -0.641 ns), shift    -0.096 ns, shift
+               +0.4 ps                             the same
+clock trees    -0.294 ns (TNS -24.0 ns), 12,939    -0.187 ns, 13,288
+               hold buffers                        hold buffers
+global route   -0.713 ns (TNS -356.4 ns), hold     -0.725 ns (TNS
+               -57 ps, overflow 164,272            -370.7 ns), 153,680
+=============  ==================================  ==================
+
+The worst path at global route runs from the reassembly's ``mac_sent``
+register in the east column to epoch control's MAC flit count in the
+west, 0.94 ns of it over four trunk hops:
+
+::
+
+  u_flit_path/u_reassembly/mac_sent$_SDFF_PN0_/CLK                  846.4
+  u_flit_path/u_epoch_control/u_egress/trunk6432/Y       631.5   1630.7
+  u_flit_path/u_epoch_control/u_egress/trunk6431/Y       157.4   1788.1
+  u_flit_path/u_epoch_control/u_egress/trunk6430/Y       161.0   1949.1
+  u_flit_path/u_epoch_control/u_egress/trunk6429/Y       156.0   2105.1
+  u_flit_path/u_epoch_control/u_egress/waiting[2][1]$_DFFE_PP_/D  2344.8
+  slack (VIOLATED)                                                -713.3
+
+It is one of the one-cycle paths across the block that runs 032 to 040
+found and that need a register stage in the RTL. The ``keysw_direct_q``
+registers of run 040's worst path follow at -702 ps.
