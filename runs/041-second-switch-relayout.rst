@@ -52,7 +52,11 @@ With the repair both key-switch flits leave in order (seed 1):
   TRACE cycle 32955 out stream 2: type 1 tag 0 epoch 0 poison 0 set 1 ...
 
 Every one of the twelve runs passes on 62beda6 with seeds 1 to 8, 11 and
-23. Two changes to the model go with the case and loosen it where noted
+23. The top's bench, coverage and mutants checks of sign-off (``--only
+lock,design,bench,coverage,mutants -j 2`` at b27494e, beside the detailed
+route) pass: 20 of 20 items, 9,143 Mb/s and 37 cycles, 100% of lines and
+branches, mutants 26 of 30 (19 of 20 in control logic), as in run 040.
+The ``tag_pairs`` run grows from 27,148 to 34,564 cycles. Two changes to the model go with the case and loosen it where noted
 below: data flits sent while the output queue is known to be full count
 as output drops at once, and, only while the tag pairs may fill, a new
 egress epoch may skip one epoch number for each such lost flit, which
