@@ -109,3 +109,25 @@ west, 0.94 ns of it over four trunk hops:
 It is one of the one-cycle paths across the block that runs 032 to 040
 found and that need a register stage in the RTL. The ``keysw_direct_q``
 registers of run 040's worst path follow at -702 ps.
+
+The detailed route followed on 14 threads and ran its six passes in 2 h
+46 min, with only the bench checks beside it, at a peak of 31.9 GB.
+
+=====  ==========  ==========
+pass   run 041     run 040
+=====  ==========  ==========
+0      107,010     101,110
+1      23,580      21,843
+2      20,110      18,294
+3      8,601       7,367
+4      6,719       6,364
+5      6,139       5,816
+=====  ==========  ==========
+
+2,232 of the 6,139 are shorts (M2 1,044, M4 658, M3 337, M6 137, M5 51,
+M7 5), with 71 cut shorts, 2,254 end-of-line keep-outs and 673 metal
+spacings. 3,810 markers stand in the spine (y = 101.5 to 112.5 um), 2,571
+of them at x = 20 to 100 um, where the west column meets lane column 0, as
+in runs 032 to 040. The nets that they name most are again
+``lane_slot_in_ctr_in`` (466), the front's ``ingress_beat`` (260) and
+``lane_bank_data`` (218).
