@@ -131,3 +131,71 @@ of them at x = 20 to 100 um, where the west column meets lane column 0, as
 in runs 032 to 040. The nets that they name most are again
 ``lane_slot_in_ctr_in`` (466), the front's ``ingress_beat`` (260) and
 ``lane_bank_data`` (218).
+
+Sign-off of the routed top
+--------------------------
+
+Sign-off ran on run 041's final top from tree 92cb05b in four parts side
+by side, each with its own ``--out`` (the first part's checks at ``-j 4``,
+clocks at ``-j 4``, drc at ``-j 5``, lvs and routing at ``-j 2``):
+
+==========  ======  ==========================================================
+check       status  reading
+==========  ======  ==========================================================
+lock        pass
+structure   pass    7 of 7 items
+placement   pass    4 of 4 items
+equiv       pass    6 of 6 items
+grid        pass    7 of 7 items
+macros      pass    7 of 7 items
+power       pass    4 of 4 items
+parasitics  pass    3 of 3 items
+corners     pass    17 of 17 items
+clocks      pass    every clock pin within its slew limit and port skew met
+                    in every mode and corner; the check failed only on the
+                    pending row with no miss under it, now removed (run 040:
+                    3 clock pins over the limit at TT)
+size        open    58,482 cells against 54,000 (run 040: 58,335)
+crossings   open    16 of 17 items: chains 137 and 152 end on the register
+                    port's request synchroniser's first stages, which then
+                    also drive ``scan_out`` in capture (new row in
+                    ``signoff/pending``)
+rtl         open    407 of 13,339 registers, as in run 040
+ir          open    ``tool:`` row, 6.2519% on VDD and 4.8853% on VSS at the
+                    lanes' centre lines, unchanged
+slack       open    59 of 84 items: func setup -1.108 ns at SS over 2,826 of
+                    26,494 endpoints (u_lane_4 hash_data to the tag
+                    combiner's chain), TT -0.851 ns, FF -0.700 ns; hold -12
+                    ps at SS and -40 ps at FF (853 endpoints); shift setup
+                    -0.938 ns at SS; recovery -0.321 ns at SS on 6
+                    endpoints of the column key reset synchronisers
+electrical  open    1,900 slew pins at SS, 1,570 at TT, worst 1.647 ns
+drc         open    12 rule items fail: M4.W.3 5,380 markers (``tool:`` row)
+                    and 762 others, M4.S.2 292, M4.AUX.3 192, M4.S.1 160,
+                    M5.S.2 60, M6.S.2 26 and fewer on M3, M5, M6 and V3
+==========  ======  ==========================================================
+
+Against run 040 the top reads about the same: func setup is 0.18 ns
+better, recovery 0.23 ns worse, and the clocks check now passes.
+
+Not run or not met
+------------------
+
+- lvs, routing, sdc, constrained, exceptions and levels had not finished
+  on run 041's top when the session's time ran out, and the project's own
+  checks (check-ir-top, check-targets-top, sim-top-final, check-cones-top,
+  check-shift-ir-top, the chain description and flat timing) were not run
+  on it. Their last figures are run 040's. ``doc/scan_chains_top.rst``
+  still describes run 040's chains.
+- A whole ``.ci/run`` on a clean clone was not run on this record's
+  commits. Its parts that changed were run: the top's synthesis and early
+  sign-off (lock, exceptions, sdc, constrained pass on 62beda6), and the
+  top's bench, coverage and mutants on b27494e.
+- The model's two loosenings for the case stay listed: a new egress epoch
+  may skip one number per lost flit while the tag pairs may fill, and a
+  switch taken at an ingress MAC flit for a stream with no open epoch is
+  not tracked as taken, so a load after it and before its key-switch flit
+  would be modelled as replacing its key (no run does this).
+- The extraction rules compare their script by date, not by content, so
+  a new checkout restarts the lane's repair stages unless its files are
+  held.

@@ -29,27 +29,30 @@ and each corner's func and capture views are joined, so that the top times
 the lanes' scan pins on the test clocks (runs 022 and 035).
 
 The top is laid out to GDS from synthesis with every RTL repair in (the
-egress tag path, the register and key port acknowledge and the key-switch
-order), on run 040's lanes, and every sign-off check and own check has
-read its final database (run 040, `runs/040-keysw-order-relayout.rst` and
-`runs/040-signoff-top.txt`). It is far from closed. Lock, structure,
-placement, equiv, grid, crossings, power, macros, parasitics, corners,
-sdc, constrained, exceptions and levels pass. Open: slack (func setup
--1.288 ns at SS over 2,739 endpoints, hold -51 ps at FF, shift -0.983 ns,
-recovery -0.089 ns), electrical (1,838 slew pins at SS), clocks (3 clock
-pins over the slew limit at TT; port skew is met), routing (5,804 markers,
-1,998 shorts, no open), lvs (338 shorts), drc (889 markers besides the
-`tool:` row), size (58,335 cells against 54,000), rtl (407 registers) and
-ir (`tool:` row). The worst paths are one-cycle paths across the block,
-from the key expander, test control and the west column to epoch control
-and the east column, over trunk hops of 180 to 570 ps, and they need a
-register stage in the RTL. The detailed route left 5,816 violations after
-six passes, 3,975 of them in the spine, most where the west column meets
-lane column 0, and the shorts, drc markers and lvs shorts stand in the
-same places. Of the own checks, IR drop (0.96% on VDD, 1.14% on VSS),
-shift IR drop (1.54%), key cones, the chain trace and the four-state and
-scan simulations of the final netlists pass; `core_clk` skew (104.3 ps at
-SS against 100 ps) and flat timing fail. Each open item has its row in
+egress tag path, the register and key port acknowledge, the key-switch
+order and the second key switch of a stream), on run 040's lanes, in run
+041 at 62beda6 (`runs/041-second-switch-relayout.rst`). It is far from
+closed. Sign-off on run 041's final top: lock, structure, placement,
+equiv, grid, power, macros, parasitics, corners and clocks pass (no clock
+pin over the slew limit, port skew met). Open: slack (func setup -1.108
+ns at SS over 2,826 endpoints, hold -40 ps at FF, shift -0.938 ns,
+recovery -0.321 ns), electrical (1,900 slew pins at SS), crossings (the
+stitch stage ended two chains on a synchroniser's first stage, so it also
+drives `scan_out`), drc (762 markers besides the `tool:` row), size
+(58,482 cells against 54,000), rtl (407 registers) and ir (`tool:` row).
+The lvs, routing, sdc, constrained, exceptions and levels checks and the
+project's own checks had not finished on run 041's top when this was
+written, and their last figures are run 040's (lvs 338 shorts, routing
+5,804 markers; sdc, constrained, exceptions and levels passed). The worst
+paths are one-cycle paths across the block, such as the lanes' hash data
+to the tag combiner and the reassembly's MAC flit count to epoch control,
+over trunk hops of 150 to 630 ps, and they need a register stage in the
+RTL. The detailed route left 6,139 violations after six passes, 3,810 of
+them in the spine, most where the west column meets lane column 0. On run
+040's top the own checks read IR drop 0.96% on VDD and 1.14% on VSS,
+shift IR drop 1.54%, key cones, chain trace and final-netlist simulations
+passing, and `core_clk` skew (104.3 ps at SS against 100 ps) and flat
+timing failing. Each open item has its row in
 `signoff/pending`.
 
 Two of sign-off's checks cannot judge the top as it stands, and stand in
@@ -78,7 +81,7 @@ both levels, and the mutant checks pass (top 26 of 30, lane 28 of 30, run
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
-The picture is run 040's routed top (`make picture-top-routed`): the eight
+The picture is run 041's routed top (`make picture-top-routed`): the eight
 lanes as outlines, the spine between the lane rows, the channels between
 the lane columns, the routing strips along the south and north edges and
 the west and east columns, with M1 in blue and M4 in green.
@@ -93,7 +96,7 @@ typical-only timing views and are estimates.
 |---|---|---|---|
 | flit throughput (`bench_flit_mbps`) | at least 9,100 MB/s | 9,143 MB/s | 015, e9ccfe4 |
 | latency (`bench_latency_cycles`) | at most 39 cycles | 37 cycles | 015, e9ccfe4 |
-| testbench runs | all pass | 20 of 20 items of the top's bench, twelve runs, 38.7 s together under the flow's load (44 to 47 s in run 038) | 040, 75697f7 |
+| testbench runs | all pass | 20 of 20 items of the top's bench, twelve runs with the second key switch case, 40.8 s together (38.7 s in run 040); coverage 100% and 100%, mutants 26 of 30 | 041, b27494e |
 | placement setup slack, SS, stitched | no worse than -0.050 ns in every mode, both levels | top -0.096 ns in func and shift, the stitch stage's own figure (not met); run 038: -0.136 ns in func and mbist, -0.057 ns in shift and capture; run 036: lane +0.001 ns in every mode, top -0.027 ns and +0.001 ns | 040, 85f006e; 038, c4d2fe2; 036, 1678e2d |
 | lane setup slack, SS, routed | met in every mode | +0.024 ns in func and mbist, +0.025 ns in shift and capture | 039, df93784 |
 | lane hold, routed | met in every mode | +0.0075 ns (FF) | 039, df93784 |
@@ -103,7 +106,7 @@ typical-only timing views and are estimates.
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed and the figures recorded, on the lane laid out again from an empty build (`runs/040-signoff-lane.txt`; run 039 the same at df93784); run 036's lane failed slack at -0.018 ns | 040, 75697f7 |
 | lane cells | at most 52,000 (planned 26,000) | 46,029 synthesized (46,019 counted by sign-off), 51,645 in the final lane, `ROUND_UNITS` = 1 | 039, df93784 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
-| top cells, lanes aside | synthesis at most 54,000 logic cells | 58,335 cells, buffers and ties aside, counted by sign-off on run 040's top (pending; 58,249 in run 031, 57,796 before the register arrays were mapped word by word, 50,419 in run 012) | 040, 2938af1 |
+| top cells, lanes aside | synthesis at most 54,000 logic cells | 58,482 cells, buffers and ties aside, counted by sign-off on run 041's top (pending; 58,335 in run 040, 58,249 in run 031, 50,419 in run 012) | 041, 62beda6 |
 | skew, core_clk, lane | at most 100 ps | 77.2 ps (SS), 47.2 ps (FF) | 039, df93784 |
 | skew, each stagger group, lane | at most 100 ps | 21.5 ps or less | 039, df93784 |
 | skew, top | at most 100 ps | core_clk 104.3 ps (SS, not met) and 97.3 ps (FF); stagger groups 55.8 to 98.3 ps (SS) and 46.4 to 93.9 ps (FF); check-targets-top on the final top (run 033: 92.7 ps) | 040, 2938af1 top on the 040 lanes |
@@ -114,8 +117,8 @@ typical-only timing views and are estimates.
 | key cones | no key bit reaches a scan flop or an output except through the round function or a GHASH multiplier | pass on the final lane and on the top's scan database | 039, df93784; 016, 72447ad |
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 86.7% (26 of 30, with the bank census) and 95% | 015, e9ccfe4; `make test` on 632cabf |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
-| top timing, routing, IR, channels | as in the specification | func setup -1.288 ns at SS over 2,739 endpoints and hold -51 ps at FF (sign-off), one-cycle paths across the die over trunk hops of 180 to 570 ps; flat timing of both levels -1.288 ns in func at SS, worst hold -55 ps in capture at FF; detailed route 5,816 violations after six passes (run 039: 5,723), 3,975 of them in the spine; static IR drop (own check, lanes fed along their straps) 0.96% on VDD and 1.14% on VSS against 1.8%; channels 11.664 um, spine 10.592 um, pin sides and layers pass | 040, 2938af1 top on the 040 lanes |
-| top sign-off | SIGNOFF PASS | not signed off: on run 040's final top every check ran; lock, structure, placement, equiv, grid, crossings, power, macros, parasitics, corners, sdc, constrained, exceptions and levels pass; size (58,335 cells), rtl (407 registers), slack, electrical (1,838 pins), clocks (3 clock pins over the slew limit at TT), routing (5,804 markers, 1,998 shorts, no open), lvs (338 shorts) and drc (889 markers besides 5,483 M4.W.3, pending as `tool:`) fail, and ir (6.25%, pending as `tool:`), each in `signoff/pending` (`runs/040-signoff-top.txt`); run 033 (a864012 lane, before the repairs) read the same kinds of misses | 040, c605f55 and f06eff2 (sign-off) on the 2938af1 top |
+| top timing, routing, IR, channels | as in the specification | func setup -1.108 ns at SS over 2,826 endpoints and hold -40 ps at FF (sign-off), one-cycle paths across the die over trunk hops of 150 to 630 ps; detailed route 6,139 violations after six passes (run 040: 5,816), 3,810 of them in the spine; own checks (IR drop 0.96% and 1.14%, channels 11.664 um, flat timing failing) last ran on run 040's top | 041, 62beda6 top on the 040 lanes; 040, 2938af1 |
+| top sign-off | SIGNOFF PASS | not signed off: on run 041's final top lock, structure, placement, equiv, grid, power, macros, parasitics, corners and clocks pass; size (58,482 cells), rtl (407 registers), slack, electrical (1,900 pins), crossings (two chains end on a synchroniser's first stage) and drc (762 markers besides 5,380 M4.W.3, pending as `tool:`) fail, and ir (6.25%, pending as `tool:`), each in `signoff/pending`; lvs, routing, sdc, constrained, exceptions and levels had not finished on run 041's top (run 040: lvs 338 shorts, routing 5,804 markers, the other four pass) | 041, 92cb05b (sign-off) on the 62beda6 top |
 
 ## Layout of the repository
 
