@@ -181,8 +181,12 @@ better, recovery 0.23 ns worse, and the clocks check now passes.
 Not run or not met
 ------------------
 
-- lvs, routing, sdc, constrained, exceptions and levels had not finished
-  on run 041's top when the session's time ran out, and the project's own
+- The lvs and routing part was ended by the kernel's out-of-memory killer
+  25 minutes in, while four sign-off runs and an extra crossings run
+  shared the machine (its Python process held 12 GB); routing alone was
+  started again at the end and lvs was not. sdc, constrained, exceptions
+  and levels had not finished on run 041's top when the session's time
+  ran out, and the project's own
   checks (check-ir-top, check-targets-top, sim-top-final, check-cones-top,
   check-shift-ir-top, the chain description and flat timing) were not run
   on it. Their last figures are run 040's. ``doc/scan_chains_top.rst``

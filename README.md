@@ -40,9 +40,10 @@ recovery -0.321 ns), electrical (1,900 slew pins at SS), crossings (the
 stitch stage ended two chains on a synchroniser's first stage, so it also
 drives `scan_out`), drc (762 markers besides the `tool:` row), size
 (58,482 cells against 54,000), rtl (407 registers) and ir (`tool:` row).
-The lvs, routing, sdc, constrained, exceptions and levels checks and the
-project's own checks had not finished on run 041's top when this was
-written, and their last figures are run 040's (lvs 338 shorts, routing
+The lvs and routing run was stopped by the out-of-memory killer, and
+sdc, constrained, exceptions, levels and the project's own checks had not
+finished on run 041's top when this was written, so their last figures
+are run 040's (lvs 338 shorts, routing
 5,804 markers; sdc, constrained, exceptions and levels passed). The worst
 paths are one-cycle paths across the block, such as the lanes' hash data
 to the tag combiner and the reassembly's MAC flit count to epoch control,
