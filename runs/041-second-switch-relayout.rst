@@ -175,6 +175,12 @@ drc         open    12 rule items fail: M4.W.3 5,380 markers (``tool:`` row)
                     M5.S.2 60, M6.S.2 26 and fewer on M3, M5, M6 and V3
 ==========  ======  ==========================================================
 
+sdc (43 of 43), constrained (33 of 33) and exceptions (3 of 3) pass.
+levels fails: the lane's sign-off report (run 040, 75697f7) says PASS but
+names ``rtl/top/ide_epoch_egress.sv`` among its inputs, which 62beda6
+changed, so the lane's sign-off must run again at this commit although
+its layout is unchanged. That run was started at the end of the session.
+
 Against run 040 the top reads about the same: func setup is 0.18 ns
 better, recovery 0.23 ns worse, and the clocks check now passes.
 
@@ -184,9 +190,7 @@ Not run or not met
 - The lvs and routing part was ended by the kernel's out-of-memory killer
   25 minutes in, while four sign-off runs and an extra crossings run
   shared the machine (its Python process held 12 GB); routing alone was
-  started again at the end and lvs was not. sdc, constrained, exceptions
-  and levels had not finished on run 041's top when the session's time
-  ran out, and the project's own
+  started again at the end and lvs was not. the project's own
   checks (check-ir-top, check-targets-top, sim-top-final, check-cones-top,
   check-shift-ir-top, the chain description and flat timing) were not run
   on it. Their last figures are run 040's. ``doc/scan_chains_top.rst``

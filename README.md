@@ -40,11 +40,12 @@ recovery -0.321 ns), electrical (1,900 slew pins at SS), crossings (the
 stitch stage ended two chains on a synchroniser's first stage, so it also
 drives `scan_out`), drc (762 markers besides the `tool:` row), size
 (58,482 cells against 54,000), rtl (407 registers) and ir (`tool:` row).
-The lvs and routing run was stopped by the out-of-memory killer, and
-sdc, constrained, exceptions, levels and the project's own checks had not
-finished on run 041's top when this was written, so their last figures
-are run 040's (lvs 338 shorts, routing
-5,804 markers; sdc, constrained, exceptions and levels passed). The worst
+The sdc, constrained and exceptions checks pass. Levels fails, because the lane's
+sign-off report (run 040) names a top RTL file that 62beda6 changed among
+its inputs, so the lane's sign-off must run again at this commit. The lvs
+and routing run was stopped by the out-of-memory killer, and the
+project's own checks were not run on run 041's top, so their last
+figures are run 040's (lvs 338 shorts, routing 5,804 markers). The worst
 paths are one-cycle paths across the block, such as the lanes' hash data
 to the tag combiner and the reassembly's MAC flit count to epoch control,
 over trunk hops of 150 to 630 ps, and they need a register stage in the
@@ -119,7 +120,7 @@ typical-only timing views and are estimates.
 | mutants caught | 85% of 30, and 70% of 20 in control logic | lane: 90% and 90%; top: 86.7% (26 of 30, with the bank census) and 95% | 015, e9ccfe4; `make test` on 632cabf |
 | coverage | 90% of lines and branches | lane: 100% and 100%; top: 100% and 100%, with exclusions for code no input reaches | 019, b8b2909 |
 | top timing, routing, IR, channels | as in the specification | func setup -1.108 ns at SS over 2,826 endpoints and hold -40 ps at FF (sign-off), one-cycle paths across the die over trunk hops of 150 to 630 ps; detailed route 6,139 violations after six passes (run 040: 5,816), 3,810 of them in the spine; own checks (IR drop 0.96% and 1.14%, channels 11.664 um, flat timing failing) last ran on run 040's top | 041, 62beda6 top on the 040 lanes; 040, 2938af1 |
-| top sign-off | SIGNOFF PASS | not signed off: on run 041's final top lock, structure, placement, equiv, grid, power, macros, parasitics, corners and clocks pass; size (58,482 cells), rtl (407 registers), slack, electrical (1,900 pins), crossings (two chains end on a synchroniser's first stage) and drc (762 markers besides 5,380 M4.W.3, pending as `tool:`) fail, and ir (6.25%, pending as `tool:`), each in `signoff/pending`; lvs, routing, sdc, constrained, exceptions and levels had not finished on run 041's top (run 040: lvs 338 shorts, routing 5,804 markers, the other four pass) | 041, 92cb05b (sign-off) on the 62beda6 top |
+| top sign-off | SIGNOFF PASS | not signed off: on run 041's final top lock, structure, placement, equiv, grid, power, macros, parasitics, corners and clocks pass; size (58,482 cells), rtl (407 registers), slack, electrical (1,900 pins), crossings (two chains end on a synchroniser's first stage) and drc (762 markers besides 5,380 M4.W.3, pending as `tool:`) fail, and ir (6.25%, pending as `tool:`), each in `signoff/pending`; sdc, constrained and exceptions pass; levels fails because the lane's sign-off report names a top RTL file changed by 62beda6 and must be redone; the lvs and routing run was ended by the out-of-memory killer (run 040: lvs 338 shorts, routing 5,804 markers) | 041, 92cb05b (sign-off) on the 62beda6 top |
 
 ## Layout of the repository
 
