@@ -195,10 +195,9 @@ Not run or not met
   check-shift-ir-top, the chain description and flat timing) were not run
   on it. Their last figures are run 040's. ``doc/scan_chains_top.rst``
   still describes run 040's chains.
-- A whole ``.ci/run`` on a clean clone was not run on this record's
-  commits. Its parts that changed were run: the top's synthesis and early
-  sign-off (lock, exceptions, sdc, constrained pass on 62beda6), and the
-  top's bench, coverage and mutants on b27494e.
+- ``.ci/run`` on a clean clone of 7d64c4d with an empty HOME passed, 8
+  steps, beside the end of the top's sign-off. The commits after it change
+  the README and this record only.
 - The model's two loosenings for the case stay listed: a new egress epoch
   may skip one number per lost flit while the tag pairs may fill, and a
   switch taken at an ingress MAC flit for a stream with no open epoch is
