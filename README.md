@@ -16,9 +16,11 @@ twelve M6 stripes reserved for the top hatched. Ports are on the north edge.
 ## Status
 
 The design is not signed off. The lane is routed to GDS with its abstract
-and timing views (`make route-lane`), and `signoff run
-signoff/ide_lane.toml` passes every check on it: SIGNOFF PASS in run 040
-on 75697f7, gate-level runs included, on a lane laid out from an empty
+and timing views (`make route-lane`). Its drc fails on three items of
+the own spacing deck's short-edge rules (17,731 markers on run 042's lane,
+run 043, in `signoff/pending`), so it is not signed off; before the deck
+measured them, `signoff run signoff/ide_lane.toml` passed every check on
+it: SIGNOFF PASS in run 040 on 75697f7, gate-level runs included, on a lane laid out from an empty
 build folder that repeats run 039 (df93784) figure for figure
 (`runs/040-keysw-order-relayout.rst`). Its ports stand at least four M5
 tracks apart (specification, section 7.1). The repair stage after routing
@@ -60,20 +62,21 @@ timing failing. Each open item has its row in
 Run 041's GDS also breaks M1.S.1, M2.S.1 and M3.S.1 (gaps under 18 nm) in
 the west column and in the spine under lane column 0, which sign-off's drc
 did not report: it reads 36 windows of a large die, and the flow's deck
-drops every spacing marker that touches an edge under 36 nm. Both
-configurations now run `signoff/rules/metal_spacing.drc` as an own deck,
-which measures every facing M1 to M3 gap under 18 nm over the whole GDS
-(`make check-spacing-deck` shows it failing on known gaps), and it passes
-on run 042's lane, which was laid out again from an empty build folder
-(every detailed route clean; its full sign-off had passed every check it
-had reached, slack and lvs among them, when the session ended). The 25 to
-31 nm that the kit asks at short edges are
-not measured. The top's flit pins now stand eight M4 tracks apart over
-the side edges, and the west column is 17.28 um wider with a placement
-density of 0.5, which took its placed cells from 55 to 70% of each bin to
-40 to 57% (run 042, `runs/042-west-column-spacing.rst`). The top has not
-yet been routed to GDS on these changes, so the faults stay open in
-`signoff/pending` with run 041's figures.
+judges no gap between a short edge (36 nm or less) and a longer one. Both
+configurations run `signoff/rules/metal_spacing.drc` as an own deck over
+the whole GDS. It measures every facing M1 to M3 gap against the kit's 18
+nm and its 25, 27 and 31 nm at short edges (`make check-spacing-deck`
+shows it failing on known gaps). On run 042's lane it finds no gap under
+18 nm, but 12,051 M1 gaps under 25 nm and 1,934 under 31 nm, at the
+router's VIA12 pads beside cell pins, and 3,746 M3 gaps under 25 nm, at
+the power grid's M2 to M4 via stacks beside the next M3 track, so the
+lane's drc fails on three items in `signoff/pending` (run 043,
+`runs/043-top-route-short-edges.rst`). The top's flit pins now stand eight
+M4 tracks apart over the side edges, and the west column is 17.28 um wider
+with a placement density of 0.5 (run 042). The top laid out on these
+changes had 2,416 routing violations after nine of its ten detailed
+routing passes (run 041: 6,139 after six), and has no GDS yet, so run
+041's faults stay open in `signoff/pending`.
 
 Two of sign-off's checks cannot judge the top as it stands, and stand in
 `signoff/pending` with a `tool:` reason. The ir check's solver feeds a
@@ -123,7 +126,7 @@ typical-only timing views and are estimates.
 | lane IR drop | at most 0.6% per rail | 0.47% (VDD), 0.44% (VSS) | 039, df93784 |
 | lane shift IR drop, worst slot | at most 0.75% at 1.25 times its power | 0.59% (slot 3, VDD) | 039, df93784 |
 | top shift IR drop, worst slot | at most 2.25% at 1.25 times its power (the top's share of 3%) | 1.54% (slot 1, VSS; lanes' pins 0.12%) | 040, f06eff2 (check) on the 2938af1 top |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed and the figures recorded, on the lane laid out again from an empty build (`runs/040-signoff-lane.txt`; run 039 the same at df93784); run 036's lane failed slack at -0.018 ns | 040, 75697f7 |
+| lane sign-off | SIGNOFF PASS | not signed off: drc fails on the own deck's M1.S.25 (12,051), M1.S.31 (1,934) and M3.S.25 (3,746) on run 042's lane (run 043, c830ce4), pending; before those items, SIGNOFF PASS, 27 checks passed and the figures recorded, on the lane laid out again from an empty build (`runs/040-signoff-lane.txt`; run 039 the same at df93784); run 036's lane failed slack at -0.018 ns | 043, c830ce4 (drc); 040, 75697f7 |
 | lane cells | at most 52,000 (planned 26,000) | 46,029 synthesized (46,019 counted by sign-off), 51,645 in the final lane, `ROUND_UNITS` = 1 | 039, df93784 |
 | lane outline | 2:1 at 48% | 179.712 x 89.856 um, 48.0% at the floorplan | 004, 5b68d40 |
 | top cells, lanes aside | synthesis at most 54,000 logic cells | 58,482 cells, buffers and ties aside, counted by sign-off on run 041's top (pending; 58,335 in run 040, 58,249 in run 031, 50,419 in run 012) | 041, 62beda6 |
