@@ -93,15 +93,28 @@ pass   run 043     run 041     run 040
 6      2,608
 7      2,507
 8      2,416
+9      2,243
 =====  ==========  ==========  ==========
 
-The first pass took 75 min and the second 75 min; the later ones 15 to 27
-min each. After six passes the route holds fewer than half of run 041's
-violations (2,869 against 6,139), and passes 6 to 8 remove 3 to 9% each.
-The tenth pass had not ended when this record was written, so the top has
-no routed database, final database or GDS in this run: the router's
-markers, their places and the own deck's reading of the top's GDS are not
-known, and run 041's faults stay open.
+The ten passes took 5 h 17 min (the first and second 75 min each, the
+later ones 15 to 27 min), at a peak of 34.1 GB. After six passes the route
+held fewer than half of run 041's violations (2,869 against 6,139), and
+the last four removed 3 to 9% each. Of the 2,243 left (router's report,
+``5_4_route_drc.rpt``), 871 are shorts (60 naming VDD and 59 VSS), 806
+end-of-line keep-outs, 229 metal spacings, 179 end-of-line spacings, 122
+cut spacings and 19 cut shorts, on M2 (868), M4 (762), M3 (316) and
+fewer above. None stands in the west column (x < 49.896 um), where run
+041 had its M1 and M2 faults and run 040 202 markers by the flit pins.
+2,152 stand in the spine (y = 102.848 to 113.44 um): 1,579 in its first
+80 um under lane column 0 (x = 49.9 to 130 um), where the global route
+had 1,103 congested gcells, and 573 further east; 91 elsewhere. The nets
+that they name most are the front's ``ingress_beat[44]`` (31),
+``lane_slot_in_ctr_in[3]`` (25) and a spine clock trunk (22).
+
+The final database and GDS were being written when this record was
+committed, so the own deck's and the kit deck's reading of the top's GDS,
+and the issue's places in it, are not known in this run, and run 041's
+faults stay open. The spine under lane column 0 has no fix of its own.
 
 Not run
 -------

@@ -130,4 +130,4 @@ run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 042,surigao_ide,global route,func,-0.578,-321.744,-0.039,161284,,,08e1d35 on the 042 lanes: worst the front's column 3 register; M2 overflow 1561 and M3 63; 1103 congested gcells in the spine's first 80 um under lane column 0; detailed route not run
 042,surigao_ide,detailed route,,,,,,99701,,trial b on early lane views: first pass only (run 041: 107010 after its first pass)
 043,ide_lane,drc,,,,,,17731,,run 042's lane with the own deck's short-edge items (c830ce4): M1.S.25 12051 M1.S.31 1934 M3.S.25 3746; none under 18 nm
-043,surigao_ide,detailed route,,,,,,2416,,08e1d35 on the 042 lanes from run 042's global route: after nine of ten passes (run 041: 6139 after six); tenth pass not ended in this run
+043,surigao_ide,detailed route,,,,,,2243,,08e1d35 on the 042 lanes from run 042's global route: ten passes (run 041: 6139 after six); 871 shorts; none in the west column; 1579 in the spine's first 80 um under lane column 0

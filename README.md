@@ -74,8 +74,9 @@ lane's drc fails on three items in `signoff/pending` (run 043,
 `runs/043-top-route-short-edges.rst`). The top's flit pins now stand eight
 M4 tracks apart over the side edges, and the west column is 17.28 um wider
 with a placement density of 0.5 (run 042). The top laid out on these
-changes had 2,416 routing violations after nine of its ten detailed
-routing passes (run 041: 6,139 after six), and has no GDS yet, so run
+changes has 2,243 routing violations after its ten detailed routing
+passes (run 041: 6,139 after six), none in the west column and 1,579 in
+the spine's first 80 um under lane column 0, and has no GDS yet, so run
 041's faults stay open in `signoff/pending`.
 
 Two of sign-off's checks cannot judge the top as it stands, and stand in
