@@ -105,7 +105,7 @@ both levels, and the mutant checks pass (top 26 of 30, lane 28 of 30, run
 
 ![Routed top](doc/images/surigao_ide_routed.png)
 
-The picture is run 043's routed top (`make picture-top-routed`, 08e1d35's layout routed in run 043): the eight
+The picture is run 043's routed top (`make picture-top-routed`, run 043 on 08e1d35): the eight
 lanes as outlines, the spine between the lane rows, the channels between
 the lane columns, the routing strips along the south and north edges and
 the west and east columns, with M1 in blue and M4 in green.
