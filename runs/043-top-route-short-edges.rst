@@ -111,15 +111,42 @@ had 1,103 congested gcells, and 573 further east; 91 elsewhere. The nets
 that they name most are the front's ``ingress_beat[44]`` (31),
 ``lane_slot_in_ctr_in[3]`` (25) and a spine clock trunk (22).
 
-The final database and GDS were being written when this record was
-committed, so the own deck's and the kit deck's reading of the top's GDS,
-and the issue's places in it, are not known in this run, and run 041's
-faults stay open. The spine under lane column 0 has no fix of its own.
+Own deck on the top's GDS
+-------------------------
+
+The own deck ran alone on the top's GDS (``6_final.gds`` from this route)
+on one thread in 37 min 24 s. Markers in the top cell, the lane cell's
+own ones (as in the lane's run above: M1.S.25 12,051, M1.S.31 1,996,
+M3.S.25 3,746) and two inside kit cells aside:
+
+=========  ======  =========================================================
+item       count   places
+=========  ======  =========================================================
+M1.S.18    1       spine, x = 436.3 um
+M2.S.18    68      all in the spine: 47 at x = 50 to 130 um under lane
+                   column 0, 21 further east
+M3.S.18    74      all in the spine: 41 at x = 50 to 130 um, 33 further
+                   east
+M1.S.25    17,303
+M1.S.31    7,731
+M2.S.31    77
+M3.S.25    5,882
+M3.S.31    36
+=========  ======  =========================================================
+
+None of the 143 gaps under 18 nm stands in the west column (x < 49.896
+um), where run 041 had one M1, one M2 and four M3 faults; every one stands
+in the spine (y = 102.848 to 113.44 um), where the detailed route left its
+violations, 88 of them under lane column 0. The top's GDS therefore still
+breaks M1.S.1, M2.S.1 and M3.S.1, at new places. The issue's places were
+not looked up one by one: the floorplan moved every place east of the west
+column by 17.28 um. Sign-off's ``--only drc --seed 1`` run on this GDS
+had not ended when this record was written.
 
 Not run
 -------
 
-The top's final database, GDS, drc and sign-off; the lane's full sign-off
+The top's drc (sign-off's run not ended) and sign-off; the lane's full sign-off
 and its own checks (the lane's drc alone ran, above). ``signoff run
 signoff/ide_lane.toml --early`` on the lane's stitched database passed its
 5 checks with the new pending rows (PARTIAL, as an early run is).

@@ -76,8 +76,10 @@ M4 tracks apart over the side edges, and the west column is 17.28 um wider
 with a placement density of 0.5 (run 042). The top laid out on these
 changes has 2,243 routing violations after its ten detailed routing
 passes (run 041: 6,139 after six), none in the west column and 1,579 in
-the spine's first 80 um under lane column 0, and has no GDS yet, so run
-041's faults stay open in `signoff/pending`.
+the spine's first 80 um under lane column 0, and its GDS still holds 143 gaps under 18 nm (1 on M1, 68 on M2, 74 on
+M3), all in the spine and none in the west column, beside 31,029 at the
+short-edge rules (own deck on run 043's GDS), so the faults stay open in
+`signoff/pending`.
 
 Two of sign-off's checks cannot judge the top as it stands, and stand in
 `signoff/pending` with a `tool:` reason. The ir check's solver feeds a
